@@ -1,0 +1,209 @@
+.. ==========================================================================
+.. design_review.rst
+.. DORADO-2SB architecture review record
+.. ==========================================================================
+
+===============================
+DORADO-2SB design review record
+===============================
+
+1 Scope
+=======
+
+The architecture of the slice, as the DORADO-2SB slice specification
+datasheet describes it, was reviewed before design work against the targets
+of the specification alone. Concrete cases were worked through it step by
+step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Only faults that could be shown with a failing case are
+recorded. The architecture was then fixed, and rows R12 to R14 come from a
+further reading of the fixed architecture. A later change of the
+architecture is reviewed in the same way and added here.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix
+now in the design (or the reason for none), the testbench run or layout run
+that covers it, and the status of that run. Run names are those of the
+testbench.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The FIR lane took the second tap of a word from the tap bank's output
+       one cycle after the even read. By then the odd-cycle access (an update,
+       or an idle cycle with ``ce_in`` low) had changed that output. Each
+       product with odd k was wrong.
+     - high
+     - The whole 48-bit word is registered after each even read, and the
+       two-tap select stands behind that register.
+     - ``tap_select`` (adaptation off, a distinct non-zero value in each
+       tap), ``workload`` (updates on the odd cycles)
+     - not yet run
+   * - R2
+     - After a write of ``GROUP``, ``BLOCK`` or ``MODE`` the eight blocks of
+       the group end in eight consecutive slots, but each update needs the
+       odd cycles of two slots of each tap bank. About 16 kbit of final
+       gradients had no place to wait.
+     - high
+     - The last vector of a block writes its sums into the accumulator like
+       any other. The update engine reads them back in its read window
+       (R12), two slots per channel, and the eight updates fit in the 24
+       ungrouped slots of one rotation. A vector whose channel's update is
+       not yet written waits at the filter entry (the interlock).
+     - ``workload`` (a ``GROUP`` write, ``BLOCK`` = 16, round robin, 16
+       cycles per vector held, bit-exact), ``interlock`` (grouped channels
+       only)
+     - not yet run
+   * - R3
+     - The kit's simulation models of the three macros cannot reproduce the
+       reference model, because the tap bank's model ORs writes, the
+       accumulator bank's has the pins of a single-port memory and the
+       overlap buffer's is empty.
+     - medium
+     - One behavioural model per macro, with the Liberty pins and plain
+       writes, serves the RTL and the netlist simulations. The write mask is
+       tied to all ones.
+     - all testbench runs on RTL, and sign-off's netlist simulations from
+       random memory contents
+     - not yet run
+   * - R4
+     - Choosing the lane count whose cell count lies closest to 50,000 could
+       choose two lanes, at 32 cycles a vector and 42 cycles of latency,
+       which halves the chip's 3 GHz.
+     - medium
+     - ``LANES`` is fixed at 4. Two lanes miss the throughput and eight
+       exceed the ports of the macros. A cell count far from 50,000 corrects
+       the planned size instead.
+     - ``workload`` (cycles per vector and latency against the
+       specification's goals), cell count of the first synthesis in the run
+       table
+     - not yet run
+   * - R5
+     - ``rst_n`` reached the handshake flip-flops two edges late. A
+       vector could be accepted and an output delivered after reset had been
+       sampled low.
+     - high
+     - ``in_ready``, ``ref_ready`` and ``out_valid`` are cleared straight
+       from the port at the first edge that samples ``rst_n`` low, and a
+       transfer at that edge is discarded. The minimum reset length is stated
+       in section 6 of the DORADO-2SB slice interface datasheet.
+     - ``reset_mid`` (no transfer after that edge, an access in the first
+       cycle after reopening), ``reset_min`` (minimum length from a random
+       start state)
+     - not yet run
+   * - R6
+     - Packet reads took no output credit, so with ``out_ready`` low the
+       stream V1 V2 R1 R2 V3 lost or overwrote a word.
+     - high
+     - A read takes a credit from the same counter as the vectors, and the
+       credit returns when its word leaves the port.
+     - ``packets`` (``out_ready`` held low across reads between vectors)
+     - not yet run
+   * - R7
+     - A registered copy of ``out_ready`` completed a transfer one cycle
+       late, and words were duplicated or dropped.
+     - medium
+     - ``out_ready`` drives the output register's load enable through
+       logic. Data and valid stay registered.
+     - ``stalls`` (random ``out_ready``, each word once and in order),
+       port budgets in the sign-off run
+     - not yet run
+   * - R8
+     - The tap bank clear used only odd cycles and needed 512 cycles, but the
+       ports reopened after 256, so channels 16 to 31 kept their old taps.
+     - medium
+     - The clear writes in each cycle, since no FIR read runs during it.
+       The reopening edge is stated exactly in section 6 of the interface
+       datasheet.
+     - ``reset_min`` (first vector after reopening for channel 31), sign-off's
+       netlist simulations from random start states
+     - not yet run
+   * - R9
+     - The 56% utilization held only as the earlier figure counted it. The
+       halos, and the pockets beside an overlap buffer at mid height, left
+       the lane region near 80% at the start.
+     - high
+     - Utilization counts the core less the macros and their halos, which
+       gives a core of about 17,840 um2. The overlap buffer moves to the
+       south-west corner. The floorplan check reports this figure and
+       sign-off's.
+     - floorplan check in CI, placement run (congestion map and layout
+       picture)
+     - not yet run
+   * - R10
+     - With free-running macro clocks the macros' Liberty gives 36 mW, and
+       sign-off adds the specified 15 mW on top. The drop analysis would
+       see about 61 mW where far less was planned.
+     - medium
+     - Each memory wrapper gates its macro's clock with the access enable.
+       The grid is sized for sign-off's power figure (about 37.6 mW,
+       section 11 of the specification datasheet).
+     - sign-off run (power, static IR drop, and the clock tree check that the
+       gated macro branches still arrive early)
+     - not yet run
+   * - R11
+     - ``scan_en`` was held constant in both modes. Its tree was timed in
+       neither, and sign-off rejects an inserted enable that keeps one value
+       in every mode.
+     - medium
+     - Mode ``shift`` leaves ``scan_en`` free with its 4.0 ns input delay.
+       Mode ``func`` holds it at 0.
+     - sign-off run (timing in mode ``shift``), scan shift simulation
+       through all 8 chains
+     - not yet run
+   * - R12
+     - Mixed traffic of vectors a (grouped, last of its block), u
+       (ungrouped) and b (grouped) in slots j, j + 1 and j + 2. The engine's
+       grant looked only at the adapt stage, which holds u in slot j + 2, so
+       the engine read the accumulators in that slot. The delayed gradient
+       reads of b start inside slot j + 2, its filter slot, so both used the
+       accumulator read port from then to the end of the slot.
+     - high
+     - The engine gets a 16-cycle window aligned with the gradient lanes'
+       delayed reads, granted only when the vector filtered in that slot is
+       not a grouped, adapted vector. In the case above the window opens in
+       slot j + 1 and closes before the reads of b begin.
+     - ``mixed_group``
+     - not yet run
+   * - R13
+     - A rule that refused grouped vectors into the adapt stage while an
+       update waited for the read port stalled round-robin traffic at each
+       block end, to about 16.2 cycles per vector at ``BLOCK`` = 16. A vector
+       held back from adapt would also miss its errors.
+     - high
+     - The rule is left out. The interlock and the packet drain are enough
+       to keep the engine from starving, because a held vector leaves its
+       filter slot empty.
+     - ``workload`` (16 cycles per vector across block ends),
+       ``block_sizes``, ``interlock``
+     - not yet run
+   * - R14
+     - The pairing of buffered references after adaptation is switched off
+       and on again was undefined, so the model and the testbench could not
+       tell which reference a vector takes.
+     - medium
+     - Settled as follows. A write of ``MODE`` keeps the reference FIFO, and
+       the n-th reference accepted since reset pairs with the n-th vector
+       admitted with adaptation on (section 4 of the interface datasheet).
+     - ``adapt_toggle``
+     - not yet run
+
+3 Status
+========
+
+None of the covering runs has been run yet. Each finding stays open until
+its run passes. The testbench runs named above are ``workload``,
+``stalls``, ``packets``, ``interlock``, ``block_sizes``, ``saturation``,
+``tap_select``, ``mixed_group``, ``adapt_toggle``, ``reset_mid`` and
+``reset_min``. The layout findings (R9 to R11) are covered by the placement
+run and the sign-off run, neither of which has been run.

@@ -1,0 +1,549 @@
+.. ==========================================================================
+.. spec.rst
+.. DORADO-2SB slice specification datasheet
+.. ==========================================================================
+
+=========================================
+DORADO-2SB slice specification datasheet
+=========================================
+
+1 Design
+========
+
+DORADO-2SB is one slice of the sideband and polarization separator in the
+back end of a millimeter-wave receiver. Each slice serves 32 of the 2,048
+channels of the upstream oversampled channelizer. The chip places the slice
+64 times, and the 64 slices together cover about 3 GHz of IF bandwidth. For
+every channel-sample vector the slice applies that channel's 4x4 complex FIR
+to the four input streams (two polarizations times two sideband paths). It
+also adapts the taps of one group of eight channels at a time against a
+reference stream.
+
+The block is hardened as one flat level, ``dorado``, with top module
+``dorado``, on the ASAP7 PDK at 1.0 GHz. Ports, packets, registers, ordering
+and reset as seen from outside are specified in the DORADO-2SB slice
+interface datasheet, and this document does not repeat them. Its main
+figures are listed below.
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Clock                  ``clk``, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+Channels               32, numbered 0 to 31, one group of 8 adapted at a time
+Input vector           4 streams of complex 8-bit I/Q (64 bits)
+Output vector          4 outputs of complex 12-bit I/Q (96 bits)
+Lanes                  ``LANES`` = 4 FIR lanes and 4 gradient lanes
+Throughput             one vector every 64 / ``LANES`` = 16 cycles
+Latency                at most 12 + 64 / ``LANES`` = 28 cycles, without contention
+Macros                 4 tap banks, 4 accumulator banks, 1 overlap buffer
+Size                   about 50,000 standard cells as placed
+RTL freeze             not yet declared
+=====================  ==========================================================
+
+At 16 cycles per vector a slice takes 62.5 million vectors per second, which
+is 1.95 million vectors per second for each of its 32 channels.
+
+2 Function
+==========
+
+In normal operation the slice receives a stream of sample vectors, each
+tagged with its channel, and returns one output vector for each of them in
+the same order. Each output vector is the channel's 4x4 complex FIR of the
+current sample and the three previous samples of the same channel. The
+slice keeps the history of all 32 channels, and the source may interleave
+channels in any order.
+
+While adaptation is on, each admitted vector is paired with one reference
+vector. For a vector of the adapted group, the error between reference and
+output is correlated with the conjugate input history and summed over a
+block of ``BLOCK`` vectors of that channel. At the end of the block each tap
+of the channel moves by its summed gradient, scaled by 2 to the power
+-``STEP``, and the new taps are used from that channel's next vector on. The
+results are bit-exact against the reference model whatever the traffic.
+
+Configuration packets travel in band on the sample input. They write taps
+and the registers ``STEP``, ``BLOCK``, ``GROUP`` and ``MODE``, and a read
+returns one response word on the output stream. The packet format, the
+register map, the pairing of references and the ordering rules are given in
+sections 3 to 5 of the interface datasheet.
+
+3 Arithmetic
+============
+
+The quantities computed at the ports (output, error, gradient and update)
+are defined in section 2 of the interface datasheet. All values are two's
+complement. rnd_m adds 2^(m-1) and shifts right arithmetically by m, and a
+value halfway between two results therefore rounds toward plus infinity.
+sat_w clamps to the signed range of w bits. Saturation is applied at three
+points only (output, error and updated tap). The sums in between are exact
+and cannot overflow at the widths below, which the datapath must carry.
+
+==============================  =================  ======  =============================================
+Value                           Unit               Bits    Range and rule
+==============================  =================  ======  =============================================
+Sample x, reference r           input stage        8       integer, I and Q each
+Tap h                           tap bank           12      10 fractional bits, -2 to 2 - 2^-10
+Real partial product (h x)      FIR lane           20      exact
+Complex product P               FIR lane           21      exact, PQ reaches 2^19
+Lane sum over k = 0 to 3        FIR lane           23      exact, at most 2^21
+Sum S over s and k              reduction          25      exact, at most 2^23
+S + 2^9, shifted by 10          reduction          15      rnd_10, the add stays inside 25 bits
+Output y                        reduction          12      sat12, at the sample's scale
+Difference r - y                reduction          13      exact
+Rounded difference              reduction          11      rnd_2
+Error e                         reduction          6       sat6, LSB equal to 4 sample LSBs
+Gradient term e conj(x)         gradient lane      15      exact, from -8,160 to 8,192
+Gradient g over one block       accumulator bank   32      exact, at most 2^21 at ``BLOCK`` = 256
+rnd_STEP(g)                     update engine      32      ``STEP`` 0 to 31, g + 2^30 stays below 2^31
+h + rnd_STEP(g)                 update engine      23      exact
+Updated tap                     update engine      12      sat12
+==============================  =================  ======  =============================================
+
+The first adapted vector of each block writes its gradient terms into the
+accumulator in place of adding them. The accumulators are therefore not
+cleared, even after reset. The channel history is zero after reset, as section
+6 of the interface datasheet states.
+
+4 Units
+=======
+
+The RTL has one module per file, and each unit below is a module instanced
+in the top. Macros and the clock gate are instanced only inside the
+wrappers ``dorado_tap_ram``, ``dorado_acc_ram``, ``dorado_overlap_ram`` and
+``dorado_clock_gate``.
+
+==============  ====================  ============================================================
+Instance        Module                Function
+==============  ====================  ============================================================
+``u_in``        ``dorado_input``      input skid register, packet separation, 4-entry reference FIFO, admission
+``u_cfg``       ``dorado_config``     ``STEP``, ``BLOCK``, ``GROUP`` and ``MODE``, packet execution, read responses
+``u_sched``     ``dorado_sched``      slot counter, window roles, block counters, update interlock, packet drain
+``u_hrf``       ``dorado_hrf``        history register file, 3 windows, 8 registered read ports
+``u_ovb``       ``dorado_overlap``    overlap buffer, its read and its write-back
+``u_fir[s]``    ``dorado_fir_lane``   FIR lane s with tap bank s
+``u_grad[s]``   ``dorado_grad_lane``  gradient lane s with accumulator bank s
+``u_upd``       ``dorado_update``     tap update engine, one datapath slice per stream
+``u_red``       ``dorado_reduce``     cross-lane sum, rounding, saturation, error against the reference
+``u_out``       ``dorado_output``     output FIFO and read-response merge
+==============  ====================  ============================================================
+
+Each memory wrapper gates its macro's clock with the access enable, because
+the macros' Liberty charges energy on each clock edge. The kit's simulation
+models of the three macros cannot be used (one ORs writes, one has the pins
+of a single-port memory, one is empty). The project therefore writes one
+behavioural model per macro, with the Liberty pins and plain writes, and the
+RTL and netlist simulations both use it. The accumulator bank's write mask
+is tied to all ones.
+
+5 Memories
+==========
+
+The slice contains nine macros of the kit and one standard-cell register
+file. Sizes are those of the kit's LEF views. In orientation R0 each macro
+has its signal pins on its west edge, and it blocks M1 to M4.
+
+========================  =====  ====================  ==============  ==========  ==============================
+Macro                     Count  Organization          Size (um)       Area (um2)  Use
+========================  =====  ====================  ==============  ==========  ==============================
+``fakeram_256x64``        4      single port, 256x64   16.72 x 42.00   702.2       tap bank s
+``fakeregfile_128x64``    4      1R1W, 128x64          8.36 x 33.60    280.9       accumulator bank s
+``fakeram7_64x256``       1      single port, 64x256   33.25 x 46.80   1,556.1     overlap buffer
+========================  =====  ====================  ==============  ==========  ==============================
+
+The macros take 5,488.6 um2 together. Each has a read access of 218 ps and a
+setup and hold of 50 ps in its Liberty view. That view exists only at the
+typical corner, and figures that rest on it are estimates.
+
+5.1 Word layouts
+----------------
+
+The word layout of each memory is given below. Channel c, output o, stream
+s and tap k are as in the interface datasheet, and the in-phase component
+of each field stands in its upper half.
+
+========================  ========================  ==================================================
+Memory                    Address                   Word
+========================  ========================  ==================================================
+Tap bank s                8c + 2o + j, j = 0, 1     bits 23:0 tap k = 2j, bits 47:24 tap k = 2j + 1,
+                                                    bits 63:48 written 0
+Accumulator bank s        16 (c mod 8) + 4o + k     bits 63:32 gradient I, bits 31:0 gradient Q
+Overlap buffer            c, 0 to 31                bits 64m + 16s + 15 : 64m + 16s hold x_s[n-m] of
+                                                    the channel's last vector n, m = 0 to 2; bits
+                                                    255:192 written 0, words 32 to 63 unused
+========================  ========================  ==================================================
+
+Each tap is 24 bits wide ({I, Q}, 12 bits each), as in a tap packet. The
+accumulator bank holds the eight channels of the adapted group. A write of
+``GROUP`` therefore reuses the same words, and because it restarts all
+blocks, the old sums are overwritten before they are used.
+
+5.2 History register file
+-------------------------
+
+The register file holds three windows, each of 4 streams times 4 samples of 16
+bits (768 bits in all). The windows take the roles of the channel being
+filtered, the channel being adapted and the next channel, and their roles
+rotate at each slot boundary. It has eight registered 16-bit read ports, one
+for each FIR lane and one for each gradient lane, a 64-bit write port from the
+input stage and a 192-bit write port from the overlap buffer. It stays one
+standard-cell module, and its worst setup slack per read port and its placed
+bounding box are reported from the signed-off database.
+
+6 Pipeline
+==========
+
+A vector passes three stages of one slot each, and one slot is 64 /
+``LANES`` = 16 cycles. The cycle-by-cycle schedule is given in the DORADO-2SB
+slice pipeline datasheet. This section gives the rules that the schedule
+keeps.
+
+The stages are as follows:
+
+- Load writes the new sample and the channel's three previous samples, read
+  from the overlap buffer, into the free window, and writes the updated
+  history back to the overlap buffer.
+- Filter forms the 64 complex products of the channel's FIR.
+- Adapt forms the 64 gradient terms, for a vector of the adapted group while
+  ``MODE.adapt`` is set.
+
+In slot cycle t = 4o + k, FIR lane s forms h[o][s][k] x_s[n-k], and gradient
+lane s forms e_o conj(x_s[n-k]). All multipliers and all read ports of the
+register file are therefore used in each cycle. This assignment of products to
+lanes and cycles is a space-time mapping of the filter's recurrence, in the
+manner of "Synthesis of a systolic architecture for the algebraic path
+problem". The gradient lanes lag the filter by a fixed offset below 13
+cycles, which is the arrival of the error. The gradient reads of a vector
+therefore start in its filter slot and end in its adapt slot.
+
+The use of each memory in one slot is listed below.
+
+=====================  ===============================================  ==================================================
+Memory                 Use in one slot                                  Free for
+=====================  ===============================================  ==================================================
+Tap bank s             8 FIR reads, on even cycles                      odd cycles (update engine, packets), all cycles
+                                                                        during the reset clear
+Accumulator bank s     16 reads and 16 writes for a grouped vector      update engine reads in a granted window
+Overlap buffer         1 read and 1 write                               the reset clear
+Register file          4 FIR and 4 gradient reads a cycle, 1 input
+                       write, 1 overlap write
+=====================  ===============================================  ==================================================
+
+The FIR lane registers each 48-bit tap word in the cycle after its even
+read. The two-tap select stands behind that register at the multiplier
+input, and the access on the following odd cycle cannot disturb the second
+tap. The distance from an accumulator read to its write is below 16 cycles,
+which keeps one address from being read and written in the same cycle.
+
+6.1 Tap update
+--------------
+
+When a grouped channel's block count reaches ``BLOCK``, its last vector
+writes its sums into the accumulator like any other vector. The update
+engine then reads the 16 words of that channel from each accumulator bank
+through the read port, reads the 8 old tap words from each tap bank in odd
+cycles, and writes the 8 new words in the odd cycles of the next slot. One
+update takes two slots.
+
+The engine's accumulator read window is 16 cycles long and starts at the
+same slot cycle as the gradient lanes' delayed reads. The window is granted
+in a slot only when the vector filtered in that slot is not a grouped,
+adapted vector, and an empty filter slot also grants it. The eight updates
+of a group whose blocks end together (after a write of ``GROUP``, ``BLOCK``
+or ``MODE``) fit into the 24 ungrouped slots of one round-robin rotation,
+before the group's next vectors arrive.
+
+A vector of a channel whose update is not yet written waits at the filter
+entry (the interlock), and so do the vectors behind it. The filter slot then
+stays empty, which grants the engine its window. The engine therefore
+cannot starve. A packet waits until all earlier vectors have left the
+pipeline and all updates are written (the drain). No further rule is needed. In
+particular, grouped vectors are not refused into the adapt stage while an
+update waits, because that would stall round-robin traffic at each block
+end (DORADO-2SB design review record, R13). Round-robin traffic over the 32
+channels never meets the interlock.
+
+6.2 Admission, credits and latency
+----------------------------------
+
+The scheduler raises ``in_ready`` at the slot phase that lets an accepted
+vector enter the filter without waiting, so the latency bound also holds at
+full rate. Output back-pressure is handled by credits. A vector enters the
+filter only with an output FIFO entry reserved, a packet read takes a credit
+from the same counter, and each credit returns when its word leaves the
+port. No stage stalls in mid-slot.
+
+The latency budget from an accepted input vector to its valid output is
+given below. The bound is 12 + 64 / ``LANES`` = 28 cycles, which leaves 2
+cycles of margin.
+
+================================  ======
+Step                              Cycles
+================================  ======
+Input register                    1
+Overlap read and window write     3
+Register-file read                1
+Products, one slot                16
+Multiplier stages                 2
+Accumulate                        1
+Cross-lane sum                    1
+Rounding and output register      1
+Total                             26
+================================  ======
+
+7 Clocking and reset
+====================
+
+There is one clock, ``clk``, and no asynchronous input. The block therefore
+has no clock-domain crossing. Clock gates are ``ICGx1`` cells behind
+``dorado_clock_gate``, with their test enable on ``scan_en``. The gated
+clock branches of the macros hang on the register tree about 40 ps early,
+so that their 50 ps hold needs few buffers. The clock tree is built with LVT
+cells and must meet sign-off's clock slew bar at the registers' clock pins.
+
+``rst_n`` is synchronous and active low, because the kit's scan flip-flop
+has only a QN output and no reset. It is registered at the port and again in
+each unit. The ``in_ready``, ``ref_ready`` and ``out_valid`` flip-flops are
+cleared straight from the port at the first edge that samples ``rst_n`` low.
+After reset the slice clears its four tap banks and the overlap buffer, one
+word in each cycle, in 256 cycles. The minimum reset length, the edge at
+which the ports reopen and the state after reset are given in section 6 of
+the interface datasheet.
+
+8 Modes and scan
+================
+
+The block has two timing modes, listed below.
+
+=========  ========  =============  ==============================  ===================================
+Mode       Period    ``scan_en``    Port delays                     Use
+=========  ========  =============  ==============================  ===================================
+``func``   1.0 ns    held at 0      section 12                      normal operation and capture
+``shift``  10 ns     free           4.0 ns on all ports             scan shift, times the scan-enable tree
+=========  ========  =============  ==============================  ===================================
+
+Full scan is inserted in 8 chains, balanced by flip-flop count and stitched
+in placement order. Capture uses the functional paths, which mode ``func``
+times. ``scan_en`` is left free in mode ``shift`` so that the scan-enable
+tree is timed there. A shift simulation through all 8 chains is one of the
+project's checks. The chain length is to be measured.
+
+The functional mode register ``MODE`` (adaptation on or off) changes no
+timing, and is described in section 3 of the interface datasheet.
+
+9 Corners and constraints
+=========================
+
+The corners and the checks made at each of them are listed below. Timing
+uses extracted parasitics at every corner.
+
+======  =======  ===========  ========================================
+Corner  Supply   Temperature  Checks
+======  =======  ===========  ========================================
+SS      0.63 V   100 C        setup and hold, both modes
+TT      0.70 V   25 C         power, static IR drop, clock slew
+FF      0.77 V   0 C          hold, both modes
+======  =======  ===========  ========================================
+
+On-chip variation is 5% early and late on cells and nets, and 10% on the
+macros, whose views are typical only. Clock uncertainty is 30 ps for setup
+and 8 ps for hold in both modes. LVT is the base flavour for flip-flops, the
+clock tree and logic, and SLVT is used only by timing repair, on at most 35%
+of the cells. Hold buffers must stay under 8% of the cell area.
+
+The input delay is 400 ps on the sample input, whose channelizer is adjacent,
+and 500 ps on the reference, whose generator is across the die. The output
+delay is 450 ps, because the combiner is one slice away. Each budget holds for
+both directions of its interface, and ``rst_n`` and the scan ports take 400 ps
+in mode ``func``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs load
+10 fF. Port budgets count from the mean clock arrival at the block's
+registers. The block is one flat level, so flat timing across a hierarchy does
+not apply to it.
+
+10 Floorplan
+============
+
+The outline is a rectangle of aspect ratio at most 1.5:1, wider from west to
+east. Utilization is the area of the standard cells of the scan-inserted
+netlist, tap cells included, over the core area less the macros and their
+2 um halos. It starts at 56%, for die cost, because the slice is placed 64
+times. The first synthesis sets the cell area and RTL freeze fixes the
+outline.
+
+10.1 Core area and outline
+--------------------------
+
+The core area is derived below from the first estimate of the cell area.
+The macros stand against the core edges (section 10.2), and only the parts
+of their halos inside the core are counted.
+
+======================================================  =============
+Item                                                    Area (um2)
+======================================================  =============
+Standard cells, first estimate                          6,000
+Cell region at 56% (6,000 / 0.56)                       10,714
+Macros (section 5)                                      5,489
+Halos of the 4 tap banks on the north edge              838
+Halos of the 4 accumulator banks on the south edge      636
+Halo of the overlap buffer in the south-west corner     164
+Core area                                               17,841
+======================================================  =============
+
+At the largest allowed aspect ratio this gives a core of about
+163.6 x 109.1 um (3,029 sites of 0.054 um by 404 rows of 0.27 um, ratio
+1.4995). A core of 164 x 109 um would exceed the ratio of 1.5. The die adds an equal margin on
+each side, which lowers the ratio further. The utilization that sign-off
+reports counts the macros as used area, and reads about 64% on the same
+outline ((6,000 + 5,489) / 17,841). The project's floorplan check reports both
+figures.
+
+10.2 Regions
+------------
+
+The data flow sets the regions, as sketched below. The sample and reference
+inputs enter on the west edge and the output leaves on the east edge.
+
+::
+
+  north       TB0> FIR0 FIR1 <TB1        TB2> FIR2 FIR3 <TB3
+  west  input config  UPD0 UPD1    HRF     UPD2 UPD3    reduce    east
+  in_*  ref_*  sched                                    output    out_*
+  south OVB>  AB0> GRD0 GRD1 <AB1        AB2> GRD2 GRD3 <AB3
+
+The tap banks (TB) stand on the north edge and the accumulator banks (AB) on
+the south edge, in mirrored pairs whose pins face the channel between the
+pair, where lanes s = 0, 1 and s = 2, 3 sit. The overlap buffer (OVB) stands
+in the south-west corner with its pins facing east, so the west edge above
+it stays free for the input stage. The register file (HRF) is at the center
+between the FIR and gradient lanes, the update slices sit between each
+pair's lanes, and the reduction and output stage sit toward the east edge.
+Macros are placed only in orientations R0 and MX (pins on the west edge) or
+MY and R180 (pins on the east edge).
+
+The first risk is the register file. Eight 16-bit read buses and the write
+paths converge on a compact module beside eight lanes, from a 56% start, so
+local congestion and long read wires there are watched in the placement
+runs.
+
+10.3 Layers and pins
+--------------------
+
+Signals route on M1 to M7, and the supply mesh uses M8 (horizontal) and M9
+(vertical), with via stacks down to the M1 and M2 rails and to the macros'
+M4 supply pins. There are no supply straps on M3 to M7. The pin sides are
+listed in section 2 of the DORADO-2SB slice integration notes.
+
+11 Power
+========
+
+The power estimate at the typical corner, for full-rate round-robin traffic
+with adaptation on, is built up below. The macros' Liberty charges 2.69 pJ
+for each enabled clock cycle of each clock pin (1.345 pJ on each edge) and
+129 uW of leakage per macro. Sign-off adds the specified SRAM power to that
+figure, and both are counted here.
+
+==============================================================  ==========
+Part                                                            Power (mW)
+==============================================================  ==========
+Logic and clock tree, first estimate                            10.0
+Specified SRAM power, 4 x 1.5 + 4 x 2.0 + 1.0                   15.0
+Tap bank clocks, enabled 51.6% (8 FIR reads a slot, updates)    5.55
+Accumulator bank clocks, read 26.6% and write 25.0%             5.55
+Overlap buffer clock, enabled 12.5%                             0.34
+Macro leakage, 9 x 0.129                                        1.16
+Total                                                           37.6
+==============================================================  ==========
+
+The duty figures assume ``BLOCK`` = 16, a grouped share of 8 of 32 channels,
+and a separate gate on each clock pin of the accumulator bank. The macros'
+address and data pins add a small share, and the logic figure is to be
+measured on the workload's activity. At 0.7 V the total is 53.7 mA on each
+rail.
+
+The static drop must stay within 3% of 0.7 V (21 mV) on each rail at the
+typical corner, with the specified SRAM power included. The chip feeds each
+rail on M9 at bump sites assumed on a 50 um grid, and those points are the
+drop analysis's sources. Over the outline of section 10.1 such a grid holds
+6 to 12 sites of each rail, depending on its offset. The mesh is sized for
+sign-off's power figure, and the drop is to be measured.
+
+12 Timing budgets
+=================
+
+The paths that set the clock at SS are listed below against the 1,000 ps
+period. Each figure is the time left for logic and wire after the setup
+uncertainty of 30 ps, the fixed delays named in the table and the kit's LVT
+scan flip-flop at SS (about 75 ps from clock to output, about 30 ps setup).
+The macros' access is 218 ps plus its 10% derate (240 ps), their setup is
+50 ps, and their clock arrives 40 ps early. The 5% derate on the clock
+paths, which depends on the tree, is not included.
+
+=================================================  =====================================  =========
+Path                                               Fixed delays                           Left (ps)
+=================================================  =====================================  =========
+Tap bank read into the lane's tap register         30 + 240 + 30 - 40                     740
+Register to tap bank address, data and enable      30 + 75 + 50 + 40                      805
+Accumulator read into the lane register            30 + 240 + 30 - 40                     740
+Accumulator add and write (select, 32-bit add)     30 + 75 + 50 + 40                      805
+Register-file read port to a lane (up to 80 um)    30 + 75 + 30                           865
+Each multiplier stage and the accumulate stage     30 + 75 + 30                           865
+Sample input pin to port register                  400 + 30 + 30                          540
+Reference input pin to port register               500 + 30 + 30                          440
+``out_ready`` pin to the output load enables       450 + 30 + 30                          490
+``rst_n`` pin to the handshake flip-flops          400 + 30 + 30                          540
+Output register to ``out_*`` pins                  450 + 30 + 75                          445
+``in_ready`` register to its pin                   400 + 30 + 75                          495
+``ref_ready`` register to its pin                  500 + 30 + 75                          395
+=================================================  =====================================  =========
+
+The port budgets leave 570 ps inside the slice on the sample input, 470 ps on
+the reference and 520 ps on the output interface, before the delays of the
+port registers.
+``out_ready`` drives the output register's load enable and the output FIFO's
+read side through a few gates. A path from ``out_ready`` to logic on the west
+side, such as the count of output credits at admission, must be registered
+first, because it would cross the die within 490 ps. ``rst_n`` enters on the
+south edge and reaches handshake flip-flops on the west and the east edge.
+
+In mode ``shift`` the period is 10 ns and the port delays are 4.0 ns, which
+leaves 5,970 ps for the scan-enable tree and the scan ports.
+
+Hold is closed at SS and FF with 8 ps of uncertainty and no input delay
+beyond the mean clock arrival. A path from a register into a macro needs at
+least 50 - 40 + 8 = 18 ps of data delay, which the clock-to-output delay of
+the flip-flop (about 35 ps at FF) largely covers.
+
+13 Sizing parameter
+===================
+
+``LANES`` is 4. Two lanes would take 32 cycles a vector and halve the
+slice's throughput, so 64 slices would no longer cover the chip's 3 GHz.
+Eight lanes would need eight read-modify-writes a cycle from four two-port
+accumulator banks and would leave the tap banks no free cycle for updates,
+so the nine macros of the specification bound the range at 4. If the first
+synthesis counts a number of cells far from 50,000, the planned size is
+corrected and the lane count stays.
+
+14 Targets
+==========
+
+The targets of the specification are listed below with the check that
+judges each of them. No figure has been measured yet.
+
+========================================  ==========================  ==============================  ==============
+Target                                    Limit                       Judged by                       Result
+========================================  ==========================  ==============================  ==============
+Setup, both modes, SS                     slack at least 0            sign-off timing                 to be measured
+Hold, both modes, SS and FF               slack at least 0            sign-off timing                 to be measured
+Port budgets                              section 12                  sign-off timing                 to be measured
+Cycles per vector                         at most 16                  workload run                    to be measured
+Latency                                   at most 28 cycles           workload run                    to be measured
+Starting utilization                      56%, as defined above       floorplan check                 to be measured
+Aspect ratio                              at most 1.5:1               floorplan check                 to be measured
+SLVT share                                at most 35% of cells        project script                  to be measured
+Hold buffers                              under 8% of cell area       project script                  to be measured
+Static IR drop                            3% of 0.7 V on each rail    sign-off IR drop check          to be measured
+Register file, worst setup slack          for each read port          project script                  to be measured
+Register file, placed bounding box        reported                    project script                  to be measured
+Scan shift                                8 chains                    scan shift simulation           to be measured
+Outline                                   fixed at RTL freeze         limits of the specification     not yet declared
+========================================  ==========================  ==============================  ==============
