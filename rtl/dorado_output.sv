@@ -1,0 +1,152 @@
+// ==========================================================================
+// dorado_output.sv
+// Output register, output FIFO and credit counter
+// ==========================================================================
+
+module dorado_output (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        rst_port_n,
+
+    // Output port
+    output logic        out_valid,
+    input  logic        out_ready,
+    output logic [95:0] out_data,
+    output logic [4:0]  out_chan,
+    output logic        out_pkt,
+
+    // Vector results
+    input  logic        result_valid,
+    input  logic [95:0] result_data,
+    input  logic [4:0]  result_chan,
+
+    // Read responses
+    input  logic        resp_valid,
+    input  logic [95:0] resp_data,
+    input  logic [4:0]  resp_chan,
+
+    // Credits
+    input  logic        take_credit,
+    output logic        credit_avail
+);
+
+    localparam int DEPTH   = 4;
+    localparam int CREDITS = DEPTH + 1;
+    localparam int WIDTH   = 102;
+
+    logic rst_q;
+
+    always_ff @(posedge clk) begin
+        rst_q <= rst_port_n;
+    end
+
+    // ======================================================================
+    // Incoming word
+    // ======================================================================
+
+    // Responses are produced only while the pipeline is empty, so the two never meet
+    logic             word_valid;
+    logic [WIDTH-1:0] word;
+
+    assign word_valid = result_valid || resp_valid;
+    assign word       = resp_valid ? {1'b1, resp_chan, resp_data} : {1'b0, result_chan, result_data};
+
+    // ======================================================================
+    // FIFO
+    // ======================================================================
+
+    logic             out_valid_q;
+    logic [WIDTH-1:0] fifo_q [DEPTH];
+    logic [1:0]       write_q;
+    logic [1:0]       read_q;
+    logic [2:0]       count_q;
+    logic             fifo_empty;
+    logic             load;
+    logic             push;
+    logic             pop;
+
+    // out_ready reaches the output register's load enable through this gate only
+    assign load       = !out_valid_q || out_ready;
+    assign fifo_empty = count_q == 3'd0;
+    assign pop        = load && !fifo_empty;
+    assign push       = word_valid && !(load && fifo_empty);
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            write_q <= 2'd0;
+            read_q  <= 2'd0;
+            count_q <= 3'd0;
+        end else begin
+            if (push) begin
+                write_q <= write_q + 2'd1;
+            end
+            if (pop) begin
+                read_q <= read_q + 2'd1;
+            end
+            count_q <= count_q + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // The free entry takes every word, so out_ready steers only the pointers.
+    // The entry is never live when a word arrives, because credits cover the
+    // FIFO and the output register together.
+    always_ff @(posedge clk) begin
+        if (word_valid) begin
+            fifo_q[write_q] <= word;
+        end
+    end
+
+    // ======================================================================
+    // Output register
+    // ======================================================================
+
+    logic [WIDTH-1:0] out_word_q;
+    logic             next_valid;
+    logic [WIDTH-1:0] next_word;
+
+    assign next_valid = !fifo_empty || word_valid;
+    assign next_word  = fifo_empty ? word : fifo_q[read_q];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !rst_q) begin
+            out_valid_q <= 1'b0;
+        end else if (load) begin
+            out_valid_q <= next_valid;
+        end
+    end
+
+    // The word is held while the port is idle, so it is never unknown after reset
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            out_word_q <= '0;
+        end else if (load && next_valid) begin
+            out_word_q <= next_word;
+        end
+    end
+
+    assign out_valid = out_valid_q;
+    assign out_pkt   = out_word_q[101];
+    assign out_chan  = out_word_q[100:96];
+    assign out_data  = out_word_q[95:0];
+
+    // ======================================================================
+    // Credits
+    // ======================================================================
+
+    // A credit is taken at admission and returned when its word leaves
+    logic [2:0] credit_q;
+    logic       credit_return;
+
+    assign credit_return = out_valid_q && out_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            credit_q <= 3'(CREDITS);
+        end else begin
+            credit_q <= credit_q + {2'd0, credit_return} - {2'd0, take_credit};
+        end
+    end
+
+    assign credit_avail = credit_q != 3'd0;
+
+endmodule
