@@ -1,0 +1,18 @@
+# ==========================================================================
+# tools.mk
+# Commands of the synthesis, layout, simulation and equivalence tools
+# ==========================================================================
+# The Makefile names steps only; the tool that runs each one is chosen here.
+
+# Synthesis: tools/synth.tcl FILE_LIST OUT_DIR
+SYNTH_RUN  = gatesyn tools/synth.tcl
+
+# Layout stages: Tcl scripts of OpenROAD commands
+PNR_RUN    = laypnr -exit
+
+# Pictures and the floorplan check: the open OpenROAD, reading DEF
+VIEW_RUN   = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+CHECK_RUN  = openroad -no_init -exit
+
+# Equivalence with the RTL: tools/equiv.tcl NETLIST STAGES_DIR OUT_DIR
+EQUIV_RUN  = tclsh tools/equiv.tcl
