@@ -192,7 +192,10 @@ outcome wherever two requests meet on one resource is given below.
        reference FIFO keeps its contents.
    * - A starved reference stream
      - While ``MODE.adapt`` is 1 and the reference FIFO is empty, the next
-       vector waits, and ``in_ready`` stays 0. Nothing is lost.
+       word waits, and ``in_ready`` stays 0. Nothing is lost. Because the
+       grant is given before the word is seen, a packet waits too, so a
+       generator must keep supplying references until a ``MODE`` write has
+       switched adaptation off.
    * - Output back-pressure
      - A vector enters the filter only with an output FIFO entry reserved, and
        a read takes an entry too, so no word is lost or duplicated.

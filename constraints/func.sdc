@@ -1,0 +1,48 @@
+# ==========================================================================
+# func.sdc
+# Mode func: clk at 1.0 GHz, scan held off
+# ==========================================================================
+# Times in ps and capacitances in fF, as the ASAP7 Liberty gives them.
+
+# ==========================================================================
+# Clock
+# ==========================================================================
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# Scan shift is not used in this mode, so the enable is tied low here and the
+# scan-input paths are timed in mode shift.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# ==========================================================================
+# Interfaces
+# ==========================================================================
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Sample input (west)
+set_input_delay  {*}$outside -max 400 [get_ports {in_valid in_data[*] in_chan[*] in_pkt}]
+set_input_delay  {*}$outside -min 0   [get_ports {in_valid in_data[*] in_chan[*] in_pkt}]
+set_output_delay {*}$outside -max 400 [get_ports in_ready]
+set_output_delay {*}$outside -min 0   [get_ports in_ready]
+
+# Reference (west)
+set_input_delay  {*}$outside -max 500 [get_ports {ref_valid ref_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {ref_valid ref_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports ref_ready]
+set_output_delay {*}$outside -min 0   [get_ports ref_ready]
+
+# Output (east)
+set_input_delay  {*}$outside -max 450 [get_ports out_ready]
+set_input_delay  {*}$outside -min 0   [get_ports out_ready]
+set_output_delay {*}$outside -max 450 [get_ports {out_valid out_data[*] out_chan[*] out_pkt}]
+set_output_delay {*}$outside -min 0   [get_ports {out_valid out_data[*] out_chan[*] out_pkt}]
+
+# Reset and scan (south)
+set_input_delay  {*}$outside -max 400 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

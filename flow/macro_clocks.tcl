@@ -1,0 +1,92 @@
+# ==========================================================================
+# macro_clocks.tcl
+# Early clock branch of the macros' clock gates
+# ==========================================================================
+# The macros' gates take their clock from a branch of their own that splits
+# from the register tree at its root: one buffer beside the root buffer and
+# one for each macro edge, so that each macro clock pin leads the registers'
+# mean arrival and the macros' 50 ps hold needs few buffers. Each gate drives
+# 25 fF of macro clock pin, and is sized up for it.
+
+proc late_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
+    if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    error "macro_clocks: no rising arrival at $pin"
+}
+
+proc add_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set die   [$block getDieArea]
+
+# Branch root beside the register tree's root buffer, on the clock port's net
+set port_net [[$block findBTerm clk] getNet]
+set tree_root ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set tree_root [$iterm getInst] }
+}
+lassign [$tree_root getLocation] root_x root_y
+set branch_net [add_buffer macro_clock_root $macro_branch_root $port_net $root_x $root_y]
+
+# One buffer for each macro edge, amid its macros' gates
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach edge {north south} {
+    set members {}
+    set sum_x 0
+    set sum_y 0
+    foreach gate $macro_gates {
+        lassign [$gate getLocation] x y
+        if {($y > $middle) == ($edge eq "north")} {
+            lappend members $gate
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {![llength $members]} continue
+    set edge_net [add_buffer macro_clock_$edge $macro_branch_edge $branch_net \
+        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach gate $members {
+        $gate swapMaster [$db findMaster $macro_gate_cell]
+        [$gate findITerm CLK] connect $edge_net
+    }
+}
+global_connect
+estimate_parasitics -placement
+
+# Registers' mean arrival, from every eighth scan flip-flop
+set sum 0.0
+set count 0
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[incr index] % 8} continue
+    set sum [expr {$sum + [late_arrival "[$inst getName]/CLK"]}]
+    incr count
+}
+set register_mean [expr {$sum / $count}]
+
+set channel [open $out_dir/reports/macro_clocks.txt w]
+puts $channel [format "registers' mean clock arrival %.1f ps at SS; aim %.1f ps ahead" $register_mean $macro_clock_lead]
+foreach gate $macro_gates {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set macro_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            puts $channel [format "%-48s %6.1f ps, %5.1f ps ahead" $macro_pin [late_arrival $macro_pin] \
+                [expr {$register_mean - [late_arrival $macro_pin]}]]
+        }
+    }
+}
+close $channel

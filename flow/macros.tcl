@@ -1,0 +1,73 @@
+# ==========================================================================
+# macros.tcl
+# Macro placement from the data flow of the lanes
+# ==========================================================================
+# Macros by master, each in lane order by the lane index in its instance name
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set lane 0
+        regexp {u_(?:fir|grad)\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        lappend found [list $lane $inst]
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# The lower-left corner goes on the M4 pin pitch in y, so that every macro
+# pin meets a track; x stays as given, since back-to-back banks must abut.
+proc place_on_grid {inst x y orient} {
+    set track_step 0.048
+    set y [expr {round($y / $track_step) * $track_step}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+set tap_banks [macros_of fakeram_256x64]
+set acc_banks [macros_of fakeregfile_128x64]
+set overlap   [macros_of fakeram7_64x256]
+if {[llength $tap_banks] != 4 || [llength $acc_banks] != 4 || [llength $overlap] != 1} {
+    error "macros: expected 4 tap banks, 4 accumulator banks and 1 overlap buffer,\
+           found [llength $tap_banks], [llength $acc_banks] and [llength $overlap]"
+}
+lassign [macro_size [lindex $tap_banks 0]] tap_width tap_height
+lassign [macro_size [lindex $acc_banks 0]] acc_width acc_height
+
+set core_west  $core_margin
+set core_south $core_margin
+set core_north [expr {$core_margin + $core_height}]
+
+# Tap banks, north edge: west bank of a pair faces east, east bank faces west
+set tap_top    [expr {$core_north - $tap_height}]
+set bank_west  [expr {$core_west + $tap_bank_west}]
+set tap_x [list \
+    $bank_west \
+    [expr {$bank_west + $tap_width + $channel_width}] \
+    [expr {$bank_west + 2 * $tap_width + $channel_width}] \
+    [expr {$bank_west + 3 * $tap_width + 2 * $channel_width}]]
+set orient_of_lane [list $orient_pins_east $orient_pins_west $orient_pins_east $orient_pins_west]
+foreach inst $tap_banks x $tap_x orient $orient_of_lane {
+    place_on_grid $inst $x [expr {floor($tap_top / 0.048) * 0.048}] $orient
+}
+
+# Accumulator banks, south edge: outer banks flush with the channel, inner
+# banks back to back under the inner tap banks
+set middle [lindex $tap_x 2]
+set acc_x [list \
+    [expr {[lindex $tap_x 0] + $tap_width - $acc_width}] \
+    [expr {$middle - $acc_width}] \
+    $middle \
+    [lindex $tap_x 3]]
+foreach inst $acc_banks x $acc_x orient $orient_of_lane {
+    place_on_grid $inst $x [expr {ceil($core_south / 0.048) * 0.048}] $orient
+}
+
+# Overlap buffer, south-west corner
+place_on_grid [lindex $overlap 0] $core_west [expr {ceil($core_south / 0.048) * 0.048}] $orient_pins_east

@@ -1,0 +1,64 @@
+# ==========================================================================
+# place.tcl
+# Global placement, scan stitching and placement repair
+# ==========================================================================
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir checks.tcl]
+
+set in_dir  $::env(IN_DIR)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir/reports
+
+read_db $in_dir/dorado.odb
+read_constraints $::env(SDC_FILE) $out_dir/reports/constraints.log
+set_dont_use $dont_use_cells
+
+# ==========================================================================
+# Global placement
+# ==========================================================================
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir pins.tcl]
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+estimate_parasitics -placement
+
+# The func constraints hold scan_en at 0, and repair leaves a constant net
+# unbuffered, so the case is lifted while the enable tree is built.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Checks and reports
+# ==========================================================================
+check_legal $out_dir/reports/placement_faults.txt
+check_macros
+check_supply
+check_constraints $out_dir/reports/check_setup.txt
+
+report_timing_summary $out_dir/reports
+
+write_db      $out_dir/dorado.odb
+write_def     $out_dir/dorado.def
+write_verilog $out_dir/dorado.v
+write_verilog -remove_cells [list $tap_master] $out_dir/dorado.equiv.v
+
+# ==========================================================================
+# Congestion estimate
+# ==========================================================================
+# A trial global route for the congestion map only; the saved placement
+# above stays unrouted.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt

@@ -1,0 +1,89 @@
+# ==========================================================================
+# settings.tcl
+# Frozen floorplan figures and settings by stage
+# ==========================================================================
+# Lengths in um. The outline comes from outline.tcl on the scan-inserted
+# netlist and is frozen here as numbers.
+
+# ==========================================================================
+# Run
+# ==========================================================================
+set thread_count      8
+set platform_dir      $::env(FLOW_HOME)/platforms/asap7
+set site_name         asap7sc7p5t
+set tap_master        TAPCELL_ASAP7_75t_L
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+set utilization_plan  56.0
+set aspect_limit      1.5
+set core_width        153.144
+set core_height       102.330
+set core_margin       1.08
+set macro_halo        2.0
+
+# Macro columns, from the west edge of the core: tap bank pair p stands on
+# the north edge either side of channel p, pins facing it, and the inner
+# banks of the two pairs stand back to back. The accumulator banks stand on
+# the south edge under the same channels, the inner two back to back. The
+# overlap buffer takes the south-west corner, pins facing east.
+set tap_bank_west     43.200
+set channel_width     14.364
+set orient_pins_east  MY
+set orient_pins_west  R0
+
+# Pin edges, matched by port name
+set pins_west         {in_* ref_*}
+set pins_east         {out_*}
+set pins_south        {clk rst_n scan_*}
+set pin_layer_hor     M4
+set pin_layer_ver     M5
+
+# ==========================================================================
+# Taps and supply
+# ==========================================================================
+set tap_distance      25.0
+set rail_width        0.018
+set strap_m9_width    0.800
+set strap_m9_pitch    5.400
+set strap_m9_offset   1.350
+set strap_m8_width    0.360
+set strap_m8_pitch    11.340
+set strap_m8_offset   2.700
+set strap_m8_step     5.670
+set cut_pitch_upper   0.114
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set supply_layers     {M8 M9}
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+set scan_chains       8
+set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+set place_density     0.65
+set setup_margin      0
+set dont_use_cells    {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit  60
+set clock_wire_layer  M5
+set macro_clock_lead  40
+set macro_branch_root BUFx16f_ASAP7_75t_L
+set macro_branch_edge BUFx16f_ASAP7_75t_L
+set macro_gate_cell   ICGx8DC_ASAP7_75t_L
+set hold_margin       5
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
