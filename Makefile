@@ -22,7 +22,7 @@ FLOORPLAN := $(BUILD)/floorplan/dorado.odb
 PLACED    := $(BUILD)/place/dorado.odb
 CLOCKED   := $(BUILD)/cts/dorado.odb
 
-.PHONY: all synth outline floorplan place ci-flow equiv early picture check-floorplan check-floorplan-bad \
+.PHONY: all synth outline floorplan place ci-flow equiv early picture check-floorplan check-floorplan-bad function \
         check-flow-bad \
         cts route gds signoff ci clean
 
@@ -119,7 +119,11 @@ check-flow-bad: $(SYNTH_NET)
 	    else echo "pass $$settings: $$(grep -m1 '^Error' $$out/floorplan.log)"; fi; \
 	done
 
-ci: ci-flow equiv early check-floorplan
+# Function checks of the RTL and bench: lock, design, bench, coverage, mutants
+function:
+	signoff run signoff/dorado.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+ci: function ci-flow equiv early check-floorplan check-floorplan-bad
 
 signoff:
 	@echo "make signoff: not built yet, the layout ends at the clock tree"; exit 1
