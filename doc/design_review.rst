@@ -48,7 +48,7 @@ testbench.
        two-tap select stands behind that register.
      - ``tap_select`` (adaptation off, a distinct non-zero value in each
        tap), ``workload`` (updates on the odd cycles)
-     - not yet run
+     - passes on RTL
    * - R2
      - After a write of ``GROUP``, ``BLOCK`` or ``MODE`` the eight blocks of
        the group end in eight consecutive slots, but each update needs the
@@ -63,7 +63,7 @@ testbench.
      - ``workload`` (a ``GROUP`` write, ``BLOCK`` = 16, round robin, 16
        cycles per vector held, bit-exact), ``interlock`` (grouped channels
        only)
-     - not yet run
+     - passes on RTL
    * - R3
      - The kit's simulation models of the three macros cannot reproduce the
        reference model, because the tap bank's model ORs writes, the
@@ -75,7 +75,7 @@ testbench.
        tied to all ones.
      - all testbench runs on RTL, and sign-off's netlist simulations from
        random memory contents
-     - not yet run
+     - passes on RTL; netlist runs on the synthesized netlist only
    * - R4
      - Choosing the lane count whose cell count lies closest to 50,000 could
        choose two lanes, at 32 cycles a vector and 42 cycles of latency,
@@ -87,7 +87,7 @@ testbench.
      - ``workload`` (cycles per vector and latency against the
        specification's goals), cell count of the first synthesis in the run
        table
-     - not yet run
+     - passes (16 and 26 cycles); cell count in the run table
    * - R5
      - ``rst_n`` reached the handshake flip-flops two edges late. A
        vector could be accepted and an output delivered after reset had been
@@ -100,7 +100,7 @@ testbench.
      - ``reset_mid`` (no transfer after that edge, an access in the first
        cycle after reopening), ``reset_min`` (minimum length from a random
        start state)
-     - not yet run
+     - passes on RTL
    * - R6
      - Packet reads took no output credit, so with ``out_ready`` low the
        stream V1 V2 R1 R2 V3 lost or overwrote a word.
@@ -108,7 +108,7 @@ testbench.
      - A read takes a credit from the same counter as the vectors, and the
        credit returns when its word leaves the port.
      - ``packets`` (``out_ready`` held low across reads between vectors)
-     - not yet run
+     - passes on RTL
    * - R7
      - A registered copy of ``out_ready`` completed a transfer one cycle
        late, and words were duplicated or dropped.
@@ -117,7 +117,7 @@ testbench.
        logic. Data and valid stay registered.
      - ``stalls`` (random ``out_ready``, each word once and in order),
        port budgets in the sign-off run
-     - not yet run
+     - passes on RTL; port budgets not yet signed off
    * - R8
      - The tap bank clear used only odd cycles and needed 512 cycles, but the
        ports reopened after 256, so channels 16 to 31 kept their old taps.
@@ -127,7 +127,7 @@ testbench.
        datasheet.
      - ``reset_min`` (first vector after reopening for channel 31), sign-off's
        netlist simulations from random start states
-     - not yet run
+     - passes on RTL
    * - R9
      - The 56% utilization held only as the earlier figure counted it. The
        halos, and the pockets beside an overlap buffer at mid height, left
@@ -139,7 +139,7 @@ testbench.
        sign-off's.
      - floorplan check in CI, placement run (congestion map and layout
        picture)
-     - not yet run
+     - floorplan check passes in CI; placement run 2 recorded
    * - R10
      - With free-running macro clocks the macros' Liberty gives 36 mW, and
        sign-off adds the specified 15 mW on top. The drop analysis would
@@ -160,7 +160,7 @@ testbench.
        Mode ``func`` holds it at 0.
      - sign-off run (timing in mode ``shift``), scan shift simulation
        through all 8 chains
-     - not yet run
+     - clock-tree stage times mode shift; sign-off and scan shift not yet run
    * - R12
      - Mixed traffic of vectors a (grouped, last of its block), u
        (ungrouped) and b (grouped) in slots j, j + 1 and j + 2. The engine's
@@ -174,7 +174,7 @@ testbench.
        not a grouped, adapted vector. In the case above the window opens in
        slot j + 1 and closes before the reads of b begin.
      - ``mixed_group``
-     - not yet run
+     - passes on RTL
    * - R13
      - A rule that refused grouped vectors into the adapt stage while an
        update waited for the read port stalled round-robin traffic at each
@@ -186,7 +186,7 @@ testbench.
        filter slot empty.
      - ``workload`` (16 cycles per vector across block ends),
        ``block_sizes``, ``interlock``
-     - not yet run
+     - passes on RTL
    * - R14
      - The pairing of buffered references after adaptation is switched off
        and on again was undefined, so the model and the testbench could not
@@ -196,14 +196,14 @@ testbench.
        the n-th reference accepted since reset pairs with the n-th vector
        admitted with adaptation on (section 4 of the interface datasheet).
      - ``adapt_toggle``
-     - not yet run
+     - passes on RTL
 
 3 Status
 ========
 
-None of the covering runs has been run yet. Each finding stays open until
-its run passes. The testbench runs named above are ``workload``,
-``stalls``, ``packets``, ``interlock``, ``block_sizes``, ``saturation``,
-``tap_select``, ``mixed_group``, ``adapt_toggle``, ``reset_mid`` and
-``reset_min``. The layout findings (R9 to R11) are covered by the placement
-run and the sign-off run, neither of which has been run.
+The testbench runs named above pass on the RTL, in the simulator and in
+sign-off's bench check, at commit d71ec5b and later. Sign-off's netlist
+simulations have been run on the synthesized netlist only, because no routed
+netlist exists yet. The layout findings are open where the status says so:
+the sign-off run (power, drop, timing in both modes on extracted
+parasitics) and the scan shift simulation have not been run.

@@ -247,3 +247,31 @@ edges after the next accepted word.
 drive it. ``scan_en`` and ``scan_in`` are held at 0 in every run.
 ``out_data``, ``out_chan`` and ``out_pkt`` are not judged while
 ``out_valid`` is 0, beyond staying constant between edges.
+
+7 Mutants
+=========
+
+Sign-off's default draw of mutants is caught above both bars. One mutant of
+that draw survives, in the update engine: the upper bound of the tap-read
+window (``read_count_q <= 24`` in ``tap_read_cycle``) stuck at 1. It adds
+tap reads at counts 26, 28 and 30 of the engine's sequence. Each of those
+cycles is already a write cycle of the same engine (``tap_write_cycle`` is 1
+at write counts 0, 2 and 4), and the lane turns a read and a write of one
+cycle into a write alone, while the old-tap register ignores read data after
+count 25. No port can therefore see the mutant, and no test can catch it.
+This follows from reading the RTL of the update engine and the FIR lane's
+tap port; no formal proof of it was run.
+
+Other draws (seeds 1 to 5) caught 27 to 29 of 30 and 17 to 20 of 20. Their
+survivors are listed below and have no catching test yet.
+
+========================================  ==============================================
+Mutant                                    Status
+========================================  ==============================================
+``u_in.hold_valid_q`` reset value         open
+``u_fir[1]`` reset register stuck off     open
+overlap clear address bit 7               open
+``acc_wen_q`` stuck at 1                  open
+``u_sched.load_adapted_q`` inverted       open
+``u_red`` phase 3 condition               open
+========================================  ==============================================
