@@ -139,3 +139,5 @@ doc/images/dorado_placed.png: $(PLACED) flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/equiv $(BUILD)/flow_bad
+
+-include scripts/checks.mk

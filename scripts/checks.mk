@@ -1,0 +1,151 @@
+# ==========================================================================
+# checks.mk
+# The project's own checks of the final layout
+# ==========================================================================
+# Each check prints one result line (pass or FAIL, its name and its figure)
+# and stops make on a miss. Each has a twin that feeds it a bad input or a
+# bad limit and passes only when the check rejects it.
+
+include tools/sim.mk
+
+# ==========================================================================
+# Inputs
+# ==========================================================================
+# The final layout once it exists, else the clock-tree stage: make checks
+# CHECK_STAGE=cts picks one by hand.
+CHECK_STAGE   ?= $(if $(wildcard $(BUILD)/final/dorado.def),final,cts)
+CHECK_DEF     := $(BUILD)/$(CHECK_STAGE)/dorado.def
+CHECK_NET     := $(BUILD)/$(CHECK_STAGE)/dorado.v
+CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)
+START_DEF     := $(BUILD)/floorplan/dorado.def
+SIGNOFF_DIR   := $(BUILD)/signoff/dorado
+SPEF_DIR      := $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_DIR)/parasitics)
+BENCH_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_DIR)/report.json $(BUILD)/signoff/function/report.json) \
+                             $(SIGNOFF_DIR)/report.json)
+MACRO_MODELS  := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+GATE_MODELS   := $(SIM_CELLS) $(MACRO_MODELS)
+RTL_MODELS    := macros/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+RESULT        := grep -E '^(pass|FAIL) '
+
+# $(call expect_pass,NAME,LOG): the run before it passed, and said so
+expect_pass = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
+    [ $$status -eq 0 ] && grep -q '^pass $(1):' $(2) && ! grep -q '^FAIL ' $(2)
+
+# $(call expect_failure,NAME,LOG,INPUT): the run before it failed, and said so
+expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
+    if [ $$status -ne 0 ] && grep -q '^FAIL $(1):' $(2); \
+    then echo "pass $(1)_bad: rejected $(3)"; \
+    else echo "FAIL $(1)_bad: accepted $(3)"; exit 1; fi
+
+.PHONY: checks checks-bad \
+        check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
+        check-bench-figures check-hrf-timing \
+        check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
+        check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad
+
+checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
+        check-bench-figures check-hrf-timing
+
+checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
+            check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad
+
+# ==========================================================================
+# Scan shift
+# ==========================================================================
+# The chains are traced in the netlist, then a pattern is shifted through
+# all eight at once in the simulator.
+$(CHECK_DIR)/scan/chains.f: $(CHECK_NET) scripts/scan_chains.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/scan
+	NETLIST=$(CHECK_NET) CHAINS_FILE=$@ $(CHECK_RUN) scripts/scan_chains.tcl \
+	    > $(CHECK_DIR)/scan/chains.log 2>&1 || { $(RESULT) $(CHECK_DIR)/scan/chains.log || tail -5 $(CHECK_DIR)/scan/chains.log; exit 1; }
+
+check-scan-shift: $(CHECK_DIR)/scan/chains.f $(GATE_MODELS) scripts/scan_shift_tb.sv
+	$(call SIM_RUN,$(GATE_MODELS) $(CHECK_NET) scripts/scan_shift_tb.sv,scan_shift_tb,$<) \
+	    > $(CHECK_DIR)/scan/shift.log 2>&1; $(call expect_pass,scan_shift,$(CHECK_DIR)/scan/shift.log)
+
+check-scan-shift-bad: $(CHECK_NET) $(GATE_MODELS) scripts/scan_shift_tb.sv
+	mkdir -p $(CHECK_DIR)/scan
+	$(call SIM_RUN,$(GATE_MODELS) $(CHECK_NET) scripts/scan_shift_tb.sv,scan_shift_tb,tests/cases/scan_chains_wrong.f) \
+	    > $(CHECK_DIR)/scan/shift_bad.log 2>&1; $(call expect_failure,scan_shift,$(CHECK_DIR)/scan/shift_bad.log,tests/cases/scan_chains_wrong.f)
+
+# ==========================================================================
+# Control outputs after reset
+# ==========================================================================
+check-reset-x: $(CHECK_NET) $(GATE_MODELS) $(RTL) $(RTL_MODELS) scripts/reset_x_tb.sv
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call SIM_RUN,$(RTL_MODELS) $(RTL) scripts/reset_x_tb.sv,reset_x_tb,,+view=rtl) \
+	    > $(CHECK_DIR)/reset_x/rtl.log 2>&1; $(call expect_pass,reset_x,$(CHECK_DIR)/reset_x/rtl.log)
+	$(call SIM_RUN,$(GATE_MODELS) $(CHECK_NET) scripts/reset_x_tb.sv,reset_x_tb,,+view=$(CHECK_STAGE)_netlist) \
+	    > $(CHECK_DIR)/reset_x/netlist.log 2>&1; $(call expect_pass,reset_x,$(CHECK_DIR)/reset_x/netlist.log)
+
+check-reset-x-bad: $(RTL) $(RTL_MODELS) scripts/reset_x_tb.sv
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call SIM_RUN,$(RTL_MODELS) $(RTL) scripts/reset_x_tb.sv,reset_x_tb,tests/cases/reset_x_no_reset.f,+view=rtl) \
+	    > $(CHECK_DIR)/reset_x/rtl_bad.log 2>&1; $(call expect_failure,reset_x,$(CHECK_DIR)/reset_x/rtl_bad.log,tests/cases/reset_x_no_reset.f)
+
+# ==========================================================================
+# Utilization
+# ==========================================================================
+check-utilization: $(START_DEF) $(CHECK_DEF) scripts/check_utilization.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/utilization
+	START_DEF=$(START_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_utilization.tcl \
+	    > $(CHECK_DIR)/utilization/check.log 2>&1; $(call expect_pass,utilization,$(CHECK_DIR)/utilization/check.log)
+
+check-utilization-bad: $(START_DEF) $(CHECK_DEF) scripts/check_utilization.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/utilization
+	TARGET=45 START_DEF=$(START_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_utilization.tcl \
+	    > $(CHECK_DIR)/utilization/bad.log 2>&1; $(call expect_failure,utilization,$(CHECK_DIR)/utilization/bad.log,a target of 45%)
+
+# ==========================================================================
+# SLVT share
+# ==========================================================================
+check-vt-mix: $(CHECK_NET) scripts/check_vt_mix.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/vt_mix
+	NETLIST=$(CHECK_NET) $(CHECK_RUN) scripts/check_vt_mix.tcl \
+	    > $(CHECK_DIR)/vt_mix/check.log 2>&1; $(call expect_pass,vt_mix,$(CHECK_DIR)/vt_mix/check.log)
+
+check-vt-mix-bad: scripts/check_vt_mix.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/vt_mix
+	NETLIST=tests/cases/vt_mix_slvt_heavy.v $(CHECK_RUN) scripts/check_vt_mix.tcl \
+	    > $(CHECK_DIR)/vt_mix/bad.log 2>&1; $(call expect_failure,vt_mix,$(CHECK_DIR)/vt_mix/bad.log,tests/cases/vt_mix_slvt_heavy.v)
+
+# ==========================================================================
+# Hold buffers
+# ==========================================================================
+check-hold-buffers: $(CHECK_DEF) scripts/check_hold_buffers.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/hold_buffers
+	DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_hold_buffers.tcl \
+	    > $(CHECK_DIR)/hold_buffers/check.log 2>&1; $(call expect_pass,hold_buffers,$(CHECK_DIR)/hold_buffers/check.log)
+
+check-hold-buffers-bad: scripts/check_hold_buffers.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/hold_buffers
+	DEF_FILE=tests/cases/hold_buffers_heavy.def $(CHECK_RUN) scripts/check_hold_buffers.tcl \
+	    > $(CHECK_DIR)/hold_buffers/bad.log 2>&1; $(call expect_failure,hold_buffers,$(CHECK_DIR)/hold_buffers/bad.log,tests/cases/hold_buffers_heavy.def)
+
+# ==========================================================================
+# Throughput and latency
+# ==========================================================================
+check-bench-figures: scripts/check_bench_figures.tcl
+	mkdir -p $(CHECK_DIR)/bench_figures
+	REPORT=$(BENCH_REPORT) $(CHECK_RUN) scripts/check_bench_figures.tcl \
+	    > $(CHECK_DIR)/bench_figures/check.log 2>&1; $(call expect_pass,bench_figures,$(CHECK_DIR)/bench_figures/check.log)
+
+check-bench-figures-bad: scripts/check_bench_figures.tcl
+	mkdir -p $(CHECK_DIR)/bench_figures
+	for report in tests/cases/bench_report_slow.json tests/cases/bench_report_no_latency.json; do \
+	    REPORT=$$report $(CHECK_RUN) scripts/check_bench_figures.tcl > $(CHECK_DIR)/bench_figures/bad.log 2>&1; \
+	    $(call expect_failure,bench_figures,$(CHECK_DIR)/bench_figures/bad.log,$$report); \
+	done
+
+# ==========================================================================
+# Register file timing and box
+# ==========================================================================
+check-hrf-timing: $(CHECK_DEF) constraints/func.sdc scripts/check_hrf_timing.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/hrf_timing
+	DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
+	    > $(CHECK_DIR)/hrf_timing/check.log 2>&1; $(call expect_pass,hrf_timing,$(CHECK_DIR)/hrf_timing/check.log)
+
+check-hrf-timing-bad: $(CHECK_DEF) constraints/func.sdc scripts/check_hrf_timing.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/hrf_timing
+	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
+	    > $(CHECK_DIR)/hrf_timing/bad.log 2>&1; $(call expect_failure,hrf_timing,$(CHECK_DIR)/hrf_timing/bad.log,a least slack of 1000 ps)
