@@ -91,13 +91,15 @@ Starved references           no word is accepted while ``MODE.adapt`` is 1 and  
                              every accepted reference has been paired
 Unknown values               ``in_ready``, ``ref_ready`` and ``out_valid`` are     1
                              never unknown after reset
-Rate and latency             in ``workload``, each vector after the second is      7
-                             accepted 16 edges after the one before, and no
-                             latency exceeds 28 cycles
+Rate and latency             in ``workload``, each vector after the second of      7
+                             each stream is accepted 16 edges after the one
+                             before, and no latency exceeds 28 cycles
 Watchdogs                    a run fails past its edge limit, or after 4,000       none
                              edges without a transfer while work is pending
 Run goals                    a run fails if it did not reach the events it was     none
-                             written for (block ends, saturation)
+                             written for (block ends, saturation, triples in
+                             consecutive slots, references carried across a
+                             ``MODE`` write)
 ===========================  ====================================================  ==================
 
 A run ends with ``BENCH PASS`` after every expected word has arrived and 64
@@ -124,11 +126,13 @@ default seed applies.
      - Checks
    * - ``workload``
      - ``+test=workload``
-     - Taps on the diagonal of every channel, ``STEP`` 11, a ``GROUP``
-       write, ``BLOCK`` 16 and ``MODE.adapt`` 1, then 20 round-robin
+     - Taps on the diagonal of every channel, ``STEP`` 11, ``BLOCK`` 16,
+       ``MODE.adapt`` 1 and last a ``GROUP`` write, then 20 round-robin
        rotations over the 32 channels at full rate (640 vectors, about
        13,000 cycles). The group's eight blocks end together. Prints the
-       figures of section 5.
+       figures of section 5. Then a ``GROUP`` write to another group in
+       the stream and 17 more rotations, across which the new group's
+       eight blocks end together, with the same rate and latency checks.
      - section 7, R2, R4, R13
    * - ``stalls``
      - ``+test=stalls``
@@ -176,15 +180,24 @@ default seed applies.
      - section 2, R1
    * - ``mixed_group``
      - ``+test=mixed_group``
-     - Staggered block counts, then the pattern a (grouped, at its block
-       end), u (ungrouped), b (grouped) 160 times, with output stalls in
-       the last part.
+     - Staggered block counts, then the pattern a (the grouped channel
+       with the highest count), u (ungrouped), b (grouped) 160 times, with
+       output stalls in the last part. Then, at full rate, channels 0 to 6
+       of the group are brought to the last vector of their blocks and the
+       triple a (last of its block), u, b is sent seven times, with b
+       first channel 7 and then the channel whose block ended in the
+       triple before. Each triple vector must be accepted 16 edges after
+       the one before and each triple must end one block.
      - section 5 (block end against the next vector), R12
    * - ``adapt_toggle``
      - ``+test=adapt_toggle``
-     - ``MODE.adapt`` switched off and on six times with references
-       buffered, a ``MODE`` rewrite in mid-block, and a starved reference
-       stream for 200 cycles with vectors waiting.
+     - ``MODE.adapt`` switched off and on six times with references held
+       in the FIFO across both writes. The vectors that take the carried
+       references open a block of one channel that ends, and four of its
+       taps are read back, so each pairing reaches the taps. A ``MODE``
+       rewrite in mid-block, and in odd passes a starved reference stream
+       for 200 cycles behind the carried words. The run fails unless every
+       switch back on carried at least one reference.
      - sections 4 and 5 (adaptation switched, starved reference stream),
        R14
    * - ``reset_mid``
@@ -206,12 +219,28 @@ default seed applies.
        read's execution.
      - section 6, R5, R8
 
+The directed cases below are parts of the runs above.
+
+================  ================================================================
+Run               Case
+================  ================================================================
+``mixed_group``   a grouped vector a (last of its block), an ungrouped u and a
+                  grouped b in consecutive slots, repeated at full rate, so that
+                  the update engine's window meets the gradient lanes' reads
+``workload``      round robin at exactly 16 cycles a vector across the eight
+                  block ends that follow a ``GROUP`` write
+``adapt_toggle``  references held in the FIFO across a ``MODE`` write that
+                  switches adaptation off and one that switches it on, the n-th
+                  reference pairing with the n-th adapted vector
+================  ================================================================
+
 5 Figures
 =========
 
 The ``workload`` run prints the figures below as ``FIGURE NAME VALUE``
-lines. Its steady state starts with vector 32, after the first rotation,
-and includes the eight block ends of the group.
+lines. Its steady state starts with vector 32 of the first stream, after
+the first rotation, and includes the eight block ends of the group. The
+stream after the second ``GROUP`` write does not enter the figures.
 
 =======================  ==============================================================
 Figure                   Definition
@@ -251,27 +280,150 @@ drive it. ``scan_en`` and ``scan_in`` are held at 0 in every run.
 7 Mutants
 =========
 
-Sign-off's default draw of mutants is caught above both bars. One mutant of
-that draw survives, in the update engine: the upper bound of the tap-read
-window (``read_count_q <= 24`` in ``tap_read_cycle``) stuck at 1. It adds
-tap reads at counts 26, 28 and 30 of the engine's sequence. Each of those
-cycles is already a write cycle of the same engine (``tap_write_cycle`` is 1
-at write counts 0, 2 and 4), and the lane turns a read and a write of one
-cycle into a write alone, while the old-tap register ignores read data after
-count 25. No port can therefore see the mutant, and no test can catch it.
-This follows from reading the RTL of the update engine and the FIR lane's
-tap port; no formal proof of it was run.
+Sign-off draws 30 mutants over all modules and 20 in control logic. Its
+mutant runs start the slice with every register and memory word at all
+ones, and the bench lets that state run for 8 to 32 cycles of random inputs
+before its first reset. The bench cannot choose another start state, since
+it sets and reads nothing inside the slice. Random start states are left to
+sign-off's netlist simulations and to the simulator's random two-state start,
+in which every run passes.
 
-Other draws (seeds 1 to 5) caught 27 to 29 of 30 and 17 to 20 of 20. Their
-survivors are listed below and have no catching test yet.
+The caught counts of the default draw and of the draws of seeds 1 to 5 on
+the present RTL and testbench are listed below.
 
-========================================  ==============================================
-Mutant                                    Status
-========================================  ==============================================
-``u_in.hold_valid_q`` reset value         open
-``u_fir[1]`` reset register stuck off     open
-overlap clear address bit 7               open
-``acc_wen_q`` stuck at 1                  open
-``u_sched.load_adapted_q`` inverted       open
-``u_red`` phase 3 condition               open
-========================================  ==============================================
+=========  ===================  ===================
+Draw       All modules          Control logic
+=========  ===================  ===================
+default    30 of 30             19 of 20
+seed 1     27 of 30             19 of 20
+seed 2     27 of 30             20 of 20
+seed 3     28 of 30             19 of 20
+seed 4     29 of 30             17 of 20
+seed 5     29 of 30             17 of 20
+=========  ===================  ===================
+
+Each survivor was read against the RTL and then simulated in lockstep with
+the unmutated slice, outside the testbench, on sign-off's mutated RTL. Both
+copies took the same port inputs, and every output bit was compared in
+every cycle, valid or not. Each survivor had 16 runs of 300,000 cycles,
+half from random register and memory contents and half from all ones, with
+constrained random vectors, packets, references and output stalls,
+adaptation on for most cycles, resets of 4 to 43 edges at random times, and
+about 9,500 tap updates in all. A single such run of 150,000 cycles flags
+every mutant of these draws that the testbench catches except one, a reset
+condition of ``ref_ready`` that the reset timing of ``reset_mid`` reaches.
+No survivor showed a difference at any port after the first reset. No
+formal proof was run. The survivors and the reason that no port can show
+each are listed below.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Draw
+     - Mutant
+     - Reason
+   * - default
+     - ``read_count_q <= 24`` in ``tap_read_cycle`` of the update engine
+       stuck at 1
+     - Adds tap reads at counts 26, 28 and 30, each of which is a write
+       cycle of the same engine (write counts 0, 2 and 4). The lane makes a
+       read and a write of one cycle a write alone, and the stale read word
+       reaches the engine from count 29 on, after its last use at count 28.
+   * - seed 1
+     - overlap clear address bit 7 inverted in ``clear_word``
+     - The clear then writes at counts 128 to 191 instead of 0 to 63. Both
+       ranges carry every overlap address, the clear ends about 195 edges
+       after edge B, before the ports reopen, and every reset restarts it.
+   * - seed 1
+     - ``u_sched.ready_q`` reset value with bit 4 set
+     - Gives one update of group channel 4 right after reset. Its window
+       only reads the accumulators, and its tap reads and writes fall
+       within 60 cycles of edge B, where the clear takes every tap bank
+       cycle.
+   * - seed 1
+     - ``u_grad[1].acc_ren_q`` reset value stuck at 1
+     - One extra accumulator read as reset ends. The next window's read
+       replaces its data before any use.
+   * - seed 1
+     - ``u_sched.load_adapted_q`` next value inverted
+     - The register then toggles after each admission, but it is read only
+       at the slot end, with ``load_valid_q``, two edges after its load,
+       where the two inversions cancel.
+   * - seed 2
+     - ``u_fir[1].rst_q`` stuck at 1
+     - The lane's six control flip-flops then follow their sources, which
+       the other units clear on the lane's own reset edge, so they reach
+       their reset values one edge later. The one extra tap bank access
+       falls before edge B, and the clear after edge B rewrites every word.
+   * - seed 2
+     - ``u_red.latest_index_q[1]`` cleared in every cycle but the
+       rounding cycle
+     - The index is read only in the cycle after it is loaded, when it
+       holds the loaded value.
+   * - seed 2
+     - ``u_grad[0].acc_wen_q`` stuck at 1 at the macro's write enable pin
+       alone
+     - The macro's write clock is gated by the same enable and has no edge
+       while it is 0.
+   * - seed 3
+     - ``u_cfg.pkt_data_q[22]`` inverted at the flip-flop output
+     - The bit then toggles each cycle after a packet is captured, and its
+       only reader, the tap write, takes it exactly four edges later, where
+       it is right. Register writes use bits 8 to 0. From the all-ones start
+       a tap write already in flight shows the difference before the first
+       reset, where the interface defines no behaviour.
+   * - seed 3
+     - test enable of accumulator bank 2's write clock gate stuck at 1
+     - The write clock then runs in every cycle, but the macro writes only
+       with its write enable, which is unchanged. Only clock power changes.
+   * - seed 3
+     - ``u_grad[2].read_return_q`` stuck at 1
+     - The read data register also loads outside the accumulator windows,
+       with the macro's unchanged output. The sum write and the update
+       engine take it only inside a window, where the flag is 1 anyway.
+   * - seed 4
+     - ``u_ovb.ovb_addr_q[5]`` inverted at the flip-flop output
+     - Every access comes one or three edges after its address is loaded,
+       so the read, the write-back and the clear all use bit 5 inverted,
+       words 32 to 63 in place of 0 to 31. The clear covers all 64.
+   * - seed 4
+     - ``u_in.ref_read_q[1]`` inverted at the flip-flop output
+     - The bit then toggles between pops. Every pop comes 5 edges plus a
+       multiple of 16 after the reset ends, so the read index is right at
+       every pop.
+   * - seed 4
+     - ``u_grad[1].read_return_q`` driven to 1 outside reset
+     - As for ``u_grad[2].read_return_q`` in seed 3.
+   * - seed 4
+     - ``u_grad[3].write_q`` without reset
+     - The scheduler clears ``acc_read`` at the lane's reset edge, so the
+       three-stage shift register is empty before the lane leaves a reset
+       of 4 edges, and ``acc_wen_q`` keeps its own reset.
+   * - seed 5
+     - ``u_grad[1].acc_rdata_q[51]`` cleared while the register holds
+     - The register's value is used only in the cycle after a load, so a
+       held value never reaches the sum write or the update engine.
+   * - seed 5
+     - ``u_hrf.window_write`` stuck at 1
+     - The load window is then written in every cycle. Its first read
+       follows the proper write of slot cycle 14, which overwrites the
+       earlier writes, and the write of cycle 15 stores the same held word
+       and overlap samples. A slot without a vector fills it with other
+       data, which then gives no output and no accumulator write.
+   * - seed 5
+     - ``u_red.latest_q`` loaded in every cycle
+     - The register is read only in the cycle after the output cycle, when
+       it holds that cycle's value either way.
+   * - seed 5
+     - ``u_sched.adapt_valid_q`` next value inverted
+     - The register then toggles after each slot end and is read four edges
+       later, where it is right. After reset the first slot end comes
+       before the first read.
+
+Three other forms were simulated with the testbench on a copy of the RTL,
+from zeros and from all ones. ``u_in.hold_valid_q`` with its reset value at
+1 is caught by eight or more runs, and with no reset by ``reset_min``, and
+from all ones also by ``packets``, ``mixed_group`` and ``adapt_toggle``.
+``u_grad[0].acc_wen_q`` held at 1 for every use is caught by ``workload``,
+``stalls``, ``tap_select``, ``mixed_group`` and ``adapt_toggle``.

@@ -136,6 +136,7 @@ module dorado_tb;
   int          words_since_reset;
   int          refs_total;
   int          adapt_vectors;
+  int          carried_refs [$];
 
   bit          last_in_transfer;
   bit          last_ref_transfer;
@@ -380,6 +381,7 @@ module dorado_tb;
     refs_total        = 0;
     adapt_vectors     = 0;
     first_accept_edge = -1;
+    carried_refs.delete();
     reset_count++;
   endfunction
 
@@ -454,6 +456,9 @@ module dorado_tb;
         vector_edges.push_back(edge_count);
       end
     end else if (last_word_mode) begin
+      if (word.data[0] && !view_adapt) begin
+        carried_refs.push_back(refs_total - adapt_vectors);
+      end
       view_adapt = word.data[0];
     end
     last_in_edge = edge_count;
@@ -698,6 +703,34 @@ module dorado_tb;
     end
   endfunction
 
+  // Logged vectors from index first on, each 16 edges after the one before
+  function automatic void check_spacing(int first, string what);
+    longint gap;
+    for (int n = first; n < vector_edges.size(); n++) begin
+      gap = vector_edges[n] - vector_edges[n-1];
+      if (gap != SLOT_CYCLES) begin
+        fail($sformatf("%s: vector %0d accepted %0d edges after the previous one", what, n, gap));
+      end
+    end
+  endfunction
+
+  function automatic int worst_latency();
+    int worst;
+    worst = 0;
+    foreach (latencies[n]) begin
+      if (latencies[n] > worst) begin
+        worst = latencies[n];
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic start_log();
+    vector_edges.delete();
+    latencies.delete();
+    log_enable = 1'b1;
+  endtask
+
   // ========================================================================
   // Runs
   // ========================================================================
@@ -708,10 +741,10 @@ module dorado_tb;
   task automatic run_workload();
     int     rounds;
     int     group;
-    longint gap;
     longint span;
     int     latency_max;
     int     first;
+    int     ends;
 
     rounds = 20;
     group  = stim.below(4);
@@ -723,12 +756,12 @@ module dorado_tb;
       stim.write_diagonal(c);
     end
     stim.write_reg(REG_STEP, 11);
-    stim.write_reg(REG_GROUP, group);
     stim.write_reg(REG_BLOCK, 16);
     stim.write_reg(REG_MODE, 1);
+    stim.write_reg(REG_GROUP, group);
     wait_drained();
 
-    log_enable = 1'b1;
+    start_log();
     for (int r = 0; r < rounds; r++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         stim.send_vector(c);
@@ -740,21 +773,11 @@ module dorado_tb;
     $display("FIGURE steady_end_ns %0d", edge_time_ns(vector_edges[vector_edges.size() - 1]));
 
     // Every admission after the first two must follow 16 cycles after the last
-    for (int n = 2; n < vector_edges.size(); n++) begin
-      gap = vector_edges[n] - vector_edges[n-1];
-      if (gap != SLOT_CYCLES) begin
-        fail($sformatf("vector %0d accepted %0d edges after the previous one", n, gap));
-      end
-    end
+    check_spacing(2, "round robin");
 
     first       = CHANNELS;
     span        = vector_edges[vector_edges.size() - 1] - vector_edges[first];
-    latency_max = 0;
-    foreach (latencies[n]) begin
-      if (latencies[n] > latency_max) begin
-        latency_max = latencies[n];
-      end
-    end
+    latency_max = worst_latency();
     if (span % (vector_edges.size() - 1 - first) == 0) begin
       $display("FIGURE cycles_per_vector %0d", span / (vector_edges.size() - 1 - first));
     end else begin
@@ -764,7 +787,25 @@ module dorado_tb;
     if (latency_max > LATENCY_MAX) begin
       fail($sformatf("latency %0d above %0d cycles", latency_max, LATENCY_MAX));
     end
-    goal(model.block_ends >= 8, "eight block ends");
+    goal(model.block_ends == 8, "eight block ends");
+
+    // A GROUP write in the stream, then the new group's eight blocks end together
+    ends  = model.block_ends;
+    group = (group + 1 + stim.below(3)) % 4;
+    start_log();
+    stim.write_reg(REG_GROUP, group);
+    for (int r = 0; r < 17; r++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        stim.send_vector(c);
+      end
+    end
+    wait_drained();
+    log_enable = 1'b0;
+    check_spacing(2, "round robin after the GROUP write");
+    if (worst_latency() > LATENCY_MAX) begin
+      fail($sformatf("latency %0d above %0d cycles after the GROUP write", worst_latency(), LATENCY_MAX));
+    end
+    goal(model.block_ends == ends + GROUP_SIZE, "eight block ends after the GROUP write");
     finish_run();
   endtask
 
@@ -1240,7 +1281,46 @@ module dorado_tb;
     end
     wait_drained();
     goal(model.block_ends >= 20, "block ends in the mixed pattern");
+
+    // Directed triples at full rate, b outside the ended blocks, then b the
+    // channel whose block ended in the triple before
+    full_rate();
+    run_triples(group, 1'b0);
+    run_triples(group, 1'b1);
     finish_run();
+  endtask
+
+  // Channels 0 to 6 of the group are brought to the last vector of a block,
+  // then each ends its block as a in a, u, b accepted in consecutive slots.
+  task automatic run_triples(int group, bit follow);
+    int ends;
+    int last;
+
+    last = GROUP_SIZE - 1;
+    stim.write_reg(REG_MODE, 1);
+    for (int n = 0; n < 15; n++) begin
+      for (int c = 0; c < last; c++) begin
+        stim.send_vector(8 * group + c);
+      end
+    end
+    wait_drained();
+
+    ends = model.block_ends;
+    start_log();
+    for (int j = 0; j < last; j++) begin
+      stim.send_vector(8 * group + j);
+      stim.send_vector((8 * group + 8 + stim.below(24)) % 32);
+      if (follow && j > 0) begin
+        stim.send_vector(8 * group + j - 1);
+      end else begin
+        stim.send_vector(8 * group + last);
+      end
+    end
+    wait_drained();
+    log_enable = 1'b0;
+    check_spacing(1, follow ? "triples after block ends" : "triples");
+    goal(vector_edges.size() == 3 * last, "every triple vector logged");
+    goal(model.block_ends == ends + last, "a block end in every triple");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1249,6 +1329,7 @@ module dorado_tb;
   task automatic run_adapt_toggle();
     int group;
     int focus;
+    int carried;
 
     start_run(4);
     full_rate();
@@ -1286,21 +1367,36 @@ module dorado_tb;
       wait_drained();
       wait_edges(30);
 
-      // Starved reference stream
+      // Back on: the buffered references go to the first vectors of a block
+      // that ends, so the taps read back show every pairing. Odd passes
+      // starve the reference stream behind the buffered words.
       ref_enable = pass % 2 == 0;
       stim.write_reg(REG_MODE, 1);
-      for (int n = 0; n < 12; n++) begin
-        stim.send_vector(focus);
+      for (int n = 0; n < 16; n++) begin
+        stim.send_vector(focus, STYLE_SMALL);
       end
       wait_edges(200);
       ref_enable  = 1'b1;
       ref_percent = (pass % 3 == 0) ? 100 : 15;
       wait_drained();
       ref_percent = 100;
+      for (int k = 0; k < TAPS; k++) begin
+        stim.read_tap(focus, pass % OUTPUTS, k, k);
+      end
+      stim.send_vector(focus);
     end
     stim.write_reg(REG_MODE, 0);
     wait_drained();
-    goal(model.block_ends >= 4, "block ends across the switching");
+
+    // References carried across each switch back on
+    carried = 0;
+    foreach (carried_refs[n]) begin
+      if (carried_refs[n] > 0) begin
+        carried++;
+      end
+    end
+    goal(carried_refs.size() == 7 && carried == 6, "references buffered across every switch back on");
+    goal(model.block_ends >= 11, "block ends across the switching");
     finish_run();
   endtask
 
@@ -1556,7 +1652,7 @@ module dorado_tb;
     model             = new();
 
     case (test_name)
-      "workload":     edge_limit = 16000;
+      "workload":     edge_limit = 30000;
       "stalls":       edge_limit = 30000;
       "packets":      edge_limit = 30000;
       "interlock":    edge_limit = 16000;
