@@ -36,8 +36,8 @@ Lanes                  ``LANES`` = 4 FIR lanes and 4 gradient lanes
 Throughput             one vector every 64 / ``LANES`` = 16 cycles
 Latency                at most 12 + 64 / ``LANES`` = 28 cycles, without contention
 Macros                 4 tap banks, 4 accumulator banks, 1 overlap buffer
-Size                   about 50,000 standard cells as placed
-RTL freeze             not yet declared
+Size                   about 30,000 standard cells (50,000 planned, corrected at synthesis)
+RTL freeze             commit 7c0e92d, 29,807 cells at synthesis
 =====================  ==========================================================
 
 At 16 cycles per vector a slice takes 62.5 million vectors per second, which
@@ -325,7 +325,7 @@ Full scan is inserted in 8 chains, balanced by flip-flop count and stitched
 in placement order. Capture uses the functional paths, which mode ``func``
 times. ``scan_en`` is left free in mode ``shift`` so that the scan-enable
 tree is timed there. A shift simulation through all 8 chains is one of the
-project's checks. The chain length is to be measured.
+project's checks. The chains hold 858 or 859 flip-flops each.
 
 The functional mode register ``MODE`` (adaptation on or off) changes no
 timing, and is described in section 3 of the interface datasheet.
@@ -396,7 +396,31 @@ reports counts the macros as used area, and reads about 64% on the same
 outline ((6,000 + 5,489) / 17,841). The project's floorplan check reports both
 figures.
 
-10.2 Regions
+10.2 Outline at RTL freeze
+--------------------------
+
+RTL freeze is declared at commit 7c0e92d. Its synthesis counts 29,807 cells
+(6,870 registers) and 4,365 um2 of standard cells, against the first
+estimate of 6,000 um2, so the planned size is corrected to about 30,000
+cells and the lane count stays at 4. The outline was drawn from the
+scan-inserted netlist of that commit at 56% utilization as defined above,
+and is fixed from then on. Its figures are listed below.
+
+======================================  ===========================
+Item                                    Value
+======================================  ===========================
+Core                                    153.144 x 102.330 um
+Die                                     155.304 x 104.490 um
+Die area                                16,228 um2
+Core area                               15,671 um2
+Aspect ratio                            1.486, wider west to east
+Utilization at the floorplan            55.9% (56% as defined), 66.6% by sign-off's count
+======================================  ===========================
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, and keeps this outline.
+
+10.3 Regions
 ------------
 
 The data flow sets the regions, as sketched below. The sample and reference
@@ -424,7 +448,7 @@ paths converge on a compact module beside eight lanes, from a 56% start, so
 local congestion and long read wires there are watched in the placement
 runs.
 
-10.3 Layers and pins
+10.4 Layers and pins
 --------------------
 
 Signals route on M1 to M7, and the supply mesh uses M8 (horizontal) and M9
@@ -527,23 +551,24 @@ corrected and the lane count stays.
 ==========
 
 The targets of the specification are listed below with the check that
-judges each of them. No figure has been measured yet.
+judges each of them. The measured figures, with the run and commit that gave
+each, are kept in the README and in the run records, not here.
 
-========================================  ==========================  ==============================  ==============
-Target                                    Limit                       Judged by                       Result
-========================================  ==========================  ==============================  ==============
-Setup, both modes, SS                     slack at least 0            sign-off timing                 to be measured
-Hold, both modes, SS and FF               slack at least 0            sign-off timing                 to be measured
-Port budgets                              section 12                  sign-off timing                 to be measured
-Cycles per vector                         at most 16                  workload run                    to be measured
-Latency                                   at most 28 cycles           workload run                    to be measured
-Starting utilization                      56%, as defined above       floorplan check                 to be measured
-Aspect ratio                              at most 1.5:1               floorplan check                 to be measured
-SLVT share                                at most 35% of cells        project script                  to be measured
-Hold buffers                              under 8% of cell area       project script                  to be measured
-Static IR drop                            3% of 0.7 V on each rail    sign-off IR drop check          to be measured
-Register file, worst setup slack          for each read port          project script                  to be measured
-Register file, placed bounding box        reported                    project script                  to be measured
-Scan shift                                8 chains                    scan shift simulation           to be measured
-Outline                                   fixed at RTL freeze         limits of the specification     not yet declared
-========================================  ==========================  ==============================  ==============
+========================================  ==========================  ==============================
+Target                                    Limit                       Judged by
+========================================  ==========================  ==============================
+Setup, both modes, SS                     slack at least 0            sign-off timing
+Hold, both modes, SS and FF               slack at least 0            sign-off timing
+Port budgets                              section 12                  sign-off timing
+Cycles per vector                         at most 16                  workload run
+Latency                                   at most 28 cycles           workload run
+Starting utilization                      56%, as defined above       floorplan check
+Aspect ratio                              at most 1.5:1               floorplan check
+SLVT share                                at most 35% of cells        project script
+Hold buffers                              under 8% of cell area       project script
+Static IR drop                            3% of 0.7 V on each rail    sign-off IR drop check
+Register file, worst setup slack          for each read port          project script
+Register file, placed bounding box        reported                    project script
+Scan shift                                8 chains                    scan shift simulation
+Outline                                   fixed at RTL freeze         floorplan check
+========================================  ==========================  ==============================
