@@ -14,5 +14,8 @@ PNR_RUN    = laypnr -exit
 VIEW_RUN   = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 CHECK_RUN  = openroad -no_init -exit
 
+# GDS merge: KLayout's Python module
+GDS_RUN    = $(or $(PYTHON_EXE),python3)
+
 # Equivalence with the RTL: tools/equiv.tcl NETLIST STAGES_DIR OUT_DIR
 EQUIV_RUN  = tclsh tools/equiv.tcl
