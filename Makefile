@@ -10,30 +10,54 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD     := build
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
 RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-+]')
 SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := $(wildcard constraints/*.sdc)
 FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+MODES     := SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
 
 SYNTH_NET := $(BUILD)/synth/dorado.synth.v
 FLOORPLAN := $(BUILD)/floorplan/dorado.odb
 PLACED    := $(BUILD)/place/dorado.odb
 CLOCKED   := $(BUILD)/cts/dorado.odb
+ROUTED    := $(BUILD)/route/dorado.odb
+REPAIRED  := $(BUILD)/eco/dorado.odb
+FINAL     := $(BUILD)/final/dorado.odb
+GDS       := $(BUILD)/final/dorado.gds
+VIEWS     := $(BUILD)/views/dorado.lef
+CORNERS   := SS TT FF
 
 .PHONY: all synth outline floorplan place ci-flow equiv early picture check-floorplan check-floorplan-bad function \
-        check-flow-bad \
-        cts route gds signoff ci clean
+        check-flow-bad cts route eco final gds views signoff ci clean
 
-all: cts
+all: gds
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+# A stage depends on the stamp of its inputs, which holds their hashes and
+# is rewritten only when one of them changes, so that a stage is redone for
+# a change of content and not of date.
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ==========================================================================
 # Synthesis
 # ==========================================================================
 synth: $(SYNTH_NET)
 
-$(SYNTH_NET): $(RTL) $(FILE_LIST) tools/synth.tcl $(SDC_ALL)
+INPUTS_synth := $(RTL) $(FILE_LIST) tools/synth.tcl $(SDC_ALL)
+
+$(SYNTH_NET): $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_RUN) $(FILE_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -48,8 +72,10 @@ outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl
 # ==========================================================================
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(SYNTH_NET) $(SDC_FUNC) $(FLOW) flow/floorplan.tcl flow/macros.tcl \
-              flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
+INPUTS_floorplan := $(SYNTH_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl \
+                    flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
+
+$(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(BUILD)/floorplan
 	NETLIST=$(SYNTH_NET) SDC_FILE=$(SDC_FUNC) OUT_DIR=$(BUILD)/floorplan \
 	    $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
@@ -57,7 +83,9 @@ $(FLOORPLAN): $(SYNTH_NET) $(SDC_FUNC) $(FLOW) flow/floorplan.tcl flow/macros.tc
 
 place: $(PLACED)
 
-$(PLACED): $(FLOORPLAN) $(SDC_FUNC) $(FLOW) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+INPUTS_place := $(FLOORPLAN) $(SDC_ALL) $(FLOW) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+
+$(PLACED): $(STAMPS)/place.sha256
 	mkdir -p $(BUILD)/place
 	IN_DIR=$(BUILD)/floorplan SDC_FILE=$(SDC_FUNC) OUT_DIR=$(BUILD)/place \
 	    $(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
@@ -68,15 +96,94 @@ ci-flow: place
 
 cts: $(CLOCKED)
 
-$(CLOCKED): $(PLACED) $(SDC_ALL) $(FLOW) flow/cts.tcl flow/macro_clocks.tcl
+INPUTS_cts := $(PLACED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/cts.tcl flow/macro_clocks.tcl
+
+$(CLOCKED): $(STAMPS)/cts.sha256
 	mkdir -p $(BUILD)/cts
-	IN_DIR=$(BUILD)/place SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) OUT_DIR=$(BUILD)/cts \
+	IN_DIR=$(BUILD)/place $(MODES) OUT_DIR=$(BUILD)/cts \
 	    $(PNR_RUN) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 	    || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 	cat $(BUILD)/cts/reports/timing_summary.txt
 
-route gds:
-	@echo "make $@: not built yet, the layout ends at the clock tree"; exit 1
+route: $(ROUTED)
+
+INPUTS_route := $(CLOCKED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/route.tcl
+
+$(ROUTED): $(STAMPS)/route.sha256
+	mkdir -p $(BUILD)/route
+	IN_DIR=$(BUILD)/cts $(MODES) OUT_DIR=$(BUILD)/route \
+	    $(PNR_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
+	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	cat $(BUILD)/route/reports/timing_summary.txt
+
+eco: $(REPAIRED)
+
+INPUTS_eco := $(ROUTED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/eco.tcl
+
+$(REPAIRED): $(STAMPS)/eco.sha256
+	mkdir -p $(BUILD)/eco
+	IN_DIR=$(BUILD)/route $(MODES) OUT_DIR=$(BUILD)/eco \
+	    $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	cat $(BUILD)/eco/reports/timing_summary.txt
+
+final: $(FINAL)
+
+INPUTS_final := $(REPAIRED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/final.tcl
+
+$(FINAL): $(STAMPS)/final.sha256
+	mkdir -p $(BUILD)/final
+	IN_DIR=$(BUILD)/eco $(MODES) OUT_DIR=$(BUILD)/final \
+	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
+	cat $(BUILD)/final/reports/timing_summary.txt
+
+# ==========================================================================
+# GDS and hand-off views
+# ==========================================================================
+gds: $(GDS)
+
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+             $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+INPUTS_gds := $(FINAL) flow/gds.py
+
+# The kit ships no GDS of the three macros, which stay empty cells.
+$(GDS): $(STAMPS)/gds.sha256
+	$(GDS_RUN) flow/gds.py --def $(BUILD)/final/dorado.def --top dorado \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(CELL_GDS) \
+	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	tail -1 $(BUILD)/final/gds.log
+
+views: $(VIEWS)
+
+INPUTS_views := $(FINAL) $(GDS) $(SDC_ALL) $(FLOW) flow/views.tcl flow/liberty.tcl
+
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded every view gets the slow clock-to-output.
+$(VIEWS): $(STAMPS)/views.sha256
+	mkdir -p $(BUILD)/views/constraints
+	for sdc in $(SDC_ALL); do \
+	    grep -v '^set_driving_cell' $$sdc > $(BUILD)/views/constraints/$$(basename $$sdc); \
+	done
+	for corner in $(CORNERS); do \
+	    IN_DIR=$(BUILD)/final VIEW_CORNER=$$corner SDC_FILE=$(BUILD)/views/constraints/func.sdc OUT_DIR=$(BUILD)/views \
+	        $(PNR_RUN) flow/liberty.tcl > $(BUILD)/views/liberty_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/liberty_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(BUILD)/views/dorado.gds
+	IN_DIR=$(BUILD)/final $(MODES) OUT_DIR=$(BUILD)/views \
+	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/views.log; exit 1; }
+	ls $(BUILD)/views
+
+# Each stamp waits for its inputs, so that an earlier stage is brought up to
+# date first.
+STAGES := synth floorplan place cts route eco final gds views
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha256: $$(INPUTS_$(stage))))
 
 # ==========================================================================
 # Checks
@@ -125,19 +232,34 @@ function:
 
 ci: function ci-flow equiv early check-floorplan check-floorplan-bad
 
-signoff:
-	@echo "make signoff: not built yet, the layout ends at the clock tree"; exit 1
+# Sign-off, then the project's own checks of the layout; both run, and
+# either fails the target.
+signoff: $(GDS) $(VIEWS)
+	status=0; \
+	signoff run signoff/dorado.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # ==========================================================================
 # Pictures
 # ==========================================================================
-picture: doc/images/dorado_placed.png
+picture: doc/images/dorado_placed.png doc/images/dorado_routed.png
 
 doc/images/dorado_placed.png: $(PLACED) flow/picture.tcl
 	mkdir -p doc/images
-	DEF_FILE=$(BUILD)/place/dorado.def IMAGE=$@ $(VIEW_RUN) flow/picture.tcl
+	DEF_FILE=$(BUILD)/place/dorado.def HIDDEN_LAYERS="M1 M2 V8 M9" IMAGE=$@ $(VIEW_RUN) flow/picture.tcl
+
+doc/images/dorado_routed.png: $(FINAL) flow/picture.tcl
+	mkdir -p doc/images
+	DEF_FILE=$(BUILD)/final/dorado.def HIDDEN_LAYERS="M1 M2 V7 M8 V8 M9" IMAGE=$@ $(VIEW_RUN) flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/equiv $(BUILD)/flow_bad
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	    $(BUILD)/final $(BUILD)/views $(BUILD)/equiv $(BUILD)/flow_bad $(STAMPS)
 
+# ==========================================================================
+# Project checks of the layout
+# ==========================================================================
+# The post-layout checks define the target checks; until they exist, the
+# sign-off target fails at that step.
 -include scripts/checks.mk

@@ -91,6 +91,20 @@ proc check_legal {report} {
     puts "placement: legal"
 }
 
+# The route is clean: no marker of the router's checker, no open or dangling
+# wire, and no antenna violation
+proc check_routed {drc_report} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    set faults  [check_wiring]
+    set antenna [check_antennas]
+    if {$markers || $faults || $antenna} {
+        error "route: $markers router markers (see $drc_report), $faults wiring faults, $antenna antenna violations"
+    }
+    puts "route: no router marker, wiring fault or antenna violation"
+}
+
 # Core area less the macros and their halos, which may overlap each other
 proc free_core_area {} {
     global macro_halo

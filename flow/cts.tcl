@@ -6,27 +6,15 @@ set flow_dir [file dirname [info script]]
 set corners {SS FF}
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
+source [file join $flow_dir modes.tcl]
 
 set in_dir  $::env(IN_DIR)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir/reports
 
 read_db $in_dir/dorado.odb
-
-# Both modes in one session: func at every corner, shift for its hold paths
-proc read_modes {log_dir} {
-    read_constraints $::env(SDC_FILE) $log_dir/constraints_func.log -mode func
-    read_constraints $::env(SHIFT_SDC_FILE) $log_dir/constraints_shift.log -mode shift
-}
 read_modes $out_dir/reports
-foreach corner $corners {
-    set libs {}
-    foreach lib [get_libs *] {
-        set name [get_name $lib]
-        if {[string match *_${corner}_* $name] || $name in $macro_masters} { lappend libs $name }
-    }
-    define_scene shift_$corner -mode shift -liberty $libs
-}
+define_shift_scenes
 set_mode func
 set_dont_use $dont_use_cells
 

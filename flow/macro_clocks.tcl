@@ -16,9 +16,11 @@ proc late_arrival {pin} {
     error "macro_clocks: no rising arrival at $pin"
 }
 
+# The buffer and its output net take different names, because the netlist
+# readers of sign-off refuse a cell that shares its name with a wire.
 proc add_buffer {name master input x y} {
     set block [ord::get_db_block]
-    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

@@ -58,16 +58,27 @@ foreach inst $tap_banks x $tap_x orient $orient_of_lane {
 }
 
 # Accumulator banks, south edge: outer banks flush with the channel, inner
-# banks back to back under the inner tap banks
+# banks back to back under the inner tap banks. The accumulator bank's M4
+# obstruction stops short of its pins, and where a pin sat astride an M5
+# track the router laid access metal in that gap, against the ends of the
+# bank's supply pins. The outer banks therefore move by up to 24 nm to put the
+# outer edge of their pins on an M5 track, as the inner pair's west bank has it.
+set m5_track_offset 0.012
+set m5_track_pitch  0.048
+proc on_m5_track {x} {
+    global m5_track_offset m5_track_pitch
+    expr {round(($x - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch + $m5_track_offset}
+}
 set middle [lindex $tap_x 2]
 set acc_x [list \
-    [expr {[lindex $tap_x 0] + $tap_width - $acc_width}] \
+    [expr {[on_m5_track [expr {[lindex $tap_x 0] + $tap_width}]] - $acc_width}] \
     [expr {$middle - $acc_width}] \
     $middle \
-    [lindex $tap_x 3]]
+    [on_m5_track [lindex $tap_x 3]]]
 foreach inst $acc_banks x $acc_x orient $orient_of_lane {
     place_on_grid $inst $x [expr {ceil($core_south / 0.048) * 0.048}] $orient
 }
 
 # Overlap buffer, south-west corner
 place_on_grid [lindex $overlap 0] $core_west [expr {ceil($core_south / 0.048) * 0.048}] $orient_pins_east
+

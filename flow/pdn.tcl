@@ -2,16 +2,17 @@
 # pdn.tcl
 # Supply mesh on M8 and M9 with stacks to rails and macros
 # ==========================================================================
-# No straps stand on M3 to M7: those layers keep only the via stacks between
-# the M9 straps and the M1/M2 rails or the macros' M4 pins.
+# No straps stand on M3 to M7: those layers keep only the via stacks from
+# the M1/M2 rails to the M9 straps and from the macros' M4 pins to M8.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Rails and vertical straps. Cut pitches keep the stacked vias at the spacing
-# that the kit's rules ask for on V6 to V8.
+# Rails, vertical straps and their stacks. A stack stands wherever an M9
+# strap crosses a rail of its net, and is two cuts wide, so that each strap
+# takes only a few tracks from M3 to M7 however wide it is.
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -19,19 +20,32 @@ add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch_upper
 
-# Horizontal straps. Each M8 strap lies on a rail of its own net and clears
-# the stacks of the neighbouring rails. In one grid with the rails, the grid
-# builder takes M8, which runs parallel to them, for the rails' first strap
-# layer and finds them unconnected, so M8 has a grid of its own, built after.
-# Rails alternate VSS and VDD every row from VSS at the core's bottom edge.
+# Horizontal straps. M8 runs parallel to the rails, so a strap over a rail of
+# the other net would cut all of that rail's stacks. Each strap is therefore
+# centred on a rail of its own net and is narrow enough to clear the stacks
+# of the rails beside it. The straps come in bands, VDD on three odd rails and
+# VSS on the three even rails that follow, which takes M8 near the most that
+# the rail pitch leaves to each net. In one grid with the rails, the grid
+# builder takes M8 for the rails' first strap layer and finds them
+# unconnected, so M8 has a grid of its own.
 define_pdn_grid -name mesh -voltage_domains Core
-add_pdn_stripe -grid mesh -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch \
-    -offset $strap_m8_offset -spacing [expr {$strap_m8_step - $strap_m8_width}] -starts_with GROUND
+foreach {net offsets} [list VDD $strap_m8_vdd VSS $strap_m8_vss] {
+    foreach offset $offsets {
+        add_pdn_stripe -grid mesh -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset $offset -nets $net
+    }
+}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch_upper
 
-# Macros: stacks from the M9 straps down to their M4 supply pins
+# Macros: the M8 straps run on over them, and where a strap lies on an M4
+# supply pin of its own net, a two-cut stack at the pin's middle joins the
+# two. Most of the supply current is the macros', and M8 carries it across
+# the macro rows to the bumps. Stacks from the pins to M9 are left out: the
+# grid builder cuts every M8 strap they pass under over the macros' whole
+# width, and at the straps' full width their M7 breaks the deck's width rule.
+# The grid takes no halo: with one, the M8 straps stop where the rows stop,
+# and their last vias to M9 collide with the stacks at the rails' ends.
 define_pdn_grid -name macros -macro -default -voltage_domains Core \
-    -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch $cut_pitch_upper
+    -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -cut_pitch $cut_pitch_upper
 
 pdngen

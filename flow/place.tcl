@@ -17,7 +17,12 @@ set_dont_use $dont_use_cells
 # ==========================================================================
 # Global placement
 # ==========================================================================
+# The placer's own repairs would split scan_en, constant in mode func, with
+# inverter pairs; the enable tree is built by repair below, of buffers
+# alone, so that every SE pin traces back to the port through buffers.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch [get_nets scan_en]
 
 # ==========================================================================
 # Scan chains
@@ -31,8 +36,10 @@ source [file join $flow_dir pins.tcl]
 estimate_parasitics -placement
 
 # The func constraints hold scan_en at 0, and repair leaves a constant net
-# unbuffered, so the case is lifted while the enable tree is built.
+# unbuffered, so the case is lifted while the enable tree is built. Every
+# port that switches gets a buffer of its own, scan_en among them.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

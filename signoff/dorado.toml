@@ -55,3 +55,19 @@ reason = "scan flip-flops are swapped in and the chains stitched during layout"
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# Bump sites on a 50 um grid for each rail, in rows through the core's
+# middle and 50 um above and below it, with the VDD and VSS columns 25 um
+# apart and VDD on the core's centre. Each site feeds its rail at the nearest
+# M9 strap of that rail.
+[power.sources]
+VDD = [
+    ["M9",  26.73,   2.25], ["M9",  75.33,   2.25], ["M9", 129.33,   2.25],
+    ["M9",  26.73,  52.25], ["M9",  75.33,  52.25], ["M9", 129.33,  52.25],
+    ["M9",  26.73, 102.25], ["M9",  75.33, 102.25], ["M9", 129.33, 102.25],
+]
+VSS = [
+    ["M9",   2.43,   2.25], ["M9",  51.03,   2.25], ["M9", 105.03,   2.25], ["M9", 153.63,   2.25],
+    ["M9",   2.43,  52.25], ["M9",  51.03,  52.25], ["M9", 105.03,  52.25], ["M9", 153.63,  52.25],
+    ["M9",   2.43, 102.25], ["M9",  51.03, 102.25], ["M9", 105.03, 102.25], ["M9", 153.63, 102.25],
+]

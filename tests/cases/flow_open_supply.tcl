@@ -1,8 +1,8 @@
 # ==========================================================================
 # flow_open_supply.tcl
-# Deliberately wrong settings: M9 straps too sparse for the macros
+# Deliberately wrong settings: no M8 strap of VDD
 # ==========================================================================
-# Deliberate test input: one M9 strap of each net, at the west edge, so that
-# no strap crosses the tap and accumulator banks and their supply pins stay
-# open. The flow must stop at the floorplan.
-set strap_m9_pitch 300.0
+# Deliberate test input: the M8 straps of VDD are left out, so that the
+# macros' VDD pins, which reach the mesh through M8 alone, stay open. The
+# flow must stop at the floorplan.
+set strap_m8_vdd {}

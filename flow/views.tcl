@@ -1,0 +1,42 @@
+# ==========================================================================
+# views.tcl
+# Abstract, netlist, parasitics and constraints for hand-off
+# ==========================================================================
+set flow_dir [file dirname [info script]]
+set corners {SS FF}
+source [file join $flow_dir setup.tcl]
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir modes.tcl]
+
+set in_dir  $::env(IN_DIR)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir/reports
+
+read_db $in_dir/dorado.odb
+read_modes $out_dir/reports
+define_shift_scenes
+
+# ==========================================================================
+# Abstract and netlist
+# ==========================================================================
+write_abstract_lef $out_dir/dorado.lef
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $out_dir/dorado.v
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+# The kit has one set of extraction rules, so one file serves every corner.
+set_extraction_rules_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out_dir/dorado.spef
+
+# ==========================================================================
+# Constraints
+# ==========================================================================
+# Written as read against the built tree, with the port budgets' reference
+# pins resolved.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set ::clock_tree_built 1
+read_modes $out_dir/reports
+write_sdc -mode func  $out_dir/dorado_func.sdc
+write_sdc -mode shift $out_dir/dorado_shift.sdc
