@@ -22,10 +22,25 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 1    (pre)       synthesis       +5 est.    0        n/a       n/a       n/a     4,174       first_synthesis.rst
 2    7c0e92d     placement       +27.5      0        n/a       13 edges  n/a     5,243       first_placement.rst
 3    7c0e92d     clock tree      +23.5      0        +5.6      n/a       n/a     5,378       first_placement.rst
+4    (pre)       sign-off        n/r        n/r      n/r       0         0       n/r         first_signoff.rst
+5    (pre)       sign-off        +62.0      0        +6.6      0         0       5,247       first_signoff.rst
+6    (pre)       sign-off        n/r        0        n/r       0         190     n/r         first_signoff.rst
+7    (pre)       sign-off        +61.0      0        +6.4      0         0       5,248       first_signoff.rst
+8    c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
+9    c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
+10   c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
-only in register-keeping settings, as its record says. The overflow of run 2
+only in register-keeping settings, as its record says. Runs 4 to 7 were made
+on the working copy of the layout flow before commit c221ccf, which holds its
+final state, and ``n/r`` marks a figure that a failed check left unread.
+From run 4 on, WNS and hold are sign-off's, on extracted parasitics, at SS
+for setup and at the worst corner for hold. Overflow is the global route's
+against the real tracks, and DRC counts sign-off's markers beyond those that
+stock blocks break too. Run 9 is the run that recorded the figures of
+``runs/signoff.csv``, which ``signoff run --record`` writes, and run 10 is
+the first that ends SIGNOFF PASS. The overflow of run 2
 is the trial global route of the placement stage, 13 gcell edges one track
 over the derated capacity, with free tracks left. ``n/a`` marks a figure that
 the stage does not give.

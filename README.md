@@ -8,50 +8,86 @@ against a reference stream. The slice serves 32 channels at one vector every
 16 cycles, and the chip places it 64 times. This repository hardens it as
 one flat block, `dorado`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
-![Placed block](doc/images/dorado_placed.png)
+![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the placed block of commit 7c0e92d (run 2): tap banks on
-the north edge, accumulator banks on the south edge, the overlap buffer in
-the south-west corner, inputs on the west edge and outputs on the east edge.
+The picture shows the routed block of commit c221ccf: tap banks on the north
+edge, accumulator banks on the south edge, the overlap buffer in the
+south-west corner, inputs on the west edge and outputs on the east edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the
-layout through the clock tree are in place. Routing, the GDS and the whole
-sign-off run are open, and RTL freeze has not been declared.
+RTL freeze was declared at commit 7c0e92d (29,807 cells at synthesis; core
+153.144 x 102.330 um, die 155.304 x 104.490 um, 16,228 um2, at 56%
+utilization as the specification defines it). The layout is routed, and the
+whole sign-off run ends SIGNOFF PASS (run 10). "Sign-off" below says what
+that verdict rests on and what stays open.
 
 The table gives each target of the specification against the measured
-result, with the run (see `runs/runs.rst`) and the commit it comes from.
+result. Every figure comes from sign-off runs 9 and 10 or the project's own
+checks on the same layout, at commit c221ccf (see `runs/runs.rst` and
+`runs/first_signoff.rst`), unless the row says otherwise.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | placed WNS +27.5 ps, after the tree +23.5 ps (no routed figure yet) | runs 2 and 3, 7c0e92d |
-| Hold | met at SS and FF, 8 ps uncertainty | +5.6 ps at FF, +16.8 ps at SS, after the tree | run 3, 7c0e92d |
-| Throughput | 16 cycles per vector | 16 (bench workload) | sign-off bench, d71ec5b |
-| Latency | at most 28 cycles | 26 (bench workload) | sign-off bench, d71ec5b |
-| Starting utilization | 56% | 55.9% at the floorplan (66.6% by sign-off's count) | run 2, 7c0e92d |
-| Outline | at most 1.5:1, inputs west, output east | core 153.144 x 102.330 um, 1.486:1 | run 2, 7c0e92d |
-| SLVT share | at most 35% of cells | 4.8% after the tree | run 3, 7c0e92d |
-| Hold buffers | under 8% of cell area | 1,199 cells, about 2% | run 3, 7c0e92d |
-| Static IR drop | 3% per rail | not measured | open |
-| Register file | slack per read port and bounding box | not measured | open |
-| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off coverage, d71ec5b |
-| Mutants | 26 of 30, 14 of 20 in control | passed, one survivor | sign-off mutants, d71ec5b |
-| Planned size | about 50,000 cells | 29,807 cells at synthesis | run 1, 7c0e92d |
+| Target | Specification | Measured |
+|---|---|---|
+| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +34.0 ps in `func`, +5,209 ps in `shift` |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +7.5 ps at FF, +20.5 ps at SS |
+| Port budgets | 400, 500 and 450 ps | met; port-register skew 8.8 ps |
+| Throughput | 16 cycles per vector | 16 (bench workload) |
+| Latency | at most 28 cycles | 26 (bench workload) |
+| Starting utilization | 56% | 55.9% at the floorplan, 59.9% final (68.9% by sign-off's count) |
+| Outline | at most 1.5:1, inputs west, output east | 1.486:1, pin sides held by the floorplan check |
+| SLVT share | at most 35% of cells | 4.4% of 33,742 cells |
+| Hold buffers | under 8% of cell area | 2.98% |
+| Static IR drop, TT | 3% per rail | VDD 2.39%, VSS 2.79% (bump-site assumption below) |
+| Power, TT workload | none (grid sized for it) | 44.5 mW, 27.6 mW of it in the macros |
+| Register file slack per read port | reported | FIR ports 46 to 63 ps, gradient ports 113 to 146 ps |
+| Register file placed box | reported | 135 x 91 um, most of the core (open item) |
+| Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes |
+| Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes |
+| Coverage | 90% of lines and branches | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 |
+| Planned size | about 50,000 cells | 29,807 at synthesis, 33,742 placed |
+
+## Sign-off
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views, runs the installed `signoff` command on the routed layout,
+and then the project's own checks. Run 10 ends `SIGNOFF PASS dorado: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's
+own checks pass on the same layout (`runs/first_signoff.rst`). The figures of that run stand in
+`runs/signoff.csv`, which `signoff run --record` writes, and later runs are
+held to them. `signoff/pending` is empty.
+
+What the verdict rests on, and what it leaves out:
+
+- The three macros have typical-only timing views and no power model, so
+  paths through them and the drop are estimates, as sign-off notes.
+- The kit ships no GDS for the macros, and ASAP7 has no LVS deck. DRC and
+  LVS treat the macros as black boxes, and LVS traces metal and vias to the
+  cells' pins without extracting devices. The DRC deck ran on 36 of the
+  die's 176 windows, sign-off's default draw.
+- The drop analysis is fed at bump sites assumed on a 50 um grid, in three
+  rows a rail through the middle of the core. Other offsets of that grid
+  were not run on the final mesh, and an earlier offset on a weaker mesh
+  read 4%.
 
 Open items:
 
-- Routing, antennas, GDS, DRC, LVS, power, IR drop and sign-off timing on
-  extracted parasitics have not been run.
-- The project's own post-layout scripts (scan shift through the chains,
-  four-state simulation after reset, register-file slack per port) are not
-  in yet.
-- Mutant survivor in the update engine's tap-read enable
-  (`u_upd.tap_read_cycle` stuck at 1) has no test that catches it yet.
+- The register file is one module with registered read ports, but its
+  cells spread over most of the core instead of standing at the centre as
+  the floorplan sketch places them. Its read ports meet timing as placed.
 - The locked limits plan 100,000 cells, against the specification's 50,000
-  and the 29,807 measured. The size check does not bind at either figure.
-- The macros' gated clock branches arrive 23 to 39 ps early, short of the
-  planned 40 ps.
+  and the 29,807 measured, so sign-off's size check does not bind.
+- `scan_out` is unknown after reset in mode `func` until traffic writes the
+  last flip-flop of each chain. It is test data and the four-state check
+  leaves it out, but chip integration must not read it outside test.
+- The macros' gated clock branches arrive 23 to 39 ps before the registers,
+  short of the planned 40 ps. Hold into the macros is met.
+- While adaptation is on and the reference stream is starved, packets wait
+  too, so adaptation can only be switched off once a reference arrives
+  (interface datasheet, section 5).
+- The ECO stage exists and runs, but the final layout needed no change from
+  it.
 
 ## Use
 
@@ -61,14 +97,16 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through placement, the equivalence check of the placed netlist against the
-RTL, the early sign-off of the placed layout and the floorplan check. It
-takes about three minutes on 15 cores. `make cts` carries the layout on
-through the clock tree.
+RTL, the early sign-off of the placed layout and the floorplan check with
+its bad input. It takes about three minutes on 15 cores. `make signoff`
+takes about nine minutes and `make views` writes the hand-off views (GDS,
+abstract LEF, Liberty for each corner, netlist, SPEF and SDC) under
+`build/views`.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the in-house synthesis, layout, simulation and equivalence tools that
-`tools/README.rst` lists with their versions, OpenROAD, Verilator and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`tools/README.rst` lists with their versions, OpenROAD, Verilator, KLayout
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Contents
 
@@ -79,10 +117,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
 | `constraints/` | constraints for modes `func` and `shift` |
-| `tools/` | synthesis script, equivalence job and the tool commands |
-| `flow/` | floorplan, power grid, scan, placement and clock tree stages |
+| `tools/` | synthesis script, equivalence job, tool commands and notes |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and view stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, pipeline, verification, review and integration datasheets |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tests/cases/` | deliberately bad inputs for the project's own checks |
