@@ -446,7 +446,11 @@ MY and R180 (pins on the east edge).
 The first risk is the register file. Eight 16-bit read buses and the write
 paths converge on a compact module beside eight lanes, from a 56% start, so
 local congestion and long read wires there are watched in the placement
-runs.
+runs. Placement holds the register file in a fenced region of about
+47.8 x 22.7 um (1,085 um2) in the band between the halos of the tap and
+accumulator banks, centred on the seam of the inner bank pairs. The region
+takes the 896 registers of the register file and every cell that feeds them
+alone, about 571 um2 of cells at 53% local density.
 
 10.4 Layers and pins
 --------------------

@@ -15,6 +15,78 @@ read_constraints $::env(SDC_FILE) $out_dir/reports/constraints.log
 set_dont_use $dont_use_cells
 
 # ==========================================================================
+# Register file region
+# ==========================================================================
+# The registers of u_hrf, then every cell whose loads all belong already:
+# the write and read select logic that serves the register file alone.
+proc register_file_cells {block} {
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match u_hrf.* [$inst getName]]} { dict set members $inst 1 }
+    }
+    set added [dict keys $members]
+    while {[llength $added]} {
+        set next {}
+        foreach inst $added {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    set cell [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $members $cell]} continue
+                    if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} continue
+                    if {[feeds_only $cell $members]} {
+                        dict set members $cell 1
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set added $next
+    }
+    dict keys $members
+}
+
+proc feeds_only {cell members} {
+    foreach output [$cell getITerms] {
+        set net [$output getNet]
+        if {![$output isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load ne $output && ![dict exists $members [$load getInst]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Box on the rows and sites
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set first_row [lindex [$block getRows] 0]
+set site      [$first_row getSite]
+set row_step  [$site getHeight]
+set site_step [$site getWidth]
+lassign [$first_row getOrigin] row_x row_y
+proc on_step {length origin step} {
+    expr {$origin + round(($length - $origin) / double($step)) * $step}
+}
+set hrf_box [list \
+    [on_step [expr {round($hrf_region_west  * $dbu)}] $row_x $site_step] \
+    [on_step [expr {round($hrf_region_south * $dbu)}] $row_y $row_step] \
+    [on_step [expr {round($hrf_region_east  * $dbu)}] $row_x $site_step] \
+    [on_step [expr {round($hrf_region_north * $dbu)}] $row_y $row_step]]
+
+set hrf_region [odb::dbRegion_create $block hrf]
+odb::dbBox_create $hrf_region {*}$hrf_box
+set hrf_group  [odb::dbGroup_create $hrf_region hrf]
+set hrf_cells  [register_file_cells $block]
+foreach inst $hrf_cells {
+    $hrf_group addInst $inst
+}
+puts "region hrf: [llength $hrf_cells] cells in\
+      [lmap length $hrf_box { format %.3f [expr {double($length) / $dbu}] }] um"
+
+# ==========================================================================
 # Global placement
 # ==========================================================================
 # The placer's own repairs would split scan_en, constant in mode func, with

@@ -79,6 +79,15 @@ set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 # ==========================================================================
 set place_density     0.65
+
+# Register file region, die coordinates: the band between the halos of the
+# accumulator and tap banks, from the middle of channel 0 to the middle of
+# channel 1, centred on the seam of the inner banks. Its 1085 um2 hold the
+# register file's 571 um2 of cells at about 53%, room for the read buses.
+set hrf_region_west   68.182
+set hrf_region_south  36.704
+set hrf_region_east   115.986
+set hrf_region_north  59.392
 set setup_margin      0
 set dont_use_cells    {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
