@@ -10,51 +10,52 @@ one flat block, `dorado`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the routed block of commit c221ccf: tap banks on the north
+The picture shows the routed block of run 13: tap banks on the north
 edge, accumulator banks on the south edge, the overlap buffer in the
-south-west corner, inputs on the west edge and outputs on the east edge.
+south-west corner, the register file fenced at the centre, inputs on the
+west edge and outputs on the east edge.
 
 ## Status
 
 RTL freeze was declared at commit 7c0e92d (29,807 cells at synthesis; core
 153.144 x 102.330 um, die 155.304 x 104.490 um, 16,228 um2, at 56%
 utilization as the specification defines it). The layout is routed, and the
-whole sign-off run ends SIGNOFF PASS (run 10). "Sign-off" below says what
+whole sign-off run ends SIGNOFF PASS (runs 10 and 13). "Sign-off" below says what
 that verdict rests on and what stays open.
 
 The table gives each target of the specification against the measured
-result. Every figure comes from sign-off runs 9 and 10 or the project's own
-checks on the same layout, at commit c221ccf (see `runs/runs.rst` and
-`runs/first_signoff.rst`), unless the row says otherwise.
+result. Every figure comes from sign-off runs 12 and 13 or the project's own
+checks on the same layout, the layout of the commit that adds the register
+file region (see `runs/runs.rst` and `runs/register_file_region.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +34.0 ps in `func`, +5,209 ps in `shift` |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +7.5 ps at FF, +20.5 ps at SS |
-| Port budgets | 400, 500 and 450 ps | met; port-register skew 8.8 ps |
+| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +45.2 ps in `func`, +5,516 ps in `shift` |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +8.2 ps at FF, +21.4 ps at SS |
+| Port budgets | 400, 500 and 450 ps | met; port-register skew at most 16.2 ps |
 | Throughput | 16 cycles per vector | 16 (bench workload) |
 | Latency | at most 28 cycles | 26 (bench workload) |
-| Starting utilization | 56% | 55.9% at the floorplan, 59.9% final (68.9% by sign-off's count) |
+| Starting utilization | 56% | 55.9% at the floorplan, 60.2% final (69.0% by sign-off's count) |
 | Outline | at most 1.5:1, inputs west, output east | 1.486:1, pin sides held by the floorplan check |
-| SLVT share | at most 35% of cells | 4.4% of 33,742 cells |
-| Hold buffers | under 8% of cell area | 2.98% |
-| Static IR drop, TT | 3% per rail | VDD 2.39%, VSS 2.79% (bump-site assumption below) |
-| Power, TT workload | none (grid sized for it) | 44.5 mW, 27.6 mW of it in the macros |
-| Register file slack per read port | reported | FIR ports 46 to 63 ps, gradient ports 113 to 146 ps |
-| Register file placed box | reported | 135 x 91 um, most of the core (open item) |
+| SLVT share | at most 35% of cells | 6.2% of 34,126 cells |
+| Hold buffers | under 8% of cell area | 2.76% |
+| Static IR drop, TT | 3% per rail | VDD 2.40%, VSS 2.79% (bump-site assumption below) |
+| Power, TT workload | none (grid sized for it) | 44.6 mW, 27.7 mW of it in the macros |
+| Register file slack per read port | reported | FIR ports 50 to 72 ps, gradient ports 137 to 159 ps |
+| Register file placed box | reported | 47 x 22 um, fenced at the centre |
 | Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes |
 | Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 |
-| Planned size | about 50,000 cells | 29,807 at synthesis, 33,742 placed |
+| Planned size | about 50,000 cells | 29,807 at synthesis, 34,126 placed |
 
 ## Sign-off
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the installed `signoff` command on the routed layout,
-and then the project's own checks. Run 10 ends `SIGNOFF PASS dorado: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's
-own checks pass on the same layout (`runs/first_signoff.rst`). The figures of that run stand in
+and then the project's own checks. Run 13 ends `SIGNOFF PASS`, and the
+project's own checks pass on the same layout
+(`runs/register_file_region.rst`). The figures of that run stand in
 `runs/signoff.csv`, which `signoff run --record` writes, and later runs are
 held to them. `signoff/pending` is empty.
 
@@ -73,9 +74,6 @@ What the verdict rests on, and what it leaves out:
 
 Open items:
 
-- The register file is one module with registered read ports, but its
-  cells spread over most of the core instead of standing at the centre as
-  the floorplan sketch places them. Its read ports meet timing as placed.
 - The locked limits plan 100,000 cells, against the specification's 50,000
   and the 29,807 measured, so sign-off's size check does not bind.
 - `scan_out` is unknown after reset in mode `func` until traffic writes the
