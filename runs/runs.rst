@@ -30,8 +30,8 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 9    c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
 10   c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
 11   (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
-12   (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
-13   (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+12   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+13   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -44,8 +44,8 @@ against the real tracks, and DRC counts sign-off's markers beyond those that
 stock blocks break too. Run 9 is the run that recorded the figures of
 ``runs/signoff.csv``, which ``signoff run --record`` writes, and run 10 is
 the first that ends SIGNOFF PASS. Runs 11 to 13 hold the register file in a
-region at the centre: run 11 in a separate checkout, runs 12 (which recorded
-the new figures) and 13 on the working copy of the commit that adds the
+region at the centre: run 11 in a separate checkout, and runs 12 (which recorded
+the new figures) and 13 on the layout of commit 9463d0a, which adds the
 region. The overflow of run 2
 is the trial global route of the placement stage, 13 gcell edges one track
 over the derated capacity, with free tracks left. ``n/a`` marks a figure that
