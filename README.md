@@ -25,7 +25,7 @@ that verdict rests on and what stays open.
 
 The table gives each target of the specification against the measured
 result. Every figure comes from sign-off runs 12 and 13 or the project's own
-checks on the same layout, the layout of the commit that adds the register
+checks on the same layout, the layout of commit 9463d0a, which adds the register
 file region (see `runs/runs.rst` and `runs/register_file_region.rst`).
 
 | Target | Specification | Measured |
