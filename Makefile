@@ -61,7 +61,7 @@ $(SYNTH_NET): $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_RUN) $(FILE_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
 # Core size for the planned utilization, to be frozen in flow/settings.tcl
 outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl

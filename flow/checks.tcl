@@ -4,8 +4,9 @@
 # ==========================================================================
 
 # Constraints must read without a warning: a name that matches nothing only
-# warns in the timer, and here it stops the flow. STA-1556 only says that a
-# mode has a scene for each corner.
+# warns in the timer, and here it stops the flow. The warnings listed in
+# PNR_BENIGN_WARNINGS, which the tool's make include sets, say nothing of
+# the constraints and pass.
 proc read_constraints {sdc log_file args} {
     log_begin $log_file
     read_sdc {*}$args $sdc
@@ -13,7 +14,11 @@ proc read_constraints {sdc log_file args} {
     set channel [open $log_file]
     set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-.*$} [read $channel]]
     close $channel
-    set faults [lsearch -all -inline -not $faults {*STA-1556*}]
+    if {[info exists ::env(PNR_BENIGN_WARNINGS)]} {
+        foreach code $::env(PNR_BENIGN_WARNINGS) {
+            set faults [lsearch -all -inline -not $faults "*$code*"]
+        }
+    }
     if {[llength $faults]} {
         error "constraints: $sdc reads with [llength $faults] warnings:\n[join $faults \n]"
     }
