@@ -1,7 +1,10 @@
 # DORADO-2SB slice: limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+
+# Size ceiling: twice the planned 30,000 cells, since synthesis settings
+# alone move the count by half
+cells = 60000
 
 [limits]
 ir_drop_pct = 3.0
@@ -65,3 +68,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# Outline frozen at RTL freeze: die 155.304 x 104.490 um
+[[goal]]
+figure = "die_area_um2"
+max = 16228
