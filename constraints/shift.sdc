@@ -11,6 +11,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
+# Transition limits at SS, derived in the specification
+set_max_transition 75  -clock_path [get_clocks clk]
+set_max_transition 150 -data_path  [get_clocks clk]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # ==========================================================================

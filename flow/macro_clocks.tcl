@@ -4,7 +4,7 @@
 # ==========================================================================
 # The macros' gates take their clock from a branch of their own that splits
 # from the register tree at its root: one buffer beside the root buffer and
-# one for each macro edge, so that each macro clock pin leads the registers'
+# one for each half of a macro edge, so that each macro clock pin leads the registers'
 # mean arrival and the macros' 50 ps hold needs few buffers. Each gate drives
 # 25 fF of macro clock pin, and is sized up for it.
 
@@ -43,26 +43,31 @@ foreach iterm [$port_net getITerms] {
 lassign [$tree_root getLocation] root_x root_y
 set branch_net [add_buffer macro_clock_root $macro_branch_root $port_net $root_x $root_y]
 
-# One buffer for each macro edge, amid its macros' gates
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# One buffer for each half of each macro edge, amid its macros' gates. A
+# single buffer for the whole south edge left its outer gates at 89 ps of
+# clock slew at SS, over the clock-path limit of 75.
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach edge {north south} {
-    set members {}
-    set sum_x 0
-    set sum_y 0
-    foreach gate $macro_gates {
-        lassign [$gate getLocation] x y
-        if {($y > $middle) == ($edge eq "north")} {
+    foreach side {west east} {
+        set members {}
+        set sum_x 0
+        set sum_y 0
+        foreach gate $macro_gates {
+            lassign [$gate getLocation] x y
+            if {($y > $middle_y) != ($edge eq "north")} continue
+            if {($x > $middle_x) != ($side eq "east")} continue
             lappend members $gate
             incr sum_x $x
             incr sum_y $y
         }
-    }
-    if {![llength $members]} continue
-    set edge_net [add_buffer macro_clock_$edge $macro_branch_edge $branch_net \
-        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    foreach gate $members {
-        $gate swapMaster [$db findMaster $macro_gate_cell]
-        [$gate findITerm CLK] connect $edge_net
+        if {![llength $members]} continue
+        set edge_net [add_buffer macro_clock_${edge}_$side $macro_branch_edge $branch_net \
+            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        foreach gate $members {
+            $gate swapMaster [$db findMaster $macro_gate_cell]
+            [$gate findITerm CLK] connect $edge_net
+        }
     }
 }
 global_connect
