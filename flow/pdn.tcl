@@ -2,8 +2,9 @@
 # pdn.tcl
 # Supply mesh on M8 and M9 with stacks to rails and macros
 # ==========================================================================
-# No straps stand on M3 to M7: those layers keep only the via stacks from
-# the M1/M2 rails to the M9 straps and from the macros' M4 pins to M8.
+# Over the standard cells no straps stand on M3 to M7: those layers keep
+# only the via stacks from the M1/M2 rails to the M9 straps. Over the macros
+# M5 straps join the macros' M4 pins to M8.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -36,16 +37,22 @@ foreach {net offsets} [list VDD $strap_m8_vdd VSS $strap_m8_vss] {
 }
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch_upper
 
-# Macros: the M8 straps run on over them, and where a strap lies on an M4
-# supply pin of its own net, a two-cut stack at the pin's middle joins the
-# two. Most of the supply current is the macros', and M8 carries it across
-# the macro rows to the bumps. Stacks from the pins to M9 are left out: the
-# grid builder cuts every M8 strap they pass under over the macros' whole
-# width, and at the straps' full width their M7 breaks the deck's width rule.
-# The grid takes no halo: with one, the M8 straps stop where the rows stop,
-# and their last vias to M9 collide with the stacks at the rails' ends.
+# Macros: the M8 straps run on over them, and M5 straps of the macro grid
+# cross every M4 supply pin of the macro. Each M5 strap meets its own net's
+# pins in single cuts and its own net's M8 straps in stacks. Most of the
+# supply current is the macros', and M8 carries it across the macro rows to
+# the bumps. The first grid joined the pins to M8 only where an M8 strap lay
+# on a pin of its net, about 15 two-cut stacks a macro, and those stacks
+# held a third of the drop at the worst bump offset. Stacks from the pins to
+# M9 are left out: the grid builder cuts every M8 strap they pass under over
+# the macros' whole width, and at the straps' full width their M7 breaks the
+# deck's width rule. The grid takes no halo: with one, the M8 straps stop
+# where the rows stop, and their last vias to M9 collide with the stacks at
+# the rails' ends.
 define_pdn_grid -name macros -macro -default -voltage_domains Core \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -cut_pitch $cut_pitch_upper
+add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_upper
 
 pdngen

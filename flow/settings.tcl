@@ -58,6 +58,11 @@ set strap_m8_vdd      {0.810 1.350 1.890}
 set strap_m8_vss      {2.700 3.240 3.780}
 set cut_pitch_upper   0.114
 
+# M5 straps over the macros only, one pair every 4.32 um
+set strap_m5_width    0.120
+set strap_m5_pitch    4.320
+set strap_m5_offset   0.540
+
 # ==========================================================================
 # Routing
 # ==========================================================================
