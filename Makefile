@@ -260,6 +260,14 @@ clean:
 # ==========================================================================
 # Project checks of the layout
 # ==========================================================================
-# The post-layout checks define the target checks; until they exist, the
-# sign-off target fails at that step.
--include scripts/checks.mk
+include scripts/checks.mk
+
+# ==========================================================================
+# Static drop by bump offset
+# ==========================================================================
+include scripts/ir_offsets.mk
+
+# ==========================================================================
+# DRC on further draws of windows
+# ==========================================================================
+include scripts/drc_draws.mk

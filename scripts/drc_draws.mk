@@ -1,0 +1,23 @@
+# ==========================================================================
+# drc_draws.mk
+# Sign-off DRC on further draws of windows
+# ==========================================================================
+# A whole run checks one draw of the die's windows. Each seed draws another,
+# in a folder of its own, and the table counts the windows that the draws
+# and the last whole run checked together. make -j runs the draws side by
+# side.
+
+DRC_SEEDS   := 1 2 3 4
+DRC_DIR     := $(BUILD)/drc_draws
+DRC_REPORTS := $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
+
+.PHONY: drc-draws
+
+drc-draws: $(DRC_REPORTS) scripts/drc_windows.py
+	$(GDS_RUN) scripts/drc_windows.py $(wildcard $(SIGNOFF_DIR)) $(DRC_DIR)/seed*
+
+$(DRC_DIR)/seed%/report.json: $(GDS) signoff/dorado.toml
+	mkdir -p $(DRC_DIR)
+	signoff run signoff/dorado.toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed$* \
+	    > $(DRC_DIR)/seed$*.log 2>&1 || true
+	test -s $@

@@ -1,0 +1,28 @@
+# ==========================================================================
+# ir_offsets.mk
+# Static drop over the offsets of the chip's bump grid
+# ==========================================================================
+# The slice is placed at a pitch that is no multiple of the bump grid, so
+# each copy sees another offset of it. Every offset in steps of 12.5 um over
+# the grid's 50 um gets a copy of the sign-off configuration with its own
+# sources, and sign-off's power and ir checks run on each in a folder of
+# its own. make -j runs them side by side.
+
+IR_STEPS      := 0 12.5 25 37.5
+IR_OFFSETS    := $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),x$(dx)_y$(dy)))
+IR_DIR        := $(BUILD)/ir_offsets
+IR_REPORTS    := $(foreach offset,$(IR_OFFSETS),$(IR_DIR)/$(offset)/out/report.json)
+
+.PHONY: ir-offsets
+
+ir-offsets: $(IR_REPORTS) scripts/ir_offsets_table.py
+	python3 scripts/ir_offsets_table.py $(IR_DIR) $(IR_OFFSETS)
+
+$(IR_DIR)/%/out/report.json: $(GDS) signoff/dorado.toml scripts/bump_sites.py
+	mkdir -p $(IR_DIR)/$*
+	python3 scripts/bump_sites.py --def $(BUILD)/final/dorado.def --config signoff/dorado.toml \
+	    --dx $(word 1,$(subst _y, ,$(patsubst x%,%,$*))) --dy $(word 2,$(subst _y, ,$(patsubst x%,%,$*))) \
+	    --out $(IR_DIR)/$*/dorado.toml > $(IR_DIR)/$*/sites.log
+	signoff run $(IR_DIR)/$*/dorado.toml --only power,ir -j 1 --out $(IR_DIR)/$*/out \
+	    > $(IR_DIR)/$*/signoff.log 2>&1 || true
+	test -s $@
