@@ -39,15 +39,15 @@ expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
 
 .PHONY: checks checks-bad \
         check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing \
+        check-bench-figures check-hrf-timing check-clock-slew \
         check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
-        check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad
+        check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad
 
 checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing
+        check-bench-figures check-hrf-timing check-clock-slew
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
-            check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad
+            check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad
 
 # ==========================================================================
 # Scan shift
@@ -149,3 +149,24 @@ check-hrf-timing-bad: $(CHECK_DEF) constraints/func.sdc scripts/check_hrf_timing
 	mkdir -p $(CHECK_DIR)/hrf_timing
 	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
 	    > $(CHECK_DIR)/hrf_timing/bad.log 2>&1; $(call expect_failure,hrf_timing,$(CHECK_DIR)/hrf_timing/bad.log,a least slack of 1000 ps)
+
+# ==========================================================================
+# Clock tree slew
+# ==========================================================================
+# Every corner and mode in a session of its own, on sign-off's extraction
+# of the final layout; all six run, and any miss fails the target.
+CLOCK_SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+check-clock-slew: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_slew
+	failed=0; for run in $(CLOCK_SLEW_RUNS); do \
+	    DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/$${run%_*}.sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
+	        $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew/$$run.log 2>&1; \
+	    { $(call expect_pass,clock_slew,$(CHECK_DIR)/clock_slew/$$run.log); } || failed=1; \
+	done; exit $$failed
+
+check-clock-slew-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_slew
+	LIMIT=30 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc CORNER=SS SPEF_DIR=$(SPEF_DIR) \
+	    $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew/bad.log 2>&1; \
+	    $(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew/bad.log,a clock-path limit of 30 ps)
