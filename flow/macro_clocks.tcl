@@ -45,10 +45,18 @@ set branch_net [add_buffer macro_clock_root $macro_branch_root $port_net $root_x
 
 # One buffer for each half of each macro edge, amid its macros' gates. A
 # single buffer for the whole south edge left its outer gates at 89 ps of
-# clock slew at SS, over the clock-path limit of 75.
+# clock slew at SS, over the clock-path limit of 75. An edge far from the
+# root is reached through a relay buffer halfway, because the 100 um wire
+# from the root to the north edge alone gave the edge buffers' inputs
+# 109 ps.
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set dbu      [$block getDbUnitsPerMicron]
 foreach edge {north south} {
+    set halves {}
+    set edge_x 0
+    set edge_y 0
+    set edge_count 0
     foreach side {west east} {
         set members {}
         set sum_x 0
@@ -62,11 +70,24 @@ foreach edge {north south} {
             incr sum_y $y
         }
         if {![llength $members]} continue
-        set edge_net [add_buffer macro_clock_${edge}_$side $macro_branch_edge $branch_net \
-            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        lappend halves $side $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        incr edge_x $sum_x
+        incr edge_y $sum_y
+        incr edge_count [llength $members]
+    }
+    if {!$edge_count} continue
+    set edge_x [expr {$edge_x / $edge_count}]
+    set edge_y [expr {$edge_y / $edge_count}]
+    set edge_source $branch_net
+    if {abs($edge_x - $root_x) + abs($edge_y - $root_y) > $macro_relay_reach * $dbu} {
+        set edge_source [add_buffer macro_clock_$edge $macro_branch_edge $branch_net \
+            [expr {($edge_x + $root_x) / 2}] [expr {($edge_y + $root_y) / 2}]]
+    }
+    foreach {side members x y} $halves {
+        set half_net [add_buffer macro_clock_${edge}_$side $macro_branch_edge $edge_source $x $y]
         foreach gate $members {
             $gate swapMaster [$db findMaster $macro_gate_cell]
-            [$gate findITerm CLK] connect $edge_net
+            [$gate findITerm CLK] connect $half_net
         }
     }
 }

@@ -104,6 +104,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_limit  60
 set clock_wire_layer  M5
 set macro_clock_lead  40
+set macro_relay_reach 60.0
 set macro_branch_root BUFx16f_ASAP7_75t_L
 set macro_branch_edge BUFx16f_ASAP7_75t_L
 set macro_gate_cell   ICGx8DC_ASAP7_75t_L
