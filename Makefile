@@ -30,7 +30,7 @@ GDS       := $(BUILD)/final/dorado.gds
 VIEWS     := $(BUILD)/views/dorado.lef
 CORNERS   := SS TT FF
 
-.PHONY: all synth outline floorplan place ci-flow equiv early picture check-floorplan check-floorplan-bad function \
+.PHONY: all synth outline floorplan place ci-flow equiv early picture check-floorplan check-floorplan-bad function update-views \
         check-flow-bad cts route eco final gds views signoff ci clean
 
 all: gds
@@ -160,7 +160,7 @@ $(GDS): $(STAMPS)/gds.sha256
 
 views: $(VIEWS)
 
-INPUTS_views := $(FINAL) $(GDS) $(SDC_ALL) $(FLOW) flow/views.tcl flow/liberty.tcl
+INPUTS_views := $(FINAL) $(GDS) $(SDC_ALL) $(FLOW) flow/views.tcl flow/liberty.tcl flow/generated.tcl
 
 # Each corner's Liberty is written in a session of its own, since with
 # several corners loaded every view gets the slow clock-to-output.
@@ -179,6 +179,14 @@ $(VIEWS): $(STAMPS)/views.sha256
 	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
 	    || { tail -20 $(BUILD)/views/views.log; exit 1; }
 	ls $(BUILD)/views
+
+# The abstract and the timing views are committed under views/, and
+# sign-off's rebuilt check holds them equal to the ones just built.
+COMMITTED_VIEWS := views/dorado.lef $(foreach corner,$(CORNERS),views/dorado_$(corner).lib)
+
+update-views: $(VIEWS)
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(BUILD)/$$view $$view; done
 
 # Each stamp waits for its inputs, so that an earlier stage is brought up to
 # date first.
@@ -232,12 +240,13 @@ function:
 
 ci: function ci-flow equiv early check-floorplan check-floorplan-bad
 
-# Sign-off, then the project's own checks of the layout; both run, and
-# either fails the target.
+# Sign-off, then the project's own checks of the layout and the read-back
+# of the hand-off views; all run, and any miss fails the target.
 signoff: $(GDS) $(VIEWS)
 	status=0; \
 	signoff run signoff/dorado.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # ==========================================================================
@@ -261,6 +270,7 @@ clean:
 # Project checks of the layout
 # ==========================================================================
 include scripts/checks.mk
+include scripts/views.mk
 
 # ==========================================================================
 # Static drop by bump offset

@@ -7,6 +7,7 @@ set corners {SS FF}
 source [file join $flow_dir setup.tcl]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir modes.tcl]
+source [file join $flow_dir generated.tcl]
 
 set in_dir  $::env(IN_DIR)
 set out_dir $::env(OUT_DIR)
@@ -20,6 +21,7 @@ define_shift_scenes
 # Abstract and netlist
 # ==========================================================================
 write_abstract_lef $out_dir/dorado.lef
+mark_generated $out_dir/dorado.lef "#" "" flow/views.tcl
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $out_dir/dorado.v
 
 # ==========================================================================
