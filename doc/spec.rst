@@ -298,7 +298,11 @@ has no clock-domain crossing. Clock gates are ``ICGx1`` cells behind
 ``dorado_clock_gate``, with their test enable on ``scan_en``. The gated
 clock branches of the macros hang on the register tree about 40 ps early,
 so that their 50 ps hold needs few buffers. The clock tree is built with LVT
-cells and must meet sign-off's clock slew bar at the registers' clock pins.
+cells and must meet the clock-path transition limit of section 9 at SS on
+every pin of the tree, and sign-off's clock slew bar at the registers' clock
+pins. The macros' gates take their clock from a branch of their own with one
+buffer for each half of each macro edge, so that no gate sits far from its
+buffer.
 
 ``rst_n`` is synchronous and active low, because the kit's scan flip-flop
 has only a QN output and no reset. It is registered at the port and again in
@@ -359,6 +363,25 @@ in mode ``func``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs load
 registers. The block is one flat level, so flat timing across a hierarchy does
 not apply to it.
 
+Both modes limit transitions on the paths of ``clk`` at SS, as listed below.
+Sign-off bounds the slew at the registers' clock pins at 60 ps at TT. On
+this tree the slew at SS is 1.24 times that at TT (the leaf buffers'
+inputs, 103.8 ps against 84.2 ps), so the clock-path limit is
+60 x 1.24 = 75 ps at SS, and it holds on every pin of the tree, buffers
+and gates included, so that no branch of the tree adds insertion delay that
+moves with the corner. The data-path limit is 150 ps at SS, 15% of the
+period. A slower edge comes from a long or heavily loaded net, whose delay
+then depends most on the derates and on its neighbours. No capacitance or
+fanout limit is set beyond the library's, because the transition limits
+bind first on this block.
+
+==============  =========  ==========================================================
+Path            Limit      Held by
+==============  =========  ==========================================================
+Clock path      75 ps      tree builder; the project's clock slew check on every pin
+Data path       150 ps     repair in placement and routing; sign-off's electrical check
+==============  =========  ==========================================================
+
 10 Floorplan
 ============
 
@@ -401,8 +424,11 @@ figures.
 
 RTL freeze is declared at commit 7c0e92d. Its synthesis counts 29,807 cells
 (6,870 registers) and 4,365 um2 of standard cells, against the first
-estimate of 6,000 um2, so the planned size is corrected to about 30,000
-cells and the lane count stays at 4. The outline was drawn from the
+estimate of 6,000 um2, so the planned size is corrected to 30,000 cells and
+the lane count stays at 4. The locked limits set the cell figure to 60,000,
+twice the planned size, so that synthesis settings alone cannot trip it, and
+sign-off's size check allows 1.5 times that figure (90,000 synthesized
+cells). The outline was drawn from the
 scan-inserted netlist of that commit at 56% utilization as defined above,
 and is fixed from then on. Its figures are listed below.
 
@@ -457,7 +483,9 @@ alone, about 571 um2 of cells at 53% local density.
 
 Signals route on M1 to M7, and the supply mesh uses M8 (horizontal) and M9
 (vertical), with via stacks down to the M1 and M2 rails and to the macros'
-M4 supply pins. There are no supply straps on M3 to M7. The pin sides are
+M4 supply pins. Over the macros, M5 straps of 0.12 um, a pair every 4.32 um,
+cross the macros' M4 supply pins and join them to M8. There are no other
+supply straps on M3 to M7. The pin sides are
 listed in section 2 of the DORADO-2SB slice integration notes.
 
 11 Power
@@ -491,8 +519,14 @@ The static drop must stay within 3% of 0.7 V (21 mV) on each rail at the
 typical corner, with the specified SRAM power included. The chip feeds each
 rail on M9 at bump sites assumed on a 50 um grid, and those points are the
 drop analysis's sources. Over the outline of section 10.1 such a grid holds
-6 to 12 sites of each rail, depending on its offset. The mesh is sized for
-sign-off's power figure, and the drop is to be measured.
+6 to 12 sites of each rail, depending on its offset. The slice is placed at
+a pitch of about 155 um, no multiple of 50 um, so its copies see every
+offset of that grid, and the drop must hold at the worst of them. Sign-off
+therefore feeds each rail at the offset that gives it the highest drop,
+searched in steps of 12.5 um in x and y. Most of the current is the macros',
+so their M4 supply pins join the M8 straps through M5 straps over the
+macros (section 10.4) rather than through a few stacks. The measured drop
+and the offsets are given in the implementation report.
 
 12 Timing budgets
 =================
@@ -549,7 +583,8 @@ Eight lanes would need eight read-modify-writes a cycle from four two-port
 accumulator banks and would leave the tap banks no free cycle for updates,
 so the nine macros of the specification bound the range at 4. If the first
 synthesis counts a number of cells far from 50,000, the planned size is
-corrected and the lane count stays.
+corrected and the lane count stays. It was corrected to 30,000 cells
+(section 10.2).
 
 14 Targets
 ==========
@@ -570,7 +605,10 @@ Starting utilization                      56%, as defined above       floorplan 
 Aspect ratio                              at most 1.5:1               floorplan check
 SLVT share                                at most 35% of cells        project script
 Hold buffers                              under 8% of cell area       project script
-Static IR drop                            3% of 0.7 V on each rail    sign-off IR drop check
+Static IR drop, worst bump offset         3% of 0.7 V on each rail    sign-off IR drop check
+Clock-path transition, SS                 75 ps on every tree pin     project script
+Data-path transition, SS                  150 ps                      sign-off electrical check
+Die area                                  at most 16,228 um2          sign-off goals
 Register file, worst setup slack          for each read port          project script
 Register file, placed bounding box        reported                    project script
 Scan shift                                8 chains                    scan shift simulation

@@ -32,6 +32,15 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 11   (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
 12   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
 13   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+14   227c30f     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+15   (pre)       sign-off, part  n/r        n/r      n/r       n/r       n/r     n/r         transition_limits.rst
+16   c637d82     sign-off, part  +91.6      0        +5.4      n/r       n/r     n/r         transition_limits.rst
+17   (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+18   (pre)       sign-off        +54.3      0        +6.4      0         0       5,467       bump_offsets.rst
+19   6f72694     clock slew      n/a        n/a      n/a       n/a       n/a     n/a         transition_limits.rst
+20   aaa658d     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+21   8ff368a     sign-off        +50.5      0        +6.9      0         0       5,466       final_closure.rst
+22   8ff368a     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -50,3 +59,15 @@ region. The overflow of run 2
 is the trial global route of the placement stage, 13 gcell edges one track
 over the derated capacity, with free tracks left. ``n/a`` marks a figure that
 the stage does not give.
+
+Runs 14 to 22 close the block under the final locked limits. Runs 14, 17
+and 20 run only sign-off's power and ir checks, on copies of the
+configuration with the bump sites of each offset, and run 19 only the
+project's clock slew check on sign-off's extraction. Runs 15, 16 and 19 ran
+in separate checkouts on the layouts that the named commits rebuild
+exactly (run 15 on the working copy of commit c637d82 before its macro
+branch change), and run 17 on three trial grids that were not committed.
+Run 18 ran on the grid with M5 straps a pair every 2.16 um, before the
+final limits were copied in. Run 21 recorded the figures that
+``runs/signoff.csv`` now holds, and run 22 ran sign-off's DRC on four
+further draws of windows.

@@ -1,0 +1,127 @@
+.. ==========================================================================
+.. bump_offsets.rst
+.. Static drop over the offsets of the bump grid
+.. ==========================================================================
+
+=============================================
+Runs 14, 17, 18 and 20: bump grid offsets
+=============================================
+
+1 Method
+========
+
+The chip feeds each rail at bumps on a 50 um grid, a VDD and a VSS column
+every 50 um, 25 um apart, and a row of both every 50 um. The slice is placed
+64 times at a pitch of about 155 um, which is no multiple of 50 um, so its
+copies see different offsets of that grid. ``make ir-offsets`` writes a
+copy of the sign-off configuration for each offset in steps of 12.5 um in x
+and y (16 offsets, ``scripts/bump_sites.py``), in which every bump whose
+centre lies on the die feeds its rail at the nearest M9 strap of that rail.
+Sign-off's power and ir checks then run on each copy in a folder of its own
+under ``build/ir_offsets``, and ``scripts/ir_offsets_table.py`` tabulates
+each rail's drop. Offset (0, 0) puts a VDD column on the die's centre line
+and a row on its middle, which are the sites that runs 1 to 13 used. An
+offset of 37.5 um in y leaves two rows on the die, at 39.7 and 89.7 um,
+and every other offset three.
+
+2 Run 14: the mesh of run 13
+============================
+
+Run 14 swept the layout of run 13 (commit 227c30f). Offset (0, 0) gave the
+2.40% and 2.79% of run 13, but both rails went over 3% where the rows stand
+at 39.7 and 89.7 um, as listed below. Every worst point was an accumulator
+bank on the south edge, about 20 um below the nearest row.
+
+=========  =========  ========  ========  ============================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  ============================================
+0          0          2.40      2.79      ``u_grad[2]`` / ``u_grad[1]`` bank
+0          37.5       3.14      3.04      ``u_grad[2]`` / ``u_grad[1]`` bank
+12.5       37.5       3.01      3.22      ``u_grad[1]`` / ``u_grad[2]`` bank
+25         37.5       2.98      3.11      ``u_grad[1]`` / ``u_grad[2]`` bank
+37.5       37.5       3.30      3.05      ``u_grad[3]`` / ``u_grad[2]`` bank
+=========  =========  ========  ========  ============================================
+
+The other 11 offsets read 2.22% to 2.76% on VDD and 2.54% to 2.92% on VSS.
+
+3 Cause
+=======
+
+At offset (37.5, 37.5) the cells east of the ``u_grad[3]`` bank, at the
+bank's own height, read 15 to 16 mV of drop, and the bank's own supply
+point 23.1 mV. The mesh therefore held about two thirds of the drop and the
+feed into the macro the rest. Each bank's M4 supply pins met the mesh only
+where an M8 strap lay on a pin of its net, about 15 two-cut stacks a bank
+through V4 to V7, whose cuts sign-off takes at 8.2 to 11.8 ohm each.
+
+4 Run 17: three feeds at the two worst offsets
+==============================================
+
+Three ways to feed the macros were laid out on commit c637d82 and run at
+the two worst offsets, as listed below. Wider M9 straps were not among
+them: at the 5.4 um pitch the deck's 1 um spacing for wide metal allows
+1.7 um against today's 1.6 um.
+
+=====================================================  ==================  ==================
+Macro feed                                             (37.5, 37.5)        (12.5, 37.5)
+=====================================================  ==================  ==================
+Stacks from M4 to M8 only (as run 14)                  3.30%, 3.05%        3.01%, 3.22%
+A: stacks of up to 8 columns                           3.19%, 3.02%        2.90%, 3.18%
+B: M5 straps over the macros, a pair every 2.16 um     2.22%, 2.33%        2.05%, 2.30%
+C: M5 straps over the macros, a pair every 4.32 um     2.28%, 1.93%        2.00%, 1.97%
+=====================================================  ==================  ==================
+
+Each cell gives VDD, then VSS. With M5 straps the worst points move from
+the banks to clock buffers in the core. Feed C was kept, since it holds the
+drop as well as B with half the M5 tracks over the macros.
+
+5 Run 18: a whole run on feed B
+===============================
+
+A whole sign-off run on feed B, before the final limits were copied in,
+passed every check but the lock and the record of figures. DRC, LVS and
+routing passed with the M5 straps, and setup and hold read +54.3 ps and
++6.4 ps. Feed C, which draws half as many straps of the same kind, is
+judged by the whole runs that follow.
+
+6 Run 20: the final mesh
+========================
+
+Run 20 swept the layout of commit aaa658d, which holds feed C, as listed
+below. The worst offsets are marked.
+
+=========  =========  ========  ========
+dx (um)    dy (um)    VDD (%)   VSS (%)
+=========  =========  ========  ========
+0          0          1.77      1.97
+0          12.5       2.12      1.95
+0          25         1.95      1.84
+0          37.5       2.12      2.03 *
+12.5       0          1.71      1.99
+12.5       12.5       2.05      1.98
+12.5       25         1.86      1.65
+12.5       37.5       2.00      1.97
+25         0          1.64      1.88
+25         12.5       1.93      1.87
+25         25         1.81      1.64
+25         37.5       1.96      1.82
+37.5       0          1.71      1.91
+37.5       12.5       2.06      1.87
+37.5       25         2.09      1.63
+37.5       37.5       2.28 *    1.93
+=========  =========  ========  ========
+
+Sign-off's sources are now VDD at (37.5, 37.5) um and VSS at (0, 37.5) um,
+each rail at its own worst offset, written by ``scripts/bump_sites.py``
+into ``signoff/dorado.toml``. Every later whole run judges the drop there.
+The relay buffer of commit 6f72694 came after run 20 and moves a few clock
+buffers; run 21 reads the drop at the committed sites on that layout.
+
+7 Not run
+=========
+
+Offsets were swept in steps of 12.5 um and not finer. Mirrored copies of
+the slice were not swept: a mirrored slice sees the same grid from its
+other edge, which is one more offset of the same kind, but its worst case
+was not computed. The drop between the chip's bumps and these M9 points
+belongs to the chip.
