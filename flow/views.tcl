@@ -20,6 +20,9 @@ define_shift_scenes
 # ==========================================================================
 # Abstract and netlist
 # ==========================================================================
+# The clock port is a signal in the database, and the abstract marks it as
+# the clock for the chip's tools.
+[[ord::get_db_block] findBTerm clk] setSigType CLOCK
 write_abstract_lef $out_dir/dorado.lef
 mark_generated $out_dir/dorado.lef "#" "" flow/views.tcl
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $out_dir/dorado.v
