@@ -19,6 +19,7 @@ set target_halo         2.0
 set target_chains       8
 set target_signal_top   7
 set target_supply       {M8 M9}
+set target_macro_supply {M5}
 set target_edges        {west {in_* ref_*} east {out_*} south {clk rst_n scan_*}}
 
 set failures 0
@@ -261,6 +262,21 @@ verdict pin_sides [expr {![llength $misplaced]}] \
 # ==========================================================================
 # Routing layers
 # ==========================================================================
+# Supply straps stand on M8 and M9, and on M5 only over a macro and its
+# halo, where they join the macro's M4 supply pins to the mesh. Their ends
+# may run a little past the macro's edge.
+proc over_macro {wire macros margin} {
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$wire xMin] >= [$box xMin] - $margin && [$wire xMax] <= [$box xMax] + $margin &&
+            [$wire yMin] >= [$box yMin] - $margin && [$wire yMax] <= [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+set halo_dbu [expr {round($target_halo * [$block getDbUnitsPerMicron])}]
+
 set bad {}
 foreach net [$block getNets] {
     set type [$net getSigType]
@@ -268,7 +284,8 @@ foreach net [$block getNets] {
         foreach wire [$swire getWires] {
             if {[$wire isVia]} continue
             set layer [[$wire getTechLayer] getName]
-            if {$type in {POWER GROUND} && [$wire getWireShapeType] eq "STRIPE" && $layer ni $target_supply} {
+            if {$type in {POWER GROUND} && [$wire getWireShapeType] eq "STRIPE" && $layer ni $target_supply &&
+                !($layer in $target_macro_supply && [over_macro $wire $macros $halo_dbu])} {
                 lappend bad "[$net getName] strap on $layer"
             }
             if {$type ni {POWER GROUND} && [layer_number $layer] > $target_signal_top} {
@@ -294,7 +311,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict routing_layers [expr {![llength $bad]}] \
-    [expr {[llength $bad] ? [join [lrange [lsort -unique $bad] 0 4] {, }] : "signals M1-M7, supply straps on M8 and M9 only"}]
+    [expr {[llength $bad] ? [join [lrange [lsort -unique $bad] 0 4] {, }] : "signals M1-M7, supply straps on M8 and M9, and on M5 over the macros only"}]
 
 # ==========================================================================
 # Scan chains
