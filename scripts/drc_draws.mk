@@ -14,7 +14,7 @@ DRC_REPORTS := $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
 .PHONY: drc-draws
 
 drc-draws: $(DRC_REPORTS) scripts/drc_windows.py
-	$(GDS_RUN) scripts/drc_windows.py $(wildcard $(SIGNOFF_DIR)) $(DRC_DIR)/seed*
+	$(GDS_RUN) scripts/drc_windows.py $(wildcard $(SIGNOFF_DIR)) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed))
 
 $(DRC_DIR)/seed%/report.json: $(GDS) signoff/dorado.toml
 	mkdir -p $(DRC_DIR)

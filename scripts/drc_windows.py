@@ -8,9 +8,10 @@ of the die's windows each run checked, the windows that the runs checked
 together and the markers that each run judged.
 
 A clip keeps every shape that reaches into its window, so a layer's extent
-can run far past it. The window is placed on the die's grid of windows (the
-die cut into 10 um steps, rounded up) by the median centre of the clip's
-layers, the die's boundary layer left out."""
+can run far past it, and a layer with only a fragment of a cell can stay
+far inside it. The die is cut into a grid of windows (10 um steps, rounded
+up), and the clip is placed on the window that the most layers' extents
+cover by half or more, the die's boundary layer left out. A tie fails."""
 
 import json
 import math
@@ -28,7 +29,7 @@ def window_of(clip_path):
     layout.read(str(clip_path))
     top = layout.top_cell()
     die = None
-    centres = []
+    boxes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         box = top.dbbox_per_layer(index)
@@ -37,12 +38,24 @@ def window_of(clip_path):
         if (info.layer, info.datatype) == BOUNDARY:
             die = box
         else:
-            centres.append(box.center())
-    if die is None or not centres:
+            boxes.append(box)
+    if die is None or not boxes:
         sys.exit(f"FAIL drc_windows: {clip_path} has no boundary or no shapes")
-    xs = sorted(point.x for point in centres)
-    ys = sorted(point.y for point in centres)
-    return die, (xs[len(xs) // 2], ys[len(ys) // 2])
+    columns = math.ceil(die.width() / 10.0)
+    rows = math.ceil(die.height() / 10.0)
+    step_x = die.width() / columns
+    step_y = die.height() / rows
+    scores = {}
+    for column in range(columns):
+        for row in range(rows):
+            window = db.DBox(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
+            scores[(column, row)] = sum(1 for box in boxes
+                                        if (box & window).area() >= 0.5 * window.area())
+    best = max(scores.values())
+    cells = [cell for cell, score in scores.items() if score == best]
+    if len(cells) != 1:
+        sys.exit(f"FAIL drc_windows: {clip_path} fits {len(cells)} windows equally")
+    return cells[0], columns * rows
 
 
 def main():
@@ -65,12 +78,8 @@ def main():
             sys.exit(f"FAIL drc_windows: {run} lists no window clips or no window note")
         cells = set()
         for clip in clips:
-            die, centre = window_of(clip)
-            columns = math.ceil(die.width() / 10.0)
-            rows = math.ceil(die.height() / 10.0)
-            cells.add((min(int(centre[0] / die.width() * columns), columns - 1),
-                       min(int(centre[1] / die.height() * rows), rows - 1)))
-            total = columns * rows
+            cell, total = window_of(clip)
+            cells.add(cell)
         if len(cells) != len(clips) or len(clips) != int(match.group(1)):
             sys.exit(f"FAIL drc_windows: {run} has {len(clips)} clips on {len(cells)} windows, "
                      f"its note says {match.group(1)}")

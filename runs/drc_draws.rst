@@ -1,0 +1,55 @@
+.. ==========================================================================
+.. drc_draws.rst
+.. Sign-off DRC on further draws of windows
+.. ==========================================================================
+
+======================================
+Run 22: DRC on further draws of windows
+======================================
+
+1 Method
+========
+
+Sign-off's drc check runs the flow's KLayout deck on a draw of the die's
+10 um windows, 36 of its 176 windows on this die. Every whole run up to run
+21 checked the default draw. ``make drc-draws`` runs the drc check alone
+with ``--seed 1`` to ``--seed 4``, each in a folder of its own under
+``build/drc_draws``, and ``scripts/drc_windows.py`` places each draw's
+window clips on the die's grid of windows and counts the windows that the
+draws and the last whole run checked together. The script fails when a
+draw's clips fall on fewer windows than the draw's note names, which it
+did twice while the way of placing a clip was being settled, once for a
+window over a macro whose clip held a single cell fragment.
+
+2 Result
+========
+
+Run 22 ran the four draws on the GDS of commit 8ff368a (sha256 prefix
+a3c89ef125af3a58), the layout that run 21 judged. The draws are listed
+below with the default draw of run 21.
+
+===============  ========  ==========  ====================  =============
+Draw             Windows   Violations  Stock-class markers   Stock classes
+===============  ========  ==========  ====================  =============
+Default (run 21) 36        0           23,318                16
+Seed 1           36        0           24,294                16
+Seed 2           36        0           24,695                16
+Seed 3           36        0           23,789                16
+Seed 4           36        0           24,299                15
+===============  ========  ==========  ====================  =============
+
+Together the five draws checked 102 distinct windows of the die's 176
+(58%), and none found a marker outside the classes that stock blocks break
+too. Those classes are not judged by sign-off and were not reviewed here.
+The 16 classes seen are GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3,
+M4.S.4, M4.S.5, M5.S.5, M8.S.6, M8.S.8, M8.W.2, V0.S.1, V2.M3.AUX.2,
+V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2. Run 13's default draw had 15
+classes. The per-class counts of run 13 were not kept, so which class is
+new was not established. V4.M5.AUX.2 and M5.S.5 are the classes that the
+M5 straps over the macros could add to.
+
+3 Not run
+=========
+
+74 of the 176 windows were checked by none of the draws. The macros are
+black boxes in every draw, because the kit has no GDS for them.
