@@ -3,9 +3,9 @@
 .. Sign-off DRC on further draws of windows
 .. ==========================================================================
 
-======================================
+========================================
 Run 22: DRC on further draws of windows
-======================================
+========================================
 
 1 Method
 ========
@@ -28,15 +28,15 @@ Run 22 ran the four draws on the GDS of commit 8ff368a (sha256 prefix
 a3c89ef125af3a58), the layout that run 21 judged. The draws are listed
 below with the default draw of run 21.
 
-===============  ========  ==========  ====================  =============
-Draw             Windows   Violations  Stock-class markers   Stock classes
-===============  ========  ==========  ====================  =============
-Default (run 21) 36        0           23,318                16
-Seed 1           36        0           24,294                16
-Seed 2           36        0           24,695                16
-Seed 3           36        0           23,789                16
-Seed 4           36        0           24,299                15
-===============  ========  ==========  ====================  =============
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 21)  36        0           23,318                16
+Seed 1            36        0           24,294                16
+Seed 2            36        0           24,695                16
+Seed 3            36        0           23,789                16
+Seed 4            36        0           24,299                15
+================  ========  ==========  ====================  =============
 
 Together the five draws checked 102 distinct windows of the die's 176
 (58%), and none found a marker outside the classes that stock blocks break
