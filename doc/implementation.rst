@@ -20,7 +20,11 @@ counts, the clock-tree stage) come from the build that run 21 judged.
 Figures that rest on the macros' typical-only views (paths through a
 macro, power and drop) are marked as estimates.
 
-Run 21 ends ``SIGNOFF FAIL`` on sign-off's constraint check alone
+The release run, run 23, rebuilt commit ce57642 from a clean checkout and
+ended ``SIGNOFF PASS``, with ``--release`` passing too, on the same layout
+and with the same figures as run 21. The figures below are given as run
+21's, which recorded them. Run 21 ends ``SIGNOFF FAIL`` on sign-off's
+constraint check alone
 (section 14), which a request of the configuration caused. With that
 request taken out, the constraint check passed alone on the same layout
 (run 21b), and every other check of the command passed in run 21. The design is described in the DORADO-2SB slice specification
@@ -312,9 +316,10 @@ its default draw, and found no marker outside the classes that stock
 blocks break too. The 23,318 markers in those 16 stock classes are not
 judged. The macros are black boxes taken as their LEF pins, because the kit
 has no GDS for them, and the GDS matched the database (no wire, via, pin or
-cell missing or different). Run 22 ran the same check on four further
-draws of windows of the same GDS. Each found no marker outside the stock
-classes, and the five draws together checked 102 of the 176 windows.
+cell missing or different). Runs 22 and 24 ran the same check on
+eight further draws of windows of the same layout. Each found no marker
+outside the stock classes, and the nine draws together checked 124 of the
+176 windows.
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing
@@ -434,8 +439,8 @@ three read-back checks of the hand-off views passed too.
 
 The following was not run, or was run only in part:
 
-- DRC covered 36 of the die's 176 windows in run 21, and 102 together
-  with the four further draws of run 22. LVS extracted no device. Neither saw inside the macros, and no antenna check exists for
+- DRC covered 36 of the die's 176 windows in run 21, and 124 together
+  with the eight further draws of runs 22 and 24. LVS extracted no device. Neither saw inside the macros, and no antenna check exists for
   the kit.
 - The drop is static only, at TT. The 16 bump offsets were swept in steps
   of 12.5 um on the layout of run 20, not on the final one, which run 21

@@ -15,9 +15,10 @@ DORADO-2SB is handed to chip integration as one hardened flat block, level
 copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
-The layout handed over is that of commit 8ff368a, which sign-off run 21
-judged. Its figures and their checks are given in the DORADO-2SB slice
-implementation report.
+The layout handed over is that of release 1.0 (commit ce57642), which the
+release run, run 23, signed off. It equals the layout of commit 8ff368a,
+which sign-off run 21 judged. Its figures and their checks are given in
+the DORADO-2SB slice implementation report.
 
 1.1 Views
 ---------
@@ -253,10 +254,15 @@ of the configuration, and the constraint check then passed alone on the
 same layout (run 21b). Every other check of sign-off passed in run 21, as
 did the project's own checks and the read-back of the hand-off views.
 
-Release 1.0 is made from this layout, as the DORADO-2SB release 1.0 note
+The release run, run 23, rebuilt commit ce57642 from a clean checkout with
+an empty build folder. Its ``make signoff`` ended ``SIGNOFF PASS``, with the
+project's own checks and the read-back of the views passing, and sign-off's
+``--release`` run passed on the same build. Its layout is that of run 21,
+and release 1.0 is made from it, as the DORADO-2SB release 1.0 note
 states. The figures above that include the macros' power or their timing
 views (power, drop and paths through a macro) are estimates. The block's
-DRC covered 36 of its 176 windows, and its LVS traced metal to the cells'
-pins without extracting devices, with the macros as black boxes. The chip's
+DRC covered 124 of its 176 windows over nine draws, and its LVS traced
+metal to the cells' pins without extracting devices, with the macros as
+black boxes. The chip's
 own DRC and LVS, with the macros' layouts merged, must therefore cover the
 block in full.

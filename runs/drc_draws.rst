@@ -3,9 +3,9 @@
 .. Sign-off DRC on further draws of windows
 .. ==========================================================================
 
-========================================
-Run 22: DRC on further draws of windows
-========================================
+===============================================
+Runs 22 and 24: DRC on further draws of windows
+===============================================
 
 1 Method
 ========
@@ -48,8 +48,28 @@ classes. The per-class counts of run 13 were not kept, so which class is
 new was not established. V4.M5.AUX.2 and M5.S.5 are the classes that the
 M5 straps over the macros could add to.
 
-3 Not run
+3 Run 24: the release build
+===========================
+
+Run 24 repeated the draws on the build of the release run (run 23), from a
+clean checkout of commit ce57642, whose layout equals that of run 22.
+Seeds 1 to 4 gave the same windows and the same marker counts as in run 22,
+and seeds 5 to 8 were added, as listed below.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Seed 5            36        0           23,597                16
+Seed 6            36        0           23,761                16
+Seed 7            36        0           22,961                16
+Seed 8            36        0           23,886                16
+================  ========  ==========  ====================  =============
+
+The default draw and seeds 1 to 8 together checked 124 distinct windows of
+the die's 176 (70%), and none found a marker outside the stock classes.
+
+4 Not run
 =========
 
-74 of the 176 windows were checked by none of the draws. The macros are
+52 of the 176 windows were checked by none of the draws. The macros are
 black boxes in every draw, because the kit has no GDS for them.

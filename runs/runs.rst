@@ -41,6 +41,8 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 20   aaa658d     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 21   8ff368a     sign-off        +50.5      0        +6.9      0         0       5,466       final_closure.rst
 22   8ff368a     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+23   ce57642     sign-off        +50.5      0        +6.9      0         0       5,466       release.rst
+24   ce57642     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -60,7 +62,7 @@ is the trial global route of the placement stage, 13 gcell edges one track
 over the derated capacity, with free tracks left. ``n/a`` marks a figure that
 the stage does not give.
 
-Runs 14 to 22 close the block under the final locked limits. Runs 14, 17
+Runs 14 to 24 close the block under the final locked limits and release it. Runs 14, 17
 and 20 run only sign-off's power and ir checks, on copies of the
 configuration with the bump sites of each offset, and run 19 only the
 project's clock slew check on sign-off's extraction. Runs 15, 16 and 19 ran
@@ -70,4 +72,7 @@ branch change), and run 17 on three trial grids that were not committed.
 Run 18 ran on the grid with M5 straps a pair every 2.16 um, before the
 final limits were copied in. Run 21 recorded the figures that
 ``runs/signoff.csv`` now holds, and run 22 ran sign-off's DRC on four
-further draws of windows.
+further draws of windows. Run 23 is the release run: commit ce57642 rebuilt
+from a clean checkout with an empty build folder, ``make signoff`` and
+``signoff run --release``, both ending SIGNOFF PASS. Run 24 ran the DRC
+draws again on that build, seeds 1 to 8.

@@ -10,7 +10,7 @@ one flat block, `dorado`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the routed block of run 21: tap banks on the north
+The picture shows the routed block of runs 21 and 23: tap banks on the north
 edge, accumulator banks on the south edge, the overlap buffer in the
 south-west corner, the register file fenced at the centre, inputs on the
 west edge and outputs on the east edge. The pink verticals over the macros
@@ -28,9 +28,12 @@ The implementation report (`doc/implementation.rst`) gives the figures of
 the layout in full, and the integration notes (`doc/integration.rst`) what
 the chip needs.
 
-The table gives each target of the specification against the measured
-result. Every figure comes from sign-off run 21 and the project's own checks
-on the same layout, the layout of commit 8ff368a (see `runs/runs.rst`).
+Release 1.0 is commit ce57642 (`doc/release.rst`). The table gives each
+target of the specification against the measured result. Every figure comes
+from the release run, run 23, which rebuilt commit ce57642 from a clean
+checkout and passed `make signoff` and `signoff run --release`, and from
+the project's own checks in the same run. Its figures equal those of run
+21 on the same layout (see `runs/runs.rst` and `runs/release.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -59,15 +62,15 @@ on the same layout, the layout of commit 8ff368a (see `runs/runs.rst`).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the installed `signoff` command on the routed layout,
-then the project's own checks and the read-back of the hand-off views. Run
-21 passed every check but one: the configuration then asked sign-off to
-require a design-wide transition limit, which the constraints do not set
-(they limit transitions by clock, as the specification derives them), and
-that request was taken out of the configuration. The sdc check then passed
-on its own (run 21b). The project's own checks and the read-back of the
-views pass on the same layout. The figures of run 21 stand in
-`runs/signoff.csv`, which `signoff run --record` writes, and later runs are
-held to them. `signoff/pending` is empty.
+then the project's own checks and the read-back of the hand-off views. The
+release run, run 23, did so from a clean checkout of commit ce57642 with an
+empty build folder and ended `SIGNOFF PASS`, with every own check and
+read-back passing, and `signoff run signoff/dorado.toml --release` passed
+on the same build. Run 21 before it had failed only the sdc check, on a
+design-wide slew bar that the configuration then asked for and no longer
+does (`runs/final_closure.rst`). The recorded figures stand in
+`runs/signoff.csv`, which `signoff run --record` writes, and run 23 held
+to them. `signoff/pending` is empty.
 
 What the verdict rests on, and what it leaves out:
 
@@ -77,8 +80,8 @@ What the verdict rests on, and what it leaves out:
 - The kit ships no GDS for the macros, and ASAP7 has no LVS deck. DRC and
   LVS treat the macros as black boxes, and LVS traces metal and vias to the
   cells' pins without extracting devices. A whole run checks 36 of the
-  die's 176 windows. Four further draws of windows were checked on the final
-  layout, and the five draws together checked 102 of the 176 windows
+  die's 176 windows. Eight further draws were checked on the release build,
+  and the nine draws together checked 124 of the 176 windows
   (`runs/drc_draws.rst`).
 - The drop analysis feeds each rail at the bump sites of its worst offset
   of a 50 um grid, found in steps of 12.5 um (`runs/bump_offsets.rst`).
@@ -113,12 +116,13 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off of the placed layout and the floorplan check with
 its bad input. It takes about three minutes on 15 cores. `make signoff`
-takes about half an hour from a clean checkout. `make views` writes the
-hand-off views (GDS, abstract LEF, Liberty for each corner, netlist, SPEF
-and SDC) under `build/views`, and `make update-views` copies the abstract
-and the Liberty views to `views/`, where sign-off's rebuilt check holds
-them. `make ir-offsets` sweeps the drop over the bump grid's offsets and
-`make drc-draws` runs DRC on four further draws of windows.
+took 15 minutes from a clean checkout in the release run. `make views`
+writes the hand-off views (GDS, abstract LEF, Liberty for each corner,
+netlist, SPEF and SDC) under `build/views`, and `make update-views` copies
+the abstract and the Liberty views to `views/`, where sign-off's rebuilt
+check holds them. `make ir-offsets` sweeps the drop over the bump grid's
+offsets and `make drc-draws` runs DRC on four further draws of windows
+(`DRC_SEEDS` names others).
 
 The project needs the installed `signoff` command (the project's sign-off),
 the in-house synthesis, layout, simulation and equivalence tools that
@@ -139,6 +143,6 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `scripts/` | the project's own checks, the bump-offset sweep and the DRC draws |
 | `views/` | generated abstract LEF and Liberty views of the block, from `make update-views` |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, pipeline, verification, review and integration datasheets |
+| `doc/` | specification, interface, pipeline, verification, review, implementation and integration datasheets, release note |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tests/cases/` | deliberately bad inputs for the project's own checks |
