@@ -210,10 +210,13 @@ check-floorplan: $(PLACED)
 	DEF_FILE=$(BUILD)/place/dorado.def STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    | grep -E '^(pass|FAIL)|^check_floorplan'
 
-# The check must reject the deliberately wrong settings of tests/cases.
+# The check must reject the deliberately wrong settings of tests/cases, and
+# the macros' M5 straps once no supply layer is allowed over the macros.
 check-floorplan-bad: $(PLACED)
 	! SETTINGS=tests/cases/check_floorplan_bad_settings.tcl DEF_FILE=$(BUILD)/place/dorado.def \
 	    STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl | grep -E '^(pass|FAIL)|^check_floorplan'
+	{ MACRO_SUPPLY_LAYERS= DEF_FILE=$(BUILD)/place/dorado.def STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl \
+	    || true; } | grep -E '^FAIL routing_layers +VDD strap on M5'
 
 # The flow must stop on each deliberately broken input of tests/cases.
 BAD_FLOW_SDC      := tests/cases/func_unmatched.sdc tests/cases/func_unconstrained.sdc

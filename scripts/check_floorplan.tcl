@@ -19,7 +19,7 @@ set target_halo         2.0
 set target_chains       8
 set target_signal_top   7
 set target_supply       {M8 M9}
-set target_macro_supply {M5}
+set target_macro_supply [expr {[info exists ::env(MACRO_SUPPLY_LAYERS)] ? $::env(MACRO_SUPPLY_LAYERS) : {M5}}]
 set target_edges        {west {in_* ref_*} east {out_*} south {clk rst_n scan_*}}
 
 set failures 0

@@ -105,6 +105,12 @@ Open items:
   (interface datasheet, section 5).
 - The ECO stage exists and runs, but the final layout needed no change from
   it.
+- DRC markers in the stock-block classes fall in 16 rule classes, against
+  15 in run 13. Which class is new was not established, because run 13's
+  counts by class were not kept. V4.M5.AUX.2 and M5.S.5 are the classes
+  that the M5 straps over the macros could add to.
+- One control mutant of 20 survives; it is argued unobservable from lockstep
+  simulation (`doc/verification.rst`), and no formal proof was run.
 
 ## Use
 
