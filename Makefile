@@ -284,3 +284,8 @@ include scripts/ir_offsets.mk
 # DRC on further draws of windows
 # ==========================================================================
 include scripts/drc_draws.mk
+
+# ==========================================================================
+# Register load rates and clock gate duty
+# ==========================================================================
+include scripts/power_plan.mk

@@ -528,6 +528,90 @@ so their M4 supply pins join the M8 straps through M5 straps over the
 macros (section 10.4) rather than through a few stacks. The measured drop
 and the offsets are given in the implementation report.
 
+11.1 Register clock gating
+--------------------------
+
+Release 1.0 gated only the macros' clocks, so each of the 6,870 registers
+took every clock edge and the registers drew 9.61 mW of the 45.06 mW
+measured on the TT workload (release run 23). Almost all of that is the
+clock pin's own internal power. A register whose D never changes, such as
+``u_upd.bias_q``, draws 1.5 uW at 1 GHz, and the mean over all registers is
+1.4 uW. Release 1.1 therefore gates the registers' clocks where the design
+already holds a load condition, for a power goal of at most 41.0 mW. The
+change is made for power alone and leaves the function unchanged.
+
+The plan follows from two measurements on the workload's steady window
+(2,949 to 12,661 ns), kept in the clock gating run record. The first is
+the share of cycles in which each register's D differed from its Q, read
+from sign-off's power run of release 1.0. The second is the share of cycles
+in which each candidate enable is high, counted in the bench. The rules
+are as follows.
+
+- A gate is a ``dorado_clock_gate`` (``ICGx1``) with its test enable on
+  ``scan_en``, so that scan shift clocks every flip-flop.
+- The enable is a load condition that the unit already computes. The
+  register keeps that condition in its own next-state logic, so a gate held
+  open changes nothing and the registers' next-state functions equal those
+  of release 1.0.
+- A gate serves at least 24 registers.
+- Registers that load every cycle while vectors flow stay on the root
+  tree, as do the registers on port paths, whose clock must stay within
+  sign-off's port skew bar of 30 ps.
+- The gates stand among their registers in placement, and the tree builder
+  builds a branch behind each gate and balances it against the rest of the
+  tree.
+
+The gated groups are listed below with their enable and the saving
+expected at the TT workload. Register power is that of release 1.0 and the
+duty is the counted share of cycles with the enable high. The expected
+saving is the register power times one less the duty, less about 4 uW for
+each gate.
+
+==========================================  ========  =========  ============================================  ===========  =======  ==========
+Group                                       Gates     Registers  Enable                                        1.0 (mW)     Duty     Saving (mW)
+==========================================  ========  =========  ============================================  ===========  =======  ==========
+``u_upd`` new taps, one gate a half word    16        1,536      ``new_valid``, ``new_word``, ``new_half``     1.898        0.08%    1.83
+``u_upd`` rounded steps                     1         112        ``sum_valid``                                 0.141        1.32%    0.13
+``u_hrf`` windows                           3         768        ``window_write && load_window[w]``            0.911        2.08%    0.88
+``u_out`` FIFO entries                      4         408        ``word_valid``, ``write_q``                   0.515        1.56%    0.49
+``u_in`` reference FIFO entries             4         256        ``ref_push_q``, ``ref_write_q``               0.300        1.57%    0.28
+``u_in`` reference word                     1         64         ``pop_ref``                                   0.079        6.25%    0.07
+``u_fir`` side words                        4         192        ``side_return_q``                             0.247        0.66%    0.23
+``u_fir`` bank write data                   4         192        ``clear_write || side_write``                 0.247        0.66%    0.23
+``u_fir`` second taps                       4         96         ``fir_return_q``                              0.124        50.0%    0.05
+``u_grad`` read sums                        4         256        ``read_return_q``                             0.411        26.4%    0.29
+``u_grad`` products, terms and new sums     12        600        ``write_q[0]``, ``[1]``, ``[2]``              1.238        25.0%    0.88
+``u_ovb`` write data                        1         192        ``clear_write || window_write``               0.234        6.25%    0.22
+``u_red`` totals, results, errors           8         266        phase decodes                                 0.340        6.3-25%  0.26
+``u_cfg`` packet and response               2         71         ``admit_packet``, response load               0.091        0.00%    0.08
+Total                                       68        5,009                                                    6.776                 5.92
+==========================================  ========  =========  ============================================  ===========  =======  ==========
+
+The gradient stages hold the product, the term and the new sum of a bank
+write, and nothing else reads them. They loaded every cycle in release
+1.0, and each is now clocked by the stage of the write pipeline
+(``write_q``) that carries a write. A gate held open then gives release
+1.0's behaviour.
+
+The other 1,861 registers stay ungated, for the reasons below.
+
+========================================================  =========  ===================================================
+Registers                                                 Count      Reason
+========================================================  =========  ===================================================
+FIR partial products, products, sums and lane taps        960        load every cycle while vectors flow
+Register file read ports                                  128        load every cycle
+Gradient errors, bank addresses and port control          196        12 to 28 registers for each enable, or every cycle
+``u_in`` holding and reference port registers             134        port paths, kept on the root tree
+``u_out`` output word                                     102        drives the output ports; its load needs ``out_ready``
+``u_upd`` rounding bias and sequence counters             51         the bias has no load condition; counters are small
+FIR bank address and access control                       60         the address loads every cycle
+Scheduler, configuration and other control                230        fewer than 24 registers for each load condition
+========================================================  =========  ===================================================
+
+The expected saving of 5.9 mW would bring the workload to about 39 mW. The
+tree behind the gates adds a level of insertion, whose power and whose
+effect on the macros' clock lead (section 7) are measured on the layout.
+
 12 Timing budgets
 =================
 

@@ -1,0 +1,155 @@
+.. ==========================================================================
+.. clock_gating.rst
+.. Register clock gating: measurement and plan
+.. ==========================================================================
+
+==============================================
+Run 25: register load rates and gate duty
+==============================================
+
+1 Register power of release 1.0
+===============================
+
+Release 1.0 gates only the macros' clocks. Its power run (release run 23,
+commit ce57642, TT workload from 2,949 to 12,661 ns) reads 45.06 mW, of
+which 9.61 mW is sequential and 3.29 mW is the clock tree. The table below
+gives each unit's registers, their power, and their mean load rate, which
+is the share of cycles in which a register's D differed from its Q (the
+transitions of its output per cycle in the run's activity). It was written
+by ``make load-rates LOAD_RATES_FROM=<run 23's sign-off folder>``.
+
+=========  =========  ===========  ======  ===========  =======  ======  =============
+unit       registers  register mW  D/=Q %  clock gates  gate mW  macros  macro cell mW
+=========  =========  ===========  ======  ===========  =======  ======  =============
+(top)      1          0.001        0.00    0            0.000    0       0.000
+u_cfg      95         0.121        0.00    0            0.000    0       0.000
+u_fir[0]   375        0.533        7.08    1            0.010    1       1.525
+u_fir[1]   375        0.537        7.05    1            0.010    1       1.524
+u_fir[2]   375        0.532        7.02    1            0.010    1       1.524
+u_fir[3]   375        0.538        7.10    1            0.010    1       1.525
+u_grad[0]  263        0.485        30.87   2            0.010    1       1.515
+u_grad[1]  263        0.484        30.66   2            0.010    1       1.515
+u_grad[2]  263        0.491        31.55   2            0.010    1       1.515
+u_grad[3]  263        0.495        31.01   2            0.011    1       1.516
+u_hrf      896        1.250        7.90    0            0.000    0       0.000
+u_in       467        0.560        1.97    0            0.000    0       0.000
+u_out      522        0.656        1.28    0            0.000    0       0.000
+u_ovb      201        0.245        3.16    1            0.003    1       0.496
+u_red      266        0.341        5.22    0            0.000    0       0.000
+u_sched    171        0.224        1.87    0            0.000    0       0.000
+u_upd      1699       2.122        0.08    0            0.000    0       0.000
+all        6870       9.615        7.92    13           0.084            12.655
+=========  =========  ===========  ======  ===========  =======  ======  =============
+
+The synthesized netlist keeps unit names on registers, gates and macros
+only, so the other 29,531 cells (logic, buffers and the clock tree,
+7.70 mW) are not split by unit. The macro column holds the macros' own
+Liberty power; sign-off adds the specified SRAM power on top of it.
+
+A register that never changes still draws the clock pin's internal power:
+``u_upd.bias_q[10]`` (``SDFHx1``, D/=Q 0%) reads 1.51 uW. So the register
+power follows the register count far more than the load rate, and the
+update engine, at 0.08% load rate, draws the most.
+
+The largest register groups, by power, are listed below.
+
+================================  =========  =====  ======
+register group                    registers  mW     D/=Q %
+================================  =========  =====  ======
+``u_upd.g_slice[*].new_word_q``   1536       1.898  0.04
+``u_hrf.window_q``                768        0.911  1.00
+``u_out.fifo_q``                  408        0.515  0.76
+``u_grad[*].u_lane.acc_wdata_q``  256        0.490  38.70
+``u_grad[*].u_lane.acc_rdata_q``  256        0.411  12.32
+``u_in.ref_fifo_q``               256        0.300  0.78
+``u_fir[*].u_lane.side_word_q``   192        0.247  0.04
+``u_fir[*].u_lane.tap_wd_q``      192        0.247  0.60
+``u_ovb.ovb_wd_q``                192        0.234  3.05
+``u_fir[*].u_lane.part_qq_q``     128        0.186  7.82
+``u_hrf.fir_read_q``              64         0.185  49.30
+``u_fir[*].u_lane.part_ii_q``     128        0.185  7.43
+``u_fir[*].u_lane.part_iq_q``     128        0.185  7.37
+``u_fir[*].u_lane.part_qi_q``     128        0.184  7.92
+``u_hrf.grad_read_q``             64         0.154  49.28
+``u_fir[*].u_lane.lane_tap_q``    96         0.140  8.51
+``u_grad[*].u_lane.term_q_q``     60         0.136  48.17
+``u_fir[*].u_lane.sum_i_q``       92         0.136  7.67
+``u_grad[*].u_lane.term_i_q``     60         0.133  48.41
+``u_fir[*].u_lane.sum_q_q``       92         0.132  7.58
+``u_out.out_word_q``              102        0.124  3.04
+``u_fir[*].u_lane.second_tap_q``  96         0.124  1.33
+``u_fir[*].u_lane.prod_q_q``      84         0.123  8.37
+``u_fir[*].u_lane.prod_i_q``      84         0.123  8.45
+``u_grad[*].u_lane.prod_qq_q``    56         0.122  45.17
+``u_grad[*].u_lane.prod_ii_q``    56         0.121  45.24
+``u_grad[*].u_lane.prod_qi_q``    56         0.118  45.29
+``u_grad[*].u_lane.prod_iq_q``    56         0.118  45.02
+``u_red.result_q``                96         0.118  3.10
+``u_grad[*].u_lane.addr_q``       56         0.094  27.19
+``u_sched.block_count_q``         72         0.088  0.04
+``u_in.ref_word_q``               64         0.079  3.14
+``u_red.reference_q``             64         0.079  3.14
+``u_in.hold_data_q``              64         0.078  3.11
+``u_in.ref_port_q``               64         0.078  3.14
+``u_grad[*].u_lane.error_q``      48         0.073  12.62
+``u_upd.g_slice[*].delta_q_q``    56         0.071  0.65
+``u_upd.g_slice[*].delta_i_q``    56         0.070  0.68
+``u_fir[*].u_lane.tap_addr_q``    32         0.070  49.99
+``u_upd.bias_q``                  33         0.059  0.00
+101 further groups                479        0.676  8.71
+================================  =========  =====  ======
+
+2 Plan
+======
+
+The gated groups, their enables, the saving expected of each, and what
+stays ungated are set in the specification (section 11.1). The enables are
+load conditions that release 1.0 already computes. The expected saving,
+5.9 mW, takes each group's register power above times one less the share
+of cycles with its enable high, less about 4 uW for each gate. Those duty
+figures are in section 3.
+
+3 Enable duty
+=============
+
+``make gate-duty`` writes a probe from the synthesized netlist's clock
+gates (``scripts/gate_duty.py``), runs the bench's workload on the RTL
+with it, and counts the cycles of the steady window in which each gate's
+enable is high. The enables are release 1.0's own load conditions, so the
+count is the same as it would be on release 1.0. The run on the gated RTL
+(working copy of the gating commit) counted 9,712 cycles and the figures
+below. ``make gate-duty-bad`` feeds it a log without one gate's line, and it
+stops with "gates not in the log".
+
+====================================  =========  =========
+gate                                  registers  enabled %
+====================================  =========  =========
+``u_cfg.u_packet_gate``               47         0.00
+``u_cfg.u_response_gate``             24         0.00
+``u_fir[*].u_lane.u_second_gate``     24 each    50.00
+``u_fir[*].u_lane.u_side_gate``       48 each    0.66
+``u_fir[*].u_lane.u_write_gate``      48 each    0.66
+``u_grad[*].u_lane.u_product_gate``   56 each    25.04
+``u_grad[*].u_lane.u_read_gate``      64 each    26.36
+``u_grad[*].u_lane.u_sum_gate``       64 each    25.04
+``u_grad[*].u_lane.u_term_gate``      30 each    25.04
+``u_hrf.g_window[*].u_gate``          256 each   2.08 to 2.09
+``u_in.g_ref_entry[*].u_gate``        64 each    1.55 to 1.57
+``u_in.u_ref_word_gate``              64         6.25
+``u_out.g_entry[0].u_gate``           102        6.25
+``u_out.g_entry[1..3].u_gate``        102 each   0.00
+``u_ovb.u_write_gate``                192        6.25
+``u_red.g_result_gate[*].u_gate``     24 each    6.25
+``u_red.u_error_gate``                48         25.00
+``u_red.u_latest_gate``               26         25.00
+``u_red.u_reference_gate``            64         6.25
+``u_red.u_total_gate``                32         25.00
+``u_upd.g_word_gate[*].u_*_gate``     96 each    0.08
+``u_upd.u_delta_gate``                112        1.32
+68 gates                              5009       6.98 (mean)
+====================================  =========  =========
+
+The workload keeps ``out_ready`` high, so the output FIFO never holds more
+than its first entry, and it sends no packet in the window, so the
+configuration's gates stay shut. The FIR lanes' second taps load on every
+other cycle while vectors flow, which is why their saving is small.
