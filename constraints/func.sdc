@@ -11,9 +11,11 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
-# Transition limits at SS, derived in the specification
+# Transition limits at SS, derived in the specification, by clock and on
+# the whole design for nets that no clock reaches
 set_max_transition 75  -clock_path [get_clocks clk]
 set_max_transition 150 -data_path  [get_clocks clk]
+set_max_transition 150 [current_design]
 
 # Scan shift is not used in this mode, so the enable is tied low here and the
 # scan-input paths are timed in mode shift.

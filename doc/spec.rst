@@ -295,7 +295,10 @@ Total                             26
 
 There is one clock, ``clk``, and no asynchronous input. The block therefore
 has no clock-domain crossing. Clock gates are ``ICGx1`` cells behind
-``dorado_clock_gate``, with their test enable on ``scan_en``. The gated
+``dorado_clock_gate``, with their test enable on ``scan_en``. From release
+1.1, 68 gates also serve groups of registers (section 11.1) and stand on
+the register tree, which balances the branches behind them against the
+ungated registers. The gated
 clock branches of the macros hang on the register tree about 40 ps early,
 so that their 50 ps hold needs few buffers. The clock tree is built with LVT
 cells and must meet the clock-path transition limit of section 9 at SS on
@@ -444,7 +447,8 @@ Utilization at the floorplan            55.9% (56% as defined), 66.6% by sign-of
 ======================================  ===========================
 
 A later change of the RTL needs a reason from a report, a review or a
-failing test, and keeps this outline.
+failing test, and keeps this outline. Release 1.1 changes the RTL for power
+alone: it gates the registers' clocks (section 11.1), on the same outline.
 
 10.3 Regions
 ------------

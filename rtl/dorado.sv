@@ -127,6 +127,7 @@ module dorado (
         .clk          (clk),
         .rst_n        (rst_n),
         .rst_port_n   (rst_port_q),
+        .scan_en      (scan_en),
         .in_valid     (in_valid),
         .in_ready     (in_ready),
         .in_data      (in_data),
@@ -153,6 +154,7 @@ module dorado (
     dorado_config u_cfg (
         .clk          (clk),
         .rst_port_n   (rst_port_q),
+        .scan_en      (scan_en),
         .admit_packet (admit_packet),
         .hold_head    (hold_data[63:48]),
         .hold_value   (hold_data[23:0]),
@@ -218,6 +220,7 @@ module dorado (
 
     dorado_hrf u_hrf (
         .clk          (clk),
+        .scan_en      (scan_en),
         .phase        (phase[1:0]),
         .window_write (window_write),
         .load_window  (load_window),
@@ -299,6 +302,7 @@ module dorado (
     dorado_update u_upd (
         .clk        (clk),
         .rst_port_n (rst_port_q),
+        .scan_en    (scan_en),
         .start      (update_start),
         .chan       (update_chan),
         .group      (group),
@@ -314,6 +318,7 @@ module dorado (
 
     dorado_reduce u_red (
         .clk         (clk),
+        .scan_en     (scan_en),
         .phase       (phase),
         .lane_i      (lane_i),
         .lane_q      (lane_q),
@@ -326,6 +331,7 @@ module dorado (
         .clk          (clk),
         .rst_n        (rst_n),
         .rst_port_n   (rst_port_q),
+        .scan_en      (scan_en),
         .out_valid    (out_valid),
         .out_ready    (out_ready),
         .out_data     (out_data),

@@ -6,6 +6,7 @@
 module dorado_config (
     input  logic        clk,
     input  logic        rst_port_n,
+    input  logic        scan_en,
 
     // Packet from the holding register
     input  logic        admit_packet,
@@ -67,7 +68,16 @@ module dorado_config (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic packet_clk;
+
+    dorado_clock_gate u_packet_gate (
+        .clk         (clk),
+        .enable      (admit_packet),
+        .test_enable (scan_en),
+        .gated_clk   (packet_clk)
+    );
+
+    always_ff @(posedge packet_clk) begin
         if (admit_packet) begin
             pkt_write_q <= hold_head[15];
             pkt_tap_q   <= hold_head[14];
@@ -179,7 +189,16 @@ module dorado_config (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic response_clk;
+
+    dorado_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      ((exec_q && !pkt_tap_q) || tap_stage_q[2]),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         if (exec_q && !pkt_tap_q) begin
             resp_value_q <= reg_value;
         end else if (tap_stage_q[2]) begin

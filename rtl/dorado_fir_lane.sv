@@ -101,7 +101,18 @@ module dorado_fir_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The write data takes the clock only for a write, which is the only
+    // access that uses it
+    logic write_clk;
+
+    dorado_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (clear_write || side_write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (clear_write) begin
             tap_wd_q <= 48'd0;
         end else if (upd_write) begin
@@ -129,16 +140,38 @@ module dorado_fir_lane (
     logic [23:0] lane_tap_q;
     logic [23:0] second_tap_q;
 
+    logic second_clk;
+    logic side_clk;
+
+    dorado_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (fir_return_q),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    dorado_clock_gate u_side_gate (
+        .clk         (clk),
+        .enable      (side_return_q),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (fir_return_q) begin
-            lane_tap_q   <= tap_rdata[23:0];
-            second_tap_q <= tap_rdata[47:24];
+            lane_tap_q <= tap_rdata[23:0];
         end else begin
             lane_tap_q <= second_tap_q;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge second_clk) begin
+        if (fir_return_q) begin
+            second_tap_q <= tap_rdata[47:24];
+        end
+    end
+
+    always_ff @(posedge side_clk) begin
         if (side_return_q) begin
             side_word_q <= tap_rdata;
         end

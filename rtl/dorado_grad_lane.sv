@@ -23,7 +23,8 @@ module dorado_grad_lane (
     output logic [63:0] acc_rdata
 );
 
-    logic rst_q;
+    logic       rst_q;
+    logic [2:0] write_q;
 
     always_ff @(posedge clk) begin
         rst_q <= rst_port_n;
@@ -61,14 +62,42 @@ module dorado_grad_lane (
     logic signed [14:0] term_i_q;
     logic signed [14:0] term_q_q;
 
-    always_ff @(posedge clk) begin
+    // The products, terms and sums are used only by a bank write, so each
+    // stage takes the clock only in the cycle that carries one, from the
+    // write pipeline below
+    logic product_clk;
+    logic term_clk;
+    logic sum_clk;
+
+    dorado_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (write_q[0]),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    dorado_clock_gate u_term_gate (
+        .clk         (clk),
+        .enable      (write_q[1]),
+        .test_enable (scan_en),
+        .gated_clk   (term_clk)
+    );
+
+    dorado_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (write_q[2]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         prod_ii_q <= e_i * x_i;
         prod_qq_q <= e_q * x_q;
         prod_qi_q <= e_q * x_i;
         prod_iq_q <= e_i * x_q;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge term_clk) begin
         term_i_q <= 15'(prod_ii_q) + 15'(prod_qq_q);
         term_q_q <= 15'(prod_qi_q) - 15'(prod_iq_q);
     end
@@ -80,7 +109,6 @@ module dorado_grad_lane (
     logic        acc_ren_q;
     logic        read_return_q;
     logic [6:0]  acc_raddr_q;
-    logic [2:0]  write_q;
     logic [1:0]  first_q;
     logic [6:0]  addr_q [2];
     logic        acc_wen_q;
@@ -113,7 +141,16 @@ module dorado_grad_lane (
 
     // The first vector of a block writes its term in place of the old sum, so
     // its read data is cleared on capture. Update reads are never cleared.
-    always_ff @(posedge clk) begin
+    logic read_clk;
+
+    dorado_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_return_q),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (read_return_q) begin
             acc_rdata_q <= (first_q[1] && write_q[1]) ? 64'd0 : ram_rdata;
         end
@@ -129,7 +166,7 @@ module dorado_grad_lane (
     assign old_i = acc_rdata_q[63:32];
     assign old_q = acc_rdata_q[31:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
         acc_wdata_q <= {old_i + 32'(term_i_q), old_q + 32'(term_q_q)};
     end
 

@@ -5,6 +5,7 @@
 
 module dorado_hrf (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic [1:0]   phase,
 
     // Input and overlap write ports
@@ -25,28 +26,46 @@ module dorado_hrf (
     localparam int TAPS    = 4;
 
     // Sample k of stream s holds x_s[n-k]
-    logic [15:0] window_q [WINDOWS][STREAMS][TAPS];
+    logic [15:0] window [WINDOWS][STREAMS][TAPS];
 
     // ======================================================================
     // Write ports
     // ======================================================================
 
-    // Window selects are one-hot
-    always_ff @(posedge clk) begin
-        for (int w = 0; w < WINDOWS; w++) begin
-            if (window_write && load_window[w]) begin
+    // Window selects are one-hot. A window takes the clock only in the cycle
+    // that writes it.
+    for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+
+        logic        window_load;
+        logic        window_clk;
+        logic [15:0] window_q [STREAMS][TAPS];
+
+        assign window_load = window_write && load_window[w];
+
+        dorado_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (window_load),
+            .test_enable (scan_en),
+            .gated_clk   (window_clk)
+        );
+
+        always_ff @(posedge window_clk) begin
+            if (window_load) begin
                 for (int s = 0; s < STREAMS; s++) begin
 
                     // Input port
-                    window_q[w][s][0] <= new_sample[16*s +: 16];
+                    window_q[s][0] <= new_sample[16*s +: 16];
 
                     // Overlap port
                     for (int k = 1; k < TAPS; k++) begin
-                        window_q[w][s][k] <= old_samples[64*(k-1) + 16*s +: 16];
+                        window_q[s][k] <= old_samples[64*(k-1) + 16*s +: 16];
                     end
                 end
             end
         end
+
+        assign window[w] = window_q;
+
     end
 
     // ======================================================================
@@ -70,8 +89,8 @@ module dorado_hrf (
             fir_pick[s]  = 16'd0;
             grad_pick[s] = 16'd0;
             for (int w = 0; w < WINDOWS; w++) begin
-                fir_pick[s]  = fir_pick[s]  | (fir_window[w]  ? window_q[w][s][fir_tap]  : 16'd0);
-                grad_pick[s] = grad_pick[s] | (grad_window[w] ? window_q[w][s][grad_tap] : 16'd0);
+                fir_pick[s]  = fir_pick[s]  | (fir_window[w]  ? window[w][s][fir_tap]  : 16'd0);
+                grad_pick[s] = grad_pick[s] | (grad_window[w] ? window[w][s][grad_tap] : 16'd0);
             end
         end
     end

@@ -7,6 +7,7 @@ module dorado_input (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        rst_port_n,
+    input  logic        scan_en,
 
     // Sample input
     input  logic        in_valid,
@@ -102,7 +103,7 @@ module dorado_input (
     logic        ref_ready_q;
     logic        ref_push_q;
     logic [63:0] ref_port_q;
-    logic [63:0] ref_fifo_q [REF_DEPTH];
+    logic [63:0] ref_fifo [REF_DEPTH];
     logic [1:0]  ref_write_q;
     logic [1:0]  ref_read_q;
     logic [2:0]  ref_count_q;
@@ -137,15 +138,45 @@ module dorado_input (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ref_push_q) begin
-            ref_fifo_q[ref_write_q] <= ref_port_q;
+    // Each entry and the output word take the clock only in the cycle that
+    // writes them
+    for (genvar e = 0; e < REF_DEPTH; e++) begin : g_ref_entry
+
+        logic        entry_load;
+        logic        entry_clk;
+        logic [63:0] ref_fifo_q;
+
+        assign entry_load = ref_push_q && ref_write_q == 2'(e);
+
+        dorado_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_load) begin
+                ref_fifo_q <= ref_port_q;
+            end
         end
+
+        assign ref_fifo[e] = ref_fifo_q;
+
     end
 
-    always_ff @(posedge clk) begin
+    logic ref_word_clk;
+
+    dorado_clock_gate u_ref_word_gate (
+        .clk         (clk),
+        .enable      (pop_ref),
+        .test_enable (scan_en),
+        .gated_clk   (ref_word_clk)
+    );
+
+    always_ff @(posedge ref_word_clk) begin
         if (pop_ref) begin
-            ref_word_q <= ref_fifo_q[ref_read_q];
+            ref_word_q <= ref_fifo[ref_read_q];
         end
     end
 

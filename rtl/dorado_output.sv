@@ -7,6 +7,7 @@ module dorado_output (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        rst_port_n,
+    input  logic        scan_en,
 
     // Output port
     output logic        out_valid,
@@ -56,7 +57,7 @@ module dorado_output (
     // ======================================================================
 
     logic             out_valid_q;
-    logic [WIDTH-1:0] fifo_q [DEPTH];
+    logic [WIDTH-1:0] fifo [DEPTH];
     logic [1:0]       write_q;
     logic [1:0]       read_q;
     logic [2:0]       count_q;
@@ -90,10 +91,30 @@ module dorado_output (
     // The free entry takes every word, so out_ready steers only the pointers.
     // The entry is never live when a word arrives, because credits cover the
     // FIFO and the output register together.
-    always_ff @(posedge clk) begin
-        if (word_valid) begin
-            fifo_q[write_q] <= word;
+    // Each entry takes the clock only in the cycle that writes it
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+
+        logic             entry_load;
+        logic             entry_clk;
+        logic [WIDTH-1:0] fifo_q;
+
+        assign entry_load = word_valid && write_q == 2'(e);
+
+        dorado_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_load) begin
+                fifo_q <= word;
+            end
         end
+
+        assign fifo[e] = fifo_q;
+
     end
 
     // ======================================================================
@@ -105,7 +126,7 @@ module dorado_output (
     logic [WIDTH-1:0] next_word;
 
     assign next_valid = !fifo_empty || word_valid;
-    assign next_word  = fifo_empty ? word : fifo_q[read_q];
+    assign next_word  = fifo_empty ? word : fifo[read_q];
 
     always_ff @(posedge clk) begin
         if (!rst_n || !rst_q) begin

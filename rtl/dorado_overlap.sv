@@ -61,7 +61,16 @@ module dorado_overlap (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic write_clk;
+
+    dorado_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (clear_write || window_write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (clear_write) begin
             ovb_wd_q <= 192'd0;
         end else if (window_write) begin

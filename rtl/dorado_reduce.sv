@@ -5,6 +5,7 @@
 
 module dorado_reduce (
     input  logic               clk,
+    input  logic               scan_en,
     input  logic [3:0]         phase,
 
     // Lane sums
@@ -22,14 +23,78 @@ module dorado_reduce (
     localparam int OUTPUTS = 4;
 
     // ======================================================================
+    // Clock gates
+    // ======================================================================
+
+    // Each register takes the clock only on the phase that loads it
+    logic               total_load;
+    logic               latest_load;
+    logic               reference_load;
+    logic               error_load;
+    logic [OUTPUTS-1:0] result_load;
+    logic               total_clk;
+    logic               latest_clk;
+    logic               reference_clk;
+    logic               error_clk;
+    logic [OUTPUTS-1:0] result_clk;
+    logic [1:0]         output_index;
+
+    assign output_index   = phase[3:2] - 2'd1;
+    assign total_load     = phase[1:0] == 2'd2;
+    assign latest_load    = phase[1:0] == 2'd3;
+    assign reference_load = phase == 4'd7;
+    assign error_load     = phase[1:0] == 2'd0;
+
+    dorado_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (total_load),
+        .test_enable (scan_en),
+        .gated_clk   (total_clk)
+    );
+
+    dorado_clock_gate u_latest_gate (
+        .clk         (clk),
+        .enable      (latest_load),
+        .test_enable (scan_en),
+        .gated_clk   (latest_clk)
+    );
+
+    dorado_clock_gate u_reference_gate (
+        .clk         (clk),
+        .enable      (reference_load),
+        .test_enable (scan_en),
+        .gated_clk   (reference_clk)
+    );
+
+    dorado_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      (error_load),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_result_gate
+
+        assign result_load[o] = latest_load && output_index == 2'(o);
+
+        dorado_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (result_load[o]),
+            .test_enable (scan_en),
+            .gated_clk   (result_clk[o])
+        );
+
+    end
+
+    // ======================================================================
     // Cross-lane sum on phases 2, 6, 10 and 14
     // ======================================================================
 
     logic signed [24:0] total_i_q;
     logic signed [24:0] total_q_q;
 
-    always_ff @(posedge clk) begin
-        if (phase[1:0] == 2'd2) begin
+    always_ff @(posedge total_clk) begin
+        if (total_load) begin
             total_i_q <= 25'(lane_i[0]) + 25'(lane_i[1]) + 25'(lane_i[2]) + 25'(lane_i[3]);
             total_q_q <= 25'(lane_q[0]) + 25'(lane_q[1]) + 25'(lane_q[2]) + 25'(lane_q[3]);
         end
@@ -53,22 +118,32 @@ module dorado_reduce (
         end
     endfunction
 
-    logic [1:0]  output_index;
-    logic [23:0] result_q [OUTPUTS];
+    logic [23:0] result [OUTPUTS];
     logic [23:0] latest_q;
     logic [1:0]  latest_index_q;
 
-    assign output_index = phase[3:2] - 2'd1;
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_result
 
-    always_ff @(posedge clk) begin
-        if (phase[1:0] == 2'd3) begin
-            result_q[output_index] <= {round_output(total_i_q), round_output(total_q_q)};
-            latest_q               <= {round_output(total_i_q), round_output(total_q_q)};
-            latest_index_q         <= output_index;
+        logic [23:0] result_q;
+
+        always_ff @(posedge result_clk[o]) begin
+            if (result_load[o]) begin
+                result_q <= {round_output(total_i_q), round_output(total_q_q)};
+            end
+        end
+
+        assign result[o] = result_q;
+
+    end
+
+    always_ff @(posedge latest_clk) begin
+        if (latest_load) begin
+            latest_q       <= {round_output(total_i_q), round_output(total_q_q)};
+            latest_index_q <= output_index;
         end
     end
 
-    assign result_data = {result_q[3], result_q[2], result_q[1], result_q[0]};
+    assign result_data = {result[3], result[2], result[1], result[0]};
 
     // ======================================================================
     // Error e_o = sat6(rnd_2(r_o - y_o)), output o on phase 4o + 8
@@ -94,16 +169,16 @@ module dorado_reduce (
     logic [11:0] error_q [OUTPUTS];
 
     // The reference is taken before the next admission replaces it
-    always_ff @(posedge clk) begin
-        if (phase == 4'd7) begin
+    always_ff @(posedge reference_clk) begin
+        if (reference_load) begin
             reference_q <= ref_word;
         end
     end
 
     assign reference_o = reference_q[16*latest_index_q +: 16];
 
-    always_ff @(posedge clk) begin
-        if (phase[1:0] == 2'd0) begin
+    always_ff @(posedge error_clk) begin
+        if (error_load) begin
             error_q[latest_index_q] <= {round_error(reference_o[15:8], latest_q[23:12]),
                                         round_error(reference_o[7:0],  latest_q[11:0])};
         end

@@ -6,6 +6,7 @@
 module dorado_update (
     input  logic        clk,
     input  logic        rst_port_n,
+    input  logic        scan_en,
 
     // Grant from the scheduler, in cycle 0 of the window slot
     input  logic        start,
@@ -125,7 +126,7 @@ module dorado_update (
     assign busy      = read_active_q || write_active_q;
 
     // ======================================================================
-    // Datapath slices
+    // Rounding and saturation
     // ======================================================================
 
     function automatic logic signed [13:0] clamp14(input logic signed [33:0] value);
@@ -169,13 +170,58 @@ module dorado_update (
         return clamp14(34'(shifted));
     endfunction
 
+    // ======================================================================
+    // Clock gates
+    // ======================================================================
+
+    // The steps load while the sums arrive, and each half word of the new
+    // taps in its own cycle, so the slices' registers take the clock only
+    // then. Each half-word gate serves that half in all four slices.
+    logic             delta_clk;
+    logic [WORDS-1:0] low_load;
+    logic [WORDS-1:0] high_load;
+    logic [WORDS-1:0] low_clk;
+    logic [WORDS-1:0] high_clk;
+
+    dorado_clock_gate u_delta_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (delta_clk)
+    );
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word_gate
+
+        assign low_load[w]  = new_valid && new_word == 3'(w) && !new_half;
+        assign high_load[w] = new_valid && new_word == 3'(w) && new_half;
+
+        dorado_clock_gate u_low_gate (
+            .clk         (clk),
+            .enable      (low_load[w]),
+            .test_enable (scan_en),
+            .gated_clk   (low_clk[w])
+        );
+
+        dorado_clock_gate u_high_gate (
+            .clk         (clk),
+            .enable      (high_load[w]),
+            .test_enable (scan_en),
+            .gated_clk   (high_clk[w])
+        );
+
+    end
+
+    // ======================================================================
+    // Datapath slices
+    // ======================================================================
+
     for (genvar s = 0; s < STREAMS; s++) begin : g_slice
 
         // Rounded step, clamped to 14 bits, which leaves sat12(h + delta) unchanged
         logic signed [13:0] delta_i_q;
         logic signed [13:0] delta_q_q;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge delta_clk) begin
             if (sum_valid) begin
                 delta_i_q <= round_sum(acc_rdata[s][63:32], bias_q, step);
                 delta_q_q <= round_sum(acc_rdata[s][31:0], bias_q, step);
@@ -183,12 +229,12 @@ module dorado_update (
         end
 
         // New tap against the old word read in the odd cycle before
-        logic [47:0]        new_word_q [WORDS];
         logic [23:0]        old_tap;
         logic signed [11:0] old_i;
         logic signed [11:0] old_q;
         logic signed [11:0] new_i;
         logic signed [11:0] new_q;
+        logic [47:0]        new_word_q [WORDS];
 
         assign old_tap = new_half ? side_word[s][47:24] : side_word[s][23:0];
         assign old_i   = old_tap[23:12];
@@ -196,14 +242,25 @@ module dorado_update (
         assign new_i   = sat12(15'(old_i) + 15'(delta_i_q));
         assign new_q   = sat12(15'(old_q) + 15'(delta_q_q));
 
-        always_ff @(posedge clk) begin
-            if (new_valid) begin
-                if (new_half) begin
-                    new_word_q[new_word][47:24] <= {new_i, new_q};
-                end else begin
-                    new_word_q[new_word][23:0] <= {new_i, new_q};
+        for (genvar w = 0; w < WORDS; w++) begin : g_word
+
+            logic [23:0] low_q;
+            logic [23:0] high_q;
+
+            always_ff @(posedge low_clk[w]) begin
+                if (low_load[w]) begin
+                    low_q <= {new_i, new_q};
                 end
             end
+
+            always_ff @(posedge high_clk[w]) begin
+                if (high_load[w]) begin
+                    high_q <= {new_i, new_q};
+                end
+            end
+
+            assign new_word_q[w] = {high_q, low_q};
+
         end
 
         assign tap_wdata[s] = new_word_q[write_word];
