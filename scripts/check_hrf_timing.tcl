@@ -148,8 +148,9 @@ foreach kind {fir grad} {
 # ==========================================================================
 # Placed box
 # ==========================================================================
-# The flat netlist names only the registers of u_hrf; the box is given for
-# them and again with the logic that feeds them up to the next register.
+# The flat netlist names only the registers and clock gates of u_hrf. The
+# box is given for the registers, and again with the logic that feeds them
+# up to the next register.
 proc box_of {insts} {
     set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
     foreach inst $insts {
@@ -171,7 +172,9 @@ proc format_box {box dbu} {
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match u_hrf.* [$inst getName]]} { lappend registers $inst }
+    if {![string match u_hrf.* [$inst getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lappend registers $inst
 }
 if {![llength $registers]} {
     fail "no instance of u_hrf in [file tail $def_file]"

@@ -39,15 +39,17 @@ expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
 
 .PHONY: checks checks-bad \
         check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing check-clock-slew \
+        check-bench-figures check-hrf-timing check-clock-slew check-gating \
         check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
-        check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad
+        check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
+        check-gating-bad
 
 checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing check-clock-slew
+        check-bench-figures check-hrf-timing check-clock-slew check-gating
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
-            check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad
+            check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
+            check-gating-bad
 
 # ==========================================================================
 # Scan shift
@@ -170,3 +172,22 @@ check-clock-slew-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scrip
 	LIMIT=30 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc CORNER=SS SPEF_DIR=$(SPEF_DIR) \
 	    $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew/bad.log 2>&1; \
 	    $(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew/bad.log,a clock-path limit of 30 ps)
+
+# ==========================================================================
+# Clock gate enables
+# ==========================================================================
+# Enable setup and hold at every clock gate, at every corner and mode, on
+# sign-off's extraction of the final layout.
+check-gating: $(CHECK_DEF) $(SDC_ALL) scripts/check_gating.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/gating
+	failed=0; for run in $(CLOCK_SLEW_RUNS); do \
+	    DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/$${run%_*}.sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
+	        $(CHECK_RUN) scripts/check_gating.tcl > $(CHECK_DIR)/gating/$$run.log 2>&1; \
+	    { $(call expect_pass,gating,$(CHECK_DIR)/gating/$$run.log); } || failed=1; \
+	done; exit $$failed
+
+check-gating-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_gating.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/gating
+	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc CORNER=SS SPEF_DIR=$(SPEF_DIR) \
+	    $(CHECK_RUN) scripts/check_gating.tcl > $(CHECK_DIR)/gating/bad.log 2>&1; \
+	    $(call expect_failure,gating,$(CHECK_DIR)/gating/bad.log,a least enable slack of 1000 ps)
