@@ -21,3 +21,18 @@ $(DRC_DIR)/seed%/report.json: $(GDS) signoff/dorado.toml
 	signoff run signoff/dorado.toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed$* \
 	    > $(DRC_DIR)/seed$*.log 2>&1 || true
 	test -s $@
+
+# Markers of the rule classes that stock blocks break, by class, for the
+# last whole run (DRC_CLASSES_FROM names another run's DRC folder); the twin
+# feeds it a report cut off mid-item.
+DRC_CLASSES_FROM ?= $(SIGNOFF_DIR)/drc
+
+.PHONY: drc-classes drc-classes-bad
+
+drc-classes: scripts/drc_classes.py
+	python3 scripts/drc_classes.py $(DRC_CLASSES_FROM)
+
+drc-classes-bad: scripts/drc_classes.py tests/cases/drc_classes_truncated/window0.lyrdb
+	if python3 scripts/drc_classes.py tests/cases/drc_classes_truncated > /dev/null 2> $(BUILD)/drc_classes_bad.log; \
+	then echo "FAIL drc_classes_bad: accepted tests/cases/drc_classes_truncated"; exit 1; \
+	else echo "pass drc_classes_bad: $$(cat $(BUILD)/drc_classes_bad.log)"; fi
