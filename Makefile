@@ -73,7 +73,7 @@ outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl
 floorplan: $(FLOORPLAN)
 
 INPUTS_floorplan := $(SYNTH_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl \
-                    flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
+                    flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/frozen_pins.tcl
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(BUILD)/floorplan
@@ -83,7 +83,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 
 place: $(PLACED)
 
-INPUTS_place := $(FLOORPLAN) $(SDC_ALL) $(FLOW) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+INPUTS_place := $(FLOORPLAN) $(SDC_ALL) $(FLOW) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/frozen_pins.tcl
 
 $(PLACED): $(STAMPS)/place.sha256
 	mkdir -p $(BUILD)/place
@@ -210,13 +210,16 @@ check-floorplan: $(PLACED)
 	DEF_FILE=$(BUILD)/place/dorado.def STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    | grep -E '^(pass|FAIL)|^check_floorplan'
 
-# The check must reject the deliberately wrong settings of tests/cases, and
-# the macros' M5 straps once no supply layer is allowed over the macros.
+# The check must reject the deliberately wrong settings of tests/cases, the
+# macros' M5 straps once no supply layer is allowed over the macros, and a
+# released pin list with one pin moved.
 check-floorplan-bad: $(PLACED)
 	! SETTINGS=tests/cases/check_floorplan_bad_settings.tcl DEF_FILE=$(BUILD)/place/dorado.def \
 	    STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl | grep -E '^(pass|FAIL)|^check_floorplan'
 	{ MACRO_SUPPLY_LAYERS= DEF_FILE=$(BUILD)/place/dorado.def STAGE=place $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    || true; } | grep -E '^FAIL routing_layers +VDD strap on M5'
+	{ FROZEN_PINS=tests/cases/frozen_pins_moved.tcl DEF_FILE=$(BUILD)/place/dorado.def STAGE=place \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl || true; } | grep -E '^FAIL pin_places +clk at '
 
 # The flow must stop on each deliberately broken input of tests/cases.
 BAD_FLOW_SDC      := tests/cases/func_unmatched.sdc tests/cases/func_unconstrained.sdc

@@ -2,6 +2,12 @@
 # pins.tcl
 # Port pins on the edges that the data flow asks for
 # ==========================================================================
+# The released places, where the settings name them
+if {$frozen_pins ne ""} {
+    source $frozen_pins
+    return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -40,6 +40,10 @@ set pins_south        {clk rst_n scan_*}
 set pin_layer_hor     M4
 set pin_layer_ver     M5
 
+# Released pin places, which every later layout keeps; empty lets the pin
+# placer choose within the edges above
+set frozen_pins       flow/frozen_pins.tcl
+
 # ==========================================================================
 # Taps and supply
 # ==========================================================================

@@ -259,6 +259,48 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $misplaced]}] \
     [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] {, }] : "$counted ports: in_* ref_* west, out_* east, clk rst_n scan_* south"}]
 
+# Released pin places: layer, centre and size of every signal pin, within
+# half a nanometre
+set frozen_file [expr {[info exists ::env(FROZEN_PINS)] ? $::env(FROZEN_PINS) : $frozen_pins}]
+if {$frozen_file eq ""} {
+    verdict pin_places 1 "no released pin places in the settings"
+} else {
+    set channel [open $frozen_file]
+    set frozen [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^place_pin -pin_name \{([^\}]+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+                $line -> pin_name layer x y w h]} {
+            dict set frozen $pin_name [list $layer $x $y $w $h]
+        } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+            verdict pin_places 0 "unread line in $frozen_file: $line"
+        }
+    }
+    close $channel
+    set moved {}
+    set matched 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {![dict exists $frozen $name]} { lappend moved "$name has no released place"; continue }
+        lassign [dict get $frozen $name] layer x y w h
+        set pins [$bterm getBPins]
+        set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+        if {[llength $boxes] != 1} { lappend moved "$name has [llength $boxes] shapes"; continue }
+        set box [lindex $boxes 0]
+        set here [list [[$box getTechLayer] getName] \
+            [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}] \
+            [expr {[um [$box xMax]] - [um [$box xMin]]}] [expr {[um [$box yMax]] - [um [$box yMin]]}]]
+        set same [expr {[lindex $here 0] eq $layer}]
+        foreach have [lrange $here 1 end] want [list $x $y $w $h] {
+            if {abs($have - $want) > 0.0005} { set same 0 }
+        }
+        if {$same} { incr matched } else { lappend moved "$name at [lmap value $here { if {[string is double $value]} { format %.3f $value } else { set value } }]" }
+    }
+    if {$matched != [dict size $frozen]} { lappend moved "[expr {[dict size $frozen] - $matched}] released pins not matched" }
+    verdict pin_places [expr {![llength $moved]}] \
+        [expr {[llength $moved] ? [join [lrange $moved 0 4] {, }] : "$matched pins at their released places ([file tail $frozen_file])"}]
+}
+
 # ==========================================================================
 # Routing layers
 # ==========================================================================
