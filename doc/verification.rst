@@ -427,3 +427,49 @@ from zeros and from all ones. ``u_in.hold_valid_q`` with its reset value at
 from all ones also by ``packets``, ``mixed_group`` and ``adapt_toggle``.
 ``u_grad[0].acc_wen_q`` held at 1 for every use is caught by ``workload``,
 ``stalls``, ``tap_select``, ``mixed_group`` and ``adapt_toggle``.
+
+8 Register clock gates
+======================
+
+Release 1.1 gates the clocks of 5,009 registers (section 11.1 of the
+specification). The testbench and the reference model are those of release
+1.0 and did not change with the gates. On the gated RTL every bench run
+passes, and sign-off's gate-level simulation passes on the synthesized and
+on the final netlist.
+
+A gated register and an ungated one sample at the same edge without a
+race. In the project's own simulator runs the gate's model
+(``macros/ICGx1_ASAP7_75t_L.sv``) drives its output with a continuous
+assignment of the clock and the latched enable, so the gated clock rises in
+the same evaluation step as the root clock, and every register samples its
+input before any non-blocking update of that edge. Sign-off's bench and
+netlist simulations take their own cell models. The bench's results there,
+on the RTL and on both netlists, are the evidence.
+
+The checks that bear on the gates are listed below.
+
+=====================================  =====================================================
+Case                                   Result
+=====================================  =====================================================
+Every gate's enable tied to 1          all 11 bench runs pass (copy of the RTL, simulator)
+Register file window 1's gate stuck    ``workload`` stops after 5 errors, window 1 reads
+off (``[[fault]]``)                    zeros; sign-off's faults check plants it in each run
+Mutants, default draw                  30 of 30 over all modules, 19 of 20 in control logic
+Branch coverage                        194 of 212 (91.5%); lines 506 of 506
+=====================================  =====================================================
+
+Each gated register keeps its own load condition in its next-state logic,
+and the gradient lanes' product, term and sum stages feed only a bank write,
+which their own write pipeline stage enables. A mutant that only forces a
+gate's enable on therefore loads a register with the value that it holds,
+or a stage with a value that no write takes, and changes no output. The run
+with every enable tied to 1 showed that on the whole bench, and sign-off's
+mutant check replaces such a mutant as proved equivalent. The control
+survivor of the default draw is the one of release 1.0, described in
+section 7.
+
+The 18 uncovered branches are the hold arms of the gated registers' load
+conditions. A gated register's clock rises only when its load condition is
+true or when ``scan_en`` opens the gate, and the bench holds ``scan_en`` at
+0, so these arms are reached in scan shift alone. They were left counted,
+and the figure stays above the target of 90%.

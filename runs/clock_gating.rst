@@ -3,9 +3,9 @@
 .. Register clock gating: measurement and plan
 .. ==========================================================================
 
-==============================================
-Run 25: register load rates and gate duty
-==============================================
+=====================================================
+Runs 25, 27 and 28: register clock gating
+=====================================================
 
 1 Register power of release 1.0
 ===============================
@@ -153,3 +153,84 @@ The workload keeps ``out_ready`` high, so the output FIFO never holds more
 than its first entry, and it sends no packet in the window, so the
 configuration's gates stay shut. The FIR lanes' second taps load on every
 other cycle while vectors flow, which is why their saving is small.
+
+4 Layout
+========
+
+Two layouts of the gated RTL (commit 17c225a, 30,166 cells and 9,772 um2
+at synthesis against 29,807 and 9,735 in release 1.0) were signed off.
+
+* Run 27 (working copy of commit 3e6ee42 before its pin change). Sign-off
+  passed every check but ``faults`` and ``record``. The fault's patch had
+  been written against an earlier form of the register file and did not
+  apply (commit 64640c1 rebased it), and ``record`` fails on any change of
+  power, area or wire length until the figures are recorded again. The
+  power read 37.15 mW. ``make update-views`` then showed that the pin
+  placer had moved the pins (``clk`` from x = 81.228 to 50.604 um), which
+  release 1.1 must not do. Its hold repair had also grown to 4,652 buffers
+  (5.06% of the cell area), and the views' port comparison read
+  ``out_ready`` 12.2 ps better than sign-off.
+* Run 28 (commit 3e6ee42). Every signal pin is placed from the released
+  abstract (``flow/frozen_pins.tcl``), and the floorplan check holds it
+  there. Sign-off passed every check but ``record``.
+
+The figures of run 28 are listed below against release 1.0 (run 23).
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0 (run 23)  Gated (run 28)
+=====================================  ====================  ====================
+Power, TT workload                     45.06 mW              37.12 mW
+  sequential                           9.61 mW               3.63 mW
+  clock tree                           3.29 mW               1.77 mW
+  combinational                        4.49 mW               4.05 mW
+  macros                               27.66 mW              27.67 mW
+Setup, SS, func                        +50.5 ps              +67.1 ps
+Hold, FF                               +6.9 ps               +5.8 ps
+Clock insertion SS, TT, FF             185.7, 137.2, 109.9   202.3, 150.9, 122.3
+Clock skew / port skew, SS             16.6 / 10.2 ps        19.6 / 10.2 ps
+Clock-pin slew, TT                     46.1 ps               50.8 ps
+Cell area                              5,466 um2             5,612 um2
+Placed cells                           36,414                38,071
+Hold buffers (own check)               2.64%                 3.14%
+Routed wire                            255,178 um            281,197 um
+=====================================  ====================  ====================
+
+The power fell by 7.94 mW, 2.0 mW more than the 5.9 mW expected. The
+registers' own power fell by 5.98 mW, close to the plan, and the clock tree
+by 1.52 mW, since its buffers behind the gates switch only with their
+gates. The tree gained a level, the gate, and its insertion at SS grew by
+16.6 ps. The worst setup slack at SS gained 16.6 ps. Hold at SS lost 10.4
+ps (+20.1 to +9.7 ps) and stays met: its worst path is now a scan path
+from an ungated register file read port into a window register behind its
+gate (``u_hrf.fir_read_q[0][12]`` to ``u_hrf.g_window[0].window_q[0][2][0]``
+at ``SI``), whose clock arrives a gate later. Hold repair works to its
+margin at FF, where the worst hold is +5.8 ps.
+
+The registers' mean clock arrival moved later while the macros' branch
+stayed as it was, so the macros' clocks lead the registers by more than in
+release 1.0. Two readings are listed below: the tree stage's report
+(``macro_clocks.txt``, estimated wires), and the registers' mean arrival
+against each macro clock pin in OpenROAD on sign-off's SS extraction.
+
+==================================  ====================  ====================
+Macro clock lead at SS              Release 1.0           Gated (run 28)
+==================================  ====================  ====================
+North tap banks, tree stage         26 to 28 ps           51 to 53 ps
+South banks, tree stage             48 to 59 ps           78 to 88 ps
+North tap banks, extraction         25 to 28 ps           36 to 39 ps
+South banks, extraction             55 to 61 ps           68 to 74 ps
+==================================  ====================  ====================
+
+The north tap banks now lead by about the planned 40 ps on the extraction,
+and the south banks by more. The extra lead makes hold into the macros
+easier (worst hold at a macro input +48.6 ps at SS) and costs setup into
+them little (worst setup at a macro input +666 ps at SS).
+
+The worst setup path at SS runs from the scheduler's phase counter into a
+FIR lane's accumulator (``u_sched.phase_q[1]`` to
+``u_fir[0].u_lane.sum_q_q[22]``).
+
+Every clock gate's enable meets setup and hold at every corner in both
+modes (``make check-gating`` on sign-off's extraction), and the clock
+tree's slew stays within 75 ps at SS on every pin (``make
+check-clock-slew``).

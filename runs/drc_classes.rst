@@ -1,0 +1,90 @@
+.. ==========================================================================
+.. drc_classes.rst
+.. DRC markers of the stock-block classes by rule class
+.. ==========================================================================
+
+=====================================================
+Runs 26 and 28: stock-block DRC classes by rule
+=====================================================
+
+1 Question
+==========
+
+Sign-off's DRC check leaves out the markers of rule classes that the stock
+cells and macros break, and counts the classes. Run 13 (commit 9463d0a)
+had 15 such classes and release 1.0 (run 23) had 16. Run 13's counts by
+class had not been kept, so the new class was not known.
+
+2 Runs
+======
+
+Run 26 rebuilt commit 9463d0a in a worktree of its own, from synthesis to
+GDS (``make gds``, 95 s), and ran ``signoff run --only drc`` on it
+(357 s). ``make drc-classes`` (``scripts/drc_classes.py``) then counted
+the markers of each run's window reports by rule class. The table below
+gives, for each class, the markers that sign-off listed in
+``violations.txt`` and, in brackets, all markers of the window reports.
+Sign-off lists a marker only where it touches the window itself and lies
+outside the macros' pins.
+
+==============  ================  ================  ================
+Rule class      Run 13            Release 1.0       Gated (run 28)
+==============  ================  ================  ================
+GATE.S.1        44 (221)          22 (379)          22 (234)
+GCUT.AUX.1      0 (57)            0 (53)            0 (55)
+LIG.LISD.S.7    546 (624)         542 (620)         370 (420)
+LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)
+M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)
+M2.A.1          0 (2)             0 (7)             0 (5)
+M3.A.1          0 (2)             -                 -
+M4.S.2          0 (290)           0 (290)           0 (242)
+M4.S.3          19 (532)          16 (533)          15 (442)
+M4.S.4          9 (9)             10 (12)           9 (11)
+M4.S.5          830 (1,014)       628 (842)         704 (960)
+M4.W.5          0 (42)            0 (36)            0 (48)
+M5.S.5          150 (200)         172 (204)         272 (326)
+M5.W.5          0 (6)             0 (12)            0 (2)
+M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)
+M8.S.8          168 (629)         181 (689)         199 (690)
+M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)
+V0.S.1          141 (159)         140 (161)         115 (137)
+V1.M2.EN.2      0 (8)             0 (5)             0 (7)
+V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)
+V4.M5.AUX.2     -                 600 (814)         524 (704)
+V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)
+V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)
+V8.M8.EN.1      0 (45)            0 (45)            0 (35)
+Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)
+==============  ================  ================  ================
+
+3 Result
+========
+
+The class that release 1.0 added against run 13 is ``V4.M5.AUX.2``: 600
+listed markers in 16 windows, none in run 13. Every one of them lies on
+one of the 64 M5 straps of 0.120 um over the macros, added for the drop
+after run 13 (``runs/bump_offsets.rst``). The straps' via to M4
+(``VIA45_1_2_58_58``, 3,441 in the release 1.0 DEF and none in run 13's)
+has two cuts of 24 nm across the strap, and the markers come in pairs
+0.058 um apart, where the cuts sit. Run 13 drew 15 of the 16 windows, so
+the class comes from the layout and not from the draw. Run 13's one class
+that release 1.0 lacks, ``M3.A.1``, has 2 markers in the reports and none
+listed.
+
+The two runs drew different windows, because sign-off weights its draw by
+each window's signal wiring: 33 of the 36 windows are common to both.
+
+The gated layout (run 28) lists the same 16 classes as release 1.0, with
+524 markers of ``V4.M5.AUX.2`` in 14 windows. No class was added by the
+clock gating.
+
+4 Open
+======
+
+The ``V4.M5.AUX.2`` markers are the project's own, from the strap via that
+the power grid generator chose. The rule asks a via to be exactly as wide
+as the metal above it, across that metal, and the stock grid's own vias
+break the same kind of rule on V2, V5 and V7 (``V2.M3.AUX.2``,
+``V5.M6.AUX.2``, ``V7.M8.AUX.2``). Sign-off does not judge the class. A
+via array that satisfies the rule, or straps of another width, was not
+tried.
