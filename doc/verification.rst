@@ -451,7 +451,8 @@ The checks that bear on the gates are listed below.
 =====================================  =====================================================
 Case                                   Result
 =====================================  =====================================================
-Every gate's enable tied to 1          all 11 bench runs pass (copy of the RTL, simulator)
+Every gate's enable tied to 1          all 11 bench runs pass (``make gates-open``)
+Every gate's enable tied to 0          ``workload`` fails (``make gates-open-bad``)
 Register file window 1's gate stuck    ``workload`` stops after 5 errors, window 1 reads
 off (``[[fault]]``)                    zeros; sign-off's faults check plants it in each run
 Mutants, default draw                  30 of 30 over all modules, 19 of 20 in control logic
@@ -462,8 +463,8 @@ Each gated register keeps its own load condition in its next-state logic,
 and the gradient lanes' product, term and sum stages feed only a bank write,
 which their own write pipeline stage enables. A mutant that only forces a
 gate's enable on therefore loads a register with the value that it holds,
-or a stage with a value that no write takes, and changes no output. The run
-with every enable tied to 1 showed that on the whole bench, and sign-off's
+or a stage with a value that no write takes, and changes no output. The
+runs with every enable tied to 1 showed that on the whole bench, and sign-off's
 mutant check replaces such a mutant as proved equivalent. The control
 survivor of the default draw is the one of release 1.0, described in
 section 7.

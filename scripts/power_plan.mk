@@ -37,3 +37,37 @@ gate-duty-bad: $(DUTY_DIR)/probe.sv
 	if python3 scripts/gate_duty.py table $(SYNTH_NET) $(DUTY_DIR)/workload_bad.log > /dev/null 2> $(DUTY_DIR)/bad.log; \
 	then echo "FAIL gate_duty_bad: accepted a log without a gate"; exit 1; \
 	else echo "pass gate_duty_bad: $$(cat $(DUTY_DIR)/bad.log)"; fi
+
+# ==========================================================================
+# Gates held open and held shut
+# ==========================================================================
+# A copy of the RTL with every clock gate's enable tied high must pass every
+# bench run, since each gated register keeps its own load condition; the
+# twin ties the enables low and must fail the workload.
+BENCH_TESTS := workload stalls packets interlock block_sizes saturation tap_select mixed_group \
+               adapt_toggle reset_mid reset_min
+GATES_DIR   := $(BUILD)/gates_open
+
+.PHONY: gates-open gates-open-bad
+
+# $(call gates_tied,VALUE,DIR): the RTL with every gate's enable tied to VALUE
+gates_tied = rm -rf $(2) && mkdir -p $(2) && cp -r rtl tb model macros $(2)/ && \
+    sed -i "s/\.ENA  (enable),/.ENA  (1'b$(1)),/" $(2)/rtl/dorado_clock_gate.sv && \
+    grep -q "ENA  (1'b$(1))" $(2)/rtl/dorado_clock_gate.sv
+
+gates-open: $(RTL) $(RTL_MODELS)
+	$(call gates_tied,1,$(GATES_DIR))
+	failed=0; for test in $(BENCH_TESTS); do \
+	    (cd $(GATES_DIR) && $(call SIM_RUN,$(RTL_MODELS) -f $(FILE_LIST) -f tb/files.f,dorado_tb,,+test=$$test)) \
+	        > $(GATES_DIR)/$$test.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(GATES_DIR)/$$test.log; then echo "pass gates_open: $$test"; \
+	    else echo "FAIL gates_open: $$test"; failed=1; fi; \
+	done; exit $$failed
+
+gates-open-bad: $(RTL) $(RTL_MODELS)
+	$(call gates_tied,0,$(GATES_DIR)_bad)
+	(cd $(GATES_DIR)_bad && $(call SIM_RUN,$(RTL_MODELS) -f $(FILE_LIST) -f tb/files.f,dorado_tb,,+test=workload)) \
+	    > $(GATES_DIR)_bad/workload.log 2>&1 || true
+	if grep -q '^BENCH FAIL' $(GATES_DIR)_bad/workload.log; \
+	then echo "pass gates_open_bad: $$(grep -m1 '^BENCH FAIL' $(GATES_DIR)_bad/workload.log)"; \
+	else echo "FAIL gates_open_bad: the workload did not fail with every gate shut"; exit 1; fi
