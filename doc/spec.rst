@@ -697,6 +697,9 @@ Static IR drop, worst bump offset         3% of 0.7 V on each rail    sign-off I
 Clock-path transition, SS                 75 ps on every tree pin     project script
 Data-path transition, SS                  150 ps                      sign-off electrical check
 Die area                                  at most 16,228 um2          sign-off goals
+Power, TT workload                        at most 41.0 mW             sign-off goals
+Clock gate enables, SS and FF             setup and hold met          project script
+Pin places                                those of release 1.0        floorplan check
 Register file, worst setup slack          for each read port          project script
 Register file, placed bounding box        reported                    project script
 Scan shift                                8 chains                    scan shift simulation

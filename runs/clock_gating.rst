@@ -234,3 +234,28 @@ Every clock gate's enable meets setup and hold at every corner in both
 modes (``make check-gating`` on sign-off's extraction), and the clock
 tree's slew stays within 75 ps at SS on every pin (``make
 check-clock-slew``).
+
+5 Design-wide transition limit in synthesis
+===========================================
+
+Release 1.1 also sets the data-path limit of 150 ps on the whole design in
+both SDCs, beside the limits by clock, and the configuration asks sign-off
+to read it (``max_slew_ns = 0.15``). A limit by clock reaches only the
+pins that a clock's paths pass, and synthesis took none from it. Without a
+design-wide limit synthesis worked to the library's own 320 ps. To see
+what the design-wide limit alone changes, release 1.0's RTL was
+synthesized with and without it (run 25, same script and thread count).
+
+=============================================  ==================  ==================
+Synthesis of release 1.0's RTL                 Limits by clock     Also on the design
+=============================================  ==================  ==================
+Cells                                          29,807              30,123
+Area, macros included                          9,735.4 um2         9,776.1 um2
+Clock met with, by synthesis's estimate        5 ps                2 ps
+Nets over their limit at its estimate          46 over 320 ps      90 over 150 ps
+=============================================  ==================  ==================
+
+Synthesis buffers and sizes up the nets above 150 ps, 316 cells and
+40.7 um2 more, and leaves the rest to the layout's repair, as before. On
+the gated RTL it gives 30,166 cells and 9,772.2 um2. Sign-off's electrical
+and sdc checks pass on run 28 with the bar.

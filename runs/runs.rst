@@ -43,6 +43,10 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 22   8ff368a     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 23   ce57642     sign-off        +50.5      0        +6.9      0         0       5,466       release.rst
 24   ce57642     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+25   81338b9     load rates      n/a        n/a      n/a       n/a       n/a     n/a         clock_gating.rst
+26   9463d0a     drc             n/a        n/a      n/a       n/a       0       n/a         drc_classes.rst
+27   (pre)       sign-off        +61.6      0        +7.3      0         0       5,706       clock_gating.rst
+28   3e6ee42     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -76,3 +80,14 @@ further draws of windows. Run 23 is the release run: commit ce57642 rebuilt
 from a clean checkout with an empty build folder, ``make signoff`` and
 ``signoff run --release``, both ending SIGNOFF PASS. Run 24 ran the DRC
 draws again on that build, seeds 1 to 8.
+
+Runs 25 to 28 gate the registers' clocks for release 1.1. Run 25 read the
+register power and load rates of run 23's power run, counted the gates'
+enable duty in the bench, and synthesized release 1.0's RTL with and
+without the design-wide transition limit. Run 26 rebuilt commit 9463d0a
+in a separate checkout and ran sign-off's DRC alone, to count run 13's
+markers by rule class. Run 27 signed off the first gated layout, on the
+working copy of commit 3e6ee42 before its pin change, and failed the
+faults and record checks. Run 28 signed off the layout of commit 3e6ee42
+and failed only the record check, before the figures were recorded
+again.
