@@ -125,3 +125,38 @@ the slice were not swept: a mirrored slice sees the same grid from its
 other edge, which is one more offset of the same kind, but its worst case
 was not computed. The drop between the chip's bumps and these M9 points
 belongs to the chip.
+
+8 Release 1.1
+=============
+
+Run 29 swept the 16 offsets again on the gated layout of run 28 (commit
+3e6ee42), whose mesh is that of release 1.0 (``make ir-offsets``). The
+drop by offset is listed below, each rail's worst marked.
+
+=========  =========  ========  ========
+dx (um)    dy (um)    VDD (%)   VSS (%)
+=========  =========  ========  ========
+0          0          1.23      1.51
+0          12.5       1.32      1.49
+0          25         1.39      1.44
+0          37.5       1.77      1.72
+12.5       0          1.21      1.57
+12.5       12.5       1.50      1.59
+12.5       25         1.33      1.43
+12.5       37.5       1.70      1.76 *
+25         0          1.09      1.45
+25         12.5       1.33      1.45
+25         25         1.22      1.35
+25         37.5       1.62      1.70
+37.5       0          1.23      1.45
+37.5       12.5       1.45      1.44
+37.5       25         1.41      1.31
+37.5       37.5       1.82 *    1.72
+=========  =========  ========  ========
+
+The power fell from 45.06 to 37.12 mW, and the worst drop with it, from
+2.28% to 1.82% on VDD and from 2.03% to 1.76% on VSS. VDD's worst offset
+stays at (37.5, 37.5) um. VSS's moved from (0, 37.5) um, which now reads
+1.72%, to (12.5, 37.5) um, so ``scripts/bump_sites.py`` wrote VSS's new
+sites into ``signoff/dorado.toml``. The worst points are the accumulator
+bank of ``u_grad[2]`` on VDD and the macro branch's root buffer on VSS.
