@@ -11,52 +11,57 @@ DORADO-2SB slice implementation report
 ========
 
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK at
-1.0 GHz, with nine SRAM macros of the kit and about 36,000 placed standard
-cells. The final layout is that of commit 8ff368a. Sign-off run 21 judged it
-and then ran the project's own checks and the read-back of the hand-off
-views on the same database. Every figure below comes from run 21 unless
-another run is named, and the figures of the flow's own reports (cell
-counts, the clock-tree stage) come from the build that run 21 judged.
+1.0 GHz, with nine SRAM macros of the kit and about 38,000 placed standard
+cells. Release 1.1 gates the clocks of 5,009 of the 6,870 registers with 68
+clock gates, for power, as section 11.1 of the specification plans. The
+function, the ports, the outline, the macro places and the pins are those
+of release 1.0.
+
+The final layout is that of commit 3e6ee42. Sign-off run 28 judged it, and
+the project's own checks and the read-back of the hand-off views then ran on
+the same database. Every figure below comes from run 28 unless another run
+is named, and the figures of the flow's own reports (the clock-tree stage)
+come from the build that run 28 judged. Release 1.0's figures, given for
+comparison, are those of its release run (run 23), which equal run 21's.
 Figures that rest on the macros' typical-only views (paths through a
 macro, power and drop) are marked as estimates.
 
-The release run, run 23, rebuilt commit ce57642 from a clean checkout and
-ended ``SIGNOFF PASS``, with ``--release`` passing too, on the same layout
-and with the same figures as run 21. The figures below are given as run
-21's, which recorded them. Run 21 ends ``SIGNOFF FAIL`` on sign-off's
-constraint check alone
-(section 14), which a request of the configuration caused. With that
-request taken out, the constraint check passed alone on the same layout
-(run 21b), and every other check of the command passed in run 21. The design is described in the DORADO-2SB slice specification
-datasheet, and the views and figures that chip integration needs are given
-in the DORADO-2SB slice integration notes.
+Run 28 ended ``SIGNOFF FAIL`` on sign-off's record check alone (section
+14), which compared its figures with those recorded for release 1.0. Every
+other check of the command passed, as did the project's own checks and the
+read-back of the views. Run 30 then recorded the new figures on the same
+layout, with each rail fed at the worst offset of run 29's sweep, and ended
+``SIGNOFF PASS``. Neither is a release run. The design is
+described in the DORADO-2SB slice specification datasheet, and the views
+and figures that chip integration needs are given in the DORADO-2SB slice
+integration notes.
 
 2 Outline, core and utilization
 ===============================
 
-The outline was frozen at RTL freeze (commit 7c0e92d), and run 21 holds it,
+The outline was frozen at RTL freeze (commit 7c0e92d), and run 28 holds it,
 as listed below. The utilization follows the specification's definition
 (cells over the core less the macros and their halos), as the project's
 utilization check measures it. Sign-off counts the macros as used area.
 
-=====================================  ==========================================
-Item                                   Run 21
-=====================================  ==========================================
-Die                                    155.304 x 104.490 um, 16,228 um2
-Core                                   153.144 x 102.330 um, 15,671 um2
-Aspect ratio                           1.486, wider west to east
-Core less macros and halos             8,859 um2
-Utilization at the floorplan           55.9% (4,949 um2), target 56% +- 1%
-Utilization, final                     62.6% (5,549 um2)
-Sign-off's placed cells                36,414, 5,466.3 um2
-Sign-off's macro area                  5,488.6 um2
-Sign-off's utilization                 70.4%
-Sign-off's synthesized cells           29,798 (6,870 registers)
-=====================================  ==========================================
+=====================================  ===================================  ===================================
+Item                                   Release 1.0                          Run 28
+=====================================  ===================================  ===================================
+Die                                    155.304 x 104.490 um, 16,228 um2     same
+Core                                   153.144 x 102.330 um, 15,671 um2     same
+Aspect ratio                           1.486, wider west to east            same
+Core less macros and halos             8,859 um2                            same
+Utilization at the floorplan           55.9% (4,949 um2)                    56.3% (4,985 um2), target 56% +- 1%
+Utilization, final                     62.6% (5,549 um2)                    64.3% (5,694 um2)
+Sign-off's placed cells                36,414, 5,466.3 um2                  38,071, 5,612.0 um2
+Sign-off's macro area                  5,488.6 um2                          5,488.6 um2
+Sign-off's utilization                 70.4%                                71.4%
+Sign-off's synthesized cells           29,798 (6,870 registers)             30,157 (6,870 registers)
+=====================================  ===================================  ===================================
 
-The routed signal wire is 255,178 um long, with 378,465 vias, on M2 to M7
-only (M3 58,577 um and M4 58,294 um carry the most). The router left no
-violation, short or open.
+The routed signal wire is 281,197 um long (255,178 um in release 1.0), with
+400,350 vias, on M2 to M7 only (M4 64,642 um and M3 59,217 um carry the
+most). The router left no violation, short or open.
 
 3 Macro and pin placement
 =========================
@@ -70,8 +75,9 @@ output leaves on the east edge.
 .. image:: images/dorado_routed.png
    :width: 100%
 
-The macros are placed as listed below. Coordinates are the lower-left
-corner in the die, and every macro lies on the core's north or south edge.
+The macros are placed as listed below, at the places of release 1.0.
+Coordinates are the lower-left corner in the die, and every macro lies on
+the core's north or south edge.
 
 ============================  ====================  ==============  ==================  ======  ======
 Instance                      Macro                 Size (um)       Lower left (um)     Orient  Pins
@@ -91,16 +97,22 @@ The channel between the tap banks of a pair is 14.364 um wide and that
 between the accumulator banks 22.7 um, and the inner banks of the two
 pairs stand back to back at x = 92.084 um. The register
 file's fence runs from (68.182, 36.704) to (115.986, 59.392) um, 47.8 x
-22.7 um. The 261 signal pins stand on M4 on the west and east edges and on
-M5 on the south edge, as section 2 of the DORADO-2SB slice integration
-notes lists them.
+22.7 um.
+
+The 261 signal pins stand at their release 1.0 places, on M4 on the west
+and east edges and on M5 on the south edge, as section 2 of the DORADO-2SB
+slice integration notes lists them. The flow places each pin at the layer,
+centre and size of release 1.0's abstract instead of running the pin
+placer, which had moved the pins on the first gated layout (run 27). The
+floorplan check holds the floorplan and the placed database to that list,
+and it passed on both databases of run 28's build.
 
 4 Power grid
 ============
 
 The grid is built from the layers below, with the widths and pitches of
 the flow's settings. Pitches are those of one net, and the two nets
-alternate.
+alternate. Release 1.1 leaves the grid as it was.
 
 ======  ===========  ==========  ==========  =======================================================
 Layer   Direction    Width (um)  Pitch (um)  Use
@@ -116,29 +128,30 @@ macros' M4 pins met the mesh only where an M8 strap lay on a pin of its
 net, and that feed held a third of the drop.
 
 The static drop is read at TT on the workload's power, with each rail fed
-at the offset of the chip's 50 um bump grid that gave it the highest drop.
-Run 20 swept the 16 offsets in steps of 12.5 um on the layout of commit
-aaa658d, whose mesh is the final one, and run 21 fed each rail at its own
-worst offset on the final layout, as listed below. Run 14 gives the
-earlier mesh for comparison. All these figures are estimates, because the
-macros' power is.
+at the offset of the chip's 50 um bump grid that gives it the highest drop.
+Run 29 swept the 16 offsets in steps of 12.5 um on the gated layout. Its
+worst offsets are (37.5, 37.5) um for ``VDD``, as in release 1.0, and
+(12.5, 37.5) um for ``VSS``, which moved from (0, 37.5) um, and sign-off
+now feeds each rail there. The drop at those offsets (run 30) is listed
+below with release 1.0's figures. Run 14 gives the earlier mesh for
+comparison.
 
-=============================  ===============  ===============  =========================
-Figure                         ``VDD``          ``VSS``          Worst point
-=============================  ===============  ===============  =========================
-Run 21, at the worst offsets   2.28% (16.0 mV)  1.91% (13.4 mV)  clock buffers in the core
-Run 20, worst of 16 offsets    2.28%            2.03%            clock buffers in the core
-Run 20, offset of the worst    (37.5, 37.5) um  (0, 37.5) um
-Run 20, range over 16 offsets  1.64% to 2.28%   1.63% to 2.03%
-Run 14, earlier mesh, worst    3.30%            3.22%            accumulator banks
-Limit                          3% (21 mV)       3% (21 mV)
-=============================  ===============  ===============  =========================
+========================================  ===============  ===============  =============================
+Figure                                    ``VDD``          ``VSS``          Worst point
+========================================  ===============  ===============  =============================
+Run 30, at the worst offsets of run 29    1.82% (12.7 mV)  1.76% (12.3 mV)  accumulator bank, clock root
+Run 29, range over 16 offsets             1.09% to 1.82%   1.31% to 1.76%
+Release 1.0 (run 21), worst offsets       2.28% (16.0 mV)  1.91% (13.4 mV)  clock buffers in the core
+Run 20, range over 16 offsets             1.64% to 2.28%   1.63% to 2.03%
+Run 14, earlier mesh, worst               3.30%            3.22%            accumulator banks
+Limit                                     3% (21 mV)       3% (21 mV)
+========================================  ===============  ===============  =============================
 
-In run 21 the ``VDD`` worst point is ``clkbuf_4_8__f_clk`` at (111.4, 59.7)
-um, fed from 6 points, and the ``VSS`` worst point is
-``macro_clock_root_buffer`` at (80.7, 29.7) um, fed from 8 points. The
-relay buffer of commit 6f72694 moved a few clock buffers after run 20, and
-``VSS`` reads 1.91% in run 21 against 2.03% in run 20 at the same offset.
+In run 30 the ``VDD`` worst point is the accumulator bank of ``u_grad[2]``
+at (96.3, 18.0) um, fed from 6 points, and the ``VSS`` worst point is
+``macro_clock_root_buffer`` at (80.8, 2.2) um, fed from 6 points. With
+7.94 mW less power than release 1.0, both rails read lower.
+All these figures are estimates, because the macros' power is.
 
 5 Power
 =======
@@ -148,81 +161,119 @@ Sign-off measured the power at TT over 9,712 ns of the bench's workload
 total adds the SRAM power that the specification assigns (15.0 mW) to the
 macros' Liberty figure, so the macro share and the total are estimates.
 
-==============================  ==========
-Part                            Power (mW)
-==============================  ==========
-Macros                          27.66
-Sequential cells                9.61
-Combinational cells             4.49
-Clock tree                      3.29
-Total                           45.06
-==============================  ==========
+==============================  ====================  ====================
+Part                            Release 1.0 (mW)      Run 28 (mW)
+==============================  ====================  ====================
+Macros                          27.66                 27.67
+Sequential cells                9.61                  3.63
+Combinational cells             4.49                  4.05
+Clock tree                      3.29                  1.77
+Total                           45.06                 37.12
+==============================  ====================  ====================
 
-Of the cells' and the macros' Liberty power, 23.12 mW is internal, 5.70 mW
-switching and 1.23 mW leakage. The total is 64.4 mA on each rail at 0.7 V,
-against the specification's estimate of 37.6 mW. The activity comes from a
+The total meets the power goal of at most 41.0 mW that section 11.1 of the
+specification sets, which sign-off's goals check judges. The sequential
+cells' power fell by 5.98 mW, about as the gating plan expected (5.9 mW),
+and the clock tree's by 1.52 mW, because its buffers behind the gates
+switch only when their gates open. Of the cells' and the macros' Liberty
+power, 16.88 mW is internal, 4.00 mW switching and 1.24 mW leakage. The
+total is 53.0 mA on each rail at 0.7 V. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 6 Clock tree
 ============
 
 The tree is built of LVT buffers from ``clk`` on the south edge to 6,879
-clock pins, with 318 clock buffers and 13 clock gates. Its insertion delay,
-the mean clock arrival at the registers, is listed below for each corner.
-It is the same in both modes.
+clock pins, and passes 81 clock gates. Thirteen gate the macros' clocks, as
+in release 1.0. The other 68 are the register clock gates of release 1.1,
+which serve 5,009 registers in groups of 24 to 256 (section 11.1 of the
+specification). Each register clock gate stands among its registers, and
+the tree builder builds a branch behind each gate and balances it against
+the 1,861 ungated registers of the root tree, which include every register
+on a port path. The gates' test enable is ``scan_en``, so every gate is
+open in scan shift.
 
-======  ====================  =============================
-Corner  Insertion delay (ps)  Port-register skew, func (ps)
-======  ====================  =============================
-SS      185.7                 6.3
-TT      137.2                 6.3
-FF      109.9                 6.3
-======  ====================  =============================
+The insertion delay, the mean clock arrival at the registers, is listed
+below for each corner. It is the same in both modes.
 
-Sign-off's clock skew figure is 16.6 ps. The macros' gates hang on a
-branch of their own, which should reach each macro clock pin 40 ps before
-the registers' mean arrival. The clock-tree stage's report of
-this layout (SS, placement parasitics, registers' mean arrival 204.4 ps)
-gives the leads below.
+======  ======================  ======================  =============================
+Corner  Release 1.0 (ps)        Run 28 (ps)             Port-register skew, func (ps)
+======  ======================  ======================  =============================
+SS      185.7                   202.3                   9.5
+TT      137.2                   150.9                   8.3
+FF      109.9                   122.3                   7.7
+======  ======================  ======================  =============================
 
-==========================================  ====================  =============
-Macros                                      Edge                  Lead (ps)
-==========================================  ====================  =============
-Tap banks ``u_fir[0]`` to ``u_fir[3]``      north, through relay  26.1 to 27.5
-Accumulator banks, ``rclk`` and ``wclk``    south                 48.2 to 59.3
-Overlap buffer                              south-west            58.5
-==========================================  ====================  =============
+The gate adds a level to the tree, and the insertion at SS grew by 16.6 ps.
+Sign-off's clock skew figure is 19.6 ps (16.6 ps in release 1.0), and its
+port skew figure, the largest over both modes and all corners, is 10.2 ps.
 
-The north edge leads by about 26 ps, short of the 40 ps that the
-specification plans, because the relay buffer that keeps its slew within
-the limit adds a stage. The south edge leads by 48 to 59 ps. Hold into the
-macros is met in every corner (section 8).
+The macros' gates hang on a branch of their own, which should reach each
+macro clock pin 40 ps before the registers' mean arrival. The registers'
+mean arrival moved later with the gates while the macros' branch stayed as
+it was, so the macros now lead the registers by more than in release 1.0.
+The leads at SS are listed below, as the clock-tree stage's report gives
+them (estimated wires) and as the registers' mean arrival on sign-off's SS
+extraction gives them against each macro clock pin.
+
+==========================================  ====================  ===========  ===========  ===================
+Macros                                      Edge                  Tree stage   Extraction   Release 1.0, extr.
+==========================================  ====================  ===========  ===========  ===================
+Tap banks ``u_fir[0]`` to ``u_fir[3]``      north, through relay  51 to 53 ps  36 to 39 ps  25 to 28 ps
+Accumulator banks and overlap buffer        south                 78 to 88 ps  68 to 74 ps  55 to 61 ps
+==========================================  ====================  ===========  ===========  ===================
+
+The north edge now leads by about the 40 ps that the specification plans,
+and the south edge by about 30 ps more. The larger lead makes hold into the
+macros easier (worst hold at a macro input +48.6 ps at SS) and costs setup
+into them little (worst setup at a macro input +666 ps at SS).
 
 The project's clock slew check reads every pin of the tree (buffers,
 gates, registers and macros) on sign-off's extraction, against the
 clock-path limit of 75 ps. Its results are listed below.
 
-======  ===============================  ===========  ===========
-Corner  Worst pin, both modes            Slew (ps)    Pins over
-======  ===============================  ===========  ===========
-SS      ``macro_clock_root_buffer/A``    59.5         0 of 7,557
-TT      ``clkbuf_2_0_0_clk/A``           47.6         0 of 7,557
-FF      ``clkbuf_2_0_0_clk/A``           46.0         0 of 7,557
-======  ===============================  ===========  ===========
+======  ================================================  ===========  ===========
+Corner  Worst pin, both modes                             Slew (ps)    Pins over
+======  ================================================  ===========  ===========
+SS      ``u_hrf.g_window[1].window_q[0][0][5]/CLK``       61.8         0 of 7,593
+TT      ``clkbuf_2_0__f_clk/A``                           52.0         0 of 7,593
+FF      ``clkbuf_2_0__f_clk/A``                           49.8         0 of 7,593
+======  ================================================  ===========  ===========
 
 Modes ``func`` and ``shift`` read the same figures, because they share the
-tree and differ only in period and port delays.
+tree and differ only in period and port delays. The worst pin at SS is a
+register file window register behind its gate (59.5 ps at
+``macro_clock_root_buffer/A`` in release 1.0).
 
 Sign-off's own clock slew check reads the registers' clock pins at TT, and
-gives 46.1 ps at ``u_hrf.window_q[2][2][1][10]`` against its bar of 60 ps,
-with no pin over.
+gives 50.8 ps at ``u_hrf.g_window[2].window_q[3][0][3]`` against its bar of
+60 ps, with no pin over.
+
+The project's gate check times the enable pin of each of the 81 clock gates
+at each corner and mode on sign-off's extraction. Every enable meets setup
+and hold, with the least slacks listed below for mode ``func``.
+
+======  ==========================  ==========================
+Corner  Worst enable setup (ps)     Worst enable hold (ps)
+======  ==========================  ==========================
+SS      +288.9                      +122.9
+TT      +482.7                      +85.4
+FF      +586.2                      +61.0
+======  ==========================  ==========================
+
+The worst setup is at the gate ``u_upd.g_word_gate[4].u_high_gate`` and the
+worst hold at ``u_grad[1].u_lane.u_term_gate`` in every corner. Mode
+``shift`` gives the same hold figures, and setup figures larger by
+9,000 ps, the difference of the two periods.
 
 7 Scan
 ======
 
-Full scan is stitched in 8 chains of 858 to 859 flip-flops, 6,870 in all.
-The project's shift simulation on the final netlist passed 256 bits through
-each chain, which all arrived intact after 1,115 cycles. Sign-off's
+Full scan is stitched in 8 chains of 858 to 859 flip-flops, 6,870 in all,
+the gated registers included. Each register clock gate takes ``scan_en`` as
+its test enable, so it is open in shift and every flip-flop takes each shift
+edge. The project's shift simulation on the final netlist passed 256 bits
+through each chain, which all arrived intact after 1,115 cycles. Sign-off's
 equivalence checks compare the netlist with scan held off (``scan_en`` =
 0), so the chains themselves rest on this simulation.
 
@@ -234,34 +285,40 @@ extracted parasitics with 5% OCV (10% on the macros) and 30 ps of
 uncertainty. Paths that pass through a macro are estimates, and none of the
 worst paths below does.
 
-=====  ======  ==========  =======================================================
+=====  ======  ==========  =========================================================
 Mode   Corner  Setup (ps)  Worst setup path
-=====  ======  ==========  =======================================================
-func   SS      +50.5       ``u_fir[0].u_lane.part_iq_q[0][0]`` to ``prod_q_q[20]``
-func   TT      +242.3      ``out_ready`` to ``u_out.out_word_q[48]``
-func   FF      +298.5      ``out_ready`` to ``u_out.out_word_q[48]``
-shift  SS      +5,452.1    ``scan_en`` to the read clock gate of ``u_grad[0]``
-shift  TT      +5,607.1    ``scan_en`` to the write clock gate of ``u_grad[0]``
-shift  FF      +5,688.5    ``scan_en`` to the write clock gate of ``u_grad[0]``
-=====  ======  ==========  =======================================================
+=====  ======  ==========  =========================================================
+func   SS      +67.1       ``u_sched.phase_q[1]`` to ``u_fir[0].u_lane.sum_q_q[22]``
+func   TT      +246.1      ``out_ready`` to ``u_out.out_word_q[101]``
+func   FF      +296.7      ``out_ready`` to ``u_out.out_word_q[27]``
+shift  SS      +5,239.8    ``scan_en`` to the clock gate of ``u_fir[1]``'s tap bank
+shift  TT      +5,461.5    ``scan_en`` to the clock gate of ``u_fir[1]``'s tap bank
+shift  FF      +5,574.8    ``scan_en`` to the clock gate of ``u_fir[1]``'s tap bank
+=====  ======  ==========  =========================================================
 
+The worst setup slack at SS gained 16.6 ps on release 1.0 (+50.5 ps).
 Hold is the same in both modes, with 8 ps of uncertainty, and is listed
 below. Its worst paths are scan connections into the flip-flops' scan
 inputs.
 
-======  =========  ===============================================================
+======  =========  =======================================================================================
 Corner  Hold (ps)  Worst hold path, both modes
-======  =========  ===============================================================
-SS      +20.1      ``u_hrf.fir_read_q[3][1]`` to ``u_hrf.fir_read_q[3][12]/SI``
-TT      +12.3      ``u_upd.bias_q[11]`` to ``u_grad[2].u_lane.acc_rdata_q[53]/SI``
-FF      +6.9       ``u_hrf.fir_read_q[3][1]`` to ``u_hrf.fir_read_q[3][12]/SI``
-======  =========  ===============================================================
+======  =========  =======================================================================================
+SS      +9.7       ``u_hrf.fir_read_q[0][12]`` to ``u_hrf.g_window[0].window_q[0][2][0]/SI``
+TT      +10.0      ``u_hrf.fir_read_q[0][12]`` to ``u_hrf.g_window[0].window_q[0][2][0]/SI``
+FF      +5.8       ``u_upd.g_slice[0].g_word[6].high_q[8]`` to ``u_upd.g_slice[1].g_word[5].high_q[1]/SI``
+======  =========  =======================================================================================
 
-The worst output path is ``ref_ready`` at +168.2 ps (SS), and the worst
-output hold is ``scan_out[5]`` at +41.3 ps (FF). The minimum-period check
+Hold at SS fell from +20.1 ps in release 1.0 to +9.7 ps. Its worst path now
+runs from an ungated register file read port into a window register behind
+its gate, whose clock arrives a gate later. At FF, where hold repair works
+to its margin, the worst hold is +5.8 ps (+6.9 ps in release 1.0).
+
+The worst output path is ``out_data[13]`` at +193.7 ps (SS), and the worst
+output hold is ``scan_out[3]`` at +34.1 ps (FF). The minimum-period check
 leaves 843 ps at the tap banks' clock pins. Every data-path transition
-stays within 150 ps, the worst at SS being 105.3 ps in mode ``func`` and
-111.1 ps in mode ``shift`` (a scan enable pin), and no capacitance limit
+stays within 150 ps, the worst at SS being 141.4 ps in both modes (the scan
+input of ``u_grad[3].u_lane.acc_wdata_q[49]``), and no capacitance limit
 is reached.
 
 9 Vt mix and hold buffers
@@ -270,15 +327,16 @@ is reached.
 The project's checks on the final netlist and layout give the figures
 below.
 
-===================  ====================================================  ====================
-Target               Run 21                                                Limit
-===================  ====================================================  ====================
-SLVT share           7.2% of 36,414 cells (2,637 SLVT, 33,777 LVT)         at most 35% of cells
-Hold buffers         2.64% of cell area (2,193 buffers, 144.5 um2)         under 8% of cell area
-===================  ====================================================  ====================
+===================  ====================================================  =====================
+Target               Run 28                                                Limit
+===================  ====================================================  =====================
+SLVT share           9.2% of 38,071 cells (3,506 SLVT, 34,565 LVT)         at most 35% of cells
+Hold buffers         3.14% of cell area (2,854 buffers, 176.3 um2)         under 8% of cell area
+===================  ====================================================  =====================
 
 Taps, fillers and macros are left out of both counts, and the hold-buffer
-share is taken of the 5,466.3 um2 of the remaining cells.
+share is taken of the 5,612.0 um2 of the remaining cells. Release 1.0 read
+7.2% and 2.64%.
 
 10 Register file
 ================
@@ -288,43 +346,75 @@ of its eight read ports and its placed bounding box. The project's register
 file check reads them at SS in mode ``func`` on sign-off's SS extraction
 of the final layout, as listed below. A port's slack is the worse of the
 paths into its 16 registers (the window select) and out of them (the read
-bus to the lanes).
+bus to the lanes). The three clock gates of the windows are not counted
+among the registers.
 
 =========  ===========  ===================  ===================
 Port       Worst (ps)   Into the registers   Out to the lanes
 =========  ===========  ===================  ===================
-``fir0``   +77.6        +355.5               +77.6
-``fir1``   +80.5        +331.8               +80.5
-``fir2``   +55.7        +309.9               +55.7
-``fir3``   +60.2        +325.0               +60.2
-``grad0``  +151.4       +366.8               +151.4
-``grad1``  +137.6       +362.6               +137.6
-``grad2``  +150.6       +361.4               +150.6
-``grad3``  +134.5       +351.0               +134.5
+``fir0``   +100.9       +429.8               +100.9
+``fir1``   +136.0       +407.6               +136.0
+``fir2``   +100.6       +325.6               +100.6
+``fir3``   +83.5        +332.7               +83.5
+``grad0``  +113.2       +413.7               +113.2
+``grad1``  +161.3       +402.6               +161.3
+``grad2``  +148.3       +346.9               +148.3
+``grad3``  +114.3       +325.6               +114.3
 =========  ===========  ===================  ===================
 
 The 896 registers of the register file lie within (68.0, 36.0) to (115.0,
-59.0) um, a box of 47.0 x 22.0 um inside the fence. The 3,042 cells of
-logic that feed them spread over (1.0, 33.0) to (116.0, 66.0) um, 114.0 x
-32.0 um, reaching the input stage on the west edge.
+59.0) um, a box of 47.0 x 22.0 um inside the fence, as in release 1.0. The
+2,606 cells of logic that feed them spread over (2.0, 32.0) to (116.0,
+62.0) um, 113.0 x 29.0 um, reaching the input stage on the west edge.
 
 11 DRC and LVS
 ==============
 
 Sign-off's DRC ran the deck's 258 rules on 36 of the die's 176 windows,
 its default draw, and found no marker outside the classes that stock
-blocks break too. The 23,318 markers in those 16 stock classes are not
+blocks break too. The 25,246 markers in those 16 stock classes are not
 judged. The macros are black boxes taken as their LEF pins, because the kit
 has no GDS for them, and the GDS matched the database (no wire, via, pin or
-cell missing or different). Runs 22 and 24 ran the same check on
-eight further draws of windows of the same layout. Each found no marker
-outside the stock classes, and the nine draws together checked 124 of the
-176 windows.
+cell missing or different). Runs 22 and 24 drew eight further sets of
+windows on release 1.0's layout, which together with its default draw
+checked 124 of the 176 windows. Those draws were not repeated on the gated
+layout.
+
+The project's DRC class count splits sign-off's markers by rule class. The
+markers that sign-off listed are given below for release 1.0 and run 28.
+
+==============  ================  ================
+Rule class      Release 1.0       Run 28
+==============  ================  ================
+GATE.S.1        22                22
+LIG.LISD.S.7    542               370
+LIG.S.4-5       1,605             1,898
+M1.S.2          1,659             1,940
+M4.S.3          16                15
+M4.S.4          10                9
+M4.S.5          628               704
+M5.S.5          172               272
+M8.S.6          1,484             1,539
+M8.S.8          181               199
+M8.W.2          2,072             2,166
+V0.S.1          140               115
+V2.M3.AUX.2     3,484             3,644
+V4.M5.AUX.2     600               524
+V5.M6.AUX.2     6,597             7,634
+V7.M8.AUX.2     4,106             4,195
+Total           23,318            25,246
+==============  ================  ================
+
+The gated layout lists the same 16 classes as release 1.0, so the clock
+gating added none. The markers of ``V4.M5.AUX.2`` (524 in 14 windows) lie
+on the vias of the macros' M5 straps, and so are the project's own, from
+the via that the grid generator chose. Sign-off counts the class among the
+stock blocks' and does not judge it.
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing
 is drawn on the device layers over the cells, that each of the 263 ports
-carries its label, and that none of the 39,354 nets is shorted or open. It
+carries its label, and that none of the 41,040 nets is shorted or open. It
 extracts no device and compares no transistor with the netlist, and it
 sees nothing inside the macros. The kit has no antenna rules, so no
 antenna check was run.
@@ -332,129 +422,150 @@ antenna check was run.
 12 Hand-off views
 =================
 
-``make check-views`` reads the hand-off views of run 21 back in three
+``make check-views`` reads the hand-off views of run 28 back in three
 steps, and all three passed.
 
 At each corner the abstract LEF and that corner's Liberty are placed in a
 small top, in which a kit flip-flop launches or captures every pin of the
 block but the clock and scan pins. All 261 signal pins of the LEF matched
 the Liberty and the instance, and the top timed into and out of the block
-with the slacks listed below.
+with the slacks listed below. The abstract's pins and size equal those of
+release 1.0, and only its obstructions changed.
 
 ======  ======================  ======================  ======================  ======================
 Corner  Into, setup (ps)        Into, hold (ps)         Out of, setup (ps)      Out of, hold (ps)
 ======  ======================  ======================  ======================  ======================
-SS      +328.4                  +220.7                  +693.8                  +18.0
-TT      +496.4                  +152.1                  +776.6                  +10.8
-FF      +590.7                  +109.6                  +816.7                  +1.2
+SS      +332.0                  +207.3                  +586.8                  +74.0
+TT      +493.1                  +143.8                  +701.1                  +53.1
+FF      +582.9                  +104.3                  +752.7                  +33.4
 ======  ======================  ======================  ======================  ======================
 
 The netlist, its SPEF and the SDC of mode ``func`` timed at SS give a worst
-setup slack of +46.2 ps and hold of +19.8 ps. Sign-off's setup slack is
-+50.5 ps, 4.3 ps apart, where the check allows 10 ps.
+setup slack of +62.3 ps and hold of +11.8 ps. Sign-off's setup slack is
++67.1 ps, 4.8 ps apart, where the check allows 10 ps.
 
 The SS Liberty's port slacks, referred to the clock arrival at sign-off's
-reference register (``u_fir[1].u_lane.lane_tap_q[4]``, 201.1 ps late),
-are compared with sign-off's port paths for each interface group, as listed
-below. The check allows the model to read 10 ps better or 25 ps worse than
-sign-off, because a better reading would hide a miss at the top while a
+reference register (``u_upd.g_slice[1].g_word[5].low_q[8]``, 221.4 ps
+late), are compared with sign-off's port paths for each interface group, as
+listed below. The check allows the model to read 10 ps better or 25 ps worse
+than sign-off, because a better reading would hide a miss at the top while a
 worse one only costs margin.
 
 =============  =====  ==============  ===============  ==========
 Group          Ports  Model (ps)      Sign-off (ps)    Apart (ps)
 =============  =====  ==============  ===============  ==========
-``in_*``       71     +376.0          +377.1           -1.1
-``ref_*``      65     +255.2          +257.9           -2.7
-``out_ready``  1      +126.2          +137.7           -11.5
-``in_ready``   1      +324.0          +326.0           -2.0
-``ref_ready``  1      +166.2          +168.2           -2.0
-``out_*``      103    +369.8          +372.9           -3.1
+``in_*``       71     +352.6          +355.7           -3.0
+``ref_*``      65     +261.1          +262.7           -1.6
+``out_ready``  1      +139.7          +150.8           -11.1
+``in_ready``   1      +210.3          +214.5           -4.2
+``ref_ready``  1      +234.0          +234.7           -0.7
+``out_*``      103    +180.7          +193.7           -13.0
 =============  =====  ==============  ===============  ==========
 
-One pin of ``in_*`` heads no sign-off path and is left out. The model
-reads ``out_ready`` 11.5 ps pessimistic, because the layout tool's delay
-calculator, which writes the Liberty, adds a term for inputs that switch
-together, and sign-off's timer does not. The Liberty views are one corner
-each and rest on the macros' typical-only views wherever a port path meets
-a macro.
+One pin of ``in_*`` heads no sign-off path and is left out. As in release
+1.0, the model reads ``out_ready`` pessimistic (11.1 ps here, 11.5 ps
+then), because the layout tool's delay calculator, which writes the
+Liberty, adds a term for inputs that switch together, and sign-off's timer
+does not.
+
+The layout tool's timing-model writer also appears to leave out paths
+across an arc between two outputs of one cell, such as the full adder's
+``CON`` to ``SN``. On the first gated layout (run 27) the worst
+``out_ready`` path crossed that arc into the credit counter
+(``u_out.credit_q``), the SS model read ``out_ready`` 12.2 ps better than
+sign-off, and this check failed. In run 28 the worst ``out_ready`` path
+ends at the output word register (+150.8 ps), and the paths into the credit
+counter follow at +163.5 ps, so the model's arc matches sign-off's worst
+path and the check passes. The Liberty views are one corner each and rest
+on the macros' typical-only views wherever a port path meets a macro.
 
 13 Targets
 ==========
 
-The targets of the specification are listed below against run 21. The port
+The targets of the specification are listed below against run 28. The port
 budgets are those of section 12 of the DORADO-2SB slice specification
 datasheet.
 
-========================================  ==========================  ==========================================
-Target                                    Limit                       Run 21
-========================================  ==========================  ==========================================
-Setup, both modes, SS                     slack at least 0            +50.5 ps (func), +5,452.1 ps (shift)
-Hold, both modes, SS and FF               slack at least 0            +20.1 ps at SS, +6.9 ps at FF
+========================================  ==========================  ==============================================
+Target                                    Limit                       Run 28
+========================================  ==========================  ==============================================
+Setup, both modes, SS                     slack at least 0            +67.1 ps (func), +5,239.8 ps (shift)
+Hold, both modes, SS and FF               slack at least 0            +9.7 ps at SS, +5.8 ps at FF
 Port budgets                              400, 500 and 450 ps         met, port-register skew at most 10.2 ps
 Cycles per vector                         at most 16                  16 (workload)
 Latency                                   at most 28 cycles           26 (workload)
-Starting utilization                      56%                         55.9%
+Starting utilization                      56%                         56.3%
 Aspect ratio                              at most 1.5:1               1.486
-Clock-path transition, SS                 75 ps on every tree pin     59.5 ps
-Data-path transition, SS                  150 ps                      111.1 ps (shift), 105.3 ps (func)
-SLVT share                                at most 35% of cells        7.2%
-Hold buffers                              under 8% of cell area       2.64%
-Static IR drop, TT                        3% on each rail             2.28% and 1.91% (estimates)
-Register file, worst setup slack          reported for each port      +55.7 to +151.4 ps (section 10)
+SLVT share                                at most 35% of cells        9.2%
+Hold buffers                              under 8% of cell area       3.14%
+Static IR drop, worst bump offset         3% on each rail             section 4 (estimates)
+Clock-path transition, SS                 75 ps on every tree pin     61.8 ps
+Data-path transition, SS                  150 ps                      141.4 ps (both modes)
+Die area                                  at most 16,228 um2          16,228 um2
+Power, TT workload                        at most 41.0 mW             37.12 mW (estimate)
+Clock gate enables, SS and FF             setup and hold met          +288.9 ps setup at SS, +61.0 ps hold at FF
+Pin places                                those of release 1.0        261 of 261 pins at their released places
+Register file, worst setup slack          reported for each port      +83.5 to +161.3 ps (section 10)
 Register file, placed box                 reported                    47.0 x 22.0 um
 Scan shift                                8 chains                    8 chains, shift simulation passes
-========================================  ==========================  ==========================================
+Outline                                   fixed at RTL freeze         held
+========================================  ==========================  ==============================================
 
 14 Failures and checks not run
 ==============================
 
-Run 21 ends ``SIGNOFF FAIL``. Of sign-off's checks 28 pass and one fails,
-the constraint check, at the two items below.
+Run 28 ended ``SIGNOFF FAIL``. Of sign-off's checks 30 passed and one
+failed, the record check, at the three items below.
 
 ::
 
-  fail limits/func: set_max_transition: not set on the design (at most 0.15)
-  fail limits/shift: set_max_transition: not set on the design (at most 0.15)
+  fail cell_area_um2: 5612, recorded as 5466.3 (within 109)
+  fail power_mw: 37.119, recorded as 45.056 (within 0.901)
+  fail wire_length_um: 2.812e+05, recorded as 2.5518e+05 (within 5.1e+03)
 
-The sign-off configuration of run 21 asked that the constraints bound
-transitions at 150 ps or less, and the check looks for that limit on the
-whole design. The constraints of both modes set it only on the paths of
-``clk`` (75 ps on clock paths, 150 ps on data paths), as the specification
-derives them, so the check found none. The electrical check judged every
-pin against 150 ps and found none over (section 8). A design-wide limit was
-tried and changed the synthesized netlist, so the request was taken out of
-the configuration instead (commit 8ce02db), and the constraint check then
-passed alone on the same layout (run 21b)::
+The record check compares a run's figures with those recorded for the
+block, which were still release 1.0's. The clock gating changed the power,
+as it was meant to, and the gates and the pins held at release 1.0's
+places changed the cell area and the wire length. Run 30 recorded the new
+figures (``signoff run --record``) and ended ``SIGNOFF PASS`` with 30
+checks passed.
 
-  PASS  sdc          20 of 20 items passed, 327 s
-
-The frozen, antenna, levels and faults checks do not apply to this block,
-and the record check wrote the run's figures without comparing them.
+Release 1.0's constraint check failure (run 21) is gone. Both SDCs now set
+the data-path limit of 150 ps on the whole design as well as by clock, and
+sign-off's constraint check passed all 22 of its items in run 28. The
+frozen, antenna and levels checks do not apply to this block. The faults
+check planted a stuck-off gate on register file window 1, which the
+workload run caught.
 
 The project's own checks all passed on the same layout: the scan shift
 simulation, the four-state check after reset on the RTL and the final
 netlist, utilization, SLVT share, hold buffers, throughput and latency,
-the register file and the clock slew at the six corners and modes. The
-three read-back checks of the hand-off views passed too.
+the register file, the clock slew and the gate enables at the six corners
+and modes, and the floorplan check with its pin places. The three read-back
+checks of the hand-off views passed too.
 
 The following was not run, or was run only in part:
 
-- DRC covered 36 of the die's 176 windows in run 21, and 124 together
-  with the eight further draws of runs 22 and 24. LVS extracted no device. Neither saw inside the macros, and no antenna check exists for
+- DRC covered 36 of the die's 176 windows in run 28. The further draws of
+  runs 22 and 24 covered release 1.0's layout only. LVS extracted no
+  device. Neither saw inside the macros, and no antenna check exists for
   the kit.
-- The drop is static only, at TT. The 16 bump offsets were swept in steps
-  of 12.5 um on the layout of run 20, not on the final one, which run 21
-  judged at the two worst offsets only. A mirrored copy of the slice was
-  not computed separately.
+- The drop is static only, at TT. A mirrored copy of the slice was not
+  computed separately.
 - Power leaves out glitches, and the macros' power is only what their
   Liberty and the specification's SRAM figures give.
 - Timing through the macros rests on their typical-only views with a 10%
   derate. One set of RC rules serves the slow and the fast corners.
 - The equivalence checks compare with ``scan_en`` held at 0 and leave
-  ``scan_out`` out. Against the RTL, 74 of 21,877 compare points rest on
+  ``scan_out`` out. Against the RTL, 65 of 21,877 compare points rest on
   20,000 random cycles rather than a proof.
 - One control mutant of 20 survives (``u_upd.tap_read_cycle``), as
   sign-off reports. The mutant scores, 100% overall and 95% in control,
   meet sign-off's bars.
-- The north macros' clock lead is about 26 ps, short of the planned 40 ps
-  (section 6).
+- 18 of 212 branches are not covered (91.5%, against a bar of 90%). They
+  are the hold arms of the gated registers' load conditions, which only
+  scan shift reaches (section 8 of the DORADO-2SB verification datasheet).
+- The south macros' clock lead is 68 to 74 ps on sign-off's extraction,
+  more than the planned 40 ps (section 6).
+- The timing-model writer's gap on arcs between two outputs of one cell
+  stays (section 12). It does not touch run 28's views.

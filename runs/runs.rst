@@ -47,6 +47,8 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 26   9463d0a     drc             n/a        n/a      n/a       n/a       0       n/a         drc_classes.rst
 27   (pre)       sign-off        +61.6      0        +7.3      0         0       5,706       clock_gating.rst
 28   3e6ee42     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
+29   3e6ee42     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+30   05e2429     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -90,4 +92,6 @@ markers by rule class. Run 27 signed off the first gated layout, on the
 working copy of commit 3e6ee42 before its pin change, and failed the
 faults and record checks. Run 28 signed off the layout of commit 3e6ee42
 and failed only the record check, before the figures were recorded
-again.
+again. Run 29 swept the bump offsets on that layout, and run 30 recorded
+its figures into ``runs/signoff.csv`` on commit 05e2429, which feeds VSS at
+its new worst offset, and ended SIGNOFF PASS.
