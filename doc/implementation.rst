@@ -31,7 +31,10 @@ Run 28 ended ``SIGNOFF FAIL`` on sign-off's record check alone (section
 other check of the command passed, as did the project's own checks and the
 read-back of the views. Run 30 then recorded the new figures on the same
 layout, with each rail fed at the worst offset of run 29's sweep, and ended
-``SIGNOFF PASS``. Neither is a release run. The design is
+``SIGNOFF PASS``. The release run, run 31, rebuilt the release commit
+f17ecc6 from a clean checkout with an empty build folder. Its DEF equals
+run 28's to the byte, and ``make signoff`` and ``signoff run --release``
+both ended ``SIGNOFF PASS`` with 31 checks passed. The design is
 described in the DORADO-2SB slice specification datasheet, and the views
 and figures that chip integration needs are given in the DORADO-2SB slice
 integration notes.
@@ -375,10 +378,10 @@ its default draw, and found no marker outside the classes that stock
 blocks break too. The 25,246 markers in those 16 stock classes are not
 judged. The macros are black boxes taken as their LEF pins, because the kit
 has no GDS for them, and the GDS matched the database (no wire, via, pin or
-cell missing or different). Runs 22 and 24 drew eight further sets of
-windows on release 1.0's layout, which together with its default draw
-checked 124 of the 176 windows. Those draws were not repeated on the gated
-layout.
+cell missing or different). Run 32 drew eight further sets of windows
+(seeds 1 to 8) on the release build of the same layout, and with the
+default draw they checked 126 of the 176 windows, none with a marker
+outside the stock classes (release 1.0's draws checked 124).
 
 The project's DRC class count splits sign-off's markers by rule class. The
 markers that sign-off listed are given below for release 1.0 and run 28.
@@ -546,9 +549,9 @@ checks of the hand-off views passed too.
 
 The following was not run, or was run only in part:
 
-- DRC covered 36 of the die's 176 windows in run 28. The further draws of
-  runs 22 and 24 covered release 1.0's layout only. LVS extracted no
-  device. Neither saw inside the macros, and no antenna check exists for
+- DRC covered 36 of the die's 176 windows in run 28, and 126 with the
+  eight further draws of run 32; 50 windows were checked by none. LVS
+  extracted no device. Neither saw inside the macros, and no antenna check exists for
   the kit.
 - The drop is static only, at TT. A mirrored copy of the slice was not
   computed separately.

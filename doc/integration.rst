@@ -20,9 +20,10 @@ Release 1.1 gates the clocks of 5,009 of the block's 6,870 registers with 68
 clock gates, for power (section 11.1 of the specification). Its function,
 ports, outline, macro places and pins are those of release 1.0, and what
 changes for the chip is the clock insertion, the port arcs of the Liberty
-views and the power. The layout of release 1.1 is that of commit 3e6ee42,
-which sign-off run 28 judged, and every figure below comes from run 28
-unless another run is named. Its figures and their checks are given in the
+views and the power. Release 1.1 is commit f17ecc6. Its layout is that of
+commit 3e6ee42, which sign-off run 28 judged and the release run (run 31)
+rebuilt to the byte, and every figure below comes from run 28 unless
+another run is named. Its figures and their checks are given in the
 DORADO-2SB slice implementation report.
 
 1.1 Views

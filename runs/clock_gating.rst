@@ -230,6 +230,14 @@ The worst setup path at SS runs from the scheduler's phase counter into a
 FIR lane's accumulator (``u_sched.phase_q[1]`` to
 ``u_fir[0].u_lane.sum_q_q[22]``).
 
+The placer puts each gate among its registers, since the gate's output
+net pulls it there, and the tree builder builds a branch behind each gate.
+On run 28's layout the median distance from a gate to the centre of its
+registers is 5.4 um (Manhattan), and 66 of the 68 gates stand within a quarter of
+the perimeter of their registers' box from it. The farthest are the register
+file's three window gates, about 30 um from the centre of their 256
+registers, which spread over the 47 x 22 um region at the centre.
+
 Every clock gate's enable meets setup and hold at every corner in both
 modes (``make check-gating`` on sign-off's extraction), and the clock
 tree's slew stays within 75 ps at SS on every pin (``make

@@ -68,8 +68,35 @@ Seed 8            36        0           23,886                16
 The default draw and seeds 1 to 8 together checked 124 distinct windows of
 the die's 176 (70%), and none found a marker outside the stock classes.
 
-4 Not run
+4 Run 32: release 1.1
+=====================
+
+Run 32 ran the draws of seeds 1 to 8 on the build of release 1.1's release
+run (run 31), from a clean checkout of commit f17ecc6. The gated layout
+weights the draw differently, so its windows are not those of run 24.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 31)  36        0           25,246                16
+Seed 1            36        0           26,420                15
+Seed 2            36        0           25,829                16
+Seed 3            36        0           25,171                16
+Seed 4            36        0           25,922                16
+Seed 5            36        0           25,383                16
+Seed 6            36        0           25,580                16
+Seed 7            36        0           23,798                16
+Seed 8            36        0           25,460                16
+================  ========  ==========  ====================  =============
+
+Together the nine draws checked 126 distinct windows of the die's 176
+(72%), and none found a marker outside the stock classes. The class that
+release 1.0 added against run 13, V4.M5.AUX.2, was since traced to the
+vias of the M5 straps over the macros (``runs/drc_classes.rst``).
+
+5 Not run
 =========
 
-52 of the 176 windows were checked by none of the draws. The macros are
+50 of the 176 windows were checked by none of release 1.1's draws, and 52
+by none of release 1.0's. The macros are
 black boxes in every draw, because the kit has no GDS for them.

@@ -1,14 +1,63 @@
 .. ==========================================================================
 .. release.rst
-.. Release run of release 1.0
+.. Release runs of releases 1.1 and 1.0
 .. ==========================================================================
 
-==============================
-Run 23: release run of 1.0
-==============================
+======================================
+Runs 31 and 23: release runs
+======================================
 
-1 Run
-=====
+1 Release 1.1 (run 31)
+======================
+
+Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
+linked to an empty directory and the locked files in place beside the
+checkout, and ran ``make signoff`` with an empty ``HOME``: synthesis, every
+layout stage, the GDS and the views, the whole sign-off run, ``make
+checks`` and ``make check-views``, which took 983 s and exited with
+code 0. It then ran ``signoff run signoff/dorado.toml --release`` with its own
+output folder, and ``make drc-draws`` with seeds 1 to 8 on the same build
+(run 32).
+
+``make signoff`` ended as below, and all 25 of the project's own check
+lines and read-backs passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 29 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+
+The ``--release`` run, which applies the release bars and allows nothing
+open, ended the same way::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  faults       1 of 1 items passed, 29 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt DEF equals run 28's to the byte, so the figures are run 28's
+and run 30's, which the record check held within its 2%.
+
+=====================================  ==========================
+Figure                                 Runs 28, 30 and 31
+=====================================  ==========================
+Setup, SS, func                        +67.1 ps
+Hold, FF                               +5.8 ps
+Static drop VDD, VSS                   1.82%, 1.76%
+Power, TT                              37.12 mW
+Routed wire length                     281,197 um
+Standard-cell area                     5,612 um2
+=====================================  ==========================
+
+``make drc-draws`` on the same build (run 32) drew seeds 1 to 8. None
+found a marker outside the stock classes, and with the default draw they
+checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
+
+2 Release 1.0 (run 23)
+======================
+
+2.1 Run
+-------
 
 Run 23 rebuilt commit ce57642 from a fresh clone with the build folder
 linked to an empty directory, and ran ``make signoff`` (synthesis, every
@@ -17,8 +66,8 @@ and ``make check-views``), then ``signoff run signoff/dorado.toml --release``
 with its own output folder, and ``make drc-draws`` with seeds 1 to 4 and 5
 to 8 on the same build.
 
-2 Result
-========
+2.2 Result
+----------
 
 ``make signoff`` ended as below, and every own check and read-back passed::
 

@@ -49,6 +49,8 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 28   3e6ee42     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
 29   3e6ee42     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 30   05e2429     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
+31   f17ecc6     sign-off        +67.1      0        +5.8      0         0       5,612       release.rst
+32   f17ecc6     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -94,4 +96,8 @@ faults and record checks. Run 28 signed off the layout of commit 3e6ee42
 and failed only the record check, before the figures were recorded
 again. Run 29 swept the bump offsets on that layout, and run 30 recorded
 its figures into ``runs/signoff.csv`` on commit 05e2429, which feeds VSS at
-its new worst offset, and ended SIGNOFF PASS.
+its new worst offset, and ended SIGNOFF PASS. Run 31 is the release run of
+release 1.1: commit f17ecc6 rebuilt from a clean checkout with an empty
+build folder, ``make signoff`` and ``signoff run --release``, both ending
+SIGNOFF PASS, on a layout equal to run 28's. Run 32 ran sign-off's DRC on
+draws of seeds 1 to 8 on that build.

@@ -10,22 +10,23 @@ one flat block, `dorado`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the routed block of run 28 (commit 3e6ee42): tap banks on
-the north edge, accumulator banks on the south edge, the overlap buffer in the
+The picture shows the routed block of release 1.1 (runs 28 and 31): tap
+banks on the north edge, accumulator banks on the south edge, the overlap buffer in the
 south-west corner, the register file fenced at the centre, inputs on the
 west edge and outputs on the east edge. The pink verticals over the macros
 are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
-Release 1.1 (`doc/release.rst`) gates the clocks of 5,009 of the 6,870 registers with 68 clock gates, on the load conditions
+Release 1.1 is commit f17ecc6 (`doc/release.rst`). It gates the clocks of
+5,009 of the 6,870 registers with 68 clock gates, on the load conditions
 that the design already had, to lower the power of the TT workload from
 45.06 mW to 37.12 mW against a goal of at most 41.0 mW. The function, the
 testbench and the reference model are those of release 1.0, and the
-outline, the macro places and the pins are held where release 1.0 put
-them. The gating plan is in the specification (section 11.1) and its
-measurement and layouts in `runs/clock_gating.rst`. Release 1.0 is commit
-ce57642, which stays buildable.
+outline, the macro places and the pins are held where release 1.0 put them.
+The gating plan is in the specification (section 11.1) and its measurement
+and layouts in `runs/clock_gating.rst`. Release 1.0 is commit ce57642,
+which stays buildable.
 
 RTL freeze was declared at commit 7c0e92d (core 153.144 x 102.330 um, die
 155.304 x 104.490 um, 16,228 um2, at 56% utilization as the specification
@@ -35,11 +36,12 @@ layout in full, and the integration notes (`doc/integration.rst`) what the
 chip needs.
 
 The table gives each target of the specification against the measured
-result. Every figure comes from sign-off run 28 on the layout of commit
-3e6ee42, whose figures run 30 recorded, and from the project's own checks
-on the same layout (`runs/runs.rst`), except the drop, which run 30 read at
-the worst offsets of run 29's sweep. Release 1.0's figure follows in
-brackets where it changed.
+result. Every figure comes from the release run, run 31, which rebuilt
+commit f17ecc6 from a clean checkout and passed `make signoff` and
+`signoff run --release`, and from the project's own checks in the same
+run. Its layout equals run 28's to the byte, and its figures equal those
+of runs 28 and 30 (`runs/runs.rst`, `runs/release.rst`). Release 1.0's
+figure follows in brackets where it changed.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -70,8 +72,12 @@ brackets where it changed.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the installed `signoff` command on the routed layout,
 then the project's own checks and the read-back of the hand-off views. The
-recorded figures stand in `runs/signoff.csv`, which `signoff run --record`
-writes (run 30). `signoff/pending` is empty.
+release run, run 31, did so from a clean checkout of commit f17ecc6 with an
+empty build folder and ended `SIGNOFF PASS` (31 checks), with every own
+check and read-back passing, and `signoff run signoff/dorado.toml
+--release` passed on the same build. The recorded figures stand in
+`runs/signoff.csv`, which `signoff run --record` writes (run 30).
+`signoff/pending` is empty.
 
 What the verdict rests on, and what it leaves out:
 
@@ -81,8 +87,9 @@ What the verdict rests on, and what it leaves out:
 - The kit ships no GDS for the macros, and ASAP7 has no LVS deck. DRC and
   LVS treat the macros as black boxes, and LVS traces metal and vias to the
   cells' pins without extracting devices. A whole run checks 36 of the
-  die's 176 windows, and further draws were checked on release 1.0's
-  layout (`runs/drc_draws.rst`).
+  die's 176 windows. Eight further draws were checked on the release
+  build, and the nine draws together checked 126 of the 176 windows
+  (`runs/drc_draws.rst`).
 - The drop analysis feeds each rail at the bump sites of its worst offset
   of a 50 um grid, found in steps of 12.5 um (`runs/bump_offsets.rst`).
   Finer steps and mirrored copies of the slice were not swept.
@@ -128,7 +135,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off of the placed layout and the floorplan check with
 its bad input. It takes about three minutes on 15 cores. `make signoff`
-took 15 minutes from a clean checkout in release 1.0's release run. `make views`
+took 16 minutes from a clean checkout in the release run. `make views`
 writes the hand-off views (GDS, abstract LEF, Liberty for each corner,
 netlist, SPEF and SDC) under `build/views`, and `make update-views` copies
 the abstract and the Liberty views to `views/`, where sign-off's rebuilt
