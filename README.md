@@ -55,7 +55,7 @@ figure follows in brackets where it changed.
 | Starting utilization | 56% | 56.3% at the floorplan, 64.3% final (71.4% by sign-off's count) |
 | Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, die 16,228 um2 (goal met), pins at release 1.0's places |
 | Clock-path transition, SS | 75 ps on every pin of the tree | 61.8 ps at SS, 52.0 ps at TT, 49.8 ps at FF (both modes) |
-| Data-path transition, SS | 150 ps, by clock and on the design | met (sign-off's electrical and sdc checks) |
+| Data-path transition, SS | 150 ps, by clock and on the design | 141.4 ps in both modes, at a scan input (105.3 in `func`, 111.1 in `shift`) |
 | SLVT share | at most 35% of cells | 9.2% of 38,071 cells (7.2%) |
 | Hold buffers | under 8% of cell area | 3.14% (2.64%) |
 | Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.82% (2.28%), VSS 1.76% (1.91%) |
