@@ -189,11 +189,16 @@ Hold, FF                               +6.9 ps               +5.8 ps
 Clock insertion SS, TT, FF             185.7, 137.2, 109.9   202.3, 150.9, 122.3
 Clock skew / port skew, SS             16.6 / 10.2 ps        19.6 / 10.2 ps
 Clock-pin slew, TT                     46.1 ps               50.8 ps
+Data-path slew, SS (limit 150 ps)      105.3 / 111.1 ps      141.4 ps, both modes
 Cell area                              5,466 um2             5,612 um2
 Placed cells                           36,414                38,071
 Hold buffers (own check)               2.64%                 3.14%
 Routed wire                            255,178 um            281,197 um
 =====================================  ====================  ====================
+
+The worst data-path transition is now at a scan input
+(``u_grad[3].u_lane.acc_wdata_q[49]``), 141.4 ps at SS. Its cause was not
+traced, and it stays within the limit at every corner.
 
 The power fell by 7.94 mW, 2.0 mW more than the 5.9 mW expected. The
 registers' own power fell by 5.98 mW, close to the plan, and the clock tree
