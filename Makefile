@@ -13,7 +13,10 @@ BUILD     := build
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
 RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-+]')
-SDC_FUNC  := constraints/func.sdc
+# The layout closes at the 1.1 GHz speed grade's period, the tighter of the
+# two clocks that the one layout is signed off at; the specification's
+# 1.0 GHz SDC differs from it in the period only.
+SDC_FUNC  := constraints/func_1100.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := $(wildcard constraints/*.sdc)
 FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl
@@ -59,7 +62,7 @@ INPUTS_synth := $(RTL) $(FILE_LIST) tools/synth.tcl $(SDC_ALL)
 
 $(SYNTH_NET): $(STAMPS)/synth.sha256
 	mkdir -p $(BUILD)/synth
-	$(SYNTH_RUN) $(FILE_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTH_RUN) $(FILE_LIST) $(BUILD)/synth $(SDC_FUNC) > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
@@ -163,7 +166,9 @@ views: $(VIEWS)
 INPUTS_views := $(FINAL) $(GDS) $(SDC_ALL) $(FLOW) flow/views.tcl flow/liberty.tcl flow/generated.tcl
 
 # Each corner's Liberty is written in a session of its own, since with
-# several corners loaded every view gets the slow clock-to-output.
+# several corners loaded every view gets the slow clock-to-output. The views
+# hold the specification's 1.0 GHz constraints; the models' arcs do not
+# depend on the period.
 $(VIEWS): $(STAMPS)/views.sha256
 	mkdir -p $(BUILD)/views/constraints
 	for sdc in $(SDC_ALL); do \
@@ -175,7 +180,7 @@ $(VIEWS): $(STAMPS)/views.sha256
 	        || { tail -20 $(BUILD)/views/liberty_$$corner.log; exit 1; }; \
 	done
 	cp $(GDS) $(BUILD)/views/dorado.gds
-	IN_DIR=$(BUILD)/final $(MODES) OUT_DIR=$(BUILD)/views \
+	IN_DIR=$(BUILD)/final SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=$(SDC_SHIFT) OUT_DIR=$(BUILD)/views \
 	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
 	    || { tail -20 $(BUILD)/views/views.log; exit 1; }
 	ls $(BUILD)/views
@@ -201,8 +206,13 @@ equiv: $(PLACED)
 	    > $(BUILD)/place/equiv.log 2>&1 || { tail -20 $(BUILD)/place/equiv.log; exit 1; }
 	tail -1 $(BUILD)/place/equiv.log
 
+# Early sign-off of the placed layout in both configurations: the
+# specification's 1.0 GHz and the 1.1 GHz speed grade
 early: $(PLACED)
-	signoff run signoff/dorado.toml --early $(BUILD)/place/dorado.def
+	status=0; \
+	signoff run signoff/dorado.toml --early $(BUILD)/place/dorado.def || status=1; \
+	signoff run signoff/dorado_1100.toml --early $(BUILD)/place/dorado.def || status=1; \
+	exit $$status
 
 check-floorplan: $(PLACED)
 	DEF_FILE=$(BUILD)/floorplan/dorado.def STAGE=floorplan $(CHECK_RUN) scripts/check_floorplan.tcl \

@@ -3,11 +3,14 @@
 # Mode func: clk at 1.0 GHz, scan held off
 # ==========================================================================
 # Times in ps and capacitances in fF, as the ASAP7 Liberty gives them.
+# The 1.1 GHz speed grade's func_1100.sdc sets func_period_ps to 909 and
+# sources this file; every other line holds for both clocks.
 
 # ==========================================================================
 # Clock
 # ==========================================================================
-create_clock -name clk -period 1000 [get_ports clk]
+if {![info exists func_period_ps]} { set func_period_ps 1000 }
+create_clock -name clk -period $func_period_ps [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
