@@ -166,9 +166,9 @@ views: $(VIEWS)
 INPUTS_views := $(FINAL) $(GDS) $(SDC_ALL) $(FLOW) flow/views.tcl flow/liberty.tcl flow/generated.tcl
 
 # Each corner's Liberty is written in a session of its own, since with
-# several corners loaded every view gets the slow clock-to-output. The views
-# hold the specification's 1.0 GHz constraints; the models' arcs do not
-# depend on the period.
+# several corners loaded every view gets the slow clock-to-output. The
+# models hold the specification's 1.0 GHz constraints, since their arcs do
+# not depend on the period; the hand-off SDC comes for both clocks.
 $(VIEWS): $(STAMPS)/views.sha256
 	mkdir -p $(BUILD)/views/constraints
 	for sdc in $(SDC_ALL); do \
@@ -180,7 +180,8 @@ $(VIEWS): $(STAMPS)/views.sha256
 	        || { tail -20 $(BUILD)/views/liberty_$$corner.log; exit 1; }; \
 	done
 	cp $(GDS) $(BUILD)/views/dorado.gds
-	IN_DIR=$(BUILD)/final SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=$(SDC_SHIFT) OUT_DIR=$(BUILD)/views \
+	IN_DIR=$(BUILD)/final SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=$(SDC_SHIFT) GRADE_SDC_FILE=constraints/func_1100.sdc \
+	    OUT_DIR=$(BUILD)/views \
 	    $(PNR_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
 	    || { tail -20 $(BUILD)/views/views.log; exit 1; }
 	ls $(BUILD)/views
@@ -256,13 +257,18 @@ function:
 
 ci: function ci-flow equiv early check-floorplan check-floorplan-bad
 
-# Sign-off, then the project's own checks of the layout and the read-back
-# of the hand-off views; all run, and any miss fails the target.
+# Sign-off at each clock, the specification's 1.0 GHz and the 1.1 GHz speed
+# grade, each followed by the project's own checks of the layout and the
+# read-back of the hand-off views against its period; all run, and any miss
+# fails the target.
 signoff: $(GDS) $(VIEWS)
 	status=0; \
 	signoff run signoff/dorado.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
+	signoff run signoff/dorado_1100.toml || status=1; \
+	$(MAKE) checks GRADE=1100 || status=1; \
+	$(MAKE) check-views GRADE=1100 || status=1; \
 	exit $$status
 
 # ==========================================================================

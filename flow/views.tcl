@@ -45,3 +45,15 @@ set ::clock_tree_built 1
 read_modes $out_dir/reports
 write_sdc -mode func  $out_dir/dorado_func.sdc
 write_sdc -mode shift $out_dir/dorado_shift.sdc
+
+# The speed grade's functional constraints, for a chip that runs the slice
+# at 1.1 GHz. The layout stages read this SDC through the constraint check;
+# here it gets a slow-corner scene once its mode exists.
+read_sdc -mode func_1100 $::env(GRADE_SDC_FILE)
+set grade_libs {}
+foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *_SS_* $name] || $name in $macro_masters} { lappend grade_libs $name }
+}
+define_scene func_1100_SS -mode func_1100 -liberty $grade_libs
+write_sdc -mode func_1100 $out_dir/dorado_func_1100.sdc

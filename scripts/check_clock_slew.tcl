@@ -19,9 +19,20 @@ proc fail {text} {
 # ==========================================================================
 # Limit
 # ==========================================================================
-set channel [open $sdc_file]
-set sdc_text [read $channel]
-close $channel
+# The text of the SDC and of the files that it sources beside it, as the
+# speed grade's SDC sources the 1.0 GHz one
+proc sdc_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set pattern {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]}
+    foreach {line name} [regexp -all -inline -line $pattern $text] {
+        append text \n [sdc_text [file join [file dirname $file] $name]]
+    }
+    return $text
+}
+
+set sdc_text [sdc_text $sdc_file]
 set limits [regexp -all -inline -line {^\s*set_max_transition\s+(\S+)\s+-clock_path\s} $sdc_text]
 if {[llength $limits] != 2} {
     fail "[expr {[llength $limits] / 2}] clock-path transition limits in $sdc_file, one expected"

@@ -16,9 +16,16 @@ include tools/sim.mk
 CHECK_STAGE   ?= $(if $(wildcard $(BUILD)/final/dorado.def),final,cts)
 CHECK_DEF     := $(BUILD)/$(CHECK_STAGE)/dorado.def
 CHECK_NET     := $(BUILD)/$(CHECK_STAGE)/dorado.v
-CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)
 START_DEF     := $(BUILD)/floorplan/dorado.def
-SIGNOFF_DIR   := $(BUILD)/signoff/dorado
+
+# The configuration whose sign-off and functional period the checks read:
+# the specification's 1.0 GHz, or the 1.1 GHz speed grade with GRADE=1100
+GRADE         ?=
+CONFIG_NAME   := dorado$(if $(GRADE),_$(GRADE))
+FUNC_SDC      := constraints/func$(if $(GRADE),_$(GRADE)).sdc
+FUNC_PERIOD   := $(if $(GRADE),909,1000)
+CHECK_DIR     := $(BUILD)/checks/$(CONFIG_NAME)/$(CHECK_STAGE)
+SIGNOFF_DIR   := $(BUILD)/signoff/$(CONFIG_NAME)
 SPEF_DIR      := $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_DIR)/parasitics)
 BENCH_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_DIR)/report.json $(BUILD)/signoff/function/report.json) \
                              $(SIGNOFF_DIR)/report.json)
@@ -39,17 +46,17 @@ expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
 
 .PHONY: checks checks-bad \
         check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing check-clock-slew check-gating \
+        check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead \
         check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
         check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
-        check-gating-bad
+        check-gating-bad check-macro-lead-bad
 
 checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing check-clock-slew check-gating
+        check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
             check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
-            check-gating-bad
+            check-gating-bad check-macro-lead-bad
 
 # ==========================================================================
 # Scan shift
@@ -142,14 +149,14 @@ check-bench-figures-bad: scripts/check_bench_figures.tcl
 # ==========================================================================
 # Register file timing and box
 # ==========================================================================
-check-hrf-timing: $(CHECK_DEF) constraints/func.sdc scripts/check_hrf_timing.tcl scripts/read_views.tcl
+check-hrf-timing: $(CHECK_DEF) $(FUNC_SDC) scripts/check_hrf_timing.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/hrf_timing
-	DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
+	DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
 	    > $(CHECK_DIR)/hrf_timing/check.log 2>&1; $(call expect_pass,hrf_timing,$(CHECK_DIR)/hrf_timing/check.log)
 
-check-hrf-timing-bad: $(CHECK_DEF) constraints/func.sdc scripts/check_hrf_timing.tcl scripts/read_views.tcl
+check-hrf-timing-bad: $(CHECK_DEF) $(FUNC_SDC) scripts/check_hrf_timing.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/hrf_timing
-	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
+	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/check_hrf_timing.tcl \
 	    > $(CHECK_DIR)/hrf_timing/bad.log 2>&1; $(call expect_failure,hrf_timing,$(CHECK_DIR)/hrf_timing/bad.log,a least slack of 1000 ps)
 
 # ==========================================================================
@@ -162,14 +169,15 @@ CLOCK_SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)
 check-clock-slew: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/clock_slew
 	failed=0; for run in $(CLOCK_SLEW_RUNS); do \
-	    DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/$${run%_*}.sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
+	    sdc=constraints/$${run%_*}.sdc; [ $${run%_*} = func ] && sdc=$(FUNC_SDC); \
+	    DEF_FILE=$(CHECK_DEF) SDC_FILE=$$sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
 	        $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew/$$run.log 2>&1; \
 	    { $(call expect_pass,clock_slew,$(CHECK_DIR)/clock_slew/$$run.log); } || failed=1; \
 	done; exit $$failed
 
 check-clock-slew-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/clock_slew
-	LIMIT=30 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc CORNER=SS SPEF_DIR=$(SPEF_DIR) \
+	LIMIT=30 DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) CORNER=SS SPEF_DIR=$(SPEF_DIR) \
 	    $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_DIR)/clock_slew/bad.log 2>&1; \
 	    $(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew/bad.log,a clock-path limit of 30 ps)
 
@@ -181,13 +189,57 @@ check-clock-slew-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_clock_slew.tcl scrip
 check-gating: $(CHECK_DEF) $(SDC_ALL) scripts/check_gating.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/gating
 	failed=0; for run in $(CLOCK_SLEW_RUNS); do \
-	    DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/$${run%_*}.sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
+	    sdc=constraints/$${run%_*}.sdc; [ $${run%_*} = func ] && sdc=$(FUNC_SDC); \
+	    DEF_FILE=$(CHECK_DEF) SDC_FILE=$$sdc CORNER=$${run#*_} SPEF_DIR=$(SPEF_DIR) \
 	        $(CHECK_RUN) scripts/check_gating.tcl > $(CHECK_DIR)/gating/$$run.log 2>&1; \
 	    { $(call expect_pass,gating,$(CHECK_DIR)/gating/$$run.log); } || failed=1; \
 	done; exit $$failed
 
 check-gating-bad: $(CHECK_DEF) $(SDC_ALL) scripts/check_gating.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/gating
-	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=constraints/func.sdc CORNER=SS SPEF_DIR=$(SPEF_DIR) \
+	MIN_SLACK=1000 DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) CORNER=SS SPEF_DIR=$(SPEF_DIR) \
 	    $(CHECK_RUN) scripts/check_gating.tcl > $(CHECK_DIR)/gating/bad.log 2>&1; \
 	    $(call expect_failure,gating,$(CHECK_DIR)/gating/bad.log,a least enable slack of 1000 ps)
+
+# ==========================================================================
+# Macro clock lead
+# ==========================================================================
+# Each macro clock pin against the registers' mean arrival, at SS on
+# sign-off's extraction of the final layout
+check-macro-lead: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_lead.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/macro_lead
+	DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/macro_lead.tcl \
+	    > $(CHECK_DIR)/macro_lead/check.log 2>&1; $(call expect_pass,macro_lead,$(CHECK_DIR)/macro_lead/check.log)
+
+check-macro-lead-bad: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_lead.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/macro_lead
+	LEAD=200 DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/macro_lead.tcl \
+	    > $(CHECK_DIR)/macro_lead/bad.log 2>&1; $(call expect_failure,macro_lead,$(CHECK_DIR)/macro_lead/bad.log,a lead of 200 ps)
+
+# ==========================================================================
+# Timing budget reports
+# ==========================================================================
+# The worst setup paths of the placed layout grouped by register bus, and
+# the worst slack of each budget class of the specification from sign-off's
+# slow-corner timer table. Neither is part of make checks.
+.PHONY: worst-paths worst-paths-bad path-classes path-classes-bad
+
+worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
+	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
+	DEF_FILE=$(BUILD)/place/dorado.def SDC_FILE=$(FUNC_SDC) $(CHECK_RUN) scripts/worst_paths.tcl \
+	    > $(BUILD)/checks/$(CONFIG_NAME)/place/worst_paths.log 2>&1; \
+	    status=$$?; sed -n '/^From/,$$p' $(BUILD)/checks/$(CONFIG_NAME)/place/worst_paths.log; exit $$status
+
+worst-paths-bad: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
+	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
+	PATH_COUNT=100000 DEF_FILE=$(BUILD)/place/dorado.def SDC_FILE=$(FUNC_SDC) $(CHECK_RUN) scripts/worst_paths.tcl \
+	    > $(BUILD)/checks/$(CONFIG_NAME)/place/worst_paths_bad.log 2>&1; \
+	    $(call expect_failure,worst_paths,$(BUILD)/checks/$(CONFIG_NAME)/place/worst_paths_bad.log,a count of 100000 paths)
+
+path-classes: scripts/path_classes.py
+	python3 scripts/path_classes.py $(SIGNOFF_DIR)/timing/func/SS/sta.tsv
+
+path-classes-bad: scripts/path_classes.py tests/cases/path_classes_bad.tsv
+	if python3 scripts/path_classes.py tests/cases/path_classes_bad.tsv > /dev/null 2> $(BUILD)/path_classes_bad.log; \
+	then echo "FAIL path_classes_bad: accepted tests/cases/path_classes_bad.tsv"; exit 1; \
+	else echo "pass path_classes_bad: $$(cat $(BUILD)/path_classes_bad.log)"; fi

@@ -8,6 +8,8 @@
 # sources, and sign-off's power and ir checks run on each in a folder of
 # its own. make -j runs them side by side.
 
+# The sweep runs at the speed grade's power, the higher of the two clocks'.
+IR_CONFIG     ?= signoff/dorado_1100.toml
 IR_STEPS      := 0 12.5 25 37.5
 IR_OFFSETS    := $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),x$(dx)_y$(dy)))
 IR_DIR        := $(BUILD)/ir_offsets
@@ -18,9 +20,9 @@ IR_REPORTS    := $(foreach offset,$(IR_OFFSETS),$(IR_DIR)/$(offset)/out/report.j
 ir-offsets: $(IR_REPORTS) scripts/ir_offsets_table.py
 	python3 scripts/ir_offsets_table.py $(IR_DIR) $(IR_OFFSETS)
 
-$(IR_DIR)/%/out/report.json: $(GDS) signoff/dorado.toml scripts/bump_sites.py
+$(IR_DIR)/%/out/report.json: $(GDS) $(IR_CONFIG) scripts/bump_sites.py
 	mkdir -p $(IR_DIR)/$*
-	python3 scripts/bump_sites.py --def $(BUILD)/final/dorado.def --config signoff/dorado.toml \
+	python3 scripts/bump_sites.py --def $(BUILD)/final/dorado.def --config $(IR_CONFIG) \
 	    --dx $(word 1,$(subst _y, ,$(patsubst x%,%,$*))) --dy $(word 2,$(subst _y, ,$(patsubst x%,%,$*))) \
 	    --out $(IR_DIR)/$*/dorado.toml > $(IR_DIR)/$*/sites.log
 	signoff run $(IR_DIR)/$*/dorado.toml --only power,ir -j 1 --out $(IR_DIR)/$*/out \

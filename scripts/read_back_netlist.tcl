@@ -12,7 +12,7 @@ set reference_pin  $::env(REFERENCE_PIN)
 set reference_file $::env(REFERENCE_FILE)
 set netlist        $views_dir/dorado.v
 set spef           [setting SPEF_FILE $views_dir/dorado.spef]
-set sdc            $views_dir/dorado_func.sdc
+set sdc            [setting SDC_FILE $views_dir/dorado_func.sdc]
 
 proc fail {text} {
     puts "FAIL views_netlist: $text"

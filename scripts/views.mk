@@ -3,7 +3,8 @@
 # Read-back checks of the hand-off views
 # ==========================================================================
 VIEWS_DIR       ?= $(BUILD)/views
-VIEWS_CHECK_DIR := $(BUILD)/checks/views
+VIEWS_CHECK_DIR := $(BUILD)/checks/$(CONFIG_NAME)/views
+VIEWS_SDC       := $(VIEWS_DIR)/dorado_func$(if $(GRADE),_$(GRADE)).sdc
 VIEWS_SIGNOFF   = $(SIGNOFF_DIR)
 VIEWS_TIMING    ?= $(VIEWS_SIGNOFF)/timing/func/SS
 VIEWS_REPORT    ?= $(VIEWS_SIGNOFF)/report.json
@@ -24,12 +25,12 @@ check-views: $(VIEWS_SCRIPTS)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner OUT_DIR=$(VIEWS_CHECK_DIR)/top_$$corner \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner PERIOD=$(FUNC_PERIOD) OUT_DIR=$(VIEWS_CHECK_DIR)/top_$$corner \
 	        $(CHECK_RUN) scripts/read_back_lef_lib.tcl > $(VIEWS_CHECK_DIR)/lef_lib_$$corner.log 2>&1; \
 	    ( $(call expect_pass,views_lef_lib,$(VIEWS_CHECK_DIR)/lef_lib_$$corner.log) ) || failed=1; \
 	done; \
 	rm -f $(VIEWS_CHECK_DIR)/reference.txt; \
-	VIEWS_DIR=$(VIEWS_DIR) REPORT=$(VIEWS_REPORT) REFERENCE_PIN="$(views_reference)" \
+	VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC) REPORT=$(VIEWS_REPORT) REFERENCE_PIN="$(views_reference)" \
 	    REFERENCE_FILE=$(VIEWS_CHECK_DIR)/reference.txt $(CHECK_RUN) scripts/read_back_netlist.tcl \
 	    > $(VIEWS_CHECK_DIR)/netlist.log 2>&1; \
 	( $(call expect_pass,views_netlist,$(VIEWS_CHECK_DIR)/netlist.log) ) || failed=1; \
