@@ -112,10 +112,46 @@ estimate_parasitics -placement
 # port that switches gets a buffer of its own, scan_en among them.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Drivers of macro inputs
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            set master [[$driver getInst] getMaster]
+            if {[$driver isOutputSignal] && [dict exists $macro_driver_swap [$master getName]]} {
+                [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $macro_driver_swap [$master getName]]]
+                incr swapped
+            }
+        }
+    }
+}
+puts "macro inputs: $swapped drivers swapped for a stronger cell"
+estimate_parasitics -placement
+
+# Enable tree
+# Setup repair can also rebuffer the enable tree with inverter pairs, as it
+# did once the macros' M5 straps changed the placement, so the tree's nets
+# are held while it runs.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    foreach iterm [[lindex $enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend enable_nets [$output getNet] }
+        }
+    }
+}
+set enable_nets [get_nets [lmap net $enable_nets { $net getName }]]
+set_dont_touch $enable_nets
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $enable_nets
 detailed_placement
 estimate_parasitics -placement
 

@@ -62,8 +62,9 @@ set strap_m8_vdd      {0.810 1.350 1.890}
 set strap_m8_vss      {2.700 3.240 3.780}
 set cut_pitch_upper   0.114
 
-# M5 straps over the macros only, one pair every 4.32 um
-set strap_m5_width    0.120
+# M5 straps over the macros only, one pair every 4.32 um. The width is the
+# kit's wide power via rule for M4 to M5, whose cut bar spans the strap.
+set strap_m5_width    0.216
 set strap_m5_pitch    4.320
 set strap_m5_offset   0.540
 
@@ -98,6 +99,16 @@ set hrf_region_south  36.704
 set hrf_region_east   115.986
 set hrf_region_north  59.392
 set setup_margin      0
+
+# Repair keeps a third of the data-path transition limit of 150 ps in hand
+set slew_margin       33
+
+# A macro input loads 5 fF, and its pin's access wire is about twice what
+# placement and global routing estimate, so the INVx1 cells that synthesis
+# puts between a flip-flop's QN and a macro reached 108 ps on sign-off's
+# extraction where the estimate read 83. They are swapped for INVx2.
+set macro_driver_swap {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
+
 set dont_use_cells    {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ==========================================================================
@@ -112,5 +123,6 @@ set macro_relay_reach 60.0
 set macro_branch_root BUFx16f_ASAP7_75t_L
 set macro_branch_edge BUFx16f_ASAP7_75t_L
 set macro_gate_cell   ICGx8DC_ASAP7_75t_L
+set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_margin       5
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
