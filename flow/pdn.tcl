@@ -49,6 +49,10 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch_upper
 # deck's width rule. The grid takes no halo: with one, the M8 straps stop
 # where the rows stop, and their last vias to M9 collide with the stacks at
 # the rails' ends.
+# The straps are as wide as the cut bar of the kit's wide M4 to M5 via, so
+# the grid builder takes that via. A narrower strap gets an array of small
+# cuts inside its edges, and the deck wants a V4 cut exactly as wide as the M5
+# above it (V4.M5.AUX.2).
 define_pdn_grid -name macros -macro -default -voltage_domains Core \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset

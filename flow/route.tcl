@@ -42,7 +42,7 @@ file rename -force $out_dir/reports/timing_summary.txt $out_dir/reports/timing_g
 # Repair on global routes
 # ==========================================================================
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
