@@ -321,12 +321,19 @@ the interface datasheet.
 
 The block has two timing modes, listed below.
 
-=========  ========  =============  ==============================  ===================================
-Mode       Period    ``scan_en``    Port delays                     Use
-=========  ========  =============  ==============================  ===================================
-``func``   1.0 ns    held at 0      section 12                      normal operation and capture
-``shift``  10 ns     free           4.0 ns on all ports             scan shift, times the scan-enable tree
-=========  ========  =============  ==============================  ===================================
+=========  =============  =============  ==============================  ===================================
+Mode       Period         ``scan_en``    Port delays                     Use
+=========  =============  =============  ==============================  ===================================
+``func``   1.0 / 0.909    held at 0      section 12                      normal operation and capture
+``shift``  10 ns          free           4.0 ns on all ports             scan shift, times the scan-enable tree
+=========  =============  =============  ==============================  ===================================
+
+From release 1.2 one layout is signed off at two functional clocks: the
+specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
+the same part. The grade's SDC differs from the 1.0 GHz one in the period
+alone. Uncertainty, derates, transition limits and the port budgets, which
+are absolute because the neighbours' delays do not scale, are shared.
+Synthesis and layout are constrained at 909 ps, the tighter clock.
 
 Full scan is inserted in 8 chains, balanced by flip-flop count and stitched
 in placement order. Capture uses the functional paths, which mode ``func``
@@ -684,7 +691,8 @@ each, are kept in the README and in the run records, not here.
 ========================================  ==========================  ==============================
 Target                                    Limit                       Judged by
 ========================================  ==========================  ==============================
-Setup, both modes, SS                     slack at least 0            sign-off timing
+Setup, both modes, SS, 1.0 GHz            slack at least 0            sign-off timing
+Setup, both modes, SS, 1.1 GHz grade      slack at least 0            sign-off timing, grade
 Hold, both modes, SS and FF               slack at least 0            sign-off timing
 Port budgets                              section 12                  sign-off timing
 Cycles per vector                         at most 16                  workload run
@@ -697,7 +705,7 @@ Static IR drop, worst bump offset         3% of 0.7 V on each rail    sign-off I
 Clock-path transition, SS                 75 ps on every tree pin     project script
 Data-path transition, SS                  150 ps                      sign-off electrical check
 Die area                                  at most 16,228 um2          sign-off goals
-Power, TT workload                        at most 41.0 mW             sign-off goals
+Power, TT workload, each clock            at most 41.0 mW             sign-off goals
 Clock gate enables, SS and FF             setup and hold met          project script
 Pin places                                those of release 1.0        floorplan check
 Register file, worst setup slack          for each read port          project script

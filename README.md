@@ -18,6 +18,24 @@ are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
+Release 1.2, a 1.1 GHz speed grade (909 ps) of the same layout, is in
+progress and not yet released. The grade's sign-off configuration is
+`signoff/dorado_1100.toml`, and `make signoff` signs off the one layout in
+both configurations and runs the project's checks against each period.
+Synthesis and layout now close at 909 ps. On the layouts of runs 33 and 34
+sign-off's timing meets setup at the grade (+33.1 and +30.9 ps at SS, from
+-23.9 ps on the release 1.1 layout) and at 1.0 GHz (+121.9 ps in run 34),
+with hold met (+5.1 ps at FF). The macros' M5 strap vias are rule-clean
+(the `V4.M5.AUX.2` class is gone on a trial layout), the macros' clock
+branch is balanced to the planned 40 ps lead, and the worst data-path
+transition fell to 94.6 ps on a trial layout. Still open for 1.2: a whole
+sign-off of the merged layout in both configurations (run 33 failed
+`rebuilt`, `record`, the clock slew check and the views' port timing,
+which commits d5a1f04 and 04e8b56 address), the drop sweep at the grade's
+power, the recorded figures, the views, the DRC draws, the release runs
+and the documents. The figures and runs are in `runs/speed_grade.rst`.
+The README's tables below still give release 1.1.
+
 Release 1.1 is commit f17ecc6 (`doc/release.rst`). It gates the clocks of
 5,009 of the 6,870 registers with 68 clock gates, on the load conditions
 that the design already had, to lower the power of the TT workload from
