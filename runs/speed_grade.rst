@@ -64,7 +64,7 @@ Verdict, grade                              FAIL            partial         part
 
 Run 33 failed ``rebuilt`` (the views changed with the layout) and
 ``record`` (the figures moved) in both configurations, and the project's
-clock slew check and the views' port timing check. The helper layout column
+clock slew check and the views' port timing check. The trial layout column
 is a trial layout of the macro branch and slew changes before they joined the others,
 on commit d6ca8ae. The layout of run 35 had not been signed off when this
 record was written.
