@@ -154,25 +154,17 @@ module dorado_output (
     // Credits
     // ======================================================================
 
-    // A credit is taken at admission and returned when its word leaves.
-    // out_ready only selects between the two counts, so the port's path
-    // holds no adder.
+    // A credit is taken at admission and returned when its word leaves
     logic [2:0] credit_q;
-    logic [2:0] credit_kept;
-    logic [2:0] credit_returned;
     logic       credit_return;
 
-    assign credit_return   = out_valid_q && out_ready;
-    assign credit_kept     = credit_q - {2'd0, take_credit};
-    assign credit_returned = credit_kept + 3'd1;
+    assign credit_return = out_valid_q && out_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             credit_q <= 3'(CREDITS);
-        end else if (credit_return) begin
-            credit_q <= credit_returned;
         end else begin
-            credit_q <= credit_kept;
+            credit_q <= credit_q + {2'd0, credit_return} - {2'd0, take_credit};
         end
     end
 
