@@ -36,17 +36,24 @@ sums for the tighter clock. At placement every group of the worst 200 is
 positive, worst +20.5 ps (lane product into lane sum), and the phase counter
 paths have +144 ps. No RTL change was needed for the register-to-register
 paths. The credit count's adders were moved ahead of the ``out_ready``
-select (commit 04e8b56) for the timing model of that port, not for speed.
+select (commit 04e8b56) for the timing model of that port, not for speed,
+and the change was reverted: its 4.3 um2 put the starting utilization of
+the frozen outline over the floorplan check's 56 +- 1% (57.0% rounded,
+failed in ``make ci``). With the revert the SS model again reads
+``out_ready`` about 11 ps better than sign-off, which the views' port timing
+check fails, and that item is open.
 
 3 Runs
 ======
 
 Run 33 is ``make signoff`` on the first 909 ps layout (commit d6ca8ae with
 the two-clock targets of d5a1f04 in the working copy). Run 34 is the
-layout with the wider M5 straps and the ``out_ready`` select, read by
+layout with the wider M5 straps and the ``out_ready`` select (since
+reverted), read by
 sign-off's ``slack,electrical,clocks,parasitics`` checks in both
 configurations. Run 35 adds the macros' branch balance and the slew guard
-(commit 294ad56) and was started for the next whole sign-off.
+(commit 294ad56): sign-off's ``slack,electrical,clocks,parasitics`` read
+setup +32.0 ps at SS at the grade and hold +5.7 ps at FF.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      Run 33          Run 34          Trial layout

@@ -30,8 +30,9 @@ with hold met (+5.1 ps at FF). The macros' M5 strap vias are rule-clean
 branch is balanced to the planned 40 ps lead, and the worst data-path
 transition fell to 94.6 ps on a trial layout. Still open for 1.2: a whole
 sign-off of the merged layout in both configurations (run 33 failed
-`rebuilt`, `record`, the clock slew check and the views' port timing,
-which commits d5a1f04 and 04e8b56 address), the drop sweep at the grade's
+`rebuilt`, `record`, the clock slew check, which commit d5a1f04
+addresses, and the views' port timing on `out_ready`, whose model reads
+about 11 ps better than sign-off), the drop sweep at the grade's
 power, the recorded figures, the views, the DRC draws, the release runs
 and the documents. The figures and runs are in `runs/speed_grade.rst`.
 The README's tables below still give release 1.1.
