@@ -154,17 +154,30 @@ module dorado_output (
     // Credits
     // ======================================================================
 
-    // A credit is taken at admission and returned when its word leaves
+    // A credit is taken at admission and returned when its word leaves.
+    // The count steps by one either way and is written as the bits that
+    // toggle, so that out_ready reaches the count through gates only and
+    // no full adder: the block's timing model leaves out paths across the
+    // full adder's arc from one output to the other.
     logic [2:0] credit_q;
+    logic [2:0] credit_toggle;
     logic       credit_return;
+    logic       credit_up;
+    logic       credit_down;
 
-    assign credit_return = out_valid_q && out_ready;
+    assign credit_return    = out_valid_q && out_ready;
+    assign credit_up        = credit_return && !take_credit;
+    assign credit_down      = take_credit && !credit_return;
+    assign credit_toggle[0] = credit_up || credit_down;
+    assign credit_toggle[1] = (credit_up && credit_q[0]) || (credit_down && !credit_q[0]);
+    assign credit_toggle[2] = (credit_up && credit_q[0] && credit_q[1])
+                           || (credit_down && !credit_q[0] && !credit_q[1]);
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             credit_q <= 3'(CREDITS);
         end else begin
-            credit_q <= credit_q + {2'd0, credit_return} - {2'd0, take_credit};
+            credit_q <= credit_q ^ credit_toggle;
         end
     end
 
