@@ -121,7 +121,7 @@ $(ROUTED): $(STAMPS)/route.sha256
 
 eco: $(REPAIRED)
 
-INPUTS_eco := $(ROUTED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/eco.tcl
+INPUTS_eco := $(ROUTED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/eco.tcl flow/macro_trim.tcl
 
 $(REPAIRED): $(STAMPS)/eco.sha256
 	mkdir -p $(BUILD)/eco

@@ -33,11 +33,13 @@ report_worst_slack -min -digits 1 >> $out_dir/reports/timing_before.txt
 # ==========================================================================
 # Repair
 # ==========================================================================
-# Only ends that miss are repaired, with nothing kept in hand, so that a
-# routed database that meets timing and its limits comes out unchanged. Only
-# cells that the repairs add or resize move, and only their nets and the nets
+# The macros' clock lead is trimmed first, on the routed wires. Then only
+# ends that miss are repaired, with nothing kept in hand. Only cells that the
+# trim or the repairs add or resize move, and only their nets and the nets
 # whose pins move lose their wires; the rest of the route stays.
 global_route -start_incremental
+source [file join $flow_dir macro_trim.tcl]
+read_modes $out_dir/reports
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0 -hold_missed_only
