@@ -16,15 +16,18 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 1.1 gates the clocks of 5,009 of the block's 6,870 registers with 68
-clock gates, for power (section 11.1 of the specification). Its function,
-ports, outline, macro places and pins are those of release 1.0, and what
-changes for the chip is the clock insertion, the port arcs of the Liberty
-views and the power. Release 1.1 is commit f17ecc6. Its layout is that of
-commit 3e6ee42, which sign-off run 28 judged and the release run (run 31)
-rebuilt to the byte, and every figure below comes from run 28 unless
-another run is named. Its figures and their checks are given in the
-DORADO-2SB slice implementation report.
+Release 1.2 signs off one layout at two functional clocks: the
+specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
+the same part (section 6). Its function, ports, outline, macro places, pins
+and scan modes are those of release 1.1, which gates the clocks of 5,009 of
+the block's 6,870 registers with 68 clock gates (section 11.1 of the
+specification). What changes for the chip is the clock insertion, the port
+arcs of the Liberty views, the power and the second functional SDC.
+
+Release 1.2 is the commit that records run 39's figures. Its layout is
+that of commit 93a6793, which sign-off run 37 judged at both clocks, and every figure
+below comes from run 37 unless another run is named. The figures and their
+checks are given in the DORADO-2SB slice implementation report.
 
 1.1 Views
 ---------
@@ -32,9 +35,8 @@ DORADO-2SB slice implementation report.
 ``make views`` builds the hand-off views below from the final layout. The
 abstract LEF and the three Liberty views are also committed under
 ``views/``, and sign-off's rebuilt check holds each committed file equal to
-the one that ``make views`` builds (run 28 passed it). The layout, netlist,
-parasitics and constraints are built under ``build/views`` and are not
-committed.
+the one that ``make views`` builds. The layout, netlist, parasitics and
+constraints are built under ``build/views`` and are not committed.
 
 ===========  =======  ==========  ====================================================================
 View         Format   Committed   Content
@@ -44,21 +46,32 @@ Timing       Liberty  ``views/``  one file for each corner (SS, TT, FF), ``dorad
 Layout       GDS      no          standard cells, routing and supply mesh, macros left empty
 Netlist      Verilog  no          final scan-inserted netlist, macros as instances
 Parasitics   SPEF     no          extracted from the final layout, one set of RC rules for all corners
-Constraints  SDC      no          modes ``func`` and ``shift``
+Constraints  SDC      no          ``dorado_func.sdc`` (1.0 GHz), ``dorado_func_1100.sdc`` (909 ps) and
+                                  ``dorado_shift.sdc``
 ===========  =======  ==========  ====================================================================
+
+The two functional SDC files differ in the clock period alone. Both carry
+the port budgets against a reference register inside the block, the
+driving cells and the output loads of section 5.
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
-stream-out must merge the macros' layouts. Each Liberty view holds one
-corner and is written without a driving cell on ``clk`` or any other input,
-so that the chip's own drivers are not counted twice. The macros' timing
-views are typical only, so the paths of the block's Liberty views that pass
-through a macro are estimates.
+stream-out must merge the macros' layouts. The macros' timing views are
+typical only, so the paths of the block's Liberty views that pass through a
+macro are estimates.
+
+Each Liberty view holds one corner and is written in a session of its own,
+because with several corners loaded every view would take the slow
+corner's clock to output. The views are written from the 1.0 GHz
+functional constraints (``func.sdc``) with their driving cells removed, so
+that the chip's own drivers on ``clk`` and the inputs are not counted
+twice. Their arcs do not depend on the period, so the same three files
+serve both clocks, and the chip reads them with the period of its own SDC.
 
 The Liberty views hold no power figures, no leakage and no internal power,
-in release 1.1 as in release 1.0. The chip's power analysis must therefore
-take the block's power from section 6, or compute it on the block's netlist
-with its own activity.
+as in the earlier releases. The chip's power analysis must therefore take
+the block's power from section 7, or compute it on the block's netlist with
+its own activity.
 
 2 Outline and pins
 ==================
@@ -75,15 +88,15 @@ Core margin       1.08 um on each side
 Aspect ratio      1.486, wider west to east
 ================  ==============================
 
-The pins of release 1.1 are those of release 1.0. The flow places every
-signal pin at the layer, centre and size of release 1.0's abstract, and the
-floorplan check holds the layout to that list. All 263 pins of the new
-abstract LEF (261 signal pins, ``VDD`` and ``VSS``) equal release 1.0's,
-and only its obstructions changed. The pins are listed below by edge.
-Coordinates run along the edge from the die's south-west corner. Every pin
-is a 0.024 x 0.084 um shape on a track, and pins of one group stand at
-least 0.096 um apart, which is every second track of M4 and M5. The north edge has no signal
-pins.
+The pins of release 1.2 are those of releases 1.0 and 1.1. The flow places
+every signal pin at the layer, centre and size of release 1.0's abstract,
+and the floorplan check holds the layout to that list. All 263 pins of
+release 1.2's abstract LEF (261 signal pins, ``VDD`` and ``VSS``) and its
+size equal release 1.0's. The pins are listed below by edge. Coordinates run
+along the edge from the die's south-west corner. Every pin is a 0.024 x
+0.084 um shape on a track, and pins of one group stand at least 0.096 um
+apart, which is every second track of M4 and M5. The north edge has no
+signal pins.
 
 =====  ===========================================================================  ====  =====  =============
 Edge   Ports                                                                        Pins  Layer  Span (um)
@@ -99,49 +112,52 @@ Total                                                                           
 The sample input stands packed at about 0.1 um a pin, the reference at
 about 0.45 um and the output at about 0.8 um. ``clk`` stands on the south
 edge at x = 81.2 um. ``VDD`` and ``VSS`` are pins on M9 only, one shape
-for each M9 strap of the block (section 7).
+for each M9 strap of the block (section 8).
 
 3 Clock
 =======
 
-The block has one clock, ``clk``, at 1.0 GHz in mode ``func`` and 100 MHz
-in mode ``shift``. It has no generated, divided or forwarded clock and no
-second clock domain. Its tree starts at the ``clk`` pin and ends at 6,879
-clock pins, through 81 clock gates: 13 on the macros' clocks and 68 on
-groups of registers. Every register on a port path stays on the ungated
-root tree. The gates add a level to the tree, so the insertion delay grew
-by 12.4 to 16.6 ps.
+The block has one clock, ``clk``, at 1.0 GHz or, for the speed grade,
+1.1 GHz in mode ``func``, and at 100 MHz in mode ``shift``. It has no
+generated, divided or forwarded clock and no second clock domain. Its tree
+starts at the ``clk`` pin and ends at 6,879 clock pins, through 81 clock
+gates: 13 on the macros' clocks and 68 on groups of registers. Every
+register on a port path stays on the ungated root tree. The tree is the
+same at both clocks.
 
 The insertion delay that the chip must balance is the mean clock arrival at
-the block's registers, listed below from sign-off run 28 with release 1.0's
-figures. It is the same in both modes.
+the block's registers, listed below from sign-off run 37 with release 1.1's
+figures. It is the same in both modes. Release 1.2's tree, built on the
+layout closed at 909 ps, arrives 1.8 to 4.4 ps later than release 1.1's.
 
 ======  ==========  =====================  =====================  ========================
-Corner  Supply      Insertion, 1.0 (ps)    Insertion, 1.1 (ps)    Port-register skew (ps)
+Corner  Supply      Insertion, 1.1 (ps)    Insertion, 1.2 (ps)    Port-register skew (ps)
 ======  ==========  =====================  =====================  ========================
-SS      0.63 V      185.7                  202.3                  9.5
-TT      0.70 V      137.2                  150.9                  8.3
-FF      0.77 V      109.9                  122.3                  7.7
+SS      0.63 V      202.3                  206.7                  9.5
+TT      0.70 V      150.9                  153.6                  7.7
+FF      0.77 V      122.3                  124.1                  7.2
 ======  ==========  =====================  =====================  ========================
 
 The skew column is the largest distance of a port register's arrival from
-the mean in mode ``func`` (6.3 ps in release 1.0). The Liberty views carry
-the tree as a minimum and a maximum clock-tree arc on ``clk``, whose values
-for a rising clock with an input transition of 0 ps are listed below.
+the mean in mode ``func`` (9.5, 8.3 and 7.7 ps in release 1.1). The
+Liberty views carry the tree as a minimum and a maximum clock-tree arc on
+``clk``, whose values for a rising clock with an input transition of 0 ps
+are listed below.
 
 ======  =============================  =============================
-Corner  Min and max arc, 1.0 (ps)      Min and max arc, 1.1 (ps)
+Corner  Min and max arc, 1.1 (ps)      Min and max arc, 1.2 (ps)
 ======  =============================  =============================
-SS      94.8 and 163.5                 100.0 and 200.4
-TT      70.0 and 124.7                 74.5 and 150.5
-FF      56.1 and 103.1                 60.1 and 123.4
+SS      100.0 and 200.4                139.4 and 214.0
+TT      74.5 and 150.5                 103.6 and 160.6
+FF      60.1 and 123.4                 83.4 and 130.9
 ======  =============================  =============================
 
 The port budgets count from the mean arrival in the first table, so the
 chip must align the clocks of the neighbouring registers with it at each
 corner. The block's constraints carry a clock uncertainty of 30 ps for
-setup and 8 ps for hold. Jitter and skew that the chip adds between the
-block and its neighbours beyond that belong to the chip's own budget.
+setup and 8 ps for hold at both clocks. Jitter and skew that the chip adds
+between the block and its neighbours beyond that belong to the chip's own
+budget.
 
 4 Reset
 =======
@@ -157,84 +173,115 @@ must hold their words. A reset of one slice affects no other slice.
 5 Port budgets
 ==============
 
-The external delays that the block assumes are listed below in
-nanoseconds. They include the neighbour's clock to output or setup and the
-chip's wires and repeaters. The last column is the time left inside the
-block after the setup uncertainty.
+The external delays that the block assumes are listed below. They include
+the neighbour's clock to output or setup and the chip's wires and
+repeaters, and they are the same at both clocks. The last two columns give
+the time left inside the block after the setup uncertainty.
 
-===============  =========================  ===========  ============  ===========
-Interface        Ports                      Input delay  Output delay  Left inside
-===============  =========================  ===========  ============  ===========
-Sample input     ``in_*``                   0.40         0.40          0.57
-Reference        ``ref_*``                  0.50         0.50          0.47
-Output           ``out_*``                  0.45         0.45          0.52
-Reset and scan   ``rst_n``, ``scan_*``      0.40         0.40          0.57
-All ports        mode ``shift``             4.0          4.0           5.97
-===============  =========================  ===========  ============  ===========
+===============  =========================  ===========  ============  ===========  ===========
+Interface        Ports                      Input delay  Output delay  Left inside  Left inside
+                                            (ps)         (ps)          1.0 GHz      1.1 GHz
+===============  =========================  ===========  ============  ===========  ===========
+Sample input     ``in_*``                   400          400           570          479
+Reference        ``ref_*``                  500          500           470          379
+Output           ``out_*``                  450          450           520          429
+Reset and scan   ``rst_n``, ``scan_*``      400          400           570          479
+All ports        mode ``shift``             4,000        4,000         5,970        5,970
+===============  =========================  ===========  ============  ===========  ===========
 
 The minimum input and output delays are 0 in both modes. Inputs are
 assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs to load 10 fF.
 ``scan_en`` is held at 0 in mode ``func``. The data and valid outputs and
 ``in_ready`` and ``ref_ready`` come from flip-flops. ``out_ready`` drives the
-output register's load enable and the credit counter through a few gates,
-and it should itself come from a flip-flop on the combiner's side.
+output register's load enable and the count of output credits through
+gates only, with no adder, and it should itself come from a flip-flop on
+the combiner's side.
 
-The port arcs of the Liberty views changed with the gated tree. The SS
-view's port slacks, referred to the clock arrival at sign-off's reference
-register, are listed below for each interface group against sign-off's own
-port paths (run 28) and against release 1.0's SS view.
+The SS view's worst port slack in each interface group, referred to the
+clock arrival at sign-off's reference register, is listed below against
+sign-off's own port paths at each clock. Both come from the read-back of
+the views in run 37, which times the same SS view against each clock's
+constraints.
 
-=============  =====  ===============  ===============  ===============
-Group          Ports  1.0 model (ps)   1.1 model (ps)   Sign-off (ps)
-=============  =====  ===============  ===============  ===============
-``in_*``       71     +376.0           +352.6           +355.7
-``ref_*``      65     +255.2           +261.1           +262.7
-``out_ready``  1      +126.2           +139.7           +150.8
-``in_ready``   1      +324.0           +210.3           +214.5
-``ref_ready``  1      +166.2           +234.0           +234.7
-``out_*``      103    +369.8           +180.7           +193.7
-=============  =====  ===============  ===============  ===============
+=============  =====  ===============  ===============  ===============  ===============
+Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-off,
+                      (ps)             1.0 GHz (ps)     (ps)             1.1 GHz (ps)
+=============  =====  ===============  ===============  ===============  ===============
+``in_*``       71     +372.9           +373.6           +281.9           +282.6
+``ref_*``      65     +279.0           +278.6           +188.0           +187.6
+``out_ready``  1      +166.1           +176.1           +75.1            +85.1
+``in_ready``   1      +338.9           +345.3           +247.9           +254.3
+``ref_ready``  1      +220.7           +225.2           +129.7           +134.2
+``out_*``      103    +208.0           +222.4           +117.0           +131.4
+=============  =====  ===============  ===============  ===============  ===============
 
-Every group of the 1.1 view reads within 13.0 ps of sign-off, and on the
-pessimistic side. The model writer of the layout tool appears to leave out
-paths across an arc between two outputs of one cell, such as the full
-adder's ``CON`` to ``SN``. On the first gated layout (run 27) the worst
-``out_ready`` path crossed that arc into the credit counter, and that
-layout's SS view read ``out_ready`` 12.2 ps better than sign-off. In run
-28, whose views are handed over, the worst ``out_ready`` path ends at the
-output word register and the credit counter's paths follow 12.7 ps behind,
-so the views cover them and need no margin on ``out_ready`` beyond the port
+One pin of ``in_*`` heads no sign-off path and is left out of its row.
+Every slack at 1.1 GHz is exactly 91.0 ps below the one at 1.0 GHz, since
+the budgets are absolute. The model reads every group between 0.4 ps
+better (``ref_*``) and 14.4 ps worse (``out_*``) than sign-off, and
+``out_ready`` 10.0 ps worse.
+
+The model writer of the layout tool appears to leave out paths across an
+arc between two outputs of one cell, such as the full adder's ``CON`` to
+``SN``. On the first layout closed at 909 ps (run 33), the worst
+``out_ready`` path crossed that arc into the credit count, and the SS view
+read ``out_ready`` 11.3 ps better than sign-off. Release 1.2 writes the
+credit count as the bits that toggle, so no path from ``out_ready`` meets a
+full adder and the views need no margin on ``out_ready`` beyond the port
 budget. Views rebuilt from any other layout must pass the read-back check
 of section 12 of the implementation report, which rejects a model that
-reads a port more than 10 ps better than sign-off, or the chip must time
-``out_ready`` with the block flat (netlist, SPEF and SDC).
+reads a port more than 10 ps better or 25 ps worse than sign-off, or the
+chip must time ``out_ready`` with the block flat (netlist, SPEF and SDC).
 
-6 Power
+6 Speed grade
+=============
+
+A chip that runs the slice at 1.1 GHz uses the same GDS, abstract LEF,
+Liberty views, netlist and SPEF as a chip at 1.0 GHz. Nothing changes in
+the pins, the outline, the macro places, the supply pins or the
+orientations allowed. The chip must do the following differently:
+
+- Clock ``clk`` at 909 ps in mode ``func``, and time the block with
+  ``dorado_func_1100.sdc`` in place of ``dorado_func.sdc``. Mode ``shift``
+  stays at 100 MHz with ``dorado_shift.sdc``.
+- Hold the neighbours and the chip's wires to the same absolute port
+  budgets of section 5 (400, 500 and 450 ps), because their delays do not
+  scale with the slice's clock. The block absorbs the 91 ps of the shorter
+  period, and the port slacks fall by that much.
+- Supply the grade's higher power of section 7 (39.25 mW a slice at TT)
+  and budget the drop between the bumps and the block at that current.
+
+The clock insertion, the port-register skew, the clock uncertainty and the
+transition limits are those of the 1.0 GHz clock. Hold does not depend on
+the period, so the grade's hold is the 1.0 GHz clock's.
+
+7 Power
 =======
 
-Sign-off run 28 measured the power at TT over the steady part of the
-bench's workload (full-rate round-robin traffic with adaptation on), as
-listed below with release 1.0's figures. The macros' share rests on their
-Liberty energy and the SRAM power that the specification assigns them, so
-every figure that includes it is an estimate.
+Sign-off run 37 measured the power at TT over the steady part of the
+bench's workload (full-rate round-robin traffic with adaptation on) at
+each clock, as listed below with release 1.1's figures at 1.0 GHz. The
+grade's workload is the same bench run with ``clk`` at 909 ps. The macros'
+share rests on their Liberty energy and the SRAM power that the
+specification assigns them, so every figure that includes it is an
+estimate.
 
-==============================  ===============  ===============  ===============
-Item                            1.0, one slice   1.1, one slice   1.1, 64 slices
-==============================  ===============  ===============  ===============
-Total power                     45.06 mW         37.12 mW         2.38 W
-Macros                          27.66 mW         27.67 mW         1.77 W
-Sequential cells                9.61 mW          3.63 mW          0.23 W
-Combinational cells             4.49 mW          4.05 mW          0.26 W
-Clock tree                      3.29 mW          1.77 mW          0.11 W
-Current on each rail at 0.7 V   64.4 mA          53.0 mA          3.39 A
-==============================  ===============  ===============  ===============
+=============================  ===========  ===========  ===========  ===========  ===========
+Item                           1.1,         1.2,         1.2,         64 slices,   64 slices,
+                               1.0 GHz      1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
+=============================  ===========  ===========  ===========  ===========  ===========
+Total power                    37.12 mW     37.17 mW     39.25 mW     2.38 W       2.51 W
+Macros                         27.67 mW     27.67 mW     28.81 mW     1.77 W       1.84 W
+Sequential cells               3.63 mW      3.67 mW      4.03 mW      0.23 W       0.26 W
+Combinational cells            4.05 mW      4.08 mW      4.48 mW      0.26 W       0.29 W
+Clock tree                     1.77 mW      1.76 mW      1.93 mW      0.11 W       0.12 W
+Current on each rail, 0.7 V    53.0 mA      53.1 mA      56.1 mA      3.40 A       3.59 A
+=============================  ===========  ===========  ===========  ===========  ===========
 
-The gates leave a register's clock off in the cycles in which it does not
-load, so the sequential cells and the clock tree account for almost all of
-the 7.94 mW saved. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+Both clocks meet the goal of at most 41.0 mW a slice. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
-7 Supply and bumps
+8 Supply and bumps
 ==================
 
 The block has one supply, ``VDD`` at 0.7 V nominal (0.63 V at SS and 0.77 V
@@ -243,32 +290,35 @@ no power switch and no second domain. Its mesh uses M8 (horizontal) and M9
 (vertical), and signals use M1 to M7, so chip nets must not cross the block
 on any layer up to M9. The M9 straps are 1.6 um wide, 5.4 um apart on each
 rail, and run the height of the core (28 on ``VDD`` and 29 on ``VSS``).
+The macros' M5 straps, which join their supply pins to the mesh, are
+0.216 um wide from release 1.2 and lie inside the block.
 
 The drop analysis assumes the chip's bump grid: a ``VDD`` and a ``VSS``
 column every 50 um, 25 um apart, and a row of both every 50 um, each bump
 feeding its rail at the nearest M9 strap. The slice pitch (about 155 um) is
 no multiple of 50 um, so the 64 copies see different offsets of that grid.
-Run 29 swept the offsets on the gated layout, in steps of 12.5 um from a
-``VDD`` column on the die's centre line and a row on its middle. Sign-off
-feeds each rail at the offset that gave it the highest drop,
-``VDD`` at (37.5, 37.5) um, as in release 1.0, and ``VSS`` at (12.5, 37.5)
-um, which moved from (0, 37.5) um. The points, in die coordinates, are
-listed below.
+Run 38 swept the offsets on release 1.2's layout at the grade's power, the
+higher of the two, in steps of 12.5 um from a ``VDD`` column on the die's
+centre line and a row on its middle, and sign-off at both clocks feeds each
+rail at the offset that gave it the highest drop in that sweep, ``VDD`` at
+(37.5, 37.5) um and ``VSS`` at (12.5, 12.5) um. The points, in die
+coordinates, are listed below.
 
 =======  ======  =============================  ===============
 Rail     Points  x on M9 (um)                   y (um)
 =======  ======  =============================  ===============
 ``VDD``  6       15.93, 64.53, 113.13           39.745, 89.745
-``VSS``  6       13.23, 67.23, 115.83           39.745, 89.745
+``VSS``  6       13.23, 67.23, 115.83           14.745, 64.745
 =======  ======  =============================  ===============
 
-From these points run 30 read a static drop of 1.82% on ``VDD`` and 1.76%
-on ``VSS`` at TT (2.28% and 1.91% in release 1.0), against 3% of 0.7 V
-(21 mV) on each rail. All these figures are estimates, because the
-macros' power is. The drop between the chip's bumps and these points adds
-to it, and the chip must budget it separately.
+Run 39 read a highest static drop at those points of 1.87% (13.1 mV) on
+``VDD`` and 1.76% (12.3 mV) on ``VSS`` at TT at the grade's power, and
+1.76% and 1.64% at 1.0 GHz (1.82% and 1.76% in release 1.1), against 3% of
+0.7 V (21 mV) on each rail. All these figures
+are estimates, because the macros' power is. The drop between the chip's
+bumps and these points adds to it, and the chip must budget it separately.
 
-8 Orientation
+9 Orientation
 =============
 
 The block may be placed in orientation R0 or MX only, because both keep
@@ -284,8 +334,8 @@ mirrored north to south, with the following results:
   of a mirrored copy was not computed separately.
 - Its timing views and budgets are unchanged.
 
-9 Neighbours
-============
+10 Neighbours
+=============
 
 The block expects the following of the units around it:
 
@@ -314,22 +364,26 @@ The block expects the following of the units around it:
   the last flip-flop of each chain, so the chip must not read it outside
   test.
 
-10 Status
+11 Status
 =========
 
-Sign-off run 28 judged the layout of commit 3e6ee42 and ends ``SIGNOFF
-FAIL`` on one check, the record check. That check compares a run's figures
-with those recorded for the block, which are still release 1.0's, and the
-gating changed the power, the cell area and the wire length beyond its
-tolerance. Every other check of sign-off passed in run 28, as did the
-project's own checks, the gate enable check among them, and the read-back
-of the hand-off views. Run 28 is not a release run.
+Sign-off run 37 judged the layout of commit 93a6793 with the 1.0 GHz and
+the grade's configurations. Each ended ``SIGNOFF FAIL`` on two checks
+alone. The rebuilt check failed because ``views/`` still held release
+1.1's abstract and Liberty views, and the record check failed because the
+recorded figures are release 1.1's (setup +67.1 ps against +124.9 ps now)
+and the grade had none recorded. Every other check of sign-off passed at
+both clocks, as did the project's own checks and the read-back of the
+hand-off views at each clock. Run 37 is not a release run. The release run
+of release 1.2 is run 40, which rebuilds the release commit from a
+clean checkout, and the DORADO-2SB release notes give its result.
 
-Release 1.0 (commit ce57642) was signed off by its release run, run 23, as
-the DORADO-2SB release notes state. The figures above that include the
-macros' power or their timing views (power, drop and paths through a macro)
-are estimates. The block's DRC covered 36 of its 176 windows on the gated
-layout (124 over nine draws on release 1.0's), and its LVS traced metal to
-the cells' pins without extracting devices, with the macros as black boxes.
-The chip's own DRC and LVS, with the macros' layouts merged, must therefore
+Release 1.1 (commit f17ecc6) was signed off by its release run, run 31,
+and release 1.0 (commit ce57642) by run 23. The figures above that include
+the macros' power or their timing views (power, drop and paths through a
+macro) are estimates. Run 37's DRC covered 36 of the block's 176 windows,
+and no further draw of windows has been run on release 1.2's layout (the
+nine draws on release 1.1's covered 126). LVS traced metal to the cells'
+pins without extracting devices, with the macros as black boxes. The
+chip's own DRC and LVS, with the macros' layouts merged, must therefore
 cover the block in full.

@@ -7,10 +7,131 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 is the commit that records run 39's figures. It signs off one layout at two
+functional clocks: the specification's 1.0 GHz (``signoff/dorado.toml``,
+mode ``func`` at 1,000 ps) and a 1.1 GHz speed grade
+(``signoff/dorado_1100.toml``, mode ``func`` at 909 ps). The grade's
+constraints, ``constraints/func_1100.sdc``, set the period and source the
+1.0 GHz ones, so the uncertainty, the derates, the transition limits and
+the port budgets are shared. The function, the ports, the outline, the
+macro places, the pins and the scan modes are those of release 1.1.
+
+The release layout is that of commit 93a6793, which sign-off run 37 judged
+in both configurations, and the figures below are run 37's. Each
+configuration ended ``SIGNOFF FAIL`` on two checks alone: rebuilt, because
+``views/`` still held release 1.1's views, and record, because the
+recorded figures were release 1.1's and the grade had none. Every other
+check passed at both clocks, as did the project's own checks and the
+read-back of the views at each clock. Run 39 recorded the figures of
+both configurations into ``runs/signoff.csv`` on the same layout, with the
+committed views and each rail fed at its worst bump offset, and ended
+``SIGNOFF PASS`` in both. The release run, run 40, is still to be run. It rebuilds the release commit from a clean checkout with an
+empty build folder and the locked files in place, and runs ``make
+signoff`` and ``signoff run --release`` in both configurations.
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes are listed below with the run that showed each on a layout.
+
+==================  ===========================================================  =====
+Change              Effect                                                       Run
+==================  ===========================================================  =====
+909 ps layout       synthesis and layout closed at 909 ps: setup at SS at 909    33
+                    ps +33.1 ps, from -23.9 ps on release 1.1's layout (run
+                    33a), and +124.1 ps at 1.0 GHz
+Credit count        written as the bits that toggle, so ``out_ready`` meets no   36
+                    full adder: the SS view reads ``out_ready`` 10.0 ps worse
+                    than sign-off (166.1 against 176.1 ps), where run 33 read
+                    it 11.3 ps better (bench and equivalence pass)
+Macros' clock       branch balanced in the tree stage and trimmed in the ECO     37
+                    stage on the routed wires' extraction: lead at SS 37.3 to
+                    42.5 ps on all 13 macro clock pins, from 68 to 74 ps on
+                    the south edge (``make check-macro-lead``, 40 +- 8 ps)
+Data-path slew      repair keeps a 33% slew margin, and macro inputs get INVx2   37
+                    drivers: worst data-path transition at SS 102.6 ps (141.4)
+M5 straps           0.216 um wide, taking the kit's wide M4-M5 via: class        37
+                    ``V4.M5.AUX.2`` gone (524 markers in run 28's windows)
+Two clocks          sign-off, the project's checks and the views' read-back      37
+                    run in each configuration, and the views add
+                    ``dorado_func_1100.sdc``
+New reports         ``make worst-paths`` groups the worst 200 placed setup       n/a
+                    paths by register bus, and ``make path-classes`` gives the
+                    worst slack of each budget class from sign-off's SS
+                    timing, first read on release 1.1's placement at 909 ps
+==================  ===========================================================  =====
+
+The Liberty views change with the tree and the layout. They are written
+from the 1.0 GHz constraints and serve both clocks, and the hand-off adds
+the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
+release 1.0's. The integration notes give the port timing at each clock and
+what the chip does differently for the grade.
+
+1.3 Figures
+-----------
+
+The main figures of run 37 are listed below for each clock. The
+implementation report gives them in full.
+
+=====================================  ==================================  ==================================
+Figure                                 1.0 GHz                             1.1 GHz grade
+=====================================  ==================================  ==================================
+Setup, SS, modes func and shift        +124.9 ps, +5,241 ps                +33.9 ps, +5,241 ps
+Hold, FF and SS                        +5.8 ps, +17.8 ps                   +5.8 ps, +17.8 ps
+Clock gate enables, 81 gates           setup +270.5 ps at SS,              setup +179.5 ps at SS,
+                                       hold +59.5 ps at FF                 hold +59.5 ps at FF
+Clock insertion SS, TT, FF             206.7, 153.6, 124.1 ps              206.7, 153.6, 124.1 ps
+Clock-path slew, SS (limit 75 ps)      60.5 ps                             60.5 ps
+Macros' clock lead, SS                 37.3 to 42.5 ps                     37.3 to 42.5 ps
+Data-path transition, SS (150 ps)      102.6 ps                            102.6 ps
+Power, TT workload (estimate)          37.17 mW                            39.25 mW
+SLVT share                             8.9% of 38,329 cells                8.9% of 38,329 cells
+Hold buffers                           4.03% of cell area                  4.03% of cell area
+Register file read ports, setup        FIR 136 to 142 ps,                  FIR 45 to 51 ps,
+                                       gradient 156 to 175 ps              gradient 65 to 84 ps
+Throughput and latency                 16 and 26 cycles                    16 and 26 cycles
+Static drop, worst offset (estimate)   VDD 1.76%, VSS 1.64% (run 39)       VDD 1.87%, VSS 1.76% (run 39)
+Die                                    155.304 x 104.490 um, 16,228 um2    same
+Cells                                  29,972 synthesized, 38,329 placed   same
+=====================================  ==================================  ==================================
+
+1.4 Open items
+--------------
+
+The following stay open in release 1.2. None of them fails a check.
+
+* 18 of 212 branches are not covered by the bench: the hold arms of the
+  gated registers' load conditions, reached only in scan shift.
+* The layout tool's timing-model writer appears to leave out paths across
+  an arc between two outputs of one cell. No port path crosses one since
+  the credit count lost its adder, and the SS view reads ``out_ready``
+  10.0 ps worse than sign-off at both clocks.
+* One control mutant of 20 survives. It is argued unobservable from
+  lockstep simulation, and no formal proof was run.
+* DRC covered 36 of the 176 windows on release 1.2's layout (run 37), and
+  no further draw has been run on it. LVS traces metal to the cells' pins
+  and extracts no device.
+* The drop was swept at the grade's power in steps of 12.5 um, without
+  mirrored copies of the slice.
+* The other items of release 1.0 below stay open. Its north macros' short
+  clock lead was closed in release 1.1, and its ``out_ready`` model item
+  is the second one above.
+
+Two items of release 1.1 are closed. The south macros' clocks now lead the
+registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
+are gone with the wider M5 straps. The model writer's gap stays open as a
+fault of the tool, but no longer reaches a port of the block.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -23,7 +144,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -52,7 +173,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -71,10 +192,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -87,7 +208,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -107,7 +228,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -127,7 +248,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.

@@ -626,40 +626,46 @@ effect on the macros' clock lead (section 7) are measured on the layout.
 12 Timing budgets
 =================
 
-The paths that set the clock at SS are listed below against the 1,000 ps
-period. Each figure is the time left for logic and wire after the setup
-uncertainty of 30 ps, the fixed delays named in the table and the kit's LVT
-scan flip-flop at SS (about 75 ps from clock to output, about 30 ps setup).
-The macros' access is 218 ps plus its 10% derate (240 ps), their setup is
-50 ps, and their clock arrives 40 ps early. The 5% derate on the clock
-paths, which depends on the tree, is not included.
+The paths that set the clock at SS are listed below against both periods:
+the specification's 1,000 ps and the 1.1 GHz grade's 909 ps, at which the
+layout is closed. Each figure is the time left for logic and wire after the
+setup uncertainty of 30 ps, the fixed delays named in the table and the
+kit's LVT scan flip-flop at SS (about 75 ps from clock to output, about
+30 ps setup). The macros' access is 218 ps plus its 10% derate (240 ps),
+their setup is 50 ps, and their clock arrives 40 ps early. The 5% derate on
+the clock paths, which depends on the tree, is not included. The port
+budgets are absolute, because the neighbours' delays do not scale with the
+slice's clock, so every port path loses the whole 91 ps at the grade.
 
-=================================================  =====================================  =========
-Path                                               Fixed delays                           Left (ps)
-=================================================  =====================================  =========
-Tap bank read into the lane's tap register         30 + 240 + 30 - 40                     740
-Register to tap bank address, data and enable      30 + 75 + 50 + 40                      805
-Accumulator read into the lane register            30 + 240 + 30 - 40                     740
-Accumulator add and write (select, 32-bit add)     30 + 75 + 50 + 40                      805
-Register-file read port to a lane (up to 80 um)    30 + 75 + 30                           865
-Each multiplier stage and the accumulate stage     30 + 75 + 30                           865
-Sample input pin to port register                  400 + 30 + 30                          540
-Reference input pin to port register               500 + 30 + 30                          440
-``out_ready`` pin to the output load enables       450 + 30 + 30                          490
-``rst_n`` pin to the handshake flip-flops          400 + 30 + 30                          540
-Output register to ``out_*`` pins                  450 + 30 + 75                          445
-``in_ready`` register to its pin                   400 + 30 + 75                          495
-``ref_ready`` register to its pin                  500 + 30 + 75                          395
-=================================================  =====================================  =========
+=================================================  =====================================  ==========  =========
+Path                                               Fixed delays                           Left at     Left at
+                                                                                          1,000 ps    909 ps
+=================================================  =====================================  ==========  =========
+Tap bank read into the lane's tap register         30 + 240 + 30 - 40                     740         649
+Register to tap bank address, data and enable      30 + 75 + 50 + 40                      805         714
+Accumulator read into the lane register            30 + 240 + 30 - 40                     740         649
+Accumulator add and write (select, 32-bit add)     30 + 75 + 50 + 40                      805         714
+Register-file read port to a lane (up to 80 um)    30 + 75 + 30                           865         774
+Each multiplier stage and the accumulate stage     30 + 75 + 30                           865         774
+Sample input pin to port register                  400 + 30 + 30                          540         449
+Reference input pin to port register               500 + 30 + 30                          440         349
+``out_ready`` pin to the output load enables       450 + 30 + 30                          490         399
+``rst_n`` pin to the handshake flip-flops          400 + 30 + 30                          540         449
+Output register to ``out_*`` pins                  450 + 30 + 75                          445         354
+``in_ready`` register to its pin                   400 + 30 + 75                          495         404
+``ref_ready`` register to its pin                  500 + 30 + 75                          395         304
+=================================================  =====================================  ==========  =========
 
 The port budgets leave 570 ps inside the slice on the sample input, 470 ps on
-the reference and 520 ps on the output interface, before the delays of the
-port registers.
+the reference and 520 ps on the output interface at 1.0 GHz, and 91 ps less
+of each at the grade, before the delays of the port registers.
 ``out_ready`` drives the output register's load enable and the output FIFO's
-read side through a few gates. A path from ``out_ready`` to logic on the west
-side, such as the count of output credits at admission, must be registered
-first, because it would cross the die within 490 ps. ``rst_n`` enters on the
-south edge and reaches handshake flip-flops on the west and the east edge.
+read side through a few gates, and the count of output credits through
+gates only (no adder). A path from ``out_ready`` to logic on the west side,
+such as the count of output credits at admission, must be registered
+first, because it would cross the die within 399 ps at the grade.
+``rst_n`` enters on the south edge and reaches handshake flip-flops on the
+west and the east edge.
 
 In mode ``shift`` the period is 10 ns and the port delays are 4.0 ns, which
 leaves 5,970 ps for the scan-enable tree and the scan ports.
@@ -667,7 +673,45 @@ leaves 5,970 ps for the scan-enable tree and the scan ports.
 Hold is closed at SS and FF with 8 ps of uncertainty and no input delay
 beyond the mean clock arrival. A path from a register into a macro needs at
 least 50 - 40 + 8 = 18 ps of data delay, which the clock-to-output delay of
-the flip-flop (about 35 ps at FF) largely covers.
+the flip-flop (about 35 ps at FF) largely covers. Hold does not depend on
+the period, so the grade's hold is the 1.0 GHz layout's.
+
+12.1 Achieved on the release layout
+-----------------------------------
+
+The worst setup slack of each path class at SS on the release layout is
+listed below at both clocks, from sign-off's timing of run 39 read by
+``make path-classes``. Each endpoint's worst path goes to the first class
+that matches it, and the endpoints are counted at 909 ps. The overlap
+buffer's reads end in registers whose worst path starts elsewhere, so that
+class holds no endpoint. Every slack is exactly 91 ps smaller at the grade,
+the difference of the periods. The multiplier stages, the
+gradient lanes into the update engine and the register-file reads limit
+the grade.
+
+=============================================  =========  ==========  ==========
+Path class                                     Endpoints  1,000 ps    909 ps
+=============================================  =========  ==========  ==========
+Tap bank read into the lane's registers              209      +649.6      +558.6
+Register to tap bank address, data and enable        232      +634.0      +543.0
+Accumulator read into the lane register               66      +677.5      +586.5
+Accumulator add and write                            320      +623.8      +532.8
+Overlap buffer read and write                          0           -           -
+Register to overlap buffer                           200      +634.2      +543.2
+Register-file read port to a lane                    529      +136.1       +45.1
+Multiplier and accumulate stages                   3,497      +124.9       +33.9
+Lane sums into the reduction                          73      +137.3       +46.3
+Gradient lanes into the update engine                119      +126.9       +35.9
+Sample input pin to its registers                     70      +373.6      +282.6
+Reference input pin to its registers                  66      +278.6      +187.6
+out_ready pin to its registers                       113      +176.1       +85.1
+rst_n and scan pins to their registers                11      +331.8      +240.8
+Registers to the out_* pins                          103      +222.4      +131.4
+Registers to in_ready                                  1      +345.3      +254.3
+Registers to ref_ready                                 1      +225.2      +134.2
+Registers to scan_out                                  8      +379.8      +288.8
+Other register to register paths                   9,066      +135.9       +44.9
+=============================================  =========  ==========  ==========
 
 13 Sizing parameter
 ===================

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 =============================================
-Runs 14, 17, 18 and 20: bump grid offsets
+Runs 14 to 38: bump grid offsets
 =============================================
 
 1 Method
@@ -160,3 +160,43 @@ stays at (37.5, 37.5) um. VSS's moved from (0, 37.5) um, which now reads
 1.72%, to (12.5, 37.5) um, so ``scripts/bump_sites.py`` wrote VSS's new
 sites into ``signoff/dorado.toml``. The worst points are the accumulator
 bank of ``u_grad[2]`` on VDD and the macro branch's root buffer on VSS.
+
+9 Release 1.2
+=============
+
+Run 38 swept the 16 offsets on the release 1.2 layout (commit 93a6793),
+whose M5 straps over the macros are 0.216 um wide, in the grade's
+configuration, at the grade's power of 39.25 mW. The drop by offset is
+listed below, each rail's worst marked.
+
+=========  =========  ========  ========  ===================================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  ===================================================
+0          0          1.27      1.56      ``clkbuf_leaf_96_clk`` / ``clkbuf_leaf_2_clk``
+0          12.5       1.39      1.57      ``clkbuf_leaf_96_clk`` / ``clkbuf_leaf_2_clk``
+0          25         1.38      1.46      ``clkbuf_leaf_96_clk`` / ``clkbuf_4_9__f_clk``
+0          37.5       1.71      1.66      ``u_grad[2]`` bank / ``macro_clock_root_buffer``
+12.5       0          1.13      1.74      ``clkbuf_leaf_96_clk`` / ``clkbuf_leaf_2_clk``
+12.5       12.5       1.31      1.76 *    ``_55079_`` / ``clkbuf_leaf_2_clk``
+12.5       25         1.20      1.47      ``clkbuf_1_0__f_clk`` / ``clkbuf_leaf_2_clk``
+12.5       37.5       1.65      1.72      ``macro_clock_root_buffer`` / same
+25         0          1.12      1.59      ``clkbuf_leaf_96_clk`` / ``clkbuf_leaf_2_clk``
+25         12.5       1.22      1.59      ``clkbuf_1_0__f_clk`` / ``clkbuf_leaf_2_clk``
+25         25         1.19      1.46      ``clkbuf_1_0__f_clk`` / ``clkbuf_leaf_2_clk``
+25         37.5       1.56      1.64      ``macro_clock_root_buffer`` / same
+37.5       0          1.33      1.59      ``clkbuf_leaf_96_clk`` / ``clkbuf_leaf_2_clk``
+37.5       12.5       1.45      1.56      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_2_clk``
+37.5       25         1.50      1.43      ``clkbuf_leaf_19_clk`` / ``clkbuf_leaf_2_clk``
+37.5       37.5       1.87 *    1.64      ``clkbuf_leaf_19_clk`` / ``macro_clock_root_buffer``
+=========  =========  ========  ========  ===================================================
+
+The power rose from 37.12 to 39.25 mW with the faster clock, and the worst
+drop stays near release 1.1's (1.82% on VDD, 1.76% on VSS). The worst
+points moved from the accumulator banks to clock buffers. The wider M5
+straps' share of the change was not separated from the new layout's. VDD's
+worst offset stays at (37.5, 37.5) um. VSS's moved from (12.5, 37.5) um,
+which now reads 1.72%, to (12.5, 12.5) um, where only two rows of bumps
+lie on the die, so ``scripts/bump_sites.py`` wrote VSS's new sites into
+both configurations (commit 23640f0). Run 39 then read the drop at those
+sites: VDD 1.76% and VSS 1.64% at 1.0 GHz, and VDD 1.87% and VSS 1.76% at the grade.
+

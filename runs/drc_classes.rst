@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 =====================================================
-Runs 26 and 28: stock-block DRC classes by rule
+Runs 26, 28 and 37: stock-block DRC classes by rule
 =====================================================
 
 1 Question
@@ -27,35 +27,36 @@ gives, for each class, the markers that sign-off listed in
 Sign-off lists a marker only where it touches the window itself and lies
 outside the macros' pins.
 
-==============  ================  ================  ================
-Rule class      Run 13            Release 1.0       Gated (run 28)
-==============  ================  ================  ================
-GATE.S.1        44 (221)          22 (379)          22 (234)
-GCUT.AUX.1      0 (57)            0 (53)            0 (55)
-LIG.LISD.S.7    546 (624)         542 (620)         370 (420)
-LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)
-M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)
-M2.A.1          0 (2)             0 (7)             0 (5)
-M3.A.1          0 (2)             -                 -
-M4.S.2          0 (290)           0 (290)           0 (242)
-M4.S.3          19 (532)          16 (533)          15 (442)
-M4.S.4          9 (9)             10 (12)           9 (11)
-M4.S.5          830 (1,014)       628 (842)         704 (960)
-M4.W.5          0 (42)            0 (36)            0 (48)
-M5.S.5          150 (200)         172 (204)         272 (326)
-M5.W.5          0 (6)             0 (12)            0 (2)
-M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)
-M8.S.8          168 (629)         181 (689)         199 (690)
-M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)
-V0.S.1          141 (159)         140 (161)         115 (137)
-V1.M2.EN.2      0 (8)             0 (5)             0 (7)
-V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)
-V4.M5.AUX.2     -                 600 (814)         524 (704)
-V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)
-V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)
-V8.M8.EN.1      0 (45)            0 (45)            0 (35)
-Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)
-==============  ================  ================  ================
+==============  ================  ================  ================  ================
+Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2
+==============  ================  ================  ================  ================
+ACTIVE.AUX.1    -                 -                 -                 0 (2)
+GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)
+GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)
+LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)
+LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)
+M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)
+M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)
+M3.A.1          0 (2)             -                 -                 0 (3)
+M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)
+M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)
+M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)
+M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)
+M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)
+M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)
+M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)
+M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)
+M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)
+M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)
+V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)
+V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)
+V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)
+V4.M5.AUX.2     -                 600 (814)         524 (704)         -
+V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)
+V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)
+V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)
+Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)
+==============  ================  ================  ================  ================
 
 3 Result
 ========
@@ -78,13 +79,23 @@ The gated layout (run 28) lists the same 16 classes as release 1.0, with
 524 markers of ``V4.M5.AUX.2`` in 14 windows. No class was added by the
 clock gating.
 
-4 Open
+4 Release 1.2
+=============
+
+Commit f0d595d draws the M5 straps over the macros 0.216 um wide. The
+kit's rule text reads "V4 must exactly be the same width as M5 along the
+direction perpendicular to the M5 length" (``V4.M5.AUX.2``), and at that
+width the grid generator takes the kit's wide M4-M5 via, whose cut bar is
+as wide as the strap. The release 1.2 column is run 37, the layout of
+commit 93a6793, whose sign-off DRC drew 36 windows: ``V4.M5.AUX.2`` is
+gone, and the deck's V4 rules find nothing. ``ACTIVE.AUX.1`` (2 markers
+in one window) and ``M3.A.1`` (3 markers) appear in the window reports,
+and sign-off lists none of their markers. The other classes are those of
+release 1.1.
+
+5 Open
 ======
 
-The ``V4.M5.AUX.2`` markers are the project's own, from the strap via that
-the power grid generator chose. The rule asks a via to be exactly as wide
-as the metal above it, across that metal, and the stock grid's own vias
-break the same kind of rule on V2, V5 and V7 (``V2.M3.AUX.2``,
-``V5.M6.AUX.2``, ``V7.M8.AUX.2``). Sign-off does not judge the class. A
-via array that satisfies the rule, or straps of another width, was not
-tried.
+The stock grid's own vias still break the same kind of rule on V2, V5 and
+V7 (``V2.M3.AUX.2``, ``V5.M6.AUX.2``, ``V7.M8.AUX.2``). Sign-off counts
+those classes among the stock blocks' and does not judge them.

@@ -51,6 +51,13 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 30   05e2429     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
 31   f17ecc6     sign-off        +67.1      0        +5.8      0         0       5,612       release.rst
 32   f17ecc6     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+33   d6ca8ae     sign-off        +33.1      0        +6.2      0         0       n/r         speed_grade.rst
+34   (pre)       sign-off, part  +30.9      0        +5.1      n/r       n/r     n/r         speed_grade.rst
+35   (pre)       sign-off, part  +32.0      0        +5.7      n/r       n/r     n/r         speed_grade.rst
+36   694780d     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+37   93a6793     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+38   93a6793     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+39   23640f0     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -101,3 +108,20 @@ release 1.1: commit f17ecc6 rebuilt from a clean checkout with an empty
 build folder, ``make signoff`` and ``signoff run --release``, both ending
 SIGNOFF PASS, on a layout equal to run 28's. Run 32 ran sign-off's DRC on
 draws of seeds 1 to 8 on that build.
+
+Runs 33 to 41 make release 1.2, one layout signed off at 1.0 GHz and at
+the 1.1 GHz grade (909 ps). From run 33 on, WNS is the grade's at 909 ps,
+and the 1.0 GHz figure is given in the run records. Run 33 signed off the
+first layout at 909 ps (commit d6ca8ae, with the two-clock targets of
+commit d5a1f04 in the working copy). Runs 34 and 35 ran sign-off's slack,
+electrical, clocks and parasitics checks on layouts of working copies
+(run 35 with the credit select of commit 04e8b56, since reverted). Run 36
+signed off the layout of commit 694780d in both configurations and failed
+the project's macro lead check, and run 37 the layout of commit 93a6793,
+in a separate checkout whose DEF equals the main build's. Both failed only
+sign-off's ``rebuilt`` and ``record`` checks, before the views were updated
+and the figures recorded. Run 38 swept the bump offsets at the grade's
+power, and run 39 recorded the figures of both configurations into
+``runs/signoff.csv`` on commit 23640f0, which feeds VSS at its new worst
+offset.
+
