@@ -41,7 +41,9 @@ release, because the committed views and the recorded figures are still
 release 1.1's. The lock check did not apply, because run 37 ran in a
 separate checkout. Every other check of the command passed, as did the
 project's own checks and the read-back of the views at both clocks. The
-release run, run 40, rebuilds the same layout. The design is described in
+release run, run 40, rebuilt commit dd85311 from a clean checkout, and
+``make signoff`` and ``signoff run --release`` ended ``SIGNOFF PASS`` in
+both configurations on a layout equal to run 37's. The design is described in
 the DORADO-2SB slice specification datasheet, and the views and figures
 that chip integration needs are given in the DORADO-2SB slice integration
 notes.
@@ -654,7 +656,7 @@ the block, which are release 1.1's. At 1.0 GHz only the setup slack moved
 beyond its tolerance, and the grade has no recorded figures yet. The lock
 check did not apply because run 37 ran in a separate checkout, outside the
 project's folder. Both failures were expected before the release, and the
-release run, run 40, rebuilds the same layout.
+release run, run 40, passed both on the same layout.
 
 Sign-off's constraint check passed all 22 of its items in each
 configuration. The frozen, antenna and levels checks do not apply to this

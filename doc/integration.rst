@@ -24,8 +24,7 @@ the block's 6,870 registers with 68 clock gates (section 11.1 of the
 specification). What changes for the chip is the clock insertion, the port
 arcs of the Liberty views, the power and the second functional SDC.
 
-Release 1.2 is the commit that records run 39's figures. Its layout is
-that of commit 93a6793, which sign-off run 37 judged at both clocks, and every figure
+Release 1.2 is commit dd85311. Its layout is that of commit 93a6793, which sign-off run 37 judged at both clocks, and every figure
 below comes from run 37 unless another run is named. The figures and their
 checks are given in the DORADO-2SB slice implementation report.
 
@@ -375,8 +374,9 @@ recorded figures are release 1.1's (setup +67.1 ps against +124.9 ps now)
 and the grade had none recorded. Every other check of sign-off passed at
 both clocks, as did the project's own checks and the read-back of the
 hand-off views at each clock. Run 37 is not a release run. The release run
-of release 1.2 is run 40, which rebuilds the release commit from a
-clean checkout, and the DORADO-2SB release notes give its result.
+of release 1.2 is run 40, which rebuilt commit dd85311 from a clean
+checkout and ended ``SIGNOFF PASS`` in both configurations, with
+``signoff run --release`` passing in both, on a layout equal to run 37's.
 
 Release 1.1 (commit f17ecc6) was signed off by its release run, run 31,
 and release 1.0 (commit ce57642) by run 23. The figures above that include

@@ -13,7 +13,7 @@ DORADO-2SB release notes
 1.1 Release
 -----------
 
-Release 1.2 is the commit that records run 39's figures. It signs off one layout at two
+Release 1.2 is commit dd85311. It signs off one layout at two
 functional clocks: the specification's 1.0 GHz (``signoff/dorado.toml``,
 mode ``func`` at 1,000 ps) and a 1.1 GHz speed grade
 (``signoff/dorado_1100.toml``, mode ``func`` at 909 ps). The grade's
@@ -31,9 +31,13 @@ check passed at both clocks, as did the project's own checks and the
 read-back of the views at each clock. Run 39 recorded the figures of
 both configurations into ``runs/signoff.csv`` on the same layout, with the
 committed views and each rail fed at its worst bump offset, and ended
-``SIGNOFF PASS`` in both. The release run, run 40, is still to be run. It rebuilds the release commit from a clean checkout with an
-empty build folder and the locked files in place, and runs ``make
-signoff`` and ``signoff run --release`` in both configurations.
+``SIGNOFF PASS`` in both. The release run, run 40, rebuilt commit
+dd85311 from a clean checkout with an empty build folder and the locked
+files in place, and ran ``make signoff`` and ``signoff run --release`` in
+both configurations. Each ended ``SIGNOFF PASS`` with 31 checks passed, as
+did the project's own checks and the read-back of the views at each
+clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
+files equal.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -114,9 +118,9 @@ The following stay open in release 1.2. None of them fails a check.
   10.0 ps worse than sign-off at both clocks.
 * One control mutant of 20 survives. It is argued unobservable from
   lockstep simulation, and no formal proof was run.
-* DRC covered 36 of the 176 windows on release 1.2's layout (run 37), and
-  no further draw has been run on it. LVS traces metal to the cells' pins
-  and extracts no device.
+* DRC covered 126 of the 176 windows on release 1.2's layout, in the
+  default draw and eight further draws (run 41). LVS traces metal to the
+  cells' pins and extracts no device.
 * The drop was swept at the grade's power in steps of 12.5 um, without
   mirrored copies of the slice.
 * The other items of release 1.0 below stay open. Its north macros' short

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 and 24: DRC on further draws of windows
+Runs 22 to 41: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -94,9 +94,36 @@ Together the nine draws checked 126 distinct windows of the die's 176
 release 1.0 added against run 13, V4.M5.AUX.2, was since traced to the
 vias of the M5 straps over the macros (``runs/drc_classes.rst``).
 
-5 Not run
+5 Run 41: release 1.2
+=====================
+
+Run 41 ran the draws of seeds 1 to 8 on the release 1.2 layout (commit
+93a6793, the build that runs 37 to 39 judged), with the default draw of
+run 39, as listed below.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 39)  36        0           25,213                15
+Seed 1            36        0           26,759                15
+Seed 2            36        0           26,343                15
+Seed 3            36        0           25,509                15
+Seed 4            36        0           25,994                15
+Seed 5            36        0           26,256                15
+Seed 6            36        0           25,839                15
+Seed 7            36        0           24,371                15
+Seed 8            36        0           25,749                14
+================  ========  ==========  ====================  =============
+
+Together the nine draws checked 126 distinct windows of the die's 176
+(72%), and none found a marker outside the stock classes. No draw has a
+``V4.M5.AUX.2`` marker, listed or not, since the M5 straps over the macros
+take the kit's wide via (``runs/drc_classes.rst``). Seed 8 lists no
+``GATE.S.1`` marker in its windows.
+
+6 Not run
 =========
 
-50 of the 176 windows were checked by none of release 1.1's draws, and 52
-by none of release 1.0's. The macros are
+50 of the 176 windows were checked by none of release 1.2's draws, 50 by
+none of release 1.1's and 52 by none of release 1.0's. The macros are
 black boxes in every draw, because the kit has no GDS for them.

@@ -1,13 +1,66 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 1.1 and 1.0
+.. Release runs of releases 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ======================================
-Runs 31 and 23: release runs
+Runs 40, 31 and 23: release runs
 ======================================
 
-1 Release 1.1 (run 31)
+1 Release 1.2 (run 40)
+======================
+
+Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
+linked to an empty directory and the locked files in place beside the
+checkout, and ran ``make signoff``: synthesis, every layout stage, the GDS
+and the views, then for each configuration the whole sign-off run, ``make
+checks`` and ``make check-views`` against its period. It took 2,288 s,
+with the CI run and the DRC draws of run 41 beside it for part of the
+time, and exited with code 0. It then ran ``signoff run --release`` for
+each configuration with the same build.
+
+``make signoff`` ended as below in the two configurations, and all 52 of
+the project's own check lines and read-backs (26 for each clock) passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt DEF equals that of runs 37 to 39 to the byte, and KLayout's
+layout comparison finds the two GDS files equal. The figures held to
+``runs/signoff.csv`` within the record check's 2%, and equal run 39's, as
+listed below.
+
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, func                        +124.9 ps             +33.9 ps
+Hold, FF                               +5.8 ps               +5.8 ps
+Static drop VDD, VSS                   1.76%, 1.64%          1.87%, 1.76%
+Power, TT                              37.17 mW              39.25 mW
+Routed wire length                     283,130 um            283,130 um
+Standard-cell area                     5,706 um2             5,706 um2
+=====================================  ====================  ====================
+
+``make drc-draws`` with seeds 1 to 8 ran on the main build of the same
+layout (run 41), whose GDS equals this one. None found a marker outside
+the stock classes, and with the default draw they checked 126 of the die's
+176 windows (``runs/drc_draws.rst``).
+
+2 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -53,10 +106,10 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-2 Release 1.0 (run 23)
+3 Release 1.0 (run 23)
 ======================
 
-2.1 Run
+3.1 Run
 -------
 
 Run 23 rebuilt commit ce57642 from a fresh clone with the build folder
@@ -66,7 +119,7 @@ and ``make check-views``), then ``signoff run signoff/dorado.toml --release``
 with its own output folder, and ``make drc-draws`` with seeds 1 to 4 and 5
 to 8 on the same build.
 
-2.2 Result
+3.2 Result
 ----------
 
 ``make signoff`` ended as below, and every own check and read-back passed::

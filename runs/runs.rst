@@ -58,6 +58,8 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 37   93a6793     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
 38   93a6793     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 39   23640f0     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+40   dd85311     sign-off        +33.9      0        +5.8      0         0       5,706       release.rst
+41   93a6793     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -123,5 +125,9 @@ sign-off's ``rebuilt`` and ``record`` checks, before the views were updated
 and the figures recorded. Run 38 swept the bump offsets at the grade's
 power, and run 39 recorded the figures of both configurations into
 ``runs/signoff.csv`` on commit 23640f0, which feeds VSS at its new worst
-offset.
+offset. Run 40 is the release run of release 1.2: commit dd85311 rebuilt
+from a clean checkout with an empty build folder, ``make signoff`` and
+``signoff run --release`` in both configurations, all ending SIGNOFF PASS,
+on a layout equal to run 37's. Run 41 ran sign-off's DRC on draws of seeds
+1 to 8 on the main build of that layout.
 

@@ -156,3 +156,19 @@ Verdict, each configuration                 FAIL            FAIL
 Both verdicts failed only on ``rebuilt`` and ``record``, which the release
 takes up after the drop sweep (``runs/bump_offsets.rst``).
 
+
+6 Runs 38 to 41: drop, record and release
+=========================================
+
+Run 38 swept the bump offsets at the grade's power and moved VSS's sources
+to offset (12.5, 12.5) um (``runs/bump_offsets.rst``). Run 39 recorded the
+figures of both configurations with the updated views (commit 23640f0),
+and ended ``SIGNOFF PASS`` in both. Run 40, the release run, rebuilt
+commit dd85311 from a clean checkout and passed ``make signoff`` and
+``signoff run --release`` in both configurations (``runs/release.rst``),
+and run 41 drew DRC windows with seeds 1 to 8 (``runs/drc_draws.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels

@@ -18,7 +18,7 @@ macros are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
-Release 1.2 (`doc/release.rst`) signs off one layout at two functional
+Release 1.2 is commit dd85311 (`doc/release.rst`). It signs off one layout at two functional
 clocks: the specification's 1.0 GHz (`signoff/dorado.toml`) and a 1.1 GHz
 speed grade (909 ps, `signoff/dorado_1100.toml`). The grade's SDC differs
 from the 1.0 GHz one in the period alone. Synthesis and layout are
@@ -42,8 +42,8 @@ the figures of the layout in full, the integration notes
 
 The table gives each target of the specification at both clocks. Every
 figure comes from run 37, `make signoff` on the layout of commit 93a6793,
-whose figures run 39 recorded, and from the project's own checks on the
-same layout, except the drop, which run 39 read at the worst bump offsets
+whose figures run 39 recorded and the release run, run 40, reproduced,
+and from the project's own checks on the same layout, except the drop, which run 39 read at the worst bump offsets
 of run 38's sweep. Release 1.1's figure follows in brackets where it
 changed. A target that does not depend on the clock has one figure.
 
@@ -80,10 +80,13 @@ in both configurations, and after each the project's own checks and the
 read-back of the hand-off views against that configuration's period. Run
 39 recorded the figures of both configurations into `runs/signoff.csv`
 (`signoff run --record`) on the release layout and ended `SIGNOFF PASS` in
-both (30 checks each). The release run of release 1.2, run 40 (a clean
-checkout, an empty build folder, `make signoff` and `signoff run --release`
-in both configurations), is still open. Release 1.1's release run was run
-31 on commit f17ecc6. `signoff/pending` is empty.
+both (30 checks each). The release run of release 1.2, run 40, rebuilt
+commit dd85311 from a clean checkout with an empty build folder and the
+lock in place: `make signoff` ended `SIGNOFF PASS` in both configurations
+(31 checks each), every own check and read-back passed at both clocks, and
+`signoff run --release` passed in both (`runs/release.rst`). Its DEF equals
+run 37's to the byte. Release 1.1's release run was run 31 on commit
+f17ecc6. `signoff/pending` is empty.
 
 What the verdict rests on, and what it leaves out:
 
@@ -95,7 +98,8 @@ What the verdict rests on, and what it leaves out:
   cells' pins without extracting devices. A whole run checks 36 of the
   die's 176 windows. On release 1.1's build eight further draws were
   checked, and the nine draws together checked 126 of the 176 windows
-  (`runs/drc_draws.rst`); the draws on release 1.2's layout are run 41.
+  (`runs/drc_draws.rst`). On release 1.2's layout the nine draws (run 41)
+  also checked 126 of the 176 windows.
 - The drop analysis feeds each rail at the bump sites of its worst offset
   of a 50 um grid, found in steps of 12.5 um at the grade's power
   (`runs/bump_offsets.rst`).
