@@ -685,9 +685,9 @@ Worst data-path transition, SS (section 8)  141.4 ps                      102.6 
 
 The following was not run, or was run only in part:
 
-- DRC covered 36 of the die's 176 windows in run 37. The further draws of
-  run 32 checked release 1.1's layout, and none has been drawn on release
-  1.2's. LVS extracted no device. Neither saw inside the macros, and no
+- DRC covered 36 of the die's 176 windows in run 37, and the default draw
+  with the eight further draws of run 41 covered 126 on release 1.2's
+  layout. 50 windows were checked by no draw. LVS extracted no device. Neither saw inside the macros, and no
   antenna check exists for the kit.
 - The drop is static only, at TT. A mirrored copy of the slice was not
   computed separately.

@@ -382,8 +382,8 @@ Release 1.1 (commit f17ecc6) was signed off by its release run, run 31,
 and release 1.0 (commit ce57642) by run 23. The figures above that include
 the macros' power or their timing views (power, drop and paths through a
 macro) are estimates. Run 37's DRC covered 36 of the block's 176 windows,
-and no further draw of windows has been run on release 1.2's layout (the
-nine draws on release 1.1's covered 126). LVS traced metal to the cells'
+and with eight further draws on release 1.2's layout (run 41) the nine
+draws covered 126. LVS traced metal to the cells'
 pins without extracting devices, with the macros as black boxes. The
 chip's own DRC and LVS, with the macros' layouts merged, must therefore
 cover the block in full.

@@ -6,7 +6,8 @@ of four complex 8-bit streams with its channel's 4x4 complex FIR, returns four
 complex 12-bit outputs, and adapts the taps of one group of eight channels
 against a reference stream. The slice serves 32 channels at one vector every
 16 cycles, and the chip places it 64 times. This repository hardens it as
-one flat block, `dorado`, on ASAP7 at 1.0 GHz, with nine SRAM macros.
+one flat block, `dorado`, on ASAP7 at 1.0 GHz and as a 1.1 GHz speed grade,
+with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
@@ -18,20 +19,21 @@ macros are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
-Release 1.2 is commit dd85311 (`doc/release.rst`). It signs off one layout at two functional
-clocks: the specification's 1.0 GHz (`signoff/dorado.toml`) and a 1.1 GHz
-speed grade (909 ps, `signoff/dorado_1100.toml`). The grade's SDC differs
-from the 1.0 GHz one in the period alone. Synthesis and layout are
-constrained at 909 ps, and `make signoff` signs off the layout in both
-configurations and runs the project's own checks and the read-back of the
-views against each period. The function, the testbench, the reference
-model, the outline, the macro places and the pins are those of release
-1.1. The one RTL change writes the count of output credits without an
-adder, for the timing model of `out_ready`. The three findings of the
-release 1.1 review are fixed: the macros' clock lead (now 37.3 to 42.5 ps
-against the planned 40 ps), the worst data-path transition (102.6 ps, from
-141.4 ps) and the `V4.M5.AUX.2` DRC class (gone). Release 1.1 is commit
-f17ecc6 and release 1.0 is commit ce57642, and both stay buildable.
+Release 1.2 is commit dd85311 (`doc/release.rst`). It signs off one layout
+at two functional clocks: the specification's 1.0 GHz
+(`signoff/dorado.toml`) and a 1.1 GHz speed grade (909 ps,
+`signoff/dorado_1100.toml`). The grade's SDC differs from the 1.0 GHz one in
+the period alone. Synthesis and layout are constrained at 909 ps, and `make
+signoff` signs off the layout in both configurations and runs the project's
+own checks and the read-back of the views against each period. The function,
+the testbench, the reference model, the outline, the macro places and the
+pins are those of release 1.1. The one RTL change writes the count of output
+credits without an adder, for the timing model of `out_ready`. The three
+findings of the release 1.1 review are fixed: the macros' clock lead (now
+37.3 to 42.5 ps against the planned 40 ps), the worst data-path transition
+(102.6 ps, from 141.4 ps) and the `V4.M5.AUX.2` DRC class (gone). Release
+1.1 is commit f17ecc6 and release 1.0 is commit ce57642, and both stay
+buildable.
 
 RTL freeze was declared at commit 7c0e92d (core 153.144 x 102.330 um, die
 155.304 x 104.490 um, 16,228 um2, at 56% utilization as the specification
@@ -42,10 +44,11 @@ the figures of the layout in full, the integration notes
 
 The table gives each target of the specification at both clocks. Every
 figure comes from run 37, `make signoff` on the layout of commit 93a6793,
-whose figures run 39 recorded and the release run, run 40, reproduced,
-and from the project's own checks on the same layout, except the drop, which run 39 read at the worst bump offsets
-of run 38's sweep. Release 1.1's figure follows in brackets where it
-changed. A target that does not depend on the clock has one figure.
+whose figures run 39 recorded and the release run, run 40, reproduced, and
+from the project's own checks on the same layout, except the drop, which run
+39 read at the worst bump offsets of run 38's sweep. Release 1.1's figure
+follows in brackets where it changed. A target that does not depend on the
+clock has one figure.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
@@ -151,7 +154,7 @@ netlist, SPEF and SDC) under `build/views`, and `make update-views` copies
 the abstract and the Liberty views to `views/`, where sign-off's rebuilt
 check holds them. `make ir-offsets` sweeps the drop over the bump grid's
 offsets, `make drc-draws` runs DRC on four further draws of windows
-(`DRC_SEEDS` names others) and `make drc-classes` counts a DRC run's
+(`DRC_SEEDS="1 2 3 4 5 6 7 8"` runs eight) and `make drc-classes` counts a DRC run's
 markers by rule class. `make load-rates` reads a sign-off power run's
 register power and load rates, `make gate-duty` counts each clock gate's
 enable on the workload, and `make gates-open` runs the bench with every
