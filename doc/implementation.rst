@@ -308,8 +308,8 @@ Setup in each mode and corner is listed below with its worst path, on
 extracted parasitics with 5% OCV (10% on the macros) and 30 ps of
 uncertainty. Paths that pass through a macro are estimates, and none of the
 worst paths below does. Every setup slack of mode ``func`` is exactly 91 ps
-smaller at the grade, because the port budgets are absolute and only the
-period changes, so the two clocks share their worst paths. Mode ``shift``
+smaller at the grade, because only the period changes (the port budgets
+are absolute), so the two clocks share their worst paths. Mode ``shift``
 has the same 10 ns period in both configurations.
 
 =====  ======  =========  =========  ===========  ==========================================================
