@@ -76,7 +76,7 @@ outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl
 floorplan: $(FLOORPLAN)
 
 INPUTS_floorplan := $(SYNTH_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl \
-                    flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/frozen_pins.tcl
+                    flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/frozen_pins.tcl
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(BUILD)/floorplan

@@ -1,6 +1,6 @@
 # ==========================================================================
 # floorplan.tcl
-# Outline, macros, taps, supply mesh, scan flops and pins
+# Outline, macros, taps, spares, supply mesh, scan flops and pins
 # ==========================================================================
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
@@ -36,6 +36,11 @@ source [file join [file dirname [info script]] macros.tcl]
 # ==========================================================================
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+source [file join [file dirname [info script]] spares.tcl]
 
 # ==========================================================================
 # Scan flip-flops

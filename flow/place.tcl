@@ -83,7 +83,20 @@ set hrf_cells  [register_file_cells $block]
 foreach inst $hrf_cells {
     $hrf_group addInst $inst
 }
-puts "region hrf: [llength $hrf_cells] cells in\
+
+# Spare groups fixed inside the fence join it, since no other cell may stand
+# in the region
+lassign $hrf_box fence_x0 fence_y0 fence_x1 fence_y1
+set fenced_spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $fence_x0 && [$box xMax] <= $fence_x1 && [$box yMin] >= $fence_y0 && [$box yMax] <= $fence_y1} {
+        $hrf_group addInst $inst
+        incr fenced_spares
+    }
+}
+puts "region hrf: [llength $hrf_cells] cells and $fenced_spares spares in\
       [lmap length $hrf_box { format %.3f [expr {double($length) / $dbu}] }] um"
 
 # ==========================================================================

@@ -40,9 +40,10 @@ proc remove_unloaded_driver {net} {
     if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
 
+# Spare flip-flops stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
     }

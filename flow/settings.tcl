@@ -69,6 +69,19 @@ set strap_m5_pitch    4.320
 set strap_m5_offset   0.540
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+# One group: the gates and scan flip-flops of a small control fix, all LVT,
+# in the order that they are packed. AO22 with one of the inverters stands
+# in for the 2:1 mux that the library lacks. A TIELO holds every input and
+# a TIEHI is left free for the change that needs a constant one.
+set spare_cells       {INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NAND3x1 NOR2x1 NOR2x1 NOR3x1
+                       AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 XOR2x1 XNOR2x1 SDFHx1 SDFHx1}
+set spare_share       1.5
+set spare_rows        3
+set spare_reach       20.0
+
+# ==========================================================================
 # Routing
 # ==========================================================================
 set signal_layers     M2-M7

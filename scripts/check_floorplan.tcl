@@ -389,7 +389,7 @@ if {$stage eq "place"} {
     set scan_flops 0
     set enable_faults 0
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         incr scan_flops
         set net [[$inst findITerm SE] getNet]
         while {$net ne "NULL" && ![llength [$net getBTerms]]} {

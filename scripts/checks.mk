@@ -49,14 +49,14 @@ expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
         check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead \
         check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
         check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
-        check-gating-bad check-macro-lead-bad
+        check-gating-bad check-macro-lead-bad check-spares check-spares-bad
 
 checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
-        check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead
+        check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead check-spares
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
             check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
-            check-gating-bad check-macro-lead-bad
+            check-gating-bad check-macro-lead-bad check-spares-bad
 
 # ==========================================================================
 # Scan shift
@@ -215,6 +215,24 @@ check-macro-lead-bad: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_le
 	mkdir -p $(CHECK_DIR)/macro_lead
 	LEAD=200 DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/macro_lead.tcl \
 	    > $(CHECK_DIR)/macro_lead/bad.log 2>&1; $(call expect_failure,macro_lead,$(CHECK_DIR)/macro_lead/bad.log,a lead of 200 ps)
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+# Every spare as it stood after placement: same name, master, place and
+# orientation, inputs on its tie cells, outputs open, flip-flops on the
+# ungated tree, and each placed cell within reach of a group.
+PLACED_DEF := $(BUILD)/place/dorado.def
+
+check-spares: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/spares
+	START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/spares/check.log 2>&1; $(call expect_pass,spares,$(CHECK_DIR)/spares/check.log)
+
+check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl tests/cases/spares_disturbed.tcl
+	mkdir -p $(CHECK_DIR)/spares
+	EDIT=tests/cases/spares_disturbed.tcl START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/spares/bad.log 2>&1; $(call expect_failure,spares,$(CHECK_DIR)/spares/bad.log,tests/cases/spares_disturbed.tcl)
 
 # ==========================================================================
 # Timing budget reports

@@ -44,9 +44,12 @@ proc next_stage {net} {
     return {}
 }
 
-set scan_flops 0
+# Spare flip-flops are left off the chains, with SE, SI and D tied low
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
 
 # ==========================================================================
@@ -93,4 +96,4 @@ if {[llength $faults]} {
 set channel [open $::env(CHAINS_FILE) w]
 puts $channel [join $lines \n]
 close $channel
-puts "scan_chains: $chain_count chains traced through $scan_flops flip-flops"
+puts "scan_chains: $chain_count chains traced through $scan_flops flip-flops, $spare_flops spare flip-flops off them"
