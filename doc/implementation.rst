@@ -78,6 +78,68 @@ signal wire is 283,130 um long (281,197 um in release 1.1), with 404,957
 vias, on M2 to M7 only (M4 66,675 um and M3 60,174 um carry the most). The
 router left no violation, short or open.
 
+2.1 Spare cells
+---------------
+
+The base layers carry 24 groups of spare cells, so that a functional fix
+after tape-out can be made in metal alone. Together they hold 66.5 um2,
+1.49% of the synthesized netlist's 4,465.1 um2 of standard cells, which
+the floorplan counts. Each group holds the gates and two flip-flops of a
+small control fix in any unit, all LVT. The library has no 2:1 mux, so
+an AO22 with one of the group's inverters on the select stands in for it.
+The mix of one group is listed below.
+
+=============================  =========  =======  ===========
+Master (``_ASAP7_75t_L``)      A group    In all   Area (um2)
+=============================  =========  =======  ===========
+``INVx1``, ``INVx2``           1 each     48       2.45
+``BUFx2``, ``BUFx4``           1 each     48       4.20
+``NAND2x1``                    2          48       4.20
+``NAND3x1``                    1          24       3.85
+``NOR2x1``                     2          48       4.20
+``NOR3x1``                     1          24       3.85
+``AOI21x1``, ``AOI22x1``       1 each     48       6.30
+``OAI21x1``, ``OAI22x1``       1 each     48       6.30
+``AO22x1`` (mux)               1          24       3.15
+``XOR2x1``, ``XNOR2x1``        1 each     48       8.40
+``SDFHx1``                     2          48       17.50
+``TIELOx1``, ``TIEHIx1``       1 each     48       2.10
+Total                          21         504      66.48
+=============================  =========  =======  ===========
+
+The group count is 1.5% of the synthesized area divided by a group's
+2.77 um2, rounded. The groups are spread over the free rows so that each
+serves an equal share of them. Their centres start far apart and are then
+moved to the centroids of the row area nearest to them. No free row lies
+more than 15.6 um from a group centre, and no placed cell of the final
+layout more than 16.1 um, against an aim of 20 um. Three groups stand in
+the register file's fence and join its region, and each of the four
+macro channels, two north and two south, holds at least one. Each group is
+packed into three abutting rows of about 3.4 um.
+
+Every input of a group is tied low by its ``TIELOx1``, and every output
+is open. The ``TIEHIx1`` is left unconnected, as a constant one for a fix
+that needs it. The gates, the tie cells and the tie nets are
+``dont_touch``, and every spare is placed ``FIRM`` in the floorplan stage,
+ahead of global placement. The flip-flops are not ``dont_touch``, because
+the tree builder stops at such a flip-flop. Their clock pins join the
+clock port's net before the tree is built, so that they are leaves of the
+ungated register tree (48 pins on 25 leaf nets). Using one later changes
+no branch of the tree.
+
+The spare flip-flops stay off the scan chains, with ``D``, ``SI`` and
+``SE`` tied low, and the 8 chains keep their 858 to 859 flip-flops. In a
+chain, a spare taken into use would change the chain's content and could
+not be tested on its own, and the chains are stitched after placement, so
+the base would shift stages with the spares. The stitching, the shift
+check and the floorplan check pass over instances named ``spare_*``.
+
+The project's spare check (``make check-spares``) holds every spare from
+placement to the final layout: the same name, master, place and
+orientation, inputs on its group's tie cell, outputs open, and the clock
+of each flip-flop traced back to ``clk`` through buffers alone. It also
+gives the worst distance from a placed cell to the nearest group centre.
+
 3 Macro and pin placement
 =========================
 

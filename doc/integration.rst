@@ -113,6 +113,26 @@ about 0.45 um and the output at about 0.8 um. ``clk`` stands on the south
 edge at x = 81.2 um. ``VDD`` and ``VSS`` are pins on M9 only, one shape
 for each M9 strap of the block (section 8).
 
+2.1 Spare cells
+---------------
+
+The block carries 504 spare cells in 24 groups for a metal-only fix, spread
+so that no placed cell is more than about 16 um from a group (section 2.1
+of the DORADO-2SB slice implementation report). A chip ECO flow finds them
+by name in the block's netlist or database. Every group is named
+``spare_NN`` (``spare_00`` to ``spare_23``), and its cells
+``spare_NN_KIND_K``. KIND is ``inv``, ``buf``, ``nand2``, ``nand3``,
+``nor2``, ``nor3``, ``aoi21``, ``aoi22``, ``oai21``, ``oai22``, ``ao22``,
+``xor2``, ``xnor2`` or ``sdfh``, and K counts from 0 within the group
+(``inv_0`` is an ``INVx1``, ``inv_1`` an ``INVx2``, ``buf_0`` a ``BUFx2``
+and ``buf_1`` a ``BUFx4``). The group's ``spare_NN_tielo`` drives net
+``spare_NN_tie_low``, which holds every input of the group, and
+``spare_NN_tiehi`` is free for a constant one. Outputs are open. The cells
+are placed ``FIRM``, and the gates, tie cells and tie nets are
+``dont_touch``, which the ECO flow clears on what it rewires. The spare
+flip-flops (``SDFHx1``) are clocked from leaves of the ungated register
+tree, and stay off the scan chains, whose lengths are unchanged.
+
 3 Clock
 =======
 

@@ -219,13 +219,16 @@ check-macro-lead-bad: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_le
 # ==========================================================================
 # Spare cells
 # ==========================================================================
-# Every spare as it stood after placement: same name, master, place and
+# Every spare as it stood in the floorplan after placement, and as it stood
+# after placement at the checked stage: same name, master, place and
 # orientation, inputs on its tie cells, outputs open, flip-flops on the
 # ungated tree, and each placed cell within reach of a group.
 PLACED_DEF := $(BUILD)/place/dorado.def
 
-check-spares: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl
+check-spares: $(START_DEF) $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/spares
+	START_DEF=$(START_DEF) DEF_FILE=$(PLACED_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/spares/placed.log 2>&1; $(call expect_pass,spares,$(CHECK_DIR)/spares/placed.log)
 	START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/spares/check.log 2>&1; $(call expect_pass,spares,$(CHECK_DIR)/spares/check.log)
 
