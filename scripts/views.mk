@@ -4,24 +4,46 @@
 # ==========================================================================
 VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/checks/$(CONFIG_NAME)/views
-VIEWS_SDC       := $(VIEWS_DIR)/dorado_func$(if $(GRADE),_$(GRADE)).sdc
+VIEWS_MODE      := func$(if $(GRADE),_$(GRADE))
+VIEWS_SDC       := $(VIEWS_DIR)/dorado_$(VIEWS_MODE)_SS.sdc
 VIEWS_SIGNOFF   = $(SIGNOFF_DIR)
 VIEWS_TIMING    ?= $(VIEWS_SIGNOFF)/timing/func/SS
 VIEWS_REPORT    ?= $(VIEWS_SIGNOFF)/report.json
 VIEWS_CORNERS   := SS TT FF
 VIEWS_SCRIPTS   := scripts/read_back_lef_lib.tcl scripts/read_back_netlist.tcl scripts/compare_port_timing.tcl \
-                   scripts/read_views.tcl
+                   scripts/compare_handoff_sdc.tcl scripts/read_views.tcl
 
 # Sign-off's reference register of the port budgets
 views_reference = $$(awk -F'\t' '$$1 == "reference" { print $$3 }' $(VIEWS_TIMING)/sta.tsv)
 
-.PHONY: check-views check-views-bad
+.PHONY: check-views check-views-bad check-handoff-sdc check-handoff-sdc-bad
+
+# ==========================================================================
+# Hand-off constraints
+# ==========================================================================
+# One SDC for each mode and corner, each written in a session of its own as
+# sign-off reads them, so that the port budgets name the register that
+# sign-off's rule picks at that corner.
+HANDOFF_DIR   := $(BUILD)/views
+HANDOFF_MODES := func func_1100 shift
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/dorado_$(mode)_$(corner).sdc))
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/dorado_$(1)_$(2).sdc: $(FINAL) $(SDC_ALL) $(FLOW) flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)/reports
+	IN_DIR=$(BUILD)/final VIEW_CORNER=$(2) SDC_FILE=constraints/$(1).sdc OUT_FILE=$$@ \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/reports/handoff_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/reports/handoff_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+views: $(HANDOFF_SDC)
 
 # ==========================================================================
 # Abstract, timing models, netlist and port timing
 # ==========================================================================
 # Every check runs, and the target fails at the end if any of them failed.
-check-views: $(VIEWS_SCRIPTS)
+check-views: $(VIEWS_SCRIPTS) $(HANDOFF_SDC)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
@@ -38,7 +60,38 @@ check-views: $(VIEWS_SCRIPTS)
 	    OUT_DIR=$(VIEWS_CHECK_DIR)/ports $(CHECK_RUN) scripts/compare_port_timing.tcl \
 	    > $(VIEWS_CHECK_DIR)/port_timing.log 2>&1; \
 	( $(call expect_pass,port_timing,$(VIEWS_CHECK_DIR)/port_timing.log) ) || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || failed=1; \
 	exit $$failed
+
+# ==========================================================================
+# Port slacks under the hand-off SDC
+# ==========================================================================
+# The hand-off netlist is timed at each corner with that corner's hand-off
+# SDC and sign-off's own parasitics, so that only the constraints differ,
+# and each interface group's worst setup and hold slack must lie within
+# 2.5 ps of sign-off's. The layout tool's extraction puts the register
+# nearest the mean up to 0.8 ps from sign-off's mean arrival, which moves
+# the port slacks by up to 2 ps.
+HANDOFF_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) SDC_FILE=$(2) SPEF_FILE=$(VIEWS_SIGNOFF)/parasitics/$(1).spef \
+    SIGNOFF_TIMING=$(VIEWS_SIGNOFF)/timing/func/$(1) MAX_DIFFERENCE=2.5 $(CHECK_RUN) scripts/compare_handoff_sdc.tcl
+
+check-handoff-sdc: $(VIEWS_SCRIPTS) $(HANDOFF_SDC)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	failed=0; for corner in $(VIEWS_CORNERS); do \
+	    $(call HANDOFF_CHECK,$$corner,$(VIEWS_DIR)/dorado_$(VIEWS_MODE)_$$corner.sdc) \
+	        > $(VIEWS_CHECK_DIR)/handoff_sdc_$$corner.log 2>&1; \
+	    ( $(call expect_pass,handoff_sdc,$(VIEWS_CHECK_DIR)/handoff_sdc_$$corner.log) ) || failed=1; \
+	done; exit $$failed
+
+# The SS hand-off SDC loses its reference pin, so that the port budgets
+# count from the ideal clock edge.
+check-handoff-sdc-bad: $(VIEWS_SCRIPTS) $(HANDOFF_SDC) tests/cases/handoff_no_reference.sed
+	mkdir -p $(VIEWS_CHECK_DIR)/bad
+	sed -f tests/cases/handoff_no_reference.sed $(VIEWS_DIR)/dorado_$(VIEWS_MODE)_SS.sdc \
+	    > $(VIEWS_CHECK_DIR)/bad/dorado_$(VIEWS_MODE)_SS.sdc
+	$(call HANDOFF_CHECK,SS,$(VIEWS_CHECK_DIR)/bad/dorado_$(VIEWS_MODE)_SS.sdc) \
+	    > $(VIEWS_CHECK_DIR)/bad/handoff_sdc.log 2>&1; \
+	$(call expect_failure,handoff_sdc,$(VIEWS_CHECK_DIR)/bad/handoff_sdc.log,tests/cases/handoff_no_reference.sed)
 
 # ==========================================================================
 # Bad inputs
