@@ -222,9 +222,9 @@ FF rose from 7.2 to 12.4 ps (limit 50).
 Sign-off ran ``clocks``, ``slack`` and ``electrical`` in both
 configurations on the new layout, and all passed. ``make check-views`` and
 ``make check-handoff-sdc-bad`` passed at both clocks against those runs.
-``make check-macro-lead`` and ``make check-clock-slew`` passed at 1.0 GHz
-(clock slew at most 61.4 ps at SS, limit 75). ``make check-gating`` and the
-909 ps runs of the three layout checks had not finished when this record
-was written, and are unchecked here. No whole sign-off was run. The
+``make check-macro-lead``, ``make check-clock-slew`` (at most 61.4 ps at SS,
+limit 75) and ``make check-gating`` passed at 1.0 GHz in both modes at
+every corner. Their 909 ps runs had not finished when this record was
+written, and are unchecked here. No whole sign-off was run. The
 committed Liberty and LEF views were not updated, so sign-off's rebuilt
 check will fail until ``make update-views`` is run on the release layout.
