@@ -73,6 +73,10 @@ set_thread_count 8
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The block is not short of routing tracks, so pin load is given no price
+# against area; the default of 0.25 kept about 2,000 more cells.
+set_layout_estimate -figures {pin_price 0}
+
 # An always-enabled gate would otherwise be swept away.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
@@ -81,7 +85,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ==========================================================================
 file mkdir $out_dir/reports
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/dorado.synth.v
 write_register_record $out_dir/reports/registers.tsv
