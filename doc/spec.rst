@@ -99,6 +99,13 @@ h + rnd_STEP(g)                 update engine      23      exact
 Updated tap                     update engine      12      sat12
 ==============================  =================  ======  =============================================
 
+The update engine keeps rnd_STEP(g) to 14 bits before the tap is added,
+since any larger step saturates the updated tap alike. It shifts only the
+14 bits that it keeps, and finds the overflow by comparing every bit of
+g + 2^(STEP-1) from bit STEP + 13 upward with its sign. This equals the
+clamp of the whole shifted word and takes about a tenth less logic in the
+engine's rounding (area recovery run record).
+
 The first adapted vector of each block writes its gradient terms into the
 accumulator in place of adding them. The accumulators are therefore not
 cleared, even after reset. The channel history is zero after reset, as section

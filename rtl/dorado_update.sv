@@ -129,16 +129,6 @@ module dorado_update (
     // Rounding and saturation
     // ======================================================================
 
-    function automatic logic signed [13:0] clamp14(input logic signed [33:0] value);
-        if (value > 34'sd8191) begin
-            return 14'sd8191;
-        end else if (value < -34'sd8192) begin
-            return -14'sd8192;
-        end else begin
-            return value[13:0];
-        end
-    endfunction
-
     function automatic logic signed [11:0] sat12(input logic signed [14:0] value);
         if (value > 15'sd2047) begin
             return 12'sd2047;
@@ -160,14 +150,25 @@ module dorado_update (
         end
     end
 
+    // The shifted sum fits in 14 bits exactly when every bit of the biased
+    // sum from bit amount + 13 up equals its sign, so only the 14 bits that
+    // are kept are shifted and the rest is one masked compare.
     function automatic logic signed [13:0] round_sum(input logic signed [31:0] sum,
                                                      input logic [32:0]        bias,
                                                      input logic [4:0]         amount);
         logic signed [32:0] biased;
-        logic signed [32:0] shifted;
-        biased  = 33'(sum) + $signed(bias);
-        shifted = biased >>> amount;
-        return clamp14(34'(shifted));
+        logic [32:0]        upper;
+        logic               overflow;
+        biased   = 33'(sum) + $signed(bias);
+        upper    = {33{1'b1}} << (6'(amount) + 6'd13);
+        overflow = |((biased ^ {33{biased[32]}}) & upper);
+        if (!overflow) begin
+            return 14'(biased >>> amount);
+        end else if (biased[32]) begin
+            return -14'sd8192;
+        end else begin
+            return 14'sd8191;
+        end
     endfunction
 
     // ======================================================================
