@@ -85,7 +85,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ==========================================================================
 file mkdir $out_dir/reports
 file delete -force $out_dir/stages
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -goal area -stages $out_dir/stages
 
 write_netlist $out_dir/dorado.synth.v
 write_register_record $out_dir/reports/registers.tsv
