@@ -240,10 +240,11 @@ check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/re
 # ==========================================================================
 # Timing budget reports
 # ==========================================================================
-# The worst setup paths of the placed layout grouped by register bus, and
-# the worst slack of each budget class of the specification from sign-off's
-# slow-corner timer table. Neither is part of make checks.
-.PHONY: worst-paths worst-paths-bad path-classes path-classes-bad
+# The worst setup paths of the placed layout grouped by register bus, the
+# worst slack of each budget class of the specification from sign-off's
+# slow-corner timer table, and the synthesized area by unit and cause. None
+# is part of make checks.
+.PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad
 
 worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
 	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
@@ -264,3 +265,16 @@ path-classes-bad: scripts/path_classes.py tests/cases/path_classes_bad.tsv
 	if python3 scripts/path_classes.py tests/cases/path_classes_bad.tsv > /dev/null 2> $(BUILD)/path_classes_bad.log; \
 	then echo "FAIL path_classes_bad: accepted tests/cases/path_classes_bad.tsv"; exit 1; \
 	else echo "pass path_classes_bad: $$(cat $(BUILD)/path_classes_bad.log)"; fi
+
+# AREA_BEFORE names a second netlist, such as an earlier release's synthesis
+# built in a folder of its own, to compare by unit and cause.
+AREA_BEFORE ?=
+
+area-by-unit: scripts/area_by_unit.py $(SYNTH_NET)
+	python3 scripts/area_by_unit.py --slack $(SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	    $(if $(AREA_BEFORE),before=$(AREA_BEFORE)) now=$(SYNTH_NET)
+
+area-by-unit-bad: scripts/area_by_unit.py tests/cases/area_by_unit_bad.v
+	if python3 scripts/area_by_unit.py bad=tests/cases/area_by_unit_bad.v > /dev/null 2> $(BUILD)/area_by_unit_bad.log; \
+	then echo "FAIL area_by_unit_bad: accepted tests/cases/area_by_unit_bad.v"; exit 1; \
+	else echo "pass area_by_unit_bad: $$(cat $(BUILD)/area_by_unit_bad.log)"; fi
