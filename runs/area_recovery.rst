@@ -93,7 +93,7 @@ Hold FF (ps)                          +5.8        +6.0        +5.4        not ru
 * Attempt 3 holds the rounding bias as the 5-bit step of the cycle before
   and decodes it, in place of the 33 bias registers, which is the same
   function with 28 registers fewer. Synthesis gave 12.8 um2 more than
-  attempt 2 with attempt 2's operator forms held (``-like``) and 16.7 um2
+  attempt 2 with attempt 2's operator forms held and 16.7 um2
   more without, since the decoder sits before all eight adders. It was
   not laid out and is not committed.
 
@@ -177,7 +177,7 @@ The figures above came from the following commands.
 Figures                                     Command
 ==========================================  ==================================================
 Area by unit and cause                      ``make area-by-unit AREA_BEFORE=...``, ``runs/area_by_unit.txt``
-Synthesized cells and area                  ``make synth`` (FLOW-040 in the log)
+Synthesized cells and area                  ``make synth`` (the summary line of its log)
 Start, plan figure                          ``make check-floorplan``
 Final utilization, cells                    ``make check-utilization GRADE=1100``
 Placed cells                                ``signoff run signoff/dorado_1100.toml --only placement``
