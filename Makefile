@@ -308,3 +308,8 @@ include scripts/drc_draws.mk
 # Register load rates and clock gate duty
 # ==========================================================================
 include scripts/power_plan.mk
+
+# ==========================================================================
+# Metal-only ECO trial
+# ==========================================================================
+include scripts/eco_trial.mk

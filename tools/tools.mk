@@ -23,3 +23,6 @@ GDS_RUN    = $(or $(PYTHON_EXE),python3)
 
 # Equivalence with the RTL: tools/equiv.tcl NETLIST STAGES_DIR OUT_DIR
 EQUIV_RUN  = tclsh tools/equiv.tcl
+
+# Mapping of an ECO patch onto spare masters: tools/eco_synth.tcl PATCH OUT_DIR MASTER...
+ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
