@@ -118,7 +118,7 @@ foreach {port key} $eco_states {
     lassign [eco_take_spare $register_master $anchors] spare distance target
     set inst [$block findInst $spare]
     set spare_of($port) $inst
-    lappend used [list $spare $register_master $key $distance $target]
+    lappend used [list $spare [[$inst getMaster] getName] $key $distance $target]
 }
 
 # ==========================================================================
@@ -144,6 +144,9 @@ while {[llength $pending]} {
                 if {$next eq $port && $base_instance ne ""} {
                     lappend anchors [eco_center [$block findInst $base_instance]]
                 }
+            }
+            foreach {state next} [array get register_next] {
+                if {[eco_resolve $next] eq $port} { lappend anchors [eco_center $spare_of($state)] }
             }
         }
         if {![llength $anchors]} {

@@ -29,11 +29,14 @@ $(ECO_RTL): $(ECO_PATCH) rtl/files.f $(wildcard rtl/*.sv) design.json
 # ==========================================================================
 # Synthesis of the patched RTL
 # ==========================================================================
-# The same recipe and script as the base, in the ECO folder
+# The base's synthesis command and script, in the ECO folder
 eco-trial-synth: $(ECO_SYNTH)
 
 $(ECO_SYNTH): $(ECO_RTL) tools/synth.tcl $(SDC_ALL)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) FILE_LIST=$(ECO_RTL)
+	mkdir -p $(@D)
+	$(SYNTH_RUN) $(ECO_RTL) $(@D) $(SDC_FUNC) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # ==========================================================================
 # Functional patch
@@ -61,6 +64,7 @@ $(ECO_DIR)/spares/spares.tsv: $(ECO_BASE)/dorado.odb flow/eco_spares.tcl $(FLOW)
 
 # Flops and tie cells are not for the mapping
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/patch.json $(ECO_DIR)/spares/spares.tsv tools/eco_synth.tcl
+	mkdir -p $(ECO_DIR)/map
 	$(ECO_SYNTH_RUN) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/map \
 	    $$(awk -F'\t' '!/^#/ && $$5 == 1 && $$2 !~ /^SDF/ {print $$2}' $(ECO_DIR)/spares/spares.tsv | sort -u) \
 	    > $(ECO_DIR)/map/map.log 2>&1 || { tail -20 $(ECO_DIR)/map/map.log; exit 1; }
