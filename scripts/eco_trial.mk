@@ -53,6 +53,17 @@ $(ECO_DIR)/patch/patch.json: $(ECO_SYNTH) $(ECO_BASE)/dorado.v flow/eco_patch.py
 	python3 flow/eco_patch.py --base $(ECO_BASE)/dorado.v --eco $(ECO_SYNTH) --liberty $(ECO_LIBERTY) \
 	    --out $(@D) | tee $(@D)/patch.log
 
+# The patch must refuse a netlist that changes nothing: the base against
+# itself
+.PHONY: eco-trial-patch-bad
+
+eco-trial-patch-bad: $(ECO_BASE)/dorado.v flow/eco_patch.py
+	mkdir -p $(ECO_DIR)/patch_bad
+	if python3 flow/eco_patch.py --base $(ECO_BASE)/dorado.v --eco $(ECO_BASE)/dorado.v --liberty $(ECO_LIBERTY) \
+	    --out $(ECO_DIR)/patch_bad > $(ECO_DIR)/patch_bad/patch.log 2>&1; \
+	then echo "FAIL eco_patch_bad: a patch from an unchanged netlist"; exit 1; \
+	else echo "pass eco_patch_bad: $$(tail -1 $(ECO_DIR)/patch_bad/patch.log)"; fi
+
 # ==========================================================================
 # Spares and the patch mapped onto their masters
 # ==========================================================================
