@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. eco_trial.rst
+.. Metal-only ECO trial on the spare cells
+.. ==========================================================================
+
+================================================
+ECO trial: a metal-only change on the spares
+================================================
+
+1 Change
+========
+
+The trial change is ``tests/cases/eco_trial.patch``, applied by ``make
+eco-trial`` to a copy of the RTL in ``build/eco_trial/rtl``. It is not
+released, and its bench result against the locked bench is expected to
+differ, so the bench was not run. It adds one flip-flop and a qualifying
+term in the west unit and one flip-flop in the east unit, as listed below.
+
+=========================  ========  ======================================================
+Register                   Unit      Change
+=========================  ========  ======================================================
+``u_in.ref_pop_q``         input     new: ``pop_ref`` delayed one cycle
+``u_in.in_ready_q``        input     next state also needs ``!ref_pop_q``
+``u_out.credit_return_q``  output    new: ``out_valid_q && out_ready``, cleared by ``rst_q``
+``u_out.credit_q[2:0]``    output    the credit returns one cycle after its word leaves
+=========================  ========  ======================================================
+
+The base is the first layout with spare cells (commit 9b70237, built with
+``make gds`` from committed files in this build). Its 24 groups hold 456
+gates and flops and 48 tie cells, all free before the trial.
+
+2 Flow
+======
+
+``make eco-trial`` runs the stages below, each saving its result under
+``build/eco_trial/``.
+
+====  ======================================  ===============================  ============================
+Step  Work                                    Script                           Result
+====  ======================================  ===============================  ============================
+a     patched RTL, synthesis as the base      ``tools/synth.tcl``              ``synth/dorado.synth.v``
+b     functional patch against the base       ``flow/eco_patch.py``            ``patch/patch.v``, ``.json``
+c     free spares, patch mapped onto them     ``flow/eco_spares.tcl``,         ``spares/spares.tsv``,
+                                              ``tools/eco_synth.tcl``          ``map/patch_mapped.v``
+d, e  spares wired, touched nets routed       ``flow/eco_connect.tcl``         ``route/dorado.odb``
+f     fillers, checks, DEF, netlist, GDS      ``flow/final.tcl``, ``gds.py``   ``final/``
+====  ======================================  ===============================  ============================
+
+The patch step simulates both netlists on 4,096 random values of the
+inputs, register states and macro outputs, with registers paired by name.
+A register whose next state differs is changed, and one that the base lacks
+is new. It then tries, in order, three forms of patch, each checked by the
+same simulation: moving the loads of one base net in the changed cones to a
+new register's output, with every other register and output unchanged, one
+gate over a base net and a new register's output, and last a copy of the
+new fan-in cone down to nets that the base already has. The pairing rests
+on simulation, and sign-off's ``equiv`` proves the result. Its log on the
+spare base reads::
+
+    eco_patch: 6872 registers, 4 changed, 2 added, 0 gone
+    eco_patch: rewire _32396_ at rebuffer6738/A to u_out.credit_return_q output
+    eco_patch: u_in.in_ready_q = _32439_ and u_in.ref_pop_q output
+    eco_patch: 1 gates of the ECO netlist over 4 base nets
+
+Synthesis restricted to the spare masters mapped the two next-state
+functions onto four gates. The credit counter needed no gate, because the
+base drives the counter's logic from one inverted return net
+(``_32396_``), and the new flop's QN carries the same polarity.
+
+3 Spares used
+=============
+
+Each gate and flop took the nearest free spare of its master to the mean of
+the cells it connects, as listed below (places are cell centres in um).
+
+====================  =======  =================================================  =============
+Spare                 Master   Role                                               Place
+====================  =======  =================================================  =============
+``spare_16_sdfh_1``   SDFHx1   ``u_in.ref_pop_q``                                 (13.1, 76.3)
+``spare_06_nand2_1``  NAND2x1  ``in_ready_q``'s old next state and ``ref_pop_q``  (12.0, 57.6)
+``spare_06_inv_0``    INVx1    ``u_in.in_ready_q`` D                              (10.6, 57.6)
+``spare_20_sdfh_1``   SDFHx1   ``u_out.credit_return_q``                          (143.6, 24.4)
+``spare_20_inv_0``    INVx1    ``out_ready`` inverted                             (141.0, 24.2)
+``spare_13_nor3_0``   NOR3x1   ``u_out.credit_return_q`` D                        (110.9, 37.1)
+====================  =======  =================================================  =============
+
+The spare flops keep their clock pins on the ungated leaf nets of the base
+tree and stay off the scan chains. The base gate that drives ``_32396_``
+(``_55419_``, NAND2x1) stays in place, its output now without a load.
+
+4 Nets rerouted
+===============
+
+The 16 nets that the edits touched lost their wires and were routed
+incrementally (``build/eco_trial/route/reports/rerouted.txt``). Detailed
+routing ended with no marker after two iterations, and the router also
+moved one neighbour (``net5628``), so 17 nets differ from the base.
+
+* New nets: ``eco_state0``, ``eco_state1``, ``eco_next0``, ``eco_next5``,
+  ``eco__01_``, ``eco__02_``.
+* Base nets with new loads or lost loads: ``_08739_``, ``_32439_``,
+  ``_32396_``, ``_06773_``, ``net5050``, ``net10217``.
+* Tie nets of the four groups used: ``spare_06_tie_low``,
+  ``spare_13_tie_low``, ``spare_16_tie_low``, ``spare_20_tie_low``.
+
+The whole trial, synthesis included, took 27 s.
+
+5 Sign-off
+==========
+
+Sign-off ran the configurations ``signoff/dorado_eco.toml`` and
+``signoff/dorado_eco_1100.toml`` with ``--only``, and every check that ran
+passed. Their results are listed below.
+
+==========  =========================================  =========================================
+Check       1.0 GHz                                    1.1 GHz grade (909 ps)
+==========  =========================================  =========================================
+frozen      PASS, 3 of 3 items                         PASS, 3 of 3 items
+equiv       PASS, 6 of 6 items                         PASS, 6 of 6 items
+slack       PASS, 36 of 36 items                       PASS, 36 of 36 items
+drc         PASS, 0 violations                         not run (same GDS)
+lvs         PASS, 7 of 7 items                         not run (same GDS)
+==========  =========================================  =========================================
+
+``frozen`` kept ``base_layers``, ``pins`` and ``outline`` against the base's
+routed DEF, with these figures: cells_added 0, cells_removed 0,
+cells_resized 0, cells_moved 0, nets_rerouted 17. ``equiv`` proved the
+routed netlist against the trial's synthesis, with scan_en held at 0::
+
+    6885 of 6885 registers' next states proved equal to the synthesised netlist
+    105 of 105 outputs proved equal to the synthesised netlist
+
+The timing of the base and of the trial on sign-off's extraction is listed
+below (mode func, setup at SS, hold at FF).
+
+================  ============  ============  ============  ============
+Figure            Base 1.0      Trial 1.0     Base 1.1      Trial 1.1
+================  ============  ============  ============  ============
+Setup (ps)        +121.6        +121.7        +30.6         +30.7
+Hold (ps)         +6.6          +6.6          +6.6          +6.6
+================  ============  ============  ============  ============
+
+The patched paths are far from the worst. On the layout tool's extraction
+at 909 ps, ``u_in.in_ready_q`` reads +236.9 ps of setup and +33.0 ps of
+hold, ``u_out.credit_return_q`` +190.3 and +45.1 ps, and the credit counter
++427.4 ps or more of setup.
+
+6 Not checked
+=============
+
+* DRC checks a sample of the die's 176 windows of 10 um. The rerouted
+  nets' bounding boxes reach 30 of them. The default draw and seeds 1 to 3
+  (``--only drc --seed N``) checked 95 windows together, each with 0
+  violations, and covered 21 of those 30. The other nine, (0, 6), (1, 5),
+  (1, 7), (1, 8), (2, 5), (5, 3), (13, 2), (13, 3) and (14, 4) by column
+  and row from the south-west corner, were not checked.
+* The other sign-off checks were not run on the trial (bench, gatesim, rtl,
+  structure, crossings, electrical, power and the rest), nor a whole run.
+  The trial is not released.
