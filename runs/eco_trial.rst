@@ -103,7 +103,7 @@ moved one neighbour (``net5628``), so 17 nets differ from the base.
 * Tie nets of the four groups used: ``spare_06_tie_low``,
   ``spare_13_tie_low``, ``spare_16_tie_low``, ``spare_20_tie_low``.
 
-The whole trial, synthesis included, took 27 s.
+The stages after synthesis took 27 s together.
 
 5 Sign-off
 ==========
