@@ -149,11 +149,11 @@ hold, ``u_out.credit_return_q`` +190.3 and +45.1 ps, and the credit counter
 =============
 
 * DRC checks a sample of the die's 176 windows of 10 um. The rerouted
-  nets' bounding boxes reach 30 of them. The default draw and seeds 1 to 3
-  (``--only drc --seed N``) checked 95 windows together, each with 0
-  violations, and covered 21 of those 30. The other nine, (0, 6), (1, 5),
-  (1, 7), (1, 8), (2, 5), (5, 3), (13, 2), (13, 3) and (14, 4) by column
-  and row from the south-west corner, were not checked.
+  nets' bounding boxes reach 30 of them. The default draw and seeds 1 to 5
+  (``--only drc --seed N``) checked 113 windows together, each draw with 0
+  violations, and covered 26 of those 30. The other four, (1, 7), (5, 3),
+  (13, 2) and (13, 3) by column and row from the south-west corner, were
+  not checked.
 * The other sign-off checks were not run on the trial (bench, gatesim, rtl,
   structure, crossings, electrical, power and the rest), nor a whole run.
   The trial is not released.
