@@ -103,7 +103,8 @@ moved one neighbour (``net5628``), so 17 nets differ from the base.
 * Tie nets of the four groups used: ``spare_06_tie_low``,
   ``spare_13_tie_low``, ``spare_16_tie_low``, ``spare_20_tie_low``.
 
-The stages after synthesis took 27 s together.
+From an empty ECO folder the whole trial, synthesis included, took 31 s,
+and its DEF came out the same as the signed-off one.
 
 5 Sign-off
 ==========
