@@ -94,6 +94,33 @@ foreach {port net_name} $eco_inputs {
     set port_net($port) $net
 }
 
+# Base nets in a patch port's fan-in cone, for a new register whose next
+# state comes from patch gates alone
+proc eco_cone_anchors {port} {
+    global eco_gates port_net
+    set anchors {}
+    set seen {}
+    set todo [list [eco_resolve $port]]
+    while {[llength $todo]} {
+        set todo [lassign $todo current]
+        if {$current in $seen} continue
+        lappend seen $current
+        if {[info exists port_net($current)]} {
+            lappend anchors {*}[eco_net_anchor $port_net($current)]
+            continue
+        }
+        foreach gate $eco_gates {
+            set pins [lindex $gate 2]
+            if {[dict exists $pins Y] && [eco_resolve [dict get $pins Y]] eq $current} {
+                dict for {pin input} $pins {
+                    if {$pin ne "Y"} { lappend todo [eco_resolve $input] }
+                }
+            }
+        }
+    }
+    return $anchors
+}
+
 # ==========================================================================
 # Spare flops for new registers
 # ==========================================================================
@@ -115,6 +142,7 @@ foreach {port key} $eco_states {
             lappend anchors [eco_center [$block findInst [lindex $pin 0]]]
         }
     }
+    if {![llength $anchors]} { set anchors [eco_cone_anchors $register_next($port)] }
     lassign [eco_take_spare $register_master $anchors] spare distance target
     set inst [$block findInst $spare]
     set spare_of($port) $inst
