@@ -136,6 +136,9 @@ set macro_relay_reach 60.0
 set macro_branch_root BUFx16f_ASAP7_75t_L
 set macro_branch_edge BUFx16f_ASAP7_75t_L
 set macro_gate_cell   ICGx8DC_ASAP7_75t_L
-set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The delay cells join the buffers as the macros' delay stages: a buffer
+# stage moved the lead by 20 to 25 ps, and with the spare cells in the tree
+# the north and south-east halves were left 7 to 11 ps over the planned lead.
+set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_margin       5
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
