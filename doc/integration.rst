@@ -45,13 +45,19 @@ Timing       Liberty  ``views/``  one file for each corner (SS, TT, FF), ``dorad
 Layout       GDS      no          standard cells, routing and supply mesh, macros left empty
 Netlist      Verilog  no          final scan-inserted netlist, macros as instances
 Parasitics   SPEF     no          extracted from the final layout, one set of RC rules for all corners
-Constraints  SDC      no          ``dorado_func.sdc`` (1.0 GHz), ``dorado_func_1100.sdc`` (909 ps) and
-                                  ``dorado_shift.sdc``
+Constraints  SDC      no          ``dorado_MODE_CORNER.sdc`` for modes ``func`` (1.0 GHz), ``func_1100``
+                                  (909 ps) and ``shift``, each at SS, TT and FF
 ===========  =======  ==========  ====================================================================
 
-The two functional SDC files differ in the clock period alone. Both carry
-the port budgets against a reference register inside the block, the
-driving cells and the output loads of section 5.
+Each SDC file is written for one mode at one corner, as sign-off reads the
+block, because the port budgets are referred to the register whose clock
+arrival lies nearest the registers' mean at that corner, and the driving
+cells name that corner's library. The functional files of one corner
+differ in the clock period alone. Each carries the port budgets against its
+reference register, the driving cells and the output loads of section 5.
+Timed with the hand-off netlist and sign-off's parasitics, every interface
+group's worst setup and hold slack lies within 2.5 ps of sign-off's at
+every corner and at both clocks (``make check-handoff-sdc``).
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
@@ -261,8 +267,8 @@ the pins, the outline, the macro places, the supply pins or the
 orientations allowed. The chip must do the following differently:
 
 - Clock ``clk`` at 909 ps in mode ``func``, and time the block with
-  ``dorado_func_1100.sdc`` in place of ``dorado_func.sdc``. Mode ``shift``
-  stays at 100 MHz with ``dorado_shift.sdc``.
+  ``dorado_func_1100_CORNER.sdc`` in place of ``dorado_func_CORNER.sdc``.
+  Mode ``shift`` stays at 100 MHz with ``dorado_shift_CORNER.sdc``.
 - Hold the neighbours and the chip's wires to the same absolute port
   budgets of section 5 (400, 500 and 450 ps), because their delays do not
   scale with the slice's clock. The block absorbs the 91 ps of the shorter

@@ -75,14 +75,14 @@ Setup SS at 909 ps (ps)               +33.9       +33.0       +28.3       not ru
 Hold FF (ps)                          +5.8        +6.0        +5.4        not run
 ====================================  ==========  ==========  ==========  ==========
 
-* Attempt 1 (commit b4c7d36) synthesizes at high effort and sets the
+* Attempt 1 (commit fda97da) synthesizes at high effort and sets the
   price of pin load against area to 0. At the default of 0.25 synthesis
   kept about 2,000 cells more to spread pin load, although the router left
   release 1.2 without a violation. High effort alone saved 52 um2, the price
   alone 44 um2, and both 86 um2. With the price at 0, maximum effort and
   four tries gave the netlist of high effort, and seeds 1 and 2 gave 4 to
   9 um2 more.
-* Attempt 2 (commits 2448ef1 and 59aeabc) adds an RTL change and the area
+* Attempt 2 (commits 69f2d78 and 33efb1d) adds an RTL change and the area
   goal. The update engine now shifts only the 14 bits that it keeps and
   finds the overflow by comparing the biased sum's bits from ``STEP + 13``
   upward with its sign. A proof of the rounding function alone (old

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ================================================
-ECO trial: a metal-only change on the spares
+Runs 45 and 48: a metal-only ECO trial on the spares
 ================================================
 
 1 Change
@@ -25,7 +25,9 @@ Register                   Unit      Change
 ``u_out.credit_q[2:0]``    output    the credit returns one cycle after its word leaves
 =========================  ========  ======================================================
 
-The base is the first layout with spare cells (commit 9b70237, built with
+Run 45, described in sections 1 to 6, tried the change on the first
+layout with spare cells. Run 48 tried it again on the release 1.3 base
+(section 7). The base of run 45 is that first layout (commit 8f0762a, built with
 ``make gds`` from committed files in this build). Its 24 groups hold 456
 gates and flops and 48 tie cells, all free before the trial.
 
@@ -158,3 +160,58 @@ hold, ``u_out.credit_return_q`` +190.3 and +45.1 ps, and the credit counter
 * The other sign-off checks were not run on the trial (bench, gatesim, rtl,
   structure, crossings, electrical, power and the rest), nor a whole run.
   The trial is not released.
+
+7 Run 48: the release 1.3 base
+==============================
+
+Run 48 ran ``make eco-trial`` on the layout of commit 4bbd45d, the base of
+release 1.3, whose synthesis is the area-recovered one. The first attempt
+stopped in the reconnection step::
+
+    Error: eco_connect.tcl, 122 eco_connect: no anchor for a SDFH*
+
+because both new registers now take their next state from patch gates
+alone, and a spare flop was placed only by a base net or a rewired load.
+Commit 8e932f6 places such a flop by the base nets of its next state's
+fan-in cone, and the trial then ran through. The new synthesis builds the
+credit counter differently, so the rewiring form served ``credit_q[0]``
+alone and ``credit_q[1]`` and ``credit_q[2]`` needed new cones::
+
+    eco_patch: 6872 registers, 4 changed, 2 added, 0 gone
+    eco_patch: rewire _31428_ at _53249_/B to ~u_out.credit_return_q output
+    eco_patch: u_in.in_ready_q = _31464_ and u_in.ref_pop_q output
+    eco_patch: 10 gates of the ECO netlist over 9 base nets
+    eco_connect: 20 spares used, 39 nets rerouted
+
+Mapped onto the spare masters the patch took 18 gates and 2 flip-flops
+from groups 04, 06, 10, 11, 12, 22 and 23 (list in
+``build/eco_trial/route/reports/spares_used.txt``). The new flip-flops are
+``spare_10_sdfh_1`` (``u_in.ref_pop_q``) and ``spare_11_sdfh_1``
+(``u_out.credit_return_q``). Group 22 alone gave nine gates to the credit
+cones. The farthest gate, ``spare_12_inv_0``, stands 26.0 um from the mean
+of the cells it joins. The edits touched 39 nets (22 new, 10 base nets and
+the tie nets of seven groups), and detailed routing ended with no marker.
+
+Sign-off ran ``signoff/dorado_eco.toml`` with ``--only
+frozen,equiv,slack,electrical,lvs,drc`` and ``signoff/dorado_eco_1100.toml``
+with ``--only frozen,equiv,slack,electrical``. Every check that ran passed,
+as listed below with the base's figures of run 47.
+
+==========================  ====================  ====================
+Check or figure             1.0 GHz               1.1 GHz grade
+==========================  ====================  ====================
+frozen                      PASS, 3 of 3 items    PASS, 3 of 3 items
+equiv                       PASS, 6 of 6 items    PASS, 6 of 6 items
+slack, electrical           PASS                  PASS
+lvs                         PASS, 7 of 7 items    not run (same GDS)
+drc, default draw           PASS, 0 violations    not run (same GDS)
+Setup SS, base and trial    +121.0, +121.0 ps     +30.0, +30.0 ps
+Hold FF, base and trial     +5.6, +5.6 ps         +5.6, +5.6 ps
+==========================  ====================  ====================
+
+``frozen`` read cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 52: the router moved 13 neighbours of the
+39 touched nets. DRC checked the default draw of 36 windows only, and which
+of the windows that the rerouted nets reach it covered was not counted, so
+the trial's DRC rests on a sample as in run 45. The bench, gatesim, rtl,
+structure and power checks were not run on the trial.

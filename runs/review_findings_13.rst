@@ -12,7 +12,7 @@ release 1.1's layout (commit f17ecc6) was read from an earlier build of
 that commit. The figures before are sign-off's report of release run 40
 unless stated. The figures after come from ``signoff run --only
 clocks,slack,electrical`` in both configurations on the layout of commit
-dae4885, which passed all three checks at both clocks.
+efdce7b, which passed all three checks at both clocks.
 
 1 Hand-off constraints
 ======================

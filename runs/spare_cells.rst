@@ -18,7 +18,7 @@ tape-out must be possible in metal alone. Release 1.2 has no spare cells.
 
 The floorplan stage places 24 groups of 21 LVT cells, 504 cells and
 66.5 um2 in all, after the taps and before the flip-flops are swapped for
-their scan twins (commit a1c8b03). That is 1.49% of the synthesized
+their scan twins (commit 8f0762a). That is 1.49% of the synthesized
 4,465.1 um2 of standard cells. The mix, the spread, the ties and the
 clocking are given in section 2.1 of the DORADO-2SB slice implementation
 report. Every spare is placed ``FIRM``, the gates, tie cells and tie nets
@@ -27,7 +27,7 @@ before the tree is built. Placement adds the spares inside the register
 file's fence to its region. The scan stitching, the shift check and the
 floorplan check pass over the spare flip-flops, which stay off the chains.
 
-The layout was built with ``make gds`` on a1c8b03 (``build/``), and the
+The layout was built with ``make gds`` on 8f0762a (``build/``), and the
 same commit's checks and sign-off parts ran on it. Release 1.2 (f50288c)
 was rebuilt alone in a scratch folder for the comparison. Its hold-buffer
 and utilization figures equal those of the implementation report to the
