@@ -7,10 +7,135 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 is commit 9c53080. It recovers cell area in synthesis, puts
+504 spare cells into the base layers, tries a metal-only ECO on them, and
+fixes the findings of the release 1.2 review. The function, the ports, the
+outline, the macro places, the pins, the testbench, the reference model
+and the locked limits are those of release 1.2, and the same layout is
+signed off at 1.0 GHz (``signoff/dorado.toml``) and at the 1.1 GHz grade
+(``signoff/dorado_1100.toml``).
+
+The release layout is that of commit 4bbd45d, which run 47 judged in both
+configurations and recorded into ``runs/signoff.csv``, ending ``SIGNOFF
+PASS`` in both with every own check and read-back passing. The figures
+below are run 47's. The release run, run 49, rebuilt commit 9c53080 from a
+clean checkout with an empty build folder and the locked files in place,
+and ran ``make signoff`` and ``signoff run --release`` in both
+configurations (``runs/release.rst`` gives its verdicts).
+
+1.2 Changes from release 1.2
+----------------------------
+
+The changes are listed below with the run that showed each on a layout.
+
+==================  ===========================================================  =====
+Change              Effect                                                       Run
+==================  ===========================================================  =====
+Update engine's     the rounded step shifts only the 14 bits that it keeps       42
+rounding            (commit 69f2d78, the run record Area recovery of the 909
+                    ps synthesis): the rounding logic falls from 301 to 265 um2,
+                    the same function (bench, equivalence and rtl pass)
+Synthesis for area  high effort, an area goal and no price on pin load: 28,775   42
+                    cells and 4,348.9 um2 of standard cells, from 29,972 and
+                    4,465.1 um2
+Spare cells         24 groups of 21 LVT cells (504 cells, 66.5 um2, 1.49% of     43
+                    the synthesized area) fixed in the floorplan, inputs tied
+                    low, flip-flops on the ungated tree and off the chains;
+                    start 56.4% with them (57.0% without in release 1.2)
+Clock tree          skew bound of 30 ps; macro branch stages take delay cells    47
+                    as well as buffers: lead 33.6 to 45.3 ps
+Hand-off SDC        written for each mode and corner as sign-off reads it;       44
+                    every interface group's port slack within 2.5 ps of
+                    sign-off's (``make check-handoff-sdc``)
+Metal-only ECO      ``make eco-trial``: a trial change mapped onto 20 spares,    48
+                    39 nets routed again; sign-off's frozen, equiv, slack,
+                    lvs and drc pass (the trial is not released)
+New reports         ``make area-by-unit`` splits synthesized area by unit and    n/a
+                    cause; ``make check-spares`` counts the spares from the
+                    floorplan to the final layout
+==================  ===========================================================  =====
+
+The Liberty views and the abstract change with the layout; the abstract's
+pins and size equal release 1.0's. The hand-off SDC now comes as one file
+for each mode and corner (``dorado_MODE_CORNER.sdc``). The integration
+notes give the spare cells' names and mix for a chip's ECO flow.
+
+1.3 Figures
+-----------
+
+The main figures of run 47 are listed below for each clock, with release
+1.2's in brackets where they changed. The implementation report gives them
+in full.
+
+=====================================  ==================================  ==================================
+Figure                                 1.0 GHz                             1.1 GHz grade
+=====================================  ==================================  ==================================
+Setup, SS, modes func and shift        +121.0 ps (+124.9), +5,434 ps       +30.0 ps (+33.9), +5,434 ps
+Hold, FF and SS                        +5.6 ps (+5.8), +19.5 ps (+17.8)    +5.6 ps, +19.5 ps
+Clock gate enables, 81 gates           setup +341.6 ps at SS,              setup +250.6 ps at SS,
+                                       hold +55.4 ps at FF                 hold +55.4 ps at FF
+Clock insertion SS, TT, FF             222.8, 166.1, 134.2 ps              the same
+Clock skew, port skew in shift, SS     34.8 ps (33.7), 20.0 ps (22.3)      the same
+Clock-path slew, SS (limit 75 ps)      63.3 ps (60.5)                      the same
+Macros' clock lead, SS                 33.6 to 45.3 ps (37.3 to 42.5)      the same
+Data-path transition, SS (150 ps)      107.4 ps (102.6)                    the same
+Power, TT workload (estimate)          37.35 mW (37.17)                    39.44 mW (39.25)
+SLVT share                             9.8% of 38,515 cells (8.9%)         the same
+Hold buffers                           3.95% of cell area (4.03%)          the same
+Register file read ports, setup        FIR 133 to 140 ps,                  FIR 42 to 49 ps,
+                                       gradient 167 to 182 ps              gradient 76 to 91 ps
+Throughput and latency                 16 and 26 cycles                    16 and 26 cycles
+Static drop, worst offset (estimate)   VDD 1.85%, VSS 1.62%                VDD 1.97%, VSS 1.73%
+Start utilization, spares included     56.4% (57.0% without spares)        one layout
+Cells                                  28,775 synthesized, 38,515 placed   one layout
+=====================================  ==================================  ==================================
+
+1.4 Review findings of release 1.2
+----------------------------------
+
+* Hand-off constraints: fixed. Each SDC names the reference register that
+  sign-off picks in its session, and the driving cells name the corner's
+  own library (the old single file did not read at TT or FF).
+* Hold out of the block at FF in the views' read-back: +30.2 ps on
+  ``out_data[11]`` (+9.3 ps on ``out_data[29]`` in release 1.2). The 909 ps
+  placement had pulled seven output registers to the east edge; the
+  area-recovered layout does not.
+* Clock skew and port-register skew: traced to the register file's gated
+  window branches, which the tree left late. The skew bound took them to
+  26.2 and 15.1 ps without spare cells (run 44), but the 48 spare
+  flip-flops raise the spread again: 34.8 and 20.0 ps on the release
+  layout. Both are within sign-off's limits, and the branches' own
+  balancing was not tried.
+* DRC draws: seeds 1 to 8 ran on the release run's own database (run 50,
+  ``runs/drc_draws.rst``).
+
+1.5 Open items
+--------------
+
+The following stay open in release 1.3. None of them fails a check.
+
+* The spare cells cost 0.75 points of utilization, and the start is
+  56.43% (4,999 um2 of cells over 8,859 um2), 0.07 point under the 56.5%
+  that the specification's 56% rounds to. An RTL change that adds about
+  6 um2 of cells starts at 57% as the specification rounds it, and one
+  that adds about 50 um2 fails the floorplan check's 56 +- 1%.
+* The ECO trial rests on a sample of DRC windows, and the bench, gatesim,
+  rtl and power checks were not run on it. The patch step pairs the
+  netlists by simulation, and sign-off's ``equiv`` proves the result.
+* The clock skew is 1.1 ps above release 1.2's (finding 3 above).
+* The open items of release 1.2 below stay open, except the starting
+  utilization at the check's edge, which the area recovery closed.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 is commit dd85311. It signs off one layout at two
@@ -39,7 +164,7 @@ did the project's own checks and the read-back of the views at each
 clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
 files equal.
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -77,7 +202,7 @@ the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
 release 1.0's. The integration notes give the port timing at each clock and
 what the chip does differently for the grade.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of run 37 are listed below for each clock. The
@@ -105,7 +230,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2    same
 Cells                                  29,972 synthesized, 38,329 placed   same
 =====================================  ==================================  ==================================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following stay open in release 1.2. None of them fails a check.
@@ -132,10 +257,10 @@ registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
 are gone with the wider M5 straps. The model writer's gap stays open as a
 fault of the tool, but no longer reaches a port of the block.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -148,7 +273,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -177,7 +302,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -196,10 +321,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -212,7 +337,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -232,7 +357,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -252,7 +377,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.

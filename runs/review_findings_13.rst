@@ -228,3 +228,44 @@ every corner. Their 909 ps runs had not finished when this record was
 written, and are unchecked here. No whole sign-off was run. The
 committed Liberty and LEF views were not updated, so sign-off's rebuilt
 check will fail until ``make update-views`` is run on the release layout.
+
+5 On the release 1.3 layout
+===========================
+
+Run 44 ran on release 1.2's synthesis without spare cells. The release
+layout (commit 4bbd45d, run 47) joins the area-recovered synthesis, the 24
+spare cell groups, the bounded tree and the macro branch's delay cells,
+and its views were updated (``rebuilt`` passes). Its figures for the three
+findings are listed below.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Release 1.2     Run 44          Run 47
+=====================================  ==============  ==============  ==============
+Hand-off SDC, largest group gap, SS    1.3 ps          2.0 ps          2.0 ps
+Read-back hold out of the block, FF    +9.3 ps         +6.6 ps         +30.2 ps
+Clock skew, SS                         33.7 ps         26.2 ps         34.8 ps
+Port-register skew, shift, SS          22.3 ps         15.1 ps         20.0 ps
+=====================================  ==============  ==============  ==============
+
+Finding 1 holds on the release layout: ``make check-handoff-sdc`` passes
+at every corner and at both clocks, with every group within 2.0 ps of
+sign-off's. Finding 2: the worst hold path out of the block in the
+read-back at FF is now ``out_data[11]`` at +30.2 ps, with a minimum clock
+to output of 215.3 ps. The area-recovered netlist no longer pulls the
+output word's registers to the east edge, so the output path has its
+repeaters again, and the figure is back near release 1.1's +33.4 ps.
+
+Finding 3 is fixed in part. The port-register skew in mode ``shift``
+fell from 22.3 to 20.0 ps, but the clock skew rose from 33.7 to 34.8 ps,
+where run 44 without spare cells read 26.2 ps. The spare cells raised
+the skew by 5.0 ps on release 1.2's tree (run 43, 38.7 ps), since their
+48 flip-flops are sinks spread over the whole core. The latest registers
+are again the register file's gated windows (``u_hrf.g_window[0]``,
+242.8 ps against the mean of 222.8 ps at SS). A trial with the bound at
+20 ps on the release layout (run 51, in a separate checkout, not
+released) gave a clock skew of 30.3 ps and a port-register skew of
+19.4 ps, with setup +31.5 ps and hold +5.7 ps at 909 ps, so the bound
+alone does not reach run 44's figures. The window branches behind their
+clock gates would need balancing of their own, which was not tried in
+this release. Both figures are within sign-off's limits (port-register
+skew 500 ps in ``shift`` and 45.5 ps in ``func`` at the grade).

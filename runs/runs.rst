@@ -60,6 +60,13 @@ Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC    
 39   23640f0     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
 40   dd85311     sign-off        +33.9      0        +5.8      0         0       5,706       release.rst
 41   93a6793     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+42   33efb1d     sign-off, part  +28.3      0        +5.4      n/r       n/r     5,662       area_recovery.rst
+43   8f0762a     sign-off, part  +30.6      0        +6.6      n/r       n/r     n/r         spare_cells.rst
+44   efdce7b     sign-off, part  +32.0      0        +6.0      n/r       n/r     n/r         review_findings_13.rst
+45   8f0762a     eco trial       +30.7      0        +6.6      n/r       0       n/a         eco_trial.rst
+46   1f51e63     sign-off        +31.8      0        +7.1      0         0       5,777       spare_cells.rst
+47   4bbd45d     sign-off        +30.0      0        +5.6      0         0       5,713       spare_cells.rst
+48   8e932f6     eco trial       +30.0      0        +5.6      n/r       0       n/a         eco_trial.rst
 ===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -130,4 +137,21 @@ from a clean checkout with an empty build folder, ``make signoff`` and
 ``signoff run --release`` in both configurations, all ending SIGNOFF PASS,
 on a layout equal to run 37's. Run 41 ran sign-off's DRC on draws of seeds
 1 to 8 on the main build of that layout.
+
+Runs 42 to 48 make release 1.3, which recovers area, puts spare cells into
+the base layers and tries a metal-only ECO on them. Runs 42 to 45 ran in
+separate checkouts, each with its own build folder, on layouts that the
+named commits rebuild: run 42 the area-recovered synthesis (attempt 2),
+run 43 the first layout with spare cells on release 1.2's synthesis, run
+44 the bounded tree and the per-corner hand-off constraints on release
+1.2's synthesis, and run 45 the ECO trial on run 43's base. Each ran
+sign-off's slack and electrical checks and further checks that its record
+lists. Run 46 recorded the figures of both configurations on the first
+layout that joins the four (commit 1f51e63) and ended ``SIGNOFF PASS`` in
+both, but the project's macro lead check failed on it (39.2 to 50.9 ps,
+three pins over 48 ps). Run 47 recorded the figures again on the layout
+of commit 4bbd45d, whose macro branch takes delay cells, and ended
+``SIGNOFF PASS`` in both configurations with every own check passing. Run
+48 tried the ECO trial on run 47's base. WNS and hold of an ECO trial are
+those of the trial's layout at the grade.
 

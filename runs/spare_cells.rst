@@ -122,3 +122,56 @@ layout.
 Repair in the placement and route stages reports each spare tie cell as
 holding too many pins, and leaves it as ``dont_touch`` asks. The warning
 is expected.
+
+5 Runs 46 and 47: the release layout
+====================================
+
+Run 46 signed off the first layout that joins the spare cells with the
+area-recovered synthesis, the bounded tree and the per-corner hand-off
+constraints (commit 1f51e63), with ``signoff run --record`` in both
+configurations. Both ended ``SIGNOFF PASS`` with 30 checks, and the start
+fell to 56.4% with the spares in::
+
+    pass utilization            56.4% by the plan (target 56.0), 66.9% by sign-off's count
+    pass utilization: start 56.4% (target 56.0 +- 1.0), ... cells 4999 then 5860 um2 over 8859 um2
+
+The project's macro lead check failed on it, at both clocks::
+
+    FAIL macro_lead: 13 macro clock pins lead by 39.2 to 50.9 ps, aim 40 +/- 8.0 ps, 3 off
+
+The tree stage had left the north halves 7.6 to 7.9 ps early and the
+south-east half 4.5 ps early on the placement estimate, with the slowest
+buffer of the stage list in place. One more buffer stage moved a half by
+20 to 25 ps, and the ECO stage's trim moved the routed leads by about 1 ps,
+so neither could close the gap. Commit 245a876 adds BUFx4f, BUFx5 and the
+delay cells HB1xp67 and HB2xp67 to the stage cells. The tree stage then
+leaves 34.9 to 43.9 ps on the estimate, and run 47, on the layout of
+commit 4bbd45d, reads 33.6 to 45.3 ps on sign-off's extraction::
+
+    pass macro_lead: 13 macro clock pins lead by 33.6 to 45.3 ps, aim 40 +/- 8.0 ps, 0 off
+
+Run 47 recorded the figures of both configurations and ended ``SIGNOFF
+PASS`` in both, with 30 checks each, and every own check and read-back
+passed at both clocks. The figures are listed below against release 1.2
+and run 46.
+
+=========================================  ==============  ==============  ==============
+Figure                                     Release 1.2     Run 46          Run 47
+=========================================  ==============  ==============  ==============
+Start utilization, with spares (plan)      57.0% (none)    56.4%           56.4%
+Placed cells, cell area                    38,329,         39,641,         38,515,
+                                           5,706.2 um2     5,777.3 um2     5,713.1 um2
+Setup SS, 1.0 GHz                          +124.9 ps       +122.8 ps       +121.0 ps
+Setup SS, 909 ps                           +33.9 ps        +31.8 ps        +30.0 ps
+Hold, FF                                   +5.8 ps         +7.1 ps         +5.6 ps
+Power TT, 1.0 GHz and 909 ps               37.17, 39.25    37.36, 39.46    37.35, 39.44 mW
+Hold buffers                               4.03%           5.09%           3.95%
+SLVT share                                 8.9%            9.6%            9.8%
+Clock-path slew, SS (limit 75 ps)          60.5 ps         62.3 ps         63.3 ps
+Macros' clock lead, SS                     37.3 to 42.5    39.2 to 50.9    33.6 to 45.3 ps
+Spares at placement and at final           none            not checked     504, 504
+=========================================  ==============  ==============  ==============
+
+Run 46's hold buffers rose, as in run 43, with one round of hold repair
+on the extracted wires in the route stage. Run 47's tree took none, and
+its hold buffers are under release 1.2's.

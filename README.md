@@ -11,7 +11,7 @@ with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the routed block of release 1.2 (run 37): tap banks on
+The picture shows the routed block of release 1.3 (run 47): tap banks on
 the north edge, accumulator banks on the south edge, the overlap buffer in
 the south-west corner, the register file fenced at the centre, inputs on
 the west edge and outputs on the east edge. The pink verticals over the
@@ -19,61 +19,59 @@ macros are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
-Release 1.2 is commit dd85311 (`doc/release.rst`). It signs off one layout
+Release 1.3 is commit 9c53080 (`doc/release.rst`). It signs off one layout
 at two functional clocks: the specification's 1.0 GHz
 (`signoff/dorado.toml`) and a 1.1 GHz speed grade (909 ps,
-`signoff/dorado_1100.toml`). The grade's SDC differs from the 1.0 GHz one in
-the period alone. Synthesis and layout are constrained at 909 ps, and `make
-signoff` signs off the layout in both configurations and runs the project's
-own checks and the read-back of the views against each period. The function,
-the testbench, the reference model, the outline, the macro places and the
-pins are those of release 1.1. The one RTL change writes the count of output
-credits without an adder, for the timing model of `out_ready`. The three
-findings of the release 1.1 review are fixed: the macros' clock lead (now
-37.3 to 42.5 ps against the planned 40 ps), the worst data-path transition
-(102.6 ps, from 141.4 ps) and the `V4.M5.AUX.2` DRC class (gone). Release
-1.1 is commit f17ecc6 and release 1.0 is commit ce57642, and both stay
-buildable.
+`signoff/dorado_1100.toml`), whose SDC differs in the period alone. Release
+1.3 recovers cell area in synthesis (an RTL change in the update engine's
+rounding and synthesis for area, 116 um2 less), puts 504 spare cells in 24
+groups into the base layers for metal-only fixes, and tries such a fix on
+them: `make eco-trial` maps a trial change onto the spares of the routed
+base, and sign-off's `frozen`, `equiv`, slack, LVS and DRC checks pass on
+it (`runs/eco_trial.rst`; the trial is not released). The function, the
+testbench, the reference model, the outline, the macro places, the pins
+and the locked limits are those of release 1.2. Releases 1.2 (dd85311),
+1.1 (f17ecc6) and 1.0 (ce57642) stay buildable.
 
 RTL freeze was declared at commit 7c0e92d (core 153.144 x 102.330 um, die
 155.304 x 104.490 um, 16,228 um2, at 56% utilization as the specification
 defines it). The implementation report (`doc/implementation.rst`) gives
 the figures of the layout in full, the integration notes
-(`doc/integration.rst`) what the chip needs at each clock, and
-`runs/speed_grade.rst` the runs of this release.
+(`doc/integration.rst`) what the chip needs at each clock and how its ECO
+flow finds the spare cells, and `runs/runs.rst` the runs of each release.
 
 The table gives each target of the specification at both clocks. Every
-figure comes from run 37, `make signoff` on the layout of commit 93a6793,
-whose figures run 39 recorded and the release run, run 40, reproduced, and
-from the project's own checks on the same layout, except the drop, which run
-39 read at the worst bump offsets of run 38's sweep. Release 1.1's figure
-follows in brackets where it changed. A target that does not depend on the
-clock has one figure.
+figure comes from run 47, `signoff run --record` in both configurations on
+the layout of commit 4bbd45d, and from the project's own checks on the same
+layout. The release run, run 49, rebuilt commit 9c53080 and reproduced
+them (`runs/release.rst`). Release 1.2's figure follows in brackets where
+it changed. A target that does not depend on the clock has one figure.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
-| Power, TT workload | at most 41.0 mW | 37.17 mW (37.12) | 39.25 mW |
-| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +124.9 ps in `func` (+67.1), +5,241 ps in `shift` | +33.9 ps in `func` (-23.9 on release 1.1's layout) |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +5.8 ps at FF, +17.8 ps at SS (+9.7) | the same |
-| Clock gate enables, SS and FF | setup and hold met | setup +270.5 ps at SS (+288.9), hold +59.5 ps at FF (+61.0) | setup +179.5 ps at SS, hold the same |
-| Port budgets | 400, 500 and 450 ps | met; port-register skew at most 9.5 ps in `func` (22.3 ps in `shift`, limit 500) | met, worst port slack +85.1 ps (`out_ready`) |
+| Power, TT workload | at most 41.0 mW | 37.35 mW (37.17) | 39.44 mW (39.25) |
+| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +121.0 ps in `func` (+124.9), +5,434 ps in `shift` | +30.0 ps in `func` (+33.9) |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +5.6 ps at FF (+5.8), +19.5 ps at SS (+17.8) | the same |
+| Clock gate enables, SS and FF | setup and hold met | setup +341.6 ps at SS (+270.5), hold +55.4 ps at FF (+59.5) | setup +250.6 ps at SS (+179.5), hold the same |
+| Port budgets | 400, 500 and 450 ps | met; port-register skew at most 13.5 ps in `func` (20.0 ps in `shift`, limit 500) | met, worst port slack +71.7 ps (`out_ready`) |
 | Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power |
 | Latency | at most 28 cycles | 26 (bench workload) | the same |
-| Starting utilization | 56% | 57.0% at the floorplan (56.3), 65.3% final (72.0% by sign-off's count) | one layout |
+| Starting utilization | 56% | 56.4% at the floorplan with the spare cells (57.0% without), 65.4% final (72.0% by sign-off's count) | one layout |
 | Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, die 16,228 um2 (goal met in both), pins at release 1.0's places | one layout |
-| Clock-path transition, SS | 75 ps on every pin of the tree | 60.5 ps at SS (61.8), 46.4 ps at TT, 43.4 ps at FF | the same |
-| Data-path transition, SS | 150 ps, by clock and on the design | 102.6 ps (141.4) | the same |
-| Macros' clock lead | 40 ps (clock plan) | 37.3 to 42.5 ps on sign-off's extraction (south 68 to 74) | the same |
-| SLVT share | at most 35% of cells | 8.9% of 38,329 cells (9.2%) | the same; the grade needed no more SLVT and no more leakage |
-| Hold buffers | under 8% of cell area | 4.03% (3.14%) | the same |
-| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.76%, VSS 1.64% (1.82%, 1.76%) | VDD 1.87%, VSS 1.76% |
-| Register file slack per read port | reported | FIR ports 136 to 142 ps, gradient ports 156 to 175 ps | FIR ports 45 to 51 ps, gradient ports 65 to 84 ps |
+| Clock-path transition, SS | 75 ps on every pin of the tree | 63.3 ps at SS (60.5), 57.5 ps at TT, 56.5 ps at FF | the same |
+| Data-path transition, SS | 150 ps, by clock and on the design | 107.4 ps (102.6) | the same |
+| Macros' clock lead | 40 ps (clock plan) | 33.6 to 45.3 ps on sign-off's extraction (37.3 to 42.5) | the same |
+| SLVT share | at most 35% of cells | 9.8% of 38,515 cells (8.9%) | the same |
+| Hold buffers | under 8% of cell area | 3.95% (4.03%) | the same |
+| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.85%, VSS 1.62% (1.76%, 1.64%) | VDD 1.97%, VSS 1.73% (1.87%, 1.76%) |
+| Register file slack per read port | reported | FIR ports 133 to 140 ps, gradient ports 167 to 182 ps | FIR ports 42 to 49 ps, gradient ports 76 to 91 ps |
 | Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
-| Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes | one layout |
+| Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes; the 48 spare flip-flops are off the chains | one layout |
+| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), no placed cell more than 16.1 um from a group, all 504 at placement and at final | one layout |
 | Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes | one layout |
 | Coverage | 90% of lines and branches | 100% of lines, 91.5% of branches | one RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | one RTL |
-| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 29,972 at synthesis (29,962 by sign-off's count), 38,329 placed | one layout |
+| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 28,775 at synthesis (29,972), 38,515 placed | one layout |
 
 ## Sign-off
 
@@ -81,15 +79,12 @@ clock has one figure.
 hand-off views, runs the installed `signoff` command on the routed layout
 in both configurations, and after each the project's own checks and the
 read-back of the hand-off views against that configuration's period. Run
-39 recorded the figures of both configurations into `runs/signoff.csv`
+47 recorded the figures of both configurations into `runs/signoff.csv`
 (`signoff run --record`) on the release layout and ended `SIGNOFF PASS` in
-both (30 checks each). The release run of release 1.2, run 40, rebuilt
-commit dd85311 from a clean checkout with an empty build folder and the
-lock in place: `make signoff` ended `SIGNOFF PASS` in both configurations
-(31 checks each), every own check and read-back passed at both clocks, and
-`signoff run --release` passed in both (`runs/release.rst`). Its DEF equals
-run 37's to the byte. Release 1.1's release run was run 31 on commit
-f17ecc6. `signoff/pending` is empty.
+both (30 checks each). The release run of release 1.3 is run 49 on commit
+9c53080 (`runs/release.rst`). Release 1.2's release run was run 40 on
+commit dd85311, and release 1.1's run 31 on commit f17ecc6.
+`signoff/pending` is empty.
 
 What the verdict rests on, and what it leaves out:
 
@@ -99,37 +94,41 @@ What the verdict rests on, and what it leaves out:
 - The kit ships no GDS for the macros, and ASAP7 has no LVS deck. DRC and
   LVS treat the macros as black boxes, and LVS traces metal and vias to the
   cells' pins without extracting devices. A whole run checks 36 of the
-  die's 176 windows. On release 1.1's build eight further draws were
-  checked, and the nine draws together checked 126 of the 176 windows
-  (`runs/drc_draws.rst`). On release 1.2's layout the nine draws (run 41)
-  also checked 126 of the 176 windows.
+  die's 176 windows, and eight further draws on the release run's layout
+  (run 50) check more (`runs/drc_draws.rst`).
 - The drop analysis feeds each rail at the bump sites of its worst offset
-  of a 50 um grid, found in steps of 12.5 um at the grade's power
-  (`runs/bump_offsets.rst`).
-  Finer steps and mirrored copies of the slice were not swept.
+  of a 50 um grid, found in steps of 12.5 um at release 1.2's grade power
+  (`runs/bump_offsets.rst`). The sweep was not run again on release 1.3's
+  layout. Finer steps and mirrored copies of the slice were not swept.
+- The ECO trial was judged by sign-off's `frozen`, `equiv`, `slack`,
+  `electrical`, `lvs` and `drc` checks alone, with `--only`, since its
+  change is not released and the locked bench is expected to fail on it.
 
 Open items:
 
+- The start is 56.43% with the spare cells, 0.07 point under the 56.5% that
+  the specification's 56% rounds to: about 6 um2 more cells would start at
+  57% as the specification rounds it.
+- Sign-off's clock skew is 34.8 ps (33.7 in release 1.2) and the
+  port-register skew in `shift` 20.0 ps (22.3). Both come from the register
+  file's gated window branches, which the tree leaves late; the skew bound
+  cut them to 26.2 and 15.1 ps without spare cells, and the spare
+  flip-flops raise them again (`runs/review_findings_13.rst`).
 - 18 of the 212 branches are not covered: the hold arms of the gated
   registers' load conditions, which only scan shift reaches, and the bench
   holds `scan_en` at 0 (`doc/verification.rst`, section 8).
 - The layout tool's timing-model writer appears to leave out paths across
-  an arc between two outputs of one cell, such as the full adder's. Since
-  the credit count lost its adder no port path crosses one, and the SS
-  model reads `out_ready` 10.0 ps worse than sign-off at both clocks
-  (`tools/README.rst`). A port path that came to cross one would again
-  read better than sign-off, which the views' port timing check fails.
-- The starting utilization of the 909 ps synthesis is 57.0%, at the edge of
-  the floorplan check's 56 +- 1%. An RTL change that adds about 4 um2 of
-  cells fails that check on the frozen outline (run 35).
+  an arc between two outputs of one cell, such as the full adder's. No
+  port path crosses one, and the SS model reads `out_ready` 9.1 ps worse
+  than sign-off at the grade (`tools/README.rst`). A port path that came to
+  cross one would again read better than sign-off, which the views' port
+  timing check fails.
 - `scan_out` is unknown after reset in mode `func` until traffic writes the
   last flip-flop of each chain. It is test data and the four-state check
   leaves it out, but chip integration must not read it outside test.
 - While adaptation is on and the reference stream is starved, packets wait
   too, so adaptation can only be switched off once a reference arrives
   (interface datasheet, section 5).
-- The ECO stage trims the macros' clock lead, and its timing repair
-  changed nothing on the final layout.
 - One control mutant of 20 survives, the same as in release 1.0; it is
   argued unobservable from lockstep simulation (`doc/verification.rst`),
   and no formal proof was run.
@@ -152,7 +151,13 @@ each budget class of the specification from sign-off's SS timing
 writes the hand-off views (GDS, abstract LEF, Liberty for each corner,
 netlist, SPEF and SDC) under `build/views`, and `make update-views` copies
 the abstract and the Liberty views to `views/`, where sign-off's rebuilt
-check holds them. `make ir-offsets` sweeps the drop over the bump grid's
+check holds them. `make eco-trial` runs the metal-only ECO of the trial change in
+`tests/cases/` on the routed base (`signoff/dorado_eco.toml` and
+`signoff/dorado_eco_1100.toml` judge it), `make area-by-unit` splits the
+synthesized area by unit and cause, `make check-spares` counts the spare
+cells from the floorplan to the final layout, and `make
+check-handoff-sdc` holds the hand-off SDC's port slacks to sign-off's.
+`make ir-offsets` sweeps the drop over the bump grid's
 offsets, `make drc-draws` runs DRC on four further draws of windows
 (`DRC_SEEDS="1 2 3 4 5 6 7 8"` runs eight) and `make drc-classes` counts a DRC run's
 markers by rule class. `make load-rates` reads a sign-off power run's
