@@ -244,7 +244,8 @@ check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/re
 # worst slack of each budget class of the specification from sign-off's
 # slow-corner timer table, and the synthesized area by unit and cause. None
 # is part of make checks.
-.PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad
+.PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad \
+        clock-arrivals clock-arrivals-bad
 
 worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
 	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
@@ -265,6 +266,20 @@ path-classes-bad: scripts/path_classes.py tests/cases/path_classes_bad.tsv
 	if python3 scripts/path_classes.py tests/cases/path_classes_bad.tsv > /dev/null 2> $(BUILD)/path_classes_bad.log; \
 	then echo "FAIL path_classes_bad: accepted tests/cases/path_classes_bad.tsv"; exit 1; \
 	else echo "pass path_classes_bad: $$(cat $(BUILD)/path_classes_bad.log)"; fi
+
+# Register clock arrivals by clock gate branch on sign-off's SS extraction
+# of the final layout; the twin points it at a folder without an extraction.
+clock-arrivals: $(CHECK_DEF) $(SDC_ALL) scripts/clock_arrivals.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_arrivals
+	DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/clock_arrivals.tcl \
+	    > $(CHECK_DIR)/clock_arrivals/report.log 2>&1; \
+	    status=$$?; sed -n '/^registers:/,$$p;/^FAIL/p' $(CHECK_DIR)/clock_arrivals/report.log; exit $$status
+
+clock-arrivals-bad: $(CHECK_DEF) $(SDC_ALL) scripts/clock_arrivals.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_arrivals
+	DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases $(CHECK_RUN) scripts/clock_arrivals.tcl \
+	    > $(CHECK_DIR)/clock_arrivals/bad.log 2>&1; \
+	    $(call expect_failure,clock_arrivals,$(CHECK_DIR)/clock_arrivals/bad.log,no extraction in tests/cases)
 
 # AREA_BEFORE names a second netlist, such as an earlier release's synthesis
 # built in a folder of its own, to compare by unit and cause.
