@@ -269,3 +269,36 @@ alone does not reach run 44's figures. The window branches behind their
 clock gates would need balancing of their own, which was not tried in
 this release. Both figures are within sign-off's limits (port-register
 skew 500 ps in ``shift`` and 45.5 ps in ``func`` at the grade).
+
+6 Clock arrivals by branch (run 52)
+===================================
+
+Run 52 read the register clock arrivals of the release layout by branch
+(``make clock-arrivals``, ``scripts/clock_arrivals.tcl``), on the final
+DEF of the release run, run 49, with its sign-off SS extraction, in mode
+``func``, late and without derates. Each register is counted under the
+clock gate that its clock net leads back to through buffers, or under the
+ungated tree. The latest branches are listed below::
+
+  registers: 6918, clock arrival mean 231.1 ps, 215.4 to 252.0 ps, spread 36.6 ps
+
+  Branch                                       Registers Gate CLK     Mean Earliest   Latest     Over Buffers
+  u_hrf.g_window\[0\].u_gate.u_icg                   256    166.8    245.8    240.4    252.0    +20.9       1
+  u_hrf.g_window\[2\].u_gate.u_icg                   256    165.4    241.5    236.8    250.4    +19.4       1
+  u_fir\[1\].u_lane.u_side_gate.u_icg                 48    146.8    246.6    242.5    248.9    +17.8       2
+  ungated                                           1909             227.5    216.4    247.3    +16.3       7
+
+The spread is not the gated windows' alone. The ungated tree by itself
+spans 216.4 to 247.3 ps, and its latest registers are the register
+file's read registers (``u_hrf.fir_read_q[2]`` at 247.3 ps,
+``u_hrf.grad_read_q[1]`` at 247.1 ps), which stand inside the same fence
+as the window registers, while its earliest are the scheduler's
+(``u_sched.load_chan_q[1]`` at 216.4 ps). The 48 spare flip-flops
+average 230.0 ps, at the mean, and the latest of them reads 243.5 ps. So
+the cause of both figures is the tree's late reach into the register
+file's fence, gated and ungated alike: pulling the three window gates
+earlier alone would leave about 33 ps between ``u_fir[1]``'s side
+branch or the register file's read registers and the scheduler. A branch
+of its own for the fenced register file, balanced against the rest, is
+the fix that this trace points to. It was not tried in release 1.3, and
+the clock skew stays open.

@@ -10,64 +10,68 @@ DORADO-2SB runs
 1 Table
 =======
 
-Each run is listed below with the commit that it ran on, the last stage that
-it reached and its figures at that stage. Setup figures are at SS in mode
-``func`` with OCV and uncertainty in, hold figures at the worse of SS and FF.
-Placement figures use estimated wires and ideal clocks. Area is the
-standard-cell area with taps, without the macros.
+Each run is listed below with the release that it served, the commit that it
+ran on, the last stage that it reached and its figures at that stage. Setup
+figures are at SS in mode ``func`` with OCV and uncertainty in, hold figures
+at the worse of SS and FF. Placement figures use estimated wires and ideal
+clocks. Area is the standard-cell area with taps, without the macros.
 
-===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
-Run  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC     Area (um2)  Record
-===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
-1    (pre)       synthesis       +5 est.    0        n/a       n/a       n/a     4,174       first_synthesis.rst
-2    7c0e92d     placement       +27.5      0        n/a       13 edges  n/a     5,243       first_placement.rst
-3    7c0e92d     clock tree      +23.5      0        +5.6      n/a       n/a     5,378       first_placement.rst
-4    (pre)       sign-off        n/r        n/r      n/r       0         0       n/r         first_signoff.rst
-5    (pre)       sign-off        +62.0      0        +6.6      0         0       5,247       first_signoff.rst
-6    (pre)       sign-off        n/r        0        n/r       0         190     n/r         first_signoff.rst
-7    (pre)       sign-off        +61.0      0        +6.4      0         0       5,248       first_signoff.rst
-8    c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
-9    c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
-10   c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
-11   (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
-12   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
-13   9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
-14   227c30f     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-15   (pre)       sign-off, part  n/r        n/r      n/r       n/r       n/r     n/r         transition_limits.rst
-16   c637d82     sign-off, part  +91.6      0        +5.4      n/r       n/r     n/r         transition_limits.rst
-17   (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-18   (pre)       sign-off        +54.3      0        +6.4      0         0       5,467       bump_offsets.rst
-19   6f72694     clock slew      n/a        n/a      n/a       n/a       n/a     n/a         transition_limits.rst
-20   aaa658d     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-21   8ff368a     sign-off        +50.5      0        +6.9      0         0       5,466       final_closure.rst
-22   8ff368a     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
-23   ce57642     sign-off        +50.5      0        +6.9      0         0       5,466       release.rst
-24   ce57642     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
-25   81338b9     load rates      n/a        n/a      n/a       n/a       n/a     n/a         clock_gating.rst
-26   9463d0a     drc             n/a        n/a      n/a       n/a       0       n/a         drc_classes.rst
-27   (pre)       sign-off        +61.6      0        +7.3      0         0       5,706       clock_gating.rst
-28   3e6ee42     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
-29   3e6ee42     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-30   05e2429     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
-31   f17ecc6     sign-off        +67.1      0        +5.8      0         0       5,612       release.rst
-32   f17ecc6     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
-33   d6ca8ae     sign-off        +33.1      0        +6.2      0         0       n/r         speed_grade.rst
-34   (pre)       sign-off, part  +30.9      0        +5.1      n/r       n/r     n/r         speed_grade.rst
-35   (pre)       sign-off, part  +32.0      0        +5.7      n/r       n/r     n/r         speed_grade.rst
-36   694780d     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
-37   93a6793     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
-38   93a6793     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-39   23640f0     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
-40   dd85311     sign-off        +33.9      0        +5.8      0         0       5,706       release.rst
-41   93a6793     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
-42   33efb1d     sign-off, part  +28.3      0        +5.4      n/r       n/r     5,662       area_recovery.rst
-43   8f0762a     sign-off, part  +30.6      0        +6.6      n/r       n/r     n/r         spare_cells.rst
-44   efdce7b     sign-off, part  +32.0      0        +6.0      n/r       n/r     n/r         review_findings_13.rst
-45   8f0762a     eco trial       +30.7      0        +6.6      n/r       0       n/a         eco_trial.rst
-46   1f51e63     sign-off        +31.8      0        +7.1      0         0       5,777       spare_cells.rst
-47   4bbd45d     sign-off        +30.0      0        +5.6      0         0       5,713       spare_cells.rst
-48   8e932f6     eco trial       +30.0      0        +5.6      n/r       0       n/a         eco_trial.rst
-===  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
+===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
+Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow  DRC     Area (um2)  Record
+===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
+1    1.0      (pre)       synthesis       +5 est.    0        n/a       n/a       n/a     4,174       first_synthesis.rst
+2    1.0      7c0e92d     placement       +27.5      0        n/a       13 edges  n/a     5,243       first_placement.rst
+3    1.0      7c0e92d     clock tree      +23.5      0        +5.6      n/a       n/a     5,378       first_placement.rst
+4    1.0      (pre)       sign-off        n/r        n/r      n/r       0         0       n/r         first_signoff.rst
+5    1.0      (pre)       sign-off        +62.0      0        +6.6      0         0       5,247       first_signoff.rst
+6    1.0      (pre)       sign-off        n/r        0        n/r       0         190     n/r         first_signoff.rst
+7    1.0      (pre)       sign-off        +61.0      0        +6.4      0         0       5,248       first_signoff.rst
+8    1.0      c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
+9    1.0      c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
+10   1.0      c221ccf     sign-off        +34.0      0        +7.5      0         0       5,225       first_signoff.rst
+11   1.0      (pre)       sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+12   1.0      9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+13   1.0      9463d0a     sign-off        +45.2      0        +8.2      0         0       5,247       register_file_region.rst
+14   1.0      227c30f     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+15   1.0      (pre)       sign-off, part  n/r        n/r      n/r       n/r       n/r     n/r         transition_limits.rst
+16   1.0      c637d82     sign-off, part  +91.6      0        +5.4      n/r       n/r     n/r         transition_limits.rst
+17   1.0      (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+18   1.0      (pre)       sign-off        +54.3      0        +6.4      0         0       5,467       bump_offsets.rst
+19   1.0      6f72694     clock slew      n/a        n/a      n/a       n/a       n/a     n/a         transition_limits.rst
+20   1.0      aaa658d     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+21   1.0      8ff368a     sign-off        +50.5      0        +6.9      0         0       5,466       final_closure.rst
+22   1.0      8ff368a     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+23   1.0      ce57642     sign-off        +50.5      0        +6.9      0         0       5,466       release.rst
+24   1.0      ce57642     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+25   1.1      81338b9     load rates      n/a        n/a      n/a       n/a       n/a     n/a         clock_gating.rst
+26   1.1      9463d0a     drc             n/a        n/a      n/a       n/a       0       n/a         drc_classes.rst
+27   1.1      (pre)       sign-off        +61.6      0        +7.3      0         0       5,706       clock_gating.rst
+28   1.1      3e6ee42     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
+29   1.1      3e6ee42     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+30   1.1      05e2429     sign-off        +67.1      0        +5.8      0         0       5,612       clock_gating.rst
+31   1.1      f17ecc6     sign-off        +67.1      0        +5.8      0         0       5,612       release.rst
+32   1.1      f17ecc6     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+33   1.2      d6ca8ae     sign-off        +33.1      0        +6.2      0         0       n/r         speed_grade.rst
+34   1.2      (pre)       sign-off, part  +30.9      0        +5.1      n/r       n/r     n/r         speed_grade.rst
+35   1.2      (pre)       sign-off, part  +32.0      0        +5.7      n/r       n/r     n/r         speed_grade.rst
+36   1.2      694780d     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+37   1.2      93a6793     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+38   1.2      93a6793     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+39   1.2      23640f0     sign-off        +33.9      0        +5.8      0         0       5,706       speed_grade.rst
+40   1.2      dd85311     sign-off        +33.9      0        +5.8      0         0       5,706       release.rst
+41   1.2      93a6793     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+42   1.3      33efb1d     sign-off, part  +28.3      0        +5.4      n/r       n/r     5,662       area_recovery.rst
+43   1.3      8f0762a     sign-off, part  +30.6      0        +6.6      n/r       n/r     n/r         spare_cells.rst
+44   1.3      efdce7b     sign-off, part  +32.0      0        +6.0      n/r       n/r     n/r         review_findings_13.rst
+45   1.3      8f0762a     eco trial       +30.7      0        +6.6      n/r       0       n/a         eco_trial.rst
+46   1.3      1f51e63     sign-off        +31.8      0        +7.1      0         0       5,777       spare_cells.rst
+47   1.3      4bbd45d     sign-off        +30.0      0        +5.6      0         0       5,713       spare_cells.rst
+48   1.3      8e932f6     eco trial       +30.0      0        +5.6      n/r       0       n/a         eco_trial.rst
+49   1.3      9c53080     sign-off        +30.0      0        +5.6      0         0       5,713       release.rst
+50   1.3      9c53080     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+51   1.3      (4bbd45d)   sign-off, part  +31.5      0        +5.7      n/r       n/r     n/r         review_findings_13.rst
+52   1.3      9c53080     clock arrivals  n/a        n/a      n/a       n/a       n/a     n/a         review_findings_13.rst
+===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
 only in register-keeping settings, as its record says. Runs 4 to 7 were made
@@ -154,4 +158,14 @@ of commit 4bbd45d, whose macro branch takes delay cells, and ended
 ``SIGNOFF PASS`` in both configurations with every own check passing. Run
 48 tried the ECO trial on run 47's base. WNS and hold of an ECO trial are
 those of the trial's layout at the grade.
+
+Run 49 is the release run of release 1.3: commit 9c53080 rebuilt from a
+clean checkout with an empty build folder, ``make signoff`` and ``signoff
+run --release`` in both configurations, all ending SIGNOFF PASS, on a
+layout whose DEF equals run 47's to the byte. Run 50 ran sign-off's DRC on
+draws of seeds 1 to 8 in the release run's own build folder. Run 51 built
+the release layout with the tree's skew bound at 20 ps, on a working copy
+of commit 4bbd45d in a separate checkout, and ran sign-off's clocks, slack
+and electrical checks; the change was not committed. Run 52 read the
+register clock arrivals of run 49's layout by clock gate branch.
 

@@ -110,10 +110,13 @@ Open items:
   the specification's 56% rounds to: about 6 um2 more cells would start at
   57% as the specification rounds it.
 - Sign-off's clock skew is 34.8 ps (33.7 in release 1.2) and the
-  port-register skew in `shift` 20.0 ps (22.3). Both come from the register
-  file's gated window branches, which the tree leaves late; the skew bound
-  cut them to 26.2 and 15.1 ps without spare cells, and the spare
-  flip-flops raise them again (`runs/review_findings_13.rst`).
+  port-register skew in `shift` 20.0 ps (22.3). The skew bound cut them to
+  26.2 and 15.1 ps on release 1.2's netlist without spare cells, and the
+  spare cells raised them again. The register clock arrivals by branch
+  (run 52) trace the rest to the tree's late reach into the register
+  file's fence: its gated windows and its ungated read registers are the
+  latest, 16 to 21 ps after the mean. A balanced branch of its own for the
+  fenced register file was not tried (`runs/review_findings_13.rst`).
 - 18 of the 212 branches are not covered: the hold arms of the gated
   registers' load conditions, which only scan shift reaches, and the bench
   holds `scan_en` at 0 (`doc/verification.rst`, section 8).
@@ -156,7 +159,9 @@ check holds them. `make eco-trial` runs the metal-only ECO of the trial change i
 `signoff/dorado_eco_1100.toml` judge it), `make area-by-unit` splits the
 synthesized area by unit and cause, `make check-spares` counts the spare
 cells from the floorplan to the final layout, and `make
-check-handoff-sdc` holds the hand-off SDC's port slacks to sign-off's.
+check-handoff-sdc` holds the hand-off SDC's port slacks to sign-off's, and
+`make clock-arrivals` lists the registers' clock arrivals by clock gate
+branch on sign-off's SS extraction.
 `make ir-offsets` sweeps the drop over the bump grid's
 offsets, `make drc-draws` runs DRC on four further draws of windows
 (`DRC_SEEDS="1 2 3 4 5 6 7 8"` runs eight) and `make drc-classes` counts a DRC run's
