@@ -16,17 +16,39 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 1.2 signs off one layout at two functional clocks: the
+Release 1.3 signs off one layout at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
 the same part (section 6). Its function, ports, outline, macro places, pins
-and scan modes are those of release 1.1, which gates the clocks of 5,009 of
-the block's 6,870 registers with 68 clock gates (section 11.1 of the
-specification). What changes for the chip is the clock insertion, the port
-arcs of the Liberty views, the power and the second functional SDC.
+and scan modes are those of release 1.2, and 68 clock gates still gate the
+clocks of 5,009 of the block's 6,870 registers (section 11.1 of the
+specification). Release 1.3 recovers cell area in synthesis and puts 504
+spare cells into the base layers. What changes for the chip from release
+1.2 is listed below.
 
-Release 1.2 is commit dd85311. Its layout is that of commit 93a6793, which sign-off run 37 judged at both clocks, and every figure
-below comes from run 37 unless another run is named. The figures and their
-checks are given in the DORADO-2SB slice implementation report.
+=====================  ============================================================  =======
+Item                   Change                                                        Section
+=====================  ============================================================  =======
+Spare cells            24 groups of 21 cells in the base layers, named for a chip    2.1
+                       ECO flow, flip-flops on the ungated tree and off the chains
+Clock insertion        10.1 to 16.1 ps later, and new clock-tree arcs in the         3
+                       Liberty views
+Liberty port arcs      rewritten from the new layout, same pins and arc types        5
+Power                  37.35 mW at 1.0 GHz and 39.44 mW at the grade, from 37.17     7
+                       and 39.25 mW
+Hand-off SDC           one file for each mode and corner, in place of one file for   1.1
+                       each mode
+=====================  ============================================================  =======
+
+Release 1.3 is commit 9c53080. Its layout is that of commit 4bbd45d, which
+sign-off run 47 judged and recorded at both clocks, and every figure below
+comes from run 47 unless another run is named. Figures that run 47's
+records do not hold (the breakdowns of power and drop, the per-corner
+port-register skew and the port timing of the views) come from the
+release run, run 49, which rebuilt commit 9c53080 from a clean checkout
+and gave run 47's recorded figures again (section 11). The figures and
+their checks are given in the DORADO-2SB slice implementation report. The
+earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6) and 1.2
+(dd85311).
 
 1.1 Views
 ---------
@@ -51,13 +73,26 @@ Constraints  SDC      no          ``dorado_MODE_CORNER.sdc`` for modes ``func`` 
 
 Each SDC file is written for one mode at one corner, as sign-off reads the
 block, because the port budgets are referred to the register whose clock
-arrival lies nearest the registers' mean at that corner, and the driving
-cells name that corner's library. The functional files of one corner
-differ in the clock period alone. Each carries the port budgets against its
+arrival lies nearest the registers' mean at that corner. The driving cells
+name the cell (``BUFx2_ASAP7_75t_L``) without a library, so each file reads
+with its own corner's library. The functional files of one corner differ
+in the clock period alone. Each carries the port budgets against its
 reference register, the driving cells and the output loads of section 5.
+The reference registers of run 49's files are listed below, the same for
+every mode.
+
+======  ================================================
+Corner  Reference register's clock pin
+======  ================================================
+SS      ``u_fir[3].u_lane.side_word_q[24]$_DFFE_PP_/CLK``
+TT      ``u_upd.g_slice[0].delta_q_q[4]$_DFFE_PP_/CLK``
+FF      ``u_hrf.grad_read_q[2][6]$_DFF_P_/CLK``
+======  ================================================
+
 Timed with the hand-off netlist and sign-off's parasitics, every interface
-group's worst setup and hold slack lies within 2.5 ps of sign-off's at
-every corner and at both clocks (``make check-handoff-sdc``).
+group's worst setup and hold slack must lie within 2.5 ps of sign-off's at
+every corner and at both clocks (``make check-handoff-sdc``). On the
+release layout every group lay within 2.0 ps (run 47).
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
@@ -93,10 +128,10 @@ Core margin       1.08 um on each side
 Aspect ratio      1.486, wider west to east
 ================  ==============================
 
-The pins of release 1.2 are those of releases 1.0 and 1.1. The flow places
+The pins of release 1.3 are those of releases 1.0 to 1.2. The flow places
 every signal pin at the layer, centre and size of release 1.0's abstract,
 and the floorplan check holds the layout to that list. All 263 pins of
-release 1.2's abstract LEF (261 signal pins, ``VDD`` and ``VSS``) and its
+release 1.3's abstract LEF (261 signal pins, ``VDD`` and ``VSS``) and its
 size equal release 1.0's. The pins are listed below by edge. Coordinates run
 along the edge from the die's south-west corner. Every pin is a 0.024 x
 0.084 um shape on a track, and pins of one group stand at least 0.096 um
@@ -122,22 +157,65 @@ for each M9 strap of the block (section 8).
 2.1 Spare cells
 ---------------
 
-The block carries 504 spare cells in 24 groups for a metal-only fix, spread
-so that no placed cell is more than about 16 um from a group (section 2.1
-of the DORADO-2SB slice implementation report). A chip ECO flow finds them
-by name in the block's netlist or database. Every group is named
-``spare_NN`` (``spare_00`` to ``spare_23``), and its cells
-``spare_NN_KIND_K``. KIND is ``inv``, ``buf``, ``nand2``, ``nand3``,
-``nor2``, ``nor3``, ``aoi21``, ``aoi22``, ``oai21``, ``oai22``, ``ao22``,
-``xor2``, ``xnor2`` or ``sdfh``, and K counts from 0 within the group
-(``inv_0`` is an ``INVx1``, ``inv_1`` an ``INVx2``, ``buf_0`` a ``BUFx2``
-and ``buf_1`` a ``BUFx4``). The group's ``spare_NN_tielo`` drives net
-``spare_NN_tie_low``, which holds every input of the group, and
-``spare_NN_tiehi`` is free for a constant one. Outputs are open. The cells
-are placed ``FIRM``, and the gates, tie cells and tie nets are
-``dont_touch``, which the ECO flow clears on what it rewires. The spare
-flip-flops (``SDFHx1``) are clocked from leaves of the ungated register
-tree, and stay off the scan chains, whose lengths are unchanged.
+The block carries 504 spare cells for metal-only fixes, in 24 groups of 21
+LVT cells, 66.5 um2 in all. Each group holds the gates and two flip-flops
+of a small control fix and two tie cells, as listed below. The library has
+no 2:1 mux, so the ``AO22x1`` with one of the group's inverters on the
+select stands in for one.
+
+======================  ============================  ==========
+Kind                    Master (``_ASAP7_75t_L``)     In a group
+======================  ============================  ==========
+``inv``                 ``INVx1``, ``INVx2``          2
+``buf``                 ``BUFx2``, ``BUFx4``          2
+``nand2``               ``NAND2x1``                   2
+``nand3``               ``NAND3x1``                   1
+``nor2``                ``NOR2x1``                    2
+``nor3``                ``NOR3x1``                    1
+``aoi21``               ``AOI21x1``                   1
+``aoi22``               ``AOI22x1``                   1
+``oai21``               ``OAI21x1``                   1
+``oai22``               ``OAI22x1``                   1
+``ao22``                ``AO22x1``                    1
+``xor2``                ``XOR2x1``                    1
+``xnor2``               ``XNOR2x1``                   1
+``sdfh``                ``SDFHx1``                    2
+``tielo``, ``tiehi``    ``TIELOx1``, ``TIEHIx1``      2
+Total                                                 21
+======================  ============================  ==========
+
+The groups are spread over the free rows of the core so that each serves
+an equal share of them, and three of them stand in the register file's
+fence. No placed cell of the final layout lies more than 16.1 um from a
+group, and all 504 spares stand at their floorplan places in the final
+layout (run 47, section 2.1 of the DORADO-2SB slice implementation
+report).
+
+A chip ECO flow finds the spares by name in the block's netlist or
+database. Every group is named ``spare_NN`` (``spare_00`` to
+``spare_23``). Its gates and flip-flops are ``spare_NN_KIND_K``, with KIND
+from the table and K counting from 0 within the group (``inv_0`` is an
+``INVx1``, ``inv_1`` an ``INVx2``, ``buf_0`` a ``BUFx2`` and ``buf_1`` a
+``BUFx4``), and its tie cells are ``spare_NN_tielo`` and
+``spare_NN_tiehi``. The tie-low cell drives net ``spare_NN_tie_low``,
+which holds every input of the group, and the tie-high cell is free for a
+constant one. Outputs are open. The cells are placed ``FIRM``, and the
+gates, tie cells and tie nets are ``dont_touch``, which the ECO flow must
+clear on what it rewires. The spare flip-flops are clocked from leaves of
+the ungated register tree and are not ``dont_touch``. They stay off the
+scan chains, with ``D``, ``SI`` and ``SE`` tied low, so the 8 chains keep
+their 858 to 859 flip-flops.
+
+The block's own metal-only ECO flow, ``make eco-trial``, maps an RTL change
+onto the spares of the routed base and routes only the nets that it
+touches. Run 48 (commit 8e932f6) tried it on the release 1.3 layout with
+a trial change of two new registers. It took 20 spares and touched 39
+nets, the router rerouted 52, and no cell was added, removed, resized or
+moved. Sign-off's
+``frozen``, ``equiv``, ``slack``, ``electrical``, ``lvs`` and ``drc``
+checks passed at 1.0 GHz, and ``frozen``, ``equiv``, ``slack`` and
+``electrical`` at the grade. The trial is not released, and its DRC
+covered the default draw of 36 windows only.
 
 3 Clock
 =======
@@ -145,36 +223,44 @@ tree, and stay off the scan chains, whose lengths are unchanged.
 The block has one clock, ``clk``, at 1.0 GHz or, for the speed grade,
 1.1 GHz in mode ``func``, and at 100 MHz in mode ``shift``. It has no
 generated, divided or forwarded clock and no second clock domain. Its tree
-starts at the ``clk`` pin and ends at 6,879 clock pins, through 81 clock
-gates: 13 on the macros' clocks and 68 on groups of registers. Every
-register on a port path stays on the ungated root tree. The tree is the
-same at both clocks.
+starts at the ``clk`` pin and ends at 6,927 clock pins (the 6,870
+registers, the 48 spare flip-flops and the nine macros, run 49), through
+81 clock gates: 13 on the macros' clocks and 68 on groups of registers. Every
+register on a port path stays on the ungated root tree, as do the spare
+flip-flops. The tree is the same at both clocks.
 
 The insertion delay that the chip must balance is the mean clock arrival at
-the block's registers, listed below from sign-off run 37 with release 1.1's
-figures. It is the same in both modes. Release 1.2's tree, built on the
-layout closed at 909 ps, arrives 1.8 to 4.4 ps later than release 1.1's.
+the block's registers, listed below from sign-off run 47 with release 1.2's
+figures. It is the same in both modes and at both clocks. Release 1.3's
+tree arrives 10.1 to 16.1 ps later than release 1.2's, mainly because the
+48 spare flip-flops are sinks spread over the whole core.
 
 ======  ==========  =====================  =====================  ========================
-Corner  Supply      Insertion, 1.1 (ps)    Insertion, 1.2 (ps)    Port-register skew (ps)
+Corner  Supply      Insertion, 1.2 (ps)    Insertion, 1.3 (ps)    Port-register skew (ps)
 ======  ==========  =====================  =====================  ========================
-SS      0.63 V      202.3                  206.7                  9.5
-TT      0.70 V      150.9                  153.6                  7.7
-FF      0.77 V      122.3                  124.1                  7.2
+SS      0.63 V      206.7                  222.8                  13.5
+TT      0.70 V      153.6                  166.1                  10.7
+FF      0.77 V      124.1                  134.2                  9.2
 ======  ==========  =====================  =====================  ========================
 
 The skew column is the largest distance of a port register's arrival from
-the mean in mode ``func`` (9.5, 8.3 and 7.7 ps in release 1.1). The
-Liberty views carry the tree as a minimum and a maximum clock-tree arc on
-``clk``, whose values for a rising clock with an input transition of 0 ps
-are listed below.
+the mean in mode ``func``, at SS from run 47 and at TT and FF from run 49
+(9.5, 7.7 and 7.2 ps in release 1.2). At every corner it is
+``u_out.out_word_q[65]``, which arrives early. The spread of all the
+registers' arrivals at SS is 34.8 ps (33.7 ps in release 1.2), and the
+latest registers are those of the register file's gated windows, 20.0 ps
+after the mean at SS. Both figures are within sign-off's limits (section 11).
+
+The Liberty views carry the tree as a minimum and a maximum clock-tree arc
+on ``clk``, whose values for a rising clock with an input transition of
+0 ps are listed below from the committed views of each release.
 
 ======  =============================  =============================
-Corner  Min and max arc, 1.1 (ps)      Min and max arc, 1.2 (ps)
+Corner  Min and max arc, 1.2 (ps)      Min and max arc, 1.3 (ps)
 ======  =============================  =============================
-SS      100.0 and 200.4                139.4 and 214.0
-TT      74.5 and 150.5                 103.6 and 160.6
-FF      60.1 and 123.4                 83.4 and 130.9
+SS      139.4 and 214.0                151.3 and 228.0
+TT      103.6 and 160.6                110.3 and 174.6
+FF      83.4 and 130.9                 87.3 and 145.4
 ======  =============================  =============================
 
 The port budgets count from the mean arrival in the first table, so the
@@ -225,38 +311,40 @@ the combiner's side.
 The SS view's worst port slack in each interface group, referred to the
 clock arrival at sign-off's reference register, is listed below against
 sign-off's own port paths at each clock. Both come from the read-back of
-the views in run 37, which times the same SS view against each clock's
-constraints.
+the views in release run 49 (commit 9c53080), which times the same SS
+view against each clock's constraints.
 
 =============  =====  ===============  ===============  ===============  ===============
 Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-off,
                       (ps)             1.0 GHz (ps)     (ps)             1.1 GHz (ps)
 =============  =====  ===============  ===============  ===============  ===============
-``in_*``       71     +372.9           +373.6           +281.9           +282.6
-``ref_*``      65     +279.0           +278.6           +188.0           +187.6
-``out_ready``  1      +166.1           +176.1           +75.1            +85.1
-``in_ready``   1      +338.9           +345.3           +247.9           +254.3
-``ref_ready``  1      +220.7           +225.2           +129.7           +134.2
-``out_*``      103    +208.0           +222.4           +117.0           +131.4
+``in_*``       71     +372.4           +377.0           +281.4           +286.0
+``ref_*``      65     +259.3           +260.3           +168.3           +169.3
+``out_ready``  1      +153.6           +162.7           +62.6            +71.7
+``in_ready``   1      +309.8           +313.1           +218.8           +222.1
+``ref_ready``  1      +217.1           +220.2           +126.1           +129.2
+``out_*``      103    +218.0           +223.3           +127.0           +132.3
 =============  =====  ===============  ===============  ===============  ===============
 
 One pin of ``in_*`` heads no sign-off path and is left out of its row.
 Every slack at 1.1 GHz is exactly 91.0 ps below the one at 1.0 GHz, since
-the budgets are absolute. The model reads every group between 0.4 ps
-better (``ref_*``) and 14.4 ps worse (``out_*``) than sign-off, and
-``out_ready`` 10.0 ps worse.
+the budgets are absolute. The model reads every group between 1.0 ps
+(``ref_*``) and 5.3 ps (``out_*``) worse than sign-off, and ``out_ready``
+9.1 ps worse, so no group reads better than sign-off. In release 1.2 the
+model read ``ref_*`` 0.4 ps better and ``out_*`` 14.4 ps worse.
 
 The model writer of the layout tool appears to leave out paths across an
 arc between two outputs of one cell, such as the full adder's ``CON`` to
 ``SN``. On the first layout closed at 909 ps (run 33), the worst
 ``out_ready`` path crossed that arc into the credit count, and the SS view
 read ``out_ready`` 11.3 ps better than sign-off. Release 1.2 writes the
-credit count as the bits that toggle, so no path from ``out_ready`` meets a
-full adder and the views need no margin on ``out_ready`` beyond the port
-budget. Views rebuilt from any other layout must pass the read-back check
-of section 12 of the implementation report, which rejects a model that
-reads a port more than 10 ps better or 25 ps worse than sign-off, or the
-chip must time ``out_ready`` with the block flat (netlist, SPEF and SDC).
+credit count as the bits that toggle, and release 1.3 keeps it, so no
+path from ``out_ready`` meets a full adder and the views need no margin on
+``out_ready`` beyond the port budget. Views rebuilt from any other layout
+must pass the read-back check of section 12 of the implementation report,
+which rejects a model that reads a port more than 10 ps better or 25 ps
+worse than sign-off, or the chip must time ``out_ready`` with the block
+flat (netlist, SPEF and SDC).
 
 6 Speed grade
 =============
@@ -273,7 +361,7 @@ orientations allowed. The chip must do the following differently:
   budgets of section 5 (400, 500 and 450 ps), because their delays do not
   scale with the slice's clock. The block absorbs the 91 ps of the shorter
   period, and the port slacks fall by that much.
-- Supply the grade's higher power of section 7 (39.25 mW a slice at TT)
+- Supply the grade's higher power of section 7 (39.44 mW a slice at TT)
   and budget the drop between the bumps and the block at that current.
 
 The clock insertion, the port-register skew, the clock uncertainty and the
@@ -283,28 +371,32 @@ the period, so the grade's hold is the 1.0 GHz clock's.
 7 Power
 =======
 
-Sign-off run 37 measured the power at TT over the steady part of the
+Sign-off run 47 measured the power at TT over the steady part of the
 bench's workload (full-rate round-robin traffic with adaptation on) at
-each clock, as listed below with release 1.1's figures at 1.0 GHz. The
-grade's workload is the same bench run with ``clk`` at 909 ps. The macros'
-share rests on their Liberty energy and the SRAM power that the
-specification assigns them, so every figure that includes it is an
-estimate.
+each clock, 37.35 mW at 1.0 GHz and 39.44 mW at the grade. The grade's
+workload is the same bench run with ``clk`` at 909 ps. The parts of each
+total, listed below with release 1.2's figures at 1.0 GHz (run 37), come
+from the power report of release run 49 (commit 9c53080), whose totals
+equal run 47's. The macros' share rests on their Liberty energy and the
+SRAM power that the specification assigns them, so every figure that
+includes it is an estimate.
 
 =============================  ===========  ===========  ===========  ===========  ===========
-Item                           1.1,         1.2,         1.2,         64 slices,   64 slices,
+Item                           1.2,         1.3,         1.3,         64 slices,   64 slices,
                                1.0 GHz      1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
 =============================  ===========  ===========  ===========  ===========  ===========
-Total power                    37.12 mW     37.17 mW     39.25 mW     2.38 W       2.51 W
+Total power                    37.17 mW     37.35 mW     39.44 mW     2.39 W       2.52 W
 Macros                         27.67 mW     27.67 mW     28.81 mW     1.77 W       1.84 W
-Sequential cells               3.63 mW      3.67 mW      4.03 mW      0.23 W       0.26 W
-Combinational cells            4.05 mW      4.08 mW      4.48 mW      0.26 W       0.29 W
-Clock tree                     1.77 mW      1.76 mW      1.93 mW      0.11 W       0.12 W
-Current on each rail, 0.7 V    53.0 mA      53.1 mA      56.1 mA      3.40 A       3.59 A
+Sequential cells               3.67 mW      3.67 mW      4.03 mW      0.23 W       0.26 W
+Combinational cells            4.08 mW      4.07 mW      4.47 mW      0.26 W       0.29 W
+Clock tree                     1.76 mW      1.94 mW      2.13 mW      0.12 W       0.14 W
+Current on each rail, 0.7 V    53.1 mA      53.4 mA      56.3 mA      3.41 A       3.61 A
 =============================  ===========  ===========  ===========  ===========  ===========
 
-Both clocks meet the goal of at most 41.0 mW a slice. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+Both clocks meet the goal of at most 41.0 mW a slice. The parts include
+a leakage of 1,248.2 uW at both clocks (run 47), against 1,243.1 uW in
+release 1.2. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 8 Supply and bumps
 ==================
@@ -316,7 +408,7 @@ no power switch and no second domain. Its mesh uses M8 (horizontal) and M9
 on any layer up to M9. The M9 straps are 1.6 um wide, 5.4 um apart on each
 rail, and run the height of the core (28 on ``VDD`` and 29 on ``VSS``).
 The macros' M5 straps, which join their supply pins to the mesh, are
-0.216 um wide from release 1.2 and lie inside the block.
+0.216 um wide, as in release 1.2, and lie inside the block.
 
 The drop analysis assumes the chip's bump grid: a ``VDD`` and a ``VSS``
 column every 50 um, 25 um apart, and a row of both every 50 um, each bump
@@ -326,8 +418,9 @@ Run 38 swept the offsets on release 1.2's layout at the grade's power, the
 higher of the two, in steps of 12.5 um from a ``VDD`` column on the die's
 centre line and a row on its middle, and sign-off at both clocks feeds each
 rail at the offset that gave it the highest drop in that sweep, ``VDD`` at
-(37.5, 37.5) um and ``VSS`` at (12.5, 12.5) um. The points, in die
-coordinates, are listed below.
+(37.5, 37.5) um and ``VSS`` at (12.5, 12.5) um. The sweep was not run
+again on release 1.3's layout, so these offsets are release 1.2's worst.
+The points, in die coordinates, are listed below.
 
 =======  ======  =============================  ===============
 Rail     Points  x on M9 (um)                   y (um)
@@ -336,12 +429,22 @@ Rail     Points  x on M9 (um)                   y (um)
 ``VSS``  6       13.23, 67.23, 115.83           14.745, 64.745
 =======  ======  =============================  ===============
 
-Run 39 read a highest static drop at those points of 1.87% (13.1 mV) on
-``VDD`` and 1.76% (12.3 mV) on ``VSS`` at TT at the grade's power, and
-1.76% and 1.64% at 1.0 GHz (1.82% and 1.76% in release 1.1), against 3% of
-0.7 V (21 mV) on each rail. All these figures
-are estimates, because the macros' power is. The drop between the chip's
-bumps and these points adds to it, and the chip must budget it separately.
+The highest static drop at those points at TT is listed below. The
+percentages are run 47's and the millivolts run 49's, whose percentages
+equal run 47's.
+
+==================================  ==================  ==================
+Power                               ``VDD``             ``VSS``
+==================================  ==================  ==================
+Grade, 39.44 mW                     1.97% (13.8 mV)     1.73% (12.1 mV)
+1.0 GHz, 37.35 mW                   1.85% (13.0 mV)     1.62% (11.3 mV)
+Release 1.2 at 1.0 GHz (run 39)     1.76% (12.4 mV)     1.64% (11.5 mV)
+Limit                               3% (21 mV)          3% (21 mV)
+==================================  ==================  ==================
+
+All these figures are estimates, because the macros' power is. The drop
+between the chip's bumps and these points adds to it, and the chip must
+budget it separately.
 
 9 Orientation
 =============
@@ -392,24 +495,53 @@ The block expects the following of the units around it:
 11 Status
 =========
 
-Sign-off run 37 judged the layout of commit 93a6793 with the 1.0 GHz and
-the grade's configurations. Each ended ``SIGNOFF FAIL`` on two checks
-alone. The rebuilt check failed because ``views/`` still held release
-1.1's abstract and Liberty views, and the record check failed because the
-recorded figures are release 1.1's (setup +67.1 ps against +124.9 ps now)
-and the grade had none recorded. Every other check of sign-off passed at
-both clocks, as did the project's own checks and the read-back of the
-hand-off views at each clock. Run 37 is not a release run. The release run
-of release 1.2 is run 40, which rebuilt commit dd85311 from a clean
-checkout and ended ``SIGNOFF PASS`` in both configurations, with
-``signoff run --release`` passing in both, on a layout equal to run 37's.
+Sign-off run 47 judged the layout of commit 4bbd45d with the 1.0 GHz and
+the grade's configurations and recorded the figures of both. Each ended
+``SIGNOFF PASS`` with 30 checks passed, and the project's own checks and
+the read-back of the hand-off views passed at both clocks. The release run
+of release 1.3 is run 49, which rebuilt commit 9c53080 from a clean
+checkout with an empty build folder and ran ``make signoff``. It ended
+``SIGNOFF PASS`` in both configurations with 31 checks passed, every own
+check and read-back passed, and ``make signoff`` exited with code 0. Its
+abstract and Liberty views equal the committed ones byte for byte, and its
+figures equal run 47's, as listed below.
 
-Release 1.1 (commit f17ecc6) was signed off by its release run, run 31,
-and release 1.0 (commit ce57642) by run 23. The figures above that include
-the macros' power or their timing views (power, drop and paths through a
-macro) are estimates. Run 37's DRC covered 36 of the block's 176 windows,
-and with eight further draws on release 1.2's layout (run 41) the nine
-draws covered 126. LVS traced metal to the cells'
-pins without extracting devices, with the macros as black boxes. The
-chip's own DRC and LVS, with the macros' layouts merged, must therefore
-cover the block in full.
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, mode ``func``               +121.0 ps             +30.0 ps
+Hold, FF                               +5.6 ps               +5.6 ps
+Power, TT                              37.35 mW              39.44 mW
+Static drop ``VDD``, ``VSS``           1.85%, 1.62%          1.97%, 1.73%
+Routed wire length                     289,675 um            289,675 um
+Standard-cell area                     5,713 um2             5,713 um2
+=====================================  ====================  ====================
+
+Release 1.2 (commit dd85311) was signed off by its release run, run 40,
+release 1.1 (commit f17ecc6) by run 31, and release 1.0 (commit ce57642)
+by run 23.
+
+The following stay open for the chip. None of them fails a check.
+
+- The macros have typical-only timing views and no power model, so every
+  figure above that includes their power or timing (power, drop and the
+  paths of the Liberty views through a macro) is an estimate.
+- DRC is sampled. Run 49's DRC covered 36 of the block's 176 windows and
+  found no marker beyond the 15 rules that stock blocks break too (25,996
+  markers in those). The further draws recorded so far ran on
+  release 1.2's layout (run 41, 126 windows with the default draw).
+- LVS traced metal and vias to the cells' pins without extracting
+  devices, with the macros as black boxes. The chip's own DRC and LVS,
+  with the macros' layouts merged, must therefore cover the block in full.
+- ``scan_out`` is unknown after reset in mode ``func`` until traffic
+  writes the last flip-flop of each chain (section 10).
+- The start utilization is 56.43% with the spare cells (4,999 um2 of cells
+  over 8,859 um2), only 0.07 point under 56.5%, above which it no longer
+  rounds to the specification's 56%. The floorplan check passes it against
+  56 +- 1%. A later RTL change that adds about 6 um2 of cells would start
+  at 57% as the specification rounds it.
+- Sign-off's clock skew is 34.8 ps at SS (33.7 ps in release 1.2), and
+  the port-register skew in mode ``shift`` 20.0 ps (22.3 ps). Both come
+  from the register file's gated window branches, which the tree leaves
+  late, and both are within sign-off's limits. The port-register skew in
+  mode ``func``, which the chip sees, is given in section 3.
