@@ -18,9 +18,9 @@ the other is a 1.1 GHz speed grade of the same part (909 ps). Both are mode
 ``func`` and differ in the period alone, and the grade has its own SDC and
 sign-off configuration. Synthesis and layout are constrained at 909 ps, the
 tighter clock. As in release 1.2, 68 clock gates serve 5,009 of the 6,870
-registers (section 11.1 of the specification). The function, the ports, the outline, the macro
-places, the pins, the testbench, the reference model and the locked limits
-are those of release 1.2.
+registers (section 11.1 of the specification). The function, the ports, the
+outline, the macro places, the pins, the testbench, the reference model and
+the locked limits are those of release 1.2.
 
 Release 1.3 makes room in the base layers for a metal-only fix and tries
 one. The changes from release 1.2 are listed below with their commits, the
@@ -50,8 +50,9 @@ change only documents and run records. The release run, run 49, rebuilt
 commit 9c53080 from a clean clone with an empty build folder and ran ``make
 signoff``. It ended ``SIGNOFF PASS`` in both configurations with 31 checks
 each, all 62 of its own check lines and read-backs (31 for each clock)
-passed, and it exited with code 0. Its recorded figures equal run 47's,
-which the record check holds.
+passed, and it exited with code 0. ``signoff run --release`` then passed
+in both configurations on the same build. Its recorded figures equal run
+47's, which the record check holds.
 
 Every figure below comes from run 47 unless another run is named. A figure
 that no committed record holds, such as power by part, timing and clock
@@ -430,8 +431,18 @@ port-register skew in ``shift`` fell from 22.3 to 20.0 ps, but the clock
 skew rose from 33.7 to 34.8 ps. A bound of 20 ps on the release layout
 (run 51, not released) gave 30.3 ps of clock skew and 19.4 ps of
 port-register skew, so the bound alone does not reach run 44's figures.
-The window branches would need balancing of their own, which was not
-tried.
+Run 52 read every register's clock arrival on run 49's SS extraction by
+the clock gate branch that it hangs on (``make clock-arrivals``, late and
+without derates). The 6,918 registers and spare flip-flops span 215.4 to
+252.0 ps around a mean of 231.1 ps. The ungated tree alone spans 216.4 to
+247.3 ps, and its latest registers are the register file's read
+registers (``u_hrf.fir_read_q[2]``, 247.3 ps), inside the same fence as
+the windows, while its earliest are the scheduler's (216.4 ps). The 48
+spare flip-flops average 230.0 ps. The spread therefore comes from the
+tree's late reach into the register file's fence, gated and ungated
+alike, and balancing the three window branches alone would leave about
+33 ps. A branch of its own for the fenced register file, balanced against
+the rest, was not tried in release 1.3.
 
 The macros' gates hang on a branch of their own, which should reach each
 macro clock pin 40 ps before the registers' mean arrival. The tree stage
@@ -728,10 +739,11 @@ Total           25,213            25,996
 
 Release 1.3 adds no class, and the class count finds no ``V4.M5.AUX.2``
 marker, which the narrow M5 straps of release 1.1 caused, in any of the 36
-windows, listed or not. DRC on release 1.3's layout rests on the default
-draw of 36 windows. No further draw of windows on this layout is recorded
-in the run records, where release 1.2's layout had 126 windows checked
-over nine draws (run 41).
+windows, listed or not. DRC on release 1.3's layout rests on a sample. Run
+50 ran eight further draws (seeds 1 to 8) on the release run's own
+database, and none found a marker outside the stock classes. With the
+default draw they checked 125 of the die's 176 windows (126 over release
+1.2's nine draws, run 41).
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing
@@ -931,8 +943,9 @@ part. None of it fails a check.
   56.5% that the specification's 56% rounds to (section 2.2).
 - Sign-off's clock skew is 34.8 ps, above release 1.2's 33.7 ps, and the
   port-register skew in ``shift`` 20.0 ps. Review finding 3 is fixed only
-  in part, and the window branches' own balancing was not tried (section
-  6).
+  in part. Run 52 traces the spread to the tree's late reach into the
+  register file's fence, and a balanced branch of its own for the
+  register file was not tried (section 6).
 - The ECO trial's DRC rests on a sample of windows, and sign-off's bench,
   gate-level simulation (``gatesim``) and ``rtl`` checks were not run on
   it (section 15). The trial is not released.
@@ -940,7 +953,8 @@ part. None of it fails a check.
   is fed at the worst offset that run 38 found at release 1.2's grade power
   (section 4). The drop is static only, at TT, and a mirrored copy of the
   slice was not computed separately.
-- DRC covered 36 of the die's 176 windows on release 1.3's layout (section
+- DRC is sampled: the default draw and eight further draws (run 50)
+  covered 125 of the die's 176 windows on release 1.3's layout (section
   11). LVS extracted no device. Neither saw inside the macros, and no
   antenna check exists for the kit.
 - The macros have typical-only timing views with a 10% derate and no power

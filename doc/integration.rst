@@ -232,8 +232,10 @@ flip-flops. The tree is the same at both clocks.
 The insertion delay that the chip must balance is the mean clock arrival at
 the block's registers, listed below from sign-off run 47 with release 1.2's
 figures. It is the same in both modes and at both clocks. Release 1.3's
-tree arrives 10.1 to 16.1 ps later than release 1.2's, mainly because the
-48 spare flip-flops are sinks spread over the whole core.
+tree arrives 10.1 to 16.1 ps later than release 1.2's. It is built on the
+area-recovered netlist with 48 more sinks (the spare flip-flops) and a
+skew bound of 30 ps, and which of these adds the latency was not
+separated.
 
 ======  ==========  =====================  =====================  ========================
 Corner  Supply      Insertion, 1.2 (ps)    Insertion, 1.3 (ps)    Port-register skew (ps)
@@ -246,10 +248,12 @@ FF      0.77 V      124.1                  134.2                  9.2
 The skew column is the largest distance of a port register's arrival from
 the mean in mode ``func``, at SS from run 47 and at TT and FF from run 49
 (9.5, 7.7 and 7.2 ps in release 1.2). At every corner it is
-``u_out.out_word_q[65]``, which arrives early. The spread of all the
-registers' arrivals at SS is 34.8 ps (33.7 ps in release 1.2), and the
-latest registers are those of the register file's gated windows, 20.0 ps
-after the mean at SS. Both figures are within sign-off's limits (section 11).
+``u_out.out_word_q[65]``, which arrives early. Sign-off's clock skew at SS
+is 34.8 ps (33.7 ps in release 1.2). The latest registers are those of the
+register file's fence, its gated windows and its ungated read registers
+alike, 16 to 21 ps after the mean at SS (run 52, section 6 of the run
+record Review findings 1 to 3 of release 1.2). The port-register skew is
+within sign-off's limit at every corner.
 
 The Liberty views carry the tree as a minimum and a maximum clock-tree arc
 on ``clk``, whose values for a rising clock with an input transition of
@@ -528,8 +532,9 @@ The following stay open for the chip. None of them fails a check.
   paths of the Liberty views through a macro) is an estimate.
 - DRC is sampled. Run 49's DRC covered 36 of the block's 176 windows and
   found no marker beyond the 15 rules that stock blocks break too (25,996
-  markers in those). The further draws recorded so far ran on
-  release 1.2's layout (run 41, 126 windows with the default draw).
+  markers in those). Eight further draws on the release
+  run's database (run 50) found none either, and with the default draw
+  the nine checked 125 of the 176 windows.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.
@@ -541,7 +546,7 @@ The following stay open for the chip. None of them fails a check.
   56 +- 1%. A later RTL change that adds about 6 um2 of cells would start
   at 57% as the specification rounds it.
 - Sign-off's clock skew is 34.8 ps at SS (33.7 ps in release 1.2), and
-  the port-register skew in mode ``shift`` 20.0 ps (22.3 ps). Both come
-  from the register file's gated window branches, which the tree leaves
-  late, and both are within sign-off's limits. The port-register skew in
+  the port-register skew in mode ``shift`` 20.0 ps (22.3 ps). Both trace
+  to the tree's late reach into the register file's fence (run 52), and
+  both are within sign-off's limits. The port-register skew in
   mode ``func``, which the chip sees, is given in section 3.

@@ -15,7 +15,7 @@ DORADO-2SB release notes
 
 Release 1.3 is commit 9c53080. It recovers cell area in synthesis, puts
 504 spare cells into the base layers, tries a metal-only ECO on them, and
-fixes the findings of the release 1.2 review. The function, the ports, the
+answers the findings of the release 1.2 review, one of them in part. The function, the ports, the
 outline, the macro places, the pins, the testbench, the reference model
 and the locked limits are those of release 1.2, and the same layout is
 signed off at 1.0 GHz (``signoff/dorado.toml``) and at the 1.1 GHz grade
@@ -25,9 +25,12 @@ The release layout is that of commit 4bbd45d, which run 47 judged in both
 configurations and recorded into ``runs/signoff.csv``, ending ``SIGNOFF
 PASS`` in both with every own check and read-back passing. The figures
 below are run 47's. The release run, run 49, rebuilt commit 9c53080 from a
-clean checkout with an empty build folder and the locked files in place,
-and ran ``make signoff`` and ``signoff run --release`` in both
-configurations (``runs/release.rst`` gives its verdicts).
+clean checkout with an empty build folder and the locked files in place.
+Its ``make signoff`` and ``signoff run --release`` ended ``SIGNOFF PASS``
+in both configurations, with every own check and read-back passing. Its
+DEF equals a rebuild of the same layout files in the main checkout, and
+its figures equal run 47's (``runs/release.rst``).
+Run 50 ran the DRC draws of seeds 1 to 8 on the release run's database.
 
 1.2 Changes from release 1.2
 ----------------------------
@@ -39,12 +42,12 @@ Change              Effect                                                      
 ==================  ===========================================================  =====
 Update engine's     the rounded step shifts only the 14 bits that it keeps       42
 rounding            (commit 69f2d78, the run record Area recovery of the 909
-                    ps synthesis): the rounding logic falls from 301 to 265 um2,
-                    the same function (bench, equivalence and rtl pass)
+                    ps synthesis): the rounding logic falls from 301 to 265
+                    um2, the same function (bench, equivalence and rtl pass)
 Synthesis for area  high effort, an area goal and no price on pin load: 28,775   42
                     cells and 4,348.9 um2 of standard cells, from 29,972 and
                     4,465.1 um2
-Spare cells         24 groups of 21 LVT cells (504 cells, 66.5 um2, 1.49% of     43
+Spare cells         24 groups of 21 LVT cells (504 cells, 66.5 um2, 1.53% of     43
                     the synthesized area) fixed in the floorplan, inputs tied
                     low, flip-flops on the ungated tree and off the chains;
                     start 56.4% with them (57.0% without in release 1.2)
@@ -54,11 +57,12 @@ Hand-off SDC        written for each mode and corner as sign-off reads it;      
                     every interface group's port slack within 2.5 ps of
                     sign-off's (``make check-handoff-sdc``)
 Metal-only ECO      ``make eco-trial``: a trial change mapped onto 20 spares,    48
-                    39 nets routed again; sign-off's frozen, equiv, slack,
-                    lvs and drc pass (the trial is not released)
+                    39 nets rewired and 52 rerouted; sign-off's frozen, equiv,
+                    slack, lvs and drc pass (the trial is not released)
 New reports         ``make area-by-unit`` splits synthesized area by unit and    n/a
                     cause; ``make check-spares`` counts the spares from the
-                    floorplan to the final layout
+                    floorplan to the final layout; ``make clock-arrivals``
+                    lists the registers' clock arrivals by branch (run 52)
 ==================  ===========================================================  =====
 
 The Liberty views and the abstract change with the layout; the abstract's
@@ -106,12 +110,14 @@ Cells                                  28,775 synthesized, 38,515 placed   one l
   ``out_data[11]`` (+9.3 ps on ``out_data[29]`` in release 1.2). The 909 ps
   placement had pulled seven output registers to the east edge; the
   area-recovered layout does not.
-* Clock skew and port-register skew: traced to the register file's gated
-  window branches, which the tree left late. The skew bound took them to
-  26.2 and 15.1 ps without spare cells (run 44), but the 48 spare
-  flip-flops raise the spread again: 34.8 and 20.0 ps on the release
-  layout. Both are within sign-off's limits, and the branches' own
-  balancing was not tried.
+* Clock skew and port-register skew: fixed in part. The skew bound took
+  them to 26.2 and 15.1 ps on release 1.2's netlist without spare cells
+  (run 44), and the release layout with its spare cells reads 34.8 and
+  20.0 ps. The register clock arrivals by branch (run 52) trace the rest
+  to the tree's late reach into the register file's fence, whose gated
+  windows and ungated read registers are the latest, 16 to 21 ps after the
+  mean. A balanced branch of its own for the register file was not tried.
+  Both figures are within sign-off's limits.
 * DRC draws: seeds 1 to 8 ran on the release run's own database (run 50,
   ``runs/drc_draws.rst``).
 

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 41: DRC on further draws of windows
+Runs 22 to 50: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -121,9 +121,45 @@ Together the nine draws checked 126 distinct windows of the die's 176
 take the kit's wide via (``runs/drc_classes.rst``). Seed 8 lists no
 ``GATE.S.1`` marker in its windows.
 
-6 Not run
+6 Run 50: release 1.3
+=====================
+
+Run 50 ran ``make drc-draws DRC_SEEDS="1 2 3 4 5 6 7 8"`` in the release
+run's own checkout and build folder, on the GDS of release run 49 (commit
+9c53080), with the default draw of run 49's whole sign-off run. Its DEF
+equals that of run 47 and of a rebuild of commit 0739c32 to the byte, and
+KLayout's layout comparison finds the GDS files equal. The draws are
+listed below::
+
+    build/signoff/dorado: pass, 36 windows, 0 violations, 25996 stock markers
+    ...
+    together: 125 distinct windows of the die's 176 (71%)
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 49)  36        0           25,996                15
+Seed 1            36        0           26,987                15
+Seed 2            36        0           27,595                15
+Seed 3            36        0           25,891                14
+Seed 4            36        0           26,581                14
+Seed 5            36        0           26,795                15
+Seed 6            36        0           26,376                15
+Seed 7            36        0           24,958                15
+Seed 8            36        0           27,027                15
+================  ========  ==========  ====================  =============
+
+Together the nine draws checked 125 distinct windows of the die's 176
+(71%), one fewer than release 1.2's nine, and none found a marker outside
+the stock classes. Seeds 3 and 4 list no ``GATE.S.1`` marker in their
+windows. No draw has a ``V4.M5.AUX.2`` marker. Release 1.2's draws (run 41)
+ran on the main build of its layout, and release 1.3's run on the release
+run's own database, which closes finding 4 of the release 1.2 review.
+
+7 Not run
 =========
 
-50 of the 176 windows were checked by none of release 1.2's draws, 50 by
-none of release 1.1's and 52 by none of release 1.0's. The macros are
-black boxes in every draw, because the kit has no GDS for them.
+51 of the 176 windows were checked by none of release 1.3's draws, 50 by
+none of release 1.2's, 50 by none of release 1.1's and 52 by none of
+release 1.0's. The macros are black boxes in every draw, because the kit
+has no GDS for them.

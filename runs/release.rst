@@ -1,13 +1,75 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 1.2, 1.1 and 1.0
+.. Release runs of releases 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ======================================
-Runs 40, 31 and 23: release runs
+Runs 49, 40, 31 and 23: release runs
 ======================================
 
-1 Release 1.2 (run 40)
+1 Release 1.3 (run 49)
+======================
+
+Run 49 rebuilt commit 9c53080 from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff``: synthesis,
+every layout stage, the GDS and the views, then for each configuration the
+whole sign-off run, ``make checks`` and ``make check-views`` against its
+period. It took 2,667 s, with the CI run of commit 0739c32 and a rebuild
+of the main checkout beside it for part of the time, and exited with
+code 0. It then ran ``signoff run --release`` for each configuration on the
+same build, each with a folder of its own.
+
+``make signoff`` ended as below in the two configurations, and all 62 of
+the project's own check lines and read-backs (31 for each clock) passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+Among the own checks, the spare cells and the macros' clock lead read::
+
+    pass spares: 504 spares in 24 groups (48 flip-flops on 24 clock nets) as at place; worst reach 16.1 um (rebuffer1851, limit 20.0) over 37625 cells
+    pass macro_lead: 13 macro clock pins lead by 33.6 to 45.3 ps, aim 40 +/- 8.0 ps, 0 off
+    pass utilization: start 56.4% (target 56.0 +- 1.0), final 65.4% by the specification's definition, 72.0% by sign-off's count; cells 4999 then 5795 um2 over 8859 um2
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt DEF equals, to the byte, that of a rebuild of commit 0739c32
+in the main checkout, whose layout files are those of commit 4bbd45d that
+run 47 judged, and KLayout's layout comparison finds the two GDS files
+equal (their bytes differ in the time stamps). The synthesized netlists
+are equal too. The figures held to ``runs/signoff.csv`` within the record
+check's 2%, and equal run 47's, as listed below.
+
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, func                        +121.0 ps             +30.0 ps
+Hold, FF                               +5.6 ps               +5.6 ps
+Static drop VDD, VSS                   1.85%, 1.62%          1.97%, 1.73%
+Power, TT                              37.35 mW              39.44 mW
+Routed wire length                     289,675 um            289,675 um
+Standard-cell area                     5,713 um2             5,713 um2
+=====================================  ====================  ====================
+
+``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
+folder afterwards (run 50). None found a marker outside the stock classes,
+and with the default draw they checked 125 of the die's 176 windows
+(``runs/drc_draws.rst``). The ECO trial was not part of the release run.
+
+2 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -60,7 +122,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-2 Release 1.1 (run 31)
+3 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -106,10 +168,10 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-3 Release 1.0 (run 23)
+4 Release 1.0 (run 23)
 ======================
 
-3.1 Run
+4.1 Run
 -------
 
 Run 23 rebuilt commit ce57642 from a fresh clone with the build folder
@@ -119,7 +181,7 @@ and ``make check-views``), then ``signoff run signoff/dorado.toml --release``
 with its own output folder, and ``make drc-draws`` with seeds 1 to 4 and 5
 to 8 on the same build.
 
-3.2 Result
+4.2 Result
 ----------
 
 ``make signoff`` ended as below, and every own check and read-back passed::

@@ -66,7 +66,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 45   1.3      8f0762a     eco trial       +30.7      0        +6.6      n/r       0       n/a         eco_trial.rst
 46   1.3      1f51e63     sign-off        +31.8      0        +7.1      0         0       5,777       spare_cells.rst
 47   1.3      4bbd45d     sign-off        +30.0      0        +5.6      0         0       5,713       spare_cells.rst
-48   1.3      8e932f6     eco trial       +30.0      0        +5.6      n/r       0       n/a         eco_trial.rst
+48   1.3      4bbd45d     eco trial       +30.0      0        +5.6      n/r       0       n/a         eco_trial.rst
 49   1.3      9c53080     sign-off        +30.0      0        +5.6      0         0       5,713       release.rst
 50   1.3      9c53080     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 51   1.3      (4bbd45d)   sign-off, part  +31.5      0        +5.7      n/r       n/r     n/r         review_findings_13.rst
@@ -161,8 +161,9 @@ those of the trial's layout at the grade.
 
 Run 49 is the release run of release 1.3: commit 9c53080 rebuilt from a
 clean checkout with an empty build folder, ``make signoff`` and ``signoff
-run --release`` in both configurations, all ending SIGNOFF PASS, on a
-layout whose DEF equals run 47's to the byte. Run 50 ran sign-off's DRC on
+run --release`` in both configurations, all ending SIGNOFF PASS, with
+run 47's figures and a DEF equal to the main checkout's rebuild of the
+same layout files. Run 50 ran sign-off's DRC on
 draws of seeds 1 to 8 in the release run's own build folder. Run 51 built
 the release layout with the tree's skew bound at 20 ps, on a working copy
 of commit 4bbd45d in a separate checkout, and ran sign-off's clocks, slack
