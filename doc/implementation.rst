@@ -946,6 +946,10 @@ part. None of it fails a check.
   in part. Run 52 traces the spread to the tree's late reach into the
   register file's fence, and a balanced branch of its own for the
   register file was not tried (section 6).
+- Sign-off's clock-pin slew at TT is 57.5 ps against its bar of 60 ps
+  (46.4 ps in release 1.2), at a register file window register, which
+  leaves 2.5 ps. Why the window branch's leaf slew rose was not traced
+  (section 6).
 - The ECO trial's DRC rests on a sample of windows, and sign-off's bench,
   gate-level simulation (``gatesim``) and ``rtl`` checks were not run on
   it (section 15). The trial is not released.

@@ -121,6 +121,10 @@ Open items:
   file's fence: its gated windows and its ungated read registers are the
   latest, 16 to 21 ps after the mean. A balanced branch of its own for the
   fenced register file was not tried (`runs/review_findings_13.rst`).
+- Sign-off's clock-pin slew at TT is 57.5 ps against its bar of 60 ps
+  (46.4 ps in release 1.2), at a register file window register behind its
+  gate, so 2.5 ps are left. Why the window branch's leaf slew rose was not
+  traced.
 - 18 of the 212 branches are not covered: the hold arms of the gated
   registers' load conditions, which only scan shift reaches, and the bench
   holds `scan_en` at 0 (`doc/verification.rst`, section 8).
