@@ -78,18 +78,18 @@ computes the quantities below exactly. rnd_m(v) is (v + 2^(m-1)) >> m with an
 arithmetic shift, and rnd_0(v) is v. sat_w(v) clamps v to the signed range of
 w bits.
 
-=========================  ================================================================  ==========================
-Quantity                   Definition                                                        Width
-=========================  ================================================================  ==========================
-Tap                        h[o][s][k], value h / 1024                                        12-bit I and Q
-Product                    P = h[o][s][k] x_s[n-k], PI = hI xI - hQ xQ, PQ = hI xQ + hQ xI  21 bits, exact
-Sum                        S_o = sum over s and k of P                                       25 bits, exact
-Output                     y_o = sat12(rnd_10(S_o)), each component                          12 bits
-Error                      e_o = sat6(rnd_2(r_o - y_o)), each component                      6 bits
-Gradient term              e_o conj(x_s[n-k]): I = eI xI + eQ xQ, Q = eQ xI - eI xQ          15 bits, exact
-Gradient                   g[o][s][k] = sum of the gradient terms over the block             32 bits, exact
-Update                     h = sat12(h + rnd_STEP(g)), each component                        12 bits
-=========================  ================================================================  ==========================
+=========================  ==================================================================  ==========================
+Quantity                   Definition                                                          Width
+=========================  ==================================================================  ==========================
+Tap                        h[o][s][k], value h / 1024                                          12-bit I and Q
+Product                    P = h[o][s][k] x_s[n-k], PI = hI xI - hQ xQ, PQ = hI xQ + hQ xI     21 bits, exact
+Sum                        S_o = sum over s and k of P                                         25 bits, exact
+Output                     y_o = sat12(rnd_10(S_o)), each component                            12 bits
+Error                      e_o = sat6(rnd_2(r_o - y_o)), each component                        6 bits
+Gradient term              e_o conj(x_s[n-k]): I = eI xI + eQ xQ, Q = eQ xI - eI xQ            15 bits, exact
+Gradient                   g[o][s][k] = sum of the gradient terms over the block               32 bits, exact
+Update                     h = sat12(h + rnd_STEP(g)), each component                          12 bits
+=========================  ==================================================================  ==========================
 
 The history x_s[n-1], x_s[n-2] and x_s[n-3] of a channel is 0 after reset
 until that channel's own vectors fill it. Every vector of a channel, adapted

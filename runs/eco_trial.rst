@@ -3,9 +3,9 @@
 .. Metal-only ECO trial on the spare cells
 .. ==========================================================================
 
-================================================
+====================================================
 Runs 45 and 48: a metal-only ECO trial on the spares
-================================================
+====================================================
 
 1 Change
 ========
