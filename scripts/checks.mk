@@ -238,6 +238,36 @@ check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/re
 	    > $(CHECK_DIR)/spares/bad.log 2>&1; $(call expect_failure,spares,$(CHECK_DIR)/spares/bad.log,tests/cases/spares_disturbed.tcl)
 
 # ==========================================================================
+# Update engine rounding
+# ==========================================================================
+# The rounded step of rtl/dorado_update.sv proved equal, for every sum, bias
+# and shift, to the whole-word shift and clamp of release 1.2; the twin
+# starts the overflow compare one bit low and must fail the proof.
+ROUNDING_DIR := $(BUILD)/rounding
+ROUNDING_PROOF = yosys -p "read_slang -I $(1) scripts/rounding_equiv.sv --top rounding_equiv; \
+    prep -top rounding_equiv; flatten; sat -prove same 1 -verify"
+
+rounding-proof: rtl/dorado_update.sv scripts/rounding_equiv.sv
+	mkdir -p $(ROUNDING_DIR)/rtl
+	sed -n '/function automatic logic signed \[13:0\] round_sum(/,/endfunction/p' rtl/dorado_update.sv \
+	    > $(ROUNDING_DIR)/rtl/round_sum.svh
+	test -s $(ROUNDING_DIR)/rtl/round_sum.svh || { echo "FAIL rounding: no round_sum in rtl/dorado_update.sv"; exit 1; }
+	$(call ROUNDING_PROOF,$(ROUNDING_DIR)/rtl) > $(ROUNDING_DIR)/rtl.log 2>&1; \
+	    status=$$?; if [ $$status -eq 0 ] && grep -q 'no model found: SUCCESS' $(ROUNDING_DIR)/rtl.log; \
+	    then echo "pass rounding: round_sum equals the release 1.2 shift and clamp for every input"; \
+	    else tail -5 $(ROUNDING_DIR)/rtl.log; echo "FAIL rounding: proof failed or did not finish"; exit 1; fi
+
+rounding-proof-bad: rtl/dorado_update.sv scripts/rounding_equiv.sv tests/cases/rounding_low_compare.sed
+	mkdir -p $(ROUNDING_DIR)/bad
+	sed -n '/function automatic logic signed \[13:0\] round_sum(/,/endfunction/p' rtl/dorado_update.sv \
+	    | sed -f tests/cases/rounding_low_compare.sed > $(ROUNDING_DIR)/bad/round_sum.svh
+	if $(call ROUNDING_PROOF,$(ROUNDING_DIR)/bad) > $(ROUNDING_DIR)/bad.log 2>&1; \
+	then echo "FAIL rounding_bad: accepted tests/cases/rounding_low_compare.sed"; exit 1; \
+	elif grep -q 'proof did fail' $(ROUNDING_DIR)/bad.log; \
+	then echo "pass rounding_bad: rejected tests/cases/rounding_low_compare.sed"; \
+	else tail -5 $(ROUNDING_DIR)/bad.log; echo "FAIL rounding_bad: the proof did not run"; exit 1; fi
+
+# ==========================================================================
 # Timing budget reports
 # ==========================================================================
 # The worst setup paths of the placed layout grouped by register bus, the
@@ -245,7 +275,7 @@ check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/re
 # slow-corner timer table, and the synthesized area by unit and cause. None
 # is part of make checks.
 .PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad \
-        clock-arrivals clock-arrivals-bad
+        clock-arrivals clock-arrivals-bad rounding-proof rounding-proof-bad
 
 worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
 	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
