@@ -86,8 +86,9 @@ Hold FF (ps)                          +5.8        +6.0        +5.4        not ru
   goal. The update engine now shifts only the 14 bits that it keeps and
   finds the overflow by comparing the biased sum's bits from ``STEP + 13``
   upward with its sign. A proof of the rounding function alone (old
-  against new, every input, Yosys ``sat -prove``) found them equal, and a
-  copy with the compare starting one bit lower failed the same proof. The
+  against new, every input, Yosys ``sat -prove``, ``make rounding-proof``)
+  found them equal, and a copy with the compare starting one bit lower
+  failed the same proof (``make rounding-proof-bad``). The
   rounding's logic fell from 301 to 265 um2. Beside the area goal the
   netlist has 4,348.9 um2, 116 um2 under release 1.2.
 * Attempt 3 holds the rounding bias as the 5-bit step of the cycle before

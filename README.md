@@ -169,7 +169,8 @@ synthesized area by unit and cause, `make check-spares` counts the spare
 cells from the floorplan to the final layout, and `make
 check-handoff-sdc` holds the hand-off SDC's port slacks to sign-off's, and
 `make clock-arrivals` lists the registers' clock arrivals by clock gate
-branch on sign-off's SS extraction.
+branch on sign-off's SS extraction, and `make rounding-proof` proves the
+update engine's rounding equal to release 1.2's for every input.
 `make ir-offsets` sweeps the drop over the bump grid's
 offsets, `make drc-draws` runs DRC on four further draws of windows
 (`DRC_SEEDS="1 2 3 4 5 6 7 8"` runs eight) and `make drc-classes` counts a DRC run's
