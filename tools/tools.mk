@@ -12,7 +12,7 @@ SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 
 # Layout stages: Tcl scripts of OpenROAD commands. STA-1556 only says that
 # a mode has a scene for each corner, so the constraint check lets it pass.
-PNR_RUN    = PNR_BENIGN_WARNINGS=STA-1556 laypnr -exit
+PNR_RUN    = PNR_BENIGN_WARNINGS=STA-1556 PNR_TOOL_OPTIONS=tools/layout_options.tcl laypnr -exit
 
 # Pictures and the floorplan check: the open OpenROAD, reading DEF
 VIEW_RUN   = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
