@@ -99,7 +99,7 @@ ci-flow: place
 
 cts: $(CLOCKED)
 
-INPUTS_cts := $(PLACED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/cts.tcl flow/macro_clocks.tcl
+INPUTS_cts := $(PLACED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/cts.tcl flow/macro_clocks.tcl tools/layout_options.tcl
 
 $(CLOCKED): $(STAMPS)/cts.sha256
 	mkdir -p $(BUILD)/cts

@@ -43,13 +43,10 @@ foreach gate $macro_gates {
     [$gate findITerm CLK] disconnect
 }
 
-# The skew is bounded because without a bound the tree builder allows 10%
-# of the period. At 909 ps it then left the register file's gated window
-# branches 15 to 20 ps after the mean, 31.7 ps of tree skew against 19.8
-# with the bound.
-set clock_max_skew 30
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_slew_limit \
-    -max_skew $clock_max_skew
+# The tree builder's skew bound and register pin slew limit are options of
+# the layout tool that OpenROAD lacks, so the tool notes hand them over.
+source $::env(PNR_TOOL_OPTIONS)
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[cts_tool_options]
 estimate_parasitics -placement
 
 # ==========================================================================

@@ -130,6 +130,14 @@ set dont_use_cells    {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* 
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_limit  60
+# Without a bound the tree builder allows 10% of the period. At 909 ps it
+# then left the register file's gated window branches 15 to 20 ps after the
+# mean, 31.7 ps of tree skew against 19.8 with the bound.
+set clock_max_skew      30
+# With the tree's default slew at register pins, the leaves into the
+# register file's fence drove 23 to 42 sinks over long wires, and its
+# windows and read registers came 16 to 21 ps after the mean.
+set clock_max_sink_slew 45
 set clock_wire_layer  M5
 set macro_clock_lead  40
 set macro_relay_reach 60.0
