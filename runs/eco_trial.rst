@@ -215,3 +215,39 @@ cells_moved 0 and nets_rerouted 52: the router moved 13 neighbours of the
 of the windows that the rerouted nets reach it covered was not counted, so
 the trial's DRC rests on a sample as in run 45. The bench, gatesim, rtl,
 structure and power checks were not run on the trial.
+
+8 Run 55: the final release 1.3 base
+====================================
+
+The register pin slew limit (commit bb192c0) rebuilt the tree and the
+routing after run 48, so run 55 ran ``make eco-trial`` again on the
+release layout of commit cf72324 (55 s with the trial's synthesis), and
+sign-off's checks as in run 48::
+
+    eco_spares: 456 spare cells, 456 free
+    eco_patch: 6872 registers, 4 changed, 2 added, 0 gone
+    eco_connect: 20 spares used, 39 nets rerouted
+
+The patch took the same 20 spares from the same groups as in run 48, the
+two flip-flops ``spare_10_sdfh_1`` and ``spare_11_sdfh_1`` among them,
+since the spares' places are fixed before the design's own placement. Every
+check that ran passed, as listed below with the base's figures of run 54.
+
+==========================  ====================  ====================
+Check or figure             1.0 GHz               1.1 GHz grade
+==========================  ====================  ====================
+frozen                      PASS, 3 of 3 items    PASS, 3 of 3 items
+equiv                       PASS, 6 of 6 items    PASS, 6 of 6 items
+slack, electrical           PASS                  PASS
+lvs                         PASS, 7 of 7 items    not run (same GDS)
+drc, default draw           PASS, 0 violations    not run (same GDS)
+Setup SS, base and trial    +126.0, +126.0 ps     +35.0, +35.0 ps
+Hold FF, base and trial     +6.9, +6.0 ps         +6.9, +6.0 ps
+==========================  ====================  ====================
+
+``frozen`` read cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 53: the router moved 14 neighbours of the
+39 touched nets. The trial's hold is 0.9 ps under the base's, on a path
+that the patch changed; which path it is was not read. DRC checked the
+default draw of 36 windows only, and the bench, gatesim, rtl, structure
+and power checks were not run on the trial, as in run 48.

@@ -298,7 +298,123 @@ average 230.0 ps, at the mean, and the latest of them reads 243.5 ps. So
 the cause of both figures is the tree's late reach into the register
 file's fence, gated and ungated alike: pulling the three window gates
 earlier alone would leave about 33 ps between ``u_fir[1]``'s side
-branch or the register file's read registers and the scheduler. A branch
-of its own for the fenced register file, balanced against the rest, is
-the fix that this trace points to. It was not tried in release 1.3, and
-the clock skew stays open.
+branch or the register file's read registers and the scheduler. Section 7
+traces the fence's late leaves further and gives the fix that release 1.3
+takes.
+
+7 Register pin slew limit (runs 53 and 54)
+==========================================
+
+7.1 Cause
+---------
+
+The clock paths of run 49 show why the register file's fence arrives late.
+The leaf buffer of ``u_hrf.g_window[0]`` drives 42 registers with 30.1 fF
+and reaches ``window_q[1][1][1]`` 13.7 ps after its own output, with 54.7
+ps of slew at the pin. The read register ``u_hrf.fir_read_q[2][0]`` hangs
+on a leaf of 23 sinks, 38.4 ps through the buffer and 4.7 ps of wire. The
+scheduler's registers, the earliest, sit on leaves of lighter load. The
+tree builder fills a leaf up to the slew it aims at on register pins,
+which defaults to the clock's 60 ps limit, so the leaves in the dense
+fence are the heaviest and longest.
+
+7.2 Trials
+----------
+
+Run 53 built the tree three ways from run 49's placement, each in a
+separate checkout with its own build folder, and read the tree stage's
+estimate. The option that gave the best estimate, a slew limit of 45 ps at
+register pins, was carried through routing to sign-off's ``clocks``,
+``slack``, ``electrical`` and ``parasitics`` checks at both clocks, which
+all passed.
+
+==========================================  =============  ==============  =============
+Tree stage estimate                         Skew (ps)      Latency (ps)    Largest slew
+                                                                           at a register
+==========================================  =============  ==============  =============
+Release run 49 (skew bound 30 ps alone)     35.8           208.8 - 244.6   84.1 ps
+Leaf clusters of 24 sinks, 20 um across     38.6           213.9 - 252.6   60.4 ps
+Slew limit of 40 ps at register pins        31.9           207.1 - 239.0   61.8 ps
+Slew limit of 45 ps at register pins        27.4           205.8 - 233.2   79.2 ps
+==========================================  =============  ==============  =============
+
+Smaller clusters moved the whole tree later without evening it, and the
+tighter slew limit took more buffer levels than the 45 ps limit. Neither
+was routed.
+
+7.3 Result
+----------
+
+Commit bb192c0 sets the register pin slew limit to 45 ps, handed to the
+tree builder through the tool notes' option list (commit fd11969), and the
+layout that it builds equals run 53's 45 ps trial to the byte. On
+sign-off's extraction at SS the register clock arrivals read::
+
+  registers: 6918, clock arrival mean 226.6 ps, 213.2 to 242.1 ps, spread 28.8 ps
+
+The window branches now end 4.0 to 9.8 ps after the mean (19.4 to 20.9 ps
+in run 49), and the ungated tree spans 215.1 to 239.7 ps. The latest branch
+is ``u_fir[1]``'s side gate, 15.5 ps after the mean. Sign-off's figures of
+run 53 against run 49 are listed below.
+
+=====================================  ==============  ==============
+Figure                                 Run 49          Run 53
+=====================================  ==============  ==============
+Clock skew, SS                         34.8 ps         29.0 ps
+Port-register skew, shift, SS          20.0 ps         16.0 ps
+Clock-pin slew, TT (bar 60 ps)         57.5 ps         49.2 ps
+Clock latency, SS                      222.8 ps        218.3 ps
+Setup, SS, 1.0 GHz and 909 ps          +121.0, +30.0   +126.0, +35.0
+Hold, FF                               +5.6 ps         +6.9 ps
+Macros' clock lead                     33.6 - 45.3     37.2 - 45.6
+=====================================  ==============  ==============
+
+Finding 3 is fixed with this change: both figures fall below release
+1.2's (33.7 and 22.3 ps). The clock skew stays 9.4 ps above release 1.1's
+19.6 ps. The latest branches are now ``u_fir[1]``'s side gate and the
+update engine's word gates, 13.6 to 15.5 ps after the mean.
+
+7.4 The release layout (run 54)
+-------------------------------
+
+Run 54 ran ``signoff run --record`` in both configurations on the layout
+of commit cf72324, which joins the slew limit and the updated views, and
+then the project's own checks and the read-back of the views at each
+clock. Both configurations ended ``SIGNOFF PASS`` with 30 checks (the
+record check writes and is not counted), and every own check and
+read-back passed. Its figures against run 47, the layout before the
+change, are listed below.
+
+=====================================  ====================  ====================
+Figure                                 Run 47                Run 54
+=====================================  ====================  ====================
+Setup, SS, 1.0 GHz and 909 ps          +121.0, +30.0 ps      +126.0, +35.0 ps
+Hold, FF and SS                        +5.6, +19.5 ps        +6.9, +18.7 ps
+Clock skew, SS                         34.8 ps               29.0 ps
+Port-register skew, func SS, shift SS  13.5, 20.0 ps         8.5, 16.0 ps
+Clock latency, SS, TT, FF              222.8, 166.1, 134.2   218.3, 163.6, 133.3
+Clock-pin slew, TT (sign-off)          57.5 ps               49.2 ps
+Clock-tree pin slew, SS (own check)    63.3 ps               72.5 ps
+Placed cells, cell area                38,515, 5,713.1 um2   39,584, 5,783.7 um2
+Hold buffers                           3.95%                 4.84%
+Power, TT, 1.0 GHz and 909 ps          37.35, 39.44 mW       37.51, 39.62 mW
+Clock tree power, 1.0 GHz              1.94 mW               2.14 mW
+Leakage                                1,248.2 uW            1,246.0 uW
+Static drop VDD, VSS, 1.0 GHz          1.85%, 1.62%          1.82%, 1.66%
+Static drop VDD, VSS, 909 ps           1.97%, 1.73%          1.93%, 1.77%
+Views' read-back, hold out, FF         +30.2 ps              +34.7 ps
+=====================================  ====================  ====================
+
+The limit costs 0.20 mW of clock tree power and 70.6 um2 of cells, most of
+them hold buffers (4,293 against 3,483, 280.1 against 225.9 um2), and the
+tree has 8,193 pins against 7,873. Why hold repair took 810 more buffers
+was not traced. The project's clock slew check, which reads every pin of the tree
+and not only the register pins, now reads its worst at
+``clkbuf_leaf_2__07685_/A``, the input of a leaf buffer behind
+``u_hrf.g_window[0]``'s gate, 72.5 ps at SS against its limit of 75 ps::
+
+  pass clock_slew: func SS: 8193 pins of the tree to 6927 registers and macros, worst 72.5 ps at clkbuf_leaf_2__07685_/A, limit 75 ps, 0 over
+
+That margin of 2.5 ps is the tightest of the release, in place of sign-off's
+TT register pin slew of run 47 (57.5 ps against 60). It was not traced
+further.
