@@ -175,3 +175,12 @@ Spares at placement and at final           none            not checked     504, 
 Run 46's hold buffers rose, as in run 43, with one round of hold repair
 on the extracted wires in the route stage. Run 47's tree took none, and
 its hold buffers are under release 1.2's.
+
+Run 54 recorded the figures again on the layout with the register pin
+slew limit (commit cf72324, ``runs/review_findings_13.rst``, section 7).
+The spares stand as in run 47, and the spare check reads::
+
+    pass spares: 504 spares in 24 groups (48 flip-flops on 27 clock nets) as at place; worst reach 16.2 um (rebuffer3568, limit 20.0) over 38694 cells
+
+The spare flip-flops hang on 27 leaf nets of the ungated tree (24 in run
+47), since the tree has more and lighter leaves.

@@ -11,7 +11,7 @@ with nine SRAM macros.
 
 ![Routed block](doc/images/dorado_routed.png)
 
-The picture shows the routed block of release 1.3 (run 47): tap banks on
+The picture shows the routed block of release 1.3 (run 54): tap banks on
 the north edge, accumulator banks on the south edge, the overlap buffer in
 the south-west corner, the register file fenced at the centre, inputs on
 the west edge and outputs on the east edge. The pink verticals over the
@@ -19,7 +19,7 @@ macros are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
-Release 1.3 is commit 9c53080 (`doc/release.rst`). It signs off one layout
+Release 1.3 is commit ea9a741 (`doc/release.rst`). It signs off one layout
 at two functional clocks: the specification's 1.0 GHz
 (`signoff/dorado.toml`) and a 1.1 GHz speed grade (909 ps,
 `signoff/dorado_1100.toml`), whose SDC differs in the period alone. Release
@@ -28,7 +28,9 @@ rounding and synthesis for area, 116 um2 less), puts 504 spare cells in 24
 groups into the base layers for metal-only fixes, and tries such a fix on
 them: `make eco-trial` maps a trial change onto the spares of the routed
 base, and sign-off's `frozen`, `equiv`, slack, LVS and DRC checks pass on
-it (`runs/eco_trial.rst`; the trial is not released). The function, the
+it (`runs/eco_trial.rst`; the trial is not released). A slew limit of
+45 ps at the register clock pins evens the tree's leaves into the register
+file's fence, which brings the clock skew from 34.8 to 29.0 ps. The function, the
 testbench, the reference model, the outline, the macro places, the pins
 and the locked limits are those of release 1.2. Releases 1.2 (dd85311),
 1.1 (f17ecc6) and 1.0 (ce57642) stay buildable.
@@ -41,37 +43,37 @@ the figures of the layout in full, the integration notes
 flow finds the spare cells, and `runs/runs.rst` the runs of each release.
 
 The table gives each target of the specification at both clocks. Every
-figure comes from run 47, `signoff run --record` in both configurations on
-the layout of commit 4bbd45d, and from the project's own checks on the same
-layout. The release run, run 49, rebuilt commit 9c53080 and reproduced
-them (`runs/release.rst`). Release 1.2's figure follows in brackets where
+figure comes from run 54, `signoff run --record` in both configurations on
+the layout of commit cf72324, and from the project's own checks on the same
+layout. The release run, run 56, rebuilt commit ea9a741 from a clean clone
+(`runs/release.rst`). Release 1.2's figure follows in brackets where
 it changed. A target that does not depend on the clock has one figure.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
-| Power, TT workload | at most 41.0 mW | 37.35 mW (37.17) | 39.44 mW (39.25) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +121.0 ps in `func` (+124.9), +5,434 ps in `shift` | +30.0 ps in `func` (+33.9) |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +5.6 ps at FF (+5.8), +19.5 ps at SS (+17.8) | the same |
-| Clock gate enables, SS and FF | setup and hold met | setup +341.6 ps at SS (+270.5), hold +55.4 ps at FF (+59.5) | setup +250.6 ps at SS (+179.5), hold the same |
-| Port budgets | 400, 500 and 450 ps | met; port-register skew at most 13.5 ps in `func` (20.0 ps in `shift`, limit 500) | met, worst port slack +71.7 ps (`out_ready`) |
+| Power, TT workload | at most 41.0 mW | 37.51 mW (37.17) | 39.62 mW (39.25) |
+| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +126.0 ps in `func` (+124.9), +5,443 ps in `shift` | +35.0 ps in `func` (+33.9) |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +6.9 ps at FF (+5.8), +18.7 ps at SS (+17.8) | the same |
+| Clock gate enables, SS and FF | setup and hold met | setup +352.2 ps at SS (+270.5), hold +58.4 ps at FF (+59.5) | setup +261.2 ps at SS (+179.5), hold the same |
+| Port budgets | 400, 500 and 450 ps | met; port-register skew at most 8.5 ps in `func` (16.0 ps in `shift`, limit 500; 22.3 in release 1.2) | met, worst port slack +63.2 ps (`out_ready`) |
 | Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power |
 | Latency | at most 28 cycles | 26 (bench workload) | the same |
-| Starting utilization | 56% | 56.4% at the floorplan with the spare cells (57.0% without), 65.4% final (72.0% by sign-off's count) | one layout |
+| Starting utilization | 56% | 56.4% at the floorplan with the spare cells (57.0% without), 66.2% final (72.5% by sign-off's count) | one layout |
 | Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, die 16,228 um2 (goal met in both), pins at release 1.0's places | one layout |
-| Clock-path transition, SS | 75 ps on every pin of the tree | 63.3 ps at SS (60.5), 57.5 ps at TT, 56.5 ps at FF | the same |
-| Data-path transition, SS | 150 ps, by clock and on the design | 107.4 ps (102.6) | the same |
-| Macros' clock lead | 40 ps (clock plan) | 33.6 to 45.3 ps on sign-off's extraction (37.3 to 42.5) | the same |
-| SLVT share | at most 35% of cells | 9.8% of 38,515 cells (8.9%) | the same |
-| Hold buffers | under 8% of cell area | 3.95% (4.03%) | the same |
-| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.85%, VSS 1.62% (1.76%, 1.64%) | VDD 1.97%, VSS 1.73% (1.87%, 1.76%) |
-| Register file slack per read port | reported | FIR ports 133 to 140 ps, gradient ports 167 to 182 ps | FIR ports 42 to 49 ps, gradient ports 76 to 91 ps |
+| Clock-path transition, SS | 75 ps on every pin of the tree | 72.5 ps at SS (60.5), 61.9 ps at TT, 58.8 ps at FF; register pins 49.2 ps at TT (sign-off, bar 60) | the same |
+| Data-path transition, SS | 150 ps, by clock and on the design | 98.0 ps (102.6) | the same |
+| Macros' clock lead | 40 ps (clock plan) | 37.2 to 45.6 ps on sign-off's extraction (37.3 to 42.5) | the same |
+| SLVT share | at most 35% of cells | 8.9% of 39,584 cells (8.9%) | the same |
+| Hold buffers | under 8% of cell area | 4.84% (4.03%) | the same |
+| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.82%, VSS 1.66% (1.76%, 1.64%) | VDD 1.93%, VSS 1.77% (1.87%, 1.76%) |
+| Register file slack per read port | reported | FIR ports 134 to 143 ps, gradient ports 156 to 184 ps | FIR ports 43 to 52 ps, gradient ports 65 to 93 ps |
 | Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
 | Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes; the 48 spare flip-flops are off the chains | one layout |
-| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), no placed cell more than 16.1 um from a group, all 504 at placement and at final | one layout |
+| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), no placed cell more than 16.2 um from a group, all 504 at placement and at final | one layout |
 | Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes | one layout |
 | Coverage | 90% of lines and branches | 100% of lines, 91.5% of branches | one RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | one RTL |
-| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 28,775 at synthesis (29,972), 38,515 placed | one layout |
+| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 28,775 at synthesis (29,972), 39,584 placed | one layout |
 
 ## Sign-off
 
@@ -99,7 +101,7 @@ What the verdict rests on, and what it leaves out:
   LVS treat the macros as black boxes, and LVS traces metal and vias to the
   cells' pins without extracting devices. A whole run checks 36 of the
   die's 176 windows, and eight further draws on the release run's layout
-  (run 50) check more (`runs/drc_draws.rst`).
+  (run 57) check more (`runs/drc_draws.rst`).
 - The drop analysis feeds each rail at the bump sites of its worst offset
   of a 50 um grid, found in steps of 12.5 um at release 1.2's grade power
   (`runs/bump_offsets.rst`). The sweep was not run again on release 1.3's
@@ -113,24 +115,21 @@ Open items:
 - The start is 56.43% with the spare cells, 0.07 point under the 56.5% that
   the specification's 56% rounds to: about 6 um2 more cells would start at
   57% as the specification rounds it.
-- Sign-off's clock skew is 34.8 ps (33.7 in release 1.2) and the
-  port-register skew in `shift` 20.0 ps (22.3). The skew bound cut them to
-  26.2 and 15.1 ps on release 1.2's netlist without spare cells, and the
-  spare cells raised them again. The register clock arrivals by branch
-  (run 52) trace the rest to the tree's late reach into the register
-  file's fence: its gated windows and its ungated read registers are the
-  latest, 16 to 21 ps after the mean. A balanced branch of its own for the
-  fenced register file was not tried (`runs/review_findings_13.rst`).
-- Sign-off's clock-pin slew at TT is 57.5 ps against its bar of 60 ps
-  (46.4 ps in release 1.2), at a register file window register behind its
-  gate, so 2.5 ps are left. Why the window branch's leaf slew rose was not
-  traced.
+- The project's clock slew check reads 72.5 ps at SS against its limit of
+  75 ps, at the input of a leaf buffer behind the register file's first
+  window gate. The register pin slew limit moved the tightest clock slew
+  there from the register pins (57.5 ps at TT against sign-off's 60 ps in
+  run 47), and why the gate's net is that slow was not traced.
+- The register pin slew limit took 810 more hold buffers (4.84% of the
+  cell area against 3.95% in run 47), which was not traced.
+- The clock skew, 29.0 ps, is under release 1.2's 33.7 ps but above
+  release 1.1's 19.6 ps (`runs/review_findings_13.rst`, section 7).
 - 18 of the 212 branches are not covered: the hold arms of the gated
   registers' load conditions, which only scan shift reaches, and the bench
   holds `scan_en` at 0 (`doc/verification.rst`, section 8).
 - The layout tool's timing-model writer appears to leave out paths across
   an arc between two outputs of one cell, such as the full adder's. No
-  port path crosses one, and the SS model reads `out_ready` 9.1 ps worse
+  port path crosses one, and the SS model reads `out_ready` 7.7 ps worse
   than sign-off at the grade (`tools/README.rst`). A port path that came to
   cross one would again read better than sign-off, which the views' port
   timing check fails.
