@@ -52,12 +52,15 @@ Spare cells         24 groups of 21 LVT cells (504 cells, 66.5 um2, 1.53% of    
                     low, flip-flops on the ungated tree and off the chains;
                     start 56.4% with them (57.0% without in release 1.2)
 Clock tree          skew bound of 30 ps; macro branch stages take delay cells    47
-                    as well as buffers: lead 33.6 to 45.3 ps
+                    as well as buffers: lead 37.2 to 45.6 ps
+Register pin slew   the tree's leaves aim at 45 ps at register clock pins, so    54
+limit               the register file's fence arrives with the rest: clock
+                    skew 29.0 ps, port-register skew in shift 16.0 ps
 Hand-off SDC        written for each mode and corner as sign-off reads it;       44
                     every interface group's port slack within 2.5 ps of
                     sign-off's (``make check-handoff-sdc``)
-Metal-only ECO      ``make eco-trial``: a trial change mapped onto 20 spares,    48
-                    39 nets rewired and 52 rerouted; sign-off's frozen, equiv,
+Metal-only ECO      ``make eco-trial``: a trial change mapped onto 20 spares,    55
+                    39 nets rewired and 53 rerouted; sign-off's frozen, equiv,
                     slack, lvs and drc pass (the trial is not released)
 New reports         ``make area-by-unit`` splits synthesized area by unit and    n/a
                     cause; ``make check-spares`` counts the spares from the
@@ -73,53 +76,56 @@ notes give the spare cells' names and mix for a chip's ECO flow.
 1.3 Figures
 -----------
 
-The main figures of run 47 are listed below for each clock, with release
+The main figures of run 54 are listed below for each clock, with release
 1.2's in brackets where they changed. The implementation report gives them
 in full.
 
 =====================================  ==================================  ==================================
 Figure                                 1.0 GHz                             1.1 GHz grade
 =====================================  ==================================  ==================================
-Setup, SS, modes func and shift        +121.0 ps (+124.9), +5,434 ps       +30.0 ps (+33.9), +5,434 ps
-Hold, FF and SS                        +5.6 ps (+5.8), +19.5 ps (+17.8)    +5.6 ps, +19.5 ps
-Clock gate enables, 81 gates           setup +341.6 ps at SS,              setup +250.6 ps at SS,
-                                       hold +55.4 ps at FF                 hold +55.4 ps at FF
-Clock insertion SS, TT, FF             222.8, 166.1, 134.2 ps              the same
-Clock skew, port skew in shift, SS     34.8 ps (33.7), 20.0 ps (22.3)      the same
-Clock-path slew, SS (limit 75 ps)      63.3 ps (60.5)                      the same
-Macros' clock lead, SS                 33.6 to 45.3 ps (37.3 to 42.5)      the same
-Data-path transition, SS (150 ps)      107.4 ps (102.6)                    the same
-Power, TT workload (estimate)          37.35 mW (37.17)                    39.44 mW (39.25)
-SLVT share                             9.8% of 38,515 cells (8.9%)         the same
-Hold buffers                           3.95% of cell area (4.03%)          the same
-Register file read ports, setup        FIR 133 to 140 ps,                  FIR 42 to 49 ps,
-                                       gradient 167 to 182 ps              gradient 76 to 91 ps
+Setup, SS, modes func and shift        +126.0 ps (+124.9), +5,443 ps       +35.0 ps (+33.9), +5,443 ps
+Hold, FF and SS                        +6.9 ps (+5.8), +18.7 ps (+17.8)    +6.9 ps, +18.7 ps
+Clock gate enables, 81 gates           setup +352.2 ps at SS,              setup +261.2 ps at SS,
+                                       hold +58.4 ps at FF                 hold +58.4 ps at FF
+Clock insertion SS, TT, FF             218.3, 163.6, 133.3 ps              the same
+Clock skew, port skew in shift, SS     29.0 ps (33.7), 16.0 ps (22.3)      the same
+Clock-path slew, SS (limit 75 ps)      72.5 ps (60.5)                      the same
+Macros' clock lead, SS                 37.2 to 45.6 ps (37.3 to 42.5)      the same
+Data-path transition, SS (150 ps)      98.0 ps (102.6)                     the same
+Power, TT workload (estimate)          37.51 mW (37.17)                    39.62 mW (39.25)
+SLVT share                             8.9% of 39,584 cells (8.9%)         the same
+Hold buffers                           4.84% of cell area (4.03%)          the same
+Register file read ports, setup        FIR 134 to 143 ps,                  FIR 43 to 52 ps,
+                                       gradient 156 to 184 ps              gradient 65 to 93 ps
 Throughput and latency                 16 and 26 cycles                    16 and 26 cycles
-Static drop, worst offset (estimate)   VDD 1.85%, VSS 1.62%                VDD 1.97%, VSS 1.73%
+Static drop, worst offset (estimate)   VDD 1.82%, VSS 1.66%                VDD 1.93%, VSS 1.77%
 Start utilization, spares included     56.4% (57.0% without spares)        one layout
-Cells                                  28,775 synthesized, 38,515 placed   one layout
+Cells                                  28,775 synthesized, 39,584 placed   one layout
 =====================================  ==================================  ==================================
 
 1.4 Review findings of release 1.2
 ----------------------------------
 
 * Hand-off constraints: fixed. Each SDC names the reference register that
-  sign-off picks in its session, and the driving cells name the corner's
-  own library (the old single file did not read at TT or FF).
-* Hold out of the block at FF in the views' read-back: +30.2 ps on
-  ``out_data[11]`` (+9.3 ps on ``out_data[29]`` in release 1.2). The 909 ps
-  placement had pulled seven output registers to the east edge; the
-  area-recovered layout does not.
-* Clock skew and port-register skew: fixed in part. The skew bound took
-  them to 26.2 and 15.1 ps on release 1.2's netlist without spare cells
-  (run 44), and the release layout with its spare cells reads 34.8 and
-  20.0 ps. The register clock arrivals by branch (run 52) trace the rest
-  to the tree's late reach into the register file's fence, whose gated
-  windows and ungated read registers are the latest, 16 to 21 ps after the
-  mean. A balanced branch of its own for the register file was not tried.
-  Both figures are within sign-off's limits.
-* DRC draws: seeds 1 to 8 ran on the release run's own database (run 50,
-  ``runs/drc_draws.rst``).
+  sign-off picks in its session, and the driving cells name a cell without
+  a library, so each file reads with its corner's own (the old single file
+  named the SS library and did not read at TT or FF). Every interface
+  group's port slack lies within 0.8 ps of sign-off's (run 54).
+* Hold out of the block at FF in the views' read-back: +34.7 ps on the
+  release layout (run 54), +30.2 ps on ``out_data[11]`` in run 47 (+9.3 ps
+  on ``out_data[29]`` in release 1.2). The 909 ps placement had pulled
+  seven output registers to the east edge; the area-recovered layout does
+  not.
+* Clock skew and port-register skew: fixed. The skew bound took them to
+  26.2 and 15.1 ps on release 1.2's netlist without spare cells (run 44),
+  but the layout with its spare cells read 34.8 and 20.0 ps (run 47). The
+  register clock arrivals by branch (run 52) traced the rest to the
+  tree's leaves into the register file's fence, which drove 23 to 42
+  sinks over long wires. A slew limit of 45 ps at register pins (run 53)
+  evens them: 29.0 and 16.0 ps on the release layout (run 54), both under
+  release 1.2's.
+* DRC draws: seeds 1 to 8 ran on the release run's own database (run 57,
+  ``runs/drc_draws.rst``), as they did on the earlier candidate's (run 50).
 
 1.5 Open items
 --------------
@@ -134,7 +140,10 @@ The following stay open in release 1.3. None of them fails a check.
 * The ECO trial rests on a sample of DRC windows, and the bench, gatesim,
   rtl and power checks were not run on it. The patch step pairs the
   netlists by simulation, and sign-off's ``equiv`` proves the result.
-* The clock skew is 1.1 ps above release 1.2's (finding 3 above).
+* The project's clock slew check reads 72.5 ps at SS against its limit of
+  75 ps, at the input of a leaf buffer behind the register file's first
+  window gate, and the register pin slew limit took 810 more hold buffers
+  than run 47's tree. Neither was traced.
 * The open items of release 1.2 below stay open, except the starting
   utilization at the check's edge, which the area recovery closed.
 

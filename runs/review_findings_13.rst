@@ -229,11 +229,11 @@ written, and are unchecked here. No whole sign-off was run. The
 committed Liberty and LEF views were not updated, so sign-off's rebuilt
 check will fail until ``make update-views`` is run on the release layout.
 
-5 On the release 1.3 layout
-===========================
+5 On the first release 1.3 candidate
+=====================================
 
-Run 44 ran on release 1.2's synthesis without spare cells. The release
-layout (commit 4bbd45d, run 47) joins the area-recovered synthesis, the 24
+Run 44 ran on release 1.2's synthesis without spare cells. The first
+candidate layout of release 1.3 (commit 4bbd45d, run 47) joins the area-recovered synthesis, the 24
 spare cell groups, the bounded tree and the macro branch's delay cells,
 and its views were updated (``rebuilt`` passes). Its figures for the three
 findings are listed below.
@@ -247,7 +247,7 @@ Clock skew, SS                         33.7 ps         26.2 ps         34.8 ps
 Port-register skew, shift, SS          22.3 ps         15.1 ps         20.0 ps
 =====================================  ==============  ==============  ==============
 
-Finding 1 holds on the release layout: ``make check-handoff-sdc`` passes
+Finding 1 holds on the candidate layout: ``make check-handoff-sdc`` passes
 at every corner and at both clocks, with every group within 2.0 ps of
 sign-off's. Finding 2: the worst hold path out of the block in the
 read-back at FF is now ``out_data[11]`` at +30.2 ps, with a minimum clock
@@ -262,20 +262,20 @@ the skew by 5.0 ps on release 1.2's tree (run 43, 38.7 ps), since their
 48 flip-flops are sinks spread over the whole core. The latest registers
 are again the register file's gated windows (``u_hrf.g_window[0]``,
 242.8 ps against the mean of 222.8 ps at SS). A trial with the bound at
-20 ps on the release layout (run 51, in a separate checkout, not
+20 ps on the candidate layout (run 51, in a separate checkout, not
 released) gave a clock skew of 30.3 ps and a port-register skew of
 19.4 ps, with setup +31.5 ps and hold +5.7 ps at 909 ps, so the bound
-alone does not reach run 44's figures. The window branches behind their
-clock gates would need balancing of their own, which was not tried in
-this release. Both figures are within sign-off's limits (port-register
+alone does not reach run 44's figures. Sections 6 and 7 trace the rest and
+fix it. Both figures are within sign-off's limits (port-register
 skew 500 ps in ``shift`` and 45.5 ps in ``func`` at the grade).
 
 6 Clock arrivals by branch (run 52)
 ===================================
 
-Run 52 read the register clock arrivals of the release layout by branch
+Run 52 read the register clock arrivals of the candidate layout by branch
 (``make clock-arrivals``, ``scripts/clock_arrivals.tcl``), on the final
-DEF of the release run, run 49, with its sign-off SS extraction, in mode
+DEF of run 49, which rebuilt the candidate commit 9c53080 from a clean
+clone, with its sign-off SS extraction, in mode
 ``func``, late and without derates. Each register is counted under the
 clock gate that its clock net leads back to through buffers, or under the
 ungated tree. The latest branches are listed below::
@@ -332,7 +332,7 @@ all passed.
 Tree stage estimate                         Skew (ps)      Latency (ps)    Largest slew
                                                                            at a register
 ==========================================  =============  ==============  =============
-Release run 49 (skew bound 30 ps alone)     35.8           208.8 - 244.6   84.1 ps
+Run 49 (skew bound 30 ps alone)             35.8           208.8 - 244.6   84.1 ps
 Leaf clusters of 24 sinks, 20 um across     38.6           213.9 - 252.6   60.4 ps
 Slew limit of 40 ps at register pins        31.9           207.1 - 239.0   61.8 ps
 Slew limit of 45 ps at register pins        27.4           205.8 - 233.2   79.2 ps

@@ -71,6 +71,9 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 50   1.3      9c53080     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 51   1.3      (4bbd45d)   sign-off, part  +31.5      0        +5.7      n/r       n/r     n/r         review_findings_13.rst
 52   1.3      9c53080     clock arrivals  n/a        n/a      n/a       n/a       n/a     n/a         review_findings_13.rst
+53   1.3      (bb192c0)   sign-off, part  +35.0      0        +6.9      n/r       n/r     5,784       review_findings_13.rst
+54   1.3      cf72324     sign-off        +35.0      0        +6.9      0         0       5,784       review_findings_13.rst
+55   1.3      cf72324     eco trial       +35.0      0        +6.0      n/r       0       n/a         eco_trial.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -159,14 +162,23 @@ of commit 4bbd45d, whose macro branch takes delay cells, and ended
 48 tried the ECO trial on run 47's base. WNS and hold of an ECO trial are
 those of the trial's layout at the grade.
 
-Run 49 is the release run of release 1.3: commit 9c53080 rebuilt from a
-clean checkout with an empty build folder, ``make signoff`` and ``signoff
-run --release`` in both configurations, all ending SIGNOFF PASS, with
-run 47's figures and a DEF equal to the main checkout's rebuild of the
-same layout files. Run 50 ran sign-off's DRC on
-draws of seeds 1 to 8 in the release run's own build folder. Run 51 built
-the release layout with the tree's skew bound at 20 ps, on a working copy
-of commit 4bbd45d in a separate checkout, and ran sign-off's clocks, slack
-and electrical checks; the change was not committed. Run 52 read the
-register clock arrivals of run 49's layout by clock gate branch.
+Run 49 was the release run of an earlier candidate of release 1.3: commit
+9c53080 rebuilt from a clean checkout with an empty build folder, ``make
+signoff`` and ``signoff run --release`` in both configurations, all ending
+SIGNOFF PASS, with run 47's figures and a DEF equal to the main checkout's
+rebuild of the same layout files. Run 50 ran sign-off's DRC on draws of
+seeds 1 to 8 in that run's own build folder. Run 51 built the candidate layout
+with the tree's skew bound at 20 ps, on a working copy of commit 4bbd45d in
+a separate checkout, and ran sign-off's clocks, slack and electrical checks;
+the change was not committed. Run 52 read the register clock arrivals of run
+49's layout by clock gate branch. Run 53 built the tree three ways from that
+placement in separate checkouts and carried the slew limit of 45 ps at
+register pins, on a working copy before commit bb192c0, to sign-off's
+clocks, slack, electrical and parasitics checks. Run 54 recorded the figures
+of both configurations on the layout of commit cf72324, which takes that
+limit, and ended SIGNOFF PASS in both with every own check passing. Run 55
+tried the ECO trial on run 54's base. Runs 47 to 52 ran on the candidate
+layout, which run 54's replaced, so no release takes commit 9c53080. Run 56
+is the release run of release 1.3, and run 57 ran the DRC draws in its build
+folder.
 

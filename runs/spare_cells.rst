@@ -123,8 +123,8 @@ Repair in the placement and route stages reports each spare tie cell as
 holding too many pins, and leaves it as ``dont_touch`` asks. The warning
 is expected.
 
-5 Runs 46 and 47: the release layout
-====================================
+5 Runs 46, 47 and 54: the release layouts
+=========================================
 
 Run 46 signed off the first layout that joins the spare cells with the
 area-recovered synthesis, the bounded tree and the per-corner hand-off
