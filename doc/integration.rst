@@ -16,7 +16,7 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 1.3 signs off one layout at two functional clocks: the
+Release 1.3 has one layout, judged at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
 the same part (section 6). Its function, ports, outline, macro places, pins
 and scan modes are those of release 1.2, and 68 clock gates still gate the
@@ -30,25 +30,25 @@ Item                   Change                                                   
 =====================  ============================================================  =======
 Spare cells            24 groups of 21 cells in the base layers, named for a chip    2.1
                        ECO flow, flip-flops on the ungated tree and off the chains
-Clock insertion        10.1 to 16.1 ps later, and new clock-tree arcs in the         3
+Clock insertion        9.2 to 11.6 ps later, and new clock-tree arcs in the          3
                        Liberty views
 Liberty port arcs      rewritten from the new layout, same pins and arc types        5
-Power                  37.35 mW at 1.0 GHz and 39.44 mW at the grade, from 37.17     7
+Power                  37.51 mW at 1.0 GHz and 39.62 mW at the grade, from 37.17     7
                        and 39.25 mW
 Hand-off SDC           one file for each mode and corner, in place of one file for   1.1
                        each mode
 =====================  ============================================================  =======
 
-Release 1.3 is commit 9c53080. Its layout is that of commit 4bbd45d, which
-sign-off run 47 judged and recorded at both clocks, and every figure below
-comes from run 47 unless another run is named. Figures that run 47's
-records do not hold (the breakdowns of power and drop, the per-corner
-port-register skew and the port timing of the views) come from the
-release run, run 49, which rebuilt commit 9c53080 from a clean checkout
-and gave run 47's recorded figures again (section 11). The figures and
-their checks are given in the DORADO-2SB slice implementation report. The
-earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6) and 1.2
-(dd85311).
+Release 1.3 is commit ea9a741. Its layout is that of commit cf72324,
+whose clock tree is built with a slew limit of 45 ps at register pins
+(section 3), and commit ea9a741 adds only run records to it. It replaces
+the earlier candidate commit 9c53080, whose tree reached the register
+file's fence late. Sign-off run 54 judged and recorded the layout of
+commit cf72324 at both clocks, and every figure below comes from run 54's
+reports unless another run is named. The release run of commit ea9a741 is
+run 56 (section 11). The figures and their checks are given in the
+DORADO-2SB slice implementation report. The earlier releases are 1.0
+(commit ce57642), 1.1 (f17ecc6) and 1.2 (dd85311).
 
 1.1 Views
 ---------
@@ -78,21 +78,21 @@ name the cell (``BUFx2_ASAP7_75t_L``) without a library, so each file reads
 with its own corner's library. The functional files of one corner differ
 in the clock period alone. Each carries the port budgets against its
 reference register, the driving cells and the output loads of section 5.
-The reference registers of run 49's files are listed below, the same for
+The reference registers of run 54's files are listed below, the same for
 every mode.
 
-======  ================================================
+======  =================================================
 Corner  Reference register's clock pin
-======  ================================================
-SS      ``u_fir[3].u_lane.side_word_q[24]$_DFFE_PP_/CLK``
-TT      ``u_upd.g_slice[0].delta_q_q[4]$_DFFE_PP_/CLK``
-FF      ``u_hrf.grad_read_q[2][6]$_DFF_P_/CLK``
-======  ================================================
+======  =================================================
+SS      ``u_fir[3].u_lane.part_qi_q[0][11]$_DFF_P_/CLK``
+TT      ``u_grad[3].u_lane.addr_q[1][3]$_DFF_P_/CLK``
+FF      ``u_ovb.ovb_wd_q[122]$_DFFE_PP_/CLK``
+======  =================================================
 
 Timed with the hand-off netlist and sign-off's parasitics, every interface
 group's worst setup and hold slack must lie within 2.5 ps of sign-off's at
 every corner and at both clocks (``make check-handoff-sdc``). On the
-release layout every group lay within 2.0 ps (run 47).
+release layout every group lay within 0.8 ps (run 54).
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
@@ -186,9 +186,9 @@ Total                                                 21
 
 The groups are spread over the free rows of the core so that each serves
 an equal share of them, and three of them stand in the register file's
-fence. No placed cell of the final layout lies more than 16.1 um from a
+fence. No placed cell of the final layout lies more than 16.2 um from a
 group, and all 504 spares stand at their floorplan places in the final
-layout (run 47, section 2.1 of the DORADO-2SB slice implementation
+layout (run 54, section 2.1 of the DORADO-2SB slice implementation
 report).
 
 A chip ECO flow finds the spares by name in the block's netlist or
@@ -208,14 +208,16 @@ their 858 to 859 flip-flops.
 
 The block's own metal-only ECO flow, ``make eco-trial``, maps an RTL change
 onto the spares of the routed base and routes only the nets that it
-touches. Run 48 (commit 8e932f6) tried it on the release 1.3 layout with
-a trial change of two new registers. It took 20 spares and touched 39
-nets, the router rerouted 52, and no cell was added, removed, resized or
-moved. Sign-off's
+touches. Run 55 tried it on the release layout of commit cf72324 with a
+trial change of two new registers (section 8 of the run record of the
+metal-only ECO trial). It took 20 spares and touched 39 nets, the router
+rerouted 53, and no cell was added, removed, resized or moved. Sign-off's
 ``frozen``, ``equiv``, ``slack``, ``electrical``, ``lvs`` and ``drc``
 checks passed at 1.0 GHz, and ``frozen``, ``equiv``, ``slack`` and
-``electrical`` at the grade. The trial is not released, and its DRC
-covered the default draw of 36 windows only.
+``electrical`` at the grade. Setup at SS stayed at the base's figures,
++126.0 ps at 1.0 GHz and +35.0 ps at the grade, and hold at FF fell from
++6.9 to +6.0 ps on a path that the patch changed. The trial is not
+released, and its DRC covered the default draw of 36 windows only.
 
 3 Clock
 =======
@@ -224,47 +226,50 @@ The block has one clock, ``clk``, at 1.0 GHz or, for the speed grade,
 1.1 GHz in mode ``func``, and at 100 MHz in mode ``shift``. It has no
 generated, divided or forwarded clock and no second clock domain. Its tree
 starts at the ``clk`` pin and ends at 6,927 clock pins (the 6,870
-registers, the 48 spare flip-flops and the nine macros, run 49), through
+registers, the 48 spare flip-flops and the nine macros, run 54), through
 81 clock gates: 13 on the macros' clocks and 68 on groups of registers. Every
 register on a port path stays on the ungated root tree, as do the spare
 flip-flops. The tree is the same at both clocks.
 
 The insertion delay that the chip must balance is the mean clock arrival at
-the block's registers, listed below from sign-off run 47 with release 1.2's
+the block's registers, listed below from sign-off run 54 with release 1.2's
 figures. It is the same in both modes and at both clocks. Release 1.3's
-tree arrives 10.1 to 16.1 ps later than release 1.2's. It is built on the
-area-recovered netlist with 48 more sinks (the spare flip-flops) and a
-skew bound of 30 ps, and which of these adds the latency was not
-separated.
+tree arrives 9.2 to 11.6 ps later than release 1.2's. It is built on the
+area-recovered netlist with 48 more sinks (the spare flip-flops), a skew
+bound of 30 ps and a slew limit of 45 ps at register pins, and which of
+these adds the latency was not separated.
 
 ======  ==========  =====================  =====================  ========================
 Corner  Supply      Insertion, 1.2 (ps)    Insertion, 1.3 (ps)    Port-register skew (ps)
 ======  ==========  =====================  =====================  ========================
-SS      0.63 V      206.7                  222.8                  13.5
-TT      0.70 V      153.6                  166.1                  10.7
-FF      0.77 V      124.1                  134.2                  9.2
+SS      0.63 V      206.7                  218.3                  8.5
+TT      0.70 V      153.6                  163.6                  7.7
+FF      0.77 V      124.1                  133.3                  7.8
 ======  ==========  =====================  =====================  ========================
 
 The skew column is the largest distance of a port register's arrival from
-the mean in mode ``func``, at SS from run 47 and at TT and FF from run 49
-(9.5, 7.7 and 7.2 ps in release 1.2). At every corner it is
-``u_out.out_word_q[65]``, which arrives early. Sign-off's clock skew at SS
-is 34.8 ps (33.7 ps in release 1.2). The latest registers are those of the
-register file's fence, its gated windows and its ungated read registers
-alike, 16 to 21 ps after the mean at SS (run 52, section 6 of the run
-record Review findings 1 to 3 of release 1.2). The port-register skew is
-within sign-off's limit at every corner.
+the mean in mode ``func`` (9.5, 7.7 and 7.2 ps in release 1.2). At every
+corner it is ``u_out.out_word_q[86]``, which arrives early. Sign-off's
+clock skew at SS is 29.0 ps (33.7 ps in release 1.2). The slew limit at
+register pins lightens the tree's leaves in the register file's fence,
+so its gated windows now end 4.0 to 9.8 ps after the mean at SS, where
+they ended 19.4 to 20.9 ps after it on the earlier candidate layout (run
+52). The latest registers are now those of ``u_fir[1]``'s side gate and
+the update engine's word gates, 13.6 to 15.5 ps after the mean at SS (run
+54, section 7 of the run record Review findings 1 to 3 of release 1.2).
+The port-register skew is within sign-off's limit at every corner.
 
 The Liberty views carry the tree as a minimum and a maximum clock-tree arc
 on ``clk``, whose values for a rising clock with an input transition of
-0 ps are listed below from the committed views of each release.
+0 ps are listed below from the committed views of each release, for
+release 1.3 those of commit cf72324 (run 54).
 
 ======  =============================  =============================
 Corner  Min and max arc, 1.2 (ps)      Min and max arc, 1.3 (ps)
 ======  =============================  =============================
-SS      139.4 and 214.0                151.3 and 228.0
-TT      103.6 and 160.6                110.3 and 174.6
-FF      83.4 and 130.9                 87.3 and 145.4
+SS      139.4 and 214.0                145.0 and 218.3
+TT      103.6 and 160.6                105.7 and 165.0
+FF      83.4 and 130.9                 83.8 and 140.1
 ======  =============================  =============================
 
 The port budgets count from the mean arrival in the first table, so the
@@ -315,27 +320,27 @@ the combiner's side.
 The SS view's worst port slack in each interface group, referred to the
 clock arrival at sign-off's reference register, is listed below against
 sign-off's own port paths at each clock. Both come from the read-back of
-the views in release run 49 (commit 9c53080), which times the same SS
+the views in run 54 (layout of commit cf72324), which times the same SS
 view against each clock's constraints.
 
 =============  =====  ===============  ===============  ===============  ===============
 Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-off,
                       (ps)             1.0 GHz (ps)     (ps)             1.1 GHz (ps)
 =============  =====  ===============  ===============  ===============  ===============
-``in_*``       71     +372.4           +377.0           +281.4           +286.0
-``ref_*``      65     +259.3           +260.3           +168.3           +169.3
-``out_ready``  1      +153.6           +162.7           +62.6            +71.7
-``in_ready``   1      +309.8           +313.1           +218.8           +222.1
-``ref_ready``  1      +217.1           +220.2           +126.1           +129.2
-``out_*``      103    +218.0           +223.3           +127.0           +132.3
+``in_*``       71     +359.1           +359.4           +268.1           +268.5
+``ref_*``      65     +249.4           +249.6           +158.4           +158.6
+``out_ready``  1      +146.5           +154.2           +55.5            +63.2
+``in_ready``   1      +328.0           +332.4           +237.0           +241.4
+``ref_ready``  1      +228.8           +231.8           +137.8           +140.8
+``out_*``      103    +229.5           +241.8           +138.5           +150.8
 =============  =====  ===============  ===============  ===============  ===============
 
 One pin of ``in_*`` heads no sign-off path and is left out of its row.
-Every slack at 1.1 GHz is exactly 91.0 ps below the one at 1.0 GHz, since
-the budgets are absolute. The model reads every group between 1.0 ps
-(``ref_*``) and 5.3 ps (``out_*``) worse than sign-off, and ``out_ready``
-9.1 ps worse, so no group reads better than sign-off. In release 1.2 the
-model read ``ref_*`` 0.4 ps better and ``out_*`` 14.4 ps worse.
+Every slack at 1.1 GHz lies 91.0 ps below the one at 1.0 GHz, to the
+table's rounding, since the budgets are absolute. The model reads every
+group between 0.2 ps (``ref_*``) and 12.3 ps (``out_*``) worse than
+sign-off, so no group reads better than sign-off. In release 1.2 the model
+read ``ref_*`` 0.4 ps better and ``out_*`` 14.4 ps worse.
 
 The model writer of the layout tool appears to leave out paths across an
 arc between two outputs of one cell, such as the full adder's ``CON`` to
@@ -365,7 +370,7 @@ orientations allowed. The chip must do the following differently:
   budgets of section 5 (400, 500 and 450 ps), because their delays do not
   scale with the slice's clock. The block absorbs the 91 ps of the shorter
   period, and the port slacks fall by that much.
-- Supply the grade's higher power of section 7 (39.44 mW a slice at TT)
+- Supply the grade's higher power of section 7 (39.62 mW a slice at TT)
   and budget the drop between the bumps and the block at that current.
 
 The clock insertion, the port-register skew, the clock uncertainty and the
@@ -375,30 +380,29 @@ the period, so the grade's hold is the 1.0 GHz clock's.
 7 Power
 =======
 
-Sign-off run 47 measured the power at TT over the steady part of the
+Sign-off run 54 measured the power at TT over the steady part of the
 bench's workload (full-rate round-robin traffic with adaptation on) at
-each clock, 37.35 mW at 1.0 GHz and 39.44 mW at the grade. The grade's
+each clock, 37.51 mW at 1.0 GHz and 39.62 mW at the grade. The grade's
 workload is the same bench run with ``clk`` at 909 ps. The parts of each
 total, listed below with release 1.2's figures at 1.0 GHz (run 37), come
-from the power report of release run 49 (commit 9c53080), whose totals
-equal run 47's. The macros' share rests on their Liberty energy and the
-SRAM power that the specification assigns them, so every figure that
-includes it is an estimate.
+from run 54's power reports. The macros' share rests on their Liberty
+energy and the SRAM power that the specification assigns them, so every
+figure that includes it is an estimate.
 
 =============================  ===========  ===========  ===========  ===========  ===========
 Item                           1.2,         1.3,         1.3,         64 slices,   64 slices,
                                1.0 GHz      1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
 =============================  ===========  ===========  ===========  ===========  ===========
-Total power                    37.17 mW     37.35 mW     39.44 mW     2.39 W       2.52 W
+Total power                    37.17 mW     37.51 mW     39.62 mW     2.40 W       2.54 W
 Macros                         27.67 mW     27.67 mW     28.81 mW     1.77 W       1.84 W
 Sequential cells               3.67 mW      3.67 mW      4.03 mW      0.23 W       0.26 W
-Combinational cells            4.08 mW      4.07 mW      4.47 mW      0.26 W       0.29 W
-Clock tree                     1.76 mW      1.94 mW      2.13 mW      0.12 W       0.14 W
-Current on each rail, 0.7 V    53.1 mA      53.4 mA      56.3 mA      3.41 A       3.61 A
+Combinational cells            4.08 mW      4.04 mW      4.43 mW      0.26 W       0.28 W
+Clock tree                     1.76 mW      2.14 mW      2.35 mW      0.14 W       0.15 W
+Current on each rail, 0.7 V    53.1 mA      53.6 mA      56.6 mA      3.43 A       3.62 A
 =============================  ===========  ===========  ===========  ===========  ===========
 
 Both clocks meet the goal of at most 41.0 mW a slice. The parts include
-a leakage of 1,248.2 uW at both clocks (run 47), against 1,243.1 uW in
+a leakage of 1,246.0 uW at both clocks (run 54), against 1,243.1 uW in
 release 1.2. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -433,15 +437,13 @@ Rail     Points  x on M9 (um)                   y (um)
 ``VSS``  6       13.23, 67.23, 115.83           14.745, 64.745
 =======  ======  =============================  ===============
 
-The highest static drop at those points at TT is listed below. The
-percentages are run 47's and the millivolts run 49's, whose percentages
-equal run 47's.
+The highest static drop at those points at TT is listed below from run 54.
 
 ==================================  ==================  ==================
 Power                               ``VDD``             ``VSS``
 ==================================  ==================  ==================
-Grade, 39.44 mW                     1.97% (13.8 mV)     1.73% (12.1 mV)
-1.0 GHz, 37.35 mW                   1.85% (13.0 mV)     1.62% (11.3 mV)
+Grade, 39.62 mW                     1.93% (13.5 mV)     1.77% (12.4 mV)
+1.0 GHz, 37.51 mW                   1.82% (12.7 mV)     1.66% (11.6 mV)
 Release 1.2 at 1.0 GHz (run 39)     1.76% (12.4 mV)     1.64% (11.5 mV)
 Limit                               3% (21 mV)          3% (21 mV)
 ==================================  ==================  ==================
@@ -499,42 +501,42 @@ The block expects the following of the units around it:
 11 Status
 =========
 
-Sign-off run 47 judged the layout of commit 4bbd45d with the 1.0 GHz and
+Sign-off run 54 judged the layout of commit cf72324 with the 1.0 GHz and
 the grade's configurations and recorded the figures of both. Each ended
-``SIGNOFF PASS`` with 30 checks passed, and the project's own checks and
-the read-back of the hand-off views passed at both clocks. The release run
-of release 1.3 is run 49, which rebuilt commit 9c53080 from a clean
-checkout with an empty build folder and ran ``make signoff``. It ended
-``SIGNOFF PASS`` in both configurations with 31 checks passed, every own
-check and read-back passed, and ``make signoff`` exited with code 0. Its
-abstract and Liberty views equal the committed ones byte for byte, and its
-figures equal run 47's, as listed below.
+``SIGNOFF PASS`` with 30 checks passed (the check that records the
+figures is not counted), and the project's own checks and the read-back
+of the hand-off views passed at both clocks. Its figures are listed
+below.
 
 =====================================  ====================  ====================
 Figure                                 1.0 GHz               1.1 GHz grade
 =====================================  ====================  ====================
-Setup, SS, mode ``func``               +121.0 ps             +30.0 ps
-Hold, FF                               +5.6 ps               +5.6 ps
-Power, TT                              37.35 mW              39.44 mW
-Static drop ``VDD``, ``VSS``           1.85%, 1.62%          1.97%, 1.73%
-Routed wire length                     289,675 um            289,675 um
-Standard-cell area                     5,713 um2             5,713 um2
+Setup, SS, mode ``func``               +126.0 ps             +35.0 ps
+Hold, FF                               +6.9 ps               +6.9 ps
+Power, TT                              37.51 mW              39.62 mW
+Static drop ``VDD``, ``VSS``           1.82%, 1.66%          1.93%, 1.77%
+Routed wire length                     288,996 um            288,996 um
+Standard-cell area                     5,783.7 um2           5,783.7 um2
 =====================================  ====================  ====================
 
-Release 1.2 (commit dd85311) was signed off by its release run, run 40,
-release 1.1 (commit f17ecc6) by run 31, and release 1.0 (commit ce57642)
-by run 23.
+The release run of release 1.3 is run 56, which rebuilds commit ea9a741
+from a clean checkout and runs ``make signoff`` and sign-off's release
+check in both configurations. Its verdict is given in the run record of
+the release runs. Run 49, the release run of the earlier candidate commit
+9c53080, is superseded. Release 1.2 (commit dd85311) was signed off by its
+release run, run 40, release 1.1 (commit f17ecc6) by run 31, and release
+1.0 (commit ce57642) by run 23.
 
 The following stay open for the chip. None of them fails a check.
 
 - The macros have typical-only timing views and no power model, so every
   figure above that includes their power or timing (power, drop and the
   paths of the Liberty views through a macro) is an estimate.
-- DRC is sampled. Run 49's DRC covered 36 of the block's 176 windows and
-  found no marker beyond the 15 rules that stock blocks break too (25,996
-  markers in those). Eight further draws on the release
-  run's database (run 50) found none either, and with the default draw
-  the nine checked 125 of the 176 windows.
+- DRC is sampled. Run 54's DRC covered 36 of the block's 176 windows and
+  found no marker beyond the 15 rules that stock blocks break too (25,780
+  markers in those). Eight further draws (seeds 1 to 8) on the release
+  run's database are run 57, and their result is kept in the run record
+  of the DRC draws.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.
@@ -545,8 +547,9 @@ The following stay open for the chip. None of them fails a check.
   rounds to the specification's 56%. The floorplan check passes it against
   56 +- 1%. A later RTL change that adds about 6 um2 of cells would start
   at 57% as the specification rounds it.
-- Sign-off's clock skew is 34.8 ps at SS (33.7 ps in release 1.2), and
-  the port-register skew in mode ``shift`` 20.0 ps (22.3 ps). Both trace
-  to the tree's late reach into the register file's fence (run 52), and
-  both are within sign-off's limits. The port-register skew in
-  mode ``func``, which the chip sees, is given in section 3.
+- The project's clock slew check reads every pin of the tree, 8,193 pins,
+  against the constraints' clock-path limit of 75 ps. Its worst is
+  72.5 ps at SS (61.9 ps at TT, 58.8 ps at FF) at
+  ``clkbuf_leaf_2__07685_/A``, the input of a leaf buffer behind
+  ``u_hrf.g_window[0]``'s gate. The 2.5 ps left at SS is the tightest
+  margin of the release and was not traced further.
