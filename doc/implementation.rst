@@ -268,10 +268,8 @@ The tap banks stand on the north edge and the accumulator banks on the
 south edge, in pairs whose pins face the channel between them. The overlap
 buffer takes the south-west corner, the register file is fenced at the
 centre, the inputs enter on the west edge and the output leaves on the east
-edge. The picture below was drawn from run 47's layout (commit 4bbd45d),
-before the register pin slew limit rebuilt the clock tree and the routing,
-and was not drawn again. The macros, the fence, the pins and the grid are
-the same on the release layout.
+edge. The picture below is drawn from run 54's layout (commit cf72324) by
+``make picture``.
 
 .. image:: images/dorado_routed.png
    :width: 100%

@@ -247,7 +247,8 @@ Hold FF, base and trial     +6.9, +6.0 ps         +6.9, +6.0 ps
 
 ``frozen`` read cells_added 0, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 53: the router moved 14 neighbours of the
-39 touched nets. The trial's hold is 0.9 ps under the base's, on a path
-that the patch changed; which path it is was not read. DRC checked the
+39 touched nets. The trial's hold is 0.9 ps under the base's, on the
+path from ``out_ready`` into the new flip-flop ``spare_11_sdfh_1`` (+6.0 ps
+at FF in sign-off's report). DRC checked the
 default draw of 36 windows only, and the bench, gatesim, rtl, structure
 and power checks were not run on the trial, as in run 48.

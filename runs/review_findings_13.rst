@@ -418,3 +418,7 @@ and not only the register pins, now reads its worst at
 That margin of 2.5 ps is the tightest of the release, in place of sign-off's
 TT register pin slew of run 47 (57.5 ps against 60). It was not traced
 further.
+
+``make clock-arrivals`` on run 54's own extraction gives the arrivals of
+run 53's trial above to the tenth of a picosecond (mean 226.6 ps, 213.2
+to 242.1 ps).
