@@ -121,12 +121,12 @@ Together the nine draws checked 126 distinct windows of the die's 176
 take the kit's wide via (``runs/drc_classes.rst``). Seed 8 lists no
 ``GATE.S.1`` marker in its windows.
 
-6 Run 50: release 1.3
-=====================
+6 Run 50: the first release 1.3 candidate
+=========================================
 
-Run 50 ran ``make drc-draws DRC_SEEDS="1 2 3 4 5 6 7 8"`` in the release
-run's own checkout and build folder, on the GDS of release run 49 (commit
-9c53080), with the default draw of run 49's whole sign-off run. Its DEF
+Run 50 ran ``make drc-draws DRC_SEEDS="1 2 3 4 5 6 7 8"`` in run 49's
+own checkout and build folder, on the GDS of the candidate commit
+9c53080, with the default draw of run 49's whole sign-off run. Its DEF
 equals that of run 47 and of a rebuild of commit 0739c32 to the byte, and
 KLayout's layout comparison finds the GDS files equal. The draws are
 listed below::
@@ -153,8 +153,9 @@ Together the nine draws checked 125 distinct windows of the die's 176
 (71%), one fewer than release 1.2's nine, and none found a marker outside
 the stock classes. Seeds 3 and 4 list no ``GATE.S.1`` marker in their
 windows. No draw has a ``V4.M5.AUX.2`` marker. Release 1.2's draws (run 41)
-ran on the main build of its layout, and release 1.3's run on the release
-run's own database, which closes finding 4 of the release 1.2 review.
+ran on the main build of its layout, and these on the candidate's release
+run's own database. The register pin slew limit then changed the layout,
+and run 57 (section 7) drew again on the final release run's database.
 
 7 Not run
 =========

@@ -7,18 +7,18 @@
 Runs 49, 40, 31 and 23: release runs
 ======================================
 
-1 Release 1.3 (run 49)
-======================
+2 Earlier release 1.3 candidate (run 49)
+=========================================
 
-Run 49 rebuilt commit 9c53080 from a fresh clone with the build folder
-linked to an empty directory, the locked files in place beside the
-checkout and an empty home folder, and ran ``make signoff``: synthesis,
-every layout stage, the GDS and the views, then for each configuration the
-whole sign-off run, ``make checks`` and ``make check-views`` against its
-period. It took 2,667 s, with the CI run of commit 0739c32 and a rebuild
-of the main checkout beside it for part of the time, and exited with
-code 0. It then ran ``signoff run --release`` for each configuration on the
-same build, each with a folder of its own.
+Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
+fresh clone with the build folder linked to an empty directory, the locked
+files in place beside the checkout and an empty home folder, and ran
+``make signoff``: synthesis, every layout stage, the GDS and the views,
+then for each configuration the whole sign-off run, ``make checks`` and
+``make check-views`` against its period. It took 2,667 s, with the CI run
+of commit 0739c32 and a rebuild of the main checkout beside it for part of
+the time, and exited with code 0. It then ran ``signoff run --release``
+for each configuration on the same build, each with a folder of its own.
 
 ``make signoff`` ended as below in the two configurations, and all 62 of
 the project's own check lines and read-backs (31 for each clock) passed::
@@ -69,7 +69,11 @@ folder afterwards (run 50). None found a marker outside the stock classes,
 and with the default draw they checked 125 of the die's 176 windows
 (``runs/drc_draws.rst``). The ECO trial was not part of the release run.
 
-2 Release 1.2 (run 40)
+The register pin slew limit (runs 53 and 54) then changed the clock tree
+and the routing, so no release takes commit 9c53080. The release run of
+release 1.3 is run 56 (section 1).
+
+3 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -122,7 +126,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-3 Release 1.1 (run 31)
+4 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -168,10 +172,10 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-4 Release 1.0 (run 23)
+5 Release 1.0 (run 23)
 ======================
 
-4.1 Run
+5.1 Run
 -------
 
 Run 23 rebuilt commit ce57642 from a fresh clone with the build folder
@@ -181,7 +185,7 @@ and ``make check-views``), then ``signoff run signoff/dorado.toml --release``
 with its own output folder, and ``make drc-draws`` with seeds 1 to 4 and 5
 to 8 on the same build.
 
-4.2 Result
+5.2 Result
 ----------
 
 ``make signoff`` ended as below, and every own check and read-back passed::
