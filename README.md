@@ -30,9 +30,9 @@ them: `make eco-trial` maps a trial change onto the spares of the routed
 base, and sign-off's `frozen`, `equiv`, slack, LVS and DRC checks pass on
 it (`runs/eco_trial.rst`; the trial is not released). A slew limit of
 45 ps at the register clock pins evens the tree's leaves into the register
-file's fence, which brings the clock skew from 34.8 to 29.0 ps. The function, the
-testbench, the reference model, the outline, the macro places, the pins
-and the locked limits are those of release 1.2. Releases 1.2 (dd85311),
+file's fence, so the clock skew is 29.0 ps (33.7 ps in release 1.2). The
+function, the testbench, the reference model, the outline, the macro
+places, the pins and the locked limits are those of release 1.2. Releases 1.2 (dd85311),
 1.1 (f17ecc6) and 1.0 (ce57642) stay buildable.
 
 RTL freeze was declared at commit 7c0e92d (core 153.144 x 102.330 um, die
