@@ -53,12 +53,13 @@ Sign-off run 54 judged it in both configurations with ``signoff run
 check writes the figures and is not counted), and every own check and
 read-back of the hand-off views passed at both clocks. The design files of
 commit ea9a741 equal those of cf72324, and the commits between them add
-only run records. The release run, run 56, rebuilds commit ea9a741 from a
-clean clone and runs ``make signoff`` and ``signoff run --release`` in both
-configurations. Its verdict is given in the run record of the release runs,
-not here. Run 49 had rebuilt the earlier candidate, commit 9c53080 with the
-layout of commit 4bbd45d (run 47), in the same way and passed in both
-configurations, but the change to the clock tree superseded it.
+only run records. The release run, run 56, rebuilt commit ea9a741 from a
+clean clone and ran ``make signoff`` and ``signoff run --release`` in both
+configurations. All ended ``SIGNOFF PASS`` with every own check and
+read-back passing, on a DEF equal to run 54's and with run 54's figures.
+Run 49 had rebuilt the earlier candidate, commit 9c53080 with the layout of
+commit 4bbd45d (run 47), in the same way and passed in both configurations,
+but the change to the clock tree superseded it.
 
 Every figure below comes from run 54 unless another run is named. Figures
 that no committed record holds, such as power by part, timing and clock
@@ -815,8 +816,9 @@ Total           25,213            25,780
 Release 1.3 adds no class, and the class count finds no ``V4.M5.AUX.2``
 marker, which the narrow M5 straps of release 1.1 caused, in any of the 36
 windows, listed or not. DRC on the release layout rests on a sample. Run
-57 runs eight further draws (seeds 1 to 8) on the database of the release
-run, run 56, and its result is given in the run record of the DRC draws.
+57 ran eight further draws (seeds 1 to 8) on the database of the release
+run, run 56. None found a marker outside the stock classes, and with the
+default draw they checked 125 of the die's 176 windows.
 On the earlier candidate's layout, run 50's eight draws on run 49's
 database found no marker outside the stock classes, and with the default
 draw they checked 125 of the die's 176 windows (126 over release 1.2's
@@ -980,8 +982,9 @@ Outline                                   fixed at RTL freeze     held          
 
 Run 54 ended ``SIGNOFF PASS`` in both configurations with 30 checks each.
 The frozen, antenna and levels checks do not apply to this block, and the
-record check wrote the figures without comparing them. The verdict of the
-release run, run 56, is given in the run record of the release runs.
+record check wrote the figures without comparing them. The release run, run
+56, ended ``SIGNOFF PASS`` in both configurations with 31 checks each, in
+``make signoff`` and in ``signoff run --release``.
 
 Sign-off's constraint check passed all 22 of its items in each
 configuration. The faults check planted a stuck-off gate on register file
@@ -1027,9 +1030,9 @@ part. None of it fails a check.
   (section 4). The drop is static only, at TT, and a mirrored copy of the
   slice was not computed separately.
 - DRC is sampled. Run 54 checked the default draw of 36 of the die's 176
-  windows. Run 57 runs eight further draws on the database of the release
-  run, and its result is given in the run record of the DRC draws
-  (section 11). LVS extracted no device. Neither saw inside the macros, and
+  windows. Run 57's eight further draws on the release run's
+  database found no marker outside the stock classes, and the nine draws
+  together checked 125 windows (section 11). LVS extracted no device. Neither saw inside the macros, and
   no antenna check exists for the kit.
 - The macros have typical-only timing views with a 10% derate and no power
   model, so paths through them, the power and the drop are estimates. One

@@ -519,10 +519,11 @@ Routed wire length                     288,996 um            288,996 um
 Standard-cell area                     5,783.7 um2           5,783.7 um2
 =====================================  ====================  ====================
 
-The release run of release 1.3 is run 56, which rebuilds commit ea9a741
-from a clean checkout and runs ``make signoff`` and sign-off's release
-check in both configurations. Its verdict is given in the run record of
-the release runs. Run 49, the release run of the earlier candidate commit
+The release run of release 1.3 is run 56, which rebuilt commit ea9a741
+from a clean checkout and ran ``make signoff`` and sign-off's release
+check in both configurations. All ended ``SIGNOFF PASS``, with every own
+check and read-back passing, on a DEF equal to run 54's and with run 54's
+figures. Run 49, the release run of the earlier candidate commit
 9c53080, is superseded. Release 1.2 (commit dd85311) was signed off by its
 release run, run 40, release 1.1 (commit f17ecc6) by run 31, and release
 1.0 (commit ce57642) by run 23.
@@ -535,8 +536,8 @@ The following stay open for the chip. None of them fails a check.
 - DRC is sampled. Run 54's DRC covered 36 of the block's 176 windows and
   found no marker beyond the 15 rules that stock blocks break too (25,780
   markers in those). Eight further draws (seeds 1 to 8) on the release
-  run's database are run 57, and their result is kept in the run record
-  of the DRC draws.
+  run's database (run 57) found none either, and the nine draws together
+  checked 125 of the 176 windows.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.

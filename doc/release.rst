@@ -13,24 +13,26 @@ DORADO-2SB release notes
 1.1 Release
 -----------
 
-Release 1.3 is commit 9c53080. It recovers cell area in synthesis, puts
+Release 1.3 is commit ea9a741. It recovers cell area in synthesis, puts
 504 spare cells into the base layers, tries a metal-only ECO on them, and
-answers the findings of the release 1.2 review, one of them in part. The function, the ports, the
-outline, the macro places, the pins, the testbench, the reference model
-and the locked limits are those of release 1.2, and the same layout is
-signed off at 1.0 GHz (``signoff/dorado.toml``) and at the 1.1 GHz grade
-(``signoff/dorado_1100.toml``).
+fixes the findings of the release 1.2 review. The function, the ports,
+the outline, the macro places, the pins, the testbench, the reference
+model and the locked limits are those of release 1.2, and the same layout
+is signed off at 1.0 GHz (``signoff/dorado.toml``) and at the 1.1 GHz
+grade (``signoff/dorado_1100.toml``).
 
-The release layout is that of commit 4bbd45d, which run 47 judged in both
+The release layout is that of commit cf72324, which run 54 judged in both
 configurations and recorded into ``runs/signoff.csv``, ending ``SIGNOFF
 PASS`` in both with every own check and read-back passing. The figures
-below are run 47's. The release run, run 49, rebuilt commit 9c53080 from a
-clean checkout with an empty build folder and the locked files in place.
-Its ``make signoff`` and ``signoff run --release`` ended ``SIGNOFF PASS``
-in both configurations, with every own check and read-back passing. Its
-DEF equals a rebuild of the same layout files in the main checkout, and
-its figures equal run 47's (``runs/release.rst``).
-Run 50 ran the DRC draws of seeds 1 to 8 on the release run's database.
+below are run 54's. The release run, run 56, rebuilt commit ea9a741 from
+a clean checkout with an empty build folder and the locked files in
+place. Its ``make signoff`` and ``signoff run --release`` ended
+``SIGNOFF PASS`` in both configurations, with every own check and
+read-back passing, on a DEF equal to run 54's and with run 54's figures
+(``runs/release.rst``). Run 57 ran the DRC draws of seeds 1 to 8 on the
+release run's database. An earlier candidate, commit 9c53080, passed its
+own release run (run 49) before the register pin slew limit changed the
+clock tree, and no release takes it.
 
 1.2 Changes from release 1.2
 ----------------------------

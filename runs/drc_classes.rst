@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 =======================================================
-Runs 26, 28, 37 and 49: stock-block DRC classes by rule
+Runs 26, 28, 37 and 56: stock-block DRC classes by rule
 =======================================================
 
 1 Question
@@ -30,32 +30,34 @@ outside the macros' pins.
 ==============  ================  ================  ================  ================  ================
 Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2       Release 1.3
 ==============  ================  ================  ================  ================  ================
-ACTIVE.AUX.1    -                 -                 -                 0 (2)             0 (2)
-GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          11 (275)
-GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (55)
-LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         446 (546)
-LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,708 (2,140)
-M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,776 (2,263)
-M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (8)
-M3.A.1          0 (2)             -                 -                 0 (3)             -
-M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (260)
-M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           13 (467)
-M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             5 (5)
-M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       908 (1,134)
-M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (44)
-M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         276 (354)
-M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (8)
-M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,476 (1,787)
-M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (686)
-M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,072 (2,530)
-V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         133 (164)
+ACTIVE.AUX.1    -                 -                 -                 0 (2)             -
+GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          33 (395)
+GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (42)
+LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         604 (714)
+LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,760 (2,217)
+M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,842 (2,347)
+M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (16)
+M3.A.1          0 (2)             -                 -                 0 (3)             0 (1)
+M3.S.2          -                 -                 -                 -                 0 (1)
+M3.S.6          -                 -                 -                 -                 0 (1)
+M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (290)
+M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           6 (521)
+M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             2 (6)
+M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       857 (1,086)
+M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (46)
+M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         220 (266)
+M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (2)
+M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,506 (1,820)
+M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (689)
+M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,112 (2,574)
+V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         169 (206)
 V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)            0 (9)
-V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,446 (4,334)
+V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,516 (4,412)
 V4.M5.AUX.2     -                 600 (814)         524 (704)         -                 -
-V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,725 (10,993)
-V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,806 (6,081)
+V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,250 (10,387)
+V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,708 (5,955)
 V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)            0 (45)
-Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,996 (34,190)
+Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,780 (34,048)
 ==============  ================  ================  ================  ================  ================
 
 3 Result
@@ -96,16 +98,20 @@ release 1.1.
 5 Release 1.3
 =============
 
-The release 1.3 column is the release run, run 49, on the layout of commit
-9c53080, whose sign-off DRC drew 36 windows (``make drc-classes
-DRC_CLASSES_FROM=build/signoff/dorado/drc`` in its own build folder). It
-holds release 1.2's classes and no new one. ``M3.A.1`` has no marker in
-its windows, and ``V4.M5.AUX.2`` stays gone. The listed markers rise from
-25,213 to 25,996, on ``V5.M6.AUX.2`` (7,921 to 8,725) and ``V7.M8.AUX.2``
-(4,656 to 4,806), the stock grid's vias, while ``V2.M3.AUX.2``, ``M8.W.2``
-and ``GATE.S.1`` fall. The two runs drew different windows, and the
-counts were not compared window by window, so how much of the change
-comes from the draw and how much from the layout was not established.
+The release 1.3 column is the release run, run 56, on the layout of commit
+cf72324 (release commit ea9a741), whose sign-off DRC drew 36 windows
+(``make drc-classes DRC_CLASSES_FROM=build/signoff/dorado/drc`` in its own
+build folder). It lists markers in release 1.2's 15 classes and no other.
+The window reports hold markers of two classes that release 1.2's did
+not, ``M3.S.2`` and ``M3.S.6`` with one marker each, and sign-off lists
+neither. ``ACTIVE.AUX.1`` is gone, and ``V4.M5.AUX.2`` stays gone. The
+listed markers rise from 25,213 to 25,780, most on ``V5.M6.AUX.2`` (7,921
+to 8,250) and ``LIG.LISD.S.7`` (374 to 604), while ``V2.M3.AUX.2``,
+``M4.S.5`` and ``M8.W.2`` fall. The two
+runs drew different windows, and the counts were not compared window by
+window, so how much of the change comes from the draw and how much from
+the layout was not established. The earlier candidate's release run
+(run 49) listed 25,996 markers in the same 15 classes.
 
 6 Open
 ======

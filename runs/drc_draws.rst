@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 50: DRC on further draws of windows
+Runs 22 to 57: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -157,7 +157,38 @@ ran on the main build of its layout, and these on the candidate's release
 run's own database. The register pin slew limit then changed the layout,
 and run 57 (section 7) drew again on the final release run's database.
 
-7 Not run
+7 Run 57: release 1.3
+=====================
+
+Run 57 ran ``make drc-draws DRC_SEEDS="1 2 3 4 5 6 7 8"`` in the release
+run's own checkout and build folder, on the GDS of release run 56 (commit
+ea9a741, the layout of commit cf72324), with the default draw of run 56's
+whole sign-off run::
+
+    build/signoff/dorado: pass, 36 windows, 0 violations, 25780 stock markers
+    ...
+    together: 125 distinct windows of the die's 176 (71%)
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 56)  36        0           25,780                15
+Seed 1            36        0           26,431                15
+Seed 2            36        0           26,954                15
+Seed 3            36        0           25,273                15
+Seed 4            36        0           26,153                15
+Seed 5            36        0           26,117                15
+Seed 6            36        0           25,628                15
+Seed 7            36        0           24,397                15
+Seed 8            36        0           26,477                15
+================  ========  ==========  ====================  =============
+
+Together the nine draws checked 125 distinct windows of the die's 176
+(71%), and none found a marker outside the stock classes. No draw has a
+``V4.M5.AUX.2`` marker. The draws ran on the release run's own database,
+which closes finding 4 of the release 1.2 review.
+
+8 Not run
 =========
 
 51 of the 176 windows were checked by none of release 1.3's draws, 50 by

@@ -3,9 +3,70 @@
 .. Release runs of releases 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-======================================
-Runs 49, 40, 31 and 23: release runs
-======================================
+==========================================
+Runs 56, 49, 40, 31 and 23: release runs
+==========================================
+
+1 Release 1.3 (run 56)
+======================
+
+Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff``: synthesis,
+every layout stage, the GDS and the views, then for each configuration the
+whole sign-off run, ``make checks`` and ``make check-views`` against its
+period. It took 2,703 s, with the documents' work beside it, and exited
+with code 0. It then ran ``signoff run --release`` for each configuration
+on the same build, each with a folder of its own.
+
+``make signoff`` ended as below in the two configurations, and all 62 of
+the project's own check lines and read-backs (31 for each clock) passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+Among the own checks, the start, the spare cells, the macros' clock lead
+and the tightest clock slew read::
+
+    pass utilization: start 56.4% (target 56.0 +- 1.0), final 66.2% by the specification's definition, 72.5% by sign-off's count; cells 4999 then 5866 um2 over 8859 um2
+    pass spares: 504 spares in 24 groups (48 flip-flops on 27 clock nets) as at place; worst reach 16.2 um (rebuffer3568, limit 20.0) over 38694 cells
+    pass macro_lead: 13 macro clock pins lead by 37.2 to 45.6 ps, aim 40 +/- 8.0 ps, 0 off
+    pass clock_slew: func SS: 8193 pins of the tree to 6927 registers and macros, worst 72.5 ps at clkbuf_leaf_2__07685_/A, limit 75 ps, 0 over
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt DEF and synthesized netlist equal those of run 54 in the main
+checkout to the byte, KLayout's layout comparison finds the two GDS files
+equal, and every figure of both sign-off reports equals run 54's, as
+listed below.
+
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, func                        +126.0 ps             +35.0 ps
+Hold, FF                               +6.9 ps               +6.9 ps
+Clock skew, port-register skew shift   29.0 ps, 16.0 ps      29.0 ps, 16.0 ps
+Static drop VDD, VSS                   1.82%, 1.66%          1.93%, 1.77%
+Power, TT                              37.51 mW              39.62 mW
+Routed wire length                     288,996 um            288,996 um
+Standard-cell area                     5,784 um2             5,784 um2
+=====================================  ====================  ====================
+
+``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
+folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
+part of the release run; run 55 tried it on the same layout.
 
 2 Earlier release 1.3 candidate (run 49)
 =========================================

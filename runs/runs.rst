@@ -74,6 +74,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 53   1.3      (bb192c0)   sign-off, part  +35.0      0        +6.9      n/r       n/r     5,784       review_findings_13.rst
 54   1.3      cf72324     sign-off        +35.0      0        +6.9      0         0       5,784       review_findings_13.rst
 55   1.3      cf72324     eco trial       +35.0      0        +6.0      n/r       0       n/a         eco_trial.rst
+56   1.3      ea9a741     sign-off        +35.0      0        +6.9      0         0       5,784       release.rst
+57   1.3      ea9a741     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -179,6 +181,8 @@ of both configurations on the layout of commit cf72324, which takes that
 limit, and ended SIGNOFF PASS in both with every own check passing. Run 55
 tried the ECO trial on run 54's base. Runs 47 to 52 ran on the candidate
 layout, which run 54's replaced, so no release takes commit 9c53080. Run 56
-is the release run of release 1.3, and run 57 ran the DRC draws in its build
-folder.
+is the release run of release 1.3: commit ea9a741 rebuilt from a clean
+checkout with an empty build folder, ``make signoff`` and ``signoff run
+--release`` in both configurations, all ending SIGNOFF PASS, on a DEF equal
+to run 54's. Run 57 ran the DRC draws of seeds 1 to 8 in its build folder.
 

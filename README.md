@@ -81,15 +81,18 @@ it changed. A target that does not depend on the clock has one figure.
 hand-off views, runs the installed `signoff` command on the routed layout
 in both configurations, and after each the project's own checks and the
 read-back of the hand-off views against that configuration's period. Run
-47 recorded the figures of both configurations into `runs/signoff.csv`
+54 recorded the figures of both configurations into `runs/signoff.csv`
 (`signoff run --record`) on the release layout and ended `SIGNOFF PASS` in
-both (30 checks each). The release run of release 1.3 is run 49: commit
-9c53080 rebuilt from a clean clone with an empty build folder, where `make
+both (30 checks each). The release run of release 1.3 is run 56: commit
+ea9a741 rebuilt from a clean clone with an empty build folder, where `make
 signoff` and `signoff run --release` ended `SIGNOFF PASS` in both
 configurations (31 checks each), with every own check and read-back
-passing and run 47's figures (`runs/release.rst`). Release 1.2's release
-run was run 40 on commit dd85311, release 1.1's run 31 on commit f17ecc6
-and release 1.0's run 23 on commit ce57642.
+passing, run 54's figures and a DEF equal to run 54's
+(`runs/release.rst`). Run 49 was the release run of an earlier
+candidate, commit 9c53080, which no release takes since the clock tree
+changed. Release 1.2's release run was run
+40 on commit dd85311, release 1.1's run 31 on commit f17ecc6 and release
+1.0's run 23 on commit ce57642.
 `signoff/pending` is empty.
 
 What the verdict rests on, and what it leaves out:
@@ -154,7 +157,7 @@ through placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off of the placed layout in both configurations and the
 floorplan check with its bad input. It takes about five minutes on 15
 cores. `make signoff` took about 45 minutes from an empty build folder
-in run 49, with other runs beside it. `make worst-paths` groups the worst placed setup
+in run 56. `make worst-paths` groups the worst placed setup
 paths by register bus, and `make path-classes` gives the worst slack of
 each budget class of the specification from sign-off's SS timing
 (`GRADE=1100` for the grade). `make views`
