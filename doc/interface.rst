@@ -191,17 +191,32 @@ outcome wherever two requests meet on one resource is given below.
      - Takes effect from the next vector admitted after the packet. The
        reference FIFO keeps its contents.
    * - A starved reference stream
-     - While ``MODE.adapt`` is 1 and the reference FIFO is empty, the next
-       word waits, and ``in_ready`` stays 0. Nothing is lost. Because the
-       grant is given before the word is seen, a packet waits too, so a
-       generator must keep supplying references until a ``MODE`` write has
-       switched adaptation off.
+     - While ``MODE.adapt`` is 1 and the reference FIFO is empty, ``in_ready``
+       is given as at any other time. A packet that is taken is executed in
+       stream order: a write takes effect and a read returns its response
+       word. A vector that is taken waits in the input register for its
+       reference, and ``in_ready`` stays 0 while it waits, so the words
+       behind it wait at the port. Nothing is lost. The timing of a waiting
+       vector is given below the table.
    * - Output back-pressure
      - A vector enters the filter only with an output FIFO entry reserved, and
        a read takes an entry too, so no word is lost or duplicated.
        ``in_ready`` stays 0 while no entry is free.
    * - Reset in mid-traffic
-     - Every word in flight is dropped, as section 6 states.
+     - Every word in flight is dropped, as section 6 states. A vector that
+       waits for its reference is in flight.
+
+A vector taken at edge T while the reference FIFO is empty is admitted in
+slot k, the first k = 0, 1, 2 and so on for which its reference has been
+taken at edge T + 16k - 1 or earlier. ``in_ready`` is 0 at every edge from
+T + 1 up to and including T + 16k + 15, and the next word can be taken at
+edge T + 16(k + 1) at the earliest. The vector's latency grows by 16k
+cycles, and it pairs with its reference as any other vector does. A
+generator that stops supplying references can therefore switch adaptation
+off with a ``MODE`` write, or read registers and taps, as long as no vector
+is waiting ahead of the packet. A vector that waits holds every word behind
+it, a ``MODE`` write included, until its reference arrives or the slice is
+reset.
 
 6 Reset
 =======

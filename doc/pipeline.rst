@@ -164,12 +164,16 @@ ungrouped slots of the rotation, and the rate stays at 16 cycles per vector.
 =======================================
 
 The admission grant is a flip-flop loaded in cycle 10 of each slot. It is 1
-only when the holding register is empty, an output credit is free and, while
-``MODE.adapt`` is 1, the reference FIFO holds a word. The word taken in cycle
--5 waits in the holding register until an admission decision in cycle 12 of
-some slot lets it proceed.
+only when the holding register is empty and an output credit is free. The
+word taken in cycle -5 waits in the holding register until an admission
+decision in cycle 12 of some slot lets it proceed. Since release 1.4 the
+grant no longer waits for a reference word, so a packet passes a starved
+reference stream.
 
-A vector is admitted when its channel has no pending block. A packet is
+A vector is admitted when its channel has no pending block and, while
+``MODE.adapt`` is 1, the reference FIFO holds a word in cycle 12, which
+needs the word to have been taken at the edge that ends cycle 10 or
+earlier. A packet is
 executed when no vector is in its filter slot, no block is pending and the
 update engine is idle, and a read also needs a credit. A packet admitted in
 cycle 12 of slot q is executed in cycle 14. A register write takes effect at

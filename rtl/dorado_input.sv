@@ -84,8 +84,7 @@ module dorado_input (
         if (!rst_n || !rst_q) begin
             in_ready_q <= 1'b0;
         end else begin
-            in_ready_q <= ready_slot && !hold_valid_q && credit_avail
-                       && (ref_nonempty_q || !adapt);
+            in_ready_q <= ready_slot && !hold_valid_q && credit_avail;
         end
     end
 
