@@ -1,6 +1,6 @@
 # ==========================================================================
 # equiv.tcl
-# eqcheck of a layout netlist against the RTL in mode func
+# eqcheck of a layout netlist against its reference in mode func
 # ==========================================================================
 # tclsh tools/equiv.tcl NETLIST STAGES_DIR OUT_DIR [FILE_LIST]
 #
@@ -84,4 +84,4 @@ if {$status} {
     puts stderr "equiv: eqcheck ended with exit code $code"
     exit [expr {$code eq "" ? 1 : $code}]
 }
-puts "equiv: netlist equal to the RTL with scan_en at 0"
+puts "equiv: netlist equal to the sources of $file_list with scan_en at 0"
