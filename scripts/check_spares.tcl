@@ -2,9 +2,10 @@
 # check_spares.tcl
 # Spare cells kept, tied and in place from placement on
 # ==========================================================================
-# START_DEF=... DEF_FILE=... [EDIT=...] [REACH=...] openroad -exit check_spares.tcl
+# START_DEF=... DEF_FILE=... [USED=...] [EDIT=...] [REACH=...] openroad -exit check_spares.tcl
 # EDIT names a script that alters the checked layout after it is read, for
-# the bad-input run.
+# the bad-input run. USED lists the spares that an ECO has wired, which
+# keep their place but no longer their ties.
 
 source [file join [file dirname [info script]] read_views.tcl]
 set reach_limit [setting REACH 20.0]
@@ -42,6 +43,19 @@ if {![dict size $start_spares]} {
 }
 
 set faults {}
+
+# Spares taken by an ECO
+set used [dict create]
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    set channel [open $::env(USED)]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        set name [lindex [split $line \t] 0]
+        if {![dict exists $spares $name]} { lappend faults "$name used but not a spare of the layout" }
+        dict set used $name 1
+    }
+    close $channel
+}
 
 # ==========================================================================
 # Count, masters and places
@@ -105,6 +119,13 @@ set clock_nets [dict create]
 foreach name [dict keys $spares] {
     set inst [$block findInst $name]
     set tie  [string match TIE* [[$inst getMaster] getName]]
+    if {[dict exists $used $name]} {
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && ([$clock getNet] eq "NULL" || ![ungated [$clock getNet]])} {
+            lappend faults "$name/CLK not on the ungated tree"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
@@ -178,8 +199,25 @@ if {$worst > $reach_limit} {
 set summary [format "%d spares in %d groups (%d flip-flops on %d clock nets) as at %s; worst reach %.1f um (%s, limit %.1f) over %d cells" \
     [dict size $spares] [dict size $boxes] $flops [dict size $clock_nets] [file tail [file dirname $::env(START_DEF)]] \
     $worst $worst_cell $reach_limit $cells]
+if {[dict size $used]} {
+    append summary "; [dict size $used] wired by the ECO, [expr {[dict size $spares] - [dict size $used]}] free"
+}
 foreach master [lsort [dict keys $counts]] {
     puts [format "%-24s %4d" $master [dict get $counts $master]]
+}
+
+# Free spares by group and master
+set free [dict create]
+dict for {name entry} $spares {
+    if {![regexp {^(spare_\d+)_} $name -> group]} continue
+    dict lappend free $group [expr {[dict exists $used $name] ? "" : [lindex $entry 0]}]
+}
+foreach group [lsort [dict keys $free]] {
+    set masters [lsearch -all -inline -not -exact [dict get $free $group] ""]
+    set tally [dict create]
+    foreach master $masters { dict incr tally [regsub {_ASAP7_75t_\w+$} $master {}] }
+    puts [format "free %-10s %2d of %2d  %s" $group [llength $masters] [llength [dict get $free $group]] \
+        [join [lmap {master count} $tally {format "%s %d" $master $count}] {, }]]
 }
 if {[llength $faults]} {
     verdict spares 0 "[llength $faults] faults, [join [lrange $faults 0 5] {; }]; $summary"

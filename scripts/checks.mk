@@ -224,17 +224,19 @@ check-macro-lead-bad: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_le
 # orientation, inputs on its tie cells, outputs open, flip-flops on the
 # ungated tree, and each placed cell within reach of a group.
 PLACED_DEF := $(BUILD)/place/dorado.def
+SPARES_USED := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/metal/route/reports/spares_used.txt)
 
 check-spares: $(START_DEF) $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/spares
 	START_DEF=$(START_DEF) DEF_FILE=$(PLACED_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/spares/placed.log 2>&1; $(call expect_pass,spares,$(CHECK_DIR)/spares/placed.log)
-	START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
+	START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) USED=$(SPARES_USED) $(CHECK_RUN) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/spares/check.log 2>&1; $(call expect_pass,spares,$(CHECK_DIR)/spares/check.log)
 
 check-spares-bad: $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl tests/cases/spares_disturbed.tcl
 	mkdir -p $(CHECK_DIR)/spares
-	EDIT=tests/cases/spares_disturbed.tcl START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_spares.tcl \
+	EDIT=tests/cases/spares_disturbed.tcl START_DEF=$(PLACED_DEF) DEF_FILE=$(CHECK_DEF) USED=$(SPARES_USED) \
+	    $(CHECK_RUN) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/spares/bad.log 2>&1; $(call expect_failure,spares,$(CHECK_DIR)/spares/bad.log,tests/cases/spares_disturbed.tcl)
 
 # ==========================================================================
