@@ -13,8 +13,15 @@ DRC_REPORTS := $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
 
 .PHONY: drc-draws
 
-drc-draws: $(DRC_REPORTS) scripts/drc_windows.py
-	$(GDS_RUN) scripts/drc_windows.py $(wildcard $(SIGNOFF_DIR)) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed))
+drc-draws: $(DRC_REPORTS) scripts/drc_windows.py $(DRC_DIR)/eco_windows.txt
+	$(GDS_RUN) scripts/drc_windows.py --targets $(DRC_DIR)/eco_windows.txt \
+	    $(wildcard $(SIGNOFF_DIR)) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed))
+
+# Windows that the ECO's changed nets reach, which the draws must cover
+$(DRC_DIR)/eco_windows.txt: $(GDS) $(BASE) scripts/eco_windows.py
+	mkdir -p $(DRC_DIR)
+	python3 scripts/eco_windows.py --base $(BUILD)/base/dorado.def --final $(BUILD)/final/dorado.def > $@
+	tail -1 $@
 
 $(DRC_DIR)/seed%/report.json: $(GDS) signoff/dorado.toml
 	mkdir -p $(DRC_DIR)
@@ -36,3 +43,12 @@ drc-classes-bad: scripts/drc_classes.py tests/cases/drc_classes_truncated/window
 	if python3 scripts/drc_classes.py tests/cases/drc_classes_truncated > /dev/null 2> $(BUILD)/drc_classes_bad.log; \
 	then echo "FAIL drc_classes_bad: accepted tests/cases/drc_classes_truncated"; exit 1; \
 	else echo "pass drc_classes_bad: $$(cat $(BUILD)/drc_classes_bad.log)"; fi
+
+# The window list must refuse two equal layouts: the base against itself
+.PHONY: eco-windows-bad
+
+eco-windows-bad: $(BASE) scripts/eco_windows.py
+	if python3 scripts/eco_windows.py --base $(BUILD)/base/dorado.def --final $(BUILD)/base/dorado.def \
+	    > $(BUILD)/eco_windows_bad.log 2>&1; \
+	then echo "FAIL eco_windows_bad: listed windows for an unchanged layout"; exit 1; \
+	else echo "pass eco_windows_bad: $$(tail -1 $(BUILD)/eco_windows_bad.log)"; fi

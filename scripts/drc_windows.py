@@ -58,10 +58,25 @@ def window_of(clip_path):
     return cells[0], columns * rows
 
 
+def read_targets(path):
+    targets = set()
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"window (\d+) (\d+):", line)
+        if match:
+            targets.add((int(match.group(1)), int(match.group(2))))
+    if not targets:
+        sys.exit(f"FAIL drc_windows: {path} lists no window")
+    return targets
+
+
 def main():
     runs = sys.argv[1:]
+    targets = None
+    if runs[:1] == ["--targets"]:
+        targets = read_targets(runs[1])
+        runs = runs[2:]
     if not runs:
-        sys.exit("usage: drc_windows.py SIGNOFF_OUT_DIR ...")
+        sys.exit("usage: drc_windows.py [--targets WINDOW_LIST] SIGNOFF_OUT_DIR ...")
     union = set()
     total = None
     for run in runs:
@@ -89,6 +104,10 @@ def main():
         stock = figures.get("drc_stock_markers", {}).get("value")
         print(f"{run}: {drc['status']}, {len(cells)} windows, {violations} violations, {stock} stock markers")
     print(f"together: {len(union)} distinct windows of the die's {total} ({100.0 * len(union) / total:.0f}%)")
+    if targets is not None:
+        missed = sorted(targets - union)
+        print(f"targets: {len(targets) - len(missed)} of the {len(targets)} listed windows checked"
+              + (f"; not checked: {' '.join(f'({c}, {r})' for c, r in missed)}" if missed else ""))
 
 
 if __name__ == "__main__":
