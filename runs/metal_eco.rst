@@ -1,0 +1,149 @@
+.. ==========================================================================
+.. metal_eco.rst
+.. Release 1.4 as a metal-only ECO on release 1.3's base
+.. ==========================================================================
+
+==============================================
+Run 63: release 1.4 as a metal-only ECO
+==============================================
+
+1 Change
+========
+
+Release 1.4 lets a configuration packet pass a starved reference stream.
+The RTL change (commit cd6fc10) takes the term ``ref_nonempty_q ||
+!adapt`` out of the next state of ``u_in.in_ready_q``, the input grant. The
+admission decision already holds a vector in the holding register until
+the reference FIFO has a word, so no other register changes.
+
+The layout keeps release 1.3's base layers: every cell, its place and
+orientation, the fill and the pins are those of release run 56. Only the
+spare cells and metal change.
+
+2 Base
+======
+
+The base layout is rebuilt from committed files. Its netlist is release
+1.3's synthesized netlist, committed as ``base/dorado.synth.v`` with ``make
+base-netlist`` as its generator, which synthesizes commit ea9a741's sources
+again with the current synthesis command. The rebuilt netlist equals the
+one that release run 56 built, apart from its first comment line. The
+floorplan, placement, tree, routing and repair stages then run unchanged,
+and ``make base`` writes the base database to ``build/base``.
+
+Before any ECO step, ``scripts/check_base.py`` compares the base DEF with
+release run 56's by SHA-256 digest (``base/dorado.def.sha256``) and stops
+the build if they differ. On run 63 it read::
+
+    pass base: build/base/dorado.def equals the release DEF (SHA-256 1fdfe5b25a24bb6c), 149531 placed instances
+
+``make check-base-bad`` moves one standard cell of the base DEF by one site
+(``tests/cases/base_cell_moved.py``), and the check refuses it::
+
+    FAIL base: build/base_bad/dorado.def has digest 94bf40eea803e240, the release DEF 1fdfe5b25a24bb6c; 149531 placed instances; the base differs from the release, so no ECO may go onto it
+    pass base_bad: rejected tests/cases/base_cell_moved.py
+
+No base stage changed for release 1.4, so the change stays metal-only.
+
+3 Patch and spares
+==================
+
+``make final`` compares the synthesis of the 1.4 RTL with the base netlist,
+register by register, and maps the difference onto the free spares. The
+patch step's log reads::
+
+    eco_patch: 6870 registers, 1 changed, 0 added, 0 gone
+    eco_patch: u_in.in_ready_q            new cone
+    eco_patch: 1 gates of the ECO netlist over 4 base nets
+    eco_patch:   AND4x1_ASAP7_75t_L           _53011_
+
+In the base, ``in_ready_q``'s D comes from one AND5x2 (``_53283_``, net
+``_31464_``) over five nets, and the patch drops the one that carries the
+reference term (``_27992_``). Mapped onto the spare masters, the new next
+state takes two gates over the base nets ``net11040``, ``_27990_``,
+``_31462_`` and ``_31463_``, which carry the other four terms, ``_27990_``
+inverted. ``net11040`` is the output of a hold buffer (``hold11461``) on a
+scan path, and carries the same value as the AND5x2's input ``_06836_``;
+the patch step takes whichever base net simulates equal. Each gate took the
+nearest free spare of its master to the mean of the drivers of its inputs,
+as listed below (places are cell centres in um).
+
+====================  ========  =============================================  ==============
+Spare                 Master    Role                                           Place
+====================  ========  =============================================  ==============
+``spare_22_nand3_0``  NAND3x1   three of the four terms                        (43.7, 32.8)
+``spare_22_nor2_0``   NOR2x1    the fourth term, drives ``in_ready_q``'s D     (44.2, 32.8)
+====================  ========  =============================================  ==============
+
+The base gate that drove ``in_ready_q``'s D before (net ``_31464_``) stays
+in place with its output unloaded, since a metal-only change removes no
+cell. No flip-flop, buffer or delay cell was needed: setup and hold closed
+on the routed nets alone (section 5).
+
+Group ``spare_22`` keeps 19 of its 21 cells, and the other 23 groups keep
+all 21, so 502 of the 504 spares stay free for the next fix. The free
+cells of each group are those listed in the integration notes, less one
+NAND3x1 and one NOR2x1 in ``spare_22``.
+
+4 Nets rerouted
+===============
+
+The eight nets whose pins changed lost their wires and were routed
+incrementally, and no other net changed: sign-off's ``frozen`` counts
+``nets_rerouted`` 8.
+
+* New nets: ``eco__01_`` and ``eco_next0`` (the NOR2x1 output to
+  ``u_in.in_ready_q``).
+* Base nets with new loads or lost loads: ``net11040``, ``_27990_``,
+  ``_31462_``, ``_31463_`` and ``_31464_``.
+* The tie net of the group used: ``spare_22_tie_low``.
+
+``make eco-windows`` lists the DRC windows (10 um, columns and rows from
+the south-west corner) that the wires of the changed nets pass through,
+from the base and final DEFs: 13 windows, (0, 5), (1, 3), (1, 4), (1, 5),
+(2, 3), (2, 5), (3, 3), (3, 5), (4, 2), (4, 3), (4, 4), (4, 5) and (5, 2).
+``make drc-draws`` says which of them its draws checked (the DRC draw
+record). ``make eco-windows-bad`` gives it the base twice, and it refuses
+to list windows for an unchanged layout.
+
+5 Sign-off of the ECO layout
+============================
+
+Run 63 built the base and the ECO from the committed files of commit
+d277beb in the main build, 3 minutes from synthesis to GDS, and ran
+sign-off's layout and logic checks in both configurations, each in a
+folder of its own (``--only``, so the runs end PARTIAL). Every check that
+ran passed. The bench and the function checks were left for the new
+bench, and power, drop, DRC and LVS for the whole runs.
+
+=====================  ==========================  ==========================
+Check                  1.0 GHz                     1.1 GHz grade
+=====================  ==========================  ==========================
+``frozen``             pass, 0 cells added,        pass, the same
+                       removed, resized or moved,
+                       8 nets rerouted
+``equiv``              pass (1.4 synthesis)        pass
+``rtl``                pass, 68 of 21,877 points   not run
+                       on random cycles
+``slack``              setup +126.0 ps SS, hold    setup +35.0 ps SS, hold
+                       +6.9 ps FF                  +6.9 ps FF
+``electrical``         pass                        pass
+``clocks``, ``sdc``    pass                        pass
+=====================  ==========================  ==========================
+
+Setup and hold equal release 1.3's at both clocks (run 54: +126.0 and
++35.0 ps, +6.9 ps). The ``in_ready_q`` D pin's worst setup path now
+starts at ``rst_n`` (+452.1 ps at FF), and no path through the two spares
+is among the worst. The project's own checks (``make checks`` against run
+63's sign-off folder) and the views' read-back passed on the ECO layout;
+check-spares now reads::
+
+    pass spares: 504 spares in 24 groups (48 flip-flops on 27 clock nets) as at place; worst reach 16.2 um (rebuffer3568, limit 20.0) over 38694 cells; 2 wired by the ECO, 502 free
+
+6 Not checked in run 63
+=======================
+
+* The bench, coverage, mutants and gatesim on the 1.4 RTL and the ECO's
+  netlist, power, drop, DRC, LVS and the rest of a whole run. The release
+  runs judge them (the release record).
+* ``rtl`` at the grade, which reads the same netlist as at 1.0 GHz.
