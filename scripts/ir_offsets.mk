@@ -8,11 +8,13 @@
 # sources, and sign-off's power and ir checks run on each in a folder of
 # its own. make -j runs them side by side.
 
-# The sweep runs at the speed grade's power, the higher of the two clocks'.
+# The sweep runs at the speed grade's power, the higher of the two clocks',
+# unless IR_CONFIG names the other configuration; each has a folder of its
+# own.
 IR_CONFIG     ?= signoff/dorado_1100.toml
 IR_STEPS      := 0 12.5 25 37.5
 IR_OFFSETS    := $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),x$(dx)_y$(dy)))
-IR_DIR        := $(BUILD)/ir_offsets
+IR_DIR        := $(BUILD)/ir_offsets/$(basename $(notdir $(IR_CONFIG)))
 IR_REPORTS    := $(foreach offset,$(IR_OFFSETS),$(IR_DIR)/$(offset)/out/report.json)
 
 .PHONY: ir-offsets
