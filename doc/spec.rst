@@ -285,7 +285,8 @@ decision already holds it until the FIFO has a word, and a packet is taken
 and executed whatever the FIFO holds. Releases up to 1.3 also held the grant
 at 0 while ``MODE.adapt`` was 1 and the FIFO was empty, so a packet could not
 pass a starved reference stream. Release 1.4 removes that term from the
-grant's next state in ``dorado_input`` and changes nothing else.
+grant's next state in ``dorado_input`` (commit cd6fc10) and changes
+nothing else.
 
 The latency budget from an accepted input vector to its valid output is
 given below. The bound is 12 + 64 / ``LANES`` = 28 cycles, which leaves 2
