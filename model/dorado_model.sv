@@ -158,6 +158,9 @@ package dorado_model_pkg;
     longint grad_i [GROUP_SIZE][OUTPUTS][STREAMS][TAPS];
     longint grad_q [GROUP_SIZE][OUTPUTS][STREAMS][TAPS];
 
+    // Accepted references not yet paired
+    logic [63:0] references [$];
+
     // Event counts for the bench's own coverage goals
     int     vectors;
     int     adapted;
@@ -207,6 +210,7 @@ package dorado_model_pkg;
       block = BLOCK_MIN;
       group = 0;
       adapt = 1'b0;
+      references.delete();
       restart_blocks();
     endfunction
 
@@ -220,15 +224,31 @@ package dorado_model_pkg;
       return !word.pkt && adapt;
     endfunction
 
+    function void add_reference(logic [63:0] reference);
+      references.push_back(reference);
+    endfunction
+
+    // A packet runs whatever the reference queue holds. Only a vector with
+    // adaptation on has to wait for its reference.
+    function bit can_execute(in_word_t word);
+      return !needs_reference(word) || references.size() > 0;
+    endfunction
+
     function bit in_group(int chan);
       return (chan >> 3) == group;
     endfunction
 
     // Executes one input word in stream order and returns 1 with the
-    // output word when the word gives one.
-    function bit execute(in_word_t word, logic [63:0] reference, output out_word_t result);
-      result = '0;
+    // output word when the word gives one. The caller checks can_execute
+    // first, so a vector never runs ahead of its reference.
+    function bit execute(in_word_t word, output out_word_t result);
+      logic [63:0] reference;
+      result    = '0;
+      reference = '0;
       if (!word.pkt) begin
+        if (needs_reference(word)) begin
+          reference = references.pop_front();
+        end
         run_vector(word, reference, result);
         return 1'b1;
       end

@@ -121,7 +121,6 @@ module dorado_tb;
   longint      first_accept_edge;
 
   in_word_t    pending [$];
-  logic [63:0] refs [$];
   longint      accept_edges [$];
   int          expected;
   bit          head_seen;
@@ -365,7 +364,6 @@ module dorado_tb;
   function automatic void bench_reset();
     model.reset();
     pending.delete();
-    refs.delete();
     accept_edges.delete();
     stim.clear();
     in_presenting     = 1'b0;
@@ -387,19 +385,14 @@ module dorado_tb;
 
   function automatic out_word_t model_next_output();
     in_word_t    word;
-    logic [63:0] reference;
     out_word_t   result;
     while (pending.size() > 0) begin
-      word      = pending.pop_front();
-      reference = '0;
-      if (model.needs_reference(word)) begin
-        if (refs.size() == 0) begin
-          fail("vector admitted with adaptation on before its reference was accepted");
-        end else begin
-          reference = refs.pop_front();
-        end
+      word = pending.pop_front();
+      if (!model.can_execute(word)) begin
+        fail("vector admitted with adaptation on before its reference was accepted");
+        model.add_reference('0);
       end
-      if (model.execute(word, reference, result)) begin
+      if (model.execute(word, result)) begin
         return result;
       end
     end
@@ -481,7 +474,7 @@ module dorado_tb;
     if (known_off) begin
       fail("reference accepted while adaptation is off");
     end
-    refs.push_back(s_ref_data);
+    model.add_reference(s_ref_data);
     refs_total++;
   endfunction
 
