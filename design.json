@@ -50,6 +50,7 @@
       "+test=tap_select",
       "+test=mixed_group",
       "+test=adapt_toggle",
+      "+test=starved",
       "+test=reset_mid",
       "+test=reset_min"
     ],

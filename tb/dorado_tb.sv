@@ -95,6 +95,10 @@ module dorado_tb;
   int          out_force;
   int          out_percent;
 
+  longint      ref_due [$];
+  int          wait_ref_offset;
+  int          spare_chan;
+
   int          reset_left;
   int          trigger_iface;
   int          trigger_delay;
@@ -136,6 +140,37 @@ module dorado_tb;
   int          refs_total;
   int          adapt_vectors;
   int          carried_refs [$];
+  longint      last_ref_edge;
+
+  // A vector taken with adaptation on holds in_ready at 0 up to its slot
+  bit          wait_open;
+  longint      wait_edge;
+  int          wait_index;
+  longint      wait_admit_edge;
+  longint      grant_closed_until;
+  longint      last_wait_edge;
+  int          last_wait_slots;
+  longint      starved_packet_edge;
+  int          wait_slots [longint];
+  bit          latency_watch;
+  longint      grant_watch_until;
+  bit          word_log;
+  longint      word_edges [$];
+
+  // Starved stream events for the run goals
+  int          waits;
+  int          wait_offsets [int];
+  int          wait_max_slots;
+  int          wait_stall_edges;
+  int          wait_resets;
+  int          late_resets;
+  int          discarded_refs;
+  int          starved_packets;
+  int          starved_reads;
+  int          starved_mode_off;
+  int          same_edge_refs;
+  int          wait_latencies;
+  int          wait_latency_worst;
 
   bit          last_in_transfer;
   bit          last_ref_transfer;
@@ -309,7 +344,12 @@ module dorado_tb;
         in_pkt   = stim.percent(50);
       end
 
-      // Reference input
+      // Reference input, scheduled ones first
+      if (!ref_presenting && ref_due.size() > 0 && edge_count + 1 >= ref_due[0]) begin
+        void'(ref_due.pop_front());
+        ref_presenting = 1'b1;
+        ref_word       = stim.samples(ref_style);
+      end
       if (!ref_presenting && ref_enable && stim.percent(ref_percent)) begin
         ref_presenting = 1'b1;
         ref_word       = stim.samples(ref_style);
@@ -362,9 +402,16 @@ module dorado_tb;
   // ========================================================================
 
   function automatic void bench_reset();
+    if (wait_open) begin
+      wait_resets++;
+    end else if (edge_count <= wait_admit_edge) begin
+      late_resets++;
+    end
     model.reset();
     pending.delete();
     accept_edges.delete();
+    ref_due.delete();
+    wait_slots.delete();
     stim.clear();
     in_presenting     = 1'b0;
     in_delay          = 0;
@@ -379,6 +426,10 @@ module dorado_tb;
     refs_total        = 0;
     adapt_vectors     = 0;
     first_accept_edge = -1;
+    last_ref_edge     = -1;
+    wait_open         = 1'b0;
+    wait_admit_edge   = -1;
+    grant_closed_until = -1;
     carried_refs.delete();
     reset_count++;
   endfunction
@@ -416,6 +467,18 @@ module dorado_tb;
     if (log_enable && !want.pkt) begin
       latencies.push_back(int'(head_first_edge - accepted));
     end
+    if (wait_slots.exists(accepted)) begin
+      if (head_first_edge - accepted > LATENCY_MAX + SLOT_CYCLES * wait_slots[accepted]) begin
+        fail($sformatf("latency %0d of the vector accepted at edge %0d, admitted in slot %0d, above %0d cycles",
+                       head_first_edge - accepted, accepted, wait_slots[accepted],
+                       LATENCY_MAX + SLOT_CYCLES * wait_slots[accepted]));
+      end
+      if (head_first_edge - accepted > wait_latency_worst) begin
+        wait_latency_worst = int'(head_first_edge - accepted);
+      end
+      wait_latencies++;
+      wait_slots.delete(accepted);
+    end
     expected--;
     head_seen = 1'b0;
     out_count++;
@@ -427,9 +490,6 @@ module dorado_tb;
     word.chan = s_in_chan;
     word.data = s_in_data;
 
-    if (view_adapt && refs_total <= adapt_vectors) begin
-      fail("word accepted while adaptation is on and the reference FIFO is empty");
-    end
     if ($isunknown(word)) begin
       fail("accepted word holds unknown bits");
     end
@@ -439,6 +499,36 @@ module dorado_tb;
       expected++;
       accept_edges.push_back(edge_count);
     end
+    if (word_log) begin
+      word_edges.push_back(edge_count);
+    end
+
+    // Vectors that wait for their reference, packets that pass a starved stream
+    if (!word.pkt && view_adapt) begin
+      if (refs_total > adapt_vectors) begin
+        note_slot(edge_count, 0);
+        if (refs_total == adapt_vectors + 1 && last_ref_edge == edge_count - 1) begin
+          note_offset(-1);
+        end
+      end else if (!wait_open) begin
+        wait_open  = 1'b1;
+        wait_edge  = edge_count;
+        wait_index = adapt_vectors;
+        if (wait_ref_offset > 0) begin
+          ref_due.push_back(edge_count + wait_ref_offset);
+        end
+      end
+    end else if (word.pkt && view_adapt && refs_total <= adapt_vectors) begin
+      starved_packets++;
+      starved_packet_edge = edge_count;
+      if (!word.data[63]) begin
+        starved_reads++;
+      end
+      if (is_reg_write(word, REG_MODE) && !word.data[0]) begin
+        starved_mode_off++;
+      end
+    end
+
     adapt_before_last = view_adapt;
     last_word_mode    = is_reg_write(word, REG_MODE);
     if (!word.pkt) begin
@@ -476,6 +566,43 @@ module dorado_tb;
     end
     model.add_reference(s_ref_data);
     refs_total++;
+    last_ref_edge = edge_count;
+    if (starved_packet_edge == edge_count) begin
+      same_edge_refs++;
+    end
+
+    // Slot k of the waiting vector: the first with its reference at T + 16k - 1 or earlier
+    if (wait_open && refs_total > wait_index) begin
+      note_slot(wait_edge, int'((edge_count - wait_edge + SLOT_CYCLES) / SLOT_CYCLES));
+      note_offset(int'(edge_count - wait_edge));
+      wait_open = 1'b0;
+      waits++;
+    end
+  endfunction
+
+  function automatic void note_slot(longint taken, int slots);
+    grant_closed_until = taken + SLOT_CYCLES * slots + SLOT_CYCLES - 1;
+    wait_admit_edge    = slots > 0 ? taken + SLOT_CYCLES * slots + 1 : -1;
+    last_wait_edge     = taken;
+    last_wait_slots    = slots;
+    if (slots > wait_max_slots) begin
+      wait_max_slots = slots;
+    end
+    if (latency_watch) begin
+      wait_slots[taken] = slots;
+    end
+  endfunction
+
+  function automatic void note_offset(int offset);
+    if (wait_offsets.exists(offset)) begin
+      wait_offsets[offset]++;
+    end else begin
+      wait_offsets[offset] = 1;
+    end
+  endfunction
+
+  function automatic bit offset_seen(int offset);
+    return wait_offsets.exists(offset);
   endfunction
 
   function automatic void monitor();
@@ -516,6 +643,9 @@ module dorado_tb;
         in_reset = 1'b1;
         armed    = 1'b1;
         edge_a   = edge_count;
+        if (last_ref_transfer && wait_open) begin
+          discarded_refs++;
+        end
         bench_reset();
       end else if (s_in_ready !== 1'b0 || s_ref_ready !== 1'b0 || s_out_valid !== 1'b0) begin
         fail("in_ready, ref_ready or out_valid not 0 while rst_n is low");
@@ -546,6 +676,30 @@ module dorado_tb;
       active = ((edge_count - edge_b - REOPEN_EDGE) % SLOT_CYCLES) == 0;
       if (s_in_ready !== active) begin
         fail($sformatf("idle in_ready is %b at edge B+%0d", s_in_ready, edge_count - edge_b));
+      end
+    end
+
+    // Grant held while a vector waits for its reference, and up to its slot
+    if (s_in_ready === 1'b1 && wait_open) begin
+      fail($sformatf("in_ready 1 at edge T+%0d while the vector taken at edge T = %0d waits for its reference",
+                     edge_count - wait_edge, wait_edge));
+      wait_open = 1'b0;
+    end else if (s_in_ready === 1'b1 && edge_count <= grant_closed_until) begin
+      fail($sformatf("in_ready 1 at edge T+%0d, before T+%0d, for the vector taken at edge T = %0d and admitted in slot %0d",
+                     edge_count - last_wait_edge, SLOT_CYCLES * (last_wait_slots + 1), last_wait_edge, last_wait_slots));
+      grant_closed_until = -1;
+    end
+    if (wait_open && s_out_valid === 1'b1 && s_out_ready !== 1'b1) begin
+      wait_stall_edges++;
+    end
+
+    // Idle grant with the reference stream starved
+    if (edge_count <= grant_watch_until) begin
+      active = ((edge_count - edge_b - REOPEN_EDGE) % SLOT_CYCLES) == 0;
+      if (s_in_ready !== active) begin
+        fail($sformatf("in_ready %b at edge B+%0d with the slice idle, adaptation on and no reference left",
+                       s_in_ready, edge_count - edge_b));
+        grant_watch_until = -1;
       end
     end
 
@@ -688,6 +842,11 @@ module dorado_tb;
   // Edge 1 is the first rising edge, half a period after time 0
   function automatic longint edge_time_ns(longint number);
     return longint'((real'(number) - 0.5) * period_ns);
+  endfunction
+
+  function automatic void report_waits();
+    $display("waits %0d, longest slot %0d, latencies checked %0d worst %0d, packets passing %0d, reads %0d",
+             waits, wait_max_slots, wait_latencies, wait_latency_worst, starved_packets, starved_reads);
   endfunction
 
   function automatic void goal(bit reached, string what);
@@ -1394,6 +1553,325 @@ module dorado_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // starved: packets and waiting vectors with the reference stream stopped
+  // ------------------------------------------------------------------------
+
+  // First edge at or after the given one at which an idle slice raises in_ready
+  function automatic longint slot_edge(longint from);
+    longint phase;
+    phase = (from - edge_b - REOPEN_EDGE) % SLOT_CYCLES;
+    return phase == 0 ? from : from + SLOT_CYCLES - phase;
+  endfunction
+
+  // Drained with the FIFO empty, then quiet long enough for any update and
+  // credit to finish
+  task automatic settle();
+    use_up_references(spare_chan);
+    wait_edges(64);
+  endtask
+
+  // Waits until the edge before start, so that the words queued next are
+  // presented from the slot edge start. References due before then are
+  // scheduled by the caller first.
+  task automatic open_case(longint start);
+    while (edge_count < start - 1) begin
+      @(posedge clk);
+    end
+    word_edges.delete();
+    word_log = 1'b1;
+  endtask
+
+  // Waits until count words of the case are taken. Past the deadline,
+  // references are fed one at a time, so that a slice that withholds the
+  // grant from a starved stream fails the caller's edge checks and the run
+  // goes on.
+  task automatic close_case(int count, longint deadline);
+    while (word_edges.size() < count && edge_count <= deadline) begin
+      @(posedge clk);
+    end
+    if (word_edges.size() < count) begin
+      while (word_edges.size() < count) begin
+        if (!ref_presenting && ref_due.size() == 0) begin
+          ref_due.push_back(edge_count + 1);
+        end
+        @(posedge clk);
+      end
+    end
+    wait_drained();
+    word_log = 1'b0;
+  endtask
+
+  function automatic bit expect_taken(int index, longint planned, string what);
+    if (index >= word_edges.size()) begin
+      fail($sformatf("%s: word %0d not taken", what, index));
+      return 1'b0;
+    end
+    if (word_edges[index] != planned) begin
+      fail($sformatf("%s: word %0d taken at edge %0d, expected %0d",
+                     what, index, word_edges[index], planned));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Words of the case taken one a slot from the edge start, first miss only
+  function automatic void expect_slots(int count, longint start, string what);
+    for (int n = 0; n < count; n++) begin
+      if (!expect_taken(n, start + SLOT_CYCLES * n, what)) begin
+        break;
+      end
+    end
+  endfunction
+
+  // in_ready at every slot edge and nowhere else, for two slots
+  task automatic watch_idle_grant();
+    settle();
+    grant_watch_until = edge_count + 2 * SLOT_CYCLES + 1;
+    wait_edges(2 * SLOT_CYCLES + 2);
+  endtask
+
+  // Takes every reference still buffered with vectors of an ungrouped
+  // channel, so that the FIFO is empty again
+  task automatic use_up_references(int chan);
+    wait_drained();
+    ref_enable = 1'b0;
+    while (refs_total > adapt_vectors || ref_presenting) begin
+      stim.send_vector(chan);
+      wait_drained();
+    end
+  endtask
+
+  // One vector taken at a slot edge with the FIFO empty, its reference
+  // offset edges later, and a packet behind it
+  task automatic wait_case(int chan, int offset, int behind, int other);
+    longint start;
+    settle();
+    start = slot_edge(edge_count + 4);
+    ref_due.push_back(start + offset);
+    open_case(start);
+    stim.send_vector(chan, STYLE_SMALL);
+    case (behind)
+      0:       stim.read_reg(offset & 3);
+      1:       stim.read_tap(chan, offset & 3, 1, 2);
+      2:       stim.write_tap(other, offset & 3, 2, 1, 300 + offset, -300 - offset);
+      3:       stim.write_reg(REG_STEP, 8);
+      default: stim.read_tap(other, offset & 3, 2, 1);
+    endcase
+    close_case(2, start + SLOT_CYCLES * (offset / SLOT_CYCLES + 4));
+    if (expect_taken(0, start, "vector offered to a starved stream")) begin
+      void'(expect_taken(1, last_wait_edge + SLOT_CYCLES * (last_wait_slots + 1),
+                         $sformatf("packet behind a vector whose reference came at T%s%0d", offset < 0 ? "" : "+", offset)));
+    end
+  endtask
+
+  task automatic run_starved();
+    int     group;
+    int     chan_a;
+    int     chan_b;
+    int     chan_u;
+    int     offsets [10] = '{-1, 0, 1, 14, 15, 16, 17, 31, 32, 100};
+    int     chan;
+    int     count_a;
+    int     count_b;
+    int     ends;
+    int     waits_before;
+    int     count_before;
+    int     delays [3] = '{5, 12, 20};
+    int     ref_offsets [3] = '{-1, 8, 20};
+    longint start;
+
+    start_run(4);
+    full_rate();
+    ref_enable = 1'b0;
+    group  = stim.below(4);
+    chan_a = 8 * group + stim.below(4);
+    chan_b = 8 * group + 4 + stim.below(4);
+    chan_u = (8 * group + 8 + stim.below(24)) % 32;
+    spare_chan = chan_u;
+    stim.write_diagonal(chan_a);
+    stim.write_diagonal(chan_b);
+    stim.configure(8, 16, group, 1);
+
+    // Idle with adaptation on and no reference: the grant goes on as usual
+    watch_idle_grant();
+
+    // Reads and writes pass the starved stream, one a slot
+    start = slot_edge(edge_count + 4);
+    open_case(start);
+    stim.read_all_regs();
+    stim.read_tap(chan_a, 1, 2, 3);
+    stim.write_tap(chan_u, 0, 1, 2, 777, -555);
+    stim.read_tap(chan_u, 0, 1, 2);
+    stim.write_reg(REG_STEP, 8);
+    stim.read_reg(REG_STEP);
+    close_case(9, start + 12 * SLOT_CYCLES);
+    expect_slots(9, start, "packets offered to a starved stream");
+
+    // Waiting vectors: reference before, at and after the vector's edge
+    latency_watch = 1'b1;
+    count_a = 0;
+    count_b = 0;
+    foreach (offsets[n]) begin
+      case (n % 3)
+        0: begin
+          chan = chan_a;
+          count_a++;
+        end
+        1: begin
+          chan = chan_b;
+          count_b++;
+        end
+        default: chan = chan_u;
+      endcase
+      wait_case(chan, offsets[n], n % 5, chan_u);
+    end
+    latency_watch = 1'b0;
+    watch_idle_grant();
+
+    // The sums of the waiting vectors reach the taps at two block ends
+    ends = model.block_ends;
+    ref_enable = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      if (n >= count_a) begin
+        stim.send_vector(chan_a, STYLE_SMALL);
+      end
+      if (n >= count_b) begin
+        stim.send_vector(chan_b, STYLE_SMALL);
+      end
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      stim.read_tap(chan_a, k, k, k);
+      stim.read_tap(chan_b, k, 3 - k, k);
+    end
+    use_up_references(chan_u);
+    goal(model.block_ends == ends + 2, "block ends after the waiting vectors");
+
+    // A packet and a reference taken at the same edge, a vector behind
+    settle();
+    start = slot_edge(edge_count + 4);
+    ref_due.push_back(start);
+    latency_watch = 1'b1;
+    open_case(start);
+    stim.read_tap(chan_b, 2, 2, 2);
+    stim.send_vector(chan_b, STYLE_SMALL);
+    stim.read_reg(REG_GROUP);
+    close_case(3, start + 6 * SLOT_CYCLES);
+    latency_watch = 1'b0;
+    expect_slots(3, start, "read with a reference at its edge, vector and read behind");
+
+    // MODE off with a reference at the same edge: the reference is kept,
+    // vectors behind the write take none, and the next adapted vector of
+    // the block after MODE on takes it
+    settle();
+    start = slot_edge(edge_count + 4);
+    ref_due.push_back(start);
+    open_case(start);
+    stim.write_reg(REG_MODE, 0);
+    stim.send_vector(chan_u, STYLE_SMALL);
+    stim.send_vector(chan_b, STYLE_SMALL);
+    stim.read_reg(REG_MODE);
+    close_case(4, start + 8 * SLOT_CYCLES);
+    expect_slots(4, start, "MODE off with a reference at its edge, and the words behind");
+    stim.write_reg(REG_MODE, 1);
+    for (int n = 0; n < 16; n++) begin
+      stim.send_vector(chan_b, STYLE_SMALL);
+    end
+    wait_edges(3 * SLOT_CYCLES + stim.below(SLOT_CYCLES));
+    ref_enable = 1'b1;
+    for (int k = 0; k < TAPS; k++) begin
+      stim.read_tap(chan_b, k, k, 3 - k);
+    end
+    use_up_references(chan_u);
+
+    // MODE off with the FIFO empty: vectors at full rate take no reference,
+    // and one offered meanwhile waits at the port for MODE on
+    settle();
+    start = slot_edge(edge_count + 4);
+    ref_due.push_back(start + 24);
+    open_case(start);
+    stim.write_reg(REG_MODE, 0);
+    stim.send_vector(chan_a, STYLE_SMALL);
+    stim.send_vector(chan_b, STYLE_SMALL);
+    stim.send_vector(chan_u, STYLE_SMALL);
+    stim.send_vector(chan_a, STYLE_SMALL);
+    stim.read_reg(REG_MODE);
+    stim.read_tap(chan_a, 3, 3, 3);
+    close_case(7, start + 10 * SLOT_CYCLES);
+    expect_slots(5, start, "MODE off to a starved stream, and vectors behind");
+    ends = model.block_ends;
+    stim.write_reg(REG_MODE, 1);
+    for (int n = 0; n < 16; n++) begin
+      stim.send_vector(chan_a, STYLE_SMALL);
+    end
+    wait_edges(2 * SLOT_CYCLES);
+    ref_enable = 1'b1;
+    for (int k = 0; k < TAPS; k++) begin
+      stim.read_tap(chan_a, k, 3 - k, 3 - k);
+    end
+    use_up_references(chan_u);
+    goal(model.block_ends == ends + 1, "block end after MODE on with a reference held at the port");
+
+    // Output stopped across a wait: the fourth word waits for its reference
+    settle();
+    out_force = 0;
+    ref_due.push_back(edge_count + 2);
+    ref_due.push_back(edge_count + 3);
+    while (refs_total < adapt_vectors + 2) begin
+      @(posedge clk);
+    end
+    waits_before    = waits;
+    wait_ref_offset = 40;
+    stim.send_vector(chan_u);
+    stim.send_vector(chan_b);
+    stim.read_reg(REG_GROUP);
+    stim.send_vector(chan_a);
+    stim.read_tap(chan_a, 0, 1, 2);
+    stim.send_vector(chan_u);
+    while (waits == waits_before || edge_count < last_wait_edge + 6 * SLOT_CYCLES) begin
+      @(posedge clk);
+    end
+    set_traffic(0, 0, 40);
+    wait_drained();
+    wait_ref_offset = -1;
+    full_rate();
+    ref_enable = 1'b0;
+
+    // Reset during a wait: with no reference, with the reference taken
+    // before the slot, and with the reference offered at edge A
+    for (int v = 0; v < 3; v++) begin
+      settle();
+      wait_ref_offset = ref_offsets[v];
+      count_before    = reset_count;
+      trigger_reset(IFACE_IN, 0, delays[v], 4);
+      stim.send_vector(chan_a);
+      while (reset_count == count_before) begin
+        @(posedge clk);
+      end
+      wait_ref_offset = 17;
+      stim.read_reg(REG_MODE);
+      stim.write_reg(REG_MODE, 1);
+      stim.send_vector(chan_b);
+      stim.read_reg(REG_MODE);
+      wait_reopen();
+      wait_drained();
+      if (first_accept_edge != edge_b + REOPEN_EDGE) begin
+        fail($sformatf("first word after a reset during a wait accepted at edge B+%0d", first_accept_edge - edge_b));
+      end
+    end
+    wait_ref_offset = -1;
+
+    report_waits();
+    foreach (offsets[n]) begin
+      goal(offset_seen(offsets[n]), $sformatf("a reference at T%s%0d", offsets[n] < 0 ? "" : "+", offsets[n]));
+    end
+    goal(wait_max_slots >= 6 && wait_latencies >= 10, "long waits with their latency checked");
+    goal(starved_reads >= 8 && starved_mode_off >= 2 && same_edge_refs >= 2, "packets with the stream starved");
+    goal(wait_stall_edges > 0, "a wait with the output stopped");
+    goal(wait_resets >= 2 && late_resets >= 1 && discarded_refs >= 1, "resets during waits");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
   // reset_mid: reset alone in mid-traffic, reopening and cleared state
   // ------------------------------------------------------------------------
   task automatic fill_state();
@@ -1637,6 +2115,32 @@ module dorado_tb;
     words_since_reset = 0;
     refs_total        = 0;
     adapt_vectors     = 0;
+    last_ref_edge     = -1;
+    wait_open         = 1'b0;
+    wait_edge         = 0;
+    wait_index        = 0;
+    wait_admit_edge   = -1;
+    grant_closed_until = -1;
+    last_wait_edge    = 0;
+    last_wait_slots   = 0;
+    starved_packet_edge = -1;
+    latency_watch     = 1'b0;
+    grant_watch_until = -1;
+    word_log          = 1'b0;
+    waits             = 0;
+    wait_max_slots    = 0;
+    wait_stall_edges  = 0;
+    wait_resets       = 0;
+    late_resets       = 0;
+    discarded_refs    = 0;
+    starved_packets   = 0;
+    starved_reads     = 0;
+    starved_mode_off  = 0;
+    same_edge_refs    = 0;
+    wait_latencies    = 0;
+    wait_latency_worst = 0;
+    wait_ref_offset   = -1;
+    spare_chan        = 0;
     last_in_transfer  = 1'b0;
     last_ref_transfer = 1'b0;
     hold_prev         = 1'b0;
@@ -1654,6 +2158,7 @@ module dorado_tb;
       "tap_select":   edge_limit = 20000;
       "mixed_group":  edge_limit = 20000;
       "adapt_toggle": edge_limit = 20000;
+      "starved":      edge_limit = 12000;
       "reset_mid":    edge_limit = 20000;
       "reset_min":    edge_limit = 40000;
       default: begin
@@ -1678,6 +2183,7 @@ module dorado_tb;
       "tap_select":   run_tap_select();
       "mixed_group":  run_mixed_group();
       "adapt_toggle": run_adapt_toggle();
+      "starved":      run_starved();
       "reset_mid":    run_reset_mid();
       default:        run_reset_min();
     endcase
