@@ -97,17 +97,27 @@ package dorado_stimulus_pkg;
       gap_queue.push_back(gap);
     endfunction
 
+    // Puts a word ahead of every queued one, behind the word presented now
+    function void send_first(in_word_t word);
+      in_queue.push_front(noisy(word));
+      gap_queue.push_front(0);
+    endfunction
+
     function void clear();
       in_queue.delete();
       gap_queue.delete();
     endfunction
 
-    function void send_vector(int chan, int style = STYLE_RANDOM, int gap = 0);
+    function in_word_t vector_word(int chan, int style = STYLE_RANDOM);
       in_word_t word;
       word.pkt  = 1'b0;
       word.chan = chan[4:0];
       word.data = samples(style);
-      send(word, gap);
+      return word;
+    endfunction
+
+    function void send_vector(int chan, int style = STYLE_RANDOM, int gap = 0);
+      send(vector_word(chan, style), gap);
     endfunction
 
     function void write_reg(int index, int value);

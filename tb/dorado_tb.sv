@@ -97,6 +97,7 @@ module dorado_tb;
 
   longint      ref_due [$];
   int          wait_ref_offset;
+  bit          starve_stop;
   int          spare_chan;
 
   int          reset_left;
@@ -977,6 +978,9 @@ module dorado_tb;
       stim.write_random_taps(c, 3, 1500);
     end
     stim.configure(9, 16, group, 1);
+    fork
+      starve_references(group);
+    join_none
 
     for (int phase = 0; phase < 9; phase++) begin
       case (phase % 3)
@@ -1009,8 +1013,54 @@ module dorado_tb;
       end
     end
     wait_drained();
+    starve_stop = 1'b1;
+    report_waits();
     goal(model.block_ends >= 4, "block ends under stalls");
+    goal(waits >= 8 && wait_max_slots >= 2, "vectors waiting for their references");
+    goal(starved_packets >= 3, "packets passing a starved reference stream");
     finish_run();
+  endtask
+
+  // Stops the references now and then. Once the FIFO has run dry behind a
+  // taken word, a few packets are put at the head of the queue, so that
+  // they meet the starved stream ahead of the next vector.
+  task automatic starve_references(int group);
+    longint period_end;
+    bit     injected;
+    int     chan;
+    while (!starve_stop) begin
+      wait_edges(stim.range(500, 1400));
+      ref_enable = 1'b0;
+      period_end = edge_count + stim.range(80, 400);
+      injected   = 1'b0;
+      while (edge_count < period_end && !starve_stop) begin
+        @(posedge clk);
+        if (!injected && last_in_transfer && view_adapt && !wait_open &&
+            refs_total == adapt_vectors && !ref_presenting) begin
+          injected = 1'b1;
+          chan     = 8 * group + stim.below(8);
+          case (stim.below(8))
+            0, 1: begin
+              stim.send_first(reg_read_word(stim.below(4)));
+            end
+            2, 3: begin
+              stim.send_first(tap_read_word(chan, stim.below(4), stim.below(4), stim.below(4)));
+              stim.send_first(reg_write_word(REG_STEP, stim.range(4, 14)));
+            end
+            4, 5, 6: begin
+              stim.send_first(tap_read_word(chan, stim.below(4), stim.below(4), stim.below(4)));
+              stim.send_first(reg_read_word(REG_MODE));
+            end
+            default: begin
+              stim.send_first(reg_write_word(REG_MODE, 1));
+              stim.send_first(stim.vector_word(chan));
+              stim.send_first(reg_write_word(REG_MODE, 0));
+            end
+          endcase
+        end
+      end
+      ref_enable = 1'b1;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -2140,6 +2190,7 @@ module dorado_tb;
     wait_latencies    = 0;
     wait_latency_worst = 0;
     wait_ref_offset   = -1;
+    starve_stop       = 1'b0;
     spare_chan        = 0;
     last_in_transfer  = 1'b0;
     last_ref_transfer = 1'b0;
