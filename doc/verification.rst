@@ -31,15 +31,17 @@ File                        Contents
 ==========================  ====================================================
 
 The model is a transaction model with no notion of cycles. It executes the
-input words in stream order. A vector takes the next accepted reference word
-when ``MODE.adapt`` is 1, forms its output from the channel's taps and
-history, and, if it is adapted, adds its gradient terms and updates the
-channel's taps at its block end. An update therefore takes effect from the
-channel's next vector, and a packet behind a block end sees the updated taps.
-A write of ``GROUP``, ``BLOCK`` or ``MODE`` restarts every block, and a reset
-returns every register, tap, history and block count to its reset value and
-empties the reference queue. The bench runs the model lazily, one input word
-at a time, whenever an output word is transferred.
+input words in stream order and holds the queue of accepted reference words.
+A vector takes the next reference when ``MODE.adapt`` is 1, forms its output
+from the channel's taps and history, and, if it is adapted, adds its
+gradient terms and updates the channel's taps at its block end. An update
+therefore takes effect from the channel's next vector, and a packet behind a
+block end sees the updated taps. A packet executes whatever the queue holds,
+and a vector with adaptation on cannot execute before its reference is in
+the queue. A write of ``GROUP``, ``BLOCK`` or ``MODE`` restarts every block,
+and a reset returns every register, tap, history and block count to its
+reset value and empties the reference queue. The bench runs the model
+lazily, one input word at a time, whenever an output word is transferred.
 
 2 Stimulus and sampling
 =======================
@@ -56,6 +58,10 @@ Each run starts with 8 to 32 cycles of random values on every input with
 unrelated traffic first. ``rst_n`` then falls for the run's reset length.
 Nothing is judged before the first edge that samples ``rst_n`` at 0. A
 vector for channel 31 is offered from edge B + 1 of that reset on.
+
+Some runs also present a reference at a planned edge, counted from a slot
+edge or from the edge at which a vector was taken. A slot edge is one of
+the edges B + 261 + 16j, at which an idle slice raises ``in_ready``.
 
 Stimulus comes from the bench's own xorshift generator, seeded by
 ``+seed`` or, without it, by the run's name. Every simulator therefore
@@ -87,8 +93,22 @@ Reopening                    ``in_ready`` is 1 at B + 261, and until the first  
 References off               no reference is accepted after reset before a         4
                              ``MODE`` write, nor while ``MODE.adapt`` is 0 from
                              two edges after the next word behind the write
-Starved references           no word is accepted while ``MODE.adapt`` is 1 and     5
-                             every accepted reference has been paired
+Waiting vector               a vector taken at edge T with ``MODE.adapt`` 1 and    5
+                             every accepted reference paired holds ``in_ready``
+                             at 0 from T + 1 until its reference is taken at
+                             edge R, and then up to T + 16k + 15, k being the
+                             first with R <= T + 16k - 1 (k = 0 for a vector
+                             whose reference came first)
+Waiting latency              in ``starved``, the latency of a vector admitted in   5, 7
+                             slot k is at most 28 + 16k cycles
+Starved grant                in ``starved``, with the slice idle, ``MODE.adapt``   5
+                             1 and no reference left, ``in_ready`` is 1 at every
+                             slot edge and 0 between them for two slots, and a
+                             word offered then is taken at the next slot edge
+Words behind a wait          in ``starved``, with the output open, the word        1, 5
+                             behind a waiting vector is taken at T + 16(k + 1),
+                             and packets, or vectors with adaptation off,
+                             offered back to back are taken 16 edges apart
 Unknown values               ``in_ready``, ``ref_ready`` and ``out_valid`` are     1
                              never unknown after reset
 Rate and latency             in ``workload``, each vector after the second of      7
@@ -99,8 +119,14 @@ Watchdogs                    a run fails past its edge limit, or after 4,000    
 Run goals                    a run fails if it did not reach the events it was     none
                              written for (block ends, saturation, triples in
                              consecutive slots, references carried across a
-                             ``MODE`` write)
+                             ``MODE`` write, waiting vectors, packets passing a
+                             starved stream, resets during a wait)
 ===========================  ====================================================  ==================
+
+The last two rows rest on the DORADO-2SB pipeline datasheet as well. Its
+section 5 loads the admission grant in one cycle of each slot, from an empty
+holding register and a free output credit, so a word behind an admitted one
+is taken in the next slot while the output is open.
 
 A run ends with ``BENCH PASS`` after every expected word has arrived and 64
 quiet cycles have passed. Each error prints a line that starts with
@@ -140,7 +166,14 @@ default seed applies.
        (rare ``STEP``, ``BLOCK`` and ``MODE`` writes), random gaps, and
        random valid and ready on all three interfaces in nine phases of
        different rates, adaptation on, a ``GROUP`` change in mid-run.
-     - sections 1 and 5 (output back-pressure), R7
+       Every 500 to 1,400 edges the references stop for 80 to 400 edges,
+       and once the FIFO has run dry behind a taken word, one to three
+       packets (reads, a ``STEP`` write, or ``MODE`` off, a vector and
+       ``MODE`` on) are put at the head of the queue. The run fails unless
+       8 vectors waited for their references, one for two slots or more,
+       and 3 packets passed a starved stream.
+     - sections 1 and 5 (output back-pressure, starved reference stream),
+       R7
    * - ``packets``
      - ``+test=packets``
      - Reset values, ``BLOCK`` clamping (0, 1, 15, 16, 17, 100, 255, 256,
@@ -200,6 +233,26 @@ default seed applies.
        switch back on carried at least one reference.
      - sections 4 and 5 (adaptation switched, starved reference stream),
        R14
+   * - ``starved``
+     - ``+test=starved``
+     - Adaptation on with no reference offered unless the run plans one.
+       The idle grant, then register and tap reads and writes one a slot.
+       A vector taken at a slot edge T with its reference at T + d for d =
+       -1, 0, 1, 14, 15, 16, 17, 31, 32 and 100 (slots 0 to 7), each with a
+       packet behind it, then two block ends and tap reads, so that every
+       waiting vector's pairing reaches the taps. A read and a reference
+       taken at one edge, with a vector behind. ``MODE`` off with a
+       reference at its edge, the reference carried to the first vector of
+       a block after ``MODE`` on. ``MODE`` off with the FIFO empty, four
+       vectors behind it at full rate and a reference waiting at the port
+       until ``MODE`` on. A wait of 3 slots with the output stopped and six
+       words offered meanwhile. Three resets of 4 edges during a wait (at
+       T + 5 with no reference, at T + 12 after the reference came at
+       T + 8, at T + 20 with a reference offered at edge A), each followed
+       by a read of ``MODE`` at B + 261 and a vector that waits 2 slots.
+       About 6,300 edges.
+     - section 5 (starved reference stream, reset in mid-traffic), section
+       6
    * - ``reset_mid``
      - ``+test=reset_mid``
      - Reset in mid-traffic with a channel 31 vector offered from A + 1,
@@ -232,6 +285,22 @@ Run               Case
 ``adapt_toggle``  references held in the FIFO across a ``MODE`` write that
                   switches adaptation off and one that switches it on, the n-th
                   reference pairing with the n-th adapted vector
+``starved``       a ``MODE`` write that switches adaptation off with the FIFO
+                  empty, taken at its slot edge, and four vectors behind it that
+                  take no reference, one every 16 edges
+``starved``       reads of every register and of taps, and tap and ``STEP``
+                  writes, with the FIFO empty, one a slot from the slot edge
+``starved``       a vector waiting for its reference with a packet behind it,
+                  the reference at T - 1 to T + 100, the packet taken at
+                  T + 16(k + 1)
+``starved``       a read and a reference taken at the same edge, and a ``MODE``
+                  write that switches adaptation off and a reference taken at
+                  the same edge, which the next adapted vector takes
+``starved``       reset at T + 5 and at T + 12 of a wait, and at T + 20 with the
+                  reference offered at edge A, the first word after each taken
+                  at B + 261
+``starved``       the output stopped from before the wait until 96 edges after
+                  the waiting vector was taken, with six words offered meanwhile
 ================  ================================================================
 
 5 Figures
@@ -267,6 +336,14 @@ interface, so the bench does not check the cycle at which ``in_ready`` or
 ``ref_ready`` falls for lack of space. A word lost or duplicated there shows
 as a mismatch or a missing word instead.
 
+The ``starved`` run plans its cases on the assumption that ``ref_ready`` is 1
+while adaptation is on and the FIFO is empty, which the interface does not
+state. A reference taken later only moves a case, and the checks use the
+edge at which it was taken. The run goals fail if a planned offset was not
+reached. The edge at which the word behind a waiting vector is taken is
+checked only with the output open, because under back-pressure the
+interface gives the earliest edge alone.
+
 The cycle at which a packet executes cannot be seen at the ports, and the
 ordering rules are checked through their results. For the same reason the
 rule that no reference is accepted while ``MODE.adapt`` is 0 allows two
@@ -289,32 +366,45 @@ sign-off's netlist simulations and to the simulator's random two-state start,
 in which every run passes.
 
 The caught counts of the default draw and of the draws of seeds 1 to 5 on
-the present RTL and testbench are listed below.
+release 1.4's RTL and testbench (run 59, commit 3835e4c) are listed below,
+beside the figures that this section gave before release 1.4. Sign-off also sets aside, by its own rule
+and without proof, 1 to 3 mutants of each draw that change only a RAM's idle
+pins or unused reads, and draws others in their place. The changed line of
+the input grant (``in_ready_q``'s next state) is mutated in the default draw
+(stuck at 0, caught by ``interlock``), and its reset arm twice in the draw
+of seed 1 (caught by ``starved``).
 
-=========  ===================  ===================
-Draw       All modules          Control logic
-=========  ===================  ===================
-default    30 of 30             19 of 20
-seed 1     27 of 30             19 of 20
-seed 2     27 of 30             20 of 20
-seed 3     28 of 30             19 of 20
-seed 4     29 of 30             17 of 20
-seed 5     29 of 30             17 of 20
-=========  ===================  ===================
+=========  ==============  ==============  ==============  ==============
+Draw       All, 1.4        Control, 1.4    All, before     Control, before
+=========  ==============  ==============  ==============  ==============
+default    30 of 30        19 of 20        30 of 30        19 of 20
+seed 1     28 of 30        19 of 20        27 of 30        19 of 20
+seed 2     27 of 30        20 of 20        27 of 30        20 of 20
+seed 3     30 of 30        20 of 20        28 of 30        19 of 20
+seed 4     29 of 30        18 of 20        29 of 30        17 of 20
+seed 5     30 of 30        20 of 20        29 of 30        17 of 20
+=========  ==============  ==============  ==============  ==============
 
-Each survivor was read against the RTL and then simulated in lockstep with
-the unmutated slice, outside the testbench, on sign-off's mutated RTL. Both
-copies took the same port inputs, and every output bit was compared in
-every cycle, valid or not. Each survivor had 16 runs of 300,000 cycles,
-half from random register and memory contents and half from all ones, with
-constrained random vectors, packets, references and output stalls,
-adaptation on for most cycles, resets of 4 to 43 edges at random times, and
-about 9,500 tap updates in all. A single such run of 150,000 cycles flags
-every mutant of these draws that the testbench catches except one, a reset
-condition of ``ref_ready`` that the reset timing of ``reset_mid`` reaches.
-No survivor showed a difference at any port after the first reset. No
-formal proof was run. The survivors and the reason that no port can show
-each are listed below.
+Every survivor of release 1.4's draws but one was also a survivor of the
+earlier draws. Each of those was read against the RTL and then simulated in
+lockstep with the unmutated slice, outside the testbench, on sign-off's
+mutated RTL. Both copies took the same port inputs, and every output bit
+was compared in every cycle, valid or not. Each survivor had 16 runs of
+300,000 cycles, half from random register and memory contents and half from
+all ones, with constrained random vectors, packets, references and output
+stalls, adaptation on for most cycles, resets of 4 to 43 edges at random
+times, and about 9,500 tap updates in all. A single such run of 150,000
+cycles flagged every mutant of the earlier draws that the testbench catches
+except one, a reset condition of ``ref_ready`` that the reset timing of
+``reset_mid`` reaches. No survivor showed a difference at any port after
+the first reset. That lockstep simulation was not repeated for release 1.4.
+
+The new survivor, in the update engine's overflow mask (seed 2), was read
+against the RTL and its rounding function compared with the mutated one in
+a scratch script, for every odd ``STEP`` and every sum whose shifted value
+lies within 2^16 of zero (wider sums clamp both ways). It was not simulated
+in lockstep. No formal proof was run on any survivor. The survivors and the
+reason that no port can show each are listed below.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -342,10 +432,6 @@ each are listed below.
        within 60 cycles of edge B, where the clear takes every tap bank
        cycle.
    * - seed 1
-     - ``u_grad[1].acc_ren_q`` reset value stuck at 1
-     - One extra accumulator read as reset ends. The next window's read
-       replaces its data before any use.
-   * - seed 1
      - ``u_sched.load_adapted_q`` next value inverted
      - The register then toggles after each admission, but it is read only
        at the slot end, with ``load_valid_q``, two edges after its load,
@@ -357,31 +443,17 @@ each are listed below.
        their reset values one edge later. The one extra tap bank access
        falls before edge B, and the clear after edge B rewrites every word.
    * - seed 2
-     - ``u_red.latest_index_q[1]`` cleared in every cycle but the
-       rounding cycle
-     - The index is read only in the cycle after it is loaded, when it
-       holds the loaded value.
-   * - seed 2
      - ``u_grad[0].acc_wen_q`` stuck at 1 at the macro's write enable pin
        alone
      - The macro's write clock is gated by the same enable and has no edge
        while it is 0.
-   * - seed 3
-     - ``u_cfg.pkt_data_q[22]`` inverted at the flip-flop output
-     - The bit then toggles each cycle after a packet is captured, and its
-       only reader, the tap write, takes it exactly four edges later, where
-       it is right. Register writes use bits 8 to 0. From the all-ones start
-       a tap write already in flight shows the difference before the first
-       reset, where the interface defines no behaviour.
-   * - seed 3
-     - test enable of accumulator bank 2's write clock gate stuck at 1
-     - The write clock then runs in every cycle, but the macro writes only
-       with its write enable, which is unchanged. Only clock power changes.
-   * - seed 3
-     - ``u_grad[2].read_return_q`` stuck at 1
-     - The read data register also loads outside the accumulator windows,
-       with the macro's unchanged output. The sum write and the update
-       engine take it only inside a window, where the flag is 1 anyway.
+   * - seed 2
+     - ``u_cfg.step_q[0]`` stuck at 0 in the shift of the overflow mask
+       (``amount + 13``) of ``round_sum``, slice 1's in-phase step
+     - For an odd ``STEP`` the mask starts one bit lower, so a step that
+       needs 14 bits (at least 4096 or at most -4097) is clamped to 8191 or
+       -8192. The step and the clamp both saturate h + step at 2047 or
+       -2048 for every 12-bit tap h, so the new tap is the same.
    * - seed 4
      - ``u_ovb.ovb_addr_q[5]`` inverted at the flip-flop output
      - Every access comes one or three edges after its address is loaded,
@@ -393,33 +465,10 @@ each are listed below.
        multiple of 16 after the reset ends, so the read index is right at
        every pop.
    * - seed 4
-     - ``u_grad[1].read_return_q`` driven to 1 outside reset
-     - As for ``u_grad[2].read_return_q`` in seed 3.
-   * - seed 4
      - ``u_grad[3].write_q`` without reset
      - The scheduler clears ``acc_read`` at the lane's reset edge, so the
        three-stage shift register is empty before the lane leaves a reset
        of 4 edges, and ``acc_wen_q`` keeps its own reset.
-   * - seed 5
-     - ``u_grad[1].acc_rdata_q[51]`` cleared while the register holds
-     - The register's value is used only in the cycle after a load, so a
-       held value never reaches the sum write or the update engine.
-   * - seed 5
-     - ``u_hrf.window_write`` stuck at 1
-     - The load window is then written in every cycle. Its first read
-       follows the proper write of slot cycle 14, which overwrites the
-       earlier writes, and the write of cycle 15 stores the same held word
-       and overlap samples. A slot without a vector fills it with other
-       data, which then gives no output and no accumulator write.
-   * - seed 5
-     - ``u_red.latest_q`` loaded in every cycle
-     - The register is read only in the cycle after the output cycle, when
-       it holds that cycle's value either way.
-   * - seed 5
-     - ``u_sched.adapt_valid_q`` next value inverted
-     - The register then toggles after each slot end and is read four edges
-       later, where it is right. After reset the first slot end comes
-       before the first read.
 
 Three other forms were simulated with the testbench on a copy of the RTL,
 from zeros and from all ones. ``u_in.hold_valid_q`` with its reset value at
@@ -469,8 +518,10 @@ mutant check replaces such a mutant as proved equivalent. The control
 survivor of the default draw is the one of release 1.0, described in
 section 7.
 
-The 18 uncovered branches are the hold arms of the gated registers' load
-conditions. A gated register's clock rises only when its load condition is
+Run 59, on release 1.4's RTL and testbench (commit 3835e4c), covers all 505
+lines (the grant's next state is one line shorter than in release 1.3) and
+the same 194 of 212 branches (91.5%). The 18 uncovered branches are the hold
+arms of the gated registers' load conditions. A gated register's clock rises only when its load condition is
 true or when ``scan_en`` opens the gate, and the bench holds ``scan_en`` at
 0, so these arms are reached in scan shift alone. They were left counted,
 and the figure stays above the target of 90%.
