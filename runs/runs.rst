@@ -76,6 +76,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 55   1.3      cf72324     eco trial       +35.0      0        +6.0      n/r       0       n/a         eco_trial.rst
 56   1.3      ea9a741     sign-off        +35.0      0        +6.9      0         0       5,784       release.rst
 57   1.3      ea9a741     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+58   1.4      (3835e4c)   bench           n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
+59   1.4      3835e4c     function        n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -186,3 +188,10 @@ checkout with an empty build folder, ``make signoff`` and ``signoff run
 --release`` in both configurations, all ending SIGNOFF PASS, on a DEF equal
 to run 54's. Run 57 ran the DRC draws of seeds 1 to 8 in its build folder.
 
+Runs 58 and 59 check the testbench of release 1.4, whose input grant lets
+packets pass a starved reference stream. Run 58 ran sign-off's bench check
+in a separate checkout of commit ea9a741 (release 1.3) with the testbench,
+model and design file of commit 3835e4c, and failed as intended. Run 59
+ran sign-off's lock, design, bench, coverage and mutant checks on commit
+3835e4c, the mutant draws of seeds 1 to 5, and the gate-level simulation of
+its synthesized netlist. No layout was built for either.
