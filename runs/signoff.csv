@@ -10,11 +10,11 @@ dorado,excepted_endpoints,0
 dorado,exceptions,1
 dorado,hold_slack_ns,0.006856
 dorado,period_ns,1
-dorado,power_mw,37.5092
-dorado,setup_slack_ns,0.125957
-dorado,synth_cells,28775
+dorado,power_mw,37.5094
+dorado,setup_slack_ns,0.125959
+dorado,synth_cells,28643
 dorado,timed_endpoints,36319
-dorado,wire_length_um,288996
+dorado,wire_length_um,289037
 dorado_1100,bench_cycles_per_vector,16
 dorado_1100,bench_latency_cycles,26
 dorado_1100,bench_steady_end_ns,12661
@@ -26,8 +26,8 @@ dorado_1100,excepted_endpoints,0
 dorado_1100,exceptions,1
 dorado_1100,hold_slack_ns,0.006856
 dorado_1100,period_ns,0.909
-dorado_1100,power_mw,39.6206
-dorado_1100,setup_slack_ns,0.034957
-dorado_1100,synth_cells,28775
+dorado_1100,power_mw,39.6209
+dorado_1100,setup_slack_ns,0.034959
+dorado_1100,synth_cells,28643
 dorado_1100,timed_endpoints,36319
-dorado_1100,wire_length_um,288996
+dorado_1100,wire_length_um,289037
