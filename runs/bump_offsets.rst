@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 =============================================
-Runs 14 to 38: bump grid offsets
+Runs 14 to 64: bump grid offsets
 =============================================
 
 1 Method
@@ -200,3 +200,82 @@ lie on the die, so ``scripts/bump_sites.py`` wrote VSS's new sites into
 both configurations (commit 23640f0). Run 39 then read the drop at those
 sites: VDD 1.76% and VSS 1.64% at 1.0 GHz, and VDD 1.87% and VSS 1.76% at the grade.
 
+10 Release 1.4
+==============
+
+Run 64 swept the 16 offsets on the release 1.4 layout, the metal-only ECO
+of run 63 (commit d277beb), whose base layers and grid are release 1.3's.
+It swept both configurations for the first time, each at its own clock's
+power (``make ir-offsets`` with ``IR_CONFIG`` set to each configuration,
+into ``build/ir_offsets/dorado`` and ``build/ir_offsets/dorado_1100``).
+The drop at 1.0 GHz (37.51 mW) is listed below, each rail's worst marked.
+
+=========  =========  ========  ========  =============================================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  =============================================================
+0          0          1.14      1.55      ``macro_clock_south_east_buffer`` / ``clkbuf_leaf_109_clk``
+0          12.5       1.27      1.56      ``macro_clock_south_east_buffer`` / ``clkbuf_leaf_109_clk``
+0          25         1.26      1.47      ``u_grad[2]`` bank / ``clkbuf_leaf_109_clk``
+0          37.5       1.65      1.57      ``u_grad[2]`` bank / ``_45736_``
+12.5       0          1.02      1.65      ``macro_clock_north_buffer`` / ``_50107_``
+12.5       12.5       1.25      1.66      ``clkbuf_leaf_45_clk`` / ``macro_clock_south_east_buffer``
+12.5       25         1.10      1.53      ``macro_clock_north_buffer`` / ``_50107_``
+12.5       37.5       1.54      1.81 *    ``macro_clock_root_buffer`` / ``_50107_``
+25         0          1.00      1.50      ``macro_clock_south_east_buffer`` / same
+25         12.5       1.13      1.51      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_109_clk``
+25         25         1.09      1.37      ``macro_clock_north_buffer`` / ``macro_clock_south_east_buffer``
+25         37.5       1.49      1.56      ``u_grad[1]`` bank / ``_45736_``
+37.5       0          1.27      1.49      ``clkbuf_leaf_134_clk`` / ``macro_clock_south_east_buffer``
+37.5       12.5       1.46      1.49      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_109_clk``
+37.5       25         1.45      1.34      ``clkbuf_leaf_134_clk`` / ``clkbuf_leaf_109_clk``
+37.5       37.5       1.82 *    1.57      ``clkbuf_leaf_134_clk`` / ``clkbuf_leaf_6_clk``
+=========  =========  ========  ========  =============================================================
+
+The sweep at the grade's power (39.62 mW) is listed below.
+
+=========  =========  ========  ========  =============================================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  =============================================================
+0          0          1.22      1.66      ``macro_clock_south_east_buffer`` / ``clkbuf_leaf_109_clk``
+0          12.5       1.35      1.68      ``macro_clock_south_east_buffer`` / ``clkbuf_leaf_109_clk``
+0          25         1.33      1.58      ``macro_clock_south_east_buffer`` / ``clkbuf_leaf_109_clk``
+0          37.5       1.73      1.68      ``u_grad[2]`` bank / ``clkbuf_leaf_109_clk``
+12.5       0          1.09      1.77      ``macro_clock_north_buffer`` / ``_50107_``
+12.5       12.5       1.35      1.78      ``clkbuf_leaf_45_clk`` / ``macro_clock_south_east_buffer``
+12.5       25         1.18      1.64      ``macro_clock_north_buffer`` / ``_50107_``
+12.5       37.5       1.63      1.93 *    ``macro_clock_root_buffer`` / ``_50107_``
+25         0          1.07      1.61      ``macro_clock_north_buffer`` / ``macro_clock_south_east_buffer``
+25         12.5       1.20      1.63      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_109_clk``
+25         25         1.17      1.47      ``macro_clock_north_buffer`` / ``macro_clock_south_east_buffer``
+25         37.5       1.56      1.66      ``u_grad[1]`` bank / ``_45736_``
+37.5       0          1.35      1.60      ``clkbuf_leaf_134_clk`` / ``macro_clock_south_east_buffer``
+37.5       12.5       1.55      1.60      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_109_clk``
+37.5       25         1.54      1.44      ``clkbuf_leaf_134_clk`` / ``clkbuf_leaf_109_clk``
+37.5       37.5       1.93 *    1.68      ``clkbuf_leaf_134_clk`` / ``clkbuf_leaf_6_clk``
+=========  =========  ========  ========  =============================================================
+
+Both sweeps rank the offsets alike. ``VDD``'s worst offset stays at
+(37.5, 37.5) um, 1.82% at 1.0 GHz and 1.93% at the grade, at the clock
+leaf buffer ``clkbuf_leaf_134_clk``. ``VSS``'s moved from (12.5, 12.5) um,
+which now reads 1.66% and 1.78%, to (12.5, 37.5) um, 1.81% and 1.93%,
+where the worst point is the cell ``_50107_`` near the south-east corner.
+Release 1.3's sites were release 1.2's worst (run 38), and the sweep had
+not been run on release 1.3's layout, so whether the base layers or the
+ECO moved the worst ``VSS`` offset was not established. The ECO changed
+two spare cells and eight nets and no supply shape.
+
+``scripts/bump_sites.py`` wrote ``VSS``'s new sites into both
+configurations (commit 0711dd0), and run 65 read the drop there:
+
+==========  ==================  ==================  ==========================
+Clock       ``VDD``             ``VSS``             ``VSS`` at (12.5, 12.5) um
+                                                    before (run 54)
+==========  ==================  ==================  ==========================
+1.0 GHz     1.82% (12.7 mV)     1.81% (12.7 mV)     1.66% (11.6 mV)
+Grade       1.93% (13.5 mV)     1.93% (13.5 mV)     1.77% (12.4 mV)
+==========  ==================  ==================  ==========================
+
+Both rails stay under the specification's 3% (21 mV). The sweep at the
+grade reads 1.78% at (12.5, 12.5) um on the ECO layout, against run 54's
+1.77% on the base, and that difference was not traced. Finer steps and
+mirrored copies were not swept, as in the earlier releases.
