@@ -3,9 +3,9 @@
 .. Release 1.4 as a metal-only ECO on release 1.3's base
 .. ==========================================================================
 
-==============================================
-Run 63: release 1.4 as a metal-only ECO
-==============================================
+===============================================
+Runs 63 and 65: release 1.4 as a metal-only ECO
+===============================================
 
 1 Change
 ========
@@ -140,10 +140,79 @@ check-spares now reads::
 
     pass spares: 504 spares in 24 groups (48 flip-flops on 27 clock nets) as at place; worst reach 16.2 um (rebuffer3568, limit 20.0) over 38694 cells; 2 wired by the ECO, 502 free
 
-6 Not checked in run 63
-=======================
+Run 65 then ran the whole sign-off, ``signoff run --record``, in both
+configurations on the same layout, with ``VSS`` fed at the bump offset
+that run 64 found the worst (commit 0711dd0, the run record Bump grid
+offsets). Both ended::
 
-* The bench, coverage, mutants and gatesim on the 1.4 RTL and the ECO's
-  netlist, power, drop, DRC, LVS and the rest of a whole run. The release
-  runs judge them (the release record).
-* ``rtl`` at the grade, which reads the same netlist as at 1.0 GHz.
+    SIGNOFF PASS dorado: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS dorado_1100: 31 passed; not applicable: antenna, levels, record
+
+Its figures are listed below against release 1.3's layout (run 54). The
+record check wrote them to ``runs/signoff.csv`` without comparing them.
+
+=================================  ==========================  ==========================  ======================
+Check or figure                    1.0 GHz                     1.1 GHz grade               Run 54, 1.0 GHz
+                                                                                           and grade
+=================================  ==========================  ==========================  ======================
+``frozen``                         0 cells added, removed,     the same                    not applicable
+                                   resized or moved, 8 nets
+                                   rerouted
+``bench``                          12 of 12 runs, 16 cycles    the same                    11 of 11 runs
+                                   a vector, latency 26
+``coverage``                       505 of 505 lines, 194 of    the same                    506 of 506, 194 of 212
+                                   212 branches (91.5%)
+``mutants``                        30 of 30, 19 of 20 in       the same                    the same
+                                   control
+``gatesim``                        12 runs from 4 starts on    the same                    11 runs
+                                   the synthesized and final
+                                   netlists
+``equiv``                          6 of 6 items                6 of 6 items                pass
+``rtl``                            pass, 68 of 21,877 points   pass, 652 of 21,877 points  61 points at both
+                                   on random cycles            on random cycles            clocks
+Setup SS ``func``, ``shift``       +126.0 ps, +5,443.1 ps      +35.0 ps, +5,443.1 ps       ``shift`` +5,443.3 ps
+Hold FF, SS                        +6.9 ps, +18.7 ps           the same                    the same
+Power TT (estimate)                37.51 mW                    39.62 mW                    the same
+Drop ``VDD``, ``VSS`` (estimate)   1.82%, 1.81%                1.93%, 1.93%                1.82%, 1.66% and
+                                                                                           1.93%, 1.77%
+Synthesized cells                  28,643                      the same                    28,775
+Placed cells, cell area            39,584, 5,783.7 um2         the same                    the same
+Wire, vias                         289,037 um, 407,652         the same                    288,996 um, 407,648
+DRC                                0 violations, 25,779 stock  the same                    0, 25,780
+                                   markers in 36 windows
+LVS                                7 of 7 items, 0 of 42,130   the same                    42,128 nets
+                                   nets open, 0 shorts
+=================================  ==========================  ==========================  ======================
+
+The drop at ``VSS`` rises from 1.66% to 1.81% (1.77% to 1.93% at the
+grade) because the sources moved to the new worst offset, and the other
+figures that changed follow from the ECO: two more nets, 41 um more wire
+and four more vias, and one stock marker fewer (the run record Stock-block
+DRC classes by rule). The synthesized cells are those of the 1.4 RTL's
+synthesis, which ``equiv`` takes as its reference, and the layout keeps
+release 1.3's 39,584 placed cells. At the grade ``rtl`` left 652 compare
+points to random cycles where the 1.0 GHz run left 68, on the same
+netlist and RTL, and the cause was not read (run 54 left 61 at both).
+
+The project's own checks and the views' read-back are those of run 63 on
+the same layout, against the 1.0 GHz constraints. They read the timing on
+run 63's extraction, and the 64 figures that run 63's partial report
+shares with run 65's are equal. The throughput and latency check of run
+63 read the bench figures of release 1.3's report, because run 63 ran no
+bench. Run 65's report gives the same 16 cycles a vector and 26 cycles of
+latency.
+
+6 Not checked
+=============
+
+* DRC ran on the default draw of 36 windows, and which of the 13 windows
+  that the eight rerouted nets reach it covered was not counted. The DRC
+  draws on the release run's database (run 67, the DRC draw record) are to
+  say which of them they check.
+* The release run of commit fe82e9f is run 66 (the release record).
+* The project's own checks and the views' read-back were not run against
+  the grade's period (``GRADE=1100``) on this layout. The grade's
+  register file ports and gate enables are therefore release 1.3's
+  figures, and its worst port slack (``out_ready``, +63.0 ps) is read
+  from run 63's sign-off timing of the grade. ``make signoff`` in the
+  release run runs them at both clocks.
