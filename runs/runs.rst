@@ -78,6 +78,11 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 57   1.3      ea9a741     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 58   1.4      (3835e4c)   bench           n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
 59   1.4      3835e4c     function        n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
+63   1.4      d277beb     sign-off, part  +35.0      0        +6.9      n/a       n/r     5,784       metal_eco.rst
+64   1.4      d277beb     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+65   1.4      0711dd0     sign-off        +35.0      0        +6.9      n/a       0       5,784       metal_eco.rst
+66   1.4      fe82e9f     release run                                                                 release.rst
+67   1.4      fe82e9f     drc draws                                                                   drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -195,3 +200,19 @@ model and design file of commit 3835e4c, and failed as intended. Run 59
 ran sign-off's lock, design, bench, coverage and mutant checks on commit
 3835e4c, the mutant draws of seeds 1 to 5, and the gate-level simulation of
 its synthesized netlist. No layout was built for either.
+
+Runs 63 to 67 make release 1.4, which carries the new input grant as a
+metal-only ECO on release 1.3's base layers. Run 63 built the base from
+release 1.3's synthesized netlist and the ECO from commit d277beb in the
+main build, checked that the base DEF equals release run 56's, and ran
+sign-off's layout and logic checks in both configurations with
+``--only``, with the project's own checks and the views' read-back at
+1.0 GHz. Run 64 swept the bump offsets on that layout at both clocks'
+power. Run 65 recorded the figures of both configurations on the same
+layout with ``VSS`` fed at its new worst offset (commit 0711dd0), and
+ended SIGNOFF PASS in both. The ECO routes again only the nets that it
+touches, so overflow does not apply to runs 63 and 65, and their area is
+that of the base. Run 66 is the release run of release 1.4, commit fe82e9f
+rebuilt from a clean checkout with ``make signoff`` and ``signoff run
+--release`` in both configurations, and run 67 the DRC draws on its
+database. Their figures stand in their records.
