@@ -12,21 +12,52 @@ DORADO-2SB slice implementation report
 
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK,
 with nine SRAM macros of the kit and about 39,600 placed standard cells.
-Release 1.3 is commit ea9a741. Like release 1.2, it signs off one layout at
-two functional clocks. One is the specification's 1.0 GHz (1,000 ps), and
-the other is a 1.1 GHz speed grade of the same part (909 ps). Both are mode
-``func`` and differ in the period alone, and the grade has its own SDC and
-sign-off configuration. Synthesis and layout are constrained at 909 ps, the
-tighter clock. As in release 1.2, 68 clock gates serve 5,009 of the 6,870
-registers (section 11.1 of the specification). The function, the ports, the
-outline, the macro places, the pins, the testbench, the reference model and
-the locked limits are those of release 1.2.
+Release 1.4 is commit fe82e9f. It signs off one layout at two functional
+clocks. One is the specification's 1.0 GHz (1,000 ps), and the other is a
+1.1 GHz speed grade of the same part (909 ps). Both are mode ``func`` and
+differ in the period alone, and the grade has its own SDC and sign-off
+configuration. Synthesis and layout are constrained at 909 ps, the tighter
+clock. As in release 1.2, 68 clock gates serve 5,009 of the 6,870
+registers (section 11.1 of the specification).
 
-Release 1.3 makes room in the base layers for a metal-only fix and tries
-one, and it removes the cause of the clock skew that the release 1.2 review
-found. The changes from release 1.2 are listed below with their commits,
-the run that first showed each on a layout, and the section that describes
-it.
+Release 1.4 lets a configuration packet pass a starved reference stream
+(commit cd6fc10, section 6.2 of the specification). The change takes the
+reference term out of the next state of the input grant,
+``u_in.in_ready_q``, and is made as a metal-only ECO on release 1.3's base
+layers (section 16). Every cell, its place and orientation, the fill, the
+clock tree, the pins and the outline are those of release 1.3, and only
+two spare cells and eight nets differ. The figures of sections 2 to 13
+are therefore release 1.3's layout with those nets rerouted.
+
+The release layout was built by run 63 from commit d277beb. Sign-off run
+65 judged it in both configurations with ``signoff run --record`` on
+commit 0711dd0, which feeds ``VSS`` at the worst bump offset of run 64
+(section 4), and ended ``SIGNOFF PASS`` in each with 31 checks (antenna,
+levels and record not applicable). The project's own checks and the
+read-back of the hand-off views ran on the same layout at 1.0 GHz in run
+63, on an extraction whose figures equal run 65's. The release run, run
+66, rebuilds commit fe82e9f from a clean clone and runs ``make signoff``
+and ``signoff run --release`` in both configurations. Its result stands
+in the release record.
+
+Every figure below comes from run 65, or from run 63's own checks at
+1.0 GHz, unless another run is named. Figures that the project's checks
+give at the grade (the register file's ports and the gate enables at
+909 ps), and figures that no committed record holds and that were read
+from run 54's reports (power by part beyond the totals, worst paths by
+class, the register clock arrivals), are release 1.3's on the same base
+and were not read again on the ECO layout. Where the period does not
+enter a figure (hold, transitions, area, the clock tree), it holds at
+both clocks. Release 1.2's figures, given for comparison where they
+changed, are those of run 37. Figures that rest on the macros'
+typical-only views (paths through a macro, power and drop) are marked as
+estimates.
+
+Release 1.3 (commit ea9a741, layout of commit cf72324, run 54) made room
+in the base layers for a metal-only fix and removed the cause of the clock
+skew that the release 1.2 review found. Its changes from release 1.2 are
+listed below with their commits, the run that first showed each on a
+layout, and the section that describes it.
 
 =========================================================  ==================  ======  =======
 Change                                                     Commits             Run     Section
@@ -46,31 +77,6 @@ Metal-only ECO flow, tried on a change that is not         db9ad1d to 8e932f6  4
 released
 =========================================================  ==================  ======  =======
 
-The release layout is that of commit cf72324, which joins the register pin
-slew limit of commits fd11969 and bb192c0 and updates the hand-off views.
-Sign-off run 54 judged it in both configurations with ``signoff run
---record`` and ended ``SIGNOFF PASS`` in each with 30 checks (the record
-check writes the figures and is not counted), and every own check and
-read-back of the hand-off views passed at both clocks. The design files of
-commit ea9a741 equal those of cf72324, and the commits between them add
-only run records. The release run, run 56, rebuilt commit ea9a741 from a
-clean clone and ran ``make signoff`` and ``signoff run --release`` in both
-configurations. All ended ``SIGNOFF PASS`` with every own check and
-read-back passing, on a DEF equal to run 54's and with run 54's figures.
-Run 49 had rebuilt the earlier candidate, commit 9c53080 with the layout of
-commit 4bbd45d (run 47), in the same way and passed in both configurations,
-but the change to the clock tree superseded it.
-
-Every figure below comes from run 54 unless another run is named. Figures
-that no committed record holds, such as power by part, timing and clock
-figures at each corner, the register file's ports, worst paths and DRC
-markers by class, are read from run 54's reports. Where the period does
-not enter a figure (hold, transitions, area, the clock tree), it holds at
-both clocks. Release 1.2's figures, given for comparison where they
-changed, are those of run 37, which equal those of its release run (run
-40). Figures that rest on the macros' typical-only views (paths through a
-macro, power and drop) are marked as estimates.
-
 The releases of the block are listed below by commit.
 
 =======  ==========  ===========
@@ -80,6 +86,7 @@ Release  Commit      Release run
 1.1      f17ecc6     31
 1.2      dd85311     40
 1.3      ea9a741     56
+1.4      fe82e9f     66
 =======  ==========  ===========
 
 The design is described in the DORADO-2SB slice specification datasheet,
@@ -113,8 +120,12 @@ Sign-off's synthesized cells           29,972 (6,870 registers)             28,7
 
 The synthesized netlist is 116.2 um2 smaller than release 1.2's (section
 2.2), and the spare cells add 66.5 um2 at the floorplan (section 2.1), so
-the start falls from 57.0% to 56.43%. The routed signal wire is 288,996 um
-long (283,130 um in release 1.2), with 407,648 vias, on M2 to M7 only (M4
+the start falls from 57.0% to 56.43%. Release 1.4 keeps every figure of
+the table but the synthesized cells, 28,643 for the 1.4 RTL's synthesis,
+which sign-off's equivalence check takes as its reference, while the
+placed layout keeps release 1.3's netlist. The routed signal wire is
+289,037 um long (288,996 um in release 1.3, 283,130 um in release 1.2),
+with 407,652 vias (407,648), on M2 to M7 only (M4
 67,134 um and M3 60,602 um carry the most). The router left no violation,
 short or open.
 
@@ -269,8 +280,9 @@ The tap banks stand on the north edge and the accumulator banks on the
 south edge, in pairs whose pins face the channel between them. The overlap
 buffer takes the south-west corner, the register file is fenced at the
 centre, the inputs enter on the west edge and the output leaves on the east
-edge. The picture below is drawn from run 54's layout (commit cf72324) by
-``make picture``.
+edge. The picture below is drawn from run 65's database, the release 1.4
+layout, by ``make picture`` (commit fe82e9f). The two spares and eight
+nets of the ECO do not show at this scale.
 
 .. image:: images/dorado_routed.png
    :width: 100%
@@ -328,31 +340,34 @@ M5      north-south  0.216       4.32        over the macros only, joining their
 
 The macros' M5 straps have been 0.216 um wide since release 1.2, the width
 of the kit's wide M4-M5 via, whose cut bar then spans the strap (section
-11). There are no other supply straps on M3 to M7. Release 1.3 does not
+11). There are no other supply straps on M3 to M7. Releases 1.3 and 1.4 do not
 change the grid.
 
 The static drop is read at TT on the workload's power, with each rail fed
 at the offset of the chip's 50 um bump grid that gives it the highest drop.
-The 16 offsets were swept in steps of 12.5 um at release 1.2's grade power
-(run 38), and sign-off feeds each rail at the worst offset found there in
-both configurations. The sweep was not run again on release 1.3's layout.
-The drop at those offsets is listed below, with release 1.2's figures
-(run 39).
+Run 64 swept the 16 offsets in steps of 12.5 um on the release 1.4 layout,
+once at each clock's power (the run record Bump grid offsets). ``VDD``'s
+worst offset stays at (37.5, 37.5) um. ``VSS``'s moved from (12.5, 12.5)
+um, the worst of release 1.2's sweep (run 38), to (12.5, 37.5) um at both
+clocks, so sign-off feeds ``VSS`` there in both configurations since
+commit 0711dd0. The drop at those offsets is listed below (run 65), with
+release 1.3's at the former ``VSS`` offset (run 54).
 
 ==============================================  ==================  ==================
 Figure                                          ``VDD``             ``VSS``
 ==============================================  ==================  ==================
+Release 1.4, grade's power                      1.93% (13.5 mV)     1.93% (13.5 mV)
+Release 1.4, 1.0 GHz                            1.82% (12.7 mV)     1.81% (12.7 mV)
 Release 1.3, grade's power                      1.93% (13.5 mV)     1.77% (12.4 mV)
 Release 1.3, 1.0 GHz                            1.82% (12.7 mV)     1.66% (11.6 mV)
-Release 1.2 (run 39), grade's power             1.87% (13.1 mV)     1.76% (12.3 mV)
-Release 1.2 (run 39), 1.0 GHz                   1.76% (12.4 mV)     1.64% (11.5 mV)
 Limit                                           3% (21 mV)          3% (21 mV)
 ==============================================  ==================  ==================
 
 The worst ``VDD`` point is at the clock leaf buffer ``clkbuf_leaf_134_clk``
-(142.56, 14.85 um) and the worst ``VSS`` point at the south-east macro
-clock buffer (103.19, 33.48 um), in both configurations. All these figures
-are estimates, because the macros' power is.
+(142.56, 14.85 um) and the worst ``VSS`` point at the cell ``_50107_``
+(133.89, 15.12 um), in both configurations. The rise at ``VSS`` comes from
+the new sources, since the sweep reads 1.66% and 1.78% at the former
+offset. All these figures are estimates, because the macros' power is.
 
 5 Power
 =======
@@ -783,8 +798,9 @@ The 896 registers of the register file lie within (68.0, 36.0) to (115.0,
 
 Sign-off's DRC ran the deck's 258 rules on 36 of the die's 176 windows, its
 default draw, in each configuration, and found no marker outside the
-classes that stock blocks break too. The 25,780 markers in those 15 stock
-classes are not judged. The macros are black boxes taken as their LEF pins,
+classes that stock blocks break too. The 25,779 markers in those 15 stock
+classes are not judged (25,780 in release 1.3, one ``V5.M6.AUX.2`` marker
+fewer, the run record Stock-block DRC classes by rule). The macros are black boxes taken as their LEF pins,
 because the kit has no GDS for them, and the GDS matched the database (no
 wire, via, pin or cell missing or different).
 
@@ -828,7 +844,8 @@ ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing
 is drawn on the device layers over the cells, that each of the 263 ports
 carries its label, and that none of the 42,128 nets is shorted or open.
-It extracts no device and compares no transistor with the netlist, and it
+Since release 1.4 it counts 42,130 nets, the two new nets of the ECO
+included. It extracts no device and compares no transistor with the netlist, and it
 sees nothing inside the macros. The kit has no antenna rules, so no
 antenna check was run.
 
@@ -938,63 +955,68 @@ typical-only views wherever a port path meets a macro.
 13 Targets
 ==========
 
-The targets of the specification are listed below against release 1.3
-(run 54) at both clocks, with release 1.2's figure in brackets where it
-changed. The port budgets are those of section 12 of the DORADO-2SB slice
-specification datasheet.
+The targets of the specification are listed below against release 1.4
+(run 65, with run 63's own checks at 1.0 GHz) at both clocks, with release
+1.3's figure (run 54) in brackets where it changed. The port budgets are
+those of section 12 of the DORADO-2SB slice specification datasheet. The
+last row is the ``[frozen]`` table of both sign-off configurations.
 
 ========================================  ======================  ==================================  ==================================
 Target                                    Limit                   1.0 GHz                             1.1 GHz grade (909 ps)
 ========================================  ======================  ==================================  ==================================
-Setup, SS, mode ``func``                  slack at least 0        +126.0 ps (+124.9)                  +35.0 ps (+33.9)
-Setup, SS, mode ``shift``                 slack at least 0        +5,443.3 ps (+5,241.1)              the same
-Hold, both modes, SS and FF               slack at least 0        +6.9 ps at FF (+5.8), +18.7 ps at   the same
-                                                                  SS (+17.8)
-Port budgets                              section 12              met, port-register skew at most     met, worst port slack +63.2 ps
-                                                                  8.5 ps in ``func`` (9.5)            (``out_ready``)
+Setup, SS, mode ``func``                  slack at least 0        +126.0 ps                           +35.0 ps
+Setup, SS, mode ``shift``                 slack at least 0        +5,443.1 ps (+5,443.3)              the same
+Hold, both modes, SS and FF               slack at least 0        +6.9 ps at FF, +18.7 ps at SS       the same
+Port budgets                              section 12              met, port-register skew at most     met, worst port slack +63.0 ps
+                                                                  8.5 ps in ``func``                  (``out_ready``, run 63; +63.2)
 Cycles per vector                         at most 16              16 (workload)                       16 (workload)
 Latency                                   at most 28 cycles       26 (workload)                       26 (workload)
-Starting utilization                      56%                     56.4% with the spare cells (57.0%   one layout
-                                                                  without)
+Starting utilization                      56%                     56.4% with the spare cells          one layout
 Aspect ratio                              at most 1.5:1           1.486                               one layout
 SLVT share                                at most 35% of cells    8.9%                                one layout
-Hold buffers                              under 8% of cell area   4.84% (4.03%)                       one layout
-Static IR drop, worst bump offset         3% on each rail         ``VDD`` 1.82%, ``VSS`` 1.66%        ``VDD`` 1.93%, ``VSS`` 1.77%
-                                                                  (1.76%, 1.64%), estimates           (1.87%, 1.76%), estimates
-Clock-path transition, SS                 75 ps on every tree     72.5 ps (60.5)                      the same
+Hold buffers                              under 8% of cell area   4.84%                               one layout
+Static IR drop, worst bump offset         3% on each rail         ``VDD`` 1.82%, ``VSS`` 1.81%        ``VDD`` 1.93%, ``VSS`` 1.93%
+                                                                  (``VSS`` 1.66%), estimates          (``VSS`` 1.77%), estimates
+Clock-path transition, SS                 75 ps on every tree     72.5 ps                             the same
                                           pin
-Data-path transition, SS                  150 ps                  98.0 ps, both modes (102.6)         the same
+Data-path transition, SS                  150 ps                  98.0 ps, both modes                 the same
 Die area                                  at most 16,228 um2      16,228 um2                          one layout
-Power, TT workload                        at most 41.0 mW         37.51 mW (37.17), estimate          39.62 mW (39.25), estimate
-Clock gate enables, SS and FF             setup and hold met      setup +352.2 ps at SS (+270.5),     setup +261.2 ps at SS (+179.5),
-                                                                  hold +58.4 ps at FF (+59.5)         hold the same
+Power, TT workload                        at most 41.0 mW         37.51 mW, estimate                  39.62 mW, estimate
+Clock gate enables, SS and FF             setup and hold met      setup +352.2 ps at SS,              release 1.3: setup +261.2 ps at
+                                                                  hold +58.4 ps at FF                 SS, hold the same
 Pin places                                those of release 1.0    261 pins, the abstract's pins       one layout
                                                                   equal to release 1.0's (section 3)
-Register file, worst setup slack          for each read port      FIR ports 134 to 143 ps, gradient   FIR ports 43 to 52 ps, gradient
-                                                                  ports 156 to 184 ps                 ports 65 to 93 ps
+Register file, worst setup slack          for each read port      FIR ports 134 to 143 ps, gradient   release 1.3: FIR ports 43 to 52
+                                                                  ports 156 to 184 ps                 ps, gradient ports 65 to 93 ps
 Register file, placed bounding box        reported                47.0 x 22.0 um                      one layout
 Scan shift                                8 chains                8 chains, shift simulation passes   one layout
 Outline                                   fixed at RTL freeze     held                                one layout
+Base layers, pins, outline                those of release 1.3    0 cells added, removed, resized     one layout
+                                                                  or moved, 8 nets rerouted
 ========================================  ======================  ==================================  ==================================
 
 14 Failures and checks not run
 ==============================
 
-Run 54 ended ``SIGNOFF PASS`` in both configurations with 30 checks each.
-The frozen, antenna and levels checks do not apply to this block, and the
-record check wrote the figures without comparing them. The release run, run
-56, ended ``SIGNOFF PASS`` in both configurations with 31 checks each, in
-``make signoff`` and in ``signoff run --release``.
+Run 65 ended ``SIGNOFF PASS`` in both configurations with 31 checks each.
+The antenna and levels checks do not apply to this block, and the record
+check wrote the figures without comparing them. The frozen check, which
+releases up to 1.3 did not configure, held the layout to the base. The
+release run is run 66 (the release record). In release 1.3, run 54 ended
+``SIGNOFF PASS`` with 30 checks each and its release run, run 56, with 31
+checks each.
 
 Sign-off's constraint check passed all 22 of its items in each
 configuration. The faults check planted a stuck-off gate on register file
 window 1, which the workload run caught in each configuration. The
-project's own checks all passed on the same layout against each clock:
+project's own checks all passed on the same layout at 1.0 GHz (run 63),
+and on release 1.3's layout against each clock (run 54):
 the scan shift simulation, the four-state check after reset on the RTL and
 the final netlist, utilization, SLVT share, hold buffers, throughput and
 latency, the register file, the clock slew and the gate enables at the six
 corners and modes, the macros' clock lead and the spare cells. The four
-read-back checks of the hand-off views passed at both clocks.
+read-back checks of the hand-off views passed at 1.0 GHz on the ECO
+layout (run 63) and at both clocks on release 1.3's.
 
 Release 1.2 left the items below open or partly open, which release 1.3
 closes or narrows.
@@ -1010,53 +1032,60 @@ Clock skew, SS (section 6)                  33.7 ps                       29.0 p
 Port-register skew, ``shift`` (section 6)   22.3 ps                       16.0 ps
 ==========================================  ============================  ============================
 
-The following stays open in release 1.3, or was not run or run only in
+Release 1.3's items on the clock slew margin, the hold buffers and the
+clock skew are traced by runs 60 to 62, whose findings stand in the
+release 1.3 open items record. Its item on the bump offsets is done (run
+64, section 4), and the DRC windows of a metal change are now listed and
+checked by the DRC draws on the release run's database (run 67, the DRC
+draw record).
+
+The following stays open in release 1.4, or was not run or run only in
 part. None of it fails a check.
 
 - The start is 56.43% with the spare cells, only 0.07 point under the
   56.5% that the specification's 56% rounds to (section 2.2).
-- The project's clock slew check reads 72.5 ps at SS at the input of the
-  leaf buffer ``clkbuf_leaf_2__07685_`` against its limit of 75 ps, which
-  leaves 2.5 ps, the tightest margin of the release. It was not traced
-  (section 6.3).
-- The register pin slew limit takes 810 hold buffers more than run 47's
-  layout (4,293 of 280.1 um2, 4.84% of the cell area, against 3,483 of
-  225.9 um2). Why hold repair needs them was not traced (section 6.1).
-- The ECO trial's DRC rests on the default draw of windows, and sign-off's
-  bench, gate-level simulation (``gatesim``) and ``rtl`` checks were not
-  run on it (section 15). The trial is not released.
-- The bump offsets were not swept again on release 1.3's layout. Each rail
-  is fed at the worst offset that run 38 found at release 1.2's grade power
-  (section 4). The drop is static only, at TT, and a mirrored copy of the
-  slice was not computed separately.
-- DRC is sampled. Run 54 checked the default draw of 36 of the die's 176
-  windows. Run 57's eight further draws on the release run's
-  database found no marker outside the stock classes, and the nine draws
-  together checked 125 windows (section 11). LVS extracted no device. Neither saw inside the macros, and
-  no antenna check exists for the kit.
+- The project's own checks and the views' read-back ran on the ECO layout
+  at 1.0 GHz (run 63) and not at the grade, which the release run's
+  ``make signoff`` covers. The grade's register file ports and gate
+  enables are release 1.3's (sections 6.3 and 10).
+- DRC is sampled. Run 65 checked the default draw of 36 of the die's 176
+  windows, and which of the 13 windows that the ECO's nets reach it
+  covered was not counted (section 16). LVS extracted no device. Neither
+  saw inside the macros, and no antenna check exists for the kit.
 - The macros have typical-only timing views with a 10% derate and no power
   model, so paths through them, the power and the drop are estimates. One
   set of RC rules serves the slow and the fast corners. Power leaves out
-  glitches.
+  glitches. The drop is static only, at TT, and a mirrored copy of the
+  slice was not computed separately.
 - The equivalence checks compare with ``scan_en`` held at 0 and leave
-  ``scan_out`` out. Against the RTL, 61 of 21,877 compare points rest on
-  20,000 random cycles rather than a proof.
+  ``scan_out`` out. Against the RTL, 68 of 21,877 compare points rest on
+  20,000 random cycles rather than a proof at 1.0 GHz, and 652 at the
+  grade on the same netlist, which was not explained.
 - ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
   the last flip-flop of each chain. It is test data, and the four-state
   check leaves it out.
 - One control mutant of 20 survives (``u_upd.tap_read_cycle``), as
-  sign-off reports. The mutant scores, 100% overall and 95% in control,
-  meet sign-off's bars.
+  sign-off reports, and the draw of seed 2 leaves a new survivor in the
+  update engine's overflow mask (DORADO-2SB verification datasheet). No
+  formal proof was run.
 - 18 of 212 branches are not covered (91.5%, against a bar of 90%). They
   are the hold arms of the gated registers' load conditions, which only
   scan shift reaches (section 8 of the DORADO-2SB verification datasheet).
+- The testbench does not time the credit term of the input grant, and a
+  waiting vector holds every word behind it, a ``MODE`` write included,
+  until its reference arrives (section 5 of the DORADO-2SB slice
+  interface datasheet).
 - The timing-model writer's gap on arcs between two outputs of one cell
-  stays in the tool (section 12). On the layout of commit 4bbd45d no
-  ``out_ready`` path met a full adder, and that was not read again on the
-  release layout. The port timing check passes at both clocks.
+  stays in the tool (section 12). The port timing check passes, and the
+  SS model reads ``out_ready`` 7.9 ps worse than sign-off at 1.0 GHz.
 
-15 Metal-only ECO flow
-======================
+15 Metal-only ECO trial of release 1.3
+======================================
+
+Release 1.4 removes ``make eco-trial``, its two sign-off configurations
+and its trial patch, since the release's own ECO (section 16) takes the
+same patch, spare and wiring steps. The trial is kept below as it ran in
+release 1.3.
 
 The slice is placed 64 times on the chip, so a functional fix after
 tape-out must be made in the metal layers alone, on the spare cells of
@@ -1198,3 +1227,100 @@ run. DRC checked the default draw of 36 windows, and which of the windows
 that the rerouted nets reach it covered was not counted, so the trial's
 DRC rests on a sample. On run 45's base the default draw and five further
 draws covered 26 of the 30 windows that its rerouted nets reached.
+
+16 Base and metal-only ECO of release 1.4
+=========================================
+
+Release 1.4 is built in two parts, so that its change stays in the metal
+layers. ``make base`` builds release 1.3's layout from release 1.3's
+synthesized netlist (``base/dorado.synth.v``, whose generator is ``make
+base-netlist``) through the unchanged floorplan, placement, tree, routing
+and repair stages into ``build/base``. ``scripts/check_base.py`` then
+holds the base DEF to release run 56's by its SHA-256 digest
+(``base/dorado.def.sha256``) and stops the build if they differ, and
+``make check-base-bad`` moves one cell by one site and must be refused.
+``make final`` (``scripts/eco.mk``) synthesizes the current RTL, compares
+it with the base netlist register by register (``flow/eco_patch.py``),
+maps the difference onto the free spare gates (``flow/eco_spares.tcl``),
+wires them in and routes the touched nets (``flow/eco_connect.tcl``), and
+writes the final database into ``build/final``. The stages and the patch
+step's pairing by simulation are those of section 15.
+
+For release 1.4 the patch step found one changed register,
+``u_in.in_ready_q``, and no new one. Its next state, one AND5x2 over five
+nets in the base, loses the reference term and takes two spare gates over
+the four other nets, as listed below by group and master (places are cell
+centres, run 63).
+
+====================  ==========  ========  ==========================================  ==============
+Spare                 Group       Master    Role                                        Place (um)
+====================  ==========  ========  ==========================================  ==============
+``spare_22_nand3_0``  spare_22    NAND3x1   three of the four terms                     (43.7, 32.8)
+``spare_22_nor2_0``   spare_22    NOR2x1    the fourth term, drives ``in_ready_q``'s D  (44.2, 32.8)
+====================  ==========  ========  ==========================================  ==============
+
+The base gate that drove the grant stays in place with its output
+unloaded, since a metal-only change removes no cell. No flip-flop, buffer
+or delay cell was needed. The router rerouted eight nets: the two new
+nets ``eco__01_`` and ``eco_next0``, the base nets ``net11040``,
+``_27990_``, ``_31462_``, ``_31463_`` and ``_31464_``, and the tie net
+``spare_22_tie_low``. Their wires reach 13 of the 176 DRC windows (``make
+eco-windows``).
+
+Both sign-off configurations carry a ``[frozen]`` table that starts from
+``build/base/dorado.def`` and keeps the base layers, the pins and the
+outline, and their reference netlist is the 1.4 RTL's synthesis (28,643
+cells). Sign-off's ``frozen`` check gave the figures below in run 65, the
+same in both configurations.
+
+=========================  ======
+Figure                     Run 65
+=========================  ======
+``cells_added``            0
+``cells_removed``          0
+``cells_resized``          0
+``cells_moved``            0
+``nets_rerouted``          8
+=========================  ======
+
+The project's spare check reads 504 spares in 24 groups with a worst
+reach of 16.2 um, 2 wired by the ECO and 502 free. The spares left in
+each group for the next fix are listed below. Every group held 21 cells
+(section 2.1).
+
+==============  ===========  ========================================
+Group           Cells free   Used by release 1.4
+==============  ===========  ========================================
+``spare_00``    21 of 21     none
+``spare_01``    21 of 21     none
+``spare_02``    21 of 21     none
+``spare_03``    21 of 21     none
+``spare_04``    21 of 21     none
+``spare_05``    21 of 21     none
+``spare_06``    21 of 21     none
+``spare_07``    21 of 21     none
+``spare_08``    21 of 21     none
+``spare_09``    21 of 21     none
+``spare_10``    21 of 21     none
+``spare_11``    21 of 21     none
+``spare_12``    21 of 21     none
+``spare_13``    21 of 21     none
+``spare_14``    21 of 21     none
+``spare_15``    21 of 21     none
+``spare_16``    21 of 21     none
+``spare_17``    21 of 21     none
+``spare_18``    21 of 21     none
+``spare_19``    21 of 21     none
+``spare_20``    21 of 21     none
+``spare_21``    21 of 21     none
+``spare_22``    19 of 21     ``NAND3x1``, one ``NOR2x1``
+``spare_23``    21 of 21     none
+==============  ===========  ========================================
+
+The ECO left setup and hold at release 1.3's figures at both clocks
+(section 8). The worst setup path into ``in_ready_q``'s D pin now starts
+at ``rst_n`` (+452.1 ps at FF, run 63), and no path through the two
+spares is among the worst. The abstract and the Liberty views were
+rebuilt from the ECO layout (commit ada26e8), and their arcs moved by
+hundredths of a picosecond. The run record Release 1.4 as a metal-only
+ECO gives the steps' logs and what was left unchecked.
