@@ -16,39 +16,35 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 1.3 has one layout, judged at two functional clocks: the
+Release 1.4 has one layout, judged at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
-the same part (section 6). Its function, ports, outline, macro places, pins
-and scan modes are those of release 1.2, and 68 clock gates still gate the
-clocks of 5,009 of the block's 6,870 registers (section 11.1 of the
-specification). Release 1.3 recovers cell area in synthesis and puts 504
-spare cells into the base layers. What changes for the chip from release
-1.2 is listed below.
+the same part (section 6). It is a metal-only ECO on release 1.3's base
+layers, so its outline, macro places, pins, cells, clock tree and scan
+chains are those of release 1.3. What changes for the chip from release
+1.3 is listed below.
 
 =====================  ============================================================  =======
 Item                   Change                                                        Section
 =====================  ============================================================  =======
-Spare cells            24 groups of 21 cells in the base layers, named for a chip    2.1
-                       ECO flow, flip-flops on the ungated tree and off the chains
-Clock insertion        9.2 to 11.6 ps later, and new clock-tree arcs in the          3
-                       Liberty views
-Liberty port arcs      rewritten from the new layout, same pins and arc types        5
-Power                  37.51 mW at 1.0 GHz and 39.62 mW at the grade, from 37.17     7
-                       and 39.25 mW
-Hand-off SDC           one file for each mode and corner, in place of one file for   1.1
-                       each mode
+Input grant            ``in_ready`` is given while adaptation is on and no           10
+                       reference is left, so packets pass a starved reference
+                       stream, and only a vector waits for its reference
+Liberty and abstract   rebuilt from the ECO layout, same pins and arc types, arcs    1.1
+                       moved by hundredths of a picosecond
+Spare cells            2 of group ``spare_22`` wired, 502 free                       2.1
+Drop                   ``VSS`` fed at the bump offset (12.5, 37.5) um, its worst     8
+                       on the new layout: 1.81% at 1.0 GHz, 1.93% at the grade
 =====================  ============================================================  =======
 
-Release 1.3 is commit ea9a741. Its layout is that of commit cf72324,
-whose clock tree is built with a slew limit of 45 ps at register pins
-(section 3), and commit ea9a741 adds only run records to it. It replaces
-the earlier candidate commit 9c53080, whose tree reached the register
-file's fence late. Sign-off run 54 judged and recorded the layout of
-commit cf72324 at both clocks, and every figure below comes from run 54's
-reports unless another run is named. The release run of commit ea9a741 is
-run 56 (section 11). The figures and their checks are given in the
-DORADO-2SB slice implementation report. The earlier releases are 1.0
-(commit ce57642), 1.1 (f17ecc6) and 1.2 (dd85311).
+Release 1.4 is commit fe82e9f. Sign-off run 65 judged and recorded its
+layout at both clocks on commit 0711dd0, and every figure below comes from
+run 65's reports, or from the project's own checks and the views'
+read-back on the same layout at 1.0 GHz (run 63), unless another run is
+named. The ECO changed no cell and no clock net, so the clock, scan and
+power figures equal release 1.3's (run 54). The release run of commit
+fe82e9f is run 66, whose result stands in the release record. The earlier
+releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2 (dd85311) and 1.3
+(ea9a741).
 
 1.1 Views
 ---------
@@ -58,6 +54,10 @@ abstract LEF and the three Liberty views are also committed under
 ``views/``, and sign-off's rebuilt check holds each committed file equal to
 the one that ``make views`` builds. The layout, netlist, parasitics and
 constraints are built under ``build/views`` and are not committed.
+The committed views of release 1.4 were rebuilt from the ECO layout
+(commit ada26e8), and sign-off's rebuilt check held them equal to the
+build's in run 65. Their pins and arc types are release 1.3's, and the
+arcs moved by hundredths of a picosecond.
 
 ===========  =======  ==========  ====================================================================
 View         Format   Committed   Content
@@ -206,18 +206,35 @@ the ungated register tree and are not ``dont_touch``. They stay off the
 scan chains, with ``D``, ``SI`` and ``SE`` tied low, so the 8 chains keep
 their 858 to 859 flip-flops.
 
-The block's own metal-only ECO flow, ``make eco-trial``, maps an RTL change
-onto the spares of the routed base and routes only the nets that it
-touches. Run 55 tried it on the release layout of commit cf72324 with a
-trial change of two new registers (section 8 of the run record of the
-metal-only ECO trial). It took 20 spares and touched 39 nets, the router
-rerouted 53, and no cell was added, removed, resized or moved. Sign-off's
-``frozen``, ``equiv``, ``slack``, ``electrical``, ``lvs`` and ``drc``
-checks passed at 1.0 GHz, and ``frozen``, ``equiv``, ``slack`` and
-``electrical`` at the grade. Setup at SS stayed at the base's figures,
-+126.0 ps at 1.0 GHz and +35.0 ps at the grade, and hold at FF fell from
-+6.9 to +6.0 ps on a path that the patch changed. The trial is not
-released, and its DRC covered the default draw of 36 windows only.
+Release 1.4 took two spares of group ``spare_22``, listed below, for its
+change of the input grant (places are cell centres).
+
+====================  ========  ==============================================  ==============
+Spare                 Master    Role                                            Place (um)
+====================  ========  ==============================================  ==============
+``spare_22_nand3_0``  NAND3x1   three terms of the grant                        (43.7, 32.8)
+``spare_22_nor2_0``   NOR2x1    drives ``u_in.in_ready_q``'s D                  (44.2, 32.8)
+====================  ========  ==============================================  ==============
+
+502 of the 504 spares are left for the next fix. Group ``spare_22`` keeps
+19 of its 21 cells, all but ``spare_22_nand3_0`` and ``spare_22_nor2_0``,
+so it has no NAND3x1 and one NOR2x1 (``spare_22_nor2_1``) left. Each of
+the other 23 groups, ``spare_00`` to ``spare_21`` and ``spare_23``, keeps
+all 21 cells of the table above. ``make check-spares`` lists the free
+cells of each group on any later layout.
+
+The block's own metal-only ECO flow builds a fix in two steps. ``make
+base`` rebuilds release 1.3's layout from its committed synthesized
+netlist and stops unless the base DEF equals that of release 1.3's release
+run by SHA-256. ``make final`` synthesizes the current RTL, maps its
+difference from the base netlist onto the free spare gates, wires them in
+and routes only the nets that it touches. The result lands in
+``build/final``, and ``make views`` builds the hand-off views from it.
+Both sign-off configurations hold the result to the base with a
+``[frozen]`` table (base layers, pins and outline). For release 1.4 the
+router rerouted eight nets, and no cell was added, removed, resized or
+moved (run 65). A chip that makes its own fix on the block must start
+from the release 1.4 layout, whose two wired spares are no longer free.
 
 3 Clock
 =======
@@ -335,6 +352,14 @@ Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-of
 ``out_*``      103    +229.5           +241.8           +138.5           +150.8
 =============  =====  ===============  ===============  ===============  ===============
 
+On the release 1.4 layout the read-back at 1.0 GHz (run 63) gives the
+model and sign-off figures ``in_*`` +358.7 and +359.3 ps, ``ref_*``
++249.1 and +249.5 ps, ``out_ready`` +146.1 and +154.0 ps, ``in_ready``
++328.4 and +332.6 ps, ``ref_ready`` +229.2 and +232.0 ps, and ``out_*``
++229.8 and +242.0 ps, so the model reads ``out_ready`` 7.9 ps worse than
+sign-off. The views were not read back at the grade on that layout, where
+sign-off's worst ``out_ready`` path keeps +63.0 ps.
+
 One pin of ``in_*`` heads no sign-off path and is left out of its row.
 Every slack at 1.1 GHz lies 91.0 ps below the one at 1.0 GHz, to the
 table's rounding, since the budgets are absolute. The model reads every
@@ -422,29 +447,30 @@ The drop analysis assumes the chip's bump grid: a ``VDD`` and a ``VSS``
 column every 50 um, 25 um apart, and a row of both every 50 um, each bump
 feeding its rail at the nearest M9 strap. The slice pitch (about 155 um) is
 no multiple of 50 um, so the 64 copies see different offsets of that grid.
-Run 38 swept the offsets on release 1.2's layout at the grade's power, the
-higher of the two, in steps of 12.5 um from a ``VDD`` column on the die's
-centre line and a row on its middle, and sign-off at both clocks feeds each
-rail at the offset that gave it the highest drop in that sweep, ``VDD`` at
-(37.5, 37.5) um and ``VSS`` at (12.5, 12.5) um. The sweep was not run
-again on release 1.3's layout, so these offsets are release 1.2's worst.
+Run 64 swept the offsets on the release 1.4 layout at each clock's power,
+in steps of 12.5 um from a ``VDD`` column on the die's centre line and a
+row on its middle, and sign-off at both clocks feeds each rail at the
+offset that gave it the highest drop, ``VDD`` at (37.5, 37.5) um and
+``VSS`` at (12.5, 37.5) um. ``VSS`` was fed at (12.5, 12.5) um up to
+release 1.3, where it now reads 1.66% at 1.0 GHz and 1.78% at the grade.
 The points, in die coordinates, are listed below.
 
 =======  ======  =============================  ===============
 Rail     Points  x on M9 (um)                   y (um)
 =======  ======  =============================  ===============
 ``VDD``  6       15.93, 64.53, 113.13           39.745, 89.745
-``VSS``  6       13.23, 67.23, 115.83           14.745, 64.745
+``VSS``  6       13.23, 67.23, 115.83           39.745, 89.745
 =======  ======  =============================  ===============
 
-The highest static drop at those points at TT is listed below from run 54.
+The highest static drop at those points at TT is listed below from run 65,
+with release 1.3's at its former ``VSS`` sites (run 54).
 
 ==================================  ==================  ==================
 Power                               ``VDD``             ``VSS``
 ==================================  ==================  ==================
-Grade, 39.62 mW                     1.93% (13.5 mV)     1.77% (12.4 mV)
-1.0 GHz, 37.51 mW                   1.82% (12.7 mV)     1.66% (11.6 mV)
-Release 1.2 at 1.0 GHz (run 39)     1.76% (12.4 mV)     1.64% (11.5 mV)
+Grade, 39.62 mW                     1.93% (13.5 mV)     1.93% (13.5 mV)
+1.0 GHz, 37.51 mW                   1.82% (12.7 mV)     1.81% (12.7 mV)
+Release 1.3 at 1.0 GHz (run 54)     1.82% (12.7 mV)     1.66% (11.6 mV)
 Limit                               3% (21 mV)          3% (21 mV)
 ==================================  ==================  ==================
 
@@ -476,7 +502,16 @@ The block expects the following of the units around it:
 - The channelizer (west, adjacent) keeps the valid/ready rules of the
   interface datasheet on ``in_*``. At full rate it sees ``in_ready`` once in
   every 16-cycle slot, and it must accept ``in_ready`` low for any number of
-  cycles (packet drain, a starved reference, output back-pressure, reset).
+  cycles (packet drain, a vector waiting for its reference, output
+  back-pressure, reset).
+- Since release 1.4 a starved reference stream no longer stops packets.
+  While adaptation is on and the reference FIFO is empty, ``in_ready`` is
+  given as at any other time, and a vector that is taken waits in the
+  block for its reference, holding ``in_ready`` at 0 and every word behind
+  it, a ``MODE`` write included. A generator that stops supplying
+  references can therefore switch adaptation off or read registers and
+  taps, as long as no vector is waiting ahead of the packet (section 5 of
+  the interface datasheet gives the waiting vector's timing).
 - The reference generator (across the die) sends one reference word for
   each vector admitted while adaptation is on, in the same order (section 4
   of the interface datasheet), and may run up to the 4 entries of the
@@ -501,12 +536,12 @@ The block expects the following of the units around it:
 11 Status
 =========
 
-Sign-off run 54 judged the layout of commit cf72324 with the 1.0 GHz and
-the grade's configurations and recorded the figures of both. Each ended
-``SIGNOFF PASS`` with 30 checks passed (the check that records the
-figures is not counted), and the project's own checks and the read-back
-of the hand-off views passed at both clocks. Its figures are listed
-below.
+Sign-off run 65 judged the release 1.4 layout on commit 0711dd0 with the
+1.0 GHz and the grade's configurations and recorded the figures of both.
+Each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
+record not applicable), and the project's own checks and the read-back of
+the hand-off views passed at 1.0 GHz on the same layout (run 63). Its
+figures are listed below.
 
 =====================================  ====================  ====================
 Figure                                 1.0 GHz               1.1 GHz grade
@@ -514,30 +549,27 @@ Figure                                 1.0 GHz               1.1 GHz grade
 Setup, SS, mode ``func``               +126.0 ps             +35.0 ps
 Hold, FF                               +6.9 ps               +6.9 ps
 Power, TT                              37.51 mW              39.62 mW
-Static drop ``VDD``, ``VSS``           1.82%, 1.66%          1.93%, 1.77%
-Routed wire length                     288,996 um            288,996 um
+Static drop ``VDD``, ``VSS``           1.82%, 1.81%          1.93%, 1.93%
+Routed wire length                     289,037 um            289,037 um
 Standard-cell area                     5,783.7 um2           5,783.7 um2
 =====================================  ====================  ====================
 
-The release run of release 1.3 is run 56, which rebuilt commit ea9a741
-from a clean checkout and ran ``make signoff`` and sign-off's release
-check in both configurations. All ended ``SIGNOFF PASS``, with every own
-check and read-back passing, on a DEF equal to run 54's and with run 54's
-figures. Run 49, the release run of the earlier candidate commit
-9c53080, is superseded. Release 1.2 (commit dd85311) was signed off by its
-release run, run 40, release 1.1 (commit f17ecc6) by run 31, and release
-1.0 (commit ce57642) by run 23.
+The release run of release 1.4 is run 66, a clean clone of commit fe82e9f
+with ``make signoff`` and sign-off's release check in both
+configurations, and its result stands in the release record. Release 1.3
+(commit ea9a741) was signed off by its release run, run 56, release 1.2
+(commit dd85311) by run 40, release 1.1 (commit f17ecc6) by run 31, and
+release 1.0 (commit ce57642) by run 23.
 
 The following stay open for the chip. None of them fails a check.
 
 - The macros have typical-only timing views and no power model, so every
   figure above that includes their power or timing (power, drop and the
   paths of the Liberty views through a macro) is an estimate.
-- DRC is sampled. Run 54's DRC covered 36 of the block's 176 windows and
-  found no marker beyond the 15 rules that stock blocks break too (25,780
-  markers in those). Eight further draws (seeds 1 to 8) on the release
-  run's database (run 57) found none either, and the nine draws together
-  checked 125 of the 176 windows.
+- DRC is sampled. Run 65's DRC covered 36 of the block's 176 windows and
+  found no marker beyond the 15 rules that stock blocks break too (25,779
+  markers in those). The DRC draws on the release run's database (run 67)
+  stand in the DRC draw record.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.
@@ -552,5 +584,6 @@ The following stay open for the chip. None of them fails a check.
   against the constraints' clock-path limit of 75 ps. Its worst is
   72.5 ps at SS (61.9 ps at TT, 58.8 ps at FF) at
   ``clkbuf_leaf_2__07685_/A``, the input of a leaf buffer behind
-  ``u_hrf.g_window[0]``'s gate. The 2.5 ps left at SS is the tightest
-  margin of the release and was not traced further.
+  ``u_hrf.g_window[0]``'s gate (run 63, as in release 1.3). Runs 60 to 62
+  trace this margin, the hold buffers and the clock skew, and the release
+  1.3 open items record gives their findings.
