@@ -366,7 +366,7 @@ sign-off's netlist simulations and to the simulator's random two-state start,
 in which every run passes.
 
 The caught counts of the default draw and of the draws of seeds 1 to 5 on
-release 1.4's RTL and testbench (run 59, commit 3835e4c) are listed below,
+release 1.4's RTL and testbench (run 59, commit 251c27c) are listed below,
 beside the figures that this section gave before release 1.4. Sign-off also sets aside, by its own rule
 and without proof, 1 to 3 mutants of each draw that change only a RAM's idle
 pins or unused reads, and draws others in their place. The changed line of
@@ -518,7 +518,7 @@ mutant check replaces such a mutant as proved equivalent. The control
 survivor of the default draw is the one of release 1.0, described in
 section 7.
 
-Run 59, on release 1.4's RTL and testbench (commit 3835e4c), covers all 505
+Run 59, on release 1.4's RTL and testbench (commit 251c27c), covers all 505
 lines (the grant's next state is one line shorter than in release 1.3) and
 the same 194 of 212 branches (91.5%). The 18 uncovered branches are the hold
 arms of the gated registers' load conditions. A gated register's clock rises only when its load condition is

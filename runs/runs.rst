@@ -76,8 +76,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 55   1.3      cf72324     eco trial       +35.0      0        +6.0      n/r       0       n/a         eco_trial.rst
 56   1.3      ea9a741     sign-off        +35.0      0        +6.9      0         0       5,784       release.rst
 57   1.3      ea9a741     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
-58   1.4      (3835e4c)   bench           n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
-59   1.4      3835e4c     function        n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
+58   1.4      (251c27c)   bench           n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
+59   1.4      251c27c     function        n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
 63   1.4      d277beb     sign-off, part  +35.0      0        +6.9      n/a       n/r     5,784       metal_eco.rst
 64   1.4      d277beb     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 65   1.4      0711dd0     sign-off        +35.0      0        +6.9      n/a       0       5,784       metal_eco.rst
@@ -196,9 +196,9 @@ to run 54's. Run 57 ran the DRC draws of seeds 1 to 8 in its build folder.
 Runs 58 and 59 check the testbench of release 1.4, whose input grant lets
 packets pass a starved reference stream. Run 58 ran sign-off's bench check
 in a separate checkout of commit ea9a741 (release 1.3) with the testbench,
-model and design file of commit 3835e4c, and failed as intended. Run 59
+model and design file of commit 251c27c, and failed as intended. Run 59
 ran sign-off's lock, design, bench, coverage and mutant checks on commit
-3835e4c, the mutant draws of seeds 1 to 5, and the gate-level simulation of
+251c27c, the mutant draws of seeds 1 to 5, and the gate-level simulation of
 its synthesized netlist. No layout was built for either.
 
 Runs 63 to 67 make release 1.4, which carries the new input grant as a

@@ -22,7 +22,7 @@ edge T + 16k - 1 or earlier, and ``in_ready`` is 0 from T + 1 to T + 16k +
 checked exactly that (no word accepted while ``MODE.adapt`` is 1 and every
 reference is paired), so ``adapt_toggle`` failed on the release 1.4 RTL.
 
-The testbench of commit 3835e4c replaces that check and adds one run. Its
+The testbench of commit 251c27c replaces that check and adds one run. Its
 changes are listed below. The DORADO-2SB verification datasheet gives each
 check and run in full.
 
@@ -73,7 +73,7 @@ a vector that waits behind it
 ====================================================
 
 A separate checkout of commit ea9a741 (release 1.3) took ``tb/``,
-``model/`` and ``design.json`` of commit 3835e4c. Its RTL differs from
+``model/`` and ``design.json`` of commit 251c27c. Its RTL differs from
 release 1.4's only in the grant's next state in ``dorado_input``. ``signoff
 run --only bench`` ended SIGNOFF FAIL, with 10 of 12 runs passing::
 
@@ -108,7 +108,7 @@ a vector that the old grant never takes. The other ten runs pass on both RTLs.
 3 Run 59: function checks on release 1.4
 ========================================
 
-``signoff run --only lock,design,bench,coverage,mutants`` on commit 3835e4c
+``signoff run --only lock,design,bench,coverage,mutants`` on commit 251c27c
 (RTL of commit cd6fc10) passed every check and ended SIGNOFF PARTIAL, as a
 run with ``--only`` does. The mutant draws of seeds 1 to 5 ran on the same
 commit with ``--only mutants --seed N``, each into its own folder, and form
@@ -159,7 +159,7 @@ survivors were listed before and keep their reasons.
 4 Gate-level simulation
 =======================
 
-``make synth`` rebuilt the synthesized netlist of commit 3835e4c, and
+``make synth`` rebuilt the synthesized netlist of commit 251c27c, and
 ``signoff run --only gatesim`` ran every bench run on it from three random
 starts and from all ones. All 12 runs passed. The final netlist was not
 simulated, because this build holds no layout (``error final/build:
