@@ -277,7 +277,8 @@ rounding-proof-bad: rtl/dorado_update.sv scripts/rounding_equiv.sv tests/cases/r
 # slow-corner timer table, and the synthesized area by unit and cause. None
 # is part of make checks.
 .PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad \
-        clock-arrivals clock-arrivals-bad rounding-proof rounding-proof-bad
+        clock-arrivals clock-arrivals-bad rounding-proof rounding-proof-bad \
+        clock-net clock-net-bad hold-buffer-paths hold-buffer-paths-bad
 
 worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
 	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
@@ -312,6 +313,51 @@ clock-arrivals-bad: $(CHECK_DEF) $(SDC_ALL) scripts/clock_arrivals.tcl scripts/r
 	DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases $(CHECK_RUN) scripts/clock_arrivals.tcl \
 	    > $(CHECK_DIR)/clock_arrivals/bad.log 2>&1; \
 	    $(call expect_failure,clock_arrivals,$(CHECK_DIR)/clock_arrivals/bad.log,no extraction in tests/cases)
+
+# One clock net on sign-off's extraction: driver, loads, wires by layer,
+# RC and slews. CLOCK_PIN names a pin on the net, by default the input
+# that the clock slew check read worst on the release 1.3 layout.
+CLOCK_PIN    ?= clkbuf_leaf_2__07685_/A
+CLOCK_CORNER ?= SS
+
+clock-net: $(CHECK_DEF) $(SDC_ALL) scripts/clock_net.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_net
+	PIN='$(CLOCK_PIN)' CORNER=$(CLOCK_CORNER) DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) \
+	    $(CHECK_RUN) scripts/clock_net.tcl > $(CHECK_DIR)/clock_net/report.log 2>&1; \
+	    status=$$?; sed -n '/^net /,$$p;/^FAIL/p' $(CHECK_DIR)/clock_net/report.log; exit $$status
+
+clock-net-bad: $(CHECK_DEF) $(SDC_ALL) scripts/clock_net.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/clock_net
+	PIN='$(CLOCK_PIN)' CORNER=$(CLOCK_CORNER) DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases \
+	    $(CHECK_RUN) scripts/clock_net.tcl > $(CHECK_DIR)/clock_net/bad.log 2>&1; \
+	    $(call expect_failure,clock_net,$(CHECK_DIR)/clock_net/bad.log,no extraction in tests/cases)
+
+# Hold buffer chains by the register bus at either end of their worst hold
+# path, both modes at FF. HOLD_BEFORE names the hold_paths folder of an
+# earlier layout's build to compare with, and times both layouts' pairs on
+# both trees.
+HOLD_DIR    := $(CHECK_DIR)/hold_paths
+HOLD_BEFORE ?=
+HOLD_TSV     = $(1)/hold_paths_func_FF.tsv,$(1)/hold_paths_shift_FF.tsv
+
+hold-buffer-paths: $(CHECK_DEF) $(SDC_ALL) scripts/hold_buffer_paths.tcl scripts/hold_buffer_groups.py scripts/read_views.tcl
+	mkdir -p $(HOLD_DIR)
+	for mode in func shift; do \
+	    sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC); \
+	    TSV_FILE=$(HOLD_DIR)/hold_paths_$${mode}_FF.tsv CLOCKS_FILE=$(HOLD_DIR)/clocks_$${mode}_FF.tsv \
+	    CORNER=FF DEF_FILE=$(CHECK_DEF) SDC_FILE=$$sdc SPEF_DIR=$(SPEF_DIR) \
+	        $(CHECK_RUN) scripts/hold_buffer_paths.tcl > $(HOLD_DIR)/$$mode.log 2>&1; \
+	    $(call expect_pass,hold_buffer_paths,$(HOLD_DIR)/$$mode.log) || exit 1; \
+	done
+	python3 scripts/hold_buffer_groups.py \
+	    $(if $(HOLD_BEFORE),before=$(call HOLD_TSV,$(HOLD_BEFORE)) --clocks before=$(HOLD_BEFORE)/clocks_func_FF.tsv) \
+	    now=$(call HOLD_TSV,$(HOLD_DIR)) --clocks now=$(HOLD_DIR)/clocks_func_FF.tsv | tee $(HOLD_DIR)/groups.txt
+
+hold-buffer-paths-bad: $(CHECK_DEF) $(SDC_ALL) scripts/hold_buffer_paths.tcl scripts/read_views.tcl
+	mkdir -p $(HOLD_DIR)
+	TSV_FILE=$(HOLD_DIR)/bad.tsv CORNER=FF DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases \
+	    $(CHECK_RUN) scripts/hold_buffer_paths.tcl > $(HOLD_DIR)/bad.log 2>&1; \
+	    $(call expect_failure,hold_buffer_paths,$(HOLD_DIR)/bad.log,no extraction in tests/cases)
 
 # AREA_BEFORE names a second netlist, such as an earlier release's synthesis
 # built in a folder of its own, to compare by unit and cause.

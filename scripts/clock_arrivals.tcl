@@ -77,6 +77,7 @@ proc branch_of {net} {
 }
 
 set all {}
+set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} continue
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
     set arrival [late_arrival [$inst getName]/CLK]
     lappend arrivals($branch) $arrival
     lappend all $arrival
+    lappend registers [list [$inst getName] $branch $arrival [$clock_pin getNet]]
     if {![info exists depth($branch)] || $buffers > $depth($branch)} {
         set depth($branch) $buffers
     }
@@ -122,4 +124,45 @@ foreach row [lsort -real -decreasing -index 5 $rows] {
     lassign $row branch count gate_arrival branch_mean earliest latest buffers
     puts [format "%-44s %9d %8s %8.1f %8.1f %8.1f %+8.1f %7d" $branch $count $gate_arrival \
         $branch_mean $earliest $latest [expr {$latest - $all_mean}] $buffers]
+}
+
+# ==========================================================================
+# Leaves at either end
+# ==========================================================================
+# Each leaf net's registers, split at the leaf driver: the arrival at its
+# input, then the driver and the wire to the registers' clock pins.
+foreach entry $registers {
+    lassign $entry name branch arrival net
+    dict lappend leaves [$net getName] $arrival
+    dict set leaf_branch [$net getName] $branch
+    dict set leaf_net [$net getName] $net
+}
+set rows {}
+dict for {name values} $leaves {
+    set net [dict get $leaf_net $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set inst  [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lappend rows [list [$inst getName] [[$inst getMaster] getName] [llength $values] \
+        [late_arrival [$inst getName]/$input] [mean $values] [tcl::mathfunc::max {*}$values] \
+        [dict get $leaf_branch $name]]
+}
+set inputs [lmap row $rows {lindex $row 3}]
+set stages [lmap row $rows {expr {[lindex $row 4] - [lindex $row 3]}}]
+puts ""
+puts [format "leaves: %d, input %.1f to %.1f ps, leaf stage to the registers' mean %.1f to %.1f ps" \
+    [llength $rows] [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
+    [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages]]
+
+set count [setting LEAVES 8]
+set sorted [lsort -real -index 4 $rows]
+puts ""
+puts [format "%-36s %-22s %5s %8s %8s %8s %8s  %s" "Leaf driver" Cell Sinks Input Mean Latest "Over" Branch]
+foreach row [concat [lrange $sorted 0 [expr {$count - 1}]] [lrange $sorted end-[expr {$count - 1}] end]] {
+    lassign $row driver master sinks input leaf_mean latest branch
+    puts [format "%-36s %-22s %5d %8.1f %8.1f %8.1f %+8.1f  %s" $driver $master $sinks $input $leaf_mean $latest \
+        [expr {$leaf_mean - $all_mean}] $branch]
 }
