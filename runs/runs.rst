@@ -78,6 +78,9 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 57   1.3      ea9a741     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 58   1.4      (251c27c)   bench           n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
 59   1.4      251c27c     function        n/a        n/a      n/a       n/a       n/a     n/a         starved_reference.rst
+60   1.3      cf72324     clock reports   n/a        n/a      n/a       n/a       n/a     n/a         open_items_13.rst
+61   1.3      cf72324     reroute trial   n/a        n/a      n/a       n/a       n/a     n/a         open_items_13.rst
+62   1.3      (cf72324)   tree trials     n/a        n/a      n/a       n/a       n/a     n/a         open_items_13.rst
 63   1.4      d277beb     sign-off, part  +35.0      0        +6.9      n/a       n/r     5,784       metal_eco.rst
 64   1.4      d277beb     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 65   1.4      0711dd0     sign-off        +35.0      0        +6.9      n/a       0       5,784       metal_eco.rst
@@ -200,6 +203,16 @@ model and design file of commit 251c27c, and failed as intended. Run 59
 ran sign-off's lock, design, bench, coverage and mutant checks on commit
 251c27c, the mutant draws of seeds 1 to 5, and the gate-level simulation of
 its synthesized netlist. No layout was built for either.
+
+Runs 60 to 62 trace the open items of release 1.3 and change no release
+layout. Run 60 ran the clock and hold buffer reports on run 54's layout and
+sign-off extraction, and the same reports on run 49's. Run 61 rerouted one
+clock net three ways on copies of run 54's routed database and had each
+copy extracted by sign-off. Run 62 rebuilt release 1.1 (commit f17ecc6) in
+a separate checkout, and rebuilt the clock tree stage onward from run 54's
+placement in six trials, with sign-off's parasitics and clocks checks on
+each and its slack and electrical checks on some. The trial changes were
+not committed, so its figures come from working copies.
 
 Runs 63 to 67 make release 1.4, which carries the new input grant as a
 metal-only ECO on release 1.3's base layers. Run 63 built the base from
