@@ -132,21 +132,22 @@ Worst load, slew (ps)          50.1                    72.5
 Worst load, wire (ps)          8.6                     17.1
 =============================  ======================  ======================
 
-Three of the tree stage's leaves under a gate that spans the fence are now
-on its west edge, 30 um from the gate, and the pin caps of three more
-buffers load the same driver.
+The three more leaf buffers add 6.8 fF of pin cap to the same driver, and
+four of the eight now stand on the fence's west side, 20 to 30 um from the
+gate. The gate's own slew rises from 44.7 to 55.5 ps, and the wire to the
+far leaves doubles its delay.
 
 1.3 Metal only
 --------------
 
 The net already runs on M6 and M7, and M8 and M9 carry only supply, so no
-higher layer is left. After 0.032 um, the next width that M6 and M7
-allow is 0.160 um, five times as wide, and such a rule was not tried. Run 61 tried
-the rest on copies of run 54's routed database: the net's wire destroyed
-between ``global_route -start_incremental`` and ``-end_incremental``, then
-``detailed_route`` as the ECO route step runs it. Each copy was extracted by
-sign-off's ``parasitics`` check, and the project's clock slew check read the
-result at SS.
+higher layer is left. After 0.032 um, the next width that M6 and M7 allow
+is 0.160 um, five times as wide, and such a rule was not tried. Run 61
+tried the rest on copies of run 54's routed database: the net's wire
+destroyed between ``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route`` as the ECO route step runs
+it. Each copy was extracted by sign-off's ``parasitics`` check, and the
+project's clock slew check read the result at SS.
 
 ============================================  =========  =========  ==========  ==============
 Run 61 reroute of ``_07685_``                 Wire (um)  Cap (fF)   Path (ohm)  Worst slew
@@ -194,11 +195,13 @@ Hold buffers, share of cell area            4,293, 4.84%          3,506, 3.95%
 
 The check's worst pin moves to ``clkbuf_leaf_2__07659_/A`` at 59.2 ps, a
 margin of 15.8 ps, and trial F, which adds the scan reorder of section
-2.3, reads 59.1 ps there. The tree comes 8.4 ps later, and setup reads 4.2 ps
-lower at both clocks. The paths behind that loss were not traced. The tree builder's own gate copy option (trial B) does
-not copy the window gates: the worst pin read 64.2 ps there, on the window
-2 net, but in trial D, with the same tree, the window 0 net was routed as
-in run 54 and read 72.5 ps again.
+2.3, reads 59.1 ps there. The tree comes 8.4 ps later, and setup reads 4.2
+ps lower at both clocks. The paths behind that loss were not traced.
+
+The tree builder's own gate copy option (trial B) does not copy the window
+gates. Its worst pin read 64.2 ps, on the window 2 net, but in trial D,
+with the same tree, the window 0 net was routed as in run 54 and read 72.5
+ps again, so that option is no fix for the margin.
 
 1.5 Not checked
 ---------------
@@ -220,7 +223,7 @@ other drives and takes all the hold buffers behind it, and its worst hold
 path at FF is found in mode ``func`` and in mode ``shift``, the worse of the
 two counting. The chains of both layouts are then timed on both trees,
 without derates. In the report lines below, ``before`` is run 49 and
-``now`` run 54. The 810 new buffers are on scan shift paths::
+``now`` run 54. Of the 810 new buffers, 759 are on scan shift paths::
 
   Hold buffers by path: functional, scan on one leaf, scan on two leaves
   Layout       functional  one leaf two leaves
@@ -267,19 +270,19 @@ take back. The scan neighbour pairs read::
   now      6862     1885   101.6    0.0   3162    557    137      6      5.1   6082   2930   1298    439
 
 Here ``own ps`` is the mean latency of both registers below the last tree
-cell they share, and ``derated`` adds 5% of it to the skew. Pairs on two
-leaves make up most pairs, and the pairs whose derated skew passes 10 ps
-rose from 811 to 1,298. Scan
-shift paths have only a clock-to-output delay between the two registers,
-so each of them then needs hold buffers.
+cell they share, and ``derated`` adds 5% of it to the skew. The pairs
+whose derated skew passes 10 ps rose from 811 to 1,298. A scan shift path
+has only the launching register's clock-to-output delay, so these pairs
+are the ones that take hold buffers.
 
 2.3 Base-layer fix
 ------------------
 
 The chains are stitched by place before the tree is built, up and down
-vertical bands, so a chain crosses from leaf to leaf at most of its steps:
-4,977 of the 6,862 neighbour pairs are on two leaves. Trial C reordered each chain
-by clock leaf after the tree and ahead of hold repair. Each chain keeps its
+vertical bands, so a chain crosses from leaf to leaf at most of its
+steps: 4,977 of the 6,862 neighbour pairs are on two leaves. Trial C
+reordered each chain by clock leaf after the tree and ahead of hold
+repair. Each chain keeps its
 flip-flops, its first and its last, and visits its interior leaf by leaf,
 the leaves taken in the order of their mean place in the old chain. Pairs on
 two leaves fell to 589. Trial F combined it with the window gate split of
@@ -300,10 +303,10 @@ Clock tree pin slew, SS (own check)         72.5 ps               70.3 ps       
 The reorder halves the hold buffers and saves 139 um2 of cells. On scan
 paths they fall from 3,064 to 387, while the functional paths take 537
 more (1,766), mostly at the overlap buffer's write data, the reference
-port and the gradient lanes; why was not traced. In trial
-C the tree is the one of run 54, but the placement that hold repair leaves
-moved the leaves of ``u_fir[1]``'s side gate, the latest branch, by 2 to 3
-ps, and sign-off's skew rose to 32.7 ps. With the window gates split as
+port and the gradient lanes; why was not traced. In trial C the tree is
+the one of run 54, but the placement that hold repair leaves moved the
+leaves of ``u_fir[1]``'s side gate, the latest branch, 2 to 3 ps later,
+and sign-off's skew rose to 32.7 ps. With the window gates split as
 well (trial F), the hold buffers fall to 2.42% and the skew to 22.7 ps.
 
 2.4 Not checked
@@ -375,7 +378,8 @@ traced apart here.
 3.3 Base-layer fix
 ------------------
 
-Three changes of run 62 cut the skew, none to release 1.1's figure. The
+The trials that change the tree all cut the skew, none to release 1.1's
+figure. The
 window gate split of section 1.4 (trial E) evens out the register file's
 branches, but the whole tree comes about 8 ps later. With the tree
 builder's gate copy option (trial B), it copied 317 gates, so that most
@@ -402,8 +406,7 @@ The fix named here is trial F, the window gate split with the scan
 reorder: 22.7 ps of skew, the clock slew margin of section 1.4 and the
 hold buffers of section 2.3, for 2.7 ps of setup at the grade and 8.2 ps
 more insertion delay. Its latest branches are now the register file's
-window halves, 12.2 to 13.3 ps after the registers' mean, which gives the
-next step: the split gates' clock inputs come late (173 to 180 ps at SS).
+window halves, 12.2 to 13.3 ps after the registers' mean.
 The gate copy option takes 5.1 ps off the skew on its own (trial B), but
 it adds 317 gates whose equivalence must be proven, and it was not tried
 with the window split.
@@ -412,8 +415,8 @@ with the window split.
 ---------------
 
 The gating check, the equivalence check, power, drop and DRC were not run
-on any trial. The gate copy option and the window split were not combined. The skew bound of the tree
-builder was not tried again on this layout (run 51 tried 20 ps on the
-first candidate). Release 1.1's layout was rebuilt, not read from its
-release build, and equals it in sign-off's skew and port-register skew
-only.
+on any trial. The gate copy option and the window split were not combined.
+The skew bound of the tree builder was not tried again on this layout (run
+51 tried 20 ps on the first candidate). Release 1.1's layout was rebuilt,
+not read from its release build, and equals it in sign-off's skew and
+port-register skew only.
