@@ -1033,8 +1033,20 @@ Port-register skew, ``shift`` (section 6)   22.3 ps                       16.0 p
 ==========================================  ============================  ============================
 
 Release 1.3's items on the clock slew margin, the hold buffers and the
-clock skew are traced by runs 60 to 62, whose findings stand in the
-release 1.3 open items record. Its item on the bump offsets is done (run
+clock skew are traced by runs 60 to 62 (the release 1.3 open items
+record). Run 60 traced the slew margin to the window 0 gate
+(``u_hrf.g_window[0]``, ICGx8DC), which drives eight leaf buffers over
+104 um of M6 and M7: 55.5 ps at the gate's output and 17.0 ps added by
+the wire. Run 61 rerouted that net plainly (78.4 ps) and with double
+spacing (86.1 ps), so metal alone gains no margin in the frozen base.
+Of the 810 more hold buffers, 759 sit on scan shift paths between
+registers on different leaves, whose unshared clock paths grew under the
+register pin slew limit. The skew sits above the leaves, in gated
+branches two and three buffer levels deep. The base-layer fix for the
+next base release is run 62's trial F, which splits each window gate
+into an east and a west copy and reorders the scan chains by leaf:
+59.1 ps worst tree pin at SS, 1,981 hold buffers (2.42%) and 22.7 ps of
+skew, for 2.7 ps of setup. Its item on the bump offsets is done (run
 64, section 4), and the DRC windows of a metal change are now listed and
 checked by the DRC draws on the release run's database (run 67, the DRC
 draw record).

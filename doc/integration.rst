@@ -585,5 +585,17 @@ The following stay open for the chip. None of them fails a check.
   72.5 ps at SS (61.9 ps at TT, 58.8 ps at FF) at
   ``clkbuf_leaf_2__07685_/A``, the input of a leaf buffer behind
   ``u_hrf.g_window[0]``'s gate (run 63, as in release 1.3). Runs 60 to 62
-  trace this margin, the hold buffers and the clock skew, and the release
-  1.3 open items record gives their findings.
+  trace this margin, the hold buffers and the clock skew (the release 1.3
+  open items record). Run 60 traced the slew margin to the window 0 gate
+  (``u_hrf.g_window[0]``, ICGx8DC), which drives eight leaf buffers over
+  104 um of M6 and M7: 55.5 ps at the gate's output and 17.0 ps added by
+  the wire. Run 61 rerouted that net plainly (78.4 ps) and with double
+  spacing (86.1 ps), so metal alone gains no margin in the frozen base.
+  Of the 810 more hold buffers, 759 sit on scan shift paths between
+  registers on different leaves, whose unshared clock paths grew under the
+  register pin slew limit. The skew sits above the leaves, in gated
+  branches two and three buffer levels deep. The base-layer fix for the
+  next base release is run 62's trial F, which splits each window gate
+  into an east and a west copy and reorders the scan chains by leaf:
+  59.1 ps worst tree pin at SS, 1,981 hold buffers (2.42%) and 22.7 ps of
+  skew, for 2.7 ps of setup.

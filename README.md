@@ -132,10 +132,17 @@ Open items:
 - The start is 56.43% with the spare cells, 0.07 point under the 56.5% that
   the specification's 56% rounds to: about 6 um2 more cells would start at
   57% as the specification rounds it.
-- Release 1.3's open items on the clock slew margin (72.5 ps at SS against
-  75 ps), the 810 extra hold buffers and the clock skew (29.0 ps) are the
-  subject of runs 60 to 62, whose findings stand in the release 1.3 open
-  items record.
+- The clock slew margin (72.5 ps at SS against 75 ps), the 810 extra hold
+  buffers and the clock skew (29.0 ps) stay, since no metal-only fix
+  exists for them (runs 60 to 62, the release 1.3 open items record). The
+  margin comes from the window 0 gate driving eight leaf buffers over
+  104 um of M6 and M7, and rerouting that net read 78.4 and 86.1 ps. 759
+  of the 810 buffers sit on scan paths between registers on different
+  leaves, and the skew sits in gated branches two and three buffer levels
+  deep. The fix for the next base release is to split each window gate
+  into an east and a west copy and reorder the scan chains by leaf, which
+  measured 59.1 ps, 1,981 hold buffers (2.42%) and 22.7 ps of skew for
+  2.7 ps of setup (run 62, trial F).
 - 18 of the 212 branches are not covered: the hold arms of the gated
   registers' load conditions, which only scan shift reaches, and the bench
   holds `scan_en` at 0 (verification datasheet, section 8).
