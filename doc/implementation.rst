@@ -1002,7 +1002,9 @@ Run 65 ended ``SIGNOFF PASS`` in both configurations with 31 checks each.
 The antenna and levels checks do not apply to this block, and the record
 check wrote the figures without comparing them. The frozen check, which
 releases up to 1.3 did not configure, held the layout to the base. The
-release run is run 66 (the release record). In release 1.3, run 54 ended
+release run is run 66, which ended SIGNOFF PASS with 32 checks in each
+configuration, the record included, and passed ``--release`` in both (the
+release record). In release 1.3, run 54 ended
 ``SIGNOFF PASS`` with 30 checks each and its release run, run 56, with 31
 checks each.
 

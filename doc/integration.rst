@@ -42,7 +42,8 @@ run 65's reports, or from the project's own checks and the views'
 read-back on the same layout at 1.0 GHz (run 63), unless another run is
 named. The ECO changed no cell and no clock net, so the clock, scan and
 power figures equal release 1.3's (run 54). The release run of commit
-fe82e9f is run 66, whose result stands in the release record. The earlier
+fe82e9f is run 66, which ended SIGNOFF PASS in both configurations and
+passed ``--release`` in both (the release record). The earlier
 releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2 (dd85311) and 1.3
 (ea9a741).
 
@@ -556,7 +557,8 @@ Standard-cell area                     5,783.7 um2           5,783.7 um2
 
 The release run of release 1.4 is run 66, a clean clone of commit fe82e9f
 with ``make signoff`` and sign-off's release check in both
-configurations, and its result stands in the release record. Release 1.3
+configurations. It ended SIGNOFF PASS in both, with 32 checks each, and
+both ``--release`` runs passed (the release record). Release 1.3
 (commit ea9a741) was signed off by its release run, run 56, release 1.2
 (commit dd85311) by run 40, release 1.1 (commit f17ecc6) by run 31, and
 release 1.0 (commit ce57642) by run 23.

@@ -209,10 +209,9 @@ latency.
   that the eight rerouted nets reach it covered was not counted. The DRC
   draws on the release run's database (run 67, the DRC draw record) are to
   say which of them they check.
-* The release run of commit fe82e9f is run 66 (the release record).
-* The project's own checks and the views' read-back were not run against
-  the grade's period (``GRADE=1100``) on this layout. The grade's
-  register file ports and gate enables are therefore release 1.3's
-  figures, and its worst port slack (``out_ready``, +63.0 ps) is read
-  from run 63's sign-off timing of the grade. ``make signoff`` in the
-  release run runs them at both clocks.
+* The project's own checks and the views' read-back did not run against
+  the grade's period (``GRADE=1100``) in runs 63 and 65. The release run
+  (run 66) ran them at both clocks on the same layout: the grade's
+  register file ports (43 to 93 ps), gate enables (+261.2 ps setup) and
+  model port slacks (``out_ready`` 55.1 ps in the model, 63.0 ps in
+  sign-off) equal release 1.3's within 0.4 ps.

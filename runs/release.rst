@@ -1,13 +1,84 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 1.3, 1.2, 1.1 and 1.0
+.. Release runs of releases 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-==========================================
-Runs 56, 49, 40, 31 and 23: release runs
-==========================================
+==============================================
+Runs 66, 56, 49, 40, 31 and 23: release runs
+==============================================
 
-1 Release 1.3 (run 56)
+1 Release 1.4 (run 66)
+======================
+
+Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff``: synthesis of
+the 1.4 RTL, the base layout from release 1.3's committed netlist, the
+base's digest check against release run 56's DEF, the metal-only ECO, the
+GDS and the views, then for each configuration the whole sign-off run,
+``make checks`` and ``make check-views`` against its period. It took
+2,656 s, with the documents' work beside it, and exited with code 0. It
+then ran ``signoff run --release`` for each configuration on the same
+build, each with a folder of its own.
+
+The base check passed before the ECO started, and ``make signoff`` ended
+as below in the two configurations. All 62 of the project's own check
+lines and read-backs (31 for each clock) passed::
+
+    pass base: build/base/dorado.def equals the release DEF (SHA-256 1fdfe5b25a24bb6c), 149531 placed instances
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 180 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    PASS  frozen       3 of 3 items passed, 148 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+
+The lock now holds the two limits files alone, since the bench and the
+model changed in this release. ``frozen`` holds the layout to the rebuilt
+base in both configurations: no cell added, removed, resized or moved,
+and eight nets rerouted. Among the own checks, the start, the spare cells, the
+macros' clock lead and the tightest clock slew read::
+
+    pass utilization: start 56.4% (target 56.0 +- 1.0), final 66.2% by the specification's definition, 72.5% by sign-off's count; cells 4999 then 5866 um2 over 8859 um2
+    pass spares: 504 spares in 24 groups (48 flip-flops on 27 clock nets) as at place; worst reach 16.2 um (rebuffer3568, limit 20.0) over 38694 cells; 2 wired by the ECO, 502 free
+    pass macro_lead: 13 macro clock pins lead by 37.2 to 45.6 ps, aim 40 +/- 8.0 ps, 0 off
+    pass clock_slew: func SS: 8193 pins of the tree to 6927 registers and macros, worst 72.5 ps at clkbuf_leaf_2__07685_/A, limit 75 ps, 0 over
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+
+The rebuilt final DEF and synthesized netlist equal those of run 65 in
+the main checkout to the byte, and every figure of both sign-off reports
+equals run 65's but the simulator's run time, as listed below. ``rtl``
+rests 68 of 21,877 compare points on random cycles at 1.0 GHz and 652 at
+the grade, on the same netlist, as in run 65; the cause of the difference
+was not traced.
+
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, func                        +126.0 ps             +35.0 ps
+Hold, FF                               +6.9 ps               +6.9 ps
+Clock skew, port-register skew shift   29.0 ps, 16.0 ps      29.0 ps, 16.0 ps
+Static drop VDD, VSS                   1.82%, 1.81%          1.93%, 1.93%
+Power, TT                              37.51 mW              39.62 mW
+Routed wire length                     289,037 um            289,037 um
+Standard-cell area                     5,784 um2             5,784 um2
+Cells added, removed, resized, moved   0                     0
+Nets rerouted                          8                     8
+=====================================  ====================  ====================
+
+``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
+folder afterwards (run 67, the DRC draw record).
+
+2 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -68,8 +139,8 @@ Standard-cell area                     5,784 um2             5,784 um2
 folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
 part of the release run; run 55 tried it on the same layout.
 
-2 Earlier release 1.3 candidate (run 49)
-=========================================
+3 Earlier release 1.3 candidate (run 49)
+========================================
 
 Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
 fresh clone with the build folder linked to an empty directory, the locked
@@ -132,9 +203,9 @@ and with the default draw they checked 125 of the die's 176 windows
 
 The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
-release 1.3 is run 56 (section 1).
+release 1.3 is run 56 (section 2).
 
-3 Release 1.2 (run 40)
+4 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -187,7 +258,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-4 Release 1.1 (run 31)
+5 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -233,7 +304,7 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-5 Release 1.0 (run 23)
+6 Release 1.0 (run 23)
 ======================
 
 5.1 Run

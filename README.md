@@ -57,20 +57,19 @@ release.
 The table gives each target of the specification at both clocks. Every
 figure comes from run 65, `signoff run --record` in both configurations
 on the ECO layout of commit 0711dd0, and from the project's own checks on
-the same layout (run 63, at 1.0 GHz). The project's checks were not run
-again at the grade on this layout, so the grade's gate enable and
-register file figures are release 1.3's, whose timing the ECO left
-unchanged at 1.0 GHz. Release 1.3's figure (run 54) follows in brackets
+the same layout (run 63 at 1.0 GHz, run 66 at both clocks). Release 1.3's
+figure (run 54) follows in brackets
 where it changed. A target that does not depend on the clock has one
-figure. Run 66, the release run of commit fe82e9f, is recorded in the
-release record.
+figure. Run 66, the release run of commit fe82e9f, rebuilt the same DEF
+and ended SIGNOFF PASS in both configurations with every figure equal to
+run 65's, and ran the project's checks at both clocks.
 
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
 | Power, TT workload | at most 41.0 mW | 37.51 mW | 39.62 mW |
 | Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +126.0 ps in `func`, +5,443 ps in `shift` | +35.0 ps in `func` |
 | Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +6.9 ps at FF, +18.7 ps at SS | the same |
-| Clock gate enables, SS and FF | setup and hold met | setup +352.2 ps at SS, hold +58.4 ps at FF | setup +261.2 ps at SS (release 1.3), hold the same |
+| Clock gate enables, SS and FF | setup and hold met | setup +352.2 ps at SS, hold +58.4 ps at FF | setup +261.2 ps at SS, hold the same |
 | Port budgets | 400, 500 and 450 ps | met; port-register skew at most 8.5 ps in `func` (16.0 ps in `shift`, limit 500) | met, worst port slack +63.0 ps (`out_ready`, +63.2) |
 | Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power |
 | Latency | at most 28 cycles | 26 (bench workload) | the same |
@@ -83,7 +82,7 @@ release record.
 | SLVT share | at most 35% of cells | 8.9% of 39,584 cells | the same |
 | Hold buffers | under 8% of cell area | 4.84% | the same |
 | Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.82%, VSS 1.81% (1.82%, 1.66% at the former VSS sites) | VDD 1.93%, VSS 1.93% (1.93%, 1.77%) |
-| Register file slack per read port | reported | FIR ports 134 to 143 ps, gradient ports 156 to 184 ps | FIR ports 43 to 52 ps, gradient ports 65 to 93 ps (release 1.3) |
+| Register file slack per read port | reported | FIR ports 134 to 143 ps, gradient ports 156 to 184 ps | FIR ports 43 to 52 ps, gradient ports 65 to 93 ps |
 | Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
 | Scan | 8 chains | 8 chains of 858 to 859 flip-flops, shift simulation passes; the 48 spare flip-flops are off the chains | one layout |
 | Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), no placed cell more than 16.2 um from a group; 2 wired by the ECO, 502 free | one layout |
@@ -104,7 +103,10 @@ ECO layout, and each ended `SIGNOFF PASS dorado: 31 passed; not
 applicable: antenna, levels, record` (the same for `dorado_1100`). The
 release run of release 1.4 is run 66: commit fe82e9f rebuilt from a clean
 clone, with `make signoff` and then `signoff run --release` in both
-configurations. Its result stands in the release record. Release 1.3's
+configurations. It ended `SIGNOFF PASS dorado: 32 passed; not applicable:
+antenna, levels` (the same for `dorado_1100`, record included), with the
+base check and all 62 of the project's own check lines and read-backs
+passing, and both `--release` runs passed (the release record). Release 1.3's
 release run was run 56 on commit ea9a741, release 1.2's run 40 on commit
 dd85311, release 1.1's run 31 on commit f17ecc6 and release 1.0's run 23
 on commit ce57642. `signoff/pending` is empty.
@@ -125,7 +127,7 @@ What the verdict rests on, and what it leaves out:
   both clocks' power (run 64, the run record Bump grid offsets). Finer
   steps and mirrored copies of the slice were not swept.
 - The project's own checks and the views' read-back ran on the ECO layout
-  at 1.0 GHz (run 63). At the grade they are left to the release run.
+  at 1.0 GHz in run 63 and at both clocks in the release run (run 66).
 
 Open items:
 
