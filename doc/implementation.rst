@@ -1012,13 +1012,13 @@ Sign-off's constraint check passed all 22 of its items in each
 configuration. The faults check planted a stuck-off gate on register file
 window 1, which the workload run caught in each configuration. The
 project's own checks all passed on the same layout at 1.0 GHz (run 63),
-and on release 1.3's layout against each clock (run 54):
+and against each clock in the release run (run 66):
 the scan shift simulation, the four-state check after reset on the RTL and
 the final netlist, utilization, SLVT share, hold buffers, throughput and
 latency, the register file, the clock slew and the gate enables at the six
 corners and modes, the macros' clock lead and the spare cells. The four
 read-back checks of the hand-off views passed at 1.0 GHz on the ECO
-layout (run 63) and at both clocks on release 1.3's.
+layout (run 63) and at both clocks in run 66.
 
 Release 1.2 left the items below open or partly open, which release 1.3
 closes or narrows.
@@ -1058,10 +1058,9 @@ part. None of it fails a check.
 
 - The start is 56.43% with the spare cells, only 0.07 point under the
   56.5% that the specification's 56% rounds to (section 2.2).
-- The project's own checks and the views' read-back ran on the ECO layout
-  at 1.0 GHz (run 63) and not at the grade, which the release run's
-  ``make signoff`` covers. The grade's register file ports and gate
-  enables are release 1.3's (sections 6.3 and 10).
+- At the grade, sign-off's ``rtl`` check left 652 of 21,877 compare
+  points to random cycles, where it left 68 at 1.0 GHz on the same
+  netlist. The cause was not read.
 - DRC is sampled. Run 65 checked the default draw of 36 of the die's 176
   windows, and which of the 13 windows that the ECO's nets reach it
   covered was not counted (section 16). LVS extracted no device. Neither

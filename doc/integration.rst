@@ -541,7 +541,8 @@ Sign-off run 65 judged the release 1.4 layout on commit 0711dd0 with the
 1.0 GHz and the grade's configurations and recorded the figures of both.
 Each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
 record not applicable), and the project's own checks and the read-back of
-the hand-off views passed at 1.0 GHz on the same layout (run 63). Its
+the hand-off views passed at 1.0 GHz on the same layout (run 63) and at
+both clocks in the release run (run 66). Its
 figures are listed below.
 
 =====================================  ====================  ====================
