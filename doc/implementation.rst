@@ -1051,7 +1051,10 @@ into an east and a west copy and reorders the scan chains by leaf:
 skew, for 2.7 ps of setup. Its item on the bump offsets is done (run
 64, section 4), and the DRC windows of a metal change are now listed and
 checked by the DRC draws on the release run's database (run 67, the DRC
-draw record).
+draw record): 23 draws checked 147 windows and 11 of the 13 that the
+ECO's nets reach, with no marker outside the stock classes. The two left,
+(1, 3) and (1, 4), lie wholly over the overlap buffer, where the new net
+runs on M5 and M6, and stay unchecked.
 
 The following stays open in release 1.4, or was not run or run only in
 part. None of it fails a check.

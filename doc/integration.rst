@@ -571,8 +571,10 @@ The following stay open for the chip. None of them fails a check.
   paths of the Liberty views through a macro) is an estimate.
 - DRC is sampled. Run 65's DRC covered 36 of the block's 176 windows and
   found no marker beyond the 15 rules that stock blocks break too (25,779
-  markers in those). The DRC draws on the release run's database (run 67)
-  stand in the DRC draw record.
+  markers in those). The DRC draws on the release run's database (run 67,
+  the DRC draw record) checked 147 windows in 23 draws, and 11 of the 13
+  windows that the ECO's nets reach. The two over the overlap buffer,
+  (1, 3) and (1, 4), were not reached.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 57: DRC on further draws of windows
+Runs 22 to 67: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -188,10 +188,69 @@ Together the nine draws checked 125 distinct windows of the die's 176
 ``V4.M5.AUX.2`` marker. The draws ran on the release run's own database,
 which closes finding 4 of the release 1.2 review.
 
-8 Not run
+8 Run 67: release 1.4
+=====================
+
+Run 67 ran ``make drc-draws DRC_SEEDS="1 2 3 4 5 6 7 8"`` in the release
+run's own checkout and build folder, on the GDS of release run 66 (commit
+fe82e9f), with the default draw of run 66's whole sign-off run. Release
+1.4 changes eight nets, whose wires reach 13 windows (``make
+eco-windows``, the ECO record), and eight draws checked 10 of them. Seeds
+9 to 22 then ran with the same command as the make rule
+(``signoff run signoff/dorado.toml --only drc --seed N -j 2``), each in a
+folder of its own under ``build/drc_draws``, and ``make drc-draws
+DRC_SEEDS="$(seq 1 22)"`` repeats them all. ``scripts/drc_windows.py``
+read the 23 draws together::
+
+    build/signoff/dorado: pass, 36 windows, 0 violations, 25779 stock markers
+    ...
+    together: 147 distinct windows of the die's 176 (84%)
+    targets: 11 of the 13 listed windows checked; not checked: (1, 3) (1, 4)
+
+The draws are listed below.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 66)  36        0           25,779                15
+Seed 1            36        0           26,431                15
+Seed 2            36        0           26,954                15
+Seed 3            36        0           25,273                15
+Seed 4            36        0           26,153                15
+Seed 5            36        0           26,112                15
+Seed 6            36        0           25,623                15
+Seed 7            36        0           24,397                15
+Seed 8            36        0           26,477                15
+Seed 9            36        0           25,503                15
+Seed 10           36        0           25,333                14
+Seed 11           36        0           25,706                15
+Seed 12           36        0           25,412                14
+Seed 13           36        0           26,388                15
+Seed 14           36        0           24,811                14
+Seed 15           36        0           25,930                15
+Seed 16           36        0           25,034                15
+Seed 17           36        0           25,400                15
+Seed 18           36        0           26,136                14
+Seed 19           36        0           25,796                14
+Seed 20           36        0           25,631                14
+Seed 21           36        0           24,953                14
+Seed 22           36        0           26,685                15
+================  ========  ==========  ====================  =============
+
+No draw found a marker outside the 15 stock classes of release 1.3, and
+seeds 1 to 4, 7 and 8 found the same counts as in run 57. Seeds 5 and 6
+found five markers fewer each, in classes that were not compared, since
+run 57's folders were not kept. The default draw found one fewer, in
+``V5.M6.AUX.2`` (the DRC class table). The two windows that no draw
+reached, (1, 3) and (1, 4), lie wholly over the overlap buffer, where
+``eco_next0`` runs on M6 and M5 above the macro. Windows over macros are
+drawn less often, but not never: 26 windows that macros cover by more
+than half were checked. Those two stay unchecked by DRC.
+
+9 Not run
 =========
 
-51 of the 176 windows were checked by none of release 1.3's draws, 50 by
-none of release 1.2's, 50 by none of release 1.1's and 52 by none of
+29 of the 176 windows were checked by none of release 1.4's 23 draws, 51
+by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of
 release 1.0's. The macros are black boxes in every draw, because the kit
 has no GDS for them.

@@ -205,10 +205,11 @@ latency.
 6 Not checked
 =============
 
-* DRC ran on the default draw of 36 windows, and which of the 13 windows
-  that the eight rerouted nets reach it covered was not counted. The DRC
-  draws on the release run's database (run 67, the DRC draw record) are to
-  say which of them they check.
+* DRC ran on the default draw of 36 windows, which holds one of the 13
+  windows that the eight rerouted nets reach. The DRC draws on the
+  release run's database (run 67, the DRC draw record) checked 11 of the
+  13. Windows (1, 3) and (1, 4), wholly over the overlap buffer, where
+  ``eco_next0`` runs on M5 and M6, were not reached and stay unchecked.
 * The project's own checks and the views' read-back did not run against
   the grade's period (``GRADE=1100``) in runs 63 and 65. The release run
   (run 66) ran them at both clocks on the same layout: the grade's

@@ -84,8 +84,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 63   1.4      d277beb     sign-off, part  +35.0      0        +6.9      n/a       n/r     5,784       metal_eco.rst
 64   1.4      d277beb     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 65   1.4      0711dd0     sign-off        +35.0      0        +6.9      n/a       0       5,784       metal_eco.rst
-66   1.4      fe82e9f     release run                                                                 release.rst
-67   1.4      fe82e9f     drc draws                                                                   drc_draws.rst
+66   1.4      fe82e9f     sign-off        +35.0      0        +6.9      n/a       0       5,784       release.rst
+67   1.4      fe82e9f     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -227,5 +227,7 @@ ended SIGNOFF PASS in both. The ECO routes again only the nets that it
 touches, so overflow does not apply to runs 63 and 65, and their area is
 that of the base. Run 66 is the release run of release 1.4, commit fe82e9f
 rebuilt from a clean checkout with ``make signoff`` and ``signoff run
---release`` in both configurations, and run 67 the DRC draws on its
-database. Their figures stand in their records.
+--release`` in both configurations, which ended SIGNOFF PASS in both
+with every figure equal to run 65's, and run 67 the DRC draws of seeds 1
+to 22 on its database, 147 windows in all with 11 of the ECO's 13 and no
+marker outside the stock classes.

@@ -120,8 +120,11 @@ What the verdict rests on, and what it leaves out:
   LVS treat the macros as black boxes, and LVS traces metal and vias to the
   cells' pins without extracting devices. A whole run checks 36 of the
   die's 176 windows. The eight rerouted nets reach 13 windows (`make
-  eco-windows`), and the DRC draws on the release run's database (run 67,
-  the DRC draw record) are to say which of them they check.
+  eco-windows`), the DRC draws on the release run's database (run 67, 23 draws, 147
+  windows in all) checked 11 of them with no marker outside the stock
+  classes. The other two, (1, 3) and (1, 4), lie wholly over the overlap
+  buffer, where the new net runs on M5 and M6, and no draw reached them.
+  (the DRC draw record).
 - The drop analysis feeds each rail at the bump sites of its worst offset
   of a 50 um grid, found in steps of 12.5 um on the release 1.4 layout at
   both clocks' power (run 64, the run record Bump grid offsets). Finer
