@@ -43,6 +43,9 @@ foreach gate $macro_gates {
     [$gate findITerm CLK] disconnect
 }
 
+# The register file's window gates split in two, each among its half
+source [file join $flow_dir gate_split.tcl]
+
 # The tree builder's skew bound and register pin slew limit are options of
 # the layout tool that OpenROAD lacks, so the tool notes hand them over.
 source $::env(PNR_TOOL_OPTIONS)
@@ -60,6 +63,13 @@ source [file join $flow_dir macro_clocks.tcl]
 set ::clock_tree_built 1
 read_modes $out_dir/reports
 set_mode func
+estimate_parasitics -placement
+
+# ==========================================================================
+# Scan order
+# ==========================================================================
+# The chains visit one clock leaf after another, ahead of hold repair
+source [file join $flow_dir scan_order.tcl]
 estimate_parasitics -placement
 
 # ==========================================================================

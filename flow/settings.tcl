@@ -149,4 +149,9 @@ set macro_gate_cell   ICGx8DC_ASAP7_75t_L
 # the north and south-east halves were left 7 to 11 ps over the planned lead.
 set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set hold_margin       5
+# The register file's window gates each drove 256 registers over the whole
+# fence, and window 0's net to its eight leaf buffers read 72.5 ps at SS
+# against the 75 ps limit (release 1.3). Each is split into a west and an
+# east copy before the tree (gate_split.tcl).
+set split_gate_windows {0 1 2}
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
