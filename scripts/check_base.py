@@ -10,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument('--def', dest='def_file', required=True)
 parser.add_argument('--digest', required=True)
+parser.add_argument('--name', default='base')
 args = parser.parse_args()
 
 expected = None
@@ -20,20 +21,20 @@ with open(args.digest) as handle:
             expected = line.split()[0]
             break
 if expected is None or not re.fullmatch(r'[0-9a-f]{64}', expected):
-    print(f'FAIL base: no SHA-256 digest in {args.digest}')
+    print(f'FAIL {args.name}: no SHA-256 digest in {args.digest}')
     sys.exit(1)
 
 try:
     with open(args.def_file, 'rb') as handle:
         text = handle.read()
 except OSError as error:
-    print(f'FAIL base: {error}')
+    print(f'FAIL {args.name}: {error}')
     sys.exit(1)
 
 digest = hashlib.sha256(text).hexdigest()
 components = len(re.findall(rb'^\s*- \S+ \S+ .*\+ (?:PLACED|FIXED)', text, re.M))
 if digest != expected:
-    print(f'FAIL base: {args.def_file} has digest {digest[:16]}, the release DEF {expected[:16]}; '
-          f'{components} placed instances; the base differs from the release, so no ECO may go onto it')
+    print(f'FAIL {args.name}: {args.def_file} has digest {digest[:16]}, the release DEF {expected[:16]}; '
+          f'{components} placed instances; the layout differs from the release')
     sys.exit(1)
-print(f'pass base: {args.def_file} equals the release DEF (SHA-256 {expected[:16]}), {components} placed instances')
+print(f'pass {args.name}: {args.def_file} equals the release DEF (SHA-256 {expected[:16]}), {components} placed instances')

@@ -224,7 +224,7 @@ check-macro-lead-bad: $(CHECK_DEF) $(SDC_ALL) flow/settings.tcl scripts/macro_le
 # orientation, inputs on its tie cells, outputs open, flip-flops on the
 # ungated tree, and each placed cell within reach of a group.
 PLACED_DEF := $(BUILD)/place/dorado.def
-SPARES_USED := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/metal/route/reports/spares_used.txt)
+SPARES_USED := $(if $(filter final,$(CHECK_STAGE)),$(wildcard $(BUILD)/metal/route/reports/spares_used.txt))
 
 check-spares: $(START_DEF) $(PLACED_DEF) $(CHECK_DEF) scripts/check_spares.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/spares
