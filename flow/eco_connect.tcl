@@ -269,6 +269,46 @@ foreach rewire $eco_rewires {
     }
 }
 
+# Tied pins take the nearest tie cell of their value. A free spare TIEHI
+# gets a net of its own, and a tie cell that drives a net already gets one
+# more load on it.
+set tie_count 0
+foreach tie $eco_ties {
+    lassign $tie inst_name pin value
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco_connect: tied cell $inst_name not found" }
+    lassign [eco_center $inst] tx ty
+    set tie_master [expr {$value ? "TIEHI*" : "TIELO*"}]
+    set best NULL
+    set best_distance 1e30
+    foreach candidate [$block getInsts] {
+        if {![string match $tie_master [[$candidate getMaster] getName]]} continue
+        lassign [eco_center $candidate] x y
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { error "eco_connect: no $tie_master cell for $inst_name/$pin" }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_tie$tie_count"]
+        eco_connect_pin $best [[$output getMTerm] getName] $net
+    }
+    eco_connect_pin $inst $pin $net
+    if {[string match spare_* [$best getName]]} {
+        lappend used [list [$best getName] [[$best getMaster] getName] $inst_name/$pin \
+            [format %.1f $best_distance] [format "%.1f %.1f" $tx $ty]]
+    }
+    puts [format "eco_connect: %s/%s tied to %d by %s on %s, %.1f um away" \
+        $inst_name $pin $value [$best getName] [$net getName] $best_distance]
+    incr tie_count
+}
+
 # ==========================================================================
 # Routing of the touched nets
 # ==========================================================================
@@ -299,7 +339,7 @@ foreach entry $used {
     puts $channel [join [list $spare $master $role $distance $target [eco_center [$block findInst $spare]]] \t]
 }
 close $channel
-puts "eco_connect: [llength $used] spares used, [llength $touched] nets rerouted"
+puts "eco_connect: [llength $used] spares used, $tie_count pins tied, [llength $touched] nets rerouted"
 
 write_db      $out_dir/dorado.odb
 write_def     $out_dir/dorado.def

@@ -18,7 +18,7 @@ ECO_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5
                  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
 
-.PHONY: eco-patch eco-patch-bad
+.PHONY: eco-patch eco-patch-bad eco-patch-tap-bad
 
 # ==========================================================================
 # Free spares of the base
@@ -36,12 +36,12 @@ $(SPARES_TSV): $(STAMPS)/metal_spares.sha256
 # ==========================================================================
 eco-patch: $(METAL_PATCH)
 
-INPUTS_metal_patch := $(SYNTH_NET) $(BASE) flow/eco_patch.py
+INPUTS_metal_patch := $(SYNTH_NET) $(BASE) $(BUILD)/base/dorado.def flow/eco_patch.py
 
 $(METAL_PATCH): $(STAMPS)/metal_patch.sha256
 	mkdir -p $(@D)
 	python3 flow/eco_patch.py --base $(BUILD)/base/dorado.v --eco $(SYNTH_NET) --liberty $(ECO_LIBERTY) \
-	    --out $(@D) | tee $(@D)/patch.log
+	    --def $(BUILD)/base/dorado.def --out $(@D) 2>&1 | tee $(@D)/patch.log
 
 # The patch must refuse a netlist that changes nothing: the base against
 # itself
@@ -52,18 +52,37 @@ eco-patch-bad: $(BASE) flow/eco_patch.py
 	then echo "FAIL eco_patch_bad: a patch from an unchanged netlist"; exit 1; \
 	else echo "pass eco_patch_bad: $$(tail -1 $(METAL_DIR)/patch_bad/patch.log)"; fi
 
+# The patch must refuse to take a net that a hold buffer drives, even when
+# the options rank such nets first
+TAP_BAD_CASE := tests/cases/eco_patch_hold_tap.args
+
+eco-patch-tap-bad: $(BASE) $(SYNTH_NET) flow/eco_patch.py $(TAP_BAD_CASE)
+	mkdir -p $(METAL_DIR)/patch_tap_bad
+	if python3 flow/eco_patch.py --base $(BUILD)/base/dorado.v --eco $(SYNTH_NET) --liberty $(ECO_LIBERTY) \
+	    --def $(BUILD)/base/dorado.def --out $(METAL_DIR)/patch_tap_bad $$(grep -v '^#' $(TAP_BAD_CASE)) \
+	    > $(METAL_DIR)/patch_tap_bad/patch.log 2>&1; \
+	then echo "FAIL eco_patch_tap_bad: a patch written from $(TAP_BAD_CASE)"; exit 1; \
+	elif grep -q '^FAIL eco_patch: .*hold buffer' $(METAL_DIR)/patch_tap_bad/patch.log; \
+	then echo "pass eco_patch_tap_bad: $$(grep -m1 '^FAIL eco_patch' $(METAL_DIR)/patch_tap_bad/patch.log)"; \
+	else tail -5 $(METAL_DIR)/patch_tap_bad/patch.log; \
+	    echo "FAIL eco_patch_tap_bad: refused for another cause than a hold buffer's net"; exit 1; fi
+
 # ==========================================================================
 # Patch mapped onto the spare masters
 # ==========================================================================
-# Flops and tie cells are not for the mapping
+# Flops and tie cells are not for the mapping. A patch of ties alone has
+# no gate to map.
 INPUTS_metal_map := $(METAL_PATCH) $(SPARES_TSV) tools/eco_synth.tcl
 
 $(METAL_MAP): $(STAMPS)/metal_map.sha256
 	mkdir -p $(METAL_DIR)/map
-	$(ECO_SYNTH_RUN) $(METAL_DIR)/patch/patch.v $(METAL_DIR)/map \
-	    $$(awk -F'\t' '!/^#/ && $$5 == 1 && $$2 !~ /^SDF/ {print $$2}' $(SPARES_TSV) | sort -u) \
-	    > $(METAL_DIR)/map/map.log 2>&1 || { tail -20 $(METAL_DIR)/map/map.log; exit 1; }
-	$(SYNTH_SUMMARY) $(METAL_DIR)/map/map.log
+	rm -f $(METAL_DIR)/map/patch_mapped.v
+	if grep -q '^  output' $(METAL_DIR)/patch/patch.v; then \
+	    $(ECO_SYNTH_RUN) $(METAL_DIR)/patch/patch.v $(METAL_DIR)/map \
+	        $$(awk -F'\t' '!/^#/ && $$5 == 1 && $$2 !~ /^SDF/ {print $$2}' $(SPARES_TSV) | sort -u) \
+	        > $(METAL_DIR)/map/map.log 2>&1 || { tail -20 $(METAL_DIR)/map/map.log; exit 1; }; \
+	    $(SYNTH_SUMMARY) $(METAL_DIR)/map/map.log; \
+	else echo "no gates to map" > $(METAL_DIR)/map/map.log; fi
 	python3 flow/eco_patch.py --base $(BUILD)/base/dorado.v --eco $(SYNTH_NET) --liberty $(ECO_LIBERTY) \
 	    --out $(METAL_DIR)/patch --mapped $(METAL_DIR)/map/patch_mapped.v
 
