@@ -88,7 +88,7 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set supply_layers     {M8 M9}
 set route_adjustment  0.20
-set route_hold_margin 5
+set route_hold_margin 8
 set extraction_rules  $platform_dir/rcx_patterns.rules
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -148,7 +148,7 @@ set macro_gate_cell   ICGx8DC_ASAP7_75t_L
 # stage moved the lead by 20 to 25 ps, and with the spare cells in the tree
 # the north and south-east halves were left 7 to 11 ps over the planned lead.
 set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
-set hold_margin       5
+set hold_margin       8
 # The register file's window gates each drove 256 registers over the whole
 # fence, and window 0's net to its eight leaf buffers read 72.5 ps at SS
 # against the 75 ps limit (release 1.3). Each is split into a west and an

@@ -371,3 +371,18 @@ area-by-unit-bad: scripts/area_by_unit.py tests/cases/area_by_unit_bad.v
 	if python3 scripts/area_by_unit.py bad=tests/cases/area_by_unit_bad.v > /dev/null 2> $(BUILD)/area_by_unit_bad.log; \
 	then echo "FAIL area_by_unit_bad: accepted tests/cases/area_by_unit_bad.v"; exit 1; \
 	else echo "pass area_by_unit_bad: $$(cat $(BUILD)/area_by_unit_bad.log)"; fi
+
+# Scan chain step lengths, pin to pin, and the routed wire of the nets that
+# only the scan path loads; SCAN_DEF names another layout to compare. The
+# twin reads the floorplan, whose chains are not stitched yet.
+SCAN_DEF ?= $(CHECK_DEF)
+
+scan-length: $(SCAN_DEF) scripts/scan_length.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/scan
+	DEF_FILE=$(SCAN_DEF) $(CHECK_RUN) scripts/scan_length.tcl > $(CHECK_DIR)/scan/length.log 2>&1; \
+	    status=$$?; grep -E '^(chain|pass|FAIL)' $(CHECK_DIR)/scan/length.log || tail -5 $(CHECK_DIR)/scan/length.log; exit $$status
+
+scan-length-bad: $(START_DEF) scripts/scan_length.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/scan
+	DEF_FILE=$(START_DEF) $(CHECK_RUN) scripts/scan_length.tcl > $(CHECK_DIR)/scan/length_bad.log 2>&1; \
+	    $(call expect_failure,scan_length,$(CHECK_DIR)/scan/length_bad.log,the floorplan before stitching)
