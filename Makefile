@@ -216,6 +216,8 @@ COMMITTED_VIEWS := views/dorado.lef $(foreach corner,$(CORNERS),views/dorado_$(c
 update-views: $(VIEWS)
 	mkdir -p views
 	for view in $(COMMITTED_VIEWS); do cp $(BUILD)/$$view $$view; done
+	$(MAKE) --no-print-directory CHECK_STAGE=final GRADE= $(BUILD)/checks/dorado/final/scan/order.txt
+	cp $(BUILD)/checks/dorado/final/scan/order.txt views/dorado_scan_order.txt
 
 # Each stamp waits for its inputs, so that an earlier stage is brought up to
 # date first.

@@ -44,17 +44,17 @@ expect_failure = status=$$?; $(RESULT) $(2) || tail -5 $(2); \
     then echo "pass $(1)_bad: rejected $(3)"; \
     else echo "FAIL $(1)_bad: accepted $(3)"; exit 1; fi
 
-.PHONY: checks checks-bad \
+.PHONY: checks checks-bad check-scan-order check-scan-order-bad scan-length scan-length-bad \
         check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
         check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead \
         check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
         check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
         check-gating-bad check-macro-lead-bad check-spares check-spares-bad
 
-checks: check-scan-shift check-reset-x check-utilization check-vt-mix check-hold-buffers \
+checks: check-scan-shift check-scan-order check-reset-x check-utilization check-vt-mix check-hold-buffers \
         check-bench-figures check-hrf-timing check-clock-slew check-gating check-macro-lead check-spares
 
-checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
+checks-bad: check-scan-shift-bad check-scan-order-bad check-reset-x-bad check-utilization-bad check-vt-mix-bad \
             check-hold-buffers-bad check-bench-figures-bad check-hrf-timing-bad check-clock-slew-bad \
             check-gating-bad check-macro-lead-bad check-spares-bad
 
@@ -381,6 +381,26 @@ scan-length: $(SCAN_DEF) scripts/scan_length.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/scan
 	DEF_FILE=$(SCAN_DEF) $(CHECK_RUN) scripts/scan_length.tcl > $(CHECK_DIR)/scan/length.log 2>&1; \
 	    status=$$?; grep -E '^(chain|pass|FAIL)' $(CHECK_DIR)/scan/length.log || tail -5 $(CHECK_DIR)/scan/length.log; exit $$status
+
+# The chain order that test patterns follow is handed off with the views
+# (views/dorado_scan_order.txt, written by make update-views) and must equal
+# the order traced on the checked layout; the twin swaps two flip-flops.
+SCAN_ORDER := views/dorado_scan_order.txt
+
+$(CHECK_DIR)/scan/order.txt: $(CHECK_DEF) scripts/scan_length.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/scan
+	DEF_FILE=$(CHECK_DEF) ORDER_FILE=$@ $(CHECK_RUN) scripts/scan_length.tcl > $(CHECK_DIR)/scan/order.log 2>&1 \
+	    || { $(RESULT) $(CHECK_DIR)/scan/order.log || tail -5 $(CHECK_DIR)/scan/order.log; rm -f $@; exit 1; }
+
+check-scan-order: $(CHECK_DIR)/scan/order.txt
+	if cmp -s $< $(SCAN_ORDER); then echo "pass scan_order: $(SCAN_ORDER) equals the chains of $(CHECK_DEF)"; \
+	else echo "FAIL scan_order: $(SCAN_ORDER) differs from the chains of $(CHECK_DEF)"; exit 1; fi
+
+check-scan-order-bad: $(CHECK_DIR)/scan/order.txt
+	awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $< > $(CHECK_DIR)/scan/order_swapped.txt
+	if $(MAKE) --no-print-directory check-scan-order SCAN_ORDER=$(CHECK_DIR)/scan/order_swapped.txt > $(CHECK_DIR)/scan/order_bad.log 2>&1; \
+	then echo "FAIL scan_order_bad: accepted two flip-flops swapped"; exit 1; \
+	else grep '^FAIL' $(CHECK_DIR)/scan/order_bad.log; echo "pass scan_order_bad: rejected two flip-flops swapped"; fi
 
 scan-length-bad: $(START_DEF) scripts/scan_length.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/scan
