@@ -7,14 +7,18 @@
 # and the last whole run checked together. make -j runs the draws side by
 # side.
 
-DRC_SEEDS   := 1 2 3 4
+DRC_SEEDS   ?= 1 2 3 4 5 6 7 8
 DRC_DIR     := $(BUILD)/drc_draws
 DRC_REPORTS := $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
 
 .PHONY: drc-draws
 
-drc-draws: $(DRC_REPORTS) scripts/drc_windows.py $(DRC_DIR)/eco_windows.txt
-	$(GDS_RUN) scripts/drc_windows.py --targets $(DRC_DIR)/eco_windows.txt \
+# After a metal-only ECO (METAL_ECO = yes) the table also counts the windows
+# that its changed nets reach.
+DRC_TARGETS := $(if $(filter yes,$(METAL_ECO)),$(DRC_DIR)/eco_windows.txt)
+
+drc-draws: $(DRC_REPORTS) scripts/drc_windows.py $(DRC_TARGETS)
+	$(GDS_RUN) scripts/drc_windows.py $(if $(DRC_TARGETS),--targets $(DRC_TARGETS)) \
 	    $(wildcard $(SIGNOFF_DIR)) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed))
 
 # Windows that the ECO's changed nets reach, which the draws must cover
