@@ -9,3 +9,9 @@ proc cts_tool_options {} {
     return [list -max_slew $::clock_slew_limit -max_skew $::clock_max_skew \
                  -max_sink_slew $::clock_max_sink_slew]
 }
+
+# laypnr's hold repair also pads ends that already meet the margin unless
+# -hold_missed_only is given; with it, only the ends that miss are repaired.
+proc hold_tool_options {} {
+    return [list -hold_missed_only]
+}
