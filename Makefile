@@ -111,7 +111,7 @@ $(CLOCKED): $(STAMPS)/cts.sha256
 
 route: $(ROUTED)
 
-INPUTS_route := $(CLOCKED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/route.tcl
+INPUTS_route := $(CLOCKED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/route.tcl tools/layout_options.tcl
 
 $(ROUTED): $(STAMPS)/route.sha256
 	mkdir -p $(BUILD)/route
@@ -122,7 +122,7 @@ $(ROUTED): $(STAMPS)/route.sha256
 
 eco: $(REPAIRED)
 
-INPUTS_eco := $(ROUTED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/eco.tcl flow/macro_trim.tcl
+INPUTS_eco := $(ROUTED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/eco.tcl flow/macro_trim.tcl tools/layout_options.tcl
 
 $(REPAIRED): $(STAMPS)/eco.sha256
 	mkdir -p $(BUILD)/eco

@@ -78,12 +78,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # The delay cells, barred elsewhere as weak drivers, serve hold repair: one
-# of them stands for two or three buffers. Without -hold_missed_only the
-# repair also pads ends that already meet the margin, and each later stage
-# pads again: release 1.4's macro write data and port registers ended 25 to
-# 32 ps over it at FF on sign-off's extraction.
+# of them stands for two or three buffers. Only the ends that miss the
+# margin are repaired: padded as well, release 1.4's macro write data and
+# port registers ended 25 to 32 ps over it at FF on sign-off's extraction.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[hold_tool_options]
 detailed_placement
 estimate_parasitics -placement
 

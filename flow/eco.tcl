@@ -20,6 +20,7 @@ set_mode func
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
 set_extraction_rules_file $extraction_rules
+source $::env(PNR_TOOL_OPTIONS)
 
 # ==========================================================================
 # Misses on extracted wires
@@ -42,7 +43,7 @@ source [file join $flow_dir macro_trim.tcl]
 read_modes $out_dir/reports
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}[hold_tool_options]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/reports/route_drc.rpt \

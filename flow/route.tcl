@@ -26,6 +26,7 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
 set_wire_rc -clock -layer $clock_wire_layer
 set_extraction_rules_file $extraction_rules
+source $::env(PNR_TOOL_OPTIONS)
 
 # ==========================================================================
 # Global route
@@ -44,7 +45,7 @@ file rename -force $out_dir/reports/timing_summary.txt $out_dir/reports/timing_g
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $route_hold_margin {*}[hold_tool_options]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -63,7 +64,7 @@ detailed_route -output_drc $out_dir/reports/route_drc.rpt \
 # ==========================================================================
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 read_modes $out_dir/reports
-repair_routed_timing -setup_margin $setup_margin -hold_margin $route_hold_margin -hold_args {-hold_missed_only} \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $route_hold_margin -hold_args [hold_tool_options] \
     -extract_args [list -ext_model_file $extraction_rules]
 
 # ==========================================================================
