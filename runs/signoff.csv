@@ -3,31 +3,31 @@ dorado,bench_cycles_per_vector,16
 dorado,bench_latency_cycles,26
 dorado,bench_steady_end_ns,12661
 dorado,bench_steady_start_ns,2949
-dorado,cell_area_um2,5783.7
+dorado,cell_area_um2,5566.32
 dorado,core_area_um2,15671.2
 dorado,die_area_um2,16227.7
 dorado,excepted_endpoints,0
 dorado,exceptions,1
-dorado,hold_slack_ns,0.006856
+dorado,hold_slack_ns,0.007604
 dorado,period_ns,1
-dorado,power_mw,37.5094
-dorado,setup_slack_ns,0.125959
+dorado,power_mw,37.4711
+dorado,setup_slack_ns,0.123134
 dorado,synth_cells,28643
-dorado,timed_endpoints,36319
-dorado,wire_length_um,289037
+dorado,timed_endpoints,36328
+dorado,wire_length_um,286487
 dorado_1100,bench_cycles_per_vector,16
 dorado_1100,bench_latency_cycles,26
 dorado_1100,bench_steady_end_ns,12661
 dorado_1100,bench_steady_start_ns,2949
-dorado_1100,cell_area_um2,5783.7
+dorado_1100,cell_area_um2,5566.32
 dorado_1100,core_area_um2,15671.2
 dorado_1100,die_area_um2,16227.7
 dorado_1100,excepted_endpoints,0
 dorado_1100,exceptions,1
-dorado_1100,hold_slack_ns,0.006856
+dorado_1100,hold_slack_ns,0.007604
 dorado_1100,period_ns,0.909
-dorado_1100,power_mw,39.6209
-dorado_1100,setup_slack_ns,0.034959
+dorado_1100,power_mw,39.579
+dorado_1100,setup_slack_ns,0.032134
 dorado_1100,synth_cells,28643
-dorado_1100,timed_endpoints,36319
-dorado_1100,wire_length_um,289037
+dorado_1100,timed_endpoints,36328
+dorado_1100,wire_length_um,286487
