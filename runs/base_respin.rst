@@ -31,6 +31,9 @@ Run  Commit       Work
                   clocks; the project's checks at 1.0 GHz; views; scan lengths
 71   1db4136      sign-off's rtl check alone, six times, on release 1.4's layout
 72   1db4136      the patch step on release 1.4's case, with the map and route stages
+73   0791175      bump offset sweeps on run 70's layout at both clocks' power
+74   c6100dd      ``signoff run --record`` in both configurations on run 70's layout,
+                  with the project's checks and the views' read-back at both clocks
 ===  ===========  ====================================================================
 
 1 Flow
@@ -307,8 +310,58 @@ form off and ranks hold buffer nets first, and the step refuses::
 Sign-off was not run on run 72's layout, whose ECO figures come from the
 layout tool's reports alone.
 
-9 Not checked
-=============
+9 Drop
+======
+
+Run 73 swept the 16 bump offsets of the chip's grid in steps of 12.5 um
+(``make ir-offsets``) on run 70's layout, at the grade's power and at
+1.0 GHz. The worst offset of each rail is listed below.
+
+=============  ============================  ============================
+Rail           1.0 GHz                       1.1 GHz grade
+=============  ============================  ============================
+VDD            1.74% at (37.5, 37.5) um      1.84% at (37.5, 37.5) um
+VSS            1.67% at (12.5, 37.5) um      1.79% at (12.5, 12.5) um
+=============  ============================  ============================
+
+Both configurations feed each rail at its worst offset at the grade's
+power, VDD at (37.5, 37.5) um as before and VSS now at (12.5, 12.5) um
+(commit 7c4fd15), where the 1.0 GHz power drops it 1.66%.
+
+10 Record
+=========
+
+Run 74 ran ``signoff run --record`` in both configurations on commit
+c6100dd's layout, the layout of run 70 (the main build, not rebuilt), and
+each ended::
+
+  SIGNOFF PASS dorado: 31 passed; not applicable: antenna, levels, record
+  SIGNOFF PASS dorado_1100: 31 passed; not applicable: antenna, levels, record
+
+=========================================  ==================  ==================
+Figure                                     1.0 GHz             1.1 GHz grade
+=========================================  ==================  ==================
+Power, TT workload                         37.47 mW (37.51)    39.58 mW (39.62)
+Setup, SS                                  +123.1 ps           +32.1 ps
+Hold, FF                                   +7.6 ps             +7.6 ps
+Drop, worst rail at its sources            1.74%               1.84%
+Clock skew, port-register skew             23.1 ps, 12.4 ps    the same
+Wire                                       286,487 um          the same
+Placed cells, cell area                    35,925, 5,566 um2   the same
+Stock DRC markers, other markers           25,968, 0           the same
+rtl points on random runs                  71                  71
+=========================================  ==================  ==================
+
+Release 1.4's figures are in brackets. sign-off's frozen check compares
+the layout with release 1.4's, rebuilt by ``make release14``, and holds
+its pins, pin order and outline. Its figures count 3,767 cells added,
+7,426 removed, 20,611 resized and 31,648 moved against release 1.4's
+layout, since every layer is new. The rtl check finished its third proof
+round in both configurations, run side by side, and rested 71 points, the
+gradient lanes' product bits of section 7.
+
+11 Not checked
+==============
 
 - The routed netlist's equivalence rests on sign-off (section 6).
 - The scan steps' share of the routed functional nets was not measured.
