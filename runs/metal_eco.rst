@@ -192,7 +192,12 @@ DRC classes by rule). The synthesized cells are those of the 1.4 RTL's
 synthesis, which ``equiv`` takes as its reference, and the layout keeps
 release 1.3's 39,584 placed cells. At the grade ``rtl`` left 652 compare
 points to random cycles where the 1.0 GHz run left 68, on the same
-netlist and RTL, and the cause was not read (run 54 left 61 at both).
+netlist and RTL (run 54 left 61 at both). The grade is not the cause: the
+check's third proof round is stopped after 120 s times the patience, and
+a stopped round rests all 652 points without a note. In run 65 the
+grade's round was stopped under the load of the two runs side by side,
+and in release run 66 the 1.0 GHz one was (run 71, the run record of
+release 2.0's base respin).
 
 The project's own checks and the views' read-back are those of run 63 on
 the same layout, against the 1.0 GHz constraints. They read the timing on

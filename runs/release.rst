@@ -57,9 +57,12 @@ open, ended the same way::
 The rebuilt final DEF and synthesized netlist equal those of run 65 in
 the main checkout to the byte, and every figure of both sign-off reports
 equals run 65's but the simulator's run time, as listed below. ``rtl``
-rests 68 of 21,877 compare points on random cycles at 1.0 GHz and 652 at
-the grade, on the same netlist, as in run 65; the cause of the difference
-was not traced.
+rested 652 of 21,877 compare points on random cycles at 1.0 GHz and 68 at
+the grade, on the same netlist, the reverse of run 65. The count does not
+follow the configuration. The check's third proof round is stopped after
+120 s times the configuration's patience, and a stopped round rests all
+652 points without a note. The load of a whole run decides whether the
+round ends in time (run 71, the run record of release 2.0's base respin).
 
 =====================================  ====================  ====================
 Figure                                 1.0 GHz               1.1 GHz grade
