@@ -323,6 +323,13 @@ pins. The macros' gates take their clock from a branch of their own with one
 buffer for each half of each macro edge, so that no gate sits far from its
 buffer.
 
+From release 2.0 the layout splits each of the register file's three window
+gates before the tree is built. The gate keeps the west half of its 256
+registers by place, and a copy on the same clock, enable and test enable
+takes the east half, so that no gate drives leaves spread over the whole
+fence. The RTL keeps one gate for each window, and the layout holds 84
+gates: 71 on registers and 13 on the macros.
+
 ``rst_n`` is synchronous and active low, because the kit's scan flip-flop
 has only a QN output and no reset. It is registered at the port and again in
 each unit. The ``in_ready``, ``ref_ready`` and ``out_valid`` flip-flops are
@@ -352,7 +359,11 @@ are absolute because the neighbours' delays do not scale, are shared.
 Synthesis and layout are constrained at 909 ps, the tighter clock.
 
 Full scan is inserted in 8 chains, balanced by flip-flop count and stitched
-in placement order. Capture uses the functional paths, which mode ``func``
+in placement order. From release 2.0 each chain is ordered again by clock
+leaf once the tree is built, ahead of hold repair, so that few shift steps
+cross from one leaf to another. A chain keeps its flip-flops and its first
+and last flip-flop, and the order is handed off with the views for the test
+patterns. Capture uses the functional paths, which mode ``func``
 times. ``scan_en`` is left free in mode ``shift`` so that the scan-enable
 tree is timed there. A shift simulation through all 8 chains is one of the
 project's checks. The chains hold 858 or 859 flip-flops each.
@@ -613,6 +624,10 @@ Group                                       Gates     Registers  Enable         
 ``u_cfg`` packet and response               2         71         ``admit_packet``, response load               0.091        0.00%    0.08
 Total                                       68        5,009                                                    6.776                 5.92
 ==========================================  ========  =========  ============================================  ===========  =======  ==========
+
+In the layout from release 2.0 each ``u_hrf`` window gate is split into a
+west and an east copy (section 7), so the same 5,009 registers hang on 71
+gates.
 
 The gradient stages hold the product, the term and the new sum of a bank
 write, and nothing else reads them. They loaded every cycle in release

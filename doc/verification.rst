@@ -525,3 +525,10 @@ arms of the gated registers' load conditions. A gated register's clock rises onl
 true or when ``scan_en`` opens the gate, and the bench holds ``scan_en`` at
 0, so these arms are reached in scan shift alone. They were left counted,
 and the figure stays above the target of 90%.
+
+From release 2.0 the layout splits each register file window gate into a
+west and an east copy on the same clock, enable and test enable (section 7
+of the specification). The RTL keeps one gate for each window, so the bench,
+the coverage and the mutants are unchanged. The copies exist only in the
+final netlist, on which sign-off's gate-level simulation, ``equiv`` and
+``rtl`` checks and the project's scan shift simulation run.

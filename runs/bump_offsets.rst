@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 =============================================
-Runs 14 to 64: bump grid offsets
+Runs 14 to 73: bump grid offsets
 =============================================
 
 1 Method
@@ -278,4 +278,73 @@ Grade       1.93% (13.5 mV)     1.93% (13.5 mV)     1.77% (12.4 mV)
 Both rails stay under the specification's 3% (21 mV). The sweep at the
 grade reads 1.78% at (12.5, 12.5) um on the ECO layout, against run 54's
 1.77% on the base, and that difference was not traced. Finer steps and
+mirrored copies were not swept, as in the earlier releases.
+
+11 Release 2.0
+==============
+
+Release 2.0 lays every layer again with the same grid, so run 73 swept the
+16 offsets once more at both clocks' power on the release candidate layout
+of run 70 (commit 0791175). The sweep at 1.0 GHz (37.47 mW) is listed
+below, each rail's worst marked.
+
+=========  =========  ========  ========  =============================================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  =============================================================
+0          0          1.16      1.61      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+0          12.5       1.33      1.62      ``_31627_`` / ``clkbuf_leaf_117_clk``
+0          25         1.24      1.53      ``u_grad[2]`` bank / ``clkbuf_leaf_117_clk``
+0          37.5       1.61      1.63      ``u_grad[2]`` bank / ``clkbuf_leaf_117_clk``
+12.5       0          1.15      1.61      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+12.5       12.5       1.38      1.66      ``clkbuf_leaf_120_clk`` / ``clkbuf_leaf_117_clk``
+12.5       25         1.24      1.46      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+12.5       37.5       1.56      1.67 *    ``macro_clock_root_buffer`` / ``clkbuf_leaf_6_clk``
+25         0          1.13      1.50      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         12.5       1.25      1.57      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         25         1.22      1.34      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         37.5       1.48      1.56      ``macro_clock_root_buffer`` / same
+37.5       0          1.20      1.53      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+37.5       12.5       1.40      1.55      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_117_clk``
+37.5       25         1.37      1.40      ``clkbuf_leaf_6_clk`` / ``clkbuf_leaf_117_clk``
+37.5       37.5       1.74 *    1.57      ``clkbuf_leaf_6_clk`` / ``macro_clock_root_buffer``
+=========  =========  ========  ========  =============================================================
+
+The sweep at the grade's power (39.58 mW) is listed below.
+
+=========  =========  ========  ========  =============================================================
+dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
+=========  =========  ========  ========  =============================================================
+0          0          1.24      1.73      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+0          12.5       1.42      1.74      ``_31627_`` / ``clkbuf_leaf_117_clk``
+0          25         1.32      1.64      ``clkbuf_leaf_0_clk`` / ``clkbuf_leaf_117_clk``
+0          37.5       1.69      1.75      ``u_grad[2]`` bank / ``clkbuf_leaf_117_clk``
+12.5       0          1.24      1.73      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+12.5       12.5       1.48      1.79 *    ``clkbuf_leaf_120_clk`` / ``clkbuf_leaf_117_clk``
+12.5       25         1.33      1.57      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+12.5       37.5       1.65      1.78      ``macro_clock_root_buffer`` / ``clkbuf_leaf_6_clk``
+25         0          1.21      1.62      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         12.5       1.34      1.69      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         25         1.31      1.45      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+25         37.5       1.56      1.66      ``macro_clock_root_buffer`` / same
+37.5       0          1.29      1.65      ``clkbuf_leaf_14_clk`` / ``clkbuf_leaf_117_clk``
+37.5       12.5       1.48      1.67      ``macro_clock_north_east_buffer`` / ``clkbuf_leaf_117_clk``
+37.5       25         1.46      1.51      ``clkbuf_leaf_6_clk`` / ``clkbuf_leaf_117_clk``
+37.5       37.5       1.84 *    1.67      ``clkbuf_leaf_6_clk`` / ``macro_clock_root_buffer``
+=========  =========  ========  ========  =============================================================
+
+``VDD``'s worst offset stays at (37.5, 37.5) um at both clocks, 1.74% at
+1.0 GHz and 1.84% at the grade, now at the clock leaf buffer
+``clkbuf_leaf_6_clk`` near the south-east corner. ``VSS``'s worst offset
+differs between the clocks. At the grade it is (12.5, 12.5) um, 1.79% at
+``clkbuf_leaf_117_clk`` just south of the register file's fence, and at 1.0 GHz
+it is (12.5, 37.5) um, 1.67%, where (12.5, 12.5) um reads 1.66%. The two
+differ by 0.005 point at 1.0 GHz (1.6686% and 1.6631%) and by 0.008 point
+at the grade, so ``scripts/bump_sites.py`` wrote the grade's worst,
+(12.5, 12.5) um, into both configurations (commit 7c4fd15). Release 1.4's
+``VSS`` offset, (12.5, 37.5) um, reads 1.78% at the grade on the new
+layout.
+
+@@IR74@@
+
+Both rails stay under the specification's 3% (21 mV). Finer steps and
 mirrored copies were not swept, as in the earlier releases.

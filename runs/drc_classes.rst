@@ -3,9 +3,9 @@
 .. DRC markers of the stock-block classes by rule class
 .. ==========================================================================
 
-===========================================================
-Runs 26, 28, 37, 56 and 65: stock-block DRC classes by rule
-===========================================================
+===============================================================
+Runs 26, 28, 37, 56, 65 and 74: stock-block DRC classes by rule
+===============================================================
 
 1 Question
 ==========
@@ -27,38 +27,38 @@ gives, for each class, the markers that sign-off listed in
 Sign-off lists a marker only where it touches the window itself and lies
 outside the macros' pins.
 
-==============  ================  ================  ================  ================  ================  ================
-Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2       Release 1.3       Release 1.4
-==============  ================  ================  ================  ================  ================  ================
-ACTIVE.AUX.1    -                 -                 -                 0 (2)             -                 -
-GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          33 (395)          33 (395)
-GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (42)            0 (42)
-LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         604 (714)         604 (714)
-LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,760 (2,217)     1,760 (2,217)
-M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,842 (2,347)     1,842 (2,347)
-M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (16)            0 (16)
-M3.A.1          0 (2)             -                 -                 0 (3)             0 (1)             0 (1)
-M3.S.2          -                 -                 -                 -                 0 (1)             0 (1)
-M3.S.6          -                 -                 -                 -                 0 (1)             0 (1)
-M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (290)           0 (290)
-M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           6 (521)           6 (521)
-M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             2 (6)             2 (6)
-M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       857 (1,086)       857 (1,086)
-M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (46)            0 (46)
-M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         220 (266)         220 (266)
-M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (2)             0 (2)
-M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,506 (1,820)     1,506 (1,820)
-M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (689)         195 (689)
-M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,112 (2,574)     2,112 (2,574)
-V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         169 (206)         169 (206)
-V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)            0 (9)             0 (9)
-V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,516 (4,412)     3,516 (4,412)
-V4.M5.AUX.2     -                 600 (814)         524 (704)         -                 -                 -
-V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,250 (10,387)    8,249 (10,386)
-V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,708 (5,955)     4,708 (5,955)
-V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)            0 (45)            0 (45)
-Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,780 (34,048)   25,779 (34,047)
-==============  ================  ================  ================  ================  ================  ================
+==============  ================  ================  ================  ================  ================  ================  ================
+Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2       Release 1.3       Release 1.4       Release 2.0
+==============  ================  ================  ================  ================  ================  ================  ================
+ACTIVE.AUX.1    -                 -                 -                 0 (2)             -                 -                 0 (4)
+GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          33 (395)          33 (395)          44 (258)
+GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (42)            0 (42)            0 (59)
+LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         604 (714)         604 (714)         426 (502)
+LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,760 (2,217)     1,760 (2,217)     1,886 (2,374)
+M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,842 (2,347)     1,842 (2,347)     2,014 (2,534)
+M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (16)            0 (16)            0 (8)
+M3.A.1          0 (2)             -                 -                 0 (3)             0 (1)             0 (1)             0 (1)
+M3.S.2          -                 -                 -                 -                 0 (1)             0 (1)             -
+M3.S.6          -                 -                 -                 -                 0 (1)             0 (1)             -
+M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (290)           0 (290)           0 (242)
+M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           6 (521)           6 (521)           10 (435)
+M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             2 (6)             2 (6)             8 (10)
+M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       857 (1,086)       857 (1,086)       979 (1,232)
+M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (46)            0 (46)            0 (34)
+M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         220 (266)         220 (266)         208 (260)
+M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (2)             0 (2)             0 (6)
+M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,506 (1,820)     1,506 (1,820)     1,520 (1,839)
+M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (689)         195 (689)         200 (696)
+M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,112 (2,574)     2,112 (2,574)     2,150 (2,622)
+V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         169 (206)         169 (206)         131 (156)
+V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)            0 (9)             0 (9)             0 (7)
+V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,516 (4,412)     3,516 (4,412)     3,622 (4,511)
+V4.M5.AUX.2     -                 600 (814)         524 (704)         -                 -                 -                 -
+V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,250 (10,387)    8,249 (10,386)    8,114 (10,213)
+V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,708 (5,955)     4,708 (5,955)     4,656 (5,846)
+V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)            0 (45)            0 (45)            0 (35)
+Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,780 (34,048)   25,779 (34,047)   25,968 (33,884)
+==============  ================  ================  ================  ================  ================  ================  ================
 
 3 Result
 ========
@@ -127,7 +127,26 @@ the same count but one, which lost that marker, so the draw appears to be
 the same. Which wire of the eight rerouted nets removed it was not
 traced.
 
-7 Open
+7 Release 2.0
+=============
+
+The release 2.0 column is run 74, ``signoff run --record`` at 1.0 GHz with
+commit 41c0e58 on run 70's layout, whose every layer is new, and its
+sign-off DRC drew 36 windows (``scripts/drc_classes.py`` on run 74's DRC
+folder). It lists markers in the same 15 classes as releases 1.2 to 1.4
+and no other, and the window reports hold 24 classes. ``ACTIVE.AUX.1``
+comes back with 4 markers in one window, none listed, and ``M3.S.2`` and
+``M3.S.6`` are gone. The listed markers rise from 25,779 to 25,968, most on
+``M1.S.2`` (1,842 to 2,014), ``LIG.S.4-5`` (1,760 to 1,886) and
+``M4.S.5`` (857 to 979), while ``LIG.LISD.S.7`` (604 to 426) and
+``V5.M6.AUX.2`` (8,249 to 8,114) fall. The grid's own classes
+(``M8.S.6``, ``M8.S.8``, ``M8.W.2``, ``V7.M8.AUX.2``, ``V8.M8.EN.1``) and
+``V2.M3.AUX.2`` read release 1.2's counts to the marker, so the draw
+appears to hold release 1.2's windows of the grid. The windows were not
+compared one by one, so how much of the change comes from the new cells
+and wires and how much from the draw was not established.
+
+8 Open
 ======
 
 The stock grid's own vias still break the same kind of rule on V2, V5 and

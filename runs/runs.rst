@@ -86,6 +86,13 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 65   1.4      0711dd0     sign-off        +35.0      0        +6.9      n/a       0       5,784       metal_eco.rst
 66   1.4      fe82e9f     sign-off        +35.0      0        +6.9      n/a       0       5,784       release.rst
 67   1.4      fe82e9f     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+68   2.0      6e1a593     sign-off, part  +32.5      0        +7.8      n/r       n/r     n/r         base_respin.rst
+69   2.0      (5200feb)   hold trials     n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
+70   2.0      5200feb     sign-off, part  +32.1      0        +7.6      0         n/r     5,649       base_respin.rst
+71   2.0      1db4136     rtl check       n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
+72   2.0      1db4136     eco patch       n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
+73   2.0      0791175     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
+74   2.0      41c0e58     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -231,3 +238,39 @@ rebuilt from a clean checkout with ``make signoff`` and ``signoff run
 with every figure equal to run 65's, and run 67 the DRC draws of seeds 1
 to 22 on its database, 147 windows in all with 11 of the ECO's 13 and no
 marker outside the stock classes.
+
+Runs 68 to 76 make release 2.0, which lays every layer again from the
+synthesis of release 1.4's RTL, with the register file's window gates
+split, the scan chains ordered by clock leaf and hold repair confined to
+the ends that miss its margin. Run 68 built the first 2.0 layout from
+commit 6e1a593 and ran sign-off's parasitics, slack, electrical and clocks
+checks in both configurations, with the clock slew, hold buffer and hold
+path reports. Run 69 rebuilt the stages from the clock tree on from run
+68's placement in three hold repair trials, G, H5 and H8, on working
+copies before commit 5200feb. Run 70 built the release candidate from
+commit 5200feb in the main build, a DEF equal to trial H8's, and ran the
+same sign-off checks in both configurations, the project's own checks at
+1.0 GHz, the views and the scan lengths. Of its own checks only the bench
+figures check failed, because the partial sign-off ran no bench for it to
+read. Runs 71 and 72 ran on release 1.4's layout at commit 1db4136: run 71
+sign-off's ``rtl`` check alone six times, and run 72 the patch step of a
+metal-only ECO on release 1.4's case with its map and route stages,
+without sign-off. Run 73 swept the drop over the bump offsets at both
+clocks' power on run 70's layout (commit 0791175), and commit 7c4fd15
+feeds ``VSS`` at the grade's worst offset. Run 74 ran ``signoff run
+--record`` in both configurations on the main build of run 70's layout,
+with commit 41c0e58 checked out, the two side by side. Both ended
+``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
+applicable), on the same slacks as run 70, and the ``rtl`` check's last
+proof round ended in both, leaving 71 compare points to random cycles.
+
+The area of runs 70 and 74 is the standard-cell area with taps of the
+final stage's area report, 5,649 um2, which the utilization check also
+gives. Sign-off's cell area leaves the 82 um2 of tap cells out and reads
+5,566.3 um2 in run 74. The rows of runs 54 to 67 give sign-off's figure
+(5,783.7 um2, 5,866 um2 with taps). Run 68's area report was not kept, and
+run 69 gives no figures because it holds three trials.
+
+.. release run 75: to be filled
+
+.. run 76: to be filled
