@@ -336,15 +336,29 @@ dx (um)    dy (um)    VDD (%)   VSS (%)   Worst point, VDD / VSS
 1.0 GHz and 1.84% at the grade, now at the clock leaf buffer
 ``clkbuf_leaf_6_clk`` near the south-east corner. ``VSS``'s worst offset
 differs between the clocks. At the grade it is (12.5, 12.5) um, 1.79% at
-``clkbuf_leaf_117_clk`` just south of the register file's fence, and at 1.0 GHz
-it is (12.5, 37.5) um, 1.67%, where (12.5, 12.5) um reads 1.66%. The two
-differ by 0.005 point at 1.0 GHz (1.6686% and 1.6631%) and by 0.008 point
-at the grade, so ``scripts/bump_sites.py`` wrote the grade's worst,
-(12.5, 12.5) um, into both configurations (commit 7c4fd15). Release 1.4's
-``VSS`` offset, (12.5, 37.5) um, reads 1.78% at the grade on the new
+``clkbuf_leaf_117_clk`` just south of the register file's fence, and at
+1.0 GHz it is (12.5, 37.5) um, 1.67%, where (12.5, 12.5) um reads 1.66%.
+The two differ by 0.005 point at 1.0 GHz (1.6686% and 1.6631%) and by
+0.008 point at the grade, so ``scripts/bump_sites.py`` wrote the grade's
+worst, (12.5, 12.5) um, into both configurations (commit 7c4fd15). Release
+1.4's ``VSS`` offset, (12.5, 37.5) um, reads 1.78% at the grade on the new
 layout.
 
-@@IR74@@
+Run 74 read the drop at the sites of commit 7c4fd15 in both
+configurations, as listed below.
+
+==========  ==================  ==================  ==========================
+Clock       ``VDD``             ``VSS``             Release 1.4 (run 65),
+                                                    ``VDD`` and ``VSS``
+==========  ==================  ==================  ==========================
+1.0 GHz     1.74% (12.2 mV)     1.66% (11.6 mV)     1.82%, 1.81%
+Grade       1.84% (12.9 mV)     1.79% (12.5 mV)     1.93%, 1.93%
+==========  ==================  ==================  ==========================
+
+At 1.0 GHz ``VSS`` is fed 0.005 point short of its worst offset of the
+sweep. The worst points are ``clkbuf_leaf_6_clk`` at (134.1, 18.1) um on
+``VDD`` and ``clkbuf_leaf_117_clk`` at (80.7, 35.6) um on ``VSS``, at both
+clocks.
 
 Both rails stay under the specification's 3% (21 mV). Finer steps and
 mirrored copies were not swept, as in the earlier releases.
