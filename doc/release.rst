@@ -7,10 +7,216 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 1.4
+1 Release 2.0
 =============
 
 1.1 Release
+-----------
+
+Release 2.0 lays every layer of the block again from the synthesis of
+release 1.4's RTL, on the outline frozen at RTL freeze and with release
+1.0's pin places. The function, the ports, the packet format, the testbench
+and the reference model are those of release 1.4. The layout flow splits
+the register file's window clock gates, orders the scan chains by clock
+leaf and confines hold repair to the ends that miss its margin, which
+mends the clock-tree pin slew, the hold buffers and the clock skew that
+release 1.4 could not change in metal (the run record Release 2.0, the
+base laid again). The same layout is signed off at 1.0 GHz
+(``signoff/dorado.toml``) and at the 1.1 GHz grade
+(``signoff/dorado_1100.toml``).
+
+The release candidate layout was built by run 70 from commit 5200feb, and
+its DEF equals that of hold repair trial H8 (run 69). Run 74 judged it in
+both configurations with ``signoff run --record`` on commit 41c0e58, and
+each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
+record not applicable). The figures below are run 74's, with the project's
+own checks and the views' read-back of run 70 at 1.0 GHz and the drop
+sweep of run 73.
+
+.. release run 75: to be filled
+
+1.2 Changes from release 1.4
+----------------------------
+
+The changes are listed below with the run that showed each on a layout.
+
+==================  ===========================================================  ======
+Change              Effect                                                       Run
+==================  ===========================================================  ======
+Layout              every layer laid again from the 1.4 RTL's synthesis          68, 70
+                    (28,643 cells); the base and the metal-only ECO stages
+                    leave the flow (commit 69821c1), so no ECO gate remains
+Window gates        each ``u_hrf.g_window[w].u_gate.u_icg`` split before the     68, 70
+                    tree: the gate keeps the west half of its 256 registers by
+                    place and ``u_icg_east`` (same clock, enable and test
+                    enable) the east half (``flow/gate_split.tcl``); 84 gates
+                    (81), tree pin slew 59.4 ps at SS (72.5)
+Scan order          chains ordered by clock leaf after the tree and ahead of     68, 70
+                    hold repair (``flow/scan_order.tcl``): 5,139 scan inputs
+                    moved, steps between two leaves 5,062 to 543
+Hold repair         only the ends that miss the margin, 8 ps, in the tree        69, 70
+                    stage, on global routes and on the routed wires (commit
+                    5200feb): 1,006 hold buffers (4,293)
+Frozen check        ``[frozen]`` holds the pins, the pin order and the outline   68, 74
+                    to release 1.4's layout, which ``make release14`` rebuilds
+                    from commit fe82e9f and holds to release run 66's DEF by
+                    SHA-256 (``prior/release14.def.sha256``)
+``rtl`` check       ``patience = 3`` in both configurations (commit 7a1a0ce)     71, 74
+Patch step          a metal-only ECO's patch refuses nets of hold, delay and     72
+                    clock cells and scan-only nets, and tries a tie of a base
+                    gate input before new gates (commits 2731282, 0dde0c8)
+``VSS`` sources     moved from the offset (12.5, 37.5) um to (12.5, 12.5) um,    73, 74
+                    the grade's worst on the new layout (commit 7c4fd15)
+Views               abstract and Liberty views rebuilt from run 70's layout,     70
+                    and the scan chain order handed off as
+                    ``views/dorado_scan_order.txt`` (commit ec83f63)
+CI                  ``make ci`` no longer builds a base or runs an ECO           n/a
+==================  ===========================================================  ======
+
+For a chip the ports, the pin places, the outline, the macro places and
+the timing budgets stay those of release 1.4. The Liberty views change with
+the new tree (insertion 211.5 ps at SS against 218.3 ps), and the scan
+chains keep their ports and lengths but not their order, so test patterns
+must be generated again from ``views/dorado_scan_order.txt``. All 504 spare
+cells are free. The integration notes give the details.
+
+1.3 Figures
+-----------
+
+The main figures of run 74 are listed below for each clock, with release
+1.4's (run 65) in brackets where they changed. Figures marked run 70 come
+from the project's own checks at 1.0 GHz, which have not run at the grade
+on this layout. The implementation report gives them in full.
+
+=====================================  ==================================  ==================================
+Figure                                 1.0 GHz                             1.1 GHz grade
+=====================================  ==================================  ==================================
+Setup, SS, modes func and shift        +123.1 ps (+126.0),                 +32.1 ps (+35.0),
+                                       +5,492.6 ps (+5,443.1)              +5,492.6 ps
+Hold, FF and SS                        +7.6 ps (+6.9), +20.9 ps (+18.7)    the same
+Clock gate enables, 84 gates (81)      setup +353.7 ps at SS (+352.2),     not read
+                                       hold +63.0 ps at FF (+58.4),
+                                       run 70
+Clock insertion SS, TT, FF             211.5, 158.5, 128.9 ps              the same
+                                       (218.3, 163.6, 133.3)
+Clock skew, port skew in shift, SS     23.1 ps (29.0), 12.4 ps (16.0)      the same
+Clock-path slew, SS (limit 75 ps)      59.4 ps (72.5), run 70              the same
+Register pin slew, TT (bar 60 ps)      29.6 ps (49.2)                      the same
+Macros' clock lead, SS                 35.6 to 42.7 ps (37.2 to 45.6),     the same
+                                       run 70
+Data-path transition, SS (150 ps)      97.4 ps (98.0)                      the same
+Power, TT workload (estimate)          37.47 mW (37.51)                    39.58 mW (39.62)
+SLVT share                             10.2% of 35,925 cells (8.9% of      the same
+                                       39,584)
+Hold buffers                           1.38% of cell area (4.84%)          the same
+Register file read ports, setup        FIR 130 to 144 ps, gradient 154     not read
+                                       to 166 ps (134 to 143, 156 to
+                                       184), run 70
+Throughput and latency                 16 and 26 cycles                    16 and 26 cycles
+Static drop, worst offset (estimate)   VDD 1.74%, VSS 1.66% (1.82%,        VDD 1.84%, VSS 1.79% (1.93%,
+                                       1.81%)                              1.93%)
+Start utilization, spares included     56.4%                               one layout
+Cells                                  28,643 synthesized, 35,925          one layout
+                                       placed (39,584)
+Routed wire, vias                      286,487 um (289,037),               one layout
+                                       390,241 (407,652)
+DRC stock markers, default draw        25,968 (25,779), 0 violations       one layout
+Scan steps, pin to pin                 26,833 um (22,700), run 70          one layout
+Spare cells                            504 free (502)                      one layout
+=====================================  ==================================  ==================================
+
+1.4 Review findings of release 1.4
+----------------------------------
+
+* Sign-off's ``rtl`` check rested 68 compare points in some runs of
+  release 1.4 and 652 in others, on the same netlist: fixed in its cause.
+  The check proves the next states in three rounds and stops the third
+  after 120 s of wall time times the configuration's patience. A stopped
+  round leaves no proof file, and the check then rests all 652 points on
+  random cycles with neither its verdict nor its note saying so. Alone the
+  round takes 68 to 74 s, and beside the rest of a whole run it took up to
+  333 s, so the count followed the load when the round ran (run 71). Both
+  configurations now set ``patience = 3`` (360 s). In run 74 the two
+  configurations ran side by side and the round ended in both. On the 2.0
+  netlist 71 points remain, the middle bits 6 to 10 of the gradient lanes'
+  6 by 8 products (``u_grad[*].u_lane.prod_*_q``). Split into partial
+  products as in the FIR lanes, the products proved in full in a
+  synthesis-only trial, but the split adds 128 registers and 84 um2, which
+  would start the frozen outline at 57.4% against 56.5%, so it was not
+  taken.
+* The patch step of release 1.4's metal-only ECO took a hold buffer's
+  output on a scan path (``net11040``) as an input of its new gate: fixed.
+  The step now screens every net driven by a hold, delay or clock cell,
+  every clock net and every net that only scan pins load, traces a
+  screened net back to the functional net, and refuses a patch that would
+  still take one. Before any new gate it tries to cut a dropped term by
+  tying a base gate's input to its non-controlling value. On release 1.4's
+  case it ties one input of the grant's AND5x2 with one spare TIEHIx1 and
+  reroutes 2 nets, against 2 new gates and 8 nets, and its twin with the
+  tie form off and hold buffer nets ranked first is refused with
+  ``FAIL eco_patch: patch input base0 would take net11040, driven by hold
+  buffer hold11461`` (run 72, not signed off).
+* Release 2.0 is to be the base of the next metal-only fix.
+
+  .. base machinery: to be filled
+
+* The README gave no time for ``make ci`` since the base and the ECO
+  joined it.
+
+  .. CI time: to be filled
+
+1.5 Open items
+--------------
+
+The following stay open in release 2.0. None of them fails a check.
+
+* The start is 56.4% with the spare cells (4,998 um2 over 8,859 um2), less
+  than 0.1 point under the 56.5% that the specification's 56% rounds to.
+* 71 of 21,877 compare points of the ``rtl`` check rest on 64 random runs
+  of 20,000 cycles (section 1.4). The check's stop of its last round stays
+  silent, and ``patience = 3`` only widens its time.
+* The order by clock leaf lengthens the scan steps by 18% pin to pin,
+  since a leaf's registers are visited in their old order, and a shorter
+  order within a leaf was not tried.
+* The hold buffers left sit mostly on the macros' write data, whose
+  library hold time of 50 ps exceeds the clock plan's lead of 35 to 43 ps,
+  and on the input port registers, whose minimum input delay is 0.
+* The project's own equivalence proves the placed netlist, and on the
+  routed netlist it ended undecided, so the routed netlist rests on
+  sign-off's ``equiv`` and ``rtl`` checks.
+* 18 of 212 branches are not covered (91.5%): the hold arms of the gated
+  registers' load conditions, reached only in scan shift.
+* The testbench does not time the credit term of the input grant, its
+  ``starved`` run assumes that ``ref_ready`` is 1 while the reference FIFO
+  is empty, and the goals of ``stalls`` were tried on the default seed
+  only.
+* A vector that waits for its reference holds every word behind it, a
+  ``MODE`` write included, until the reference arrives or the slice is
+  reset.
+* One control mutant of 20 survives (``u_upd.tap_read_cycle``), and the
+  draw of seed 2 leaves a survivor in the update engine's overflow mask
+  (``u_cfg.step_q[0]``). Both are argued unobservable, and no formal proof
+  was run.
+* The layout tool's timing-model writer appears to leave out paths across
+  an arc between two outputs of one cell. No port path crosses one, and
+  the SS view reads ``out_ready`` 13.0 ps worse than sign-off at 1.0 GHz
+  (run 70), within the check's 25 ps.
+* The macros have typical-only timing views and no power model, so paths
+  through them, the power and the drop are estimates.
+* DRC is sampled: run 74 checked the default draw of 36 of the 176
+  windows. LVS traces metal to the cells' pins and extracts no device.
+* ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
+  the last flip-flop of each chain.
+
+Release 1.4's open items on the clock slew margin, the hold buffers and the
+clock skew close with the new base layers (section 1.3), and its item on
+the rtl check's two counts with section 1.4. Its DRC windows (1, 3) and
+(1, 4) of the ECO's nets no longer apply, since the layout is replaced.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 is commit fe82e9f. It lets a configuration packet pass a
@@ -34,7 +240,7 @@ passed, with every figure equal to run 65's (the release record). The DRC
 draws on its database (run 67) checked 147 windows in 23 draws with no
 marker outside the stock classes (the DRC draw record).
 
-1.2 Function
+2.2 Function
 ------------
 
 The RTL change (commit cd6fc10) takes the reference term out of the next
@@ -64,7 +270,7 @@ for 80 to 400 edges now and then. The reference model keeps the queue of
 accepted references. Since the bench and the model changed, the lock
 holds only the two limits files.
 
-1.3 Metal-only ECO
+2.3 Metal-only ECO
 ------------------
 
 The changes to the layout flow are listed below with the run that showed
@@ -118,7 +324,7 @@ cells, without its NAND3x1 and one of its two NOR2x1, and the other 23
 groups keep all 21. The integration notes list the cells left in each
 group.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of run 65 are listed below for each clock, with release
@@ -157,7 +363,7 @@ The drop at ``VSS`` rose because its sources moved to the worst offset of
 the new sweep (run 64, the run record Bump grid offsets). At the former
 offset run 64 read 1.66% at 1.0 GHz and 1.78% at the grade.
 
-1.5 Release 1.3's open items
+2.5 Release 1.3's open items
 ----------------------------
 
 Five open items of release 1.3 are taken up by runs 60 to 64 and 67, as
@@ -193,7 +399,7 @@ The ECO trial's open items close with the trial, whose flow release 1.4
 replaces. The release 1.4 ECO was judged by whole sign-off runs, bench,
 gate-level simulation and ``rtl`` included.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The following stay open in release 1.4. None of them fails a check.
@@ -229,10 +435,10 @@ The following stay open in release 1.4. None of them fails a check.
   round is stopped after 120 s times the patience, and a stopped round
   rests all 652 points without a note (run 71, section 1.4).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is commit ea9a741. It recovers cell area in synthesis, puts
@@ -256,7 +462,7 @@ release run's database. An earlier candidate, commit 9c53080, passed its
 own release run (run 49) before the register pin slew limit changed the
 clock tree, and no release takes it.
 
-2.2 Changes from release 1.2
+3.2 Changes from release 1.2
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -297,7 +503,7 @@ pins and size equal release 1.0's. The hand-off SDC now comes as one file
 for each mode and corner (``dorado_MODE_CORNER.sdc``). The integration
 notes give the spare cells' names and mix for a chip's ECO flow.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of run 54 are listed below for each clock, with release
@@ -327,7 +533,7 @@ Start utilization, spares included     56.4% (57.0% without spares)        one l
 Cells                                  28,775 synthesized, 39,584 placed   one layout
 =====================================  ==================================  ==================================
 
-2.4 Review findings of release 1.2
+3.4 Review findings of release 1.2
 ----------------------------------
 
 * Hand-off constraints: fixed. Each SDC names the reference register that
@@ -351,7 +557,7 @@ Cells                                  28,775 synthesized, 39,584 placed   one l
 * DRC draws: seeds 1 to 8 ran on the release run's own database (run 57,
   ``runs/drc_draws.rst``), as they did on the earlier candidate's (run 50).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following stay open in release 1.3. None of them fails a check.
@@ -371,10 +577,10 @@ The following stay open in release 1.3. None of them fails a check.
 * The open items of release 1.2 below stay open, except the starting
   utilization at the check's edge, which the area recovery closed.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is commit dd85311. It signs off one layout at two
@@ -403,7 +609,7 @@ did the project's own checks and the read-back of the views at each
 clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
 files equal.
 
-3.2 Changes from release 1.1
+4.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -441,7 +647,7 @@ the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
 release 1.0's. The integration notes give the port timing at each clock and
 what the chip does differently for the grade.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of run 37 are listed below for each clock. The
@@ -469,7 +675,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2    same
 Cells                                  29,972 synthesized, 38,329 placed   same
 =====================================  ==================================  ==================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following stay open in release 1.2. None of them fails a check.
@@ -496,10 +702,10 @@ registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
 are gone with the wider M5 straps. The model writer's gap stays open as a
 fault of the tool, but no longer reaches a port of the block.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -512,7 +718,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-4.2 Changes from release 1.0
+5.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -541,7 +747,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -560,10 +766,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -576,7 +782,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -596,7 +802,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -616,7 +822,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.
