@@ -11,45 +11,64 @@ DORADO-2SB slice implementation report
 ========
 
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK,
-with nine SRAM macros of the kit and about 39,600 placed standard cells.
-Release 1.4 is commit fe82e9f. It signs off one layout at two functional
-clocks. One is the specification's 1.0 GHz (1,000 ps), and the other is a
-1.1 GHz speed grade of the same part (909 ps). Both are mode ``func`` and
-differ in the period alone, and the grade has its own SDC and sign-off
-configuration. Synthesis and layout are constrained at 909 ps, the tighter
-clock. As in release 1.2, 68 clock gates serve 5,009 of the 6,870
-registers (section 11.1 of the specification).
+with nine SRAM macros of the kit and about 35,900 placed standard cells.
+Release 2.0 signs off one layout at two functional clocks. One is the
+specification's 1.0 GHz (1,000 ps), and the other is a 1.1 GHz speed grade
+of the same part (909 ps). Both are mode ``func`` and differ in the period
+alone, and the grade has its own SDC and sign-off configuration. Synthesis
+and layout are constrained at 909 ps, the tighter clock. The RTL's 68 clock
+gates serve 5,009 of the 6,870 registers (section 11.1 of the
+specification), and the layout splits three of them in two (section 6).
 
-Release 1.4 lets a configuration packet pass a starved reference stream
-(commit cd6fc10, section 6.2 of the specification). The change takes the
-reference term out of the next state of the input grant,
-``u_in.in_ready_q``, and is made as a metal-only ECO on release 1.3's base
-layers (section 16). Every cell, its place and orientation, the fill, the
-clock tree, the pins and the outline are those of release 1.3, and only
-two spare cells and eight nets differ. The figures of sections 2 to 13
-are therefore release 1.3's layout with those nets rerouted.
+Release 2.0 lays every layer again from the synthesis of release 1.4's RTL,
+on the outline frozen at RTL freeze and with release 1.0's pin and macro
+places. Release 1.4 carried its input grant as a metal-only ECO on release
+1.3's base layers, and three of that base's figures could only be mended
+in the base layers: the clock-tree pin slew (72.5 ps at SS against the
+75 ps limit), the hold buffers (4.84% of cell area) and sign-off's clock
+skew (29.0 ps). Release 2.0 builds the fix that runs 60 to 62 named into
+the flow (the run record Release 2.0, the base laid again). The function
+now stands in ordinary cells, so the layout has no ECO gate and every spare
+cell is free. The changes from release 1.4 are listed below with their
+commits, the run that first showed each on a layout, and the section that
+describes it.
 
-The release layout was built by run 63 from commit d277beb. Sign-off run
-65 judged it in both configurations with ``signoff run --record`` on
-commit 0711dd0, which feeds ``VSS`` at the worst bump offset of run 64
-(section 4), and ended ``SIGNOFF PASS`` in each with 31 checks (antenna,
-levels and record not applicable). The project's own checks and the
-read-back of the hand-off views ran on the same layout at 1.0 GHz in run
-63, on an extraction whose figures equal run 65's. The release run, run
-66, rebuilds commit fe82e9f from a clean clone and runs ``make signoff``
-and ``signoff run --release`` in both configurations. Its result stands
-in the release record.
+=========================================================  ==================  ======  =======
+Change                                                     Commits             Run     Section
+=========================================================  ==================  ======  =======
+Every layer laid again from the synthesis, the base and    69821c1             68      2
+metal-only ECO stages out of the flow
+Register file window gates split into a west and an east   6e1a593             68      6
+copy before the tree
+Scan chains ordered by clock leaf after the tree           6e1a593             68      7
+Hold repair only at the ends that miss the margin of 8 ps  5200feb             69, 70  9.1
+Scan step lengths measured (``make scan-length``)          5200feb             70      7
+Sign-off's ``rtl`` check given a patience of 3             7a1a0ce             71      14
+Scan chain order handed off with the views                 ec83f63             70      12
+``VSS`` fed at the offset (12.5, 12.5) um                  7c4fd15             73      4
+Release 1.4's layout rebuilt from its commit and held by   69821c1             68, 74  3.1
+the frozen check
+Patch step of a metal-only ECO: tie form and tap screen    2731282, 0dde0c8    72      17
+=========================================================  ==================  ======  =======
 
-Every figure below comes from run 65, or from run 63's own checks at
-1.0 GHz, unless another run is named. Figures that the project's checks
-give at the grade (the register file's ports and the gate enables at
-909 ps), and figures that no committed record holds and that were read
-from run 54's reports (power by part beyond the totals, worst paths by
-class, the register clock arrivals), are release 1.3's on the same base
-and were not read again on the ECO layout. Where the period does not
-enter a figure (hold, transitions, area, the clock tree), it holds at
-both clocks. Release 1.2's figures, given for comparison where they
-changed, are those of run 37. Figures that rest on the macros'
+The release candidate layout was built by run 70 from commit 5200feb, and
+its DEF equals that of hold repair trial H8 (run 69). Sign-off run 74
+judged it in both configurations with ``signoff run --record`` on commit
+41c0e58, and ended ``SIGNOFF PASS`` in each with 31 checks (antenna, levels
+and record not applicable). The project's own checks and the read-back of
+the hand-off views ran on the same layout at 1.0 GHz in run 70, whose
+sign-off extraction gives the same slacks as run 74's.
+
+.. release run 75: to be filled
+
+Every figure below comes from run 74, or from run 70's own checks at
+1.0 GHz, unless another run is named. The project's own checks have not run
+against the grade's period on the 2.0 layout, so their grade figures (the
+register file's ports, the gate enables and the views' port slacks) are not
+given. Where the period does not enter a figure (hold, transitions, area,
+the clock tree), it holds at both clocks. Release 1.4's figures, given for
+comparison in brackets or in their own column, are those of run 65 and of
+run 63's own checks on the same layout. Figures that rest on the macros'
 typical-only views (paths through a macro, power and drop) are marked as
 estimates.
 
@@ -77,7 +96,7 @@ Metal-only ECO flow, tried on a change that is not         db9ad1d to 8e932f6  4
 released
 =========================================================  ==================  ======  =======
 
-The releases of the block are listed below by commit.
+The earlier releases of the block are listed below by commit.
 
 =======  ==========  ===========
 Release  Commit      Release run
@@ -96,38 +115,36 @@ DORADO-2SB slice integration notes.
 2 Outline, core and utilization
 ===============================
 
-The outline was frozen at RTL freeze (commit 7c0e92d), and release 1.3
+The outline was frozen at RTL freeze (commit 7c0e92d), and release 2.0
 holds it, as listed below. The utilization follows the specification's
 definition (cells over the core less the macros and their halos), as the
-project's utilization check measures it, and its cell areas are run 54's.
-Sign-off counts the macros as used area.
+project's utilization check measures it. Sign-off counts the macros as
+used area and leaves the tap cells out of its cell area.
 
-=====================================  ===================================  ===========================================
-Item                                   Release 1.2                          Release 1.3
-=====================================  ===================================  ===========================================
-Die                                    155.304 x 104.490 um, 16,228 um2     same
-Core                                   153.144 x 102.330 um, 15,671 um2     same
-Aspect ratio                           1.486, wider west to east            same
-Core less macros and halos             8,859 um2                            same
-Utilization at the floorplan           57.0% (5,048 um2), no spare cells    56.4% (4,999 um2) with the spare cells,
-                                                                            target 56% +- 1%
-Utilization, final                     65.3% (5,789 um2)                    66.2% (5,866 um2)
-Sign-off's placed cells                38,329, 5,706.2 um2                  39,584, 5,783.7 um2
-Sign-off's macro area                  5,488.6 um2                          5,488.6 um2
-Sign-off's utilization                 72.0%                                72.5%
-Sign-off's synthesized cells           29,972 (6,870 registers)             28,775 (6,870 registers)
-=====================================  ===================================  ===========================================
+=====================================  ===========================================  ===========================================
+Item                                   Release 1.4 (release 1.3's layers)           Release 2.0
+=====================================  ===========================================  ===========================================
+Die                                    155.304 x 104.490 um, 16,228 um2             same
+Core                                   153.144 x 102.330 um, 15,671 um2             same
+Aspect ratio                           1.486, wider west to east                    same
+Core less macros and halos             8,859 um2                                    same
+Utilization at the floorplan           56.4% (4,999 um2) with the spare cells       56.4% (4,998 um2) with the spare cells,
+                                                                                    target 56% +- 1%
+Utilization, final                     66.2% (5,866 um2)                            63.8% (5,649 um2)
+Sign-off's placed cells                39,584, 5,783.7 um2                          35,925, 5,566.3 um2
+Sign-off's macro area                  5,488.6 um2                                  5,488.6 um2
+Sign-off's utilization                 72.5%                                        71.1%
+Sign-off's synthesized cells           28,643 (release 1.3's netlist placed,        28,643 (6,870 registers)
+                                       28,775)
+=====================================  ===========================================  ===========================================
 
-The synthesized netlist is 116.2 um2 smaller than release 1.2's (section
-2.2), and the spare cells add 66.5 um2 at the floorplan (section 2.1), so
-the start falls from 57.0% to 56.43%. Release 1.4 keeps every figure of
-the table but the synthesized cells, 28,643 for the 1.4 RTL's synthesis,
-which sign-off's equivalence check takes as its reference, while the
-placed layout keeps release 1.3's netlist. The routed signal wire is
-289,037 um long (288,996 um in release 1.3, 283,130 um in release 1.2),
-with 407,652 vias (407,648), on M2 to M7 only (M4
-67,134 um and M3 60,602 um carry the most). The router left no violation,
-short or open.
+The floorplan starts from the same synthesis of the same RTL as release
+1.4's reference netlist, and the spare cells add 66.5 um2 (section 2.1), so
+the start stays at 56.4%. The layout ends 217 um2 smaller than release
+1.4's, most of it in hold buffers (section 9). The routed signal wire is
+286,487 um long (289,037 um in release 1.4), with 390,241 vias (407,652),
+on M2 to M7 only (M4 63,462 um and M3 63,067 um carry the most). The router
+left no violation, short or open on the 38,503 signal nets.
 
 2.1 Spare cells
 ---------------
@@ -158,25 +175,26 @@ Master (``_ASAP7_75t_L``)      A group    In all   Area (um2)
 Total                          21         504      66.48
 =============================  =========  =======  ===========
 
-The group count is 1.5% of the synthesized area divided by a group's
-2.77 um2, rounded. The groups are spread over the free rows so that each
-serves an equal share of them. Their centres start far apart and are then
-moved to the centroids of the row area nearest to them. No free row lies
-more than 15.6 um from a group centre, and no placed cell of the final
-layout more than 16.2 um, against an aim of 20 um. Three groups stand in
-the register file's fence and join its region, and each of the four
-macro channels, two north and two south, holds at least one. Each group is
+The group count is 1.5% of the synthesized area divided by a group's 2.77
+um2, rounded. The groups are spread over the free rows so that each serves
+an equal share of them. Their centres start far apart and are then moved
+to the centroids of the row area nearest to them. No free row lies more
+than 15.6 um from a group centre (release 1.3), and no placed cell of the
+release 2.0 layout more than 16.2 um, against an aim of 20 um. The
+integration notes list each group's place. Three groups stand in the
+register file's fence and join its region, and each of the four macro
+channels, two north and two south, holds at least one. Each group is
 packed into three abutting rows of about 3.4 um.
 
-Every input of a group is tied low by its ``TIELOx1``, and every output
-is open. The ``TIEHIx1`` is left unconnected, as a constant one for a fix
+Every input of a group is tied low by its ``TIELOx1``, and every output is
+open. The ``TIEHIx1`` is left unconnected, as a constant one for a fix
 that needs it. The gates, the tie cells and the tie nets are
 ``dont_touch``, and every spare is placed ``FIRM`` in the floorplan stage,
 ahead of global placement. The flip-flops are not ``dont_touch``, because
 the tree builder stops at such a flip-flop. Their clock pins join the
 clock port's net before the tree is built, so that they are leaves of the
-ungated register tree (48 pins on 27 clock nets of the final layout).
-Using one later changes no branch of the tree.
+ungated register tree (48 pins on 25 clock nets of the release 2.0 layout,
+27 in release 1.4). Using one later changes no branch of the tree.
 
 The spare flip-flops stay off the scan chains, with ``D``, ``SI`` and
 ``SE`` tied low, and the 8 chains keep their 858 to 859 flip-flops. In a
@@ -190,11 +208,20 @@ placement to the final layout: the same name, master, place and
 orientation, inputs on its group's tie cell, outputs open, and the clock
 of each flip-flop traced back to ``clk`` through buffers alone. It also
 gives the worst distance from a placed cell to the nearest group centre.
-It passed in run 54 with all 504 spares at placement and at the final
-layout.
+In release 2.0 the spares are placed again with the rest of the base
+layers, and none is wired. The check passed in run 70 from the floorplan
+to placement and from placement to the final layout, with all 504 spares
+both times and a worst reach of 16.2 um::
 
-2.2 Area recovery
------------------
+    pass spares: 504 spares in 24 groups (48 flip-flops on 1 clock nets) as at floorplan; worst reach 16.2 um (_35159_, limit 20.0) over 33541 cells
+    pass spares: 504 spares in 24 groups (48 flip-flops on 25 clock nets) as at place; worst reach 16.2 um (rebuffer1144, limit 20.0) over 35035 cells
+
+The scan reorder of the tree stage (section 7) traces each chain from its
+``scan_in`` port and moves only the flip-flops that it finds there, so the
+spare flip-flops stay off the chains.
+
+2.2 Area recovery of release 1.3
+--------------------------------
 
 Release 1.2 started at 57.0% (5,048 um2 of cells over 8,859 um2). Spare
 cells of about 75 um2, 0.85 point, were to join the base, and the start
@@ -280,9 +307,8 @@ The tap banks stand on the north edge and the accumulator banks on the
 south edge, in pairs whose pins face the channel between them. The overlap
 buffer takes the south-west corner, the register file is fenced at the
 centre, the inputs enter on the west edge and the output leaves on the east
-edge. The picture below is drawn from run 65's database, the release 1.4
-layout, by ``make picture`` (commit fe82e9f). The two spares and eight
-nets of the ECO do not show at this scale.
+edge. The picture below is drawn from run 70's database, the release 2.0
+layout, by ``make picture`` (commit 0791175).
 
 .. image:: images/dorado_routed.png
    :width: 100%
@@ -316,11 +342,44 @@ and east edges and on M5 on the south edge, as section 2 of the DORADO-2SB
 slice integration notes lists them. The flow places each pin at the layer,
 centre and size of release 1.0's abstract instead of running the pin
 placer. The floorplan check holds the floorplan and the placed database to
-that list. It belongs to ``make ci`` rather than ``make signoff``, and its
-pin places were not recorded on release 1.3's databases. In run 54 the
-abstract that the build wrote equals the committed one (sign-off's rebuilt
-check), and all 261 of its pins matched the Liberty views and the placed
-instance in the read-back of the views (section 12).
+that list. It belongs to ``make ci`` rather than ``make signoff``. In run
+74 the abstract that the build wrote equals the committed one (sign-off's
+rebuilt check), and in run 70 all 261 of its pins matched the Liberty
+views and the placed instance in the read-back of the views (section 12).
+
+3.1 Frozen pins and outline
+---------------------------
+
+Every cell and wire of release 2.0 is new, but its pins, their order and
+the outline must stay those of release 1.4, which the chip has placed.
+Both sign-off configurations hold them with a ``[frozen]`` table whose
+start is release 1.4's final DEF and whose kept items are ``pins``,
+``pin_order`` and ``outline``. The base layers and the placement are left
+out, since the new layout changes both.
+
+``make release14`` rebuilds release 1.4's layout from its own commit,
+fe82e9f, taken by ``git archive`` into ``build/release14`` and built there
+with that commit's own make, and ``scripts/check_base.py`` stops the build
+unless its DEF equals release run 66's by SHA-256
+(``prior/release14.def.sha256``). ``make signoff`` depends on it. Run 68
+rebuilt it in 165 s::
+
+    pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
+
+Sign-off's ``frozen`` check passed in both configurations of run 74 with
+no change of pins, pin order or outline. Its figures of the cells and nets
+that differ from release 1.4 are listed below for the record, the same in
+both configurations.
+
+=========================  ======
+Figure                     Run 74
+=========================  ======
+``cells_added``            3,767
+``cells_removed``          7,426
+``cells_resized``          20,611
+``cells_moved``            31,648
+``nets_rerouted``          44,266
+=========================  ======
 
 4 Power grid
 ============
@@ -340,34 +399,36 @@ M5      north-south  0.216       4.32        over the macros only, joining their
 
 The macros' M5 straps have been 0.216 um wide since release 1.2, the width
 of the kit's wide M4-M5 via, whose cut bar then spans the strap (section
-11). There are no other supply straps on M3 to M7. Releases 1.3 and 1.4 do not
-change the grid.
+11). There are no other supply straps on M3 to M7. Releases 1.3 to 2.0 do
+not change the grid.
 
 The static drop is read at TT on the workload's power, with each rail fed
 at the offset of the chip's 50 um bump grid that gives it the highest drop.
-Run 64 swept the 16 offsets in steps of 12.5 um on the release 1.4 layout,
+Run 73 swept the 16 offsets in steps of 12.5 um on the release 2.0 layout,
 once at each clock's power (the run record Bump grid offsets). ``VDD``'s
-worst offset stays at (37.5, 37.5) um. ``VSS``'s moved from (12.5, 12.5)
-um, the worst of release 1.2's sweep (run 38), to (12.5, 37.5) um at both
-clocks, so sign-off feeds ``VSS`` there in both configurations since
-commit 0711dd0. The drop at those offsets is listed below (run 65), with
-release 1.3's at the former ``VSS`` offset (run 54).
+worst offset stays at (37.5, 37.5) um. ``VSS``'s worst is (12.5, 12.5) um
+at the grade's power and (12.5, 37.5) um at 1.0 GHz, 0.005 point above
+(12.5, 12.5) um there, so sign-off feeds ``VSS`` at (12.5, 12.5) um in both
+configurations since commit 7c4fd15. Release 1.4 fed it at (12.5, 37.5) um.
+The drop at the fed sites is listed below (run 74), with release 1.4's
+(run 65).
 
 ==============================================  ==================  ==================
 Figure                                          ``VDD``             ``VSS``
 ==============================================  ==================  ==================
+Release 2.0, grade's power                      1.84% (12.9 mV)     1.79% (12.5 mV)
+Release 2.0, 1.0 GHz                            1.74% (12.2 mV)     1.66% (11.6 mV)
 Release 1.4, grade's power                      1.93% (13.5 mV)     1.93% (13.5 mV)
 Release 1.4, 1.0 GHz                            1.82% (12.7 mV)     1.81% (12.7 mV)
-Release 1.3, grade's power                      1.93% (13.5 mV)     1.77% (12.4 mV)
-Release 1.3, 1.0 GHz                            1.82% (12.7 mV)     1.66% (11.6 mV)
 Limit                                           3% (21 mV)          3% (21 mV)
 ==============================================  ==================  ==================
 
-The worst ``VDD`` point is at the clock leaf buffer ``clkbuf_leaf_134_clk``
-(142.56, 14.85 um) and the worst ``VSS`` point at the cell ``_50107_``
-(133.89, 15.12 um), in both configurations. The rise at ``VSS`` comes from
-the new sources, since the sweep reads 1.66% and 1.78% at the former
-offset. All these figures are estimates, because the macros' power is.
+The worst ``VDD`` point is at the clock leaf buffer ``clkbuf_leaf_6_clk``
+(134.14, 18.09 um) and the worst ``VSS`` point at the clock leaf buffer
+``clkbuf_leaf_117_clk`` (80.68, 35.64 um), just south of the register
+file's fence, in both configurations. At 1.0 GHz the sweep reads
+``VSS`` 1.67% at (12.5, 37.5) um. All these figures are estimates, because
+the macros' power is.
 
 5 Power
 =======
@@ -379,84 +440,89 @@ adds the SRAM power that the specification assigns (15.0 mW) to the
 macros' Liberty figure, so the macro share and the total are estimates.
 
 ==============================  ====================  ====================  ====================
-Part                            Release 1.2,          Release 1.3,          Release 1.3,
+Part                            Release 1.3,          Release 2.0,          Release 2.0,
                                 1.0 GHz (mW)          1.0 GHz (mW)          grade (mW)
 ==============================  ====================  ====================  ====================
 Macros                          27.67                 27.67                 28.81
-Sequential cells                3.67                  3.67                  4.03
-Combinational cells             4.08                  4.04                  4.43
-Clock tree                      1.76                  2.14                  2.35
-Total                           37.17                 37.51                 39.62
+Sequential cells                3.67                  3.68                  4.04
+Combinational cells             4.04                  4.08                  4.48
+Clock tree                      2.14                  2.04                  2.24
+Total                           37.51                 37.47                 39.58
 ==============================  ====================  ====================  ====================
 
 Both totals meet the power goal of at most 41.0 mW that section 11.1 of
 the specification sets, which sign-off's goals check judges in each
 configuration. The grade draws 5.6% more power than 1.0 GHz, less than the
 10% rise of the clock, because the leakage and the specification's SRAM
-figures do not scale with it. The clock tree draws 0.38 mW more than in
-release 1.2, 0.20 mW of it for the register pin slew limit (section 6.1),
-and the rest of the cells about the same. Of the cells' and the macros'
-Liberty power, 17.07 mW is internal, 4.19 mW switching and 1.25 mW leakage
-at 1.0 GHz (18.77, 4.61 and 1.25 mW at the grade). The total is 53.6 mA on
-each rail at 0.7 V at 1.0 GHz and 56.6 mA at the grade. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+figures do not scale with it. Release 1.4 kept release 1.3's cells and
+read the same totals (run 65), whose parts were not read again. The clock
+tree draws 0.10 mW less than in release 1.3, with 7,993 tree pins against
+8,193, and the cells about the same. Of the cells' and the macros' Liberty
+power, 17.01 mW is internal, 4.21 mW switching and 1.24 mW leakage at
+1.0 GHz (18.70, 4.63 and 1.24 mW at the grade). The total is 53.5 mA on each
+rail at 0.7 V at 1.0 GHz and 56.5 mA at the grade. The activity comes from
+a simulation without cell delays, so glitch power is left out.
 
 6 Clock tree
 ============
 
 The tree is built of LVT buffers from ``clk`` on the south edge to 6,927
-clock pins, and passes 81 clock gates, as in release 1.2. Thirteen gate
-the macros' clocks. The other 68 are the register clock gates, which serve
-5,009 registers in groups of 24 to 256 (section 11.1 of the
-specification). Each register clock gate stands among its registers, and
+clock pins (the 6,870 registers, the 48 spare flip-flops and the nine
+macros), and passes 84 clock gates. Thirteen gate the macros' clocks. The
+other 71 are the register clock gates, the RTL's 68 with the three window
+gates of the register file split in two (section 6.3), and each serves 24
+to 192 registers. Each register clock gate stands among its registers, and
 the tree builder builds a branch behind each gate and balances it against
 the root tree. The root tree holds the 1,861 ungated registers, which
 include every register on a port path, and the 48 spare flip-flops. The
 gates' test enable is ``scan_en``, so every gate is open in scan shift.
 
-The tree builder is given a skew bound of 30 ps (commit efdce7b). Without a
-bound it allows 10% of the period, and on release 1.2's placement it left
-the register file's gated window branches late. Bounds of 30 to 50 ps gave
-the same tree, and bounds of 15 and 25 ps a larger skew and a later
-insertion (run 44). Since commit bb192c0 the tree builder also keeps the
-clock slew at register pins to 45 ps (section 6.1).
+The tree builder is given a skew bound of 30 ps (commit efdce7b) and keeps
+the clock slew at register pins to 45 ps (commit bb192c0, section 6.1), as
+in releases 1.3 and 1.4. Without a bound it allows 10% of the period, and
+on release 1.2's placement it left the register file's gated window
+branches late. Bounds of 30 to 50 ps gave the same tree, and bounds of 15
+and 25 ps a larger skew and a later insertion (run 44).
 
 The insertion delay, the mean clock arrival at the registers, is listed
 below for each corner with the port-register skew of mode ``func``, and
-release 1.2's port-register skew in brackets. It is the same in both modes
-and at both clocks.
+release 1.4's figures in brackets. It is the same in both modes and at
+both clocks.
 
 ======  ======================  ======================  =============================
-Corner  Release 1.2 (ps)        Release 1.3 (ps)        Port-register skew, func (ps)
+Corner  Release 1.4 (ps)        Release 2.0 (ps)        Port-register skew, func (ps)
 ======  ======================  ======================  =============================
-SS      206.7                   218.3                   8.5 (9.5)
-TT      153.6                   163.6                   7.7 (7.7)
-FF      124.1                   133.3                   7.8 (7.2)
+SS      218.3                   211.5                   12.3 (8.5)
+TT      163.6                   158.5                   11.5 (7.7)
+FF      133.3                   128.9                   11.5 (7.8)
 ======  ======================  ======================  =============================
 
-The earliest port register is ``u_out.out_word_q[86]`` at each corner.
-Sign-off's clock skew figure, the spread of the registers' clock arrival at
-SS, is 29.0 ps (205.3 to 234.3 ps), against 33.7 ps in release 1.2 and
-19.6 ps in release 1.1. The latest register is
-``u_fir[1].u_lane.side_word_q[25]``, behind the side gate of FIR lane 1.
-Its port skew figure, the largest over both modes and all corners, is
-16.0 ps (22.3 ps in release 1.2), in mode ``shift`` at SS, where every
-register counts as a port register. Sign-off allows 500 ps in ``shift``
-and 50 ps in ``func`` (45.5 ps at the grade).
+The port register farthest from the mean is ``u_ovb.ovb_wd_q[84]`` at each
+corner, which arrives late (223.8 ps at SS), where release 1.4's was
+``u_out.out_word_q[86]``, which arrived early. Sign-off's clock skew
+figure, the spread of the registers' clock arrival at SS, is 23.1 ps,
+against 29.0 ps in release 1.4 and 19.6 ps in release 1.1. Its port skew
+figure, the largest over both modes and all corners, is 12.4 ps (16.0 ps
+in release 1.4), in mode ``shift`` at SS at
+``u_upd.g_slice[0].g_word[0].high_q[12]``, where every register counts as
+a port register. Sign-off allows 500 ps in ``shift`` and 50 ps in ``func``
+(45.5 ps at the grade).
 
 6.1 Register pin slew limit
 ---------------------------
 
-Review finding 3 of release 1.2 traced both skew figures to the register
-file's gated window branches, which the tree left late. The skew bound took
-them to 26.2 and 15.1 ps on release 1.2's synthesis without spare cells
-(run 44). The 48 spare flip-flops are sinks spread over the whole core, and
-on release 1.2's tree they raised the skew by 5.0 ps (run 43, 38.7 ps). On
-the first release 1.3 layout (run 47, commit 4bbd45d) the window branches
-were again the latest, 20.0 ps after the mean of 222.8 ps, and sign-off
-read 34.8 ps of clock skew and 20.0 ps of port-register skew in ``shift``.
-A bound of 20 ps on that layout (run 51, not released) gave 30.3 and
-19.4 ps, so the bound alone did not reach run 44's figures.
+The limit came with release 1.3, and this section gives its trace on that
+release's layouts. Review finding 3 of release 1.2 traced both skew
+figures to the register file's gated window branches, which the tree left
+late. The skew bound took them to 26.2 and 15.1 ps on release 1.2's
+synthesis without spare cells (run 44). The 48 spare flip-flops are sinks
+spread over the whole core, and on release 1.2's tree they raised the skew
+by 5.0 ps (run 43, 38.7 ps). On the first release 1.3 layout (run 47,
+commit 4bbd45d) the window branches were again the latest, 20.0 ps after
+the mean of 222.8 ps, and sign-off read 34.8 ps of clock skew and 20.0 ps
+of port-register skew in ``shift``. A bound of 20 ps on that layout (run
+51, not released) gave 30.3 and 19.4 ps, so the bound alone did not reach
+run 44's figures.
 
 Run 52 read every register's clock arrival on run 49's SS extraction by
 the clock gate branch that it hangs on (``make clock-arrivals``, late and
@@ -513,8 +579,8 @@ pins against 7,873. Setup gained 5.0 ps at both clocks and hold at FF
 1.3 ps. The route stage reports that on the routed wires the slew at
 register pins reaches 56.0 ps, above the 45 ps that the tree was built to,
 and no repair of the tree followed. The tightest clock slew margin has
-moved from sign-off's register pins to the input of a leaf buffer
-(section 6.3).
+moved from sign-off's register pins to the input of a leaf buffer, which
+release 2.0 mends by splitting the window gates (section 6.3).
 
 6.2 Macro clocks
 ----------------
@@ -557,53 +623,87 @@ Setup into them keeps +626.5 ps at 1.0 GHz and +535.5 ps at the grade
 (+623.8 ps in release 1.2), at the write data of ``u_grad[3]``'s
 accumulator bank.
 
-6.3 Clock slew and gate enables
+The table and the paths above are release 1.3's (run 54), which release
+1.4 kept. On the release 2.0 layout the 13 macro clock pins lead by 35.6 to
+42.7 ps on sign-off's extraction (run 70, ``make check-macro-lead``), all
+within the check's 40 +- 8 ps, and the stages' own figures and the leads
+by edge were not read.
+
+6.3 Window gate split
+---------------------
+
+Runs 60 to 62 traced release 1.3's clock slew margin to the gate of
+register file window 0 (``u_hrf.g_window[0].u_gate.u_icg``, ICGx8DC),
+which drove eight leaf buffers over 104 um of M6 and M7: 55.5 ps at the
+gate's output and 17.0 ps added by the wire. Rerouting that net in metal
+alone gained no margin (the release 1.3 open items record). Release 2.0
+splits each of the three window gates before the tree is built
+(``flow/gate_split.tcl``). The gate keeps the west half of its 256
+registers by place, and a copy, ``u_icg_east``, on the same clock, enable
+and test enable, takes the east half. Each stands at the centre of its
+half, so each net spans half the fence. The registers keep their load
+conditions, so no register's next state changes, and sign-off's ``equiv``,
+``rtl`` and gate-level checks and the project's gate check read the final
+netlist with the copies.
+
+Run 70 read window 0's two nets on sign-off's SS extraction (``make
+clock-net``), as listed below against release 1.4's one net (run 60).
+
+====================================  ==============  ============  ===================  ==================
+Net                                   Driver          Leaf          Worst leaf input     Added by the wire
+                                                      buffers       slew (ps)            (ps)
+====================================  ==============  ============  ===================  ==================
+``_07685_``, release 1.4              ``u_icg``       8             72.5                 17.0
+``_07685_``, west half                ``u_icg``       5             31.7                 1.2
+``window_clk_east``, east half        ``u_icg_east``  6             29.8                 1.1
+====================================  ==============  ============  ===================  ==================
+
+Against release 1.4 the insertion at SS is 6.8 ps shorter and sign-off's
+clock skew 5.9 ps smaller (run 74). Which part of that comes from the split
+and which from the new placement was not separated.
+
+6.4 Clock slew and gate enables
 -------------------------------
 
 The project's clock slew check reads every pin of the tree (buffers,
 gates, registers and macros) on sign-off's extraction, against the
-clock-path limit of 75 ps. Its results are listed below.
+clock-path limit of 75 ps. Its results are listed below (run 70).
 
 ======  ================================================  ===========  ===========  ===============
-Corner  Worst pin, both modes, both clocks                Slew (ps)    Pins over    Release 1.2
+Corner  Worst pin, both modes                             Slew (ps)    Pins over    Release 1.4
 ======  ================================================  ===========  ===========  ===============
-SS      ``clkbuf_leaf_2__07685_/A``                       72.5         0 of 8,193   60.5 ps
-TT      ``clkbuf_leaf_2__07685_/A``                       61.9         0 of 8,193   46.4 ps
-FF      ``clkbuf_leaf_2__07685_/A``                       58.8         0 of 8,193   43.4 ps
+SS      ``clkbuf_leaf_3_clk/A``                           59.4         0 of 7,993   72.5 ps
+TT      ``clkbuf_leaf_3_clk/A``                           51.4         0 of 7,993   61.9 ps
+FF      ``clkbuf_leaf_3_clk/A``                           49.1         0 of 7,993   58.8 ps
 ======  ================================================  ===========  ===========  ===============
 
-Modes ``func`` and ``shift`` and the two clocks read the same figures,
-because they share the tree and differ only in period and port delays. The
-worst pin is the input of a leaf buffer behind ``u_hrf.g_window[0]``'s
-gate. At SS it leaves 2.5 ps under the limit, the tightest margin of the
-release, and it was not traced further. On run 47's layout the worst pin
-was a window register's clock pin, at 63.3 ps at SS over 7,873 pins.
-Sign-off's own clock slew check reads the registers' clock pins at TT and
-gives 49.2 ps at ``u_hrf.g_window[1].window_q[1][2][0]`` (57.5 ps on run
-47's layout, 46.4 ps in release 1.2) against its bar of 60 ps, with none of
-6,918 pins over.
+Modes ``func`` and ``shift`` read the same figures, because they share the
+tree and differ only in period and port delays. The worst pin is now the
+input of an ungated leaf buffer, 15.6 ps under the limit at SS (2.5 ps in
+release 1.4) and under the 65 ps that release 2.0 aimed at. Sign-off's own
+clock slew check reads the registers' clock pins at TT and gives 29.6 ps
+at ``u_hrf.g_window[0].window_q[1][1][6]`` (49.2 ps in release 1.4)
+against its bar of 60 ps, with none of 6,918 pins over (run 74).
 
-The project's gate check times the enable pin of each of the 81 clock gates
-at each corner and mode on sign-off's extraction, once against each clock.
-Every enable meets setup and hold, with the least slacks of mode ``func``
-listed below.
+The project's gate check times the enable pin of each of the 84 clock gates
+at each corner and mode on sign-off's extraction, against the 1.0 GHz
+clock (run 70). Every enable meets setup and hold, with the least slacks
+of mode ``func`` listed below.
 
-======  ==================  ==================  ==================  ==========================
-Corner  Enable setup,       Enable setup,       Enable hold (ps)    Release 1.2, setup and
-        1.0 GHz (ps)        grade (ps)                              hold (ps)
-======  ==================  ==================  ==================  ==========================
-SS      +352.2              +261.2              +122.3              +270.5, +118.9
-TT      +526.8              +435.8              +83.9               +468.4, +82.5
-FF      +613.9              +522.9              +58.4               +576.1, +59.5
-======  ==================  ==================  ==================  ==========================
+======  ==================  ==================  ==========================
+Corner  Enable setup,       Enable hold (ps)    Release 1.4, 81 gates,
+        1.0 GHz (ps)                            setup and hold (ps)
+======  ==================  ==================  ==========================
+SS      +353.7              +117.0              +352.2, +122.3
+TT      +520.5              +82.9               +526.8, +83.9
+FF      +614.2              +63.0               +613.9, +58.4
+======  ==================  ==================  ==========================
 
-The worst setup is at the gate ``u_upd.g_word_gate[0].u_high_gate`` at SS
-and at ``u_upd.g_word_gate[3].u_high_gate`` at TT and FF. The worst hold is
-at ``u_grad[1].u_lane.u_product_gate`` at SS and at
-``u_fir[3].u_lane.u_second_gate`` at TT and FF
-(``u_grad[0].u_lane.u_term_gate`` in every corner in release 1.2). Mode
+The worst setup is at the gate ``u_out.g_entry[2].u_gate.u_icg`` and the
+worst hold at ``u_grad[1].u_lane.u_term_gate.u_icg`` in every corner. Mode
 ``shift`` gives the same hold figures, and setup figures 9,000 ps larger
-than those of mode ``func`` at 1.0 GHz.
+than those of mode ``func``. The check was not run against the grade's
+period on the 2.0 layout.
 
 7 Scan
 ======
@@ -611,41 +711,79 @@ than those of mode ``func`` at 1.0 GHz.
 Full scan is stitched in 8 chains of 858 to 859 flip-flops, 6,870 in all,
 the gated registers included and the 48 spare flip-flops left out. Each
 register clock gate takes ``scan_en`` as its test enable, so it is open in
-shift and every flip-flop takes each shift edge. The project's shift
-simulation on the final netlist passed 256 bits through each chain, which
-all arrived intact after 1,115 cycles, in each configuration's checks of
-run 54. Sign-off's equivalence checks compare the netlist with scan held
-off (``scan_en`` = 0), so the chains themselves rest on this simulation.
+shift and every flip-flop takes each shift edge. The chains are stitched
+in placement order and, from release 2.0, ordered again by clock leaf in
+the tree stage, after the tree and ahead of hold repair
+(``flow/scan_order.tcl``). A chain keeps its flip-flops, its first and its
+last, and visits its interior leaf by leaf, the leaves in the order of
+their mean place in the stitched chain. In release 1.4 a shift step often
+joined two registers on different leaves, whose unshared clock paths then
+took a hold buffer: 759 of the 810 hold buffers that release 1.3 added sat
+on such steps (runs 60 and 62).
+
+The reorder moved 5,139 scan inputs, and the steps between two clock
+leaves fell from 5,062 to 543 (run 70's tree stage log). ``make
+scan-length`` measures each step from one flip-flop's ``QN`` pin to the
+next one's ``SI`` pin and sums the routed wire of the nets that only the
+scan path loads, with the figures below.
+
+=================================  ==================  ==================
+Figure                             Release 1.4 (66)    Release 2.0 (70)
+=================================  ==================  ==================
+Steps, pin to pin                  22,700 um           26,833 um
+Mean step                          3.31 um             3.91 um
+Routed wire on scan-only nets      704 um              424 um
+=================================  ==================  ==================
+
+The order by leaf costs 18% of pin-to-pin length, because a leaf's
+registers are visited in their old order and a chain returns to places
+that it has passed. The order within a leaf was not improved. The shared
+functional nets carry the rest of each step, so their routed share was
+not measured apart.
+
+The order is handed off with the views as ``views/dorado_scan_order.txt``
+(section 12), one line for each flip-flop with its chain and its place
+from ``scan_in``. ``make check-scan-order`` traces the chains of the final
+layout and holds the file equal to them, and its twin swaps two
+flip-flops and is refused. The project's shift simulation on the final
+netlist passed 256 bits through each chain, which all arrived intact after
+1,115 cycles (run 70). Sign-off's equivalence checks compare the netlist
+with scan held off (``scan_en`` = 0), so the chains themselves rest on this
+simulation.
 
 8 Setup and hold
 ================
 
 Setup in each mode and corner is listed below with its worst path, on
 extracted parasitics with 5% OCV (10% on the macros) and 30 ps of
-uncertainty. Paths that pass through a macro are estimates, and none of the
-worst paths below does. Every setup slack of mode ``func`` is exactly 91 ps
-smaller at the grade, because only the period changes (the port budgets are
-absolute), so the two clocks share their worst paths. Mode ``shift`` has
-the same 10 ns period in both configurations.
+uncertainty (run 74). Paths that pass through a macro are estimates, and
+none of the worst paths below does. Every setup slack of mode ``func`` is
+exactly 91 ps smaller at the grade, because only the period changes (the
+port budgets are absolute), so the two clocks share their worst paths.
+Mode ``shift`` has the same 10 ns period in both configurations.
 
 =====  ======  =========  =========  ===========  ==========================================================
-Mode   Corner  1.0 GHz    Grade      Release 1.2  Worst setup path, both clocks
+Mode   Corner  1.0 GHz    Grade      Release 1.4  Worst setup path, both clocks
                (ps)       (ps)       (ps)
 =====  ======  =========  =========  ===========  ==========================================================
-func   SS      +126.0     +35.0      +124.9       ``u_fir[1].u_lane.sum_i_q[8]`` to
-                                                  ``u_red.total_i_q[24]``
-func   TT      +254.0     +163.0     +269.0       ``out_ready`` to ``u_out.write_q[1]``
-func   FF      +306.8     +215.8     +316.1       ``out_ready`` to ``u_out.write_q[1]``
-shift  SS      +5,443.3   +5,443.3   +5,241.1     ``scan_en`` to the gate ``u_grad[3].u_lane.u_acc_ram.u_read_gate``
-shift  TT      +5,586.0   +5,586.0   +5,428.1     ``scan_en`` to the gate ``u_grad[1].u_lane.u_read_gate``
-shift  FF      +5,665.2   +5,665.2   +5,532.2     ``scan_en`` to the gate ``u_grad[3].u_lane.u_acc_ram.u_read_gate``
+func   SS      +123.1     +32.1      +126.0       ``u_fir[3].u_lane.sum_q_q[0]`` to
+                                                  ``u_fir[3].u_lane.sum_q_q[22]``
+func   TT      +278.4     +187.4     +254.0       ``out_ready`` to ``u_out.out_word_q[31]``
+func   FF      +328.4     +237.4     +306.8       ``out_ready`` to ``u_out.out_word_q[31]``
+shift  SS      +5,492.6   +5,492.6   +5,443.1     ``scan_en`` to the gate ``u_hrf.g_window[2].u_gate.u_icg``
+shift  TT      +5,615.9   +5,615.9   +5,586.0     ``scan_en`` to the gate ``u_hrf.g_window[1].u_gate.u_icg``
+shift  FF      +5,680.4   +5,680.4   +5,665.2     ``scan_en`` to the gate ``u_hrf.g_window[1].u_gate.u_icg``
 =====  ======  =========  =========  ===========  ==========================================================
 
-The grade meets setup at SS with +35.0 ps, where FIR lane 1's sum enters
-the reduction. The worst setup slack of each class of the specification's
-timing budgets (section 12 of the specification), at SS in mode ``func``,
-is listed below at both clocks from the project's class report on run 54's
-timer tables, with release 1.2's at 1.0 GHz (run 37) for comparison. Each
+The grade meets setup at SS with +32.1 ps, from bit 0 to bit 22 of FIR
+lane 3's ``Q`` sum, 2.9 ps under release 1.4. Release 2.0 aimed at +30 ps
+at the grade and +120 ps at 1.0 GHz.
+
+The worst setup slack of each class of the specification's timing budgets
+(section 12 of the specification) was not read on the 2.0 layout (``make
+path-classes``). Release 1.3's, which release 1.4 kept, are listed below
+at both clocks from the project's class report on run 54's timer tables,
+with release 1.2's at 1.0 GHz (run 37) for comparison. Each
 endpoint counts once, in the first class that its worst path matches. The
 first six classes pass through a macro and are estimates.
 
@@ -684,79 +822,142 @@ release 1.2, no endpoint's worst path is a read of the overlap buffer. On
 run 49's layout ten were, the worst at +649.6 ps.
 
 Hold is the same in both modes and at both clocks, with 8 ps of
-uncertainty, and is listed below. Each worst path is a scan connection
-into a flip-flop's ``SI``.
+uncertainty, and is listed below (run 74).
 
 ======  =========  ===========  ==========================================================================
-Corner  Hold (ps)  Release 1.2  Worst hold path, both modes and both clocks
+Corner  Hold (ps)  Release 1.4  Worst hold path, both modes and both clocks
 ======  =========  ===========  ==========================================================================
-SS      +18.7      +17.8        ``u_hrf.fir_read_q[1][15]`` to ``u_hrf.fir_read_q[0][9]/SI``
-TT      +11.6      +9.9         ``u_hrf.g_window[1].window_q[0][0][13]`` to
-                                ``u_hrf.g_window[2].window_q[0][0][15]/SI``
-FF      +6.9       +5.8         ``u_hrf.g_window[1].window_q[0][0][13]`` to
-                                ``u_hrf.g_window[2].window_q[0][0][15]/SI``
+SS      +20.9      +18.7        ``u_out.out_word_q[22]`` to ``u_fir[1].u_lane.part_qq_q[0][8]/SI``
+TT      +12.8      +11.6        ``u_fir[3].u_lane.part_iq_q[0][0]`` to
+                                ``u_fir[3].u_lane.part_iq_q[1][10]/SI``
+FF      +7.6       +6.9         ``u_ovb.ovb_wd_q[11]`` to the overlap buffer's write data
+                                ``u_ovb.u_overlap_ram.u_ram/wd_in[11]``
 ======  =========  ===========  ==========================================================================
 
-Hold does not depend on the period. Hold repair runs in the clock-tree and
-routing stages against the 909 ps constraints with a margin of 5 ps, and the
-ECO stage repairs only paths that miss. At FF, where repair works to its
-margin, the flow's final report reads +7.4 ps and sign-off +6.9 ps.
+Hold does not depend on the period. Hold repair runs in the clock-tree
+stage, on global routes and on the routed wires against the 909 ps
+constraints with a margin of 8 ps, and treats only the ends that miss it
+(section 9.1). At FF, where repair works to its margin, the flow's final
+report reads +8.1 ps and sign-off +7.6 ps, above the 6 ps that release 2.0
+aimed at. The worst hold path at FF now ends at the overlap buffer's write
+data, one of the classes that keep their buffers by the block's plan
+(section 9.1), and rests on the macro's typical-only view, so it is an
+estimate.
 
-The worst output path is ``ref_ready`` at +231.8 ps at 1.0 GHz and
-+140.8 ps at the grade (SS), and the worst of the ``out_*`` pins is
-``out_data[65]`` at +241.8 and +150.8 ps (``out_data[84]`` at +222.4 ps at
-1.0 GHz in release 1.2). The worst output hold is ``scan_out[4]`` at
-+38.0 ps (FF, ``scan_out[3]`` at +44.5 ps in release 1.2). The
-minimum-period check leaves 843 ps at the tap banks' clock pins at 1.0 GHz
-and 752 ps at the grade.
+The worst output path is ``out_data[24]`` at +241.7 ps at 1.0 GHz and
++150.7 ps at the grade (SS, ``out_data[65]`` at +241.8 ps in release 1.4).
+The worst output hold is ``scan_out[4]`` at +39.0 ps (FF, +38.0 ps in
+release 1.4). The minimum-period check leaves 843 ps at the tap banks'
+clock pins at 1.0 GHz and 752 ps at the grade.
 
 Every data-path transition stays within 150 ps. The worst at SS is
-98.0 ps in both modes, 52.0 ps under the limit (102.6 ps in release 1.2),
-at the output of ``_32256_``. Repair in placement and routing
-keeps a third of the limit in hand, with a slew margin of 33%, and the
-INVx1 cells that synthesis puts between a flip-flop and a macro input are
+97.4 ps in both modes, 52.6 ps under the limit (98.0 ps in release 1.4),
+at the input ``A3`` of ``_34313_``. Repair in placement and routing keeps
+a third of the limit in hand, with a slew margin of 33%, and the INVx1
+cells that synthesis puts between a flip-flop and a macro input are
 swapped for INVx2, as in release 1.2. No capacitance limit is reached
-(worst 3.5 fF at SS and 3.8 fF at FF, against 23.0 fF).
+(worst 4.0 fF at SS and 4.3 fF at FF, against 23.0 fF).
 
 9 Vt mix and hold buffers
 =========================
 
 The project's checks on the final netlist and layout give the figures
-below.
+below (run 70).
 
 ===================  ==================================================  ===================  =====================
-Target               Release 1.3                                         Release 1.2          Limit
+Target               Release 2.0                                         Release 1.4          Limit
 ===================  ==================================================  ===================  =====================
-SLVT share           8.9% of 39,584 cells (3,507 SLVT, 36,077 LVT)       8.9% (3,411 SLVT)    at most 35% of cells
-Hold buffers         4.84% of cell area (4,293 buffers, 280.1 um2)       4.03% (3,489,        under 8% of cell area
-                                                                         230.1 um2)
+SLVT share           10.2% of 35,925 cells (3,678 SLVT, 32,247 LVT)      8.9% of 39,584       at most 35% of cells
+                                                                         (3,507 SLVT)
+Hold buffers         1.38% of cell area (1,006 buffers, 76.7 um2)        4.84% (4,293,        under 8% of cell area
+                                                                         280.1 um2)
 ===================  ==================================================  ===================  =====================
 
 Taps, fillers and macros are left out of both counts, and the hold-buffer
-share is taken of the 5,783.7 um2 of the remaining cells. Repair at 909 ps
-puts in 96 more SLVT cells than in release 1.2 (381 more on run 47's
-layout, before the register pin slew limit). Hold repair puts in 804
-buffers more than in release 1.2 and 810 more than on run 47's layout.
-Why the slew limit costs that many was not traced (section 6.1). As on
-run 47's layout, and unlike the first layout with spare cells (run 46),
-the release layout took no round of hold repair on the extracted wires in
-the route stage.
+share is taken of the 5,566.3 um2 of the remaining cells. Of the 1,006
+buffers 993 are delay cells. Release 2.0 aimed at 3.0% of cell area. Repair
+puts in 171 more SLVT cells than in release 1.4 on 3,659 fewer cells in
+all, and why was not traced.
 
 The leakage at TT, summed by flavour from the instance report of sign-off's
-power check, is listed below. It is the same at both clocks.
+power check (run 74), is listed below. It is the same at both clocks.
 
 ==============  ====================  ====================
-Part            Release 1.2 (uW)      Release 1.3 (uW)
+Part            Release 1.3 (uW)      Release 2.0 (uW)
 ==============  ====================  ====================
-SLVT cells      38.3                  41.0
-LVT cells       44.7                  44.9
+SLVT cells      41.0                  40.2
+LVT cells       44.9                  43.7
 Macros          1,160.1               1,160.1
-Total           1,243.1               1,246.0
+Total           1,246.0               1,244.0
 ==============  ====================  ====================
 
-The cells' leakage is 2.9 uW above release 1.2's, 2.7 uW of it in the
-SLVT cells (section 2.2). The macros, whose figure is the kit's Liberty
-view, hold 93% of the total.
+The macros, whose figure is the kit's Liberty view, hold 93% of the total.
+
+9.1 Hold repair
+---------------
+
+Run 68, the first 2.0 layout with the window gates split and the chains
+ordered by leaf, still had 2,117 hold and delay cells (2.53% of cell
+area), and the functional paths took 1,883 of them against 1,229 in
+release 1.4. ``make hold-buffer-paths`` grouped them by the register bus
+at either end of their worst path at FF on sign-off's extraction. The
+chains of the functional classes ended far above the 5 ps margin that
+repair then aimed at: the mean hold slack of a class's chains was 26.6 ps
+at the overlap buffer's write data, 31.5 ps at the accumulator banks' and
+22.6 to 24.5 ps at the port registers. One hold buffer gives 15 to 25 ps
+at FF, so most chains held one buffer more than they needed.
+
+The layout tool's hold repair pads ends that already meet its margin
+unless it is told to treat only the ends that miss it, and the flow calls
+it three times: in the tree stage, on global routes and on the routed
+wires. In run 68 the tree stage put in 1,011 cells and the repair on
+global routes another 1,012, while it reported three ends under the
+margin. Release 1.3's flow did the same, but there the 3,064 buffers of
+the scan paths hid it. Run 69 rebuilt the stages from run 68's placement
+three ways, as listed below. Trial G dropped the repair on global routes,
+and trials H5 and H8 give every call only the ends that miss, with a
+margin of 5 and 8 ps.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 68      Trial G     Trial H5    Trial H8
+=================================  ==========  ==========  ==========  ==========
+Hold and delay cells               2,117       1,862       802         993
+Hold, FF, flow's last report       +7.8 ps     +7.8 ps     +5.1 ps     +8.1 ps
+Hold, FF, sign-off                 +7.8 ps     n/r         n/r         +7.6 ps
+Setup, SS, 1.0 GHz, sign-off       +123.5 ps   n/r         n/r         +123.1 ps
+=================================  ==========  ==========  ==========  ==========
+
+Trial H5 would end near 5 ps at FF, under the 6 ps aimed at, so trial H8
+became the flow (commit 5200feb), and run 70's DEF equals its DEF to the
+byte. The chains that remain are listed below by the class of their worst
+path in either mode at FF, with the mean hold slack of the class's chains
+on sign-off's extraction (release 1.3's layout, which release 1.4 kept,
+is run 54).
+
+=================================  ==================  ==================  ==================
+Class                              Release 1.4 (54)    Run 68              Run 70
+=================================  ==================  ==================  ==================
+Overlap buffer write data          280, 25.0 ps        390, 26.6 ps        217, 18.5 ps
+Accumulator bank write data        323, 25.3 ps        574, 31.5 ps        281, 19.0 ps
+Tap bank write data                221, 21.1 ps        304, 27.6 ps        136, 20.3 ps
+``in_data`` port registers         90, 17.5 ps         142, 22.6 ps        73, 13.5 ps
+``ref_data`` port registers        124, 21.4 ps        153, 24.5 ps        64, 15.5 ps
+Other functional paths             188, 23.9 ps        318, 30.8 ps        128, 20.3 ps
+Scan shift                         3,064, 19.9 ps      237, 23.5 ps        105, 17.2 ps
+All                                4,290               2,118               1,004
+=================================  ==================  ==================  ==================
+
+What remains has a cause in the block's plan. A macro's data inputs have a
+library hold time of 50 ps, and the macros are clocked 35 to 43 ps ahead
+of their registers by the clock plan, so a flip-flop's clock-to-output and
+one inverter end within a few ps of the requirement at FF, and each macro
+write-data bit takes one buffer. The input ports carry a minimum delay of
+0 ps from the registers' mean clock arrival, so a port register needs the
+8 ps uncertainty and its hold time from its input wire, which takes about
+one buffer a bit. Neither class was changed further: a longer macro lead
+leaves the clock plan's 40 ps +- 8, and the port budgets are the
+specification's. The run record Release 2.0, the base laid again gives
+the repair's logs.
 
 10 Register file
 ================
@@ -764,336 +965,339 @@ view, hold 93% of the total.
 The specification asks for the register file's worst setup slack at each
 of its eight read ports and its placed bounding box. The project's register
 file check reads them at SS in mode ``func`` on sign-off's SS extraction
-of the final layout, once against each clock, as listed below. A port's
-slack is the worse of the paths into its 16 registers (the window select)
-and out of them (the read bus to the lanes). The three clock gates of the
-windows are not counted among the registers.
+of the final layout, as listed below against the 1.0 GHz clock (run 70). A
+port's slack is the worse of the paths into its 16 registers (the window
+select) and out of them (the read bus to the lanes). The window clock gates
+and their east copies are not counted among the registers.
 
-=========  ===========  ===========  ====================
-Port       1.0 GHz      Grade        Release 1.2,
-           (ps)         (ps)         1.0 GHz (ps)
-=========  ===========  ===========  ====================
-``fir0``   +137.2       +46.2        +141.7
-``fir1``   +142.5       +51.5        +141.0
-``fir2``   +141.4       +50.4        +136.1
-``fir3``   +133.7       +42.7        +141.8
-``grad0``  +155.9       +64.9        +155.7
-``grad1``  +183.5       +92.5        +175.0
-``grad2``  +164.4       +73.4        +173.5
-``grad3``  +170.8       +79.8        +171.5
-=========  ===========  ===========  ====================
+=========  ============  ============  ============  ====================
+Port       Worst, 1.0    Into the      Out of the    Release 1.4,
+           GHz (ps)      registers     registers     1.0 GHz (ps)
+=========  ============  ============  ============  ====================
+``fir0``   +144.2        +409.4        +144.2        +137.2
+``fir1``   +136.7        +405.9        +136.7        +142.5
+``fir2``   +129.8        +397.4        +129.8        +141.4
+``fir3``   +135.8        +409.8        +135.8        +133.7
+``grad0``  +160.4        +426.2        +160.4        +155.9
+``grad1``  +166.2        +433.9        +166.2        +183.5
+``grad2``  +155.7        +416.4        +155.7        +164.4
+``grad3``  +154.1        +361.9        +154.1        +170.8
+=========  ============  ============  ============  ====================
 
-At both clocks every port's worst path is the read bus out to the lanes.
-The paths into the registers keep at least +292.6 ps at 1.0 GHz and
-+201.6 ps at the grade, both at ``fir1``.
+Every port's worst path is the read bus out to the lanes. The check was
+not run against the grade's period on the 2.0 layout. Its paths run from
+register to register, so at the grade each slack is smaller by the 91 ps
+of the shorter period, as the earlier releases read it.
 
 The 896 registers of the register file lie within (68.0, 36.0) to (115.0,
-59.0) um, a box of 47.0 x 22.0 um inside the fence, as in release 1.2. The
-2,646 cells of logic that feed them spread over (2.0, 33.0) to (116.0,
-60.0) um, 114.0 x 27.0 um (2,589 cells over 115.0 x 26.0 um in release
-1.2), reaching the input stage on the west edge.
+59.0) um, a box of 47.0 x 22.0 um inside the fence, as in the earlier
+releases. The 2,607 cells of logic that feed them spread over (3.0, 34.0)
+to (117.0, 70.0) um, 113.0 x 36.0 um (2,646 cells over 114.0 x 27.0 um in
+release 1.3), reaching the input stage on the west edge.
 
 11 DRC and LVS
 ==============
 
 Sign-off's DRC ran the deck's 258 rules on 36 of the die's 176 windows, its
-default draw, in each configuration, and found no marker outside the
-classes that stock blocks break too. The 25,779 markers in those 15 stock
-classes are not judged (25,780 in release 1.3, one ``V5.M6.AUX.2`` marker
-fewer, the run record Stock-block DRC classes by rule). The macros are black boxes taken as their LEF pins,
-because the kit has no GDS for them, and the GDS matched the database (no
-wire, via, pin or cell missing or different).
+default draw, in each configuration of run 74, and found no marker outside
+the classes that stock blocks break too. The 25,968 markers in those 15
+stock classes are not judged (25,779 in release 1.4). The macros are black
+boxes taken as their LEF pins, because the kit has no GDS for them, and the
+GDS matched the database (no wire, via, pin or cell missing or different).
 
 The project's DRC class count splits sign-off's markers by rule class. The
-markers that sign-off listed are given below for release 1.2 (run 37) and
-release 1.3, counted again from run 54's window reports.
+markers that sign-off listed are given below for release 1.4 (run 65) and
+release 2.0 (run 74), and the run record Stock-block DRC classes by rule
+gives every release and the markers that sign-off did not list.
 
 ==============  ================  ================
-Rule class      Release 1.2       Release 1.3
+Rule class      Release 1.4       Release 2.0
 ==============  ================  ================
-GATE.S.1        22                33
-LIG.LISD.S.7    374               604
-LIG.S.4-5       1,709             1,760
-M1.S.2          1,773             1,842
-M4.S.3          3                 6
-M4.S.4          1                 2
-M4.S.5          906               857
-M5.S.5          237               220
-M8.S.6          1,520             1,506
-M8.S.8          200               195
-M8.W.2          2,150             2,112
-V0.S.1          119               169
-V2.M3.AUX.2     3,622             3,516
-V5.M6.AUX.2     7,921             8,250
-V7.M8.AUX.2     4,656             4,708
-Total           25,213            25,780
+GATE.S.1        33                44
+LIG.LISD.S.7    604               426
+LIG.S.4-5       1,760             1,886
+M1.S.2          1,842             2,014
+M4.S.3          6                 10
+M4.S.4          2                 8
+M4.S.5          857               979
+M5.S.5          220               208
+M8.S.6          1,506             1,520
+M8.S.8          195               200
+M8.W.2          2,112             2,150
+V0.S.1          169               131
+V2.M3.AUX.2     3,516             3,622
+V5.M6.AUX.2     8,249             8,114
+V7.M8.AUX.2     4,708             4,656
+Total           25,779            25,968
 ==============  ================  ================
 
-Release 1.3 adds no class, and the class count finds no ``V4.M5.AUX.2``
-marker, which the narrow M5 straps of release 1.1 caused, in any of the 36
-windows, listed or not. DRC on the release layout rests on a sample. Run
-57 ran eight further draws (seeds 1 to 8) on the database of the release
-run, run 56. None found a marker outside the stock classes, and with the
-default draw they checked 125 of the die's 176 windows.
-On the earlier candidate's layout, run 50's eight draws on run 49's
-database found no marker outside the stock classes, and with the default
-draw they checked 125 of the die's 176 windows (126 over release 1.2's
-nine draws, run 41).
+Release 2.0 adds no class. Every cell and wire is new and the two runs drew
+different windows, which were not compared one by one, so how much of the
+change comes from the layout and how much from the draw was not
+established. DRC on the release layout rests on a sample.
+
+.. run 76: to be filled
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing
 is drawn on the device layers over the cells, that each of the 263 ports
-carries its label, and that none of the 42,128 nets is shorted or open.
-Since release 1.4 it counts 42,130 nets, the two new nets of the ECO
-included. It extracts no device and compares no transistor with the netlist, and it
-sees nothing inside the macros. The kit has no antenna rules, so no
-antenna check was run.
+carries its label, and that none of the 38,505 nets (42,130 in release
+1.4) is shorted or open. It extracts no device and compares no transistor
+with the netlist, and it sees nothing inside the macros. The kit has no
+antenna rules, so no antenna check was run.
 
 12 Hand-off views
 =================
 
 ``make views`` writes the GDS, the abstract LEF, a Liberty view for each
-corner, the netlist, its SPEF and the SDC. Since commit abacaf3 the SDC
-comes as one file for each mode and corner, ``dorado_MODE_CORNER.sdc``, for
-the modes ``func``, ``func_1100`` and ``shift`` at SS, TT and FF. The
-committed abstract and Liberty views are those of the release layout, and
-sign-off's rebuilt check found them equal to those that run 54's build
-wrote.
+corner, the netlist, its SPEF and the SDC. The SDC comes as one file for
+each mode and corner, ``dorado_MODE_CORNER.sdc``, for the modes ``func``,
+``func_1100`` and ``shift`` at SS, TT and FF. ``make update-views`` copies
+the abstract and the Liberty views to ``views/`` and writes the scan chain
+order of the final layout to ``views/dorado_scan_order.txt`` (section 7).
+The committed views are those of run 70's layout (commit ec83f63), and
+sign-off's rebuilt check found the abstract and Liberty views equal to
+those that the build wrote in run 74. The abstract's pins and size equal
+release 1.0's.
 
-Review finding 1 of release 1.2 showed that the single SDC of a mode did
-not serve every corner. It was written in one session with the SS and FF
-corners loaded, so the port budgets' reference register was ranked over
-both corners, where sign-off picks one in each session of one mode and one
-corner. The same session wrote every driving cell with the SS library's
-name, so a timer with the TT or FF library refused the file. Each hand-off
-SDC is now written in a session of one mode and one corner, as sign-off
-reads it. ``make check-handoff-sdc`` times the hand-off netlist at each
-corner with that corner's SDC and sign-off's own parasitics, so that only
-the constraints differ, and holds every interface group's worst setup and
-hold slack within 2.5 ps of sign-off's. Every group moves by the same
-amount at a corner, since only the reference arrival differs. The largest
-differences are listed below (the same at both clocks).
+Since release 1.3 each hand-off SDC is written in a session of one mode and
+one corner, as sign-off reads it, which fixed review finding 1 of release
+1.2 (a single SDC of a mode ranked its reference register over two corners
+and named the SS library in every driving cell). ``make
+check-handoff-sdc`` times the hand-off netlist at each corner with that
+corner's SDC and sign-off's own parasitics, so that only the constraints
+differ, and holds every interface group's worst setup and hold slack
+within 2.5 ps of sign-off's. Every group moves by the same amount at a
+corner, since only the reference arrival differs. The largest differences
+at 1.0 GHz are listed below (run 70), with release 1.3's (run 54).
 
 ======  ===============  ==============  ============================
-Corner  Setup (ps)       Hold (ps)       Release 1.2, single SDC (ps)
+Corner  Setup (ps)       Hold (ps)       Release 1.3, setup and hold
+                                         (ps)
 ======  ===============  ==============  ============================
-SS      0.7              0.1             1.3 setup, 0.2 hold
-TT      0.1              0.5             does not read
-FF      0.7              0.8             does not read
+SS      0.9              0.4             0.7, 0.1
+TT      0.3              0.4             0.1, 0.5
+FF      0.5              1.0             0.7, 0.8
 ======  ===============  ==============  ============================
 
-``make check-views`` reads back the hand-off views that run 54's build
-made, once against each clock, in four steps, and all passed at both
-clocks. The fourth step is the hand-off SDC check above.
+``make check-views`` reads back the hand-off views of run 70's build against
+the 1.0 GHz clock in four steps, and all passed. The fourth step is the
+hand-off SDC check above. The read-back has not run against the grade on
+the 2.0 layout.
 
 At each corner the abstract LEF and that corner's Liberty are placed in a
 small top, in which a kit flip-flop launches or captures every pin of the
 block but the clock and scan pins. All 261 signal pins of the LEF matched
 the Liberty and the instance, and the top timed into and out of the block
-with the slacks listed below, at 1.0 GHz and at the grade, with release
-1.2's figure at 1.0 GHz in brackets.
+with the slacks listed below at 1.0 GHz, with release 1.3's in brackets
+(run 54).
 
-======  ============================  ==================  ============================  ==================
-Corner  Into, setup (ps)              Into, hold (ps)     Out of, setup (ps)            Out of, hold (ps)
-======  ============================  ==================  ============================  ==================
-SS      +352.8, +261.8 (+360.4)       +192.4 (+198.5)     +634.2, +543.2 (+658.4)       +83.2 (+34.5)
-TT      +516.2, +425.2 (+526.3)       +131.8 (+139.5)     +739.0, +648.0 (+754.8)       +52.5 (+22.3)
-FF      +607.2, +516.2 (+614.2)       +93.8 (+102.7)      +789.0, +698.0 (+806.7)       +34.7 (+9.3)
-======  ============================  ==================  ============================  ==================
+======  ======================  ==================  ======================  ==================
+Corner  Into, setup (ps)        Into, hold (ps)     Out of, setup (ps)      Out of, hold (ps)
+======  ======================  ==================  ======================  ==================
+SS      +373.7 (+352.8)         +195.8 (+192.4)     +635.3 (+634.2)         +70.5 (+83.2)
+TT      +538.6 (+516.2)         +132.8 (+131.8)     +739.3 (+739.0)         +41.8 (+52.5)
+FF      +626.7 (+607.2)         +97.0 (+93.8)       +789.2 (+789.0)         +26.1 (+34.7)
+======  ======================  ==================  ======================  ==================
 
-Review finding 2 of release 1.2 concerned the hold out of the block at FF,
-+9.3 ps on ``out_data[29]``. The 909 ps placement of release 1.2 had
-pulled seven output registers (bits 29, 36, 38, 40, 65, 66 and 69 of the
-output word) to the east edge, within 4 um of their output buffers,
-because their load enable from ``out_ready`` bound setup at 909 ps. The
-model's minimum clock to output fell to 173.9 ps at FF. The area-recovered
-netlist no longer pulls them east, so the output paths have their
-repeaters again. The worst hold out of the block at FF is now
-``out_data[11]`` at +34.7 ps, with a minimum clock to output of 205.4 ps,
-near release 1.1's +33.4 ps. The small top's tree does not balance the
-block's insertion, which the integration notes ask a chip to balance, so
-the read-back reads less margin than sign-off, whose worst output hold at
-FF is ``scan_out[4]`` at +38.0 ps.
+The hold out of the block at FF falls from +34.7 to +26.1 ps, and which
+output path sets it was not read. The small top's tree does not balance
+the block's insertion, which the integration notes ask a chip to balance,
+so the read-back reads less margin than sign-off, whose worst output hold
+at FF is ``scan_out[4]`` at +39.0 ps (run 74).
 
 The netlist, its SPEF and the SDC of mode ``func`` at SS give a worst
-setup slack of +121.0 ps at 1.0 GHz and +30.0 ps at the grade, and hold of
-+20.1 ps. Sign-off's setup slack is 4.9 ps better at each clock (+126.0
-and +35.0 ps), where the check allows 10 ps.
+setup slack of +119.8 ps at 1.0 GHz and hold of +21.8 ps. Sign-off's setup
+slack is 3.3 ps better (+123.1 ps), where the check allows 10 ps.
 
 The SS Liberty's port slacks, referred to the clock arrival at sign-off's
-reference register (``u_ovb.ovb_wd_q[62]``, 236.9 ps late), are compared
-with sign-off's port paths for each interface group, as listed below. The
-check allows the model to read 10 ps better or 25 ps worse than sign-off,
-because a better reading would hide a miss at the top while a worse one
-only costs margin.
+reference register (``u_grad[0].u_lane.acc_waddr_q[0]``, 230.5 ps late),
+are compared with sign-off's port paths for each interface group, as
+listed below. The check allows the model to read 10 ps better or 25 ps
+worse than sign-off, because a better reading would hide a miss at the top
+while a worse one only costs margin.
 
-=============  =====  ==========  ==========  ==========  ==========  ==========
-Group          Ports  1.0 GHz,    1.0 GHz,    Grade,      Grade,      Apart
-                      model       sign-off    model       sign-off    (ps)
-                      (ps)        (ps)        (ps)        (ps)
-=============  =====  ==========  ==========  ==========  ==========  ==========
-``in_*``       71     +359.1      +359.4      +268.1      +268.5      -0.4
-``ref_*``      65     +249.4      +249.6      +158.4      +158.6      -0.2
-``out_ready``  1      +146.5      +154.2      +55.5       +63.2       -7.7
-``in_ready``   1      +328.0      +332.4      +237.0      +241.4      -4.4
-``ref_ready``  1      +228.8      +231.8      +137.8      +140.8      -3.0
-``out_*``      103    +229.5      +241.8      +138.5      +150.8      -12.3
-=============  =====  ==========  ==========  ==========  ==========  ==========
+=============  =====  ==========  ==========  ==========  ====================
+Group          Ports  1.0 GHz,    1.0 GHz,    Apart       Release 1.4, apart
+                      model       sign-off    (ps)        (run 63, ps)
+                      (ps)        (ps)
+=============  =====  ==========  ==========  ==========  ====================
+``in_*``       71     +372.1      +372.3      -0.2        -0.6
+``ref_*``      65     +271.3      +272.0      -0.7        -0.4
+``out_ready``  1      +172.8      +185.8      -13.0       -7.9
+``in_ready``   1      +270.4      +273.6      -3.1        -4.2
+``ref_ready``  1      +280.6      +282.6      -2.0        -2.8
+``out_*``      103    +226.9      +241.7      -14.8       -12.2
+=============  =====  ==========  ==========  ==========  ====================
 
 One pin of ``in_*`` heads no sign-off path and is left out. The layout
 tool's timing-model writer appears to leave out paths across an arc
 between two outputs of one cell, such as the full adder's ``CON`` to
 ``SN``. Since release 1.2 the count of output credits (``u_out.credit_q``)
 is written as the bits that toggle (commit 694780d), so ``out_ready``
-reaches it through gates only, and the SS model reads ``out_ready`` 7.7 ps
-worse than sign-off at both clocks (10.0 ps in release 1.2), on the safe
-side. It reads ``out_*`` 12.3 ps worse, at ``out_data[65]`` (5.3 ps on run
-49's layout), within the check's 25 ps, and the cause of that rise was not
-read. The Liberty views are one corner each and rest on the macros'
-typical-only views wherever a port path meets a macro.
+reaches it through gates only. The SS model reads ``out_ready`` 13.0 ps
+worse than sign-off (7.9 ps in release 1.4) and ``out_*`` 14.8 ps worse, at
+``out_data[24]``, both on the safe side and within the check's 25 ps. Why
+the gap on ``out_ready`` widened on the new layout was not read. The
+Liberty views are one corner each and rest on the macros' typical-only
+views wherever a port path meets a macro.
 
 13 Targets
 ==========
 
-The targets of the specification are listed below against release 1.4
-(run 65, with run 63's own checks at 1.0 GHz) at both clocks, with release
-1.3's figure (run 54) in brackets where it changed. The port budgets are
-those of section 12 of the DORADO-2SB slice specification datasheet. The
-last row is the ``[frozen]`` table of both sign-off configurations.
+The targets of the specification are listed below against release 2.0
+(run 74, with run 70's own checks at 1.0 GHz) at both clocks, with release
+1.4's figure (run 65, with run 63's own checks) in brackets where it
+changed. The port budgets are those of section 12 of the DORADO-2SB slice
+specification datasheet. The last row is the ``[frozen]`` table of both
+sign-off configurations.
 
 ========================================  ======================  ==================================  ==================================
 Target                                    Limit                   1.0 GHz                             1.1 GHz grade (909 ps)
 ========================================  ======================  ==================================  ==================================
-Setup, SS, mode ``func``                  slack at least 0        +126.0 ps                           +35.0 ps
-Setup, SS, mode ``shift``                 slack at least 0        +5,443.1 ps (+5,443.3)              the same
-Hold, both modes, SS and FF               slack at least 0        +6.9 ps at FF, +18.7 ps at SS       the same
-Port budgets                              section 12              met, port-register skew at most     met, worst port slack +63.0 ps
-                                                                  8.5 ps in ``func``                  (``out_ready``, run 63; +63.2)
+Setup, SS, mode ``func``                  slack at least 0        +123.1 ps (+126.0)                  +32.1 ps (+35.0)
+Setup, SS, mode ``shift``                 slack at least 0        +5,492.6 ps (+5,443.1)              the same
+Hold, both modes, SS and FF               slack at least 0        +7.6 ps at FF, +20.9 ps at SS       the same
+                                                                  (+6.9, +18.7)
+Port budgets                              section 12              met, worst port slack +185.8 ps     met, worst output path +150.7 ps
+                                                                  (``out_ready``, +154.0),            (``out_data[24]``)
+                                                                  port-register skew 12.3 ps in
+                                                                  ``func`` (8.5)
 Cycles per vector                         at most 16              16 (workload)                       16 (workload)
 Latency                                   at most 28 cycles       26 (workload)                       26 (workload)
 Starting utilization                      56%                     56.4% with the spare cells          one layout
 Aspect ratio                              at most 1.5:1           1.486                               one layout
-SLVT share                                at most 35% of cells    8.9%                                one layout
-Hold buffers                              under 8% of cell area   4.84%                               one layout
-Static IR drop, worst bump offset         3% on each rail         ``VDD`` 1.82%, ``VSS`` 1.81%        ``VDD`` 1.93%, ``VSS`` 1.93%
-                                                                  (``VSS`` 1.66%), estimates          (``VSS`` 1.77%), estimates
-Clock-path transition, SS                 75 ps on every tree     72.5 ps                             the same
+SLVT share                                at most 35% of cells    10.2% (8.9%)                        one layout
+Hold buffers                              under 8% of cell area   1.38% (4.84%)                       one layout
+Static IR drop, worst bump offset         3% on each rail         ``VDD`` 1.74%, ``VSS`` 1.66%        ``VDD`` 1.84%, ``VSS`` 1.79%
+                                                                  (1.82%, 1.81%), estimates           (1.93%, 1.93%), estimates
+Clock-path transition, SS                 75 ps on every tree     59.4 ps (72.5)                      the same
                                           pin
-Data-path transition, SS                  150 ps                  98.0 ps, both modes                 the same
+Data-path transition, SS                  150 ps                  97.4 ps (98.0), both modes          the same
 Die area                                  at most 16,228 um2      16,228 um2                          one layout
-Power, TT workload                        at most 41.0 mW         37.51 mW, estimate                  39.62 mW, estimate
-Clock gate enables, SS and FF             setup and hold met      setup +352.2 ps at SS,              release 1.3: setup +261.2 ps at
-                                                                  hold +58.4 ps at FF                 SS, hold the same
+Power, TT workload                        at most 41.0 mW         37.47 mW (37.51), estimate          39.58 mW (39.62), estimate
+Clock gate enables, SS and FF             setup and hold met      84 gates: setup +353.7 ps at SS,    not read
+                                                                  hold +63.0 ps at FF (+352.2,
+                                                                  +58.4)
 Pin places                                those of release 1.0    261 pins, the abstract's pins       one layout
                                                                   equal to release 1.0's (section 3)
-Register file, worst setup slack          for each read port      FIR ports 134 to 143 ps, gradient   release 1.3: FIR ports 43 to 52
-                                                                  ports 156 to 184 ps                 ps, gradient ports 65 to 93 ps
+Register file, worst setup slack          for each read port      FIR ports 130 to 144 ps, gradient   not read
+                                                                  ports 154 to 166 ps (134 to 143,
+                                                                  156 to 184)
 Register file, placed bounding box        reported                47.0 x 22.0 um                      one layout
 Scan shift                                8 chains                8 chains, shift simulation passes   one layout
 Outline                                   fixed at RTL freeze     held                                one layout
-Base layers, pins, outline                those of release 1.3    0 cells added, removed, resized     one layout
-                                                                  or moved, 8 nets rerouted
+Pins, pin order, outline                  those of release 1.4    0 changes                           one layout
 ========================================  ======================  ==================================  ==================================
 
 14 Failures and checks not run
 ==============================
 
-Run 65 ended ``SIGNOFF PASS`` in both configurations with 31 checks each.
+Run 74 ended ``SIGNOFF PASS`` in both configurations with 31 checks each.
 The antenna and levels checks do not apply to this block, and the record
-check wrote the figures without comparing them. The frozen check, which
-releases up to 1.3 did not configure, held the layout to the base. The
-release run is run 66, which ended SIGNOFF PASS with 32 checks in each
-configuration, the record included, and passed ``--release`` in both (the
-release record). In release 1.3, run 54 ended
-``SIGNOFF PASS`` with 30 checks each and its release run, run 56, with 31
-checks each.
-
+check wrote the figures without comparing them. The frozen check held the
+pins, the pin order and the outline to release 1.4's rebuilt layout.
 Sign-off's constraint check passed all 22 of its items in each
 configuration. The faults check planted a stuck-off gate on register file
-window 1, which the workload run caught in each configuration. The
-project's own checks all passed on the same layout at 1.0 GHz (run 63),
-and against each clock in the release run (run 66):
-the scan shift simulation, the four-state check after reset on the RTL and
-the final netlist, utilization, SLVT share, hold buffers, throughput and
-latency, the register file, the clock slew and the gate enables at the six
-corners and modes, the macros' clock lead and the spare cells. The four
-read-back checks of the hand-off views passed at 1.0 GHz on the ECO
-layout (run 63) and at both clocks in run 66.
+window 1, which the workload run caught in each configuration.
 
-Release 1.2 left the items below open or partly open, which release 1.3
-closes or narrows.
+The project's own checks ran on the same layout at 1.0 GHz in run 70: the
+scan shift simulation and the scan order, the four-state check after reset
+on the RTL and the final netlist, utilization, SLVT share, hold buffers,
+the register file, the clock slew and the gate enables at the six corners
+and modes, the macros' clock lead and the spare cells all passed. The
+bench figures check failed there, because run 70's sign-off was partial
+and ran no bench. Run 74's bench gives 16 cycles a vector and 26 cycles of
+latency, which sign-off's goals check passed in both configurations, and
+the check itself was not run again. The four read-back checks of the
+hand-off views passed at 1.0 GHz (run 70). Neither the own checks nor the
+read-back ran against the grade's period on the 2.0 layout.
+
+Release 1.4 left the items below open, which release 2.0 closes or
+narrows.
 
 ==========================================  ============================  ============================
-Item                                        Release 1.2                   Release 1.3
+Item                                        Release 1.4                   Release 2.0
 ==========================================  ============================  ============================
-Starting utilization (section 2)            57.0%, no spare cells         56.4% with 504 spare cells
-Hand-off SDC at TT and FF (section 12)      does not read                 within 0.8 ps of sign-off's
-Read-back hold out of the block, FF         +9.3 ps                       +34.7 ps
-(section 12)
-Clock skew, SS (section 6)                  33.7 ps                       29.0 ps
-Port-register skew, ``shift`` (section 6)   22.3 ps                       16.0 ps
+Clock-tree pin slew, SS (section 6.4)       72.5 ps                       59.4 ps
+Hold buffers (section 9)                    4.84% of cell area            1.38%
+Clock skew, SS (section 6)                  29.0 ps                       23.1 ps
+Port-register skew, ``shift`` (section 6)   16.0 ps                       12.4 ps
+``rtl`` points on random cycles             68 or 652, cause not read     71, with the cause of 652
+                                                                          found and mended
+Patch step taps a hold buffer's net         ``net11040`` taken            refused
+(section 17)
 ==========================================  ============================  ============================
 
-Release 1.3's items on the clock slew margin, the hold buffers and the
-clock skew are traced by runs 60 to 62 (the release 1.3 open items
-record). Run 60 traced the slew margin to the window 0 gate
-(``u_hrf.g_window[0]``, ICGx8DC), which drives eight leaf buffers over
-104 um of M6 and M7: 55.5 ps at the gate's output and 17.0 ps added by
-the wire. Run 61 rerouted that net plainly (78.4 ps) and with double
-spacing (86.1 ps), so metal alone gains no margin in the frozen base.
-Of the 810 more hold buffers, 759 sit on scan shift paths between
-registers on different leaves, whose unshared clock paths grew under the
-register pin slew limit. The skew sits above the leaves, in gated
-branches two and three buffer levels deep. The base-layer fix for the
-next base release is run 62's trial F, which splits each window gate
-into an east and a west copy and reorders the scan chains by leaf:
-59.1 ps worst tree pin at SS, 1,981 hold buffers (2.42%) and 22.7 ps of
-skew, for 2.7 ps of setup. Its item on the bump offsets is done (run
-64, section 4), and the DRC windows of a metal change are now listed and
-checked by the DRC draws on the release run's database (run 67, the DRC
-draw record): 23 draws checked 147 windows and 11 of the 13 that the
-ECO's nets reach, with no marker outside the stock classes. The two left,
-(1, 3) and (1, 4), lie wholly over the overlap buffer, where the new net
-runs on M5 and M6, and stay unchecked.
+The ``rtl`` check compares the final netlist with the RTL register by
+register and rests the points that its proof does not settle on 64 random
+runs of 20,000 cycles. It proves the next states in three rounds. On
+release 1.4's netlist two rounds of 100 conflicts a point left 652 points,
+and a third of 3,000 conflicts proved 584 of them. The third round is
+stopped after 120 s of wall time times the configuration's patience, and a
+stopped round rests all 652 points with neither the verdict nor a note
+saying so. Alone the round takes 68 to 74 s, and beside the rest of a
+whole run it took up to 333 s, so in release 1.4 the count followed the
+load (run 71: 68 at 1.0 GHz and 652 at the grade in run 65, the reverse in
+run 66). Both configurations set ``patience = 3`` (360 s) since commit
+7a1a0ce, and in run 74, with the two configurations side by side, the
+round ended in both. Release 1.4's DRC windows (1, 3) and (1, 4) of the
+ECO's nets no longer apply, since every layer is new.
 
-The following stays open in release 1.4, or was not run or run only in
+The following stays open in release 2.0, or was not run or run only in
 part. None of it fails a check.
 
-- The start is 56.43% with the spare cells, only 0.07 point under the
-  56.5% that the specification's 56% rounds to (section 2.2).
-- At the grade, sign-off's ``rtl`` check left 652 of 21,877 compare
-  points to random cycles, where it left 68 at 1.0 GHz on the same
-  netlist. The cause was not read.
-- DRC is sampled. Run 65 checked the default draw of 36 of the die's 176
-  windows, and which of the 13 windows that the ECO's nets reach it
-  covered was not counted (section 16). LVS extracted no device. Neither
-  saw inside the macros, and no antenna check exists for the kit.
+- The start is 56.4% with the spare cells (4,998 um2 over 8,859 um2), less
+  than 0.1 point under the 56.5% that the specification's 56% rounds to
+  (section 2).
+- 71 of 21,877 compare points of the ``rtl`` check rest on random cycles
+  (68 on release 1.4's netlist). They are bits 6 to 10 of the gradient
+  lanes' 6 by 8 products (``u_grad[*].u_lane.prod_{ii,iq,qi,qq}_q``), 16 to
+  20 a lane. Split into 6 by 4 partial products as in the FIR lanes, the
+  products proved in full in a synthesis-only trial, but the split adds
+  128 registers and 84 um2, which would start the frozen outline at 57.4%
+  against 56.5%, so it was not taken (run 71). The check's stop of its last
+  round stays silent, and ``patience = 3`` only widens its time.
+- The project's own equivalence proves the placed netlist equal to the RTL
+  in mode ``func`` (``make equiv``). The tree stage then splits the window
+  gates and adds the tree, the buffers and the new scan order, and the same
+  tool, run on run 68's final netlist by hand, ended without an answer
+  (exit 2). The routed netlist rests on sign-off's ``equiv`` and ``rtl``
+  checks, which compare with ``scan_en`` held at 0 and leave ``scan_out``
+  out.
+- DRC is sampled. Run 74 checked the default draw of 36 of the die's 176
+  windows. LVS extracted no device. Neither saw inside the macros, and no
+  antenna check exists for the kit.
 - The macros have typical-only timing views with a 10% derate and no power
   model, so paths through them, the power and the drop are estimates. One
   set of RC rules serves the slow and the fast corners. Power leaves out
   glitches. The drop is static only, at TT, and a mirrored copy of the
   slice was not computed separately.
-- The equivalence checks compare with ``scan_en`` held at 0 and leave
-  ``scan_out`` out. Against the RTL, 68 of 21,877 compare points rest on
-  20,000 random cycles rather than a proof at 1.0 GHz, and 652 at the
-  grade on the same netlist, which was not explained.
+- The order by clock leaf lengthens the scan steps by 18% pin to pin
+  (section 7), and a shorter order within a leaf was not tried.
+- The hold buffers left sit on the macros' write data and the input port
+  registers by the block's plan (section 9.1).
 - ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
   the last flip-flop of each chain. It is test data, and the four-state
   check leaves it out.
 - One control mutant of 20 survives (``u_upd.tap_read_cycle``), as
-  sign-off reports, and the draw of seed 2 leaves a new survivor in the
-  update engine's overflow mask (DORADO-2SB verification datasheet). No
-  formal proof was run.
+  sign-off reports, and the draw of seed 2 leaves a survivor in the update
+  engine's overflow mask (``u_cfg.step_q[0]``, DORADO-2SB verification
+  datasheet). No formal proof was run.
 - 18 of 212 branches are not covered (91.5%, against a bar of 90%). They
   are the hold arms of the gated registers' load conditions, which only
   scan shift reaches (section 8 of the DORADO-2SB verification datasheet).
-- The testbench does not time the credit term of the input grant, and a
-  waiting vector holds every word behind it, a ``MODE`` write included,
-  until its reference arrives (section 5 of the DORADO-2SB slice
+- The testbench does not time the credit term of the input grant, its
+  ``starved`` run assumes that ``ref_ready`` is 1 while the reference FIFO
+  is empty, and the goals of ``stalls`` were tried on the default seed
+  only. A waiting vector holds every word behind it, a ``MODE`` write
+  included, until its reference arrives (section 5 of the DORADO-2SB slice
   interface datasheet).
 - The timing-model writer's gap on arcs between two outputs of one cell
-  stays in the tool (section 12). The port timing check passes, and the
-  SS model reads ``out_ready`` 7.9 ps worse than sign-off at 1.0 GHz.
+  stays in the tool (section 12). The port timing check passes, and the SS
+  model reads ``out_ready`` 13.0 ps worse than sign-off at 1.0 GHz.
+- The project's own checks and the views' read-back were not run against
+  the grade's period on the 2.0 layout.
 
 15 Metal-only ECO trial of release 1.3
 ======================================
@@ -1247,20 +1451,24 @@ draws covered 26 of the 30 windows that its rerouted nets reached.
 16 Base and metal-only ECO of release 1.4
 =========================================
 
-Release 1.4 is built in two parts, so that its change stays in the metal
-layers. ``make base`` builds release 1.3's layout from release 1.3's
-synthesized netlist (``base/dorado.synth.v``, whose generator is ``make
-base-netlist``) through the unchanged floorplan, placement, tree, routing
-and repair stages into ``build/base``. ``scripts/check_base.py`` then
-holds the base DEF to release run 56's by its SHA-256 digest
-(``base/dorado.def.sha256``) and stops the build if they differ, and
-``make check-base-bad`` moves one cell by one site and must be refused.
-``make final`` (``scripts/eco.mk``) synthesizes the current RTL, compares
-it with the base netlist register by register (``flow/eco_patch.py``),
-maps the difference onto the free spare gates (``flow/eco_spares.tcl``),
-wires them in and routes the touched nets (``flow/eco_connect.tcl``), and
-writes the final database into ``build/final``. The stages and the patch
-step's pairing by simulation are those of section 15.
+Release 2.0 lays every layer again and takes none of this flow, and its
+spare cells are all free (section 2.1). This section is kept as release
+1.4 built it, and ``make release14`` rebuilds that layout from its commit
+(section 3.1). Release 1.4 is built in two parts, so that its change stays
+in the metal layers. ``make base`` builds release 1.3's layout from
+release 1.3's synthesized netlist (``base/dorado.synth.v``, whose
+generator is ``make base-netlist``) through the unchanged floorplan,
+placement, tree, routing and repair stages into ``build/base``.
+``scripts/check_base.py`` then holds the base DEF to release run 56's by
+its SHA-256 digest (``base/dorado.def.sha256``) and stops the build if
+they differ, and ``make check-base-bad`` moves one cell by one site and
+must be refused. ``make final`` (``scripts/eco.mk``) synthesizes the
+current RTL, compares it with the base netlist register by register
+(``flow/eco_patch.py``), maps the difference onto the free spare gates
+(``flow/eco_spares.tcl``), wires them in and routes the touched nets
+(``flow/eco_connect.tcl``), and writes the final database into
+``build/final``. The stages and the patch step's pairing by simulation are
+those of section 15.
 
 For release 1.4 the patch step found one changed register,
 ``u_in.in_ready_q``, and no new one. Its next state, one AND5x2 over five
@@ -1334,9 +1542,52 @@ Group           Cells free   Used by release 1.4
 ==============  ===========  ========================================
 
 The ECO left setup and hold at release 1.3's figures at both clocks
-(section 8). The worst setup path into ``in_ready_q``'s D pin now starts
-at ``rst_n`` (+452.1 ps at FF, run 63), and no path through the two
-spares is among the worst. The abstract and the Liberty views were
-rebuilt from the ECO layout (commit ada26e8), and their arcs moved by
-hundredths of a picosecond. The run record Release 1.4 as a metal-only
-ECO gives the steps' logs and what was left unchecked.
+(+126.0 and +35.0 ps of setup, +6.9 ps of hold). The worst setup path into
+``in_ready_q``'s D pin now starts at ``rst_n`` (+452.1 ps at FF, run 63),
+and no path through the two spares is among the worst. The abstract and
+the Liberty views were rebuilt from the ECO layout (commit ada26e8), and
+their arcs moved by hundredths of a picosecond. The run record Release 1.4
+as a metal-only ECO gives the steps' logs and what was left unchecked.
+
+
+17 Patch step of a metal-only ECO
+=================================
+
+The patch step of a metal-only ECO (``flow/eco_patch.py``) compares the
+current synthesis with the base netlist. In release 1.4 it took a hold
+buffer's output on a scan path (``net11040``) as an input of its new gate
+(section 16). The patch simulated equal with that net, since the buffer
+passes the functional value on, but its timing and its place belong to the
+hold repair of a scan path. The step now screens every net driven by a
+hold, delay or clock cell, every clock net and every net that only scan
+inputs or outputs load (5,338 nets on release 1.4's base), traces a
+screened net back through its buffers to the functional net, and refuses a
+patch that would still take one (commits 2731282 and 0dde0c8).
+
+Before any new gate the step tries to cut a dropped term by tying an input
+of a base gate to its non-controlling value with a spare tie cell. It
+keeps the tie only if every load that the gate reaches keeps the new
+netlist's function, in mode ``func`` and in scan shift. Run 72 ran the
+step, its map and its route stages on release 1.4's case (commit 1db4136),
+as listed below.
+
+====================================  ==========================  ==========================
+Figure                                Release 1.4's patch         Run 72
+====================================  ==========================  ==========================
+Choice                                new gates                   tie
+Spares used                           2 (NAND3x1, NOR2x1)         1 (``spare_22_tiehi``)
+Nets rerouted                         8                           2
+Net taken from a hold buffer          ``net11040``                none
+====================================  ==========================  ==========================
+
+The tie holds input C of ``_53283_``, the AND5x2 ahead of
+``u_in.in_ready_q``, at 1, proved over all ten inputs of its cone in both
+modes. With the tie form turned off, the new gates take ``_06836_`` where
+release 1.4 took ``net11040``. The step's twin turns the tie form off and
+ranks hold buffer nets first, and the step refuses it::
+
+  pass eco_patch_tap_bad: FAIL eco_patch: patch input base0 would take net11040, driven by hold buffer hold11461 (HB1xp67_ASAP7_75t_L)
+
+Sign-off was not run on run 72's layout, whose figures come from the
+layout tool's reports alone. The run record Release 2.0, the base laid
+again gives the step's logs.
