@@ -16,36 +16,47 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 1.4 has one layout, judged at two functional clocks: the
+Release 2.0 has one layout, judged at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
-the same part (section 6). It is a metal-only ECO on release 1.3's base
-layers, so its outline, macro places, pins, cells, clock tree and scan
-chains are those of release 1.3. What changes for the chip from release
-1.3 is listed below.
+the same part (section 6). Every layer is laid again from the synthesis of
+release 1.4's RTL, so the function, the ports, the pins, the pin order, the
+outline and the macro places are those of release 1.4, while the cells, the
+clock tree, the scan order and the routing are new. What changes for the
+chip from release 1.4 is listed below.
 
 =====================  ============================================================  =======
 Item                   Change                                                        Section
 =====================  ============================================================  =======
-Input grant            ``in_ready`` is given while adaptation is on and no           10
-                       reference is left, so packets pass a starved reference
-                       stream, and only a vector waits for its reference
-Liberty and abstract   rebuilt from the ECO layout, same pins and arc types, arcs    1.1
-                       moved by hundredths of a picosecond
-Spare cells            2 of group ``spare_22`` wired, 502 free                       2.1
-Drop                   ``VSS`` fed at the bump offset (12.5, 37.5) um, its worst     8
-                       on the new layout: 1.81% at 1.0 GHz, 1.93% at the grade
+Function and ports     none, the RTL is release 1.4's                                10
+Pins and outline       none, held to release 1.4's layout by sign-off's frozen       2
+                       check
+Liberty and abstract   rebuilt from the 2.0 layout, same pins and arc types; the     1.1, 3
+                       clock tree arcs fall by 1.0 to 8.4 ps
+Clock tree             84 clock gates (81), the register file's window gates split   3
+                       in two; insertion at SS 211.5 ps (218.3), skew 23.1 ps
+                       (29.0)
+Scan chains            same ports and lengths, new order by clock leaf, handed off   1.1, 10
+                       as ``views/dorado_scan_order.txt``; test patterns must be
+                       generated again
+Spare cells            placed again, all 504 free (502)                              2.1
+Power                  37.47 mW at 1.0 GHz (37.51), 39.58 mW at the grade (39.62)    7
+Drop                   ``VSS`` fed at the bump offset (12.5, 12.5) um, its worst     8
+                       at the grade on the new layout: 1.66% at 1.0 GHz, 1.79% at
+                       the grade
 =====================  ============================================================  =======
 
-Release 1.4 is commit fe82e9f. Sign-off run 65 judged and recorded its
-layout at both clocks on commit 0711dd0, and every figure below comes from
-run 65's reports, or from the project's own checks and the views'
-read-back on the same layout at 1.0 GHz (run 63), unless another run is
-named. The ECO changed no cell and no clock net, so the clock, scan and
-power figures equal release 1.3's (run 54). The release run of commit
-fe82e9f is run 66, which ended SIGNOFF PASS in both configurations and
-passed ``--release`` in both (the release record). The earlier
-releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2 (dd85311) and 1.3
-(ea9a741).
+The release candidate layout is run 70's (commit 5200feb). Sign-off run 74
+judged and recorded it at both clocks on commit 41c0e58, and each
+configuration ended ``SIGNOFF PASS``. Every figure below comes from run
+74's reports, or from the project's own checks and the views' read-back of
+run 70 at 1.0 GHz, unless another run is named. The checks and the
+read-back have not run against the grade's period on this layout.
+
+.. release run 75: to be filled
+
+The earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2
+(dd85311), 1.3 (ea9a741) and 1.4 (fe82e9f), each buildable from its
+commit.
 
 1.1 Views
 ---------
@@ -54,11 +65,12 @@ releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2 (dd85311) and 1.3
 abstract LEF and the three Liberty views are also committed under
 ``views/``, and sign-off's rebuilt check holds each committed file equal to
 the one that ``make views`` builds. The layout, netlist, parasitics and
-constraints are built under ``build/views`` and are not committed.
-The committed views of release 1.4 were rebuilt from the ECO layout
-(commit ada26e8), and sign-off's rebuilt check held them equal to the
-build's in run 65. Their pins and arc types are release 1.3's, and the
-arcs moved by hundredths of a picosecond.
+constraints are built under ``build/views`` and are not committed. The
+committed views of release 2.0 were rebuilt from run 70's layout (commit
+ec83f63), and sign-off's rebuilt check held them equal to the build's in
+run 74. Their pins and arc types are release 1.4's, and the arcs follow
+the new tree and cells. ``make update-views`` also writes the scan chain
+order of the final layout into ``views/``.
 
 ===========  =======  ==========  ====================================================================
 View         Format   Committed   Content
@@ -70,6 +82,8 @@ Netlist      Verilog  no          final scan-inserted netlist, macros as instanc
 Parasitics   SPEF     no          extracted from the final layout, one set of RC rules for all corners
 Constraints  SDC      no          ``dorado_MODE_CORNER.sdc`` for modes ``func`` (1.0 GHz), ``func_1100``
                                   (909 ps) and ``shift``, each at SS, TT and FF
+Scan order   text     ``views/``  ``dorado_scan_order.txt``, each chain's flip-flops in shift order,
+                                  one line each with chain, place from ``scan_in`` and instance
 ===========  =======  ==========  ====================================================================
 
 Each SDC file is written for one mode at one corner, as sign-off reads the
@@ -79,21 +93,21 @@ name the cell (``BUFx2_ASAP7_75t_L``) without a library, so each file reads
 with its own corner's library. The functional files of one corner differ
 in the clock period alone. Each carries the port budgets against its
 reference register, the driving cells and the output loads of section 5.
-The reference registers of run 54's files are listed below, the same for
+The reference registers of run 70's files are listed below, the same for
 every mode.
 
 ======  =================================================
 Corner  Reference register's clock pin
 ======  =================================================
-SS      ``u_fir[3].u_lane.part_qi_q[0][11]$_DFF_P_/CLK``
-TT      ``u_grad[3].u_lane.addr_q[1][3]$_DFF_P_/CLK``
-FF      ``u_ovb.ovb_wd_q[122]$_DFFE_PP_/CLK``
+SS      ``u_fir[2].u_lane.tap_addr_q[1]$_DFF_P_/CLK``
+TT      ``u_upd.g_slice[3].g_word[7].high_q[2]$_DFFE_PP_/CLK``
+FF      ``u_fir[3].u_lane.second_tap_q[20]$_DFFE_PP_/CLK``
 ======  =================================================
 
 Timed with the hand-off netlist and sign-off's parasitics, every interface
 group's worst setup and hold slack must lie within 2.5 ps of sign-off's at
 every corner and at both clocks (``make check-handoff-sdc``). On the
-release layout every group lay within 0.8 ps (run 54).
+release 2.0 layout every group lay within 1.0 ps at 1.0 GHz (run 70).
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
@@ -129,15 +143,17 @@ Core margin       1.08 um on each side
 Aspect ratio      1.486, wider west to east
 ================  ==============================
 
-The pins of release 1.3 are those of releases 1.0 to 1.2. The flow places
+The pins of release 2.0 are those of releases 1.0 to 1.4. The flow places
 every signal pin at the layer, centre and size of release 1.0's abstract,
-and the floorplan check holds the layout to that list. All 263 pins of
-release 1.3's abstract LEF (261 signal pins, ``VDD`` and ``VSS``) and its
-size equal release 1.0's. The pins are listed below by edge. Coordinates run
-along the edge from the die's south-west corner. Every pin is a 0.024 x
-0.084 um shape on a track, and pins of one group stand at least 0.096 um
-apart, which is every second track of M4 and M5. The north edge has no
-signal pins.
+and the floorplan check holds the layout to that list. Sign-off's frozen
+check holds the pins, their order and the outline to release 1.4's layout,
+which ``make release14`` rebuilds from commit fe82e9f, and found no change
+in run 74. All 263 pins of the abstract LEF (261 signal pins, ``VDD`` and
+``VSS``) and its size equal release 1.0's. The pins are listed below by
+edge. Coordinates run along the edge from the die's south-west corner.
+Every pin is a 0.024 x 0.084 um shape on a track, and pins of one group
+stand at least 0.096 um apart, which is every second track of M4 and M5.
+The north edge has no signal pins.
 
 =====  ===========================================================================  ====  =====  =============
 Edge   Ports                                                                        Pins  Layer  Span (um)
@@ -186,11 +202,41 @@ Total                                                 21
 ======================  ============================  ==========
 
 The groups are spread over the free rows of the core so that each serves
-an equal share of them, and three of them stand in the register file's
-fence. No placed cell of the final layout lies more than 16.2 um from a
-group, and all 504 spares stand at their floorplan places in the final
-layout (run 54, section 2.1 of the DORADO-2SB slice implementation
-report).
+an equal share of them. They are placed again in the floorplan of release
+2.0, and their cells span the places listed below (run 70, lower-left
+corners of the cells). Three of them stand in the register file's fence.
+No placed cell of the final layout lies more than 16.2 um from a group, and
+all 504 spares stand at their floorplan places in the final layout (run
+70, section 2.1 of the DORADO-2SB slice implementation report).
+
+==============  ==================  ==================  ============================
+Group           x (um)              y (um)              Note
+==============  ==================  ==================  ============================
+``spare_00``    85.6 to 89.6        48.6 to 49.1        in the register file's fence
+``spare_01``    8.2 to 11.4         94.0 to 94.5
+``spare_02``    145.0 to 148.2      89.6 to 90.2
+``spare_03``    140.6 to 143.9      7.6 to 8.1
+``spare_04``    41.4 to 44.7        10.8 to 11.3
+``spare_05``    127.4 to 130.7      47.5 to 48.1
+``spare_06``    10.2 to 13.4        57.2 to 57.8
+``spare_07``    66.1 to 69.3        89.6 to 90.2
+``spare_08``    109.6 to 112.8      13.0 to 13.5
+``spare_09``    113.9 to 117.1      87.5 to 88.0
+``spare_10``    30.2 to 33.4        76.7 to 77.2
+``spare_11``    70.1 to 73.4        32.4 to 32.9
+``spare_12``    53.4 to 56.6        47.5 to 48.1
+``spare_13``    107.4 to 110.6      36.7 to 37.3        in the register file's fence
+``spare_14``    145.0 to 148.2      63.7 to 64.3
+``spare_15``    143.4 to 146.7      42.1 to 42.7
+``spare_16``    10.2 to 13.4        75.6 to 76.1
+``spare_17``    66.1 to 69.3        63.7 to 64.3
+``spare_18``    110.2 to 113.4      58.3 to 58.9        in the register file's fence
+``spare_19``    30.2 to 33.4        94.0 to 94.5
+``spare_20``    140.6 to 143.9      23.8 to 24.3
+``spare_21``    70.1 to 73.4        10.8 to 11.3
+``spare_22``    41.4 to 44.7        32.4 to 32.9
+``spare_23``    32.2 to 35.4        57.2 to 57.8
+==============  ==================  ==================  ============================
 
 A chip ECO flow finds the spares by name in the block's netlist or
 database. Every group is named ``spare_NN`` (``spare_00`` to
@@ -207,35 +253,14 @@ the ungated register tree and are not ``dont_touch``. They stay off the
 scan chains, with ``D``, ``SI`` and ``SE`` tied low, so the 8 chains keep
 their 858 to 859 flip-flops.
 
-Release 1.4 took two spares of group ``spare_22``, listed below, for its
-change of the input grant (places are cell centres).
+Release 2.0 carries its function in ordinary cells and wires no spare,
+so all 504 are free for the next fix: each of the 24 groups keeps all 21
+cells of the table above. ``make check-spares`` lists the free cells of
+each group on any later layout. A chip that makes its own fix on the block
+must start from the release 2.0 layout, whose spares stand at the places
+above and not at release 1.4's.
 
-====================  ========  ==============================================  ==============
-Spare                 Master    Role                                            Place (um)
-====================  ========  ==============================================  ==============
-``spare_22_nand3_0``  NAND3x1   three terms of the grant                        (43.7, 32.8)
-``spare_22_nor2_0``   NOR2x1    drives ``u_in.in_ready_q``'s D                  (44.2, 32.8)
-====================  ========  ==============================================  ==============
-
-502 of the 504 spares are left for the next fix. Group ``spare_22`` keeps
-19 of its 21 cells, all but ``spare_22_nand3_0`` and ``spare_22_nor2_0``,
-so it has no NAND3x1 and one NOR2x1 (``spare_22_nor2_1``) left. Each of
-the other 23 groups, ``spare_00`` to ``spare_21`` and ``spare_23``, keeps
-all 21 cells of the table above. ``make check-spares`` lists the free
-cells of each group on any later layout.
-
-The block's own metal-only ECO flow builds a fix in two steps. ``make
-base`` rebuilds release 1.3's layout from its committed synthesized
-netlist and stops unless the base DEF equals that of release 1.3's release
-run by SHA-256. ``make final`` synthesizes the current RTL, maps its
-difference from the base netlist onto the free spare gates, wires them in
-and routes only the nets that it touches. The result lands in
-``build/final``, and ``make views`` builds the hand-off views from it.
-Both sign-off configurations hold the result to the base with a
-``[frozen]`` table (base layers, pins and outline). For release 1.4 the
-router rerouted eight nets, and no cell was added, removed, resized or
-moved (run 65). A chip that makes its own fix on the block must start
-from the release 1.4 layout, whose two wired spares are no longer free.
+.. base machinery: to be filled
 
 3 Clock
 =======
@@ -244,50 +269,44 @@ The block has one clock, ``clk``, at 1.0 GHz or, for the speed grade,
 1.1 GHz in mode ``func``, and at 100 MHz in mode ``shift``. It has no
 generated, divided or forwarded clock and no second clock domain. Its tree
 starts at the ``clk`` pin and ends at 6,927 clock pins (the 6,870
-registers, the 48 spare flip-flops and the nine macros, run 54), through
-81 clock gates: 13 on the macros' clocks and 68 on groups of registers. Every
-register on a port path stays on the ungated root tree, as do the spare
-flip-flops. The tree is the same at both clocks.
+registers, the 48 spare flip-flops and the nine macros), through 84 clock
+gates: 13 on the macros' clocks and 71 on groups of registers. The 71 are
+the RTL's 68 with each of the register file's three window gates split
+into a west and an east copy on the same enable, so that no gate drives
+leaves across the whole fence (section 6.3 of the implementation report).
+Every register on a port path stays on the ungated root tree, as do the
+spare flip-flops. The tree is the same at both clocks.
 
 The insertion delay that the chip must balance is the mean clock arrival at
-the block's registers, listed below from sign-off run 54 with release 1.2's
-figures. It is the same in both modes and at both clocks. Release 1.3's
-tree arrives 9.2 to 11.6 ps later than release 1.2's. It is built on the
-area-recovered netlist with 48 more sinks (the spare flip-flops), a skew
-bound of 30 ps and a slew limit of 45 ps at register pins, and which of
-these adds the latency was not separated.
+the block's registers, listed below from sign-off run 74 with release
+1.4's figures. It is the same in both modes and at both clocks.
 
 ======  ==========  =====================  =====================  ========================
-Corner  Supply      Insertion, 1.2 (ps)    Insertion, 1.3 (ps)    Port-register skew (ps)
+Corner  Supply      Insertion, 1.4 (ps)    Insertion, 2.0 (ps)    Port-register skew (ps)
 ======  ==========  =====================  =====================  ========================
-SS      0.63 V      206.7                  218.3                  8.5
-TT      0.70 V      153.6                  163.6                  7.7
-FF      0.77 V      124.1                  133.3                  7.8
+SS      0.63 V      218.3                  211.5                  12.3
+TT      0.70 V      163.6                  158.5                  11.5
+FF      0.77 V      133.3                  128.9                  11.5
 ======  ==========  =====================  =====================  ========================
 
 The skew column is the largest distance of a port register's arrival from
-the mean in mode ``func`` (9.5, 7.7 and 7.2 ps in release 1.2). At every
-corner it is ``u_out.out_word_q[86]``, which arrives early. Sign-off's
-clock skew at SS is 29.0 ps (33.7 ps in release 1.2). The slew limit at
-register pins lightens the tree's leaves in the register file's fence,
-so its gated windows now end 4.0 to 9.8 ps after the mean at SS, where
-they ended 19.4 to 20.9 ps after it on the earlier candidate layout (run
-52). The latest registers are now those of ``u_fir[1]``'s side gate and
-the update engine's word gates, 13.6 to 15.5 ps after the mean at SS (run
-54, section 7 of the run record Review findings 1 to 3 of release 1.2).
-The port-register skew is within sign-off's limit at every corner.
+the mean in mode ``func`` (8.5, 7.7 and 7.8 ps in release 1.4). At every
+corner it is ``u_ovb.ovb_wd_q[84]``, which arrives late. Sign-off's clock
+skew at SS is 23.1 ps (29.0 ps in release 1.4), and its largest port skew,
+in mode ``shift``, 12.4 ps (16.0 ps). The port-register skew is within
+sign-off's limit of 50 ps (45.5 ps at the grade) at every corner.
 
 The Liberty views carry the tree as a minimum and a maximum clock-tree arc
 on ``clk``, whose values for a rising clock with an input transition of
 0 ps are listed below from the committed views of each release, for
-release 1.3 those of commit cf72324 (run 54).
+release 2.0 those of commit ec83f63 (run 70's layout).
 
 ======  =============================  =============================
-Corner  Min and max arc, 1.2 (ps)      Min and max arc, 1.3 (ps)
+Corner  Min and max arc, 1.4 (ps)      Min and max arc, 2.0 (ps)
 ======  =============================  =============================
-SS      139.4 and 214.0                145.0 and 218.3
-TT      103.6 and 160.6                105.7 and 165.0
-FF      83.4 and 130.9                 83.8 and 140.1
+SS      145.0 and 218.3                142.5 and 209.9
+TT      105.7 and 165.0                104.5 and 160.5
+FF      83.8 and 140.1                 82.8 and 133.1
 ======  =============================  =============================
 
 The port budgets count from the mean arrival in the first table, so the
@@ -337,43 +356,38 @@ the combiner's side.
 
 The SS view's worst port slack in each interface group, referred to the
 clock arrival at sign-off's reference register, is listed below against
-sign-off's own port paths at each clock. Both come from the read-back of
-the views in run 54 (layout of commit cf72324), which times the same SS
-view against each clock's constraints.
+sign-off's own port paths at 1.0 GHz. Both come from the read-back of the
+views in run 70 (the 2.0 layout), with release 1.4's of run 63. The
+read-back has not run against the grade on the 2.0 layout. Every slack at
+1.1 GHz lies 91 ps below the one at 1.0 GHz, since the budgets are
+absolute, as sign-off's worst output path shows at both clocks
+(``out_data[24]``, +241.7 and +150.7 ps, run 74).
 
 =============  =====  ===============  ===============  ===============  ===============
-Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-off,
-                      (ps)             1.0 GHz (ps)     (ps)             1.1 GHz (ps)
+Group          Ports  Model, 2.0 (ps)  Sign-off, 2.0    Model, 1.4 (ps)  Sign-off, 1.4
+                                       (ps)                              (ps)
 =============  =====  ===============  ===============  ===============  ===============
-``in_*``       71     +359.1           +359.4           +268.1           +268.5
-``ref_*``      65     +249.4           +249.6           +158.4           +158.6
-``out_ready``  1      +146.5           +154.2           +55.5            +63.2
-``in_ready``   1      +328.0           +332.4           +237.0           +241.4
-``ref_ready``  1      +228.8           +231.8           +137.8           +140.8
-``out_*``      103    +229.5           +241.8           +138.5           +150.8
+``in_*``       71     +372.1           +372.3           +358.7           +359.3
+``ref_*``      65     +271.3           +272.0           +249.1           +249.5
+``out_ready``  1      +172.8           +185.8           +146.1           +154.0
+``in_ready``   1      +270.4           +273.6           +328.4           +332.6
+``ref_ready``  1      +280.6           +282.6           +229.2           +232.0
+``out_*``      103    +226.9           +241.7           +229.8           +242.0
 =============  =====  ===============  ===============  ===============  ===============
 
-On the release 1.4 layout the read-back at 1.0 GHz (run 63) gives the
-model and sign-off figures ``in_*`` +358.7 and +359.3 ps, ``ref_*``
-+249.1 and +249.5 ps, ``out_ready`` +146.1 and +154.0 ps, ``in_ready``
-+328.4 and +332.6 ps, ``ref_ready`` +229.2 and +232.0 ps, and ``out_*``
-+229.8 and +242.0 ps, so the model reads ``out_ready`` 7.9 ps worse than
-sign-off. The views were not read back at the grade on that layout, where
-sign-off's worst ``out_ready`` path keeps +63.0 ps.
-
-One pin of ``in_*`` heads no sign-off path and is left out of its row.
-Every slack at 1.1 GHz lies 91.0 ps below the one at 1.0 GHz, to the
-table's rounding, since the budgets are absolute. The model reads every
-group between 0.2 ps (``ref_*``) and 12.3 ps (``out_*``) worse than
-sign-off, so no group reads better than sign-off. In release 1.2 the model
-read ``ref_*`` 0.4 ps better and ``out_*`` 14.4 ps worse.
+One pin of ``in_*`` heads no sign-off path and is left out of its row. The
+model reads every group between 0.2 ps (``in_*``) and 14.8 ps (``out_*``)
+worse than sign-off, so no group reads better than sign-off. Its reading
+of ``out_ready`` is 13.0 ps worse than sign-off's (7.9 ps in release 1.4),
+which costs margin only, and why it widened on the new layout was not
+read.
 
 The model writer of the layout tool appears to leave out paths across an
 arc between two outputs of one cell, such as the full adder's ``CON`` to
 ``SN``. On the first layout closed at 909 ps (run 33), the worst
 ``out_ready`` path crossed that arc into the credit count, and the SS view
 read ``out_ready`` 11.3 ps better than sign-off. Release 1.2 writes the
-credit count as the bits that toggle, and release 1.3 keeps it, so no
+credit count as the bits that toggle, and the later releases keep it, so no
 path from ``out_ready`` meets a full adder and the views need no margin on
 ``out_ready`` beyond the port budget. Views rebuilt from any other layout
 must pass the read-back check of section 12 of the implementation report,
@@ -396,7 +410,7 @@ orientations allowed. The chip must do the following differently:
   budgets of section 5 (400, 500 and 450 ps), because their delays do not
   scale with the slice's clock. The block absorbs the 91 ps of the shorter
   period, and the port slacks fall by that much.
-- Supply the grade's higher power of section 7 (39.62 mW a slice at TT)
+- Supply the grade's higher power of section 7 (39.58 mW a slice at TT)
   and budget the drop between the bumps and the block at that current.
 
 The clock insertion, the port-register skew, the clock uncertainty and the
@@ -406,30 +420,30 @@ the period, so the grade's hold is the 1.0 GHz clock's.
 7 Power
 =======
 
-Sign-off run 54 measured the power at TT over the steady part of the
+Sign-off run 74 measured the power at TT over the steady part of the
 bench's workload (full-rate round-robin traffic with adaptation on) at
-each clock, 37.51 mW at 1.0 GHz and 39.62 mW at the grade. The grade's
+each clock, 37.47 mW at 1.0 GHz and 39.58 mW at the grade. The grade's
 workload is the same bench run with ``clk`` at 909 ps. The parts of each
-total, listed below with release 1.2's figures at 1.0 GHz (run 37), come
-from run 54's power reports. The macros' share rests on their Liberty
-energy and the SRAM power that the specification assigns them, so every
-figure that includes it is an estimate.
+total are listed below with release 1.4's at 1.0 GHz, which are run 54's
+on the same cells, whose totals run 65 read again. The macros' share rests
+on their Liberty energy and the SRAM power that the specification assigns
+them, so every figure that includes it is an estimate.
 
 =============================  ===========  ===========  ===========  ===========  ===========
-Item                           1.2,         1.3,         1.3,         64 slices,   64 slices,
+Item                           1.4,         2.0,         2.0,         64 slices,   64 slices,
                                1.0 GHz      1.0 GHz      1.1 GHz      1.0 GHz      1.1 GHz
 =============================  ===========  ===========  ===========  ===========  ===========
-Total power                    37.17 mW     37.51 mW     39.62 mW     2.40 W       2.54 W
+Total power                    37.51 mW     37.47 mW     39.58 mW     2.40 W       2.53 W
 Macros                         27.67 mW     27.67 mW     28.81 mW     1.77 W       1.84 W
-Sequential cells               3.67 mW      3.67 mW      4.03 mW      0.23 W       0.26 W
-Combinational cells            4.08 mW      4.04 mW      4.43 mW      0.26 W       0.28 W
-Clock tree                     1.76 mW      2.14 mW      2.35 mW      0.14 W       0.15 W
-Current on each rail, 0.7 V    53.1 mA      53.6 mA      56.6 mA      3.43 A       3.62 A
+Sequential cells               3.67 mW      3.68 mW      4.04 mW      0.24 W       0.26 W
+Combinational cells            4.04 mW      4.08 mW      4.48 mW      0.26 W       0.29 W
+Clock tree                     2.14 mW      2.04 mW      2.24 mW      0.13 W       0.14 W
+Current on each rail, 0.7 V    53.6 mA      53.5 mA      56.5 mA      3.43 A       3.62 A
 =============================  ===========  ===========  ===========  ===========  ===========
 
 Both clocks meet the goal of at most 41.0 mW a slice. The parts include
-a leakage of 1,246.0 uW at both clocks (run 54), against 1,243.1 uW in
-release 1.2. The activity comes from a simulation without cell delays, so
+a leakage of 1,244.0 uW at both clocks (run 74), against 1,246.0 uW in
+release 1.4. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 8 Supply and bumps
@@ -448,30 +462,31 @@ The drop analysis assumes the chip's bump grid: a ``VDD`` and a ``VSS``
 column every 50 um, 25 um apart, and a row of both every 50 um, each bump
 feeding its rail at the nearest M9 strap. The slice pitch (about 155 um) is
 no multiple of 50 um, so the 64 copies see different offsets of that grid.
-Run 64 swept the offsets on the release 1.4 layout at each clock's power,
+Run 73 swept the offsets on the release 2.0 layout at each clock's power,
 in steps of 12.5 um from a ``VDD`` column on the die's centre line and a
-row on its middle, and sign-off at both clocks feeds each rail at the
-offset that gave it the highest drop, ``VDD`` at (37.5, 37.5) um and
-``VSS`` at (12.5, 37.5) um. ``VSS`` was fed at (12.5, 12.5) um up to
-release 1.3, where it now reads 1.66% at 1.0 GHz and 1.78% at the grade.
-The points, in die coordinates, are listed below.
+row on its middle. Sign-off at both clocks feeds ``VDD`` at (37.5, 37.5) um,
+its worst offset at both clocks, and ``VSS`` at (12.5, 12.5) um, its worst
+at the grade's power. At 1.0 GHz ``VSS``'s worst is (12.5, 37.5) um, the
+offset of release 1.4, with 1.67% against 1.66% (run 73). The points, in
+die coordinates, are listed below.
 
 =======  ======  =============================  ===============
 Rail     Points  x on M9 (um)                   y (um)
 =======  ======  =============================  ===============
 ``VDD``  6       15.93, 64.53, 113.13           39.745, 89.745
-``VSS``  6       13.23, 67.23, 115.83           39.745, 89.745
+``VSS``  6       13.23, 67.23, 115.83           14.745, 64.745
 =======  ======  =============================  ===============
 
-The highest static drop at those points at TT is listed below from run 65,
-with release 1.3's at its former ``VSS`` sites (run 54).
+The highest static drop at those points at TT is listed below from run 74,
+with release 1.4's at its own ``VSS`` sites (run 65).
 
 ==================================  ==================  ==================
 Power                               ``VDD``             ``VSS``
 ==================================  ==================  ==================
-Grade, 39.62 mW                     1.93% (13.5 mV)     1.93% (13.5 mV)
-1.0 GHz, 37.51 mW                   1.82% (12.7 mV)     1.81% (12.7 mV)
-Release 1.3 at 1.0 GHz (run 54)     1.82% (12.7 mV)     1.66% (11.6 mV)
+Grade, 39.58 mW                     1.84% (12.9 mV)     1.79% (12.5 mV)
+1.0 GHz, 37.47 mW                   1.74% (12.2 mV)     1.66% (11.6 mV)
+Release 1.4 at the grade (run 65)   1.93% (13.5 mV)     1.93% (13.5 mV)
+Release 1.4 at 1.0 GHz (run 65)     1.82% (12.7 mV)     1.81% (12.7 mV)
 Limit                               3% (21 mV)          3% (21 mV)
 ==================================  ==================  ==================
 
@@ -529,7 +544,9 @@ The block expects the following of the units around it:
   ``scan_out``, and shifts them at 100 MHz with ``scan_en`` at 1. The
   chains hold 858 to 859 flip-flops each, 6,870 in all. Every clock gate
   takes ``scan_en`` as its test enable, so all gates are open in shift and
-  every flip-flop shifts on each edge.
+  every flip-flop shifts on each edge. From release 2.0 the chains are
+  ordered by clock leaf, so the chip's test patterns must follow
+  ``views/dorado_scan_order.txt`` and not release 1.4's order.
   ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
   the last flip-flop of each chain, so the chip must not read it outside
   test.
@@ -537,70 +554,56 @@ The block expects the following of the units around it:
 11 Status
 =========
 
-Sign-off run 65 judged the release 1.4 layout on commit 0711dd0 with the
-1.0 GHz and the grade's configurations and recorded the figures of both.
-Each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
-record not applicable), and the project's own checks and the read-back of
-the hand-off views passed at 1.0 GHz on the same layout (run 63) and at
-both clocks in the release run (run 66). Its
-figures are listed below.
+Sign-off run 74 judged the release 2.0 layout (run 70's, commit 5200feb)
+on commit 41c0e58 with the 1.0 GHz and the grade's configurations and
+recorded the figures of both. Each ended ``SIGNOFF PASS`` with 31 checks
+passed (antenna, levels and record not applicable), and the project's own
+checks and the read-back of the hand-off views passed at 1.0 GHz on the
+same layout in run 70, but for the bench figures check, which failed there
+because that partial sign-off ran no bench. Its figures are listed below,
+with release 1.4's (run 65) in brackets.
 
-=====================================  ====================  ====================
-Figure                                 1.0 GHz               1.1 GHz grade
-=====================================  ====================  ====================
-Setup, SS, mode ``func``               +126.0 ps             +35.0 ps
-Hold, FF                               +6.9 ps               +6.9 ps
-Power, TT                              37.51 mW              39.62 mW
-Static drop ``VDD``, ``VSS``           1.82%, 1.81%          1.93%, 1.93%
-Routed wire length                     289,037 um            289,037 um
-Standard-cell area                     5,783.7 um2           5,783.7 um2
-=====================================  ====================  ====================
+=====================================  ========================  ========================
+Figure                                 1.0 GHz                   1.1 GHz grade
+=====================================  ========================  ========================
+Setup, SS, mode ``func``               +123.1 ps (+126.0)        +32.1 ps (+35.0)
+Hold, FF                               +7.6 ps (+6.9)            +7.6 ps (+6.9)
+Power, TT                              37.47 mW (37.51)          39.58 mW (39.62)
+Static drop ``VDD``, ``VSS``           1.74%, 1.66% (1.82%,      1.84%, 1.79% (1.93%,
+                                       1.81%)                    1.93%)
+Routed wire length                     286,487 um (289,037)      one layout
+Standard-cell area                     5,566.3 um2 (5,783.7)     one layout
+=====================================  ========================  ========================
 
-The release run of release 1.4 is run 66, a clean clone of commit fe82e9f
-with ``make signoff`` and sign-off's release check in both
-configurations. It ended SIGNOFF PASS in both, with 32 checks each, and
-both ``--release`` runs passed (the release record). Release 1.3
-(commit ea9a741) was signed off by its release run, run 56, release 1.2
-(commit dd85311) by run 40, release 1.1 (commit f17ecc6) by run 31, and
-release 1.0 (commit ce57642) by run 23.
+.. release run 75: to be filled
+
+Release 1.4 (commit fe82e9f) was signed off by its release run, run 66,
+release 1.3 (commit ea9a741) by run 56, release 1.2 (commit dd85311) by
+run 40, release 1.1 (commit f17ecc6) by run 31, and release 1.0 (commit
+ce57642) by run 23.
 
 The following stay open for the chip. None of them fails a check.
 
 - The macros have typical-only timing views and no power model, so every
   figure above that includes their power or timing (power, drop and the
   paths of the Liberty views through a macro) is an estimate.
-- DRC is sampled. Run 65's DRC covered 36 of the block's 176 windows and
-  found no marker beyond the 15 rules that stock blocks break too (25,779
-  markers in those). The DRC draws on the release run's database (run 67,
-  the DRC draw record) checked 147 windows in 23 draws, and 11 of the 13
-  windows that the ECO's nets reach. The two over the overlap buffer,
-  (1, 3) and (1, 4), were not reached.
+- DRC is sampled. Run 74's DRC covered 36 of the block's 176 windows and
+  found no marker beyond the 15 rules that stock blocks break too (25,968
+  markers in those).
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.
 - ``scan_out`` is unknown after reset in mode ``func`` until traffic
   writes the last flip-flop of each chain (section 10).
-- The start utilization is 56.43% with the spare cells (4,999 um2 of cells
-  over 8,859 um2), only 0.07 point under 56.5%, above which it no longer
-  rounds to the specification's 56%. The floorplan check passes it against
-  56 +- 1%. A later RTL change that adds about 6 um2 of cells would start
-  at 57% as the specification rounds it.
-- The project's clock slew check reads every pin of the tree, 8,193 pins,
-  against the constraints' clock-path limit of 75 ps. Its worst is
-  72.5 ps at SS (61.9 ps at TT, 58.8 ps at FF) at
-  ``clkbuf_leaf_2__07685_/A``, the input of a leaf buffer behind
-  ``u_hrf.g_window[0]``'s gate (run 63, as in release 1.3). Runs 60 to 62
-  trace this margin, the hold buffers and the clock skew (the release 1.3
-  open items record). Run 60 traced the slew margin to the window 0 gate
-  (``u_hrf.g_window[0]``, ICGx8DC), which drives eight leaf buffers over
-  104 um of M6 and M7: 55.5 ps at the gate's output and 17.0 ps added by
-  the wire. Run 61 rerouted that net plainly (78.4 ps) and with double
-  spacing (86.1 ps), so metal alone gains no margin in the frozen base.
-  Of the 810 more hold buffers, 759 sit on scan shift paths between
-  registers on different leaves, whose unshared clock paths grew under the
-  register pin slew limit. The skew sits above the leaves, in gated
-  branches two and three buffer levels deep. The base-layer fix for the
-  next base release is run 62's trial F, which splits each window gate
-  into an east and a west copy and reorders the scan chains by leaf:
-  59.1 ps worst tree pin at SS, 1,981 hold buffers (2.42%) and 22.7 ps of
-  skew, for 2.7 ps of setup.
+- The scan chains are ordered by clock leaf, and test patterns made for
+  release 1.4's order do not apply (section 10).
+- The start utilization is 56.4% with the spare cells (4,998 um2 of cells
+  over 8,859 um2), less than 0.1 point under 56.5%, above which it no
+  longer rounds to the specification's 56%. The floorplan check passes it
+  against 56 +- 1%.
+- The routed netlist's equivalence to the RTL rests on sign-off's
+  ``equiv`` and ``rtl`` checks, which leave 71 of 21,877 compare points to
+  random cycles (run 74) and compare with ``scan_en`` held at 0.
+- The SS timing model reads ``out_ready`` 13.0 ps worse than sign-off at
+  1.0 GHz (section 5), and the read-back of the views has not run against
+  the grade on this layout.
