@@ -52,8 +52,6 @@ configuration ended ``SIGNOFF PASS``. Every figure below comes from run
 run 70 at 1.0 GHz, unless another run is named. The checks and the
 read-back have not run against the grade's period on this layout.
 
-.. release run 75: to be filled
-
 The earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2
 (dd85311), 1.3 (ea9a741) and 1.4 (fe82e9f), each buildable from its
 commit.
