@@ -531,4 +531,8 @@ west and an east copy on the same clock, enable and test enable (section 7
 of the specification). The RTL keeps one gate for each window, so the bench,
 the coverage and the mutants are unchanged. The copies exist only in the
 final netlist, on which sign-off's gate-level simulation, ``equiv`` and
-``rtl`` checks and the project's scan shift simulation run.
+``rtl`` checks and the project's scan shift simulation run. In run 74 on
+the 2.0 layout the bench passed all 12 runs, the coverage and the default
+mutant draw gave the figures above (505 of 505 lines, 194 of 212 branches,
+30 of 30 and 19 of 20 mutants), and the gate-level simulation passed every
+run from four starts on the synthesized and the final netlist.
