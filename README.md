@@ -36,9 +36,10 @@ places (the run record Release 2.0, the base laid again):
   of hold repair (`flow/scan_order.tcl`). The order is handed off as
   `views/dorado_scan_order.txt`, and test patterns must follow it.
 - Hold repair treats only the ends that miss its margin of 8 ps, in the
-  tree stage, on global routes and on the routed wires. The repair had
-  padded ends that already met the margin, which left release 1.4's macro
-  write data and port registers 25 to 32 ps over it at FF.
+  tree stage, on global routes and on the routed wires. It had padded ends
+  that already met the margin, so on the first 2.0 layout (run 68) the
+  buffer chains of the macros' write data and the port registers ended
+  with a mean hold slack of 22.6 to 31.5 ps at FF against a margin of 5 ps.
 
 These mend the three figures that release 1.4 could not change in metal:
 the clock-tree pin slew falls from 72.5 to 59.4 ps at SS, the hold buffers
