@@ -56,16 +56,15 @@ its DEF equals that of hold repair trial H8 (run 69). Sign-off run 74
 judged it in both configurations with ``signoff run --record`` on commit
 41c0e58, and ended ``SIGNOFF PASS`` in each with 31 checks (antenna, levels
 and record not applicable). The project's own checks and the read-back of
-the hand-off views ran on the same layout at 1.0 GHz in run 70, whose
-sign-off extraction gives the same slacks as run 74's.
+the hand-off views then ran on the same build at both clocks, and all 64
+of their lines passed. They had first run on run 70's partial sign-off at
+1.0 GHz with the same figures, but for the bench figures check, which had
+no bench to read there.
 
 .. release run 75: to be filled
 
-Every figure below comes from run 74, or from run 70's own checks at
-1.0 GHz, unless another run is named. The project's own checks have not run
-against the grade's period on the 2.0 layout, so their grade figures (the
-register file's ports, the gate enables and the views' port slacks) are not
-given. Where the period does not enter a figure (hold, transitions, area,
+Every figure below comes from run 74 and the own checks and read-back that
+followed it, unless another run is named. Where the period does not enter a figure (hold, transitions, area,
 the clock tree), it holds at both clocks. Release 1.4's figures, given for
 comparison in brackets or in their own column, are those of run 65 and of
 run 63's own checks on the same layout. Figures that rest on the macros'
@@ -209,9 +208,9 @@ orientation, inputs on its group's tie cell, outputs open, and the clock
 of each flip-flop traced back to ``clk`` through buffers alone. It also
 gives the worst distance from a placed cell to the nearest group centre.
 In release 2.0 the spares are placed again with the rest of the base
-layers, and none is wired. The check passed in run 70 from the floorplan
-to placement and from placement to the final layout, with all 504 spares
-both times and a worst reach of 16.2 um::
+layers, and none is wired. The check passed in runs 70 and 74 from the
+floorplan to placement and from placement to the final layout, with all
+504 spares both times and a worst reach of 16.2 um::
 
     pass spares: 504 spares in 24 groups (48 flip-flops on 1 clock nets) as at floorplan; worst reach 16.2 um (_35159_, limit 20.0) over 33541 cells
     pass spares: 504 spares in 24 groups (48 flip-flops on 25 clock nets) as at place; worst reach 16.2 um (rebuffer1144, limit 20.0) over 35035 cells
@@ -625,7 +624,7 @@ accumulator bank.
 
 The table and the paths above are release 1.3's (run 54), which release
 1.4 kept. On the release 2.0 layout the 13 macro clock pins lead by 35.6 to
-42.7 ps on sign-off's extraction (run 70, ``make check-macro-lead``), all
+42.7 ps on sign-off's extraction (run 74, ``make check-macro-lead``), all
 within the check's 40 +- 8 ps, and the stages' own figures and the leads
 by edge were not read.
 
@@ -667,7 +666,7 @@ and which from the new placement was not separated.
 
 The project's clock slew check reads every pin of the tree (buffers,
 gates, registers and macros) on sign-off's extraction, against the
-clock-path limit of 75 ps. Its results are listed below (run 70).
+clock-path limit of 75 ps. Its results are listed below (run 74).
 
 ======  ================================================  ===========  ===========  ===============
 Corner  Worst pin, both modes                             Slew (ps)    Pins over    Release 1.4
@@ -686,24 +685,23 @@ at ``u_hrf.g_window[0].window_q[1][1][6]`` (49.2 ps in release 1.4)
 against its bar of 60 ps, with none of 6,918 pins over (run 74).
 
 The project's gate check times the enable pin of each of the 84 clock gates
-at each corner and mode on sign-off's extraction, against the 1.0 GHz
-clock (run 70). Every enable meets setup and hold, with the least slacks
-of mode ``func`` listed below.
+at each corner and mode on sign-off's extraction, once against each clock
+(run 74). Every enable meets setup and hold, with the least slacks of mode
+``func`` listed below.
 
-======  ==================  ==================  ==========================
-Corner  Enable setup,       Enable hold (ps)    Release 1.4, 81 gates,
-        1.0 GHz (ps)                            setup and hold (ps)
-======  ==================  ==================  ==========================
-SS      +353.7              +117.0              +352.2, +122.3
-TT      +520.5              +82.9               +526.8, +83.9
-FF      +614.2              +63.0               +613.9, +58.4
-======  ==================  ==================  ==========================
+======  ==================  ==================  ==================  ==========================
+Corner  Enable setup,       Enable setup,       Enable hold (ps)    Release 1.4, 81 gates,
+        1.0 GHz (ps)        grade (ps)                              setup and hold (ps)
+======  ==================  ==================  ==================  ==========================
+SS      +353.7              +262.7              +117.0              +352.2, +122.3
+TT      +520.5              +429.5              +82.9               +526.8, +83.9
+FF      +614.2              +523.2              +63.0               +613.9, +58.4
+======  ==================  ==================  ==================  ==========================
 
 The worst setup is at the gate ``u_out.g_entry[2].u_gate.u_icg`` and the
-worst hold at ``u_grad[1].u_lane.u_term_gate.u_icg`` in every corner. Mode
-``shift`` gives the same hold figures, and setup figures 9,000 ps larger
-than those of mode ``func``. The check was not run against the grade's
-period on the 2.0 layout.
+worst hold at ``u_grad[1].u_lane.u_term_gate.u_icg`` in every corner, at
+both clocks. Mode ``shift`` gives the same hold figures, and setup figures
+9,000 ps larger than those of mode ``func`` at 1.0 GHz.
 
 7 Scan
 ======
@@ -747,7 +745,7 @@ from ``scan_in``. ``make check-scan-order`` traces the chains of the final
 layout and holds the file equal to them, and its twin swaps two
 flip-flops and is refused. The project's shift simulation on the final
 netlist passed 256 bits through each chain, which all arrived intact after
-1,115 cycles (run 70). Sign-off's equivalence checks compare the netlist
+1,115 cycles (runs 70 and 74). Sign-off's equivalence checks compare the netlist
 with scan held off (``scan_en`` = 0), so the chains themselves rest on this
 simulation.
 
@@ -862,7 +860,7 @@ swapped for INVx2, as in release 1.2. No capacitance limit is reached
 =========================
 
 The project's checks on the final netlist and layout give the figures
-below (run 70).
+below (run 74).
 
 ===================  ==================================================  ===================  =====================
 Target               Release 2.0                                         Release 1.4          Limit
@@ -965,29 +963,31 @@ the repair's logs.
 The specification asks for the register file's worst setup slack at each
 of its eight read ports and its placed bounding box. The project's register
 file check reads them at SS in mode ``func`` on sign-off's SS extraction
-of the final layout, as listed below against the 1.0 GHz clock (run 70). A
+of the final layout, once against each clock, as listed below (run 74). A
 port's slack is the worse of the paths into its 16 registers (the window
 select) and out of them (the read bus to the lanes). The window clock gates
 and their east copies are not counted among the registers.
 
-=========  ============  ============  ============  ====================
-Port       Worst, 1.0    Into the      Out of the    Release 1.4,
-           GHz (ps)      registers     registers     1.0 GHz (ps)
-=========  ============  ============  ============  ====================
-``fir0``   +144.2        +409.4        +144.2        +137.2
-``fir1``   +136.7        +405.9        +136.7        +142.5
-``fir2``   +129.8        +397.4        +129.8        +141.4
-``fir3``   +135.8        +409.8        +135.8        +133.7
-``grad0``  +160.4        +426.2        +160.4        +155.9
-``grad1``  +166.2        +433.9        +166.2        +183.5
-``grad2``  +155.7        +416.4        +155.7        +164.4
-``grad3``  +154.1        +361.9        +154.1        +170.8
-=========  ============  ============  ============  ====================
+=========  ============  ============  ============  ============  ====================
+Port       1.0 GHz       1.0 GHz,      Grade         Grade, into   Release 1.4,
+           (ps)          into (ps)     (ps)          (ps)          1.0 GHz (ps)
+=========  ============  ============  ============  ============  ====================
+``fir0``   +144.2        +409.4        +53.2         +318.4        +137.2
+``fir1``   +136.7        +405.9        +45.7         +314.9        +142.5
+``fir2``   +129.8        +397.4        +38.8         +306.4        +141.4
+``fir3``   +135.8        +409.8        +44.8         +318.8        +133.7
+``grad0``  +160.4        +426.2        +69.4         +335.2        +155.9
+``grad1``  +166.2        +433.9        +75.2         +342.9        +183.5
+``grad2``  +155.7        +416.4        +64.7         +325.4        +164.4
+``grad3``  +154.1        +361.9        +63.1         +270.9        +170.8
+=========  ============  ============  ============  ============  ====================
 
-Every port's worst path is the read bus out to the lanes. The check was
-not run against the grade's period on the 2.0 layout. Its paths run from
-register to register, so at the grade each slack is smaller by the 91 ps
-of the shorter period, as the earlier releases read it.
+At both clocks every port's worst path is the read bus out to the lanes,
+and the columns marked into give the paths into the registers. Every
+slack at the grade is 91.0 ps below the one at 1.0 GHz, since the paths run
+from register to register. Against release 1.4 the ports move by -17.3
+to +7.0 ps, and the worst is now ``fir2`` at +129.8 ps (``fir3`` at
++133.7 ps). The paths were not compared one by one.
 
 The 896 registers of the register file lie within (68.0, 36.0) to (115.0,
 59.0) um, a box of 47.0 x 22.0 um inside the fence, as in the earlier
@@ -1069,7 +1069,8 @@ corner's SDC and sign-off's own parasitics, so that only the constraints
 differ, and holds every interface group's worst setup and hold slack
 within 2.5 ps of sign-off's. Every group moves by the same amount at a
 corner, since only the reference arrival differs. The largest differences
-at 1.0 GHz are listed below (run 70), with release 1.3's (run 54).
+are listed below, the same at both clocks (run 74), with release 1.3's (run
+54).
 
 ======  ===============  ==============  ============================
 Corner  Setup (ps)       Hold (ps)       Release 1.3, setup and hold
@@ -1080,25 +1081,24 @@ TT      0.3              0.4             0.1, 0.5
 FF      0.5              1.0             0.7, 0.8
 ======  ===============  ==============  ============================
 
-``make check-views`` reads back the hand-off views of run 70's build against
-the 1.0 GHz clock in four steps, and all passed. The fourth step is the
-hand-off SDC check above. The read-back has not run against the grade on
-the 2.0 layout.
+``make check-views`` reads back the hand-off views of run 74's build, once
+against each clock, in four steps, and all passed at both clocks. The
+fourth step is the hand-off SDC check above.
 
 At each corner the abstract LEF and that corner's Liberty are placed in a
 small top, in which a kit flip-flop launches or captures every pin of the
 block but the clock and scan pins. All 261 signal pins of the LEF matched
 the Liberty and the instance, and the top timed into and out of the block
-with the slacks listed below at 1.0 GHz, with release 1.3's in brackets
-(run 54).
+with the slacks listed below, at 1.0 GHz and at the grade, with release
+1.3's figure at 1.0 GHz in brackets (run 54).
 
-======  ======================  ==================  ======================  ==================
-Corner  Into, setup (ps)        Into, hold (ps)     Out of, setup (ps)      Out of, hold (ps)
-======  ======================  ==================  ======================  ==================
-SS      +373.7 (+352.8)         +195.8 (+192.4)     +635.3 (+634.2)         +70.5 (+83.2)
-TT      +538.6 (+516.2)         +132.8 (+131.8)     +739.3 (+739.0)         +41.8 (+52.5)
-FF      +626.7 (+607.2)         +97.0 (+93.8)       +789.2 (+789.0)         +26.1 (+34.7)
-======  ======================  ==================  ======================  ==================
+======  ============================  ==================  ============================  ==================
+Corner  Into, setup (ps)              Into, hold (ps)     Out of, setup (ps)            Out of, hold (ps)
+======  ============================  ==================  ============================  ==================
+SS      +373.7, +282.7 (+352.8)       +195.8 (+192.4)     +635.3, +544.3 (+634.2)       +70.5 (+83.2)
+TT      +538.6, +447.6 (+516.2)       +132.8 (+131.8)     +739.3, +648.3 (+739.0)       +41.8 (+52.5)
+FF      +626.7, +535.7 (+607.2)       +97.0 (+93.8)       +789.2, +698.2 (+789.0)       +26.1 (+34.7)
+======  ============================  ==================  ============================  ==================
 
 The hold out of the block at FF falls from +34.7 to +26.1 ps, and which
 output path sets it was not read. The small top's tree does not balance
@@ -1107,8 +1107,9 @@ so the read-back reads less margin than sign-off, whose worst output hold
 at FF is ``scan_out[4]`` at +39.0 ps (run 74).
 
 The netlist, its SPEF and the SDC of mode ``func`` at SS give a worst
-setup slack of +119.8 ps at 1.0 GHz and hold of +21.8 ps. Sign-off's setup
-slack is 3.3 ps better (+123.1 ps), where the check allows 10 ps.
+setup slack of +119.8 ps at 1.0 GHz and +28.8 ps at the grade, and hold of
++21.8 ps. Sign-off's setup slack is 3.3 ps better at each clock (+123.1 and
++32.1 ps), where the check allows 10 ps.
 
 The SS Liberty's port slacks, referred to the clock arrival at sign-off's
 reference register (``u_grad[0].u_lane.acc_waddr_q[0]``, 230.5 ps late),
@@ -1117,18 +1118,18 @@ listed below. The check allows the model to read 10 ps better or 25 ps
 worse than sign-off, because a better reading would hide a miss at the top
 while a worse one only costs margin.
 
-=============  =====  ==========  ==========  ==========  ====================
-Group          Ports  1.0 GHz,    1.0 GHz,    Apart       Release 1.4, apart
-                      model       sign-off    (ps)        (run 63, ps)
-                      (ps)        (ps)
-=============  =====  ==========  ==========  ==========  ====================
-``in_*``       71     +372.1      +372.3      -0.2        -0.6
-``ref_*``      65     +271.3      +272.0      -0.7        -0.4
-``out_ready``  1      +172.8      +185.8      -13.0       -7.9
-``in_ready``   1      +270.4      +273.6      -3.1        -4.2
-``ref_ready``  1      +280.6      +282.6      -2.0        -2.8
-``out_*``      103    +226.9      +241.7      -14.8       -12.2
-=============  =====  ==========  ==========  ==========  ====================
+=============  =====  ==========  ==========  ==========  ==========  ==========  ====================
+Group          Ports  1.0 GHz,    1.0 GHz,    Grade,      Grade,      Apart       Release 1.4, apart
+                      model       sign-off    model       sign-off    (ps)        (run 63, ps)
+                      (ps)        (ps)        (ps)        (ps)
+=============  =====  ==========  ==========  ==========  ==========  ==========  ====================
+``in_*``       71     +372.1      +372.3      +281.1      +281.3      -0.2        -0.6
+``ref_*``      65     +271.3      +272.0      +180.3      +181.0      -0.7        -0.4
+``out_ready``  1      +172.8      +185.8      +81.8       +94.8       -13.0       -7.9
+``in_ready``   1      +270.4      +273.6      +179.4      +182.6      -3.1        -4.2
+``ref_ready``  1      +280.6      +282.6      +189.6      +191.6      -2.0        -2.8
+``out_*``      103    +226.9      +241.7      +135.9      +150.7      -14.8       -12.2
+=============  =====  ==========  ==========  ==========  ==========  ==========  ====================
 
 One pin of ``in_*`` heads no sign-off path and is left out. The layout
 tool's timing-model writer appears to leave out paths across an arc
@@ -1136,7 +1137,7 @@ between two outputs of one cell, such as the full adder's ``CON`` to
 ``SN``. Since release 1.2 the count of output credits (``u_out.credit_q``)
 is written as the bits that toggle (commit 694780d), so ``out_ready``
 reaches it through gates only. The SS model reads ``out_ready`` 13.0 ps
-worse than sign-off (7.9 ps in release 1.4) and ``out_*`` 14.8 ps worse, at
+worse than sign-off at both clocks (7.9 ps in release 1.4) and ``out_*`` 14.8 ps worse, at
 ``out_data[24]``, both on the safe side and within the check's 25 ps. Why
 the gap on ``out_ready`` widened on the new layout was not read. The
 Liberty views are one corner each and rest on the macros' typical-only
@@ -1146,7 +1147,7 @@ views wherever a port path meets a macro.
 ==========
 
 The targets of the specification are listed below against release 2.0
-(run 74, with run 70's own checks at 1.0 GHz) at both clocks, with release
+(run 74, with its own checks at both clocks) at both clocks, with release
 1.4's figure (run 65, with run 63's own checks) in brackets where it
 changed. The port budgets are those of section 12 of the DORADO-2SB slice
 specification datasheet. The last row is the ``[frozen]`` table of both
@@ -1159,8 +1160,8 @@ Setup, SS, mode ``func``                  slack at least 0        +123.1 ps (+12
 Setup, SS, mode ``shift``                 slack at least 0        +5,492.6 ps (+5,443.1)              the same
 Hold, both modes, SS and FF               slack at least 0        +7.6 ps at FF, +20.9 ps at SS       the same
                                                                   (+6.9, +18.7)
-Port budgets                              section 12              met, worst port slack +185.8 ps     met, worst output path +150.7 ps
-                                                                  (``out_ready``, +154.0),            (``out_data[24]``)
+Port budgets                              section 12              met, worst port slack +185.8 ps     met, worst port slack +94.8 ps
+                                                                  (``out_ready``, +154.0),            (``out_ready``, +63.0)
                                                                   port-register skew 12.3 ps in
                                                                   ``func`` (8.5)
 Cycles per vector                         at most 16              16 (workload)                       16 (workload)
@@ -1176,14 +1177,14 @@ Clock-path transition, SS                 75 ps on every tree     59.4 ps (72.5)
 Data-path transition, SS                  150 ps                  97.4 ps (98.0), both modes          the same
 Die area                                  at most 16,228 um2      16,228 um2                          one layout
 Power, TT workload                        at most 41.0 mW         37.47 mW (37.51), estimate          39.58 mW (39.62), estimate
-Clock gate enables, SS and FF             setup and hold met      84 gates: setup +353.7 ps at SS,    not read
-                                                                  hold +63.0 ps at FF (+352.2,
+Clock gate enables, SS and FF             setup and hold met      84 gates: setup +353.7 ps at SS,    setup +262.7 ps at SS (+261.2),
+                                                                  hold +63.0 ps at FF (+352.2,        hold the same
                                                                   +58.4)
 Pin places                                those of release 1.0    261 pins, the abstract's pins       one layout
                                                                   equal to release 1.0's (section 3)
-Register file, worst setup slack          for each read port      FIR ports 130 to 144 ps, gradient   not read
-                                                                  ports 154 to 166 ps (134 to 143,
-                                                                  156 to 184)
+Register file, worst setup slack          for each read port      FIR ports 130 to 144 ps, gradient   FIR ports 39 to 53 ps, gradient
+                                                                  ports 154 to 166 ps (134 to 143,    ports 63 to 75 ps (43 to 52,
+                                                                  156 to 184)                         65 to 93)
 Register file, placed bounding box        reported                47.0 x 22.0 um                      one layout
 Scan shift                                8 chains                8 chains, shift simulation passes   one layout
 Outline                                   fixed at RTL freeze     held                                one layout
@@ -1201,17 +1202,15 @@ Sign-off's constraint check passed all 22 of its items in each
 configuration. The faults check planted a stuck-off gate on register file
 window 1, which the workload run caught in each configuration.
 
-The project's own checks ran on the same layout at 1.0 GHz in run 70: the
-scan shift simulation and the scan order, the four-state check after reset
-on the RTL and the final netlist, utilization, SLVT share, hold buffers,
-the register file, the clock slew and the gate enables at the six corners
-and modes, the macros' clock lead and the spare cells all passed. The
-bench figures check failed there, because run 70's sign-off was partial
-and ran no bench. Run 74's bench gives 16 cycles a vector and 26 cycles of
-latency, which sign-off's goals check passed in both configurations, and
-the check itself was not run again. The four read-back checks of the
-hand-off views passed at 1.0 GHz (run 70). Neither the own checks nor the
-read-back ran against the grade's period on the 2.0 layout.
+The project's own checks ran after run 74 against each clock: the scan
+shift simulation and the scan order, the four-state check after reset on
+the RTL and the final netlist, utilization, SLVT share, hold buffers, the
+bench figures, the register file, the clock slew and the gate enables at
+the six corners and modes, the macros' clock lead and the spare cells all
+passed, as did the four read-back checks of the hand-off views, 64 lines
+in all. On run 70's partial sign-off at 1.0 GHz the same checks had given
+the same figures, but the bench figures check had failed, because that
+run ran no bench.
 
 Release 1.4 left the items below open, which release 2.0 closes or
 narrows.
@@ -1295,9 +1294,7 @@ part. None of it fails a check.
   interface datasheet).
 - The timing-model writer's gap on arcs between two outputs of one cell
   stays in the tool (section 12). The port timing check passes, and the SS
-  model reads ``out_ready`` 13.0 ps worse than sign-off at 1.0 GHz.
-- The project's own checks and the views' read-back were not run against
-  the grade's period on the 2.0 layout.
+  model reads ``out_ready`` 13.0 ps worse than sign-off at both clocks.
 
 15 Metal-only ECO trial of release 1.3
 ======================================

@@ -48,9 +48,8 @@ Drop                   ``VSS`` fed at the bump offset (12.5, 12.5) um, its worst
 The release candidate layout is run 70's (commit 5200feb). Sign-off run 74
 judged and recorded it at both clocks on commit 41c0e58, and each
 configuration ended ``SIGNOFF PASS``. Every figure below comes from run
-74's reports, or from the project's own checks and the views' read-back of
-run 70 at 1.0 GHz, unless another run is named. The checks and the
-read-back have not run against the grade's period on this layout.
+74's reports, or from the project's own checks and the views' read-back
+that followed it at both clocks, unless another run is named.
 
 The earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2
 (dd85311), 1.3 (ea9a741) and 1.4 (fe82e9f), each buildable from its
@@ -105,7 +104,8 @@ FF      ``u_fir[3].u_lane.second_tap_q[20]$_DFFE_PP_/CLK``
 Timed with the hand-off netlist and sign-off's parasitics, every interface
 group's worst setup and hold slack must lie within 2.5 ps of sign-off's at
 every corner and at both clocks (``make check-handoff-sdc``). On the
-release 2.0 layout every group lay within 1.0 ps at 1.0 GHz (run 70).
+release 2.0 layout every group lay within 1.0 ps at both clocks (run
+74).
 
 The kit ships LEF and Liberty views for its three SRAM macros but no GDS, so
 the block's GDS carries no layout inside the nine macros, and the chip's
@@ -354,28 +354,33 @@ the combiner's side.
 
 The SS view's worst port slack in each interface group, referred to the
 clock arrival at sign-off's reference register, is listed below against
-sign-off's own port paths at 1.0 GHz. Both come from the read-back of the
-views in run 70 (the 2.0 layout), with release 1.4's of run 63. The
-read-back has not run against the grade on the 2.0 layout. Every slack at
-1.1 GHz lies 91 ps below the one at 1.0 GHz, since the budgets are
-absolute, as sign-off's worst output path shows at both clocks
-(``out_data[24]``, +241.7 and +150.7 ps, run 74).
+sign-off's own port paths at each clock. Both come from the read-back of
+the views after run 74, which times the same SS view against each clock's
+constraints.
 
 =============  =====  ===============  ===============  ===============  ===============
-Group          Ports  Model, 2.0 (ps)  Sign-off, 2.0    Model, 1.4 (ps)  Sign-off, 1.4
-                                       (ps)                              (ps)
+Group          Ports  Model, 1.0 GHz   Sign-off,        Model, 1.1 GHz   Sign-off,
+                      (ps)             1.0 GHz (ps)     (ps)             1.1 GHz (ps)
 =============  =====  ===============  ===============  ===============  ===============
-``in_*``       71     +372.1           +372.3           +358.7           +359.3
-``ref_*``      65     +271.3           +272.0           +249.1           +249.5
-``out_ready``  1      +172.8           +185.8           +146.1           +154.0
-``in_ready``   1      +270.4           +273.6           +328.4           +332.6
-``ref_ready``  1      +280.6           +282.6           +229.2           +232.0
-``out_*``      103    +226.9           +241.7           +229.8           +242.0
+``in_*``       71     +372.1           +372.3           +281.1           +281.3
+``ref_*``      65     +271.3           +272.0           +180.3           +181.0
+``out_ready``  1      +172.8           +185.8           +81.8            +94.8
+``in_ready``   1      +270.4           +273.6           +179.4           +182.6
+``ref_ready``  1      +280.6           +282.6           +189.6           +191.6
+``out_*``      103    +226.9           +241.7           +135.9           +150.7
 =============  =====  ===============  ===============  ===============  ===============
 
-One pin of ``in_*`` heads no sign-off path and is left out of its row. The
-model reads every group between 0.2 ps (``in_*``) and 14.8 ps (``out_*``)
-worse than sign-off, so no group reads better than sign-off. Its reading
+On the release 1.4 layout the read-back at 1.0 GHz (run 63) gave the model
+and sign-off figures ``in_*`` +358.7 and +359.3 ps, ``ref_*`` +249.1 and
++249.5 ps, ``out_ready`` +146.1 and +154.0 ps, ``in_ready`` +328.4 and
++332.6 ps, ``ref_ready`` +229.2 and +232.0 ps, and ``out_*`` +229.8 and
++242.0 ps.
+
+One pin of ``in_*`` heads no sign-off path and is left out of its row.
+Every slack at 1.1 GHz lies 91.0 ps below the one at 1.0 GHz, since the
+budgets are absolute. The model reads every group between 0.2 ps
+(``in_*``) and 14.8 ps (``out_*``) worse than sign-off, so no group reads
+better than sign-off. Its reading
 of ``out_ready`` is 13.0 ps worse than sign-off's (7.9 ps in release 1.4),
 which costs margin only, and why it widened on the new layout was not
 read.
@@ -556,10 +561,9 @@ Sign-off run 74 judged the release 2.0 layout (run 70's, commit 5200feb)
 on commit 41c0e58 with the 1.0 GHz and the grade's configurations and
 recorded the figures of both. Each ended ``SIGNOFF PASS`` with 31 checks
 passed (antenna, levels and record not applicable), and the project's own
-checks and the read-back of the hand-off views passed at 1.0 GHz on the
-same layout in run 70, but for the bench figures check, which failed there
-because that partial sign-off ran no bench. Its figures are listed below,
-with release 1.4's (run 65) in brackets.
+checks and the read-back of the hand-off views then passed at both clocks
+on the same build. Its figures are listed below, with release 1.4's (run
+65) in brackets.
 
 =====================================  ========================  ========================
 Figure                                 1.0 GHz                   1.1 GHz grade
@@ -603,5 +607,4 @@ The following stay open for the chip. None of them fails a check.
   ``equiv`` and ``rtl`` checks, which leave 71 of 21,877 compare points to
   random cycles (run 74) and compare with ``scan_en`` held at 0.
 - The SS timing model reads ``out_ready`` 13.0 ps worse than sign-off at
-  1.0 GHz (section 5), and the read-back of the views has not run against
-  the grade on this layout.
+  both clocks (section 5), which costs the chip margin but hides no miss.

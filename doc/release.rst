@@ -29,9 +29,9 @@ The release candidate layout was built by run 70 from commit 5200feb, and
 its DEF equals that of hold repair trial H8 (run 69). Run 74 judged it in
 both configurations with ``signoff run --record`` on commit 41c0e58, and
 each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
-record not applicable). The figures below are run 74's, with the project's
-own checks and the views' read-back of run 70 at 1.0 GHz and the drop
-sweep of run 73.
+record not applicable). The project's own checks and the views' read-back
+then passed at both clocks on the same build, all 64 lines. The figures
+below are run 74's, with the drop sweep of run 73.
 
 .. release run 75: to be filled
 
@@ -84,9 +84,8 @@ cells are free. The integration notes give the details.
 -----------
 
 The main figures of run 74 are listed below for each clock, with release
-1.4's (run 65) in brackets where they changed. Figures marked run 70 come
-from the project's own checks at 1.0 GHz, which have not run at the grade
-on this layout. The implementation report gives them in full.
+1.4's (run 65, with the own checks of runs 63 and 66) in brackets where
+they changed. The implementation report gives them in full.
 
 =====================================  ==================================  ==================================
 Figure                                 1.0 GHz                             1.1 GHz grade
@@ -94,24 +93,22 @@ Figure                                 1.0 GHz                             1.1 G
 Setup, SS, modes func and shift        +123.1 ps (+126.0),                 +32.1 ps (+35.0),
                                        +5,492.6 ps (+5,443.1)              +5,492.6 ps
 Hold, FF and SS                        +7.6 ps (+6.9), +20.9 ps (+18.7)    the same
-Clock gate enables, 84 gates (81)      setup +353.7 ps at SS (+352.2),     not read
-                                       hold +63.0 ps at FF (+58.4),
-                                       run 70
+Clock gate enables, 84 gates (81)      setup +353.7 ps at SS (+352.2),     setup +262.7 ps at SS (+261.2),
+                                       hold +63.0 ps at FF (+58.4)         hold +63.0 ps at FF
 Clock insertion SS, TT, FF             211.5, 158.5, 128.9 ps              the same
                                        (218.3, 163.6, 133.3)
 Clock skew, port skew in shift, SS     23.1 ps (29.0), 12.4 ps (16.0)      the same
-Clock-path slew, SS (limit 75 ps)      59.4 ps (72.5), run 70              the same
+Clock-path slew, SS (limit 75 ps)      59.4 ps (72.5)                      the same
 Register pin slew, TT (bar 60 ps)      29.6 ps (49.2)                      the same
-Macros' clock lead, SS                 35.6 to 42.7 ps (37.2 to 45.6),     the same
-                                       run 70
+Macros' clock lead, SS                 35.6 to 42.7 ps (37.2 to 45.6)      the same
 Data-path transition, SS (150 ps)      97.4 ps (98.0)                      the same
 Power, TT workload (estimate)          37.47 mW (37.51)                    39.58 mW (39.62)
 SLVT share                             10.2% of 35,925 cells (8.9% of      the same
                                        39,584)
 Hold buffers                           1.38% of cell area (4.84%)          the same
-Register file read ports, setup        FIR 130 to 144 ps, gradient 154     not read
-                                       to 166 ps (134 to 143, 156 to
-                                       184), run 70
+Register file read ports, setup        FIR 130 to 144 ps, gradient 154     FIR 39 to 53 ps, gradient 63 to
+                                       to 166 ps (134 to 143, 156 to       75 ps (43 to 52, 65 to 93)
+                                       184)
 Throughput and latency                 16 and 26 cycles                    16 and 26 cycles
 Static drop, worst offset (estimate)   VDD 1.74%, VSS 1.66% (1.82%,        VDD 1.84%, VSS 1.79% (1.93%,
                                        1.81%)                              1.93%)
@@ -199,8 +196,8 @@ The following stay open in release 2.0. None of them fails a check.
   was run.
 * The layout tool's timing-model writer appears to leave out paths across
   an arc between two outputs of one cell. No port path crosses one, and
-  the SS view reads ``out_ready`` 13.0 ps worse than sign-off at 1.0 GHz
-  (run 70), within the check's 25 ps.
+  the SS view reads ``out_ready`` 13.0 ps worse than sign-off at both
+  clocks (run 74), within the check's 25 ps.
 * The macros have typical-only timing views and no power model, so paths
   through them, the power and the drop are estimates.
 * DRC is sampled: run 74 checked the default draw of 36 of the 176

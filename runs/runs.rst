@@ -263,6 +263,8 @@ with commit 41c0e58 checked out, the two side by side. Both ended
 ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
 applicable), on the same slacks as run 70, and the ``rtl`` check's last
 proof round ended in both, leaving 71 compare points to random cycles.
+The project's own checks and the views' read-back then ran in the same
+build at both clocks, and all 64 of their lines passed.
 
 The area of runs 70 and 74 is the standard-cell area with taps of the
 final stage's area report, 5,649 um2, which the utilization check also

@@ -74,12 +74,11 @@ the spare cells stand, and the run table the runs of each release.
 
 The table gives each target of the specification at both clocks. Every
 figure comes from run 74, `signoff run --record` in both configurations on
-run 70's layout with commit 41c0e58, from the project's own checks and the
-views' read-back of run 70 at 1.0 GHz, and from run 73 for the drop sweep.
-Release 1.4's figure (run 65, with run 63's or run 66's own checks) follows
-in brackets where it changed. A target that does not depend on the clock
-has one figure. The project's own checks and the read-back have not yet
-run against the grade's period on the 2.0 layout.
+run 70's layout with commit 41c0e58, followed by the project's own checks
+and the views' read-back at both clocks, and from run 73 for the drop
+sweep. Release 1.4's figure (run 65, with run 63's or run 66's own checks)
+follows in brackets where it changed. A target that does not depend on the
+clock has one figure.
 
 <!-- release run 75: to be filled -->
 
@@ -88,8 +87,8 @@ run against the grade's period on the 2.0 layout.
 | Power, TT workload | at most 41.0 mW | 37.47 mW (37.51) | 39.58 mW (39.62) |
 | Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +123.1 ps in `func` (+126.0), +5,492.6 ps in `shift` (+5,443.1) | +32.1 ps in `func` (+35.0) |
 | Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +7.6 ps at FF (+6.9), +20.9 ps at SS (+18.7) | the same |
-| Clock gate enables, SS and FF | setup and hold met | 84 gates (81): setup +353.7 ps at SS (+352.2), hold +63.0 ps at FF (+58.4) | not read at the grade |
-| Port budgets | 400, 500 and 450 ps | met, worst port slack +185.8 ps (`out_ready`, +154.0); port-register skew 12.3 ps in `func` (8.5), 12.4 ps in `shift` (16.0, limit 500) | met (sign-off's slack check), worst output path +150.7 ps (`out_data[24]`) |
+| Clock gate enables, SS and FF | setup and hold met | 84 gates (81): setup +353.7 ps at SS (+352.2), hold +63.0 ps at FF (+58.4) | setup +262.7 ps at SS (+261.2), hold the same |
+| Port budgets | 400, 500 and 450 ps | met, worst port slack +185.8 ps (`out_ready`, +154.0); port-register skew 12.3 ps in `func` (8.5), 12.4 ps in `shift` (16.0, limit 500) | met, worst port slack +94.8 ps (`out_ready`, +63.0) |
 | Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power |
 | Latency | at most 28 cycles | 26 (bench workload) | the same |
 | Starting utilization | 56% | 56.4% at the floorplan with the spare cells, 63.8% final (66.2%), 71.1% by sign-off's count (72.5%) | one layout |
@@ -102,7 +101,7 @@ run against the grade's period on the 2.0 layout.
 | SLVT share | at most 35% of cells | 10.2% of 35,925 cells (8.9% of 39,584) | the same |
 | Hold buffers | under 8% of cell area (release 2.0's aim 3.0%) | 1.38%, 1,006 cells of 76.7 um2 (4.84%, 4,293 cells) | the same |
 | Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.74%, VSS 1.66% (1.82%, 1.81%) | VDD 1.84%, VSS 1.79% (1.93%, 1.93%) |
-| Register file slack per read port | reported | FIR ports 130 to 144 ps (134 to 143), gradient ports 154 to 166 ps (156 to 184) | not read at the grade |
+| Register file slack per read port | reported | FIR ports 130 to 144 ps (134 to 143), gradient ports 154 to 166 ps (156 to 184) | FIR ports 39 to 53 ps (43 to 52), gradient ports 63 to 75 ps (65 to 93) |
 | Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
 | Scan | 8 chains | 8 chains of 858 to 859 flip-flops ordered by clock leaf, shift simulation passes; the 48 spare flip-flops are off the chains; steps 26,833 um pin to pin (22,700) | one layout |
 | Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), all free (502), no placed cell more than 16.2 um from a group | one layout |
@@ -148,10 +147,10 @@ What the verdict rests on, and what it leaves out:
   at the grade's worst offset, (12.5, 12.5) um, which reads 0.005 point
   under its worst at 1.0 GHz. Finer steps and mirrored copies of the slice
   were not swept.
-- The project's own checks and the views' read-back ran on the 2.0 layout
-  at 1.0 GHz in run 70, where the bench figures check failed because that
-  partial sign-off ran no bench. Run 74's bench gives 16 cycles a vector
-  and 26 of latency.
+- The project's own checks and the views' read-back ran after run 74 at
+  both clocks, and all 64 of their lines passed (32 for each clock). They
+  had first run on the same layout at 1.0 GHz in run 70, where the bench
+  figures check failed because that partial sign-off ran no bench.
 
 <!-- run 76: to be filled -->
 
@@ -192,8 +191,9 @@ Open items:
 - The layout tool's timing-model writer appears to leave out paths across
   an arc between two outputs of one cell, such as the full adder's. No
   port path crosses one, and the SS model reads `out_ready` 13.0 ps worse
-  than sign-off at 1.0 GHz (172.8 against 185.8 ps, run 70), within the 25
-  ps that the views' port timing check allows (`tools/README.rst`).
+  than sign-off at both clocks (172.8 against 185.8 ps at 1.0 GHz, run
+  74), within the 25 ps that the views' port timing check allows
+  (`tools/README.rst`).
 - `scan_out` is unknown after reset in mode `func` until traffic writes the
   last flip-flop of each chain. It is test data and the four-state check
   leaves it out, but chip integration must not read it outside test.
