@@ -64,12 +64,12 @@ no bench to read there.
 .. release run 75: to be filled
 
 Every figure below comes from run 74 and the own checks and read-back that
-followed it, unless another run is named. Where the period does not enter a figure (hold, transitions, area,
-the clock tree), it holds at both clocks. Release 1.4's figures, given for
-comparison in brackets or in their own column, are those of run 65 and of
-run 63's own checks on the same layout. Figures that rest on the macros'
-typical-only views (paths through a macro, power and drop) are marked as
-estimates.
+followed it, unless another run is named. Where the period does not enter
+a figure (hold, transitions, area, the clock tree), it holds at both
+clocks. Release 1.4's figures, given for comparison in brackets or in
+their own column, are those of run 65 and of run 63's own checks on the
+same layout. Figures that rest on the macros' typical-only views (paths
+through a macro, power and drop) are marked as estimates.
 
 Release 1.3 (commit ea9a741, layout of commit cf72324, run 54) made room
 in the base layers for a metal-only fix and removed the cause of the clock
@@ -1137,11 +1137,11 @@ between two outputs of one cell, such as the full adder's ``CON`` to
 ``SN``. Since release 1.2 the count of output credits (``u_out.credit_q``)
 is written as the bits that toggle (commit 694780d), so ``out_ready``
 reaches it through gates only. The SS model reads ``out_ready`` 13.0 ps
-worse than sign-off at both clocks (7.9 ps in release 1.4) and ``out_*`` 14.8 ps worse, at
-``out_data[24]``, both on the safe side and within the check's 25 ps. Why
-the gap on ``out_ready`` widened on the new layout was not read. The
-Liberty views are one corner each and rest on the macros' typical-only
-views wherever a port path meets a macro.
+worse than sign-off at both clocks (7.9 ps in release 1.4) and ``out_*``
+14.8 ps worse, at ``out_data[24]``, both on the safe side and within the
+check's 25 ps. Why the gap on ``out_ready`` widened on the new layout was
+not read. The Liberty views are one corner each and rest on the macros'
+typical-only views wherever a port path meets a macro.
 
 13 Targets
 ==========
