@@ -104,7 +104,7 @@ clock has one figure.
 | Register file slack per read port | reported | FIR ports 130 to 144 ps (134 to 143), gradient ports 154 to 166 ps (156 to 184) | FIR ports 39 to 53 ps (43 to 52), gradient ports 63 to 75 ps (65 to 93) |
 | Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
 | Scan | 8 chains | 8 chains of 858 to 859 flip-flops ordered by clock leaf, shift simulation passes; the 48 spare flip-flops are off the chains; steps 26,833 um pin to pin (22,700) | one layout |
-| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), all free (502), no placed cell more than 16.2 um from a group | one layout |
+| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), all 504 free (502), no placed cell more than 16.2 um from a group | one layout |
 | Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes (25,968 stock markers, 25,779) | one layout |
 | Coverage | 90% of lines and branches | 100% of lines, 91.5% of branches | one RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | one RTL |
