@@ -54,7 +54,7 @@ Patch step of a metal-only ECO: tie form and tap screen    2731282, 0dde0c8    7
 The release candidate layout was built by run 70 from commit 5200feb, and
 its DEF equals that of hold repair trial H8 (run 69). Sign-off run 74
 judged it in both configurations with ``signoff run --record`` on commit
-41c0e58, and ended ``SIGNOFF PASS`` in each with 31 checks (antenna, levels
+c6100dd, and ended ``SIGNOFF PASS`` in each with 31 checks (antenna, levels
 and record not applicable). The project's own checks and the read-back of
 the hand-off views then ran on the same build at both clocks, and all 64
 of their lines passed. They had first run on run 70's partial sign-off at

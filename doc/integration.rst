@@ -46,7 +46,7 @@ Drop                   ``VSS`` fed at the bump offset (12.5, 12.5) um, its worst
 =====================  ============================================================  =======
 
 The release candidate layout is run 70's (commit 5200feb). Sign-off run 74
-judged and recorded it at both clocks on commit 41c0e58, and each
+judged and recorded it at both clocks on commit c6100dd, and each
 configuration ended ``SIGNOFF PASS``. Every figure below comes from run
 74's reports, or from the project's own checks and the views' read-back
 that followed it at both clocks, unless another run is named.
@@ -558,7 +558,7 @@ The block expects the following of the units around it:
 =========
 
 Sign-off run 74 judged the release 2.0 layout (run 70's, commit 5200feb)
-on commit 41c0e58 with the 1.0 GHz and the grade's configurations and
+on commit c6100dd with the 1.0 GHz and the grade's configurations and
 recorded the figures of both. Each ended ``SIGNOFF PASS`` with 31 checks
 passed (antenna, levels and record not applicable), and the project's own
 checks and the read-back of the hand-off views then passed at both clocks

@@ -27,7 +27,7 @@ base laid again). The same layout is signed off at 1.0 GHz
 
 The release candidate layout was built by run 70 from commit 5200feb, and
 its DEF equals that of hold repair trial H8 (run 69). Run 74 judged it in
-both configurations with ``signoff run --record`` on commit 41c0e58, and
+both configurations with ``signoff run --record`` on commit c6100dd, and
 each ended ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and
 record not applicable). The project's own checks and the views' read-back
 then passed at both clocks on the same build, all 64 lines. The figures

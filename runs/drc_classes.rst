@@ -131,7 +131,7 @@ traced.
 =============
 
 The release 2.0 column is run 74, ``signoff run --record`` at 1.0 GHz with
-commit 41c0e58 on run 70's layout, whose every layer is new, and its
+commit c6100dd on run 70's layout, whose every layer is new, and its
 sign-off DRC drew 36 windows (``scripts/drc_classes.py`` on run 74's DRC
 folder). It lists markers in the same 15 classes as releases 1.2 to 1.4
 and no other, and the window reports hold 24 classes. ``ACTIVE.AUX.1``

@@ -92,7 +92,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 71   2.0      1db4136     rtl check       n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
 72   2.0      1db4136     eco patch       n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
 73   2.0      0791175     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
-74   2.0      41c0e58     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
+74   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -258,13 +258,13 @@ metal-only ECO on release 1.4's case with its map and route stages,
 without sign-off. Run 73 swept the drop over the bump offsets at both
 clocks' power on run 70's layout (commit 0791175), and commit 7c4fd15
 feeds ``VSS`` at the grade's worst offset. Run 74 ran ``signoff run
---record`` in both configurations on the main build of run 70's layout,
-with commit 41c0e58 checked out, the two side by side. Both ended
+--record`` in both configurations, side by side, on the main build of run
+70's layout, and commit c6100dd holds its recorded figures. Both ended
 ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
 applicable), on the same slacks as run 70, and the ``rtl`` check's last
-proof round ended in both, leaving 71 compare points to random cycles.
-The project's own checks and the views' read-back then ran in the same
-build at both clocks, and all 64 of their lines passed.
+proof round ended in both, leaving 71 compare points to random cycles. The
+project's own checks and the views' read-back then ran in the same build
+at both clocks, and all 64 of their lines passed.
 
 The area of runs 70 and 74 is the standard-cell area with taps of the
 final stage's area report, 5,649 um2, which the utilization check also

@@ -74,7 +74,7 @@ the spare cells stand, and the run table the runs of each release.
 
 The table gives each target of the specification at both clocks. Every
 figure comes from run 74, `signoff run --record` in both configurations on
-run 70's layout with commit 41c0e58, followed by the project's own checks
+run 70's layout with commit c6100dd, followed by the project's own checks
 and the views' read-back at both clocks, and from run 73 for the drop
 sweep. Release 1.4's figure (run 65, with run 63's or run 66's own checks)
 follows in brackets where it changed. A target that does not depend on the
