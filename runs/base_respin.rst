@@ -331,9 +331,13 @@ power, VDD at (37.5, 37.5) um as before and VSS now at (12.5, 12.5) um
 10 Record
 =========
 
-Run 74 ran ``signoff run --record`` in both configurations on commit
-c6100dd's layout, the layout of run 70 (the main build, not rebuilt), and
-each ended::
+Run 74 ran ``signoff run --record`` in both configurations on run 70's
+layout in the main build, and its figures are committed in c6100dd. It
+started on commit 41c0e58. Commits 77321bf and 41bc910, which take the hold
+repair option from the tool notes instead of naming it in the flow, came in
+while it ran. They leave the layout alone: the stages from the tree to the
+final database, run again with them at 4 threads, wrote a DEF equal to run
+70's to the byte. Each configuration ended::
 
   SIGNOFF PASS dorado: 31 passed; not applicable: antenna, levels, record
   SIGNOFF PASS dorado_1100: 31 passed; not applicable: antenna, levels, record
