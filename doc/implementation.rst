@@ -61,7 +61,15 @@ of their lines passed. They had first run on run 70's partial sign-off at
 1.0 GHz with the same figures, but for the bench figures check, which had
 no bench to read there.
 
-.. release run 75: to be filled
+Release 2.0 is commit c6100dd. Its release run, run 75, rebuilt it from a
+clean clone with an empty build folder, an empty home folder and the lock
+in place. ``make signoff`` took 3,311 s and ended ``SIGNOFF PASS`` in both
+configurations with 32 checks each (frozen and record included; antenna
+and levels not applicable), with release 1.4's layout rebuilt equal to
+release run 66's DEF and all 64 of the project's own check lines and
+read-backs passing. ``signoff run --release`` then passed in both
+configurations. The rebuilt DEF equals run 70's to the byte, and every
+figure equals run 74's (the release record).
 
 Every figure below comes from run 74 and the own checks and read-back that
 followed it, unless another run is named. Where the period does not enter

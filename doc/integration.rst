@@ -577,7 +577,15 @@ Routed wire length                     286,487 um (289,037)      one layout
 Standard-cell area                     5,566.3 um2 (5,783.7)     one layout
 =====================================  ========================  ========================
 
-.. release run 75: to be filled
+Release 2.0 is commit c6100dd. Its release run, run 75, rebuilt it from a
+clean clone with an empty build folder, an empty home folder and the lock
+in place. ``make signoff`` took 3,311 s and ended ``SIGNOFF PASS`` in both
+configurations with 32 checks each (frozen and record included; antenna
+and levels not applicable), with release 1.4's layout rebuilt equal to
+release run 66's DEF and all 64 of the project's own check lines and
+read-backs passing. ``signoff run --release`` then passed in both
+configurations. The rebuilt DEF equals run 70's to the byte, and every
+figure equals run 74's (the release record).
 
 Release 1.4 (commit fe82e9f) was signed off by its release run, run 66,
 release 1.3 (commit ea9a741) by run 56, release 1.2 (commit dd85311) by

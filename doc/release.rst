@@ -33,7 +33,15 @@ record not applicable). The project's own checks and the views' read-back
 then passed at both clocks on the same build, all 64 lines. The figures
 below are run 74's, with the drop sweep of run 73.
 
-.. release run 75: to be filled
+Release 2.0 is commit c6100dd. Its release run, run 75, rebuilt it from a
+clean clone with an empty build folder, an empty home folder and the lock
+in place. ``make signoff`` took 3,311 s and ended ``SIGNOFF PASS`` in both
+configurations with 32 checks each (frozen and record included; antenna
+and levels not applicable), with release 1.4's layout rebuilt equal to
+release run 66's DEF and all 64 of the project's own check lines and
+read-backs passing. ``signoff run --release`` then passed in both
+configurations. The rebuilt DEF equals run 70's to the byte, and every
+figure equals run 74's (the release record).
 
 1.2 Changes from release 1.4
 ----------------------------

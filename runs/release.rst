@@ -1,13 +1,86 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 1.4, 1.3, 1.2, 1.1 and 1.0
+.. Release runs of releases 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-==============================================
-Runs 66, 56, 49, 40, 31 and 23: release runs
-==============================================
+==================================================
+Runs 75, 66, 56, 49, 40, 31 and 23: release runs
+==================================================
 
-1 Release 1.4 (run 66)
+1 Release 2.0 (run 75)
+======================
+
+Run 75 rebuilt commit c6100dd from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff``: synthesis of
+the RTL, every layout stage from the floorplan to the final database, the
+GDS and the views, release 1.4's layout from its own commit (``make
+release14``) with its digest check, then for each configuration the whole
+sign-off run, ``make checks`` and ``make check-views`` against its period.
+It took 3,311 s, with a CI run of the next commit and the documents' work
+beside it, and exited with code 0. It then ran ``signoff run --release``
+for each configuration on the same build, each with a folder of its own,
+side by side.
+
+Release 1.4's layout was rebuilt equal to release run 66's DEF, and ``make
+signoff`` ended as below in the two configurations. All 64 of the
+project's own check lines and read-backs (32 for each clock) passed::
+
+    pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 174 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    PASS  frozen       3 of 3 items passed, 170 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+
+The lock holds the bench, the model and the two limits files again, with
+the bench's locked pending row ``*``. ``frozen`` holds the layout's pins,
+pin order and outline to release 1.4's rebuilt layout in both
+configurations. Among the own checks, the start, the hold buffers, the
+tightest clock slew and the scan order read::
+
+    pass utilization: start 56.4% (target 56.0 +- 1.0), final 63.8% by the specification's definition, 71.1% by sign-off's count; cells 4998 then 5649 um2 over 8859 um2
+    pass hold_buffers: 1.38% of the cell area (under 8%): 1006 buffers of 76.7 um2 (1000 named hold, 993 delay cells) in 5566.3 um2 of cells without taps, fillers and macros
+    pass clock_slew: func SS: 7993 pins of the tree to 6927 registers and macros, worst 59.4 ps at clkbuf_leaf_3_clk/A, limit 75 ps, 0 over
+    pass scan_order: views/dorado_scan_order.txt equals the chains of build/final/dorado.def
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way, and their ``rtl`` checks also rested 71
+points::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 190 s
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 200 s
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+
+The rebuilt final DEF (SHA-256 87d55390a0b85d7d) and synthesized netlist
+equal those of runs 70 and 74 in the main checkout to the byte, and every
+figure of both sign-off reports equals run 74's but the simulator's run
+time, as listed below. ``rtl`` rests 71 of 21,877 compare points on random
+cycles in both configurations, the gradient lanes' product bits, as in run
+74.
+
+=====================================  ====================  ====================
+Figure                                 1.0 GHz               1.1 GHz grade
+=====================================  ====================  ====================
+Setup, SS, func                        +123.1 ps             +32.1 ps
+Hold, FF                               +7.6 ps               +7.6 ps
+Clock skew, port-register skew shift   23.1 ps, 12.4 ps      23.1 ps, 12.4 ps
+Static drop, worst rail                1.74%                 1.84%
+Power, TT                              37.47 mW              39.58 mW
+Routed wire length                     286,487 um            286,487 um
+Standard-cell area, without taps       5,566 um2             5,566 um2
+Stock DRC markers, other markers       25,968, 0             25,968, 0
+=====================================  ====================  ====================
+
+.. drc draws of run 76
+
+2 Release 1.4 (run 66)
 ======================
 
 Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
@@ -81,7 +154,7 @@ Nets rerouted                          8                     8
 ``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
 folder afterwards (run 67, the DRC draw record).
 
-2 Release 1.3 (run 56)
+3 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -142,7 +215,7 @@ Standard-cell area                     5,784 um2             5,784 um2
 folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
 part of the release run; run 55 tried it on the same layout.
 
-3 Earlier release 1.3 candidate (run 49)
+4 Earlier release 1.3 candidate (run 49)
 ========================================
 
 Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
@@ -208,7 +281,7 @@ The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
 release 1.3 is run 56 (section 2).
 
-4 Release 1.2 (run 40)
+5 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -261,7 +334,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-5 Release 1.1 (run 31)
+6 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -307,7 +380,7 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-6 Release 1.0 (run 23)
+7 Release 1.0 (run 23)
 ======================
 
 5.1 Run

@@ -93,6 +93,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 72   2.0      1db4136     eco patch       n/a        n/a      n/a       n/a       n/a     n/a         base_respin.rst
 73   2.0      0791175     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 74   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
+75   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       release.rst
+76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       n/r     n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -273,6 +275,9 @@ gives. Sign-off's cell area leaves the 82 um2 of tap cells out and reads
 (5,783.7 um2, 5,866 um2 with taps). Run 68's area report was not kept, and
 run 69 gives no figures because it holds three trials.
 
-.. release run 75: to be filled
+Run 75 is the release run of release 2.0: commit c6100dd rebuilt from a
+clean checkout with ``make signoff`` and ``signoff run --release`` in both
+configurations, all ending SIGNOFF PASS, on a DEF equal to run 70's, with
+release 1.4's layout rebuilt equal to release run 66's.
 
 .. run 76: to be filled

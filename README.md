@@ -80,7 +80,15 @@ sweep. Release 1.4's figure (run 65, with run 63's or run 66's own checks)
 follows in brackets where it changed. A target that does not depend on the
 clock has one figure.
 
-<!-- release run 75: to be filled -->
+Release 2.0 is commit c6100dd. Its release run, run 75, rebuilt it from a
+clean clone with an empty build folder, an empty HOME and the lock in
+place. `make signoff` took 3,311 s and ended `SIGNOFF PASS` in both
+configurations with 32 checks each (frozen and record included; antenna
+and levels not applicable), with release 1.4's layout rebuilt equal to
+release run 66's DEF and all 64 of the project's own check lines and
+read-backs passing. `signoff run --release` then passed in both
+configurations. The rebuilt DEF equals run 70's to the byte, and every
+figure equals run 74's (the release record).
 
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
