@@ -11,7 +11,8 @@ METAL_PATCH := $(METAL_DIR)/patch/patch.json
 METAL_MAP  := $(METAL_DIR)/patch/patch.tcl
 METAL_ODB  := $(METAL_DIR)/route/dorado.odb
 SPARES_TSV := $(METAL_DIR)/spares/spares.tsv
-ECO_STAGES := metal_spares metal_patch metal_map metal_route final
+METAL_ECO  ?=
+ECO_STAGES := $(if $(filter yes,$(METAL_ECO)),metal_spares metal_patch metal_map metal_route) final
 
 ECO_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
                  SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -55,11 +56,15 @@ eco-patch-bad: $(BASE) flow/eco_patch.py
 # The patch must refuse to take a net that a hold buffer drives, even when
 # the options rank such nets first
 TAP_BAD_CASE := tests/cases/eco_patch_hold_tap.args
+# Release 1.4's case, in the build of make release14: release 1.3's base
+# and release 1.4's synthesis
+TAP_BAD_BASE  = $(PRIOR_DIR)/build/base
+TAP_BAD_SYNTH = $(PRIOR_DIR)/build/synth/dorado.synth.v
 
-eco-patch-tap-bad: $(BASE) $(SYNTH_NET) flow/eco_patch.py $(TAP_BAD_CASE)
+eco-patch-tap-bad: $(PRIOR_DEF) flow/eco_patch.py $(TAP_BAD_CASE)
 	mkdir -p $(METAL_DIR)/patch_tap_bad
-	if python3 flow/eco_patch.py --base $(BUILD)/base/dorado.v --eco $(SYNTH_NET) --liberty $(ECO_LIBERTY) \
-	    --def $(BUILD)/base/dorado.def --out $(METAL_DIR)/patch_tap_bad $$(grep -v '^#' $(TAP_BAD_CASE)) \
+	if python3 flow/eco_patch.py --base $(TAP_BAD_BASE)/dorado.v --eco $(TAP_BAD_SYNTH) --liberty $(ECO_LIBERTY) \
+	    --def $(TAP_BAD_BASE)/dorado.def --out $(METAL_DIR)/patch_tap_bad $$(grep -v '^#' $(TAP_BAD_CASE)) \
 	    > $(METAL_DIR)/patch_tap_bad/patch.log 2>&1; \
 	then echo "FAIL eco_patch_tap_bad: a patch written from $(TAP_BAD_CASE)"; exit 1; \
 	elif grep -q '^FAIL eco_patch: .*hold buffer' $(METAL_DIR)/patch_tap_bad/patch.log; \
@@ -101,6 +106,7 @@ $(METAL_ODB): $(STAMPS)/metal_route.sha256
 # ==========================================================================
 # Final database
 # ==========================================================================
+ifeq ($(METAL_ECO),yes)
 INPUTS_final := $(METAL_ODB) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/final.tcl
 
 $(FINAL): $(STAMPS)/final.sha256
@@ -109,3 +115,11 @@ $(FINAL): $(STAMPS)/final.sha256
 	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
 	cat $(BUILD)/final/reports/timing_summary.txt
+else
+# No change since the base: the final layout is the base
+INPUTS_final := $(BASE)
+
+$(FINAL): $(STAMPS)/final.sha256
+	rm -rf $(BUILD)/final
+	cp -r $(BUILD)/base $(BUILD)/final
+endif
