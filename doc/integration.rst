@@ -258,7 +258,14 @@ each group on any later layout. A chip that makes its own fix on the block
 must start from the release 2.0 layout, whose spares stand at the places
 above and not at release 1.4's.
 
-.. base machinery: to be filled
+Commit 0ead9f7, after the release run, makes release 2.0 the base of the
+next metal-only fix. ``base/dorado.synth.v`` holds release 2.0's
+synthesized netlist, which ``make base-netlist`` regenerates from commit
+c6100dd. ``make base`` lays it out and stops unless the DEF equals release
+run 75's by SHA-256, and ``make check-base-bad`` moves one cell by a site
+and must be refused. The final layout is the base until a change of the
+RTL sets ``METAL_ECO = yes`` in the Makefile, which maps the difference of
+its synthesis onto the free spares and routes only the touched nets.
 
 3 Clock
 =======
