@@ -179,7 +179,9 @@ Spare cells                            504 free (502)                      one l
 * The README gave no time for ``make ci`` since the base and the ECO
   joined it.
 
-  .. CI time: to be filled
+  The README now gives it: 453 s through ``.ci/run`` on a clean clone of
+  commit 3b14ef1 with an empty home folder, with the DRC draws of run 76
+  running beside it.
 
 1.5 Open items
 --------------

@@ -229,7 +229,11 @@ digest against release run 75's DEF (`base`), has the check refuse a moved
 cell (`check-base-bad`), takes the final layout from the base (`final`) and
 has the patch step refuse an unchanged netlist (`eco-patch-bad`).
 
-<!-- CI time: to be filled -->
+`make ci` took 453 s (7.6 minutes) through `.ci/run` on a clean clone of
+commit 3b14ef1 with an empty HOME, on the project's 15-core machine with
+the DRC draws of run 76 beside it. Later commits change only documents and
+run records. `make signoff` took 3,311 s from an empty build folder in the
+release run (run 75).
 
 `make` builds the layout stage by stage into `build/base` and `build/final`,
 and `make signoff` also rebuilds release 1.4's layout in `build/release14`
