@@ -1044,7 +1044,10 @@ different windows, which were not compared one by one, so how much of the
 change comes from the layout and how much from the draw was not
 established. DRC on the release layout rests on a sample.
 
-.. run 76: to be filled
+The DRC draws of seeds 1 to 8 on the release run's build (run 76) checked
+126 of the 176 windows together with the default draw, with no violation
+and no marker outside the stock classes (the DRC draw record). The other
+50 windows were not checked by DRC in release 2.0.
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing

@@ -3,9 +3,9 @@
 .. Release 2.0: every layer laid again
 .. ==========================================================================
 
-===========================================
+================================================
 Runs 68 to 76: release 2.0, the base laid again
-===========================================
+================================================
 
 Release 1.4 carried its input grant as a metal-only ECO on release 1.3's
 base layers, and three figures of that base could only be mended in the
@@ -34,6 +34,8 @@ Run  Commit       Work
 73   0791175      bump offset sweeps on run 70's layout at both clocks' power
 74   c6100dd      ``signoff run --record`` in both configurations on run 70's layout,
                   with the project's checks and the views' read-back at both clocks
+75   c6100dd      the release run (the release record)
+76   c6100dd      DRC draws of seeds 1 to 8 on run 75's build (the DRC draw record)
 ===  ===========  ====================================================================
 
 1 Flow

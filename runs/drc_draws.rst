@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 67: DRC on further draws of windows
+Runs 22 to 76: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -247,10 +247,45 @@ reached, (1, 3) and (1, 4), lie wholly over the overlap buffer, where
 drawn less often, but not never: 26 windows that macros cover by more
 than half were checked. Those two stay unchecked by DRC.
 
-9 Not run
-=========
+9 Run 76: release 2.0
+=====================
 
-29 of the 176 windows were checked by none of release 1.4's 23 draws, 51
+Run 76 ran ``make drc-draws`` with seeds 1 to 8 (the rule's default now)
+in the build folder of release run 75, on its GDS of commit c6100dd, four
+draws side by side, in 1,424 s. Release 2.0 lays every layer again, so no
+window list of changed nets applies. ``scripts/drc_windows.py`` read the
+nine draws together::
+
+    build/signoff/dorado: pass, 36 windows, 0 violations, 25968 stock markers
+    ...
+    together: 126 distinct windows of the die's 176 (72%)
+
+The draws are listed below, each with the number of rule classes that
+its violation list names.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Default (run 75)  36        0           25,968                15
+Seed 1            36        0           26,484                15
+Seed 2            36        0           26,875                14
+Seed 3            36        0           26,094                14
+Seed 4            36        0           26,406                15
+Seed 5            36        0           26,706                15
+Seed 6            36        0           26,656                14
+Seed 7            36        0           25,215                14
+Seed 8            36        0           26,590                15
+================  ========  ==========  ====================  =============
+
+No draw found a marker outside the stock classes. The counts differ from
+run 67's draws of the same seeds, since the layout and so every window's
+contents changed.
+
+10 Not run
+==========
+
+50 of the 176 windows were checked by none of release 2.0's nine draws,
+29 by none of release 1.4's 23 draws, 51
 by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of
 release 1.0's. The macros are black boxes in every draw, because the kit
 has no GDS for them.

@@ -94,7 +94,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 73   2.0      0791175     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         bump_offsets.rst
 74   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
 75   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       release.rst
-76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       n/r     n/a         drc_draws.rst
+76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -280,4 +280,6 @@ clean checkout with ``make signoff`` and ``signoff run --release`` in both
 configurations, all ending SIGNOFF PASS, on a DEF equal to run 70's, with
 release 1.4's layout rebuilt equal to release run 66's.
 
-.. run 76: to be filled
+Run 76 ran the DRC draws of seeds 1 to 8 on release run 75's build, 126
+windows in all with the default draw, with no violation and no marker
+outside the stock classes.

@@ -160,7 +160,10 @@ What the verdict rests on, and what it leaves out:
   had first run on the same layout at 1.0 GHz in run 70, where the bench
   figures check failed because that partial sign-off ran no bench.
 
-<!-- run 76: to be filled -->
+The DRC draws of seeds 1 to 8 on the release run's build (run 76) checked
+126 of the 176 windows with the default draw, with no violation and no
+marker outside the stock classes (the DRC draw record). The other 50
+windows were not checked by DRC in release 2.0.
 
 Open items:
 
