@@ -53,9 +53,10 @@ repairs, and none in the RTL:
   each scan chain by clock leaf. A chain keeps its flip-flops, its first
   and its last, and visits its interior leaf by leaf, the leaves in the
   order of their mean place in the old chain.
-- Hold repair treats only the ends that miss its margin
-  (``-hold_missed_only``), in the tree stage, on global routes and on the
-  routed wires, and the margin is 8 ps in all three (section 3).
+- Hold repair treats only the ends that miss its margin, in the tree
+  stage, on global routes and on the routed wires, through the layout
+  tool's option that the tool notes give (``tools/layout_options.tcl``),
+  and the margin is 8 ps in all three (section 3).
 
 The gate split is a netlist change made by the layout flow. The copy has
 the same enable and test enable as the gate, so every register keeps its
@@ -114,19 +115,16 @@ at the port registers. One hold buffer gives 15 to 25 ps at FF, so most of
 these chains held one buffer more than they needed.
 
 The layout tool's hold repair pads ends that already meet its margin unless
-it is told to keep nothing in hand there (``-hold_missed_only``), and the
-flow calls it three times. In run 68 the tree stage put in 1,011 cells
-with 5 ps of margin and the repair on global routes another 1,012, while it
-reported three ends under the margin::
-
-  [INFO RSZ-0046] Found 3 endpoints with hold violations.
-      final |      97 |    1012 |            0 |    +0.5% |   8.577 |   0.000 | u_grad\[0\].u_lane.acc_rdata_q\[16\]$_DFFE_PP_/SI
-  [INFO RSZ-0032] Inserted 1012 hold buffers.
+it is told to keep nothing in hand there (the tool notes, section 4), and
+the flow calls it three times. In run 68 the tree stage put in 1,011 cells
+with 5 ps of margin and the repair on global routes another 1,012, while
+its log reported only three ends under the margin (the excerpt is in the
+tool notes).
 
 A probe of one accumulator bank input (``u_grad[0].u_lane.u_acc_ram.u_ram/
 wdata_in[5]``) read +24.3 ps at FF after the tree stage's buffer, on that
-stage's placement estimates, and +37.9 ps on sign-off's extraction with the second buffer that the route
-stage added. Release 1.3's flow did the same (1,164 buffers on global
+stage's placement estimates, and +37.9 ps on sign-off's extraction with
+the second buffer that the route stage added. Release 1.3's flow did the same (1,164 buffers on global
 routes, run 54), but there the 3,064 buffers of the scan paths hid it, and
 with the chains ordered by leaf the same padding showed on the functional
 paths.
@@ -136,8 +134,8 @@ paths.
 
 Run 69 rebuilt the stages from run 68's placement three ways. Trial G
 dropped the hold repair on global routes, and the repair on the routed
-wires then padded 766 ends instead. Trials H5 and H8 give every call
-``-hold_missed_only``, with a margin of 5 and 8 ps.
+wires then padded 766 ends instead. Trials H5 and H8 have every call
+repair only the ends that miss, with a margin of 5 and 8 ps.
 
 =================================  ==========  ==========  ==========  ==========
 Figure                             Run 68      Trial G     Trial H5    Trial H8
