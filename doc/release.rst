@@ -179,9 +179,9 @@ Spare cells                            504 free (502)                      one l
 * The README gave no time for ``make ci`` since the base and the ECO
   joined it.
 
-  The README now gives it: 453 s through ``.ci/run`` on a clean clone of
-  commit 3b14ef1 with an empty home folder, with the DRC draws of run 76
-  running beside it.
+  The README now gives it: 383 s through ``.ci/run`` on a clean clone of
+  commit 80c090a with an empty home folder, and 453 s on commit 3b14ef1
+  with the DRC draws of run 76 running beside it.
 
 1.5 Open items
 --------------

@@ -232,10 +232,10 @@ digest against release run 75's DEF (`base`), has the check refuse a moved
 cell (`check-base-bad`), takes the final layout from the base (`final`) and
 has the patch step refuse an unchanged netlist (`eco-patch-bad`).
 
-`make ci` took 453 s (7.6 minutes) through `.ci/run` on a clean clone of
-commit 3b14ef1 with an empty HOME, on the project's 15-core machine with
-the DRC draws of run 76 beside it. Later commits change only documents and
-run records. `make signoff` took 3,311 s from an empty build folder in the
+`make ci` took 383 s (6.4 minutes) through `.ci/run` on a clean clone of
+commit 80c090a with an empty HOME, on the project's 15-core machine, and
+453 s on commit 3b14ef1 with the DRC draws of run 76 beside it. Later
+commits change only documents. `make signoff` took 3,311 s from an empty build folder in the
 release run (run 75).
 
 `make` builds the layout stage by stage into `build/base` and `build/final`,
