@@ -9,7 +9,15 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD     := build
+# The tall derivative (VARIANT = tall) lays the same netlist out on an
+# outline of its own, with flow/tall.tcl read over the settings, in a build
+# folder of its own.
+VARIANT   ?=
+TALL      := $(filter tall,$(VARIANT))
+BUILD     := build$(if $(TALL),/tall)
+ifneq ($(TALL),)
+export FLOW_SETTINGS ?= flow/tall.tcl
+endif
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
 RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-+]')
@@ -19,7 +27,7 @@ RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-
 SDC_FUNC  := constraints/func_1100.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := $(wildcard constraints/*.sdc)
-FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(sort $(FLOW_SETTINGS) $(if $(TALL),flow/tall.tcl))
 MODES     := SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
 
 SYNTH_NET := $(BUILD)/synth/dorado.synth.v
@@ -135,7 +143,8 @@ outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl
 # ==========================================================================
 floorplan: $(FLOORPLAN)
 
-INPUTS_floorplan := $(BASE_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl \
+INPUTS_floorplan := $(BASE_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl flow/macro_procs.tcl \
+                    $(if $(TALL),flow/macros_tall.tcl) \
                     flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/frozen_pins.tcl
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha256
@@ -299,13 +308,15 @@ $(VIEW_LIBS): $(VIEWS) ;
 
 # The abstract and the timing views are committed under views/, and
 # sign-off's rebuilt check holds them equal to the ones just built.
-COMMITTED_VIEWS := views/dorado.lef $(foreach corner,$(CORNERS),views/dorado_$(corner).lib)
+# The tall derivative's views stand in views/tall.
+VIEWS_COMMIT    := views$(if $(TALL),/tall)
+COMMITTED_VIEWS := dorado.lef $(foreach corner,$(CORNERS),dorado_$(corner).lib)
 
 update-views: $(VIEWS)
-	mkdir -p views
-	for view in $(COMMITTED_VIEWS); do cp $(BUILD)/$$view $$view; done
-	$(MAKE) --no-print-directory CHECK_STAGE=final GRADE= $(BUILD)/checks/dorado/final/scan/order.txt
-	cp $(BUILD)/checks/dorado/final/scan/order.txt views/dorado_scan_order.txt
+	mkdir -p $(VIEWS_COMMIT)
+	for view in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$view $(VIEWS_COMMIT)/$$view; done
+	$(MAKE) --no-print-directory CHECK_STAGE=final GRADE= $(BUILD)/checks/$(CONFIG_NAME)/final/scan/order.txt
+	cp $(BUILD)/checks/$(CONFIG_NAME)/final/scan/order.txt $(VIEWS_COMMIT)/dorado_scan_order.txt
 
 # Each stamp waits for its inputs, so that an earlier stage is brought up to
 # date first.
@@ -404,13 +415,32 @@ check-signoff-files-bad: scripts/check_signoff_files.py
 ci: function check-signoff-files check-signoff-files-bad check-base-netlist check-base-netlist-bad \
     ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad
 
+# ==========================================================================
+# Tall derivative
+# ==========================================================================
+# Its layout and views are built by make VARIANT=tall in build/tall; here
+# they are the files that its sign-off configuration reads.
+TALL_BUILD   := build/tall
+TALL_OUTPUTS := $(TALL_BUILD)/final/dorado.def $(TALL_BUILD)/final/dorado.gds $(TALL_BUILD)/views/dorado.lef \
+                $(foreach corner,$(CORNERS),$(TALL_BUILD)/views/dorado_$(corner).lib)
+
+ifeq ($(TALL),)
+.PHONY: tall
+
+tall: $(TALL_OUTPUTS)
+
+$(TALL_OUTPUTS) &: FORCE
+	$(MAKE) VARIANT=tall gds views
+endif
+
 # Sign-off at each clock, the specification's 1.0 GHz and the 1.1 GHz speed
-# grade, once the committed base netlist is found equal to the synthesis of
-# the RTL that sign-off reads. Each is followed by the project's own checks
-# of the layout and the read-back of the hand-off views against its period;
-# all run, and any miss fails the target. The patch step's twin on release 1.4's case, which
-# needs release 1.4's build, runs first.
-signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF)
+# grade, and of the tall derivative at 1.0 GHz, once the committed base
+# netlist is found equal to the synthesis of the RTL that sign-off reads.
+# Each is followed by the project's own checks of the layout and the
+# read-back of the hand-off views against its period; all run, and any miss
+# fails the target. The patch step's twin on release 1.4's case, which needs
+# release 1.4's build, runs first.
+signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF) $(TALL_OUTPUTS)
 	status=0; \
 	$(MAKE) eco-patch-tap-bad || status=1; \
 	signoff run signoff/dorado.toml || status=1; \
@@ -419,6 +449,9 @@ signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) 
 	signoff run signoff/dorado_1100.toml || status=1; \
 	$(MAKE) checks GRADE=1100 || status=1; \
 	$(MAKE) check-views GRADE=1100 || status=1; \
+	signoff run signoff/dorado_tall.toml || status=1; \
+	$(MAKE) VARIANT=tall checks || status=1; \
+	$(MAKE) VARIANT=tall check-views || status=1; \
 	exit $$status
 
 # ==========================================================================

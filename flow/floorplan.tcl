@@ -29,7 +29,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ==========================================================================
 # Macros
 # ==========================================================================
-source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] $macro_script]
 
 # ==========================================================================
 # Taps

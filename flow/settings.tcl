@@ -22,6 +22,8 @@ set core_width        153.144
 set core_height       102.330
 set core_margin       1.08
 set macro_halo        2.0
+set outline_shape     wide
+set macro_script      macros.tcl
 
 # Macro columns, from the west edge of the core: tap bank pair p stands on
 # the north edge either side of channel p, pins facing it, and the inner

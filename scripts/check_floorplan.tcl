@@ -8,6 +8,9 @@
 
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source $settings
+if {![info exists ::env(SETTINGS)] && [info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # ==========================================================================
 # Targets of the floorplan
@@ -15,6 +18,7 @@ source $settings
 set target_utilization  56.0
 set target_tolerance    1.0
 set target_aspect       1.5
+set target_die_area     16228
 set target_halo         2.0
 set target_chains       8
 set target_signal_top   7
@@ -138,9 +142,19 @@ set width  [um [$core dx]]
 set height [um [$core dy]]
 verdict outline [expr {abs($width - $core_width) < 0.06 && abs($height - $core_height) < 0.28}] \
     [format "core %.3f x %.3f um, settings %.3f x %.3f" $width $height $core_width $core_height]
-set die_ratio [expr {double([$die dx]) / [$die dy]}]
+# The released block is wider than tall, the tall derivative taller than
+# wide, each at most 1.5:1 and within the released die area
+if {$outline_shape eq "tall"} {
+    set die_ratio [expr {double([$die dy]) / [$die dx]}]
+    set ratio_text "south to north"
+} else {
+    set die_ratio [expr {double([$die dx]) / [$die dy]}]
+    set ratio_text "west to east"
+}
 verdict aspect [expr {$die_ratio >= 1.0 && $die_ratio <= $target_aspect}] \
-    [format "die %.3f x %.3f um, %.3f:1 west to east" [um [$die dx]] [um [$die dy]] $die_ratio]
+    [format "die %.3f x %.3f um, %.3f:1 %s" [um [$die dx]] [um [$die dy]] $die_ratio $ratio_text]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict die_area [expr {$die_area <= $target_die_area}] [format "die %.1f um2, at most %d" $die_area $target_die_area]
 lassign [utilizations $block $target_halo] plan signoff
 if {$stage eq "floorplan"} {
     verdict utilization [expr {abs($plan - $target_utilization) <= $target_tolerance}] \

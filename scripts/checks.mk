@@ -21,11 +21,11 @@ START_DEF     := $(BUILD)/floorplan/dorado.def
 # The configuration whose sign-off and functional period the checks read:
 # the specification's 1.0 GHz, or the 1.1 GHz speed grade with GRADE=1100
 GRADE         ?=
-CONFIG_NAME   := dorado$(if $(GRADE),_$(GRADE))
+CONFIG_NAME   := dorado$(if $(GRADE),_$(GRADE))$(if $(TALL),_tall)
 FUNC_SDC      := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 FUNC_PERIOD   := $(if $(GRADE),909,1000)
 CHECK_DIR     := $(BUILD)/checks/$(CONFIG_NAME)/$(CHECK_STAGE)
-SIGNOFF_DIR   := $(BUILD)/signoff/$(CONFIG_NAME)
+SIGNOFF_DIR   := build/signoff/$(CONFIG_NAME)
 SPEF_DIR      := $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_DIR)/parasitics)
 BENCH_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_DIR)/report.json $(BUILD)/signoff/function/report.json) \
                              $(SIGNOFF_DIR)/report.json)

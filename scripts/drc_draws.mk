@@ -27,9 +27,9 @@ $(DRC_DIR)/eco_windows.txt: $(GDS) $(BASE) scripts/eco_windows.py
 	python3 scripts/eco_windows.py --base $(BUILD)/base/dorado.def --final $(BUILD)/final/dorado.def > $@
 	tail -1 $@
 
-$(DRC_DIR)/seed%/report.json: $(GDS) signoff/dorado.toml
+$(DRC_DIR)/seed%/report.json: $(GDS) signoff/$(CONFIG_NAME).toml
 	mkdir -p $(DRC_DIR)
-	signoff run signoff/dorado.toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed$* \
+	signoff run signoff/$(CONFIG_NAME).toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed$* \
 	    > $(DRC_DIR)/seed$*.log 2>&1 || true
 	test -s $@
 

@@ -115,6 +115,16 @@ $(FINAL): $(STAMPS)/final.sha256
 	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
 	cat $(BUILD)/final/reports/timing_summary.txt
+else ifneq ($(TALL),)
+# The tall derivative is a layout of its own, with no base
+INPUTS_final := $(REPAIRED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/final.tcl
+
+$(FINAL): $(STAMPS)/final.sha256
+	mkdir -p $(BUILD)/final
+	IN_DIR=$(BUILD)/eco $(MODES) OUT_DIR=$(BUILD)/final \
+	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
+	cat $(BUILD)/final/reports/timing_summary.txt
 else
 # No change since the base: the final layout is the base
 INPUTS_final := $(BASE)

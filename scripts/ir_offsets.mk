@@ -11,7 +11,7 @@
 # The sweep runs at the speed grade's power, the higher of the two clocks',
 # unless IR_CONFIG names the other configuration; each has a folder of its
 # own.
-IR_CONFIG     ?= signoff/dorado_1100.toml
+IR_CONFIG     ?= signoff/$(if $(TALL),dorado_tall,dorado_1100).toml
 IR_STEPS      := 0 12.5 25 37.5
 IR_OFFSETS    := $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),x$(dx)_y$(dy)))
 IR_DIR        := $(BUILD)/ir_offsets/$(basename $(notdir $(IR_CONFIG)))

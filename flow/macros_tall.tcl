@@ -1,0 +1,73 @@
+# ==========================================================================
+# macros_tall.tcl
+# Macro placement of the tall derivative
+# ==========================================================================
+source [file join [file dirname [info script]] macro_procs.tcl]
+
+set tap_banks [macros_of fakeram_256x64]
+set acc_banks [macros_of fakeregfile_128x64]
+set overlap   [macros_of fakeram7_64x256]
+if {[llength $tap_banks] != 4 || [llength $acc_banks] != 4 || [llength $overlap] != 1} {
+    error "macros: expected 4 tap banks, 4 accumulator banks and 1 overlap buffer,\
+           found [llength $tap_banks], [llength $acc_banks] and [llength $overlap]"
+}
+lassign [macro_size [lindex $tap_banks 0]] tap_width tap_height
+lassign [macro_size [lindex $acc_banks 0]] acc_width acc_height
+lassign [macro_size [lindex $overlap 0]]   overlap_width overlap_height
+
+set core_west  $core_margin
+set core_south $core_margin
+set core_east  [expr {$core_margin + $core_width}]
+set core_north [expr {$core_margin + $core_height}]
+
+# ==========================================================================
+# Tap banks, north edge
+# ==========================================================================
+set tap_top   [expr {$core_north - $tap_height}]
+set bank_west [expr {$core_west + $tap_bank_west}]
+set tap_x [list \
+    $bank_west \
+    [expr {$bank_west + $tap_width + $channel_width}] \
+    [expr {$bank_west + 2 * $tap_width + $channel_width}] \
+    [expr {$bank_west + 3 * $tap_width + 2 * $channel_width}]]
+if {[lindex $tap_x 3] + $tap_width > $core_east + 0.001} {
+    error "macros: the tap banks end at [expr {[lindex $tap_x 3] + $tap_width}] um, past the core's east edge $core_east"
+}
+set orient_of_lane [list $orient_pins_east $orient_pins_west $orient_pins_east $orient_pins_west]
+foreach inst $tap_banks x $tap_x orient $orient_of_lane {
+    place_on_grid $inst $x [expr {floor($tap_top / 0.048) * 0.048}] $orient
+}
+
+# ==========================================================================
+# South row
+# ==========================================================================
+# Overlap buffer, channel, accumulator pair 0, channel, pair 1 back to
+# back in the middle, channel, flush with the east edge. The data pins'
+# outer edges go on an M5 track, as in the released block, moving a bank by
+# up to 24 nm.
+set m5_track_offset 0.012
+set m5_track_pitch  0.048
+proc on_m5_track {x {mode round}} {
+    global m5_track_offset m5_track_pitch
+    set steps [expr {($x - $m5_track_offset) / $m5_track_pitch}]
+    set steps [expr {$mode eq "floor" ? floor($steps) : round($steps)}]
+    expr {$steps * $m5_track_pitch + $m5_track_offset}
+}
+set south_channel [expr {($core_width - $overlap_width - 4 * $acc_width) / 3.0}]
+if {$south_channel < 4.0} {
+    error "macros: the south row leaves [format %.2f $south_channel] um a channel"
+}
+set acc0 [expr {[on_m5_track [expr {$core_west + $overlap_width + $south_channel + $acc_width}]] - $acc_width}]
+set acc1 [on_m5_track [expr {$acc0 + $acc_width + $south_channel}]]
+set acc3 [on_m5_track [expr {$core_east - $acc_width}] floor]
+set acc_x [list $acc0 $acc1 [expr {$acc1 + $acc_width}] $acc3]
+set south_y $core_south
+set acc_orient [list $south_orient_east $south_orient_west $south_orient_east $south_orient_west]
+foreach inst $acc_banks x $acc_x orient $acc_orient {
+    place_on_grid $inst $x $south_y $orient
+}
+place_on_grid [lindex $overlap 0] $core_west $south_y $south_orient_overlap
+
+puts [format "macros: south channels %.3f, %.3f and %.3f um" \
+    [expr {$acc0 - $core_west - $overlap_width}] [expr {$acc1 - $acc0 - $acc_width}] \
+    [expr {$acc3 - $acc1 - 2 * $acc_width}]]
