@@ -100,6 +100,13 @@ set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set scan_chains       8
 set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Scan order after the tree, by clock leaf (flow/scan_order.tcl): the
+# leaves by their mean index on the stitched chain or by place, and the
+# flip-flops of a leaf in the stitched chain's order or by place. Release
+# 2.0 was laid out with index and chain, and its base must stay so.
+set scan_order_leaves      index
+set scan_order_within_leaf chain
+
 # ==========================================================================
 # Placement
 # ==========================================================================
