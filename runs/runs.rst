@@ -95,6 +95,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 74   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
 75   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       release.rst
 76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+84   2.0      a87abe3     clock tree      +18.7      0        +8.1      n/a       n/a     5,645       scan_order.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -283,3 +284,12 @@ release 1.4's layout rebuilt equal to release run 66's.
 Run 76 ran the DRC draws of seeds 1 to 8 on release run 75's build, 126
 windows in all with the default draw, with no violation and no marker
 outside the stock classes.
+
+Run 84 is a trial of the scan order by place for the next layout, on
+release 2.0's placed database in a build folder of its own. It built the
+clock tree stage of commit a87abe3 with the default settings, whose DEF
+equals release 2.0's tree-stage DEF, with the order within each leaf by
+place alone, and with the leaves and the flip-flops within them by place
+(``tests/cases/scan_order_place.tcl``). Its row gives the tree stage's
+figures with both settings, on estimated wires. The pin-to-pin scan steps
+fell from 26,833 to 15,983 um, and the stage added 80 more hold buffers.
