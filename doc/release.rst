@@ -176,6 +176,19 @@ Spare cells                            504 free (502)                      one l
   stays buildable from its own commit, as every ``make signoff`` shows. A
   whole ``make signoff`` of commit 0ead9f7 itself was not run.
 
+  That commit left ``make signoff`` without the synthesis of the RTL, which
+  both configurations read under ``[files]``. The clean ``make signoff`` of
+  commit 6b8ec72 (run 77) ended SIGNOFF FAIL on size, equiv, gatesim and
+  record in both configurations, while CI passed, since it reads none of
+  those checks' inputs. Commit 2ed0a39 synthesizes the RTL in ``make
+  signoff`` again, holds ``base/dorado.synth.v`` equal to that synthesis
+  after the leading comment lines, and has CI check that every file that a
+  configuration names under ``build/`` is a prerequisite of ``make
+  signoff``, with a twin on commit 6b8ec72 that is refused. Its clean ``make
+  signoff`` (run 78) took 3,596 s and ended ``SIGNOFF PASS`` in both
+  configurations with every measured figure equal to release 2.0's record
+  (the run record Runs 77 and 78).
+
 * The README gave no time for ``make ci`` since the base and the ECO
   joined it.
 

@@ -95,6 +95,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 74   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       base_respin.rst
 75   2.0      c6100dd     sign-off        +32.1      0        +7.6      0         0       5,649       release.rst
 76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+77   2.0      6b8ec72     sign-off        n/r        n/r      n/r       0         0       5,649       signoff_inputs.rst
+78   2.0      2ed0a39     sign-off        +32.1      0        +7.6      0         0       5,649       signoff_inputs.rst
 84   2.0      a87abe3     clock tree      +18.7      0        +8.1      n/a       n/a     5,645       scan_order.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
@@ -284,6 +286,16 @@ release 1.4's layout rebuilt equal to release run 66's.
 Run 76 ran the DRC draws of seeds 1 to 8 on release run 75's build, 126
 windows in all with the default draw, with no violation and no marker
 outside the stock classes.
+
+Run 77 was a clean ``make signoff`` of commit 6b8ec72, the head after
+release 2.0. It rebuilt the base equal to run 75's DEF and passed every own
+check, but both configurations ended SIGNOFF FAIL on size, equiv, gatesim
+and record, because ``make signoff`` no longer built the synthesized netlist
+that both name (``n/r`` marks the slack that the failed run left unread
+here; its build folder was not kept). Run 78 was a clean ``make signoff`` of
+the fix, commit 2ed0a39: both configurations ended SIGNOFF PASS with 32
+checks each, all 64 own check lines passed, and every measured figure
+equals release 2.0's record.
 
 Run 84 is a trial of the scan order by place for the next layout, on
 release 2.0's placed database in a build folder of its own. It built the

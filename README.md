@@ -90,6 +90,16 @@ read-backs passing. `signoff run --release` then passed in both
 configurations. The rebuilt DEF equals run 70's to the byte, and every
 figure equals run 74's (the release record).
 
+The head after release 2.0, commit 6b8ec72, no longer built the synthesized
+netlist that both sign-off configurations read, and its clean `make
+signoff` (run 77) ended SIGNOFF FAIL on size, equiv, gatesim and record in
+both. Commit 2ed0a39 synthesizes the RTL in `make signoff` again and holds
+the committed base netlist to that synthesis. Its clean `make signoff` from
+an empty build folder with an empty HOME and the lock in place (run 78)
+took 3,596 s and ended `SIGNOFF PASS` in both configurations with 32 checks
+each, all 64 own check lines passing and every measured figure equal to
+release 2.0's record (`runs/signoff_inputs.rst`).
+
 | Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
 |---|---|---|---|
 | Power, TT workload | at most 41.0 mW | 37.47 mW (37.51) | 39.58 mW (39.62) |
@@ -235,8 +245,20 @@ has the patch step refuse an unchanged netlist (`eco-patch-bad`).
 `make ci` took 383 s (6.4 minutes) through `.ci/run` on a clean clone of
 commit 80c090a with an empty HOME, on the project's 15-core machine, and
 453 s on commit 3b14ef1 with the DRC draws of run 76 beside it. Later
-commits change only documents. `make signoff` took 3,311 s from an empty build folder in the
-release run (run 75).
+commits add the checks below, and the README gives no CI time for them
+yet. `make signoff` took 3,311 s from an empty build folder in the release
+run (run 75) and 3,596 s on commit 2ed0a39 (run 78), on a machine shared
+with other layout runs.
+
+CI also checks the inputs of sign-off that it can't run itself. `make
+check-signoff-files` reads every sign-off configuration and make's
+database, and fails when a configuration names a file under `build/` that
+no prerequisite of `make signoff` builds, or any other file that git does
+not track; its twin runs it on commit 6b8ec72 and is refused for the
+synthesized netlist. `make check-base-netlist` holds `base/dorado.synth.v`
+equal, line for line after the leading comment lines, to the synthesis of
+the RTL (to release 2.0's sources synthesized again once `METAL_ECO=yes`),
+and its twin draws one NAND2 as a NOR2 and is refused.
 
 `make` builds the layout stage by stage into `build/base` and `build/final`,
 and `make signoff` also rebuilds release 1.4's layout in `build/release14`
