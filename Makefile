@@ -457,13 +457,17 @@ signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) 
 # ==========================================================================
 # Pictures
 # ==========================================================================
-picture: doc/images/dorado_placed.png doc/images/dorado_routed.png
+# The tall derivative's pictures carry its name; PICTURE_NAME names a
+# candidate's.
+PICTURE_NAME ?= dorado$(if $(TALL),_tall)
 
-doc/images/dorado_placed.png: $(PLACED) flow/picture.tcl
+picture: doc/images/$(PICTURE_NAME)_placed.png doc/images/$(PICTURE_NAME)_routed.png
+
+doc/images/$(PICTURE_NAME)_placed.png: $(PLACED) flow/picture.tcl
 	mkdir -p doc/images
 	DEF_FILE=$(BUILD)/place/dorado.def HIDDEN_LAYERS="M1 M2 V8 M9" IMAGE=$@ $(VIEW_RUN) flow/picture.tcl
 
-doc/images/dorado_routed.png: $(FINAL) flow/picture.tcl
+doc/images/$(PICTURE_NAME)_routed.png: $(FINAL) flow/picture.tcl
 	mkdir -p doc/images
 	DEF_FILE=$(BUILD)/final/dorado.def HIDDEN_LAYERS="M1 M2 V7 M8 V8 M9" IMAGE=$@ $(VIEW_RUN) flow/picture.tcl
 

@@ -34,6 +34,11 @@ source $::env(PNR_TOOL_OPTIONS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -verbose -congestion_report_file $out_dir/reports/congestion.rpt
+# The report lists overflowing gcells only and is not written without one;
+# an empty file then stands for none, so that a missing one means no run.
+if {![file exists $out_dir/reports/congestion.rpt]} {
+    close [open $out_dir/reports/congestion.rpt w]
+}
 estimate_parasitics -global_routing
 read_modes $out_dir/reports
 report_timing_summary $out_dir/reports

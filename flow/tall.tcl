@@ -30,6 +30,15 @@ set south_orient_overlap  R180
 set south_orient_east     R180
 set south_orient_west     MX
 
+# ==========================================================================
+# Taps and supply
+# ==========================================================================
+# The released M8 bands, two rails lower: at 567 rows a band's VDD strap
+# would lie on the core's top rail, half outside the core, and its vias to
+# M9 broke the deck's rules on the first layout.
+set strap_m8_vdd      {0.270 0.810 1.350}
+set strap_m8_vss      {2.160 2.700 3.240}
+
 # Pins keep the released edges but not the released places
 set frozen_pins       ""
 
@@ -43,3 +52,21 @@ set hrf_region_west   34.200
 set hrf_region_south  62.640
 set hrf_region_east   70.200
 set hrf_region_north  92.880
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+# At R180 and MX the accumulator banks' clock pins sit at the bottom of the
+# south channels, and so do their gates and the south-east half buffer. The
+# legalizer moved that half's delay stage 21 um away from it, into the next
+# channel, and as a hold buffer it drove the wire at 86 ps of slew at SS.
+# The delay stages are therefore buffers only.
+set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+# The chains visit the clock leaves in the order of their places, and each
+# leaf's flip-flops by place, so that the pin-to-pin scan wire stays short.
+set scan_order_leaves      place
+set scan_order_within_leaf place
