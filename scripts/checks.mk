@@ -278,7 +278,7 @@ rounding-proof-bad: rtl/dorado_update.sv scripts/rounding_equiv.sv tests/cases/r
 # is part of make checks.
 .PHONY: worst-paths worst-paths-bad path-classes path-classes-bad area-by-unit area-by-unit-bad \
         clock-arrivals clock-arrivals-bad rounding-proof rounding-proof-bad \
-        clock-net clock-net-bad hold-buffer-paths hold-buffer-paths-bad
+        clock-net clock-net-bad hold-buffer-paths hold-buffer-paths-bad port-clock-paths port-clock-paths-bad
 
 worst-paths: $(BUILD)/place/dorado.def $(FUNC_SDC) scripts/worst_paths.tcl scripts/read_views.tcl
 	mkdir -p $(BUILD)/checks/$(CONFIG_NAME)/place
@@ -331,6 +331,23 @@ clock-net-bad: $(CHECK_DEF) $(SDC_ALL) scripts/clock_net.tcl scripts/read_views.
 	PIN='$(CLOCK_PIN)' CORNER=$(CLOCK_CORNER) DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases \
 	    $(CHECK_RUN) scripts/clock_net.tcl > $(CHECK_DIR)/clock_net/bad.log 2>&1; \
 	    $(call expect_failure,clock_net,$(CHECK_DIR)/clock_net/bad.log,no extraction in tests/cases)
+
+# The port registers of mode func farthest from the mean clock arrival, with
+# their clock gate branches and clock paths, on sign-off's extraction of
+# CLOCK_CORNER. The scan chains' ends count, since scan_in and scan_out
+# carry port delays in that mode. The twin points it at a folder without an
+# extraction.
+port-clock-paths: $(CHECK_DEF) $(SDC_ALL) scripts/port_clock_paths.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/port_clock_paths
+	CORNER=$(CLOCK_CORNER) DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=$(SPEF_DIR) $(CHECK_RUN) scripts/port_clock_paths.tcl \
+	    > $(CHECK_DIR)/port_clock_paths/$(CLOCK_CORNER).log 2>&1; \
+	    status=$$?; sed -n '/^registers:/,$$p;/^FAIL/p' $(CHECK_DIR)/port_clock_paths/$(CLOCK_CORNER).log; exit $$status
+
+port-clock-paths-bad: $(CHECK_DEF) $(SDC_ALL) scripts/port_clock_paths.tcl scripts/read_views.tcl
+	mkdir -p $(CHECK_DIR)/port_clock_paths
+	CORNER=$(CLOCK_CORNER) DEF_FILE=$(CHECK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_DIR=tests/cases $(CHECK_RUN) scripts/port_clock_paths.tcl \
+	    > $(CHECK_DIR)/port_clock_paths/bad.log 2>&1; \
+	    $(call expect_failure,port_clock_paths,$(CHECK_DIR)/port_clock_paths/bad.log,no extraction in tests/cases)
 
 # Hold buffer chains by the register bus at either end of their worst hold
 # path, both modes at FF. HOLD_BEFORE names the hold_paths folder of an

@@ -16,7 +16,7 @@ VIEWS_SCRIPTS   := scripts/read_back_lef_lib.tcl scripts/read_back_netlist.tcl s
 # Sign-off's reference register of the port budgets
 views_reference = $$(awk -F'\t' '$$1 == "reference" { print $$3 }' $(VIEWS_TIMING)/sta.tsv)
 
-.PHONY: check-views check-views-bad check-handoff-sdc check-handoff-sdc-bad
+.PHONY: check-views check-views-bad check-handoff-sdc check-handoff-sdc-bad port-arcs port-arcs-bad
 
 # ==========================================================================
 # Hand-off constraints
@@ -120,3 +120,33 @@ check-views-bad: $(VIEWS_SCRIPTS) tests/cases/views_drop_pin.sed tests/cases/vie
 	    $(CHECK_RUN) scripts/compare_port_timing.tcl > $(VIEWS_CHECK_DIR)/bad/port_timing.log 2>&1; \
 	( $(call expect_failure,port_timing,$(VIEWS_CHECK_DIR)/bad/port_timing.log,tests/cases/views_late_in_ready.sed) ) || failed=1; \
 	exit $$failed
+
+# ==========================================================================
+# Input arcs of the SS model
+# ==========================================================================
+# One input port's setup and hold arcs in the SS model against the flat
+# paths that they stand for, read three ways: OpenROAD's timer on
+# sign-off's extraction, as sign-off reads the port, the same timer on the
+# layout tool's extraction (the hand-off SPEF), and the layout tool's own
+# timer on it. The twin turns out_ready's setup arc into a falling-edge
+# one, which must be refused.
+ARCS_PORT ?= out_ready
+ARCS_DIR  := $(VIEWS_CHECK_DIR)/port_arcs
+ARCS_RUN   = DEF_FILE=$(CHECK_DEF) SDC_FILE=$(VIEWS_DIR)/constraints/func.sdc PORT=$(ARCS_PORT)
+
+port-arcs: scripts/port_arcs.tcl scripts/read_views.tcl
+	mkdir -p $(ARCS_DIR)
+	$(ARCS_RUN) BLOCK_LIB=$(VIEWS_DIR)/dorado_SS.lib SPEF_FILE=$(VIEWS_SIGNOFF)/parasitics/SS.spef \
+	    $(CHECK_RUN) scripts/port_arcs.tcl > $(ARCS_DIR)/signoff.log 2>&1 || { grep '^FAIL' $(ARCS_DIR)/signoff.log || tail -5 $(ARCS_DIR)/signoff.log; exit 1; }
+	$(ARCS_RUN) BLOCK_LIB=$(VIEWS_DIR)/dorado_SS.lib SPEF_FILE=$(VIEWS_DIR)/dorado.spef \
+	    $(CHECK_RUN) scripts/port_arcs.tcl > $(ARCS_DIR)/extraction.log 2>&1 || { grep '^FAIL' $(ARCS_DIR)/extraction.log || tail -5 $(ARCS_DIR)/extraction.log; exit 1; }
+	$(ARCS_RUN) BLOCK_LIB=$(VIEWS_DIR)/dorado_SS.lib SPEF_FILE=$(VIEWS_DIR)/dorado.spef \
+	    $(PNR_RUN) scripts/port_arcs.tcl > $(ARCS_DIR)/layout_timer.log 2>&1 || { grep '^FAIL' $(ARCS_DIR)/layout_timer.log || tail -5 $(ARCS_DIR)/layout_timer.log; exit 1; }
+	for run in signoff extraction layout_timer; do echo "== $$run"; sed -n '/^port /,/^$$/p' $(ARCS_DIR)/$$run.log; done
+
+port-arcs-bad: scripts/port_arcs.tcl scripts/read_views.tcl tests/cases/views_no_setup_arc.sed
+	mkdir -p $(ARCS_DIR)
+	sed -f tests/cases/views_no_setup_arc.sed $(VIEWS_DIR)/dorado_SS.lib > $(ARCS_DIR)/dorado_SS_bad.lib
+	$(ARCS_RUN) BLOCK_LIB=$(ARCS_DIR)/dorado_SS_bad.lib SPEF_FILE=$(VIEWS_SIGNOFF)/parasitics/SS.spef \
+	    $(CHECK_RUN) scripts/port_arcs.tcl > $(ARCS_DIR)/bad.log 2>&1; \
+	    $(call expect_failure,port_arcs,$(ARCS_DIR)/bad.log,tests/cases/views_no_setup_arc.sed)
