@@ -492,25 +492,40 @@ branches late. Bounds of 30 to 50 ps gave the same tree, and bounds of 15
 and 25 ps a larger skew and a later insertion (run 44).
 
 The insertion delay, the mean clock arrival at the registers, is listed
-below for each corner with the port-register skew of mode ``func``, and
-release 1.4's figures in brackets. It is the same in both modes and at
-both clocks.
+below for each corner with the port-register skew of mode ``func``, over
+all port registers and over those of the functional ports alone, and
+release 1.4's figures in brackets. The insertion is the same in both modes
+and at both clocks.
 
-======  ======================  ======================  =============================
-Corner  Release 1.4 (ps)        Release 2.0 (ps)        Port-register skew, func (ps)
-======  ======================  ======================  =============================
-SS      218.3                   211.5                   12.3 (8.5)
-TT      163.6                   158.5                   11.5 (7.7)
-FF      133.3                   128.9                   11.5 (7.8)
-======  ======================  ======================  =============================
+======  ================  ================  ========================  ========================
+Corner  Release 1.4       Release 2.0       Port-register skew,       Functional ports
+        (ps)              (ps)              func (ps)                 alone (ps)
+======  ================  ================  ========================  ========================
+SS      218.3             211.5             12.3 (8.5)                6.7 (8.5)
+TT      163.6             158.5             11.5 (7.7)                5.3 (7.7)
+FF      133.3             128.9             11.5 (7.8)                4.9 (7.8)
+======  ================  ================  ========================  ========================
 
 The port register farthest from the mean is ``u_ovb.ovb_wd_q[84]`` at each
 corner, which arrives late (223.8 ps at SS), where release 1.4's was
-``u_out.out_word_q[86]``, which arrived early. Sign-off's clock skew
-figure, the spread of the registers' clock arrival at SS, is 23.1 ps,
-against 29.0 ps in release 1.4 and 19.6 ps in release 1.1. Its port skew
-figure, the largest over both modes and all corners, is 12.4 ps (16.0 ps
-in release 1.4), in mode ``shift`` at SS at
+``u_out.out_word_q[86]``, which arrived early. Run 82 traced the rise on
+commit c6100dd's layout (the run record Review findings of release 2.0).
+In mode ``func`` the scan ports carry port delays, so the first and last
+flip-flop of each chain count as port registers beside the 252 of the
+functional ports, and ``u_ovb.ovb_wd_q[84]`` is the last flip-flop of
+chain 1. It hangs on the overlap buffer's write gate, whose branch of 192
+registers the tree builder fed from a root-tree leaf buffer and left 11.3
+ps after the mean at SS, within its skew bound (0.6 ps before the mean in
+release 1.4). The stitch at placement chose that chain end, since each
+chain ends on the southernmost flip-flop of its band's eastern half, and
+the order by clock leaf keeps every chain's first and last flip-flop. The
+functional port registers come nearer the mean than in release 1.4, as the
+table shows, and no port register hangs on the split window gates.
+
+Sign-off's clock skew figure, the spread of the registers' clock arrival
+at SS, is 23.1 ps, against 29.0 ps in release 1.4 and 19.6 ps in release
+1.1. Its port skew figure, the largest over both modes and all corners, is
+12.4 ps (16.0 ps in release 1.4), in mode ``shift`` at SS at
 ``u_upd.g_slice[0].g_word[0].high_q[12]``, where every register counts as
 a port register. Sign-off allows 500 ps in ``shift`` and 50 ps in ``func``
 (45.5 ps at the grade).
@@ -1150,9 +1165,26 @@ is written as the bits that toggle (commit 694780d), so ``out_ready``
 reaches it through gates only. The SS model reads ``out_ready`` 13.0 ps
 worse than sign-off at both clocks (7.9 ps in release 1.4) and ``out_*``
 14.8 ps worse, at ``out_data[24]``, both on the safe side and within the
-check's 25 ps. Why the gap on ``out_ready`` widened on the new layout was
-not read. The Liberty views are one corner each and rest on the macros'
-typical-only views wherever a port path meets a macro.
+check's 25 ps.
+
+Run 83 traced the gap on ``out_ready`` on commit c6100dd's layout (the run
+record Review findings of release 2.0, ``make port-arcs``). The model's
+setup arc holds exactly what the layout tool's own timer reads on its
+extraction, so the writer leaves out no path of this port. Of the 13.0 ps,
+9.6 ps is a delay that the layout tool's delay calculator adds where
+several inputs of one cell switch together, and sign-off's timer adds
+none. ``out_ready``'s worst path now meets the output word's load mux, an
+OA332x1 whose inputs ``A1``, ``B1`` and ``C1`` all take the load enable,
+which the layout tool reads at 70.8 ps and OpenROAD's timer at 61.4 ps.
+The other 3.4 ps come from the layout tool's extraction, on which the
+model and the hand-off SPEF are timed. In release 1.4 the worst path ended
+at ``u_out.write_q[1]`` through an AO332x1 with two such inputs, and the
+two parts were 5.1 and 2.9 ps. The model's rising hold arc of
+``out_ready`` reads 12.0 ps pessimistic at SS, mostly from the same term,
+and the falling hold arc 1.3 ps better than sign-off, from the extraction
+alone. The gap of ``out_*`` was not traced. The Liberty views are one
+corner each and rest on the macros' typical-only views wherever a port
+path meets a macro.
 
 13 Targets
 ==========
@@ -1305,7 +1337,9 @@ part. None of it fails a check.
   interface datasheet).
 - The timing-model writer's gap on arcs between two outputs of one cell
   stays in the tool (section 12). The port timing check passes, and the SS
-  model reads ``out_ready`` 13.0 ps worse than sign-off at both clocks.
+  model reads ``out_ready`` 13.0 ps worse than sign-off at both clocks,
+  from the layout tool's delay term for inputs that switch together and
+  from its extraction (run 83).
 
 15 Metal-only ECO trial of release 1.3
 ======================================

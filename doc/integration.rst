@@ -296,7 +296,13 @@ FF      0.77 V      133.3                  128.9                  11.5
 
 The skew column is the largest distance of a port register's arrival from
 the mean in mode ``func`` (8.5, 7.7 and 7.8 ps in release 1.4). At every
-corner it is ``u_ovb.ovb_wd_q[84]``, which arrives late. Sign-off's clock
+corner it is ``u_ovb.ovb_wd_q[84]``, which arrives late. That register is
+the last flip-flop of scan chain 1 and counts as a port register because
+``scan_out`` carries a port delay in mode ``func``. It hangs on the
+overlap buffer's write gate, whose branch arrives 11.3 ps after the mean
+at SS (run 82, on commit c6100dd's layout). The registers of the
+functional ports, which the chip's interface paths meet, lie within 6.7,
+5.3 and 4.9 ps of the mean at SS, TT and FF. Sign-off's clock
 skew at SS is 23.1 ps (29.0 ps in release 1.4), and its largest port skew,
 in mode ``shift``, 12.4 ps (16.0 ps). The port-register skew is within
 sign-off's limit of 50 ps (45.5 ps at the grade) at every corner.
@@ -387,10 +393,32 @@ One pin of ``in_*`` heads no sign-off path and is left out of its row.
 Every slack at 1.1 GHz lies 91.0 ps below the one at 1.0 GHz, since the
 budgets are absolute. The model reads every group between 0.2 ps
 (``in_*``) and 14.8 ps (``out_*``) worse than sign-off, so no group reads
-better than sign-off. Its reading
-of ``out_ready`` is 13.0 ps worse than sign-off's (7.9 ps in release 1.4),
-which costs margin only, and why it widened on the new layout was not
-read.
+better than sign-off. Its reading of ``out_ready`` is 13.0 ps worse than
+sign-off's (7.9 ps in release 1.4).
+
+Run 83 traced that gap on commit c6100dd's layout. The model's arcs for
+``out_ready`` are a setup and a hold arc against ``clk``, and no output
+arc has ``out_ready`` as its related pin. The setup arc holds exactly what
+the layout tool's timer reads on its own extraction. That timer's delay
+calculator adds a delay where several inputs of one cell switch together,
+which sign-off's timer does not, and ``out_ready``'s worst path now meets
+the output word's load mux, an OA332x1 whose inputs ``A1``, ``B1`` and
+``C1`` all take the load enable. That term is 9.6 ps of the gap. The
+other 3.4 ps come from the layout tool's extraction, which the views and
+the hand-off SPEF are timed on. In release 1.4 the worst path met a cell
+with two such inputs, and the parts were 5.1 and 2.9 ps.
+
+A chip should take sign-off's figures for ``out_ready`` from release run
+75 (equal to run 74's): +185.8 ps of setup slack at 1.0 GHz, +94.8 ps at
+the grade, and +35.2 ps of hold at FF. The model's setup slack is smaller
+by a delay term that sign-off's timer does not count and by the layout
+tool's extraction, so it costs margin and hides no miss. A chip that times
+with the views and finds ``out_ready`` missing by less than 13.0 ps should
+time the block flat with the hand-off netlist, SPEF and SDC, which read
++181.7 ps of setup at SS at 1.0 GHz (run 83). For hold the model's rising
+arc, which sets the port's hold, reads 6.6 ps worse than sign-off at FF,
+and its falling arc 0.8 ps better at FF and 1.3 ps better at SS, on the
+edge with more hold slack.
 
 The model writer of the layout tool appears to leave out paths across an
 arc between two outputs of one cell, such as the full adder's ``CON`` to
@@ -398,12 +426,11 @@ arc between two outputs of one cell, such as the full adder's ``CON`` to
 ``out_ready`` path crossed that arc into the credit count, and the SS view
 read ``out_ready`` 11.3 ps better than sign-off. Release 1.2 writes the
 credit count as the bits that toggle, and the later releases keep it, so no
-path from ``out_ready`` meets a full adder and the views need no margin on
-``out_ready`` beyond the port budget. Views rebuilt from any other layout
-must pass the read-back check of section 12 of the implementation report,
-which rejects a model that reads a port more than 10 ps better or 25 ps
-worse than sign-off, or the chip must time ``out_ready`` with the block
-flat (netlist, SPEF and SDC).
+path from ``out_ready`` meets a full adder. Views rebuilt from any other
+layout must pass the read-back check of section 12 of the implementation
+report, which rejects a model that reads a port more than 10 ps better or
+25 ps worse than sign-off, or the chip must time ``out_ready`` with the
+block flat (netlist, SPEF and SDC).
 
 6 Speed grade
 =============
@@ -622,4 +649,5 @@ The following stay open for the chip. None of them fails a check.
   ``equiv`` and ``rtl`` checks, which leave 71 of 21,877 compare points to
   random cycles (run 74) and compare with ``scan_en`` held at 0.
 - The SS timing model reads ``out_ready`` 13.0 ps worse than sign-off at
-  both clocks (section 5), which costs the chip margin but hides no miss.
+  both clocks (section 5), which costs the chip setup margin but hides no
+  miss. Its falling hold arc reads 1.3 ps better than sign-off at SS.

@@ -97,6 +97,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 77   2.0      6b8ec72     sign-off        n/r        n/r      n/r       0         0       5,649       signoff_inputs.rst
 78   2.0      2ed0a39     sign-off        +32.1      0        +7.6      0         0       5,649       signoff_inputs.rst
+82   2.0      c6100dd     clock reports   n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
+83   2.0      c6100dd     model arcs      n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
 84   2.0      a87abe3     clock tree      +18.7      0        +8.1      n/a       n/a     5,645       scan_order.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
@@ -287,6 +289,7 @@ Run 76 ran the DRC draws of seeds 1 to 8 on release run 75's build, 126
 windows in all with the default draw, with no violation and no marker
 outside the stock classes.
 
+<<<<<<< HEAD
 Run 77 was a clean ``make signoff`` of commit 6b8ec72, the head after
 release 2.0. It rebuilt the base equal to run 75's DEF and passed every own
 check, but both configurations ended SIGNOFF FAIL on size, equiv, gatesim
@@ -305,3 +308,13 @@ place alone, and with the leaves and the flip-flops within them by place
 (``tests/cases/scan_order_place.tcl``). Its row gives the tree stage's
 figures with both settings, on estimated wires. The pin-to-pin scan steps
 fell from 26,833 to 15,983 um, and the stage added 80 more hold buffers.
+=======
+Runs 82 and 83 trace two findings of the release 2.0 review on release run
+75's build (commit c6100dd) and change no layout. Run 82 read the port
+registers' clock paths (``make port-clock-paths``) on sign-off's SS, TT and
+FF extraction of that run and on release 1.4's layout rebuilt from commit
+fe82e9f, after sign-off's parasitics and clocks checks had run again on
+the latter with ``--only`` in a copy of that commit, both passing. Run 83
+read ``out_ready``'s arcs in the SS model against OpenROAD's timer and the
+layout tool's (``make port-arcs``) on the same two layouts.
+>>>>>>> 0e7bb89 (Record runs 82 and 83 on release 2.0's layout (commit c6100dd) against release 1.4's: the func port-register skew of 12.3 ps is chain 1's last flip-flop on the overlap buffer's late write gate branch, with the functional port registers within 6.7 ps; the SS model's 13.0 ps on out_ready is 9.6 ps of the layout stages' delay term on the output word's load mux and 3.4 ps of their extraction, so the integration notes give the chip sign-off's figure)

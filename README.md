@@ -214,7 +214,10 @@ Open items:
   port path crosses one, and the SS model reads `out_ready` 13.0 ps worse
   than sign-off at both clocks (172.8 against 185.8 ps at 1.0 GHz, run
   74), within the 25 ps that the views' port timing check allows
-  (`tools/README.rst`).
+  (`tools/README.rst`). Run 83 traced the gap to the layout tool's delay
+  term for inputs that switch together, on the output word's load mux,
+  and to its extraction. A chip takes sign-off's figure (integration
+  notes, section 5).
 - `scan_out` is unknown after reset in mode `func` until traffic writes the
   last flip-flop of each chain. It is test data and the four-state check
   leaves it out, but chip integration must not read it outside test.
@@ -282,7 +285,10 @@ equal to release 1.2's for every input. `make clock-arrivals` lists the
 registers' clock arrivals by clock gate branch on sign-off's SS
 extraction, `make clock-net` traces one clock net, and `make
 hold-buffer-paths` groups the hold buffers by the registers at the ends of
-their paths. `make ir-offsets` sweeps the drop over the bump grid's offsets
+their paths. `make port-clock-paths` lists the port registers of mode
+`func` farthest from the mean arrival with their clock paths, and `make
+port-arcs` holds an input port's arcs in the SS model against the flat
+paths that they stand for. `make ir-offsets` sweeps the drop over the bump grid's offsets
 (`IR_CONFIG` names the configuration), `make drc-draws` runs DRC on eight
 further draws of windows (`DRC_SEEDS` names others) and `make drc-classes`
 counts a DRC run's markers by rule class. `make load-rates` reads a
