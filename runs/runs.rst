@@ -289,7 +289,6 @@ Run 76 ran the DRC draws of seeds 1 to 8 on release run 75's build, 126
 windows in all with the default draw, with no violation and no marker
 outside the stock classes.
 
-<<<<<<< HEAD
 Run 77 was a clean ``make signoff`` of commit 6b8ec72, the head after
 release 2.0. It rebuilt the base equal to run 75's DEF and passed every own
 check, but both configurations ended SIGNOFF FAIL on size, equiv, gatesim
@@ -300,15 +299,6 @@ the fix, commit 2ed0a39: both configurations ended SIGNOFF PASS with 32
 checks each, all 64 own check lines passed, and every measured figure
 equals release 2.0's record.
 
-Run 84 is a trial of the scan order by place for the next layout, on
-release 2.0's placed database in a build folder of its own. It built the
-clock tree stage of commit a87abe3 with the default settings, whose DEF
-equals release 2.0's tree-stage DEF, with the order within each leaf by
-place alone, and with the leaves and the flip-flops within them by place
-(``tests/cases/scan_order_place.tcl``). Its row gives the tree stage's
-figures with both settings, on estimated wires. The pin-to-pin scan steps
-fell from 26,833 to 15,983 um, and the stage added 80 more hold buffers.
-=======
 Runs 82 and 83 trace two findings of the release 2.0 review on release run
 75's build (commit c6100dd) and change no layout. Run 82 read the port
 registers' clock paths (``make port-clock-paths``) on sign-off's SS, TT and
@@ -317,4 +307,12 @@ fe82e9f, after sign-off's parasitics and clocks checks had run again on
 the latter with ``--only`` in a copy of that commit, both passing. Run 83
 read ``out_ready``'s arcs in the SS model against OpenROAD's timer and the
 layout tool's (``make port-arcs``) on the same two layouts.
->>>>>>> 0e7bb89 (Record runs 82 and 83 on release 2.0's layout (commit c6100dd) against release 1.4's: the func port-register skew of 12.3 ps is chain 1's last flip-flop on the overlap buffer's late write gate branch, with the functional port registers within 6.7 ps; the SS model's 13.0 ps on out_ready is 9.6 ps of the layout stages' delay term on the output word's load mux and 3.4 ps of their extraction, so the integration notes give the chip sign-off's figure)
+
+Run 84 is a trial of the scan order by place for the next layout, on
+release 2.0's placed database in a build folder of its own. It built the
+clock tree stage of commit a87abe3 with the default settings, whose DEF
+equals release 2.0's tree-stage DEF, with the order within each leaf by
+place alone, and with the leaves and the flip-flops within them by place
+(``tests/cases/scan_order_place.tcl``). Its row gives the tree stage's
+figures with both settings, on estimated wires. The pin-to-pin scan steps
+fell from 26,833 to 15,983 um, and the stage added 80 more hold buffers.
