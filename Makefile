@@ -412,8 +412,15 @@ check-signoff-files-bad: scripts/check_signoff_files.py
 	else cat $(BUILD)/signoff_files_bad/check.log; \
 	    echo "FAIL signoff_files_bad: refused for another cause than the synthesized netlist"; exit 1; fi
 
+# The tall derivative's floorplan and placement, with the floorplan check
+.PHONY: tall-floorplan
+
+tall-floorplan:
+	$(MAKE) VARIANT=tall check-floorplan
+
 ci: function check-signoff-files check-signoff-files-bad check-base-netlist check-base-netlist-bad \
-    ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad
+    ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad \
+    tall-floorplan
 
 # ==========================================================================
 # Tall derivative

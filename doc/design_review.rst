@@ -198,7 +198,52 @@ testbench.
      - ``adapt_toggle``
      - passes on RTL
 
-3 Status
+3 Tall derivative
+=================
+
+The tall derivative's floorplan was reviewed in the same way before its
+layout. Its two findings are listed below under the ids that the
+architecture review gives them in its rows for the derivative, which
+differ from the rows of section 2.
+
+.. list-table:: Review findings of the tall derivative
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R12
+     - In a core 102.33 um wide the overlap buffer and the four accumulator
+       banks leave about 35.6 um for the three channels that their pins
+       face (63.8 um in the released block). At the released orientations
+       the overlap buffer's 512 data pins lie within the accumulator
+       banks' height, so about 520 wires would share a 12 um channel.
+     - high
+     - The overlap buffer stands at R180, its read pins above the
+       accumulator banks, and the accumulator banks at R180 and MX, their
+       data pins next to the gradient lanes. Three channels of 11.90, 11.90
+       and 11.76 um.
+     - Runs 79 and 80 (the tall derivative's run record): the first global
+       route's overflow and the router's markers mapped over the south row
+       for both candidates, and the placed pictures
+     - no overflow or marker in the south row in either candidate; the
+       plan's orientations taken for 4.7% less global route wire and 12 ps
+       more setup
+   * - R13
+     - The released core height turned into width gives 567.2 rows of
+       0.27 um. Rounded up to 568 rows the die is 104.49 x 155.52 um,
+       16,250 um2, over the released 16,228 um2.
+     - low
+     - 567 rows, die 104.49 x 155.25 um, 16,222 um2, 1.486:1.
+     - Sign-off's ``die_area_um2`` goal in ``signoff/dorado_tall.toml``
+       and the floorplan check's die area
+     - 16,222 um2 in run 85, goal passes
+
+4 Status
 ========
 
 The testbench runs named above pass on the RTL, in the simulator and in
