@@ -35,7 +35,7 @@ report_worst_slack -min -digits 1 >> $out_dir/reports/timing_before.txt
 # Repair
 # ==========================================================================
 # The macros' clock lead is trimmed first, on the routed wires. Then only
-# ends that miss are repaired, with nothing kept in hand. Only cells that the
+# ends that miss eco_hold_margin are repaired. Only cells that the
 # trim or the repairs add or resize move, and only their nets and the nets
 # whose pins move lose their wires; the rest of the route stays.
 global_route -start_incremental
@@ -43,7 +43,7 @@ source [file join $flow_dir macro_trim.tcl]
 read_modes $out_dir/reports
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0 {*}[hold_tool_options]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_tool_options]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/reports/route_drc.rpt \

@@ -91,6 +91,8 @@ set clock_layers      M4-M7
 set supply_layers     {M8 M9}
 set route_adjustment  0.20
 set route_hold_margin 8
+# Hold repair on the routed wires keeps nothing in hand
+set eco_hold_margin   0
 set extraction_rules  $platform_dir/rcx_patterns.rules
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

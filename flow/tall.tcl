@@ -64,6 +64,15 @@ set hrf_region_north  92.880
 set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # ==========================================================================
+# Routing
+# ==========================================================================
+# Sign-off's extraction read the derivative's worst hold at FF, a tap
+# bank's write data pin, 3.2 ps under the routed stage's own (run 87: +3.3
+# against +6.5 ps). The repair on routed wires keeps 12 ps in hand, so that
+# sign-off's hold at FF clears 6 ps.
+set eco_hold_margin   12
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 # The chains visit the clock leaves in the order of their places, and each

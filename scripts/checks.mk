@@ -400,9 +400,10 @@ scan-length: $(SCAN_DEF) scripts/scan_length.tcl scripts/read_views.tcl
 	    status=$$?; grep -E '^(chain|pass|FAIL)' $(CHECK_DIR)/scan/length.log || tail -5 $(CHECK_DIR)/scan/length.log; exit $$status
 
 # The chain order that test patterns follow is handed off with the views
-# (views/dorado_scan_order.txt, written by make update-views) and must equal
-# the order traced on the checked layout; the twin swaps two flip-flops.
-SCAN_ORDER := views/dorado_scan_order.txt
+# (views/dorado_scan_order.txt, in views/tall for the tall derivative,
+# written by make update-views) and must equal the order traced on the
+# checked layout; the twin swaps two flip-flops.
+SCAN_ORDER := $(VIEWS_COMMIT)/dorado_scan_order.txt
 
 $(CHECK_DIR)/scan/order.txt: $(CHECK_DEF) scripts/scan_length.tcl scripts/read_views.tcl
 	mkdir -p $(CHECK_DIR)/scan
