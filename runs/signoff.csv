@@ -31,3 +31,19 @@ dorado_1100,setup_slack_ns,0.032134
 dorado_1100,synth_cells,28643
 dorado_1100,timed_endpoints,36328
 dorado_1100,wire_length_um,286487
+dorado_tall,bench_cycles_per_vector,16
+dorado_tall,bench_latency_cycles,26
+dorado_tall,bench_steady_end_ns,12661
+dorado_tall,bench_steady_start_ns,2949
+dorado_tall,cell_area_um2,5548.39
+dorado_tall,core_area_um2,15665.7
+dorado_tall,die_area_um2,16222.1
+dorado_tall,excepted_endpoints,0
+dorado_tall,exceptions,1
+dorado_tall,hold_slack_ns,0.009125
+dorado_tall,period_ns,1
+dorado_tall,power_mw,37.2896
+dorado_tall,setup_slack_ns,0.120941
+dorado_tall,synth_cells,28643
+dorado_tall,timed_endpoints,36328
+dorado_tall,wire_length_um,242592
