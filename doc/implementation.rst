@@ -1633,3 +1633,99 @@ ranks hold buffer nets first, and the step refuses it::
 Sign-off was not run on run 72's layout, whose figures come from the
 layout tool's reports alone. The run record Release 2.0, the base laid
 again gives the step's logs.
+
+18 Tall derivative
+==================
+
+18.1 Floorplan
+--------------
+
+Release 2.1 lays the synthesis of release 2.0's RTL out a second time, in
+an outline taller than wide, for a chip whose slices stand in columns
+(``make VARIANT=tall``, ``flow/tall.tcl`` read over the settings, build
+folder ``build/tall``). The core is 102.33 um wide, the released core's
+height, and 567 rows (153.09 um) tall, so the die is 104.49 x 155.25 um,
+16,222 um2 and 1.486:1. At 568 rows it would be 16,250 um2, over the
+released 16,228 um2. The start utilization by the specification's
+definition is 55.5% with the spare cells (4,998 um2 of cells over 9,010
+um2 of free rows), against 56.4% in release 2.0: the macros stand against
+the core's edges, so less of their halos falls inside the core.
+
+The tap banks keep their released pairs and channels on the north edge,
+flush with the east edge, and the overlap buffer and the accumulator banks
+share the south edge, with three channels of about 11.9 um. Two candidates
+were laid out (runs 79 and 80): the plan's, with the overlap buffer at R180
+and the accumulator banks at R180 and MX, and one with the released
+orientations. Neither overflowed in the south row, and the plan's was taken
+for 4.7% less global route wire and 12 ps more setup after routing. Three
+faults of the first layouts were mended in the flow: a macro flipped in y
+stands half a track pitch off the unflipped grid, the inner accumulator
+pair's east bank stands 0.032 um off its partner so that its pins meet M5
+tracks, and the M8 bands stand two rails lower, so that no strap lies on
+the core's top rail. The run record Runs 79 to 89, the tall derivative,
+gives the comparison and the runs.
+
+18.2 Clock, hold and scan
+-------------------------
+
+The clock structure is release 2.0's. At R180 and MX the accumulator
+banks' clock pins and gates sit at the bottom of the south channels, where
+the legalizer moved a hold-buffer delay stage of the macros' branch 21 um
+from its half buffer and the half buffer's input read 86.0 ps of slew. The
+derivative's delay stages are buffers only, and the worst tree pin is then
+``clkbuf_leaf_4_clk/A`` at 62.3 ps at SS. The ECO stage repairs hold to a
+margin of 12 ps in the derivative (0 ps in the released block), since
+sign-off read a tap bank's write data 3.2 ps worse than the routed stage
+(run 87, +3.3 ps at FF). The hold buffers take 1.88% of cell area (1,389
+cells). The chains are ordered by leaf and by place within each leaf, and
+their pin-to-pin wire is 15,846 um against release 2.0's 26,833 um.
+
+18.3 Targets
+------------
+
+The derivative's targets are listed below against run 89, ``signoff run
+--record`` of ``signoff/dorado_tall.toml`` on the layout of commit
+c060363, and the project's own checks on the same build. Release 2.0's
+figure at 1.0 GHz (run 74) follows in brackets.
+
+==========================================  ======================  ======================================
+Target                                      Aim                     Run 89
+==========================================  ======================  ======================================
+Sign-off                                    SIGNOFF PASS            PASS, 30 checks
+Setup, SS, ``func``                         at least +60 ps         +120.9 ps (+123.1)
+Setup, SS, ``shift``                        met                     +5,549.5 ps (+5,492.6)
+Hold, FF and SS, both modes                 +6 ps at FF, 0 at SS    +9.1 ps at FF, +22.7 ps at SS
+                                                                    (+7.6, +20.9)
+Port budgets                                met                     met; port-register skew 6.0 ps in
+                                                                    ``func``, 10.9 ps in ``shift``
+Data-path transition, SS                    at most 150 ps          95.2 ps (97.4)
+Clock-tree pin slew, SS                     at most 65 ps           62.3 ps at ``clkbuf_leaf_4_clk/A``
+                                                                    (59.4)
+Clock skew, sign-off                        at most 24 ps           20.0 ps (23.1)
+Macros' clock lead                          40 ps +- 8              37.0 to 45.4 ps (35.6 to 42.7)
+Hold buffers                                at most 3.0%            1.88% (1.38%)
+SLVT share                                  at most 35% of cells    10.0% of 35,594 cells (10.2%)
+Power, TT workload                          under 41.0 mW, within   37.29 mW (37.47)
+                                            1.0 mW of release 2.0
+Static drop, worst of 16 offsets            at most 3% per rail     VDD 2.37%, VSS 2.81%
+Cycles per vector, latency                  16, at most 28          16, 26
+Register file, worst setup by read port     reported                FIR 136 to 150 ps, gradient 174 to
+                                                                    196 ps; box 36.0 x 30.0 um
+Scan                                        8 chains                858 to 859 flip-flops, shift passes,
+                                                                    spares off, 15,846 um pin to pin
+Spare cells                                 about 1.5%, 20 um       504 in 24 groups, worst reach 18.5 um
+Routing and DRC                             no marker beyond the    0 router markers, 0 DRC violations
+                                            stock classes           (25,174 stock markers)
+Die area                                    at most 16,228 um2      16,222 um2
+==========================================  ======================  ======================================
+
+18.4 Not run or open
+--------------------
+
+The derivative's base layers are held to no digest, so ``make VARIANT=tall``
+is not yet the base of a metal-only fix. Its DRC was drawn further in run
+88 (the run record DRC on further draws of windows), on the layout of
+commit 2839c0a, whose GDS differs from the final one by the hold buffers
+of the 12 ps margin. The bump sweep (run 86) ran on that layout too, and
+run 89 read the drop at the chosen offsets on the final one. The speed
+grade was not laid out or signed off for the derivative.

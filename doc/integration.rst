@@ -588,7 +588,121 @@ The block expects the following of the units around it:
   the last flip-flop of each chain, so the chip must not read it outside
   test.
 
-11 Status
+11 Tall derivative
+=================
+
+Release 2.1 adds a derivative of the block for a chip whose slices stand in
+columns. It has the same RTL, function, macros, clock, modes, port names
+and port budgets as release 2.0, and its netlist is the same synthesis. It
+is signed off at 1.0 GHz only (``signoff/dorado_tall.toml``), and its
+views stand in ``views/tall``. The figures below are those of run 89 on the
+layout of commit c060363.
+
+11.1 Outline and pins
+---------------------
+
+The die is 104.49 um wide and 155.25 um tall (16,222 um2, 1.486:1), with
+the core 1.08 um inside each edge (102.33 x 153.09 um, 567 rows). The pins
+keep the released block's edges and layers, and their places are the
+derivative's own, as the abstract gives them (``views/tall/dorado.lef``).
+They are listed below by group, in um from the die's lower-left corner.
+
+================  =====  ======  ===============================  =====
+Group             Pins   Edge    Span                             Layer
+================  =====  ======  ===============================  =====
+``in_data``       64     west    y 49.932 to 83.532               M4
+``in_chan``,      8      west    y 56.748 to 91.308               M4
+``in_pkt``,
+``in_valid``,
+``in_ready``
+``ref_data``      64     west    y 89.292 to 139.116              M4
+``ref_valid``,    2      west    y 98.412 to 99.468               M4
+``ref_ready``
+``out_data``      96     east    y 65.388 to 109.740              M4
+``out_chan``,     8      east    y 67.692 to 93.996               M4
+``out_pkt``,
+``out_valid``,
+``out_ready``
+``clk``           1      south   x 36.876                         M5
+``rst_n``,        18     south   x 36.396 to 92.940               M5
+``scan_*``
+================  =====  ======  ===============================  =====
+
+11.2 Macros
+-----------
+
+The macros stand as listed below (lower-left corner in um, orientation as
+in DEF). The tap banks keep the released pairs and 14.36 um channels on the
+north edge, flush with the east edge. The overlap buffer takes the
+south-west corner at R180 (DEF ``S``), so that its read pins lie above the
+accumulator banks, and the accumulator banks stand at R180 and MX (DEF
+``S`` and ``FS``) with three south channels of 11.90, 11.90 and 11.76 um.
+
+===================================  ==================  ===================  ====
+Macro                                Master              Corner               DEF
+===================================  ==================  ===================  ====
+``u_fir[0].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (7.802, 112.128)     FN
+``u_fir[1].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (38.886, 112.128)    N
+``u_fir[2].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (55.606, 112.128)    FN
+``u_fir[3].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (86.690, 112.128)    N
+``u_ovb.u_overlap_ram.u_ram``        fakeram7_64x256     (1.080, 1.080)       S
+``u_grad[0].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (46.228, 1.080)      S
+``u_grad[1].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (66.492, 1.080)      FS
+``u_grad[2].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (74.884, 1.080)      S
+``u_grad[3].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (95.004, 1.080)      FS
+===================================  ==================  ===================  ====
+
+The register file is fenced at the centre of the core (34.2 to 70.2 um by
+62.6 to 92.9 um), and its registers are placed in a box of 36.0 x 30.0 um.
+
+11.3 Clock
+----------
+
+The clock enters on the south edge at x = 36.876 um. The register tree and
+the macros' early branch are built as in the released block (section 3):
+the three window gates of the register file are split west and east, the
+macros' branch splits at the root into a relay for the north edge and four
+half buffers, and each half's delay stages, buffers only in the
+derivative, set the macros' clock lead. The tree's latency is 215.2 ps at
+SS, sign-off's clock skew 20.0 ps, and the port-register skew 6.0 ps in
+``func`` and 10.9 ps in ``shift`` at SS. The worst clock-tree pin is
+``clkbuf_leaf_4_clk/A`` at 62.3 ps at SS.
+
+11.4 Scan
+---------
+
+The eight chains keep the released ports. Each is ordered by clock leaf,
+the leaves by place and each leaf's flip-flops by place, so the order
+differs from release 2.0's, and test patterns must follow
+``views/tall/dorado_scan_order.txt``. The chains hold 858 or 859
+flip-flops, and the pin-to-pin scan wire is 15,846 um (26,833 um in release
+2.0).
+
+11.5 Spares
+-----------
+
+The derivative holds release 2.0's 504 spare cells in 24 groups of 21
+(66.5 um2), spread over the free rows of its own floorplan, all free. No
+placed cell stands more than 18.5 um from a group (limit 20 um). A
+metal-only fix of the derivative starts from its own layout, which no
+``make`` target yet holds to a digest.
+
+11.6 Supply and bumps
+---------------------
+
+The supply mesh is the released one on M8 and M9 with the macros' M5
+straps, its M8 bands two rails lower so that no strap lies on the core's
+top rail. The released bump sites fall outside the new die, so the 16
+offsets of the chip's 50 um bump grid were swept again at the derivative's
+power (run 86). Each rail is fed at its worst offset, VDD at (12.5, 12.5)
+um and VSS at (37.5, 12.5) um from a VDD column on the die's centre line
+and a row on its middle, and the static drop there is 2.37% on VDD and
+2.81% on VSS at TT (limit 3%), worst at the south-east half buffer of the
+macros' clock branch at the bottom of the second south channel. A chip
+whose bump grid meets the slice at another offset sees less. Power on the
+TT workload is 37.29 mW, an estimate as for the released block.
+
+12 Status
 =========
 
 Sign-off run 74 judged the release 2.0 layout (run 70's, commit 5200feb)

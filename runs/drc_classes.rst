@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================================
-Runs 26, 28, 37, 56, 65 and 74: stock-block DRC classes by rule
+Runs 26 to 89: stock-block DRC classes by rule
 ===============================================================
 
 1 Question
@@ -27,38 +27,39 @@ gives, for each class, the markers that sign-off listed in
 Sign-off lists a marker only where it touches the window itself and lies
 outside the macros' pins.
 
-==============  ================  ================  ================  ================  ================  ================  ================
-Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2       Release 1.3       Release 1.4       Release 2.0
-==============  ================  ================  ================  ================  ================  ================  ================
-ACTIVE.AUX.1    -                 -                 -                 0 (2)             -                 -                 0 (4)
-GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          33 (395)          33 (395)          44 (258)
-GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (42)            0 (42)            0 (59)
-LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         604 (714)         604 (714)         426 (502)
-LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,760 (2,217)     1,760 (2,217)     1,886 (2,374)
-M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,842 (2,347)     1,842 (2,347)     2,014 (2,534)
-M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (16)            0 (16)            0 (8)
-M3.A.1          0 (2)             -                 -                 0 (3)             0 (1)             0 (1)             0 (1)
-M3.S.2          -                 -                 -                 -                 0 (1)             0 (1)             -
-M3.S.6          -                 -                 -                 -                 0 (1)             0 (1)             -
-M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (290)           0 (290)           0 (242)
-M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           6 (521)           6 (521)           10 (435)
-M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             2 (6)             2 (6)             8 (10)
-M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       857 (1,086)       857 (1,086)       979 (1,232)
-M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (46)            0 (46)            0 (34)
-M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         220 (266)         220 (266)         208 (260)
-M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (2)             0 (2)             0 (6)
-M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,506 (1,820)     1,506 (1,820)     1,520 (1,839)
-M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (689)         195 (689)         200 (696)
-M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,112 (2,574)     2,112 (2,574)     2,150 (2,622)
-V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         169 (206)         169 (206)         131 (156)
-V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)            0 (9)             0 (9)             0 (7)
-V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,516 (4,412)     3,516 (4,412)     3,622 (4,511)
-V4.M5.AUX.2     -                 600 (814)         524 (704)         -                 -                 -                 -
-V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,250 (10,387)    8,249 (10,386)    8,114 (10,213)
-V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,708 (5,955)     4,708 (5,955)     4,656 (5,846)
-V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)            0 (45)            0 (45)            0 (35)
-Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,780 (34,048)   25,779 (34,047)   25,968 (33,884)
-==============  ================  ================  ================  ================  ================  ================  ================
+==============  ================  ================  ================  ================  ================  ================  ================  ================
+Rule class      Run 13            Release 1.0       Gated (run 28)    Release 1.2       Release 1.3       Release 1.4       Release 2.0       Tall (run 89)
+==============  ================  ================  ================  ================  ================  ================  ================  ================
+ACTIVE.AUX.1    -                 -                 -                 0 (2)             -                 -                 0 (4)             0 (2)
+GATE.S.1        44 (221)          22 (379)          22 (234)          22 (229)          33 (395)          33 (395)          44 (258)          11 (298)
+GCUT.AUX.1      0 (57)            0 (53)            0 (55)            0 (39)            0 (42)            0 (42)            0 (59)            0 (60)
+LIG.LISD.S.7    546 (624)         542 (620)         370 (420)         374 (426)         604 (714)         604 (714)         426 (502)         248 (376)
+LIG.S.4-5       1,875 (2,325)     1,605 (1,993)     1,898 (2,385)     1,709 (2,095)     1,760 (2,217)     1,760 (2,217)     1,886 (2,374)     2,288 (2,842)
+M1.S.2          1,915 (2,407)     1,659 (2,100)     1,940 (2,496)     1,773 (2,210)     1,842 (2,347)     1,842 (2,347)     2,014 (2,534)     2,410 (3,017)
+M2.A.1          0 (2)             0 (7)             0 (5)             0 (5)             0 (16)            0 (16)            0 (8)             0 (2)
+M3.A.1          0 (2)             -                 -                 0 (3)             0 (1)             0 (1)             0 (1)             -
+M3.S.2          -                 -                 -                 -                 0 (1)             0 (1)             -                 -
+M3.S.6          -                 -                 -                 -                 0 (1)             0 (1)             -                 -
+M4.S.2          0 (290)           0 (290)           0 (242)           0 (242)           0 (290)           0 (290)           0 (242)           0 (152)
+M4.S.3          19 (532)          16 (533)          15 (442)          3 (426)           6 (521)           6 (521)           10 (435)          12 (277)
+M4.S.4          9 (9)             10 (12)           9 (11)            1 (1)             2 (6)             2 (6)             8 (10)            8 (10)
+M4.S.5          830 (1,014)       628 (842)         704 (960)         906 (1,146)       857 (1,086)       857 (1,086)       979 (1,232)       704 (900)
+M4.W.5          0 (42)            0 (36)            0 (48)            0 (46)            0 (46)            0 (46)            0 (34)            0 (24)
+M5.S.5          150 (200)         172 (204)         272 (326)         237 (302)         220 (266)         220 (266)         208 (260)         186 (230)
+M5.W.5          0 (6)             0 (12)            0 (2)             0 (4)             0 (2)             0 (2)             0 (6)             0 (4)
+M8.S.6          1,530 (1,894)     1,484 (1,808)     1,539 (1,858)     1,520 (1,839)     1,506 (1,820)     1,506 (1,820)     1,520 (1,839)     1,589 (2,078)
+M8.S.8          168 (629)         181 (689)         199 (690)         200 (696)         195 (689)         195 (689)         200 (696)         230 (661)
+M8.W.2          2,140 (2,674)     2,072 (2,550)     2,166 (2,634)     2,150 (2,622)     2,112 (2,574)     2,112 (2,574)     2,150 (2,622)     2,237 (2,922)
+V0.S.1          141 (159)         140 (161)         115 (137)         119 (141)         169 (206)         169 (206)         131 (156)         93 (136)
+V1.M2.EN.2      0 (8)             0 (5)             0 (7)             0 (13)            0 (9)             0 (9)             0 (7)             0 (1)
+V2.M3.AUX.2     3,634 (4,588)     3,484 (4,376)     3,644 (4,527)     3,622 (4,511)     3,516 (4,412)     3,516 (4,412)     3,622 (4,511)     3,952 (4,849)
+V4.M5.AUX.2     -                 600 (814)         524 (704)         -                 -                 -                 -                 -
+V5.M6.AUX.2     6,289 (7,835)     6,597 (8,285)     7,634 (9,573)     7,921 (9,967)     8,250 (10,387)    8,249 (10,386)    8,114 (10,213)    6,806 (8,652)
+V7.M8.AUX.2     3,698 (4,659)     4,106 (5,160)     4,195 (5,207)     4,656 (5,846)     4,708 (5,955)     4,708 (5,955)     4,656 (5,846)     4,400 (5,561)
+V8.M8.EN.1      0 (45)            0 (45)            0 (35)            0 (35)            0 (45)            0 (45)            0 (35)            0 (158)
+M6.W.5          -                 -                 -                 -                 -                 -                 -                 0 (2)
+Total           22,988 (30,222)   23,318 (30,974)   25,246 (32,998)   25,213 (32,846)   25,780 (34,048)   25,779 (34,047)   25,968 (33,884)   25,174 (33,214)
+==============  ================  ================  ================  ================  ================  ================  ================  ================
 
 3 Result
 ========
@@ -146,7 +147,22 @@ appears to hold release 1.2's windows of the grid. The windows were not
 compared one by one, so how much of the change comes from the new cells
 and wires and how much from the draw was not established.
 
-8 Open
+8 Tall derivative
+=================
+
+The column of the tall derivative is run 89, ``signoff run --record`` of
+``signoff/dorado_tall.toml`` on the layout of commit c060363, whose
+sign-off DRC drew 36 of the new die's 176 windows (``scripts/drc_classes.py``
+on run 89's DRC folder). It lists markers in the same 15 classes as
+releases 1.2 to 2.0 and no other, 25,174 in all. The window reports hold
+one class that release 2.0's did not, ``M6.W.5`` with 2 markers in one
+window, and sign-off lists neither of them. ``V8.M8.EN.1`` rises from 35
+to 158 markers in the reports, none listed, on the derivative's M8 bands,
+which stand two rails lower than the released block's. The die and the
+draw differ from release 2.0's, so the counts were not compared window by
+window.
+
+9 Open
 ======
 
 The stock grid's own vias still break the same kind of rule on V2, V5 and

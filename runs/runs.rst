@@ -100,6 +100,12 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 82   2.0      c6100dd     clock reports   n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
 83   2.0      c6100dd     model arcs      n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
 84   2.0      a87abe3     clock tree      +18.7      0        +8.1      n/a       n/a     5,645       scan_order.rst
+79   2.1      (pre)       route           n/r        n/r      n/r       0         136     n/r         tall_derivative.rst
+80   2.1      (pre)       final           +33.2 est  0        +5.3 est  0         0       5,628       tall_derivative.rst
+85   2.1      (pre)       sign-off        +127.5     0        +2.4      0         0       5,628       tall_derivative.rst
+86   2.1      (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_derivative.rst
+87   2.1      fc1faf0     sign-off        +121.0     0        +3.3      0         0       5,615       tall_derivative.rst
+89   2.1      c060363     sign-off        +120.9     0        +9.1      0         0       5,631       tall_derivative.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -307,6 +313,22 @@ fe82e9f, after sign-off's parasitics and clocks checks had run again on
 the latter with ``--only`` in a copy of that commit, both passing. Run 83
 read ``out_ready``'s arcs in the SS model against OpenROAD's timer and the
 layout tool's (``make port-arcs``) on the same two layouts.
+
+Runs 79 to 89 but 81 to 84 lay out the tall derivative of release 2.1 in
+``build/tall`` (the run record Runs 79 to 89, the tall derivative). Its WNS is sign-off's at 1.0 GHz, and the estimates of
+run 80 are the layout tool's at the 909 ps that the flow closes, with hold
+at its own corners. Run 79 laid out both candidates, the plan's floorplan
+and the released orientations, on the flow of commit b5f5638 before it was
+committed; the plan's failed in the router on 667 pins without access, and
+after the fix for it left 136 markers (the row), the other 104. Run 80 laid
+both out again on the flow that commit 2839c0a holds, less its buffers as
+the macros' delay stages; both routed clean, and the row gives the plan's
+candidate, which was taken. Runs 85 and 86 ran on run 80's layout: run 85
+a whole sign-off, which failed on the released bump sites, and run 86 the
+bump sweep over the new die. Run 87 signed off the layout of commit
+2839c0a with the sources of commit fc1faf0 but read 3.3 ps of hold at FF,
+and run 89, the layout of commit c060363, ended SIGNOFF PASS with every
+target of the derivative met and recorded its figures.
 
 Run 84 is a trial of the scan order by place for the next layout, on
 release 2.0's placed database in a build folder of its own. It built the

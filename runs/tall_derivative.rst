@@ -3,9 +3,9 @@
 .. Tall derivative of the slice, floorplan to sign-off
 .. ==========================================================================
 
-==================================================
-Runs 79 to 87: the tall derivative of the slice
-==================================================
+================================================
+Runs 79 to 89: the tall derivative of the slice
+================================================
 
 1 Outline
 =========
@@ -150,3 +150,72 @@ BUFx16f at the bottom of the second south channel, the farthest reach of
 the mesh from the bumps of a row 50 um up. The sweep ran before the delay
 stages became buffers only, which moved no strap, and the sign-off run of
 the final layout gives the drop at the chosen offsets.
+
+5 Runs 87 and 89: sign-off
+==========================
+
+Run 87 was ``signoff run --record`` of the derivative on the layout with
+buffers as delay stages and the sources at the worst offsets. It ended
+``SIGNOFF PASS dorado_tall: 30 passed`` (frozen, antenna, levels and record
+not applicable), but read the hold at FF at +3.3 ps, from
+``u_fir[3].u_lane.tap_wd_q[3]`` to the tap bank's ``wd_in[3]``, under the
+derivative's aim of 6 ps. The routed stage had read the same path at
++6.5 ps: near the macros' pins sign-off's extraction gives the wire more
+delay on the clock side than the layout tool's does. Its ECO stage
+repaired only the ends that missed 0 ps. The ECO stage's hold margin is
+now a setting, 0 ps for the released block (``make base`` still equals
+release run 75's DEF) and 12 ps for the derivative (commit c060363).
+
+Run 89 was ``signoff run --record`` of that layout. It ended ``SIGNOFF
+PASS dorado_tall: 30 passed; not applicable: frozen, antenna, levels,
+record`` and wrote the derivative's 16 figures into ``runs/signoff.csv``.
+The project's own checks and the views' read-back then ran on the same
+build. Its figures are listed below with run 87's.
+
+======================================  =====================  =====================
+Figure (SS unless named)                Run 87                 Run 89
+======================================  =====================  =====================
+Setup, ``func``                         +121.0 ps              +120.9 ps
+Setup, ``shift``                        n/r                    +5,549.5 ps
+Hold at FF, both modes                  +3.3 ps                +9.1 ps
+Hold at SS                              n/r                    +22.7 ps
+Worst hold path at FF                   tap bank 3 ``wd_in``   tap bank 1 ``wd_in[13]``
+Clock skew (sign-off)                   20.0 ps                20.0 ps
+Port-register skew, ``func``/``shift``  6.0 / 10.9 ps          6.0 / 10.9 ps
+Clock-tree pin slew (own check)         63.3 ps                62.3 ps
+Hold buffers (own check)                1.60%                  1.88%
+Power, TT workload                      37.28 mW               37.29 mW
+Drop, VDD / VSS at the worst offsets    n/r                    2.37% / 2.81%
+Wire                                    242,439 um             242,592 um
+Placed cells                            35,329                 35,594
+======================================  =====================  =====================
+
+``n/r`` marks a figure that was not read from run 87 before run 89
+replaced its folder. Run 89's worst clock-tree pin is
+``clkbuf_leaf_4_clk/A``, an ungated leaf buffer's input, and the data-path
+transition is 95.2 ps at ``rebuffer6116/A``. Both rails' worst point is
+still the south-east half buffer of the macros' clock branch.
+
+6 Scan order
+============
+
+The derivative orders its chains by clock leaf, the leaves in the order of
+their places and each leaf's flip-flops by place (``flow/tall.tcl``; the
+settings of run 84). The chains hold 858 or 859 flip-flops, the 48 spare
+flip-flops are on none, and 593 steps pass from one leaf to another. The
+pin-to-pin scan wire is listed below.
+
+================================================  ==============
+Order                                             Pin to pin
+================================================  ==============
+Release 2.0, by leaf (run 74)                     26,833 um
+Release 2.0's placement, by leaf and place (84)   15,983 um
+Derivative, stitched at placement (tree stage)    17,719 um
+Derivative, by leaf and place, final (run 89)     15,846 um
+================================================  ==============
+
+The derivative's figure is ``make VARIANT=tall scan-length`` on the final
+layout. The stitched figure is the tree stage's own sum before the
+reorder, which is taken before hold repair and is not the same measure.
+The order is handed off as ``views/tall/dorado_scan_order.txt``, and
+``make VARIANT=tall check-scan-order`` holds it to the layout.

@@ -19,6 +19,22 @@ over the macros are the M5 straps that join their supply pins to the mesh.
 
 ## Status
 
+Release 2.1 adds a tall derivative of the slice beside the unchanged
+release 2.0 block, for a chip whose slices stand in columns. It has the
+same RTL, netlist, function, macros, clock, modes, port names and port
+budgets in an outline taller than wide, 104.49 x 155.25 um (1.486:1,
+16,222 um2). `make VARIANT=tall` lays it out in `build/tall` with
+`flow/tall.tcl` read over the settings, `signoff/dorado_tall.toml` signs it
+off at 1.0 GHz, and its views stand in `views/tall`. The floorplan keeps
+the released data flow turned to the new proportions: the tap banks on the
+north edge, the overlap buffer at R180 in the south-west corner, the
+accumulator banks at R180 and MX in the rest of the south row and the
+register file at the centre. Its scan chains are ordered by leaf and by
+place within each leaf, its bump sites were swept again over the new die,
+and its hold repair on the routed wires keeps 12 ps in hand (the run record
+Runs 79 to 89, the tall derivative). Release 2.0's layout is unchanged:
+`make base` still equals release run 75's DEF.
+
 Release 2.0 lays every layer of the block again, on the outline frozen at
 RTL freeze and with release 1.0's pin places. Its function is release
 1.4's, whose input grant lets a configuration packet pass a starved
@@ -72,7 +88,12 @@ defines it). The implementation report gives the figures of the layout in
 full, the integration notes what the chip needs at each clock and where
 the spare cells stand, and the run table the runs of each release.
 
-The table gives each target of the specification at both clocks. Every
+The table gives each target of the specification at both clocks, and for
+the tall derivative at 1.0 GHz. The derivative's figures come from run 89,
+`signoff run --record` of `signoff/dorado_tall.toml` on the layout of
+commit c060363, with the project's own checks and the views' read-back on
+the same build and the bump sweep of run 86; the aims in its column are
+those of the derivative's release. Every
 figure comes from run 74, `signoff run --record` in both configurations on
 run 70's layout with commit c6100dd, followed by the project's own checks
 and the views' read-back at both clocks, and from run 73 for the drop
@@ -100,33 +121,33 @@ took 3,596 s and ended `SIGNOFF PASS` in both configurations with 32 checks
 each, all 64 own check lines passing and every measured figure equal to
 release 2.0's record (`runs/signoff_inputs.rst`).
 
-| Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) |
-|---|---|---|---|
-| Power, TT workload | at most 41.0 mW | 37.47 mW (37.51) | 39.58 mW (39.62) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +123.1 ps in `func` (+126.0), +5,492.6 ps in `shift` (+5,443.1) | +32.1 ps in `func` (+35.0) |
-| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +7.6 ps at FF (+6.9), +20.9 ps at SS (+18.7) | the same |
-| Clock gate enables, SS and FF | setup and hold met | 84 gates (81): setup +353.7 ps at SS (+352.2), hold +63.0 ps at FF (+58.4) | setup +262.7 ps at SS (+261.2), hold the same |
-| Port budgets | 400, 500 and 450 ps | met, worst port slack +185.8 ps (`out_ready`, +154.0); port-register skew 12.3 ps in `func` (8.5), 12.4 ps in `shift` (16.0, limit 500) | met, worst port slack +94.8 ps (`out_ready`, +63.0) |
-| Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power |
-| Latency | at most 28 cycles | 26 (bench workload) | the same |
-| Starting utilization | 56% | 56.4% at the floorplan with the spare cells, 63.8% final (66.2%), 71.1% by sign-off's count (72.5%) | one layout |
-| Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, die 16,228 um2 (goal met in both) | one layout |
-| Pins and outline | release 1.4's, sign-off's `[frozen]` check | 0 changes of pins, pin order and outline against release 1.4's layout | one layout |
-| Clock-path transition | 75 ps on every pin of the tree at SS (release 2.0's aim 65 ps) | 59.4 ps at SS (72.5), 51.4 ps at TT (61.9), 49.1 ps at FF (58.8), at `clkbuf_leaf_3_clk/A`, an ungated leaf buffer's input; register pins 29.6 ps at TT (49.2, sign-off, bar 60) | the same |
-| Clock skew, SS | release 2.0's aim: at most 24 ps | 23.1 ps (29.0), latency 211.5 ps (218.3) | the same |
-| Data-path transition, SS | 150 ps, by clock and on the design | 97.4 ps (98.0) | the same |
-| Macros' clock lead | 40 ps +- 8 (clock plan) | 35.6 to 42.7 ps (37.2 to 45.6) on sign-off's extraction | the same |
-| SLVT share | at most 35% of cells | 10.2% of 35,925 cells (8.9% of 39,584) | the same |
-| Hold buffers | under 8% of cell area (release 2.0's aim 3.0%) | 1.38%, 1,006 cells of 76.7 um2 (4.84%, 4,293 cells) | the same |
-| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.74%, VSS 1.66% (1.82%, 1.81%) | VDD 1.84%, VSS 1.79% (1.93%, 1.93%) |
-| Register file slack per read port | reported | FIR ports 130 to 144 ps (134 to 143), gradient ports 154 to 166 ps (156 to 184) | FIR ports 39 to 53 ps (43 to 52), gradient ports 63 to 75 ps (65 to 93) |
-| Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout |
-| Scan | 8 chains | 8 chains of 858 to 859 flip-flops ordered by clock leaf, shift simulation passes; the 48 spare flip-flops are off the chains; steps 26,833 um pin to pin (22,700) | one layout |
-| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), all 504 free (502), no placed cell more than 16.2 um from a group | one layout |
-| Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes (25,968 stock markers, 25,779) | one layout |
-| Coverage | 90% of lines and branches | 100% of lines, 91.5% of branches | one RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | one RTL |
-| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 28,643 at synthesis, 35,925 placed (39,584) | one layout |
+| Target | Specification | 1.0 GHz | 1.1 GHz grade (909 ps) | Tall derivative, 1.0 GHz |
+|---|---|---|---|---|
+| Power, TT workload | at most 41.0 mW | 37.47 mW (37.51) | 39.58 mW (39.62) | 37.29 mW |
+| Setup, SS, 5% OCV, 30 ps uncertainty | slack at least 0 in both modes | +123.1 ps in `func` (+126.0), +5,492.6 ps in `shift` (+5,443.1) | +32.1 ps in `func` (+35.0) | +120.9 ps in `func` (aim +60), +5,549.5 ps in `shift` |
+| Hold, SS and FF, 8 ps uncertainty | slack at least 0 in both modes | +7.6 ps at FF (+6.9), +20.9 ps at SS (+18.7) | the same | +9.1 ps at FF (aim +6), +22.7 ps at SS |
+| Clock gate enables, SS and FF | setup and hold met | 84 gates (81): setup +353.7 ps at SS (+352.2), hold +63.0 ps at FF (+58.4) | setup +262.7 ps at SS (+261.2), hold the same | 84 gates: setup +237.8 ps at SS, hold +63.2 ps at FF |
+| Port budgets | 400, 500 and 450 ps | met, worst port slack +185.8 ps (`out_ready`, +154.0); port-register skew 12.3 ps in `func` (8.5), 12.4 ps in `shift` (16.0, limit 500) | met, worst port slack +94.8 ps (`out_ready`, +63.0) | met; port-register skew 6.0 ps in `func`, 10.9 ps in `shift` |
+| Throughput | 16 cycles per vector | 16 (bench workload) | the same; the bench runs at 0.909 ns for power | 16 (bench workload) |
+| Latency | at most 28 cycles | 26 (bench workload) | the same | 26 (bench workload) |
+| Starting utilization | 56% | 56.4% at the floorplan with the spare cells, 63.8% final (66.2%), 71.1% by sign-off's count (72.5%) | one layout | 55.5% with the spare cells, 62.5% final, 71.0% by sign-off's count |
+| Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, die 16,228 um2 (goal met in both) | one layout | taller than wide, 1.486:1, die 104.49 x 155.25 um, 16,222 um2 (at most 16,228) |
+| Pins and outline | release 1.4's, sign-off's `[frozen]` check | 0 changes of pins, pin order and outline against release 1.4's layout | one layout | its own: `in_*`, `ref_*` west, `out_*` east, `clk`, `rst_n`, `scan_*` south (no `[frozen]` table) |
+| Clock-path transition | 75 ps on every pin of the tree at SS (release 2.0's aim 65 ps) | 59.4 ps at SS (72.5), 51.4 ps at TT (61.9), 49.1 ps at FF (58.8), at `clkbuf_leaf_3_clk/A`, an ungated leaf buffer's input; register pins 29.6 ps at TT (49.2, sign-off, bar 60) | the same | 62.3 ps at SS (aim 65) at `clkbuf_leaf_4_clk/A` |
+| Clock skew, SS | release 2.0's aim: at most 24 ps | 23.1 ps (29.0), latency 211.5 ps (218.3) | the same | 20.0 ps (aim 24), latency 215.2 ps |
+| Data-path transition, SS | 150 ps, by clock and on the design | 97.4 ps (98.0) | the same | 95.2 ps |
+| Macros' clock lead | 40 ps +- 8 (clock plan) | 35.6 to 42.7 ps (37.2 to 45.6) on sign-off's extraction | the same | 37.0 to 45.4 ps |
+| SLVT share | at most 35% of cells | 10.2% of 35,925 cells (8.9% of 39,584) | the same | 10.0% of 35,594 cells |
+| Hold buffers | under 8% of cell area (release 2.0's aim 3.0%) | 1.38%, 1,006 cells of 76.7 um2 (4.84%, 4,293 cells) | the same | 1.88%, 1,389 cells of 104.2 um2 (aim 3.0%) |
+| Static IR drop, TT, worst bump offset | 3% per rail | VDD 1.74%, VSS 1.66% (1.82%, 1.81%) | VDD 1.84%, VSS 1.79% (1.93%, 1.93%) | VDD 2.37%, VSS 2.81% (swept over the new die) |
+| Register file slack per read port | reported | FIR ports 130 to 144 ps (134 to 143), gradient ports 154 to 166 ps (156 to 184) | FIR ports 39 to 53 ps (43 to 52), gradient ports 63 to 75 ps (65 to 93) | FIR ports 136 to 150 ps, gradient ports 174 to 196 ps |
+| Register file placed box | reported | 47 x 22 um, fenced at the centre | one layout | 36 x 30 um, fenced at the centre |
+| Scan | 8 chains | 8 chains of 858 to 859 flip-flops ordered by clock leaf, shift simulation passes; the 48 spare flip-flops are off the chains; steps 26,833 um pin to pin (22,700) | one layout | 8 chains of 858 to 859 flip-flops by leaf and by place, shift passes, spares off; 15,846 um pin to pin |
+| Spare cells | for metal-only fixes | 504 cells in 24 groups (66.5 um2), all 504 free (502), no placed cell more than 16.2 um from a group | one layout | 504 cells in 24 groups, all free, worst reach 18.5 um |
+| Routing and DRC | clean, signals M1 to M7 | 0 router markers, 0 DRC beyond the stock-block classes (25,968 stock markers, 25,779) | one layout | 0 router markers, 0 DRC beyond the stock classes (25,174 stock markers) |
+| Coverage | 90% of lines and branches | 100% of lines, 91.5% of branches | one RTL | one RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | one RTL | one RTL |
+| Planned size | 30,000 cells (sign-off's cell figure 60,000) | 28,643 at synthesis, 35,925 placed (39,584) | one layout | 28,643 at synthesis, 35,594 placed |
 
 ## Sign-off
 
@@ -243,7 +264,10 @@ check with its bad input (`check-floorplan`, `check-floorplan-bad`). It then
 builds the base layout from release 2.0's committed netlist and checks its
 digest against release run 75's DEF (`base`), has the check refuse a moved
 cell (`check-base-bad`), takes the final layout from the base (`final`) and
-has the patch step refuse an unchanged netlist (`eco-patch-bad`).
+has the patch step refuse an unchanged netlist (`eco-patch-bad`). Last it
+checks the sign-off inputs below and builds the tall derivative's
+floorplan and placement, with the floorplan check on both
+(`tall-floorplan`).
 
 `make ci` took 383 s (6.4 minutes) through `.ci/run` on a clean clone of
 commit 80c090a with an empty HOME, on the project's 15-core machine, and
@@ -262,6 +286,15 @@ synthesized netlist. `make check-base-netlist` holds `base/dorado.synth.v`
 equal, line for line after the leading comment lines, to the synthesis of
 the RTL (to release 2.0's sources synthesized again once `METAL_ECO=yes`),
 and its twin draws one NAND2 as a NOR2 and is refused.
+
+`make VARIANT=tall` builds the tall derivative the same way into
+`build/tall`, and every layout target takes `VARIANT=tall` (`make
+VARIANT=tall views`, `update-views`, `checks`, `check-views`, `picture`,
+`ir-offsets`, `drc-draws`); `make tall` builds its files for sign-off from
+the released block's make. A candidate takes its own settings file and
+build folder (`FLOW_SETTINGS=flow/tall_released_orient.tcl
+BUILD=build/tall_b`), and `scripts/south_row_map.py` maps the route stage's
+overflow and router markers over the south row.
 
 `make` builds the layout stage by stage into `build/base` and `build/final`,
 and `make signoff` also rebuilds release 1.4's layout in `build/release14`
@@ -311,12 +344,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `tb/` | self-checking testbench |
 | `constraints/` | constraints for modes `func` and `shift` |
 | `tools/` | synthesis script, equivalence job, tool commands and notes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree (with the window gate split, `flow/gate_split.tcl`, and the scan order by leaf, `flow/scan_order.tcl`), routing, repair, GDS and view stages, and the ECO patch step |
+| `flow/` | floorplan, power grid, scan, placement, clock tree (with the window gate split, `flow/gate_split.tcl`, and the scan order by leaf, `flow/scan_order.tcl`), routing, repair, GDS and view stages, and the ECO patch step; the tall derivative's settings and macro plan (`flow/tall.tcl`, `flow/macros_tall.tcl`) |
 | `scripts/` | the project's own checks, the scan step lengths (`scripts/scan_length.tcl`), the bump-offset sweep and the DRC draws |
-| `views/` | generated abstract LEF and Liberty views of the block and the scan chain order (`views/dorado_scan_order.txt`), from `make update-views` |
+| `views/` | generated abstract LEF and Liberty views of the block and the scan chain order (`views/dorado_scan_order.txt`), from `make update-views`; those of the tall derivative in `views/tall` |
 | `prior/` | the SHA-256 digest of release 1.4's DEF, which `make release14` holds its rebuild to |
 | `base/` | release 2.0's synthesized netlist (generated by `make base-netlist`) and the release run's DEF digest, the base of the next metal-only fix |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (`dorado`, `dorado_1100`, `dorado_tall`) and the locked limits |
 | `doc/` | specification, interface, pipeline, verification, review, implementation and integration datasheets, release note |
 | `runs/` | table of runs, their records (release 2.0's in `runs/base_respin.rst`) and the recorded sign-off figures |
 | `tests/cases/` | deliberately bad inputs for the project's own checks |
