@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 76: DRC on further draws of windows
+Runs 22 to 81: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -281,10 +281,104 @@ No draw found a marker outside the stock classes. The counts differ from
 run 67's draws of the same seeds, since the layout and so every window's
 contents changed.
 
-10 Not run
+10 Run 81: release 2.0, every window
+====================================
+
+Run 81 drew further windows on the build of release run 75 (commit
+c6100dd), to check every one of the die's 176 windows at least once. The
+GDS and DEF of that build were copied into a worktree's own build folder
+(sha256 prefixes 8fad9205142a4a7b and 87d55390a0b85d7d, the inputs that
+run 76's draws recorded), since ``make drc-draws`` would have rebuilt the
+layout first. Each seed then ran the make rule's command, ``signoff run
+signoff/dorado.toml --only drc --seed N -j 2``, in a folder of its own
+under ``build/drc_draws``, three side by side beside another sign-off
+run. Seeds 9 to 47 ran in 13 batches of three, each draw in 529 to 710 s
+(611 s on average), 8,802 s from the first start to the last end.
+``scripts/drc_windows.py`` read the default draw of run 75, run 76's seeds
+1 to 8 and the 39 new seeds together::
+
+    /var/cache/dorado-rel20/signoff/dorado: pass, 36 windows, 0 violations, 25968 stock markers
+    ...
+    build/drc_draws/seed47: pass, 36 windows, 0 violations, 24840 stock markers
+    together: 154 distinct windows of the die's 176 (88%)
+
+The new draws are listed below, each with the number of rule classes that
+its violation list names. The default draw and seeds 1 to 8 are those of
+section 9.
+
+================  ========  ==========  ====================  =============
+Draw              Windows   Violations  Stock-class markers   Stock classes
+================  ========  ==========  ====================  =============
+Seed 9            36        0           25,324                15
+Seed 10           36        0           25,994                15
+Seed 11           36        0           25,936                15
+Seed 12           36        0           25,707                15
+Seed 13           36        0           26,030                14
+Seed 14           36        0           25,338                14
+Seed 15           36        0           26,296                15
+Seed 16           36        0           25,358                15
+Seed 17           36        0           26,855                14
+Seed 18           36        0           26,443                15
+Seed 19           36        0           25,750                15
+Seed 20           36        0           25,539                14
+Seed 21           36        0           26,248                14
+Seed 22           36        0           27,429                14
+Seed 23           36        0           24,438                15
+Seed 24           36        0           24,509                15
+Seed 25           36        0           26,034                15
+Seed 26           36        0           27,402                14
+Seed 27           36        0           26,670                14
+Seed 28           36        0           25,103                15
+Seed 29           36        0           26,355                15
+Seed 30           36        0           26,719                15
+Seed 31           36        0           25,726                14
+Seed 32           36        0           26,901                14
+Seed 33           36        0           25,628                15
+Seed 34           36        0           25,292                14
+Seed 35           36        0           25,863                15
+Seed 36           36        0           24,516                14
+Seed 37           36        0           26,538                15
+Seed 38           36        0           25,754                14
+Seed 39           36        0           25,242                14
+Seed 40           36        0           26,905                15
+Seed 41           36        0           26,288                15
+Seed 42           36        0           25,967                15
+Seed 43           36        0           27,090                15
+Seed 44           36        0           25,476                14
+Seed 45           36        0           25,051                14
+Seed 46           36        0           25,566                15
+Seed 47           36        0           24,840                15
+================  ========  ==========  ====================  =============
+
+Every draw passed, and none found a violation. The violation lists name
+the 15 stock classes of release 2.0's column in ``runs/drc_classes.rst``
+and no other; the 16 draws with 14 classes have no ``GATE.S.1`` marker in
+their windows. The window reports (``scripts/drc_classes.py``) hold the
+same 24 classes as run 74's, none of them new.
+
+The count of windows checked rose from run 76's 126 to 133 after seed 11,
+142 after seed 17, 149 after seed 23, 151 after seed 29, 152 after seed
+35, 153 after seed 44 and 154 after seed 47, and seeds 30 to 47 together
+added three. 22 windows stay unchecked, and every one lies over a macro,
+which covers 79% to 100% of it: (0, 0) to (0, 3), (1, 0) to (1, 4), (2, 0)
+to (2, 2) and (2, 4) over the overlap buffer's memory, and (5, 8) to
+(5, 10), (8, 9), (9, 8) to (9, 10), (10, 7) and (10, 10) over the tap
+memories of FIR lanes 0 to 2. Of the 53 windows that macros cover by more
+than half, 31 were checked, 20 of them by the new seeds.
+
+The draw favours the windows with the most signal wiring, as the record
+of the DRC classes notes, and in 48 draws it reached none of these 22. Each
+holds few or no signal shapes, only the macros' M5 straps and the M8 and M9
+mesh over the macro, and more seeds in order were drawn until three
+batches of three together added at most one window. The 22 windows stay
+unchecked by DRC and are listed here. DRC on the macros' own layout is out
+of reach in any case, since the kit has no GDS for them.
+
+11 Not run
 ==========
 
-50 of the 176 windows were checked by none of release 2.0's nine draws,
+22 of the 176 windows were checked by none of release 2.0's 48 draws
+(run 81), 50 by none of its first nine (run 76),
 29 by none of release 1.4's 23 draws, 51
 by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of
 release 1.0's. The macros are black boxes in every draw, because the kit

@@ -97,11 +97,12 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 76   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 77   2.0      6b8ec72     sign-off        n/r        n/r      n/r       0         0       5,649       signoff_inputs.rst
 78   2.0      2ed0a39     sign-off        +32.1      0        +7.6      0         0       5,649       signoff_inputs.rst
+79   2.1      (pre)       route           n/r        n/r      n/r       0         136     n/r         tall_derivative.rst
+80   2.1      (pre)       final           +33.2 est  0        +5.3 est  0         0       5,628       tall_derivative.rst
+81   2.0      c6100dd     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 82   2.0      c6100dd     clock reports   n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
 83   2.0      c6100dd     model arcs      n/a        n/a      n/a       n/a       n/a     n/a         review_findings_20.rst
 84   2.0      a87abe3     clock tree      +18.7      0        +8.1      n/a       n/a     5,645       scan_order.rst
-79   2.1      (pre)       route           n/r        n/r      n/r       0         136     n/r         tall_derivative.rst
-80   2.1      (pre)       final           +33.2 est  0        +5.3 est  0         0       5,628       tall_derivative.rst
 85   2.1      (pre)       sign-off        +127.5     0        +2.4      0         0       5,628       tall_derivative.rst
 86   2.1      (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_derivative.rst
 87   2.1      fc1faf0     sign-off        +121.0     0        +3.3      0         0       5,615       tall_derivative.rst
@@ -305,6 +306,12 @@ the fix, commit 2ed0a39: both configurations ended SIGNOFF PASS with 32
 checks each, all 64 own check lines passed, and every measured figure
 equals release 2.0's record.
 
+Run 81 ran the DRC draws of seeds 9 to 47 on release run 75's build,
+copied into a worktree's own build folder: 154 windows in all with the
+default draw and run 76's seeds, with no violation and no marker outside
+the stock classes. The 22 windows left lie over the macros, which the
+draw seldom picks.
+
 Runs 82 and 83 trace two findings of the release 2.0 review on release run
 75's build (commit c6100dd) and change no layout. Run 82 read the port
 registers' clock paths (``make port-clock-paths``) on sign-off's SS, TT and
@@ -314,8 +321,9 @@ the latter with ``--only`` in a copy of that commit, both passing. Run 83
 read ``out_ready``'s arcs in the SS model against OpenROAD's timer and the
 layout tool's (``make port-arcs``) on the same two layouts.
 
-Runs 79 to 89 but 81 to 84 lay out the tall derivative of release 2.1 in
-``build/tall`` (the run record Runs 79 to 89, the tall derivative). Its WNS is sign-off's at 1.0 GHz, and the estimates of
+Runs 79, 80, 85 to 87 and 89 lay out the tall derivative of release 2.1 in
+``build/tall`` (the run record Runs 79 to 89, the tall derivative). Its
+WNS is sign-off's at 1.0 GHz, and the estimates of
 run 80 are the layout tool's at the 909 ps that the flow closes, with hold
 at its own corners. Run 79 laid out both candidates, the plan's floorplan
 and the released orientations, on the flow of commit b5f5638 before it was
