@@ -1060,9 +1060,11 @@ change comes from the layout and how much from the draw was not
 established. DRC on the release layout rests on a sample.
 
 The DRC draws of seeds 1 to 8 on the release run's build (run 76) checked
-126 of the 176 windows together with the default draw, with no violation
-and no marker outside the stock classes (the DRC draw record). The other
-50 windows were not checked by DRC in release 2.0.
+126 of the 176 windows together with the default draw, and seeds 9 to 47
+on the same GDS (run 81) 154, with no violation and no marker outside the
+stock classes (the DRC draw record). The other 22 windows lie over the
+overlap buffer and three tap banks, with few or no signal shapes, and the
+draw reached none of them in 48 draws.
 
 ASAP7 has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
 the cells' pins and checks that every n-well reaches a tap, that nothing

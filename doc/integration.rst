@@ -747,7 +747,8 @@ The following stay open for the chip. None of them fails a check.
   paths of the Liberty views through a macro) is an estimate.
 - DRC is sampled. Run 74's DRC covered 36 of the block's 176 windows and
   found no marker beyond the 15 rules that stock blocks break too (25,968
-  markers in those).
+  markers in those). With further draws (runs 76 and 81) 154 windows were
+  checked, none with a violation; the 22 left lie over macros.
 - LVS traced metal and vias to the cells' pins without extracting
   devices, with the macros as black boxes. The chip's own DRC and LVS,
   with the macros' layouts merged, must therefore cover the block in full.

@@ -151,11 +151,17 @@ release 2.0's record (`runs/signoff_inputs.rst`).
 
 ## Sign-off
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, rebuilds release 1.4's layout for the frozen check (`make
-release14`), runs the installed `signoff` command on the final layout in
-both configurations, and after each the project's own checks and the
-read-back of the hand-off views against that configuration's period. Run
+`make signoff` synthesizes the RTL, holds the committed base netlist to
+that synthesis, rebuilds every stage of both layouts from a clean checkout
+to GDS and the hand-off views, rebuilds release 1.4's layout for the frozen
+check (`make release14`), runs the installed `signoff` command on release
+2.0's layout in both of its configurations and on the tall derivative's in
+its own, and after each the project's own checks and the read-back of the
+hand-off views against that configuration's period. Run 89 recorded the
+tall derivative's figures (`signoff run --record`, `SIGNOFF PASS
+dorado_tall: 30 passed; not applicable: frozen, antenna, levels, record`)
+on the layout of commit c060363; the derivative has no `[frozen]` table,
+since its outline and pins are its own. Run
 74 recorded the figures of both configurations into `runs/signoff.csv`
 (`signoff run --record`) on run 70's layout, and each ended `SIGNOFF PASS
 dorado: 31 passed; not applicable: antenna, levels, record` (the same for
@@ -191,10 +197,13 @@ What the verdict rests on, and what it leaves out:
   had first run on the same layout at 1.0 GHz in run 70, where the bench
   figures check failed because that partial sign-off ran no bench.
 
-The DRC draws of seeds 1 to 8 on the release run's build (run 76) checked
-126 of the 176 windows with the default draw, with no violation and no
-marker outside the stock classes (the DRC draw record). The other 50
-windows were not checked by DRC in release 2.0.
+The DRC draws of seeds 1 to 8 on release 2.0's release run build (run 76)
+checked 126 of the 176 windows with the default draw, and seeds 9 to 47 on
+the same GDS (run 81) raised that to 154, with no violation and no marker
+outside the stock classes in any draw (the DRC draw record). The other 22
+windows lie over the overlap buffer and the tap banks of FIR lanes 0 to 2,
+with few or no signal shapes, and the draw, which favours signal wiring,
+reached none of them in 48 draws; they were not checked by DRC.
 
 Open items:
 
