@@ -1725,9 +1725,12 @@ Die area                                    at most 16,228 um2      16,222 um2
 --------------------
 
 The derivative's base layers are held to no digest, so ``make VARIANT=tall``
-is not yet the base of a metal-only fix. Its DRC was drawn further in run
-88 (the run record DRC on further draws of windows), on the layout of
-commit 2839c0a, whose GDS differs from the final one by the hold buffers
-of the 12 ps margin. The bump sweep (run 86) ran on that layout too, and
-run 89 read the drop at the chosen offsets on the final one. The speed
-grade was not laid out or signed off for the derivative.
+is not yet the base of a metal-only fix. Its DRC was drawn further on the
+release GDS (run 91, the run record DRC on further draws of windows): the
+default draw and seeds 1 to 10 checked 122 of its 176 windows with no
+violation, and 54 stay unchecked, 52 of them over macros. The bump sweep
+(run 86) ran on the layout before the 12 ps hold margin, and run 89 read
+the drop at the chosen offsets on the final one. The views' read-back's
+small top reads the hold out of the derivative at -16.2 ps at SS (+70.5 ps
+for release 2.0); that check sets no bar on it, and it was not traced. The
+speed grade was not laid out or signed off for the derivative.

@@ -705,6 +705,13 @@ TT workload is 37.29 mW, an estimate as for the released block.
 12 Status
 =========
 
+Release 2.1 (commit c70cd21) adds the tall derivative of section 11, whose
+figures run 89 recorded. Its release run, run 90, rebuilt all three
+configurations from a clean clone and ended ``SIGNOFF PASS`` in each, also
+with ``--release``, on a derivative DEF equal to run 89's and a base equal
+to release run 75's. Release 2.0's figures below stand for release 2.1's
+released block.
+
 Sign-off run 74 judged the release 2.0 layout (run 70's, commit 5200feb)
 on commit c6100dd with the 1.0 GHz and the grade's configurations and
 recorded the figures of both. Each ended ``SIGNOFF PASS`` with 31 checks

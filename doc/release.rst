@@ -7,10 +7,201 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Release
+-----------
+
+Release 2.1 adds a tall derivative of the slice beside the unchanged
+release 2.0 block, for a chip whose slices stand in columns, where the
+west-to-east depth of a slice is the scarce dimension. The derivative has
+release 2.0's RTL, synthesis, function, macros, clock, modes, port names
+and port budgets, in an outline of 104.49 x 155.25 um (1.486:1 south to
+north, 16,222 um2) with the ``in_*`` and ``ref_*`` pins on the west edge,
+now the long edge, and the ``out_*`` pins on the east edge. It is signed
+off at 1.0 GHz with ``signoff/dorado_tall.toml``, and its views stand in
+``views/tall``. The testbench and the reference model stay release 1.4's.
+Release 2.0's layout is unchanged, and both of its configurations still
+pass their ``[frozen]`` checks against release 1.4's layout.
+
+The derivative's layout was judged by run 89 (``signoff run --record`` of
+``signoff/dorado_tall.toml`` on the layout of commit c060363), which ended
+``SIGNOFF PASS`` with 30 checks passed and wrote its figures into
+``runs/signoff.csv``; the project's own checks and the views' read-back
+then passed on the same build.
+
+Release 2.1 is commit c70cd21. Its release run, run 90, rebuilt it from a
+clean clone with an empty build folder, an empty home folder and the lock
+in place. ``make signoff`` took 4,837 s and ended ``SIGNOFF PASS`` in all
+three configurations, 32 checks each for ``dorado`` and ``dorado_1100``
+(frozen and record included) and 31 for ``dorado_tall`` (record included,
+frozen not applicable), with release 2.0's base equal to release run 75's
+DEF, release 1.4's layout equal to release run 66's and all 96 of the
+project's own check lines and read-backs passing (32 per configuration).
+``signoff run --release`` then passed in all three configurations. The
+derivative's DEF equals run 89's to the byte, and
+every figure of the three configurations equals its record.
+
+1.2 Changes from release 2.0
+----------------------------
+
+The changes are listed below with the run that showed each.
+
+==================  ===========================================================  ======
+Change              Effect                                                       Run
+==================  ===========================================================  ======
+Sign-off inputs     ``make signoff`` synthesizes the RTL again and holds          77, 78
+                    ``base/dorado.synth.v`` equal to that synthesis after its
+                    header; CI checks that every file that a configuration
+                    names is built by ``make signoff`` (commit 2ed0a39)
+Tall derivative     ``make VARIANT=tall`` in ``build/tall`` with                  79, 80
+                    ``flow/tall.tcl``: 567 rows of the released core width,
+                    tap banks north, overlap buffer at R180 south-west,
+                    accumulator banks at R180 and MX, register file at the
+                    centre, pins placed on the released edges
+Macro grid          a macro flipped in y stands half a track pitch off the        79, 80
+                    unflipped grid, and the inner accumulator pair's east bank
+                    0.032 um off its partner, so that their pins meet tracks;
+                    the released block's macros are not flipped and stand as
+                    before
+M8 bands            two rails lower in the derivative, so that no strap lies      79, 80
+                    on the core's top rail
+Scan order          chains ordered by leaf, the leaves and each leaf's            84, 89
+                    flip-flops by place (settings ``scan_order_leaves`` and
+                    ``scan_order_within_leaf``, ``place`` in the derivative,
+                    release 2.0's order by default)
+Delay stages        buffers only in the derivative's macro clock branch           85, 87
+ECO hold margin     a setting: 0 ps for release 2.0, 12 ps for the derivative     87, 89
+Bump sites          swept over the new die, VDD fed at (12.5, 12.5) um, VSS at    86
+                    (37.5, 12.5) um
+Views               ``views/tall``: abstract, Liberty at SS, TT and FF, scan      89
+                    chain order
+Trace reports       ``make port-clock-paths`` and ``make port-arcs``              82, 83
+==================  ===========================================================  ======
+
+For a chip the derivative is a block of its own: its pin places, macro
+places, clock structure, scan order, spares and bump sites are listed in
+the integration notes (section 11). Release 2.0's views and figures are
+unchanged.
+
+1.3 Figures
+-----------
+
+The derivative's figures are listed below against its aims, from run 89
+(``signoff run --record`` on the layout of commit c060363, with the
+project's own checks and the views' read-back on the same build), with
+release 2.0's at 1.0 GHz (run 74) in brackets. The implementation report
+(section 18) gives them in full.
+
+======================================  ========================  ====================================
+Figure                                  Aim                       Run 89
+======================================  ========================  ====================================
+Setup, SS, ``func`` and ``shift``       +60 ps, met               +120.9 ps (+123.1), +5,549.5 ps
+Hold at FF and SS                       +6 ps, 0                  +9.1 ps (+7.6), +22.7 ps (+20.9)
+Port-register skew, func and shift      reported                  6.0 ps (12.3), 10.9 ps (12.4)
+Data-path transition, SS                150 ps                    95.2 ps (97.4)
+Clock-tree pin slew, SS                 65 ps                     62.3 ps at ``clkbuf_leaf_4_clk/A``
+                                                                  (59.4)
+Clock skew (sign-off)                   24 ps                     20.0 ps (23.1)
+Macros' clock lead                      40 ps +- 8                37.0 to 45.4 ps (35.6 to 42.7)
+Hold buffers                            3.0% of cell area         1.88% (1.38%)
+SLVT share                              35% of cells              10.0% (10.2%)
+Power, TT workload (estimate)           41.0 mW, within 1.0 mW    37.29 mW (37.47)
+Static drop, worst of 16 offsets        3% per rail               VDD 2.37%, VSS 2.81%
+Cycles per vector, latency              16, 28                    16, 26
+Register file read ports, setup         reported                  FIR 136 to 150 ps, gradient 174 to
+                                                                  196 ps; box 36.0 x 30.0 um
+Scan                                    8 chains, by leaf and     858 to 859 flip-flops, 15,846 um pin
+                                        place                     to pin (26,833)
+Spare cells                             about 1.5%, within 20 um  504 free, worst reach 18.5 um
+Start utilization, spares included      56%, at most 56.5%        55.5% (56.4%)
+Die                                     at most 16,228 um2        16,222 um2
+DRC stock markers, default draw         no other class            25,174, 0 violations
+======================================  ========================  ====================================
+
+1.4 Review findings of release 2.0
+----------------------------------
+
+Each finding of the release 2.0 review is listed below with what was done.
+
+* The scan order by leaf cost 18% of pin-to-pin length in release 2.0
+  (26,833 against 22,700 um), because the order within a leaf was not
+  improved.
+
+  The flow now orders the leaves and each leaf's flip-flops by place as an
+  option (run 84: on release 2.0's placement 20,466 um with the order
+  within a leaf alone, 15,983 um with both). The derivative uses both and
+  measures 15,846 um pin to pin on its final layout with 593 steps between
+  two leaves. Release 2.0's base layers stay as they are, with the default
+  settings rebuilding them to the byte.
+* 50 of release 2.0's 176 DRC windows were checked by none of its nine
+  draws.
+
+  Run 81 drew seeds 9 to 47 on release run 75's GDS: with the default draw
+  and seeds 1 to 8, 154 windows were checked, none with a violation or a
+  marker outside the stock classes. The 22 left lie over the overlap buffer
+  and the tap banks of FIR lanes 0 to 2, with few or no signal shapes, and
+  no draw reached them. On the derivative's release GDS the default draw
+  and seeds 1 to 10 (run 91) checked 122 of its 176 windows, none with a
+  violation; 52 of the 54 left lie over macros.
+* Port-register skew in ``func`` rose from 8.5 ps (release 1.4) to 12.3 ps.
+
+  Run 82 traced it to chain 1's last flip-flop, ``u_ovb.ovb_wd_q[84]``,
+  which the scan stitch put at the chain's end and which the mode counts as
+  a port register, since ``scan_out`` carries a port delay. It hangs on the
+  overlap buffer's write gate, whose branch arrives 11.3 ps after the mean
+  at SS (0.6 ps before it in release 1.4). The functional port registers
+  came closer to the mean (6.7 ps at SS against 8.5 ps). The derivative
+  reads 6.0 ps.
+* The SS model read ``out_ready`` 13.0 ps worse than sign-off (7.9 ps in
+  release 1.4).
+
+  Run 83 traced it to the setup arc of ``out_ready``: 9.6 ps come from the
+  layout tool's delay term for inputs of one cell that switch together, on
+  the output word's load mux (an OA332x1 with three inputs on the load
+  enable, against two in release 1.4), and 3.4 ps from its extraction. The
+  model writer leaves out no path here. The integration notes tell a chip
+  to take sign-off's figure.
+
+1.5 Open items
+--------------
+
+The following stay open in release 2.1.
+
+* The derivative starts at 55.5% with the spare cells, within the floorplan
+  check's 56 +- 1% and under 56.5%, but 0.5 point under the released
+  block's 56.4%, because its macros stand against the core's edges.
+* 54 of the derivative's 176 DRC windows were checked by none of its
+  eleven draws (run 91), 52 of them over macros and two, (0, 14) and
+  (6, 8), with cells; 22 of release 2.0's stay unchecked (run 81).
+* The derivative's bump sweep (run 86) ran on the layout before the 12 ps
+  hold margin, and its worst point on both rails is the south-east half
+  buffer of the macros' clock branch. ``VSS`` reads 2.81% at its worst
+  offset, 0.19 point under the limit.
+* In the views' read-back the small top reads the hold out of the
+  derivative at -16.2 ps at SS (release 2.0: +70.5 ps). The check sets no
+  bar on it, and it was not traced; sign-off's own hold at the ports is met.
+* The derivative's layout is held to no digest, so it is not yet the base
+  of a metal-only fix, and it was not laid out at the 1.1 GHz grade.
+* The design review's risk for the released orientations in the south row
+  (about 520 wires in a 12 um channel) did not show as overflow or markers
+  in the first global route of either candidate; the plan's orientations
+  were taken for wire length and setup.
+* Carried from release 2.0: 71 ``rtl`` compare points on random cycles
+  (71 in the derivative's run 89), the ``rtl`` check's silent stop, the
+  routed netlist's equivalence resting on sign-off, the macro write data
+  and port register hold buffers by cause, branch coverage 91.5%, the
+  model-writer gap, macro estimates, DRC sampled and no device LVS,
+  ``scan_out`` unknown after reset, the bench not timing the grant's credit
+  term, the starved run's assumption, the stalls goals on the default seed,
+  the two mutant survivors and no formal proof.
+* No lock item was found misstated, so there is no pending row.
+
+2 Release 2.0
+=============
+
+2.1 Release
 -----------
 
 Release 2.0 lays every layer of the block again from the synthesis of
@@ -43,7 +234,7 @@ read-backs passing. ``signoff run --release`` then passed in both
 configurations. The rebuilt DEF equals run 70's to the byte, and every
 figure equals run 74's (the release record).
 
-1.2 Changes from release 1.4
+2.2 Changes from release 1.4
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -88,7 +279,7 @@ chains keep their ports and lengths but not their order, so test patterns
 must be generated again from ``views/dorado_scan_order.txt``. All 504 spare
 cells are free. The integration notes give the details.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of run 74 are listed below for each clock, with release
@@ -130,7 +321,7 @@ Scan steps, pin to pin                 26,833 um (22,700), run 70          one l
 Spare cells                            504 free (502)                      one layout
 =====================================  ==================================  ==================================
 
-1.4 Review findings of release 1.4
+2.4 Review findings of release 1.4
 ----------------------------------
 
 * Sign-off's ``rtl`` check rested 68 compare points in some runs of
@@ -196,7 +387,7 @@ Spare cells                            504 free (502)                      one l
   commit 80c090a with an empty home folder, and 453 s on commit 3b14ef1
   with the DRC draws of run 76 running beside it.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The following stay open in release 2.0. None of them fails a check.
@@ -204,7 +395,7 @@ The following stay open in release 2.0. None of them fails a check.
 * The start is 56.4% with the spare cells (4,998 um2 over 8,859 um2), less
   than 0.1 point under the 56.5% that the specification's 56% rounds to.
 * 71 of 21,877 compare points of the ``rtl`` check rest on 64 random runs
-  of 20,000 cycles (section 1.4). The check's stop of its last round stays
+  of 20,000 cycles (section 2.4). The check's stop of its last round stays
   silent, and ``patience = 3`` only widens its time.
 * The order by clock leaf lengthens the scan steps by 18% pin to pin,
   since a leaf's registers are visited in their old order, and a shorter
@@ -240,14 +431,14 @@ The following stay open in release 2.0. None of them fails a check.
   the last flip-flop of each chain.
 
 Release 1.4's open items on the clock slew margin, the hold buffers and the
-clock skew close with the new base layers (section 1.3), and its item on
-the rtl check's two counts with section 1.4. Its DRC windows (1, 3) and
+clock skew close with the new base layers (section 2.3), and its item on
+the rtl check's two counts with section 2.4. Its DRC windows (1, 3) and
 (1, 4) of the ECO's nets no longer apply, since the layout is replaced.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 is commit fe82e9f. It lets a configuration packet pass a
@@ -271,7 +462,7 @@ passed, with every figure equal to run 65's (the release record). The DRC
 draws on its database (run 67) checked 147 windows in 23 draws with no
 marker outside the stock classes (the DRC draw record).
 
-2.2 Function
+3.2 Function
 ------------
 
 The RTL change (commit cd6fc10) takes the reference term out of the next
@@ -301,7 +492,7 @@ for 80 to 400 edges now and then. The reference model keeps the queue of
 accepted references. Since the bench and the model changed, the lock
 holds only the two limits files.
 
-2.3 Metal-only ECO
+3.3 Metal-only ECO
 ------------------
 
 The changes to the layout flow are listed below with the run that showed
@@ -355,7 +546,7 @@ cells, without its NAND3x1 and one of its two NOR2x1, and the other 23
 groups keep all 21. The integration notes list the cells left in each
 group.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The main figures of run 65 are listed below for each clock, with release
@@ -394,7 +585,7 @@ The drop at ``VSS`` rose because its sources moved to the worst offset of
 the new sweep (run 64, the run record Bump grid offsets). At the former
 offset run 64 read 1.66% at 1.0 GHz and 1.78% at the grade.
 
-2.5 Release 1.3's open items
+3.5 Release 1.3's open items
 ----------------------------
 
 Five open items of release 1.3 are taken up by runs 60 to 64 and 67, as
@@ -430,7 +621,7 @@ The ECO trial's open items close with the trial, whose flow release 1.4
 replaces. The release 1.4 ECO was judged by whole sign-off runs, bench,
 gate-level simulation and ``rtl`` included.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The following stay open in release 1.4. None of them fails a check.
@@ -464,12 +655,12 @@ The following stay open in release 1.4. None of them fails a check.
   and 652 at the grade in run 65, the reverse in run 66). The count
   follows the load of the run, not the clock: the check's third proof
   round is stopped after 120 s times the patience, and a stopped round
-  rests all 652 points without a note (run 71, section 1.4).
+  rests all 652 points without a note (run 71, section 2.4).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 is commit ea9a741. It recovers cell area in synthesis, puts
@@ -493,7 +684,7 @@ release run's database. An earlier candidate, commit 9c53080, passed its
 own release run (run 49) before the register pin slew limit changed the
 clock tree, and no release takes it.
 
-3.2 Changes from release 1.2
+4.2 Changes from release 1.2
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -534,7 +725,7 @@ pins and size equal release 1.0's. The hand-off SDC now comes as one file
 for each mode and corner (``dorado_MODE_CORNER.sdc``). The integration
 notes give the spare cells' names and mix for a chip's ECO flow.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of run 54 are listed below for each clock, with release
@@ -564,7 +755,7 @@ Start utilization, spares included     56.4% (57.0% without spares)        one l
 Cells                                  28,775 synthesized, 39,584 placed   one layout
 =====================================  ==================================  ==================================
 
-3.4 Review findings of release 1.2
+4.4 Review findings of release 1.2
 ----------------------------------
 
 * Hand-off constraints: fixed. Each SDC names the reference register that
@@ -588,7 +779,7 @@ Cells                                  28,775 synthesized, 39,584 placed   one l
 * DRC draws: seeds 1 to 8 ran on the release run's own database (run 57,
   ``runs/drc_draws.rst``), as they did on the earlier candidate's (run 50).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following stay open in release 1.3. None of them fails a check.
@@ -608,10 +799,10 @@ The following stay open in release 1.3. None of them fails a check.
 * The open items of release 1.2 below stay open, except the starting
   utilization at the check's edge, which the area recovery closed.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 is commit dd85311. It signs off one layout at two
@@ -640,7 +831,7 @@ did the project's own checks and the read-back of the views at each
 clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
 files equal.
 
-4.2 Changes from release 1.1
+5.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -678,7 +869,7 @@ the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
 release 1.0's. The integration notes give the port timing at each clock and
 what the chip does differently for the grade.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of run 37 are listed below for each clock. The
@@ -706,7 +897,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2    same
 Cells                                  29,972 synthesized, 38,329 placed   same
 =====================================  ==================================  ==================================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following stay open in release 1.2. None of them fails a check.
@@ -733,10 +924,10 @@ registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
 are gone with the wider M5 straps. The model writer's gap stays open as a
 fault of the tool, but no longer reaches a port of the block.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -749,7 +940,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-5.2 Changes from release 1.0
+6.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -778,7 +969,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -797,10 +988,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -813,7 +1004,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -833,7 +1024,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -853,7 +1044,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.

@@ -4,7 +4,7 @@
 .. ==========================================================================
 
 ===============================================
-Runs 22 to 81: DRC on further draws of windows
+Runs 22 to 91: DRC on further draws of windows
 ===============================================
 
 1 Method
@@ -374,10 +374,58 @@ batches of three together added at most one window. The 22 windows stay
 unchecked by DRC and are listed here. DRC on the macros' own layout is out
 of reach in any case, since the kit has no GDS for them.
 
-11 Not run
+11 Run 91: the tall derivative
+=============================
+
+Run 91 drew seeds 1 to 10 of sign-off's DRC, two at a time, on the tall
+derivative's GDS of release run 90 (commit c70cd21, layout equal to run
+89's), copied into a build folder of its own, with
+``signoff/dorado_tall.toml``. The die of 104.49 x 155.25 um has 176
+windows of 10 um as well, 11 across and 16 up. The draws are listed below
+with the default draw of run 90.
+
+================  ========  ==========  ====================
+Draw              Windows   Violations  Stock-class markers
+================  ========  ==========  ====================
+Default (run 90)  36        0           25,174
+Seed 1            36        0           25,777
+Seed 2            36        0           26,406
+Seed 3            36        0           24,579
+Seed 4            36        0           25,136
+Seed 5            36        0           25,217
+Seed 6            36        0           25,875
+Seed 7            36        0           24,706
+Seed 8            36        0           25,976
+Seed 9            36        0           25,306
+Seed 10           36        0           25,211
+================  ========  ==========  ====================
+
+Every draw passed, so no marker fell outside the stock classes. Together
+the eleven draws checked 122 windows of the 176 (69%). The 54 left are
+listed below (column, row from the south-west corner).
+
+* Over the overlap buffer: (0, 0) to (0, 4), (1, 0) to (1, 4), (2, 0) to
+  (2, 4), (3, 0), (3, 2) and (3, 3).
+* Over the accumulator banks: (5, 1) to (5, 3), (7, 0) to (7, 2), (8, 0)
+  to (8, 2) and (10, 0) to (10, 3).
+* Over the tap banks along the north edge: (1, 12) to (1, 14), (2, 15),
+  (4, 13) to (4, 15), (5, 12), (5, 14), (5, 15), (6, 12) to (6, 15),
+  (7, 14), (9, 13), (9, 15) and (10, 12) to (10, 15).
+* Elsewhere: (0, 14) on the west edge beside tap bank 0, which covers 18%
+  of it, and (6, 8) inside the register file's fence.
+
+52 of them lie over a macro, which covers 43% to 100% of each, and the draw
+seldom picks such a window, as release 2.0's 48 draws showed (run 81). The
+windows (0, 14) and (6, 8) hold cells and were not reached in eleven
+draws. The draws stopped at
+seed 10 for the release's time, so the derivative's 54 windows stay
+unchecked by DRC.
+
+12 Not run
 ==========
 
-22 of the 176 windows were checked by none of release 2.0's 48 draws
+54 of the tall derivative's 176 windows were checked by none of its
+eleven draws (run 91), 22 of release 2.0's 176 by none of its 48 draws
 (run 81), 50 by none of its first nine (run 76),
 29 by none of release 1.4's 23 draws, 51
 by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of

@@ -1,13 +1,59 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
+.. Release runs of releases 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-==================================================
-Runs 75, 66, 56, 49, 40, 31 and 23: release runs
-==================================================
+======================================================
+Runs 90, 75, 66, 56, 49, 40, 31 and 23: release runs
+======================================================
 
-1 Release 2.0 (run 75)
+1 Release 2.1 (run 90)
+======================
+
+Run 90 rebuilt commit c70cd21 from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff``: synthesis of
+the RTL and the base netlist's check against it, release 2.0's layout from
+the floorplan to the final database with its digest check, the GDS and the
+views, release 1.4's layout from its own commit, the tall derivative's
+layout, GDS and views in ``build/tall``, then for each of the three
+configurations the whole sign-off run, ``make checks`` and ``make
+check-views`` against its period. It took 4,837 s, with DRC draws of other
+runs beside it, and exited with code 0. It then ran ``signoff run
+--release`` for each configuration on the same build, one after the other,
+each with a folder of its own (678, 637 and 615 s).
+
+The base and release 1.4's layout were rebuilt equal to their release
+DEFs, and ``make signoff`` ended as below in the three configurations. All
+96 of the project's own check lines and read-backs (32 for each
+configuration) passed::
+
+    pass base_netlist: base/dorado.synth.v equals build/synth/dorado.synth.v after the header (2 and 1 comment lines), 205425 lines
+    pass base: build/base/dorado.def equals the release DEF (SHA-256 87d55390a0b85d7d), 152906 placed instances
+    pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+
+The derivative's DEF equals run 89's (SHA-256 12c9a09f66f0ef11), and the
+figures of all three configurations equal their records in
+``runs/signoff.csv``. Among the derivative's own checks, the start, the
+hold buffers, the tightest clock slew and the scan order read::
+
+    pass utilization: start 55.5% (target 56.0 +- 1.0), final 62.5% by the specification's definition, 71.0% by sign-off's count; cells 4998 then 5631 um2 over 9010 um2
+    pass hold_buffers: 1.88% of the cell area (under 8%): 1389 buffers of 104.2 um2 (1382 named hold, 1386 delay cells) in 5548.4 um2 of cells without taps, fillers and macros
+    pass clock_slew: func SS: 8013 pins of the tree to 6927 registers and macros, worst 62.3 ps at clkbuf_leaf_4_clk/A, limit 75 ps, 0 over
+    pass scan_order: views/tall/dorado_scan_order.txt equals the chains of build/tall/final/dorado.def
+
+The ``--release`` runs, which apply the release bars and allow nothing
+open, ended the same way::
+
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+
+2 Release 2.0 (run 75)
 ======================
 
 Run 75 rebuilt commit c6100dd from a fresh clone with the build folder
@@ -80,7 +126,7 @@ Stock DRC markers, other markers       25,968, 0             25,968, 0
 
 .. drc draws of run 76
 
-2 Release 1.4 (run 66)
+3 Release 1.4 (run 66)
 ======================
 
 Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
@@ -154,7 +200,7 @@ Nets rerouted                          8                     8
 ``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
 folder afterwards (run 67, the DRC draw record).
 
-3 Release 1.3 (run 56)
+4 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -215,7 +261,7 @@ Standard-cell area                     5,784 um2             5,784 um2
 folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
 part of the release run; run 55 tried it on the same layout.
 
-4 Earlier release 1.3 candidate (run 49)
+5 Earlier release 1.3 candidate (run 49)
 ========================================
 
 Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
@@ -281,7 +327,7 @@ The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
 release 1.3 is run 56 (section 2).
 
-5 Release 1.2 (run 40)
+6 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -334,7 +380,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-6 Release 1.1 (run 31)
+7 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -380,7 +426,7 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-7 Release 1.0 (run 23)
+8 Release 1.0 (run 23)
 ======================
 
 5.1 Run

@@ -107,6 +107,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 86   2.1      (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_derivative.rst
 87   2.1      fc1faf0     sign-off        +121.0     0        +3.3      0         0       5,615       tall_derivative.rst
 89   2.1      c060363     sign-off        +120.9     0        +9.1      0         0       5,631       tall_derivative.rst
+90   2.1      c70cd21     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
+91   2.1      c70cd21     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -337,6 +339,13 @@ bump sweep over the new die. Run 87 signed off the layout of commit
 2839c0a with the sources of commit fc1faf0 but read 3.3 ps of hold at FF,
 and run 89, the layout of commit c060363, ended SIGNOFF PASS with every
 target of the derivative met and recorded its figures.
+
+Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
+clean checkout with ``make signoff`` and ``signoff run --release`` in all
+three configurations, all ending SIGNOFF PASS, with release 2.0's base
+equal to run 75's DEF and the derivative's DEF equal to run 89's; its row
+gives the derivative's figures, and the released block's equal run 74's.
+Run 91 ran DRC draws on the derivative's GDS of run 90.
 
 Run 84 is a trial of the scan order by place for the next layout, on
 release 2.0's placed database in a build folder of its own. It built the

@@ -35,6 +35,16 @@ and its hold repair on the routed wires keeps 12 ps in hand (the run record
 Runs 79 to 89, the tall derivative). Release 2.0's layout is unchanged:
 `make base` still equals release run 75's DEF.
 
+Release 2.1 is commit c70cd21. Its release run, run 90, rebuilt it from a
+clean clone with an empty build folder, an empty HOME and the lock in
+place. `make signoff` took 4,837 s and ended `SIGNOFF PASS` in all three
+configurations (32 checks each for `dorado` and `dorado_1100`, 31 for
+`dorado_tall`), with release 2.0's base equal to run 75's DEF, release
+1.4's layout equal to run 66's, the derivative's DEF equal to run 89's and
+all 96 of the project's own check lines and read-backs passing.
+`signoff run --release` then passed in all three configurations, and every
+figure equals its record in `runs/signoff.csv`.
+
 Release 2.0 lays every layer of the block again, on the outline frozen at
 RTL freeze and with release 1.0's pin places. Its function is release
 1.4's, whose input grant lets a configuration packet pass a starved
@@ -219,10 +229,11 @@ Open items:
   configuration's patience and then rests all 652 open points without a
   note. With `patience = 3` the round ended in both configurations of run
   74, which ran side by side, but a heavier load could still stop it.
-- The order by clock leaf lengthens the scan steps by 18% pin to pin
-  (26,833 against 22,700 um), because a leaf's registers are visited in
-  their old order. The routed wire of the scan-only nets fell from 704 to
-  424 um, and the order within a leaf was not improved.
+- Release 2.0's order by clock leaf lengthens its scan steps by 18% pin to
+  pin (26,833 against 22,700 um), because a leaf's registers are visited
+  in their old order. The flow now orders within a leaf by place as an
+  option, which the derivative uses (15,846 um); release 2.0's base layers
+  keep their order.
 - The hold buffers left are mostly on the macros' write data and the input
   port registers, by the block's plan: the macros' data inputs have a
   library hold time of 50 ps against a clock lead of 35 to 43 ps, and the
@@ -255,6 +266,28 @@ Open items:
   in release 1.0, and the mutant draw of seed 2 leaves a survivor in the
   update engine's overflow mask (`u_cfg.step_q[0]`). Both are argued
   unobservable (verification datasheet), and no formal proof was run.
+
+Open items of the tall derivative:
+
+- Its start is 55.5% with the spare cells, within the floorplan check's
+  56 +- 1% and under 56.5%, 0.9 point under the released block's, because
+  its macros stand against the core's edges.
+- Its DRC was drawn on the release GDS with the default draw and seeds 1
+  to 10 (run 91): 122 of its 176 windows, no violation and no marker
+  outside the stock classes. 54 windows were not checked, 52 of them over
+  macros, which the draw seldom picks, and (0, 14) and (6, 8), which hold
+  cells.
+- `VSS` reads 2.81% of drop at its worst offset, 0.19 point under the
+  limit, at the south-east half buffer of the macros' clock branch; the
+  sweep (run 86) ran on the layout before the 12 ps hold margin.
+- The views' read-back's small top reads the hold out of the derivative at
+  -16.2 ps at SS (+70.5 ps for release 2.0). That check sets no bar on it,
+  and it was not traced; sign-off's hold at the ports is met.
+- Its layout is held to no digest, so it is not yet the base of a
+  metal-only fix, and it was not laid out at the 1.1 GHz grade.
+- The design review's risk for the released orientations in the south row
+  did not show as overflow or markers in either candidate's first global
+  route; the plan's orientations were taken for wire length and setup.
 
 Release 1.4's open item on the DRC windows (1, 3) and (1, 4) of its ECO
 nets no longer applies, since the layout is replaced.
