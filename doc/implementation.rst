@@ -1727,8 +1727,8 @@ Die area                                    at most 16,228 um2      16,222 um2
 The derivative's base layers are held to no digest, so ``make VARIANT=tall``
 is not yet the base of a metal-only fix. Its DRC was drawn further on the
 release GDS (run 91, the run record DRC on further draws of windows): the
-default draw and seeds 1 to 10 checked 122 of its 176 windows with no
-violation, and 54 stay unchecked, 52 of them over macros. The bump sweep
+default draw and seeds 1 to 22 checked 137 of its 176 windows with no
+violation, and the 39 left, all over macros, stay unchecked. The bump sweep
 (run 86) ran on the layout before the 12 ps hold margin, and run 89 read
 the drop at the chosen offsets on the final one. The views' read-back's
 small top reads the hold out of the derivative at -16.2 ps at SS (+70.5 ps

@@ -78,6 +78,9 @@ Bump sites          swept over the new die, VDD fed at (12.5, 12.5) um, VSS at  
 Views               ``views/tall``: abstract, Liberty at SS, TT and FF, scan      89
                     chain order
 Trace reports       ``make port-clock-paths`` and ``make port-arcs``              82, 83
+CI                  ``make ci`` adds the sign-off input checks and the            n/a
+                    derivative's floorplan and placement: 419 s through
+                    ``.ci/run`` on a clean clone of commit 375a85a
 ==================  ===========================================================  ======
 
 For a chip the derivative is a block of its own: its pin places, macro
@@ -143,8 +146,8 @@ Each finding of the release 2.0 review is listed below with what was done.
   marker outside the stock classes. The 22 left lie over the overlap buffer
   and the tap banks of FIR lanes 0 to 2, with few or no signal shapes, and
   no draw reached them. On the derivative's release GDS the default draw
-  and seeds 1 to 10 (run 91) checked 122 of its 176 windows, none with a
-  violation; 52 of the 54 left lie over macros.
+  and seeds 1 to 22 (run 91) checked 137 of its 176 windows, none with a
+  violation, and the 39 left all lie over macros.
 * Port-register skew in ``func`` rose from 8.5 ps (release 1.4) to 12.3 ps.
 
   Run 82 traced it to chain 1's last flip-flop, ``u_ovb.ovb_wd_q[84]``,
@@ -172,9 +175,9 @@ The following stay open in release 2.1.
 * The derivative starts at 55.5% with the spare cells, within the floorplan
   check's 56 +- 1% and under 56.5%, but 0.5 point under the released
   block's 56.4%, because its macros stand against the core's edges.
-* 54 of the derivative's 176 DRC windows were checked by none of its
-  eleven draws (run 91), 52 of them over macros and two, (0, 14) and
-  (6, 8), with cells; 22 of release 2.0's stay unchecked (run 81).
+* 39 of the derivative's 176 DRC windows, all over macros, were checked by
+  none of its 23 draws (run 91), and 22 of release 2.0's, all over macros,
+  by none of its 48 (run 81).
 * The derivative's bump sweep (run 86) ran on the layout before the 12 ps
   hold margin, and its worst point on both rails is the south-east half
   buffer of the macros' clock branch. ``VSS`` reads 2.81% at its worst

@@ -377,12 +377,12 @@ of reach in any case, since the kit has no GDS for them.
 11 Run 91: the tall derivative
 =============================
 
-Run 91 drew seeds 1 to 10 of sign-off's DRC, two at a time, on the tall
-derivative's GDS of release run 90 (commit c70cd21, layout equal to run
-89's), copied into a build folder of its own, with
+Run 91 drew seeds 1 to 22 of sign-off's DRC, two and then three at a time,
+on the tall derivative's GDS of release run 90 (commit c70cd21, layout
+equal to run 89's), copied into a build folder of its own, with
 ``signoff/dorado_tall.toml``. The die of 104.49 x 155.25 um has 176
-windows of 10 um as well, 11 across and 16 up. The draws are listed below
-with the default draw of run 90.
+windows of about 10 um as well, 11 across and 16 up. The draws are listed
+below with the default draw of run 90.
 
 ================  ========  ==========  ====================
 Draw              Windows   Violations  Stock-class markers
@@ -398,34 +398,45 @@ Seed 7            36        0           24,706
 Seed 8            36        0           25,976
 Seed 9            36        0           25,306
 Seed 10           36        0           25,211
+Seed 11           36        0           24,740
+Seed 12           36        0           25,957
+Seed 13           36        0           25,816
+Seed 14           36        0           26,139
+Seed 15           36        0           24,696
+Seed 16           36        0           24,942
+Seed 17           36        0           25,140
+Seed 18           36        0           25,608
+Seed 19           36        0           25,756
+Seed 20           36        0           24,939
+Seed 21           36        0           25,884
+Seed 22           36        0           25,033
 ================  ========  ==========  ====================
 
 Every draw passed, so no marker fell outside the stock classes. Together
-the eleven draws checked 122 windows of the 176 (69%). The 54 left are
-listed below (column, row from the south-west corner).
+the 23 draws checked 137 windows of the 176 (78%). The count rose to 122
+after seed 10, 129 after seed 13, 135 after seed 19 and 137 after seed 22.
+The 39 windows left are listed below (column, row from the south-west
+corner).
 
-* Over the overlap buffer: (0, 0) to (0, 4), (1, 0) to (1, 4), (2, 0) to
-  (2, 4), (3, 0), (3, 2) and (3, 3).
-* Over the accumulator banks: (5, 1) to (5, 3), (7, 0) to (7, 2), (8, 0)
-  to (8, 2) and (10, 0) to (10, 3).
-* Over the tap banks along the north edge: (1, 12) to (1, 14), (2, 15),
-  (4, 13) to (4, 15), (5, 12), (5, 14), (5, 15), (6, 12) to (6, 15),
-  (7, 14), (9, 13), (9, 15) and (10, 12) to (10, 15).
-* Elsewhere: (0, 14) on the west edge beside tap bank 0, which covers 18%
-  of it, and (6, 8) inside the register file's fence.
+* Over the overlap buffer: (0, 0) to (0, 4), (1, 0) to (1, 3), (2, 0) to
+  (2, 2), (2, 4) and (3, 0).
+* Over the accumulator banks: (5, 1), (5, 3), (7, 0) to (7, 2), (8, 0) to
+  (8, 2), (10, 0), (10, 2) and (10, 3).
+* Over the tap banks along the north edge: (1, 12) to (1, 14), (4, 15),
+  (5, 12), (5, 15), (6, 12) to (6, 15), (9, 13), (9, 15), (10, 13) and
+  (10, 15).
 
-52 of them lie over a macro, which covers 43% to 100% of each, and the draw
+Every one lies over a macro, which covers 43% to 100% of it, and the draw
 seldom picks such a window, as release 2.0's 48 draws showed (run 81). The
-windows (0, 14) and (6, 8) hold cells and were not reached in eleven
-draws. The draws stopped at
-seed 10 for the release's time, so the derivative's 54 windows stay
+last nine draws added eight windows, all of them over macros. The draws
+stopped at seed 22 for the release's time, so the 39 windows stay
 unchecked by DRC.
 
 12 Not run
 ==========
 
-54 of the tall derivative's 176 windows were checked by none of its
-eleven draws (run 91), 22 of release 2.0's 176 by none of its 48 draws
+39 of the tall derivative's 176 windows, all over macros, were checked by
+none of its 23 draws (run 91), 22 of release 2.0's 176 by none of its 48 draws
 (run 81), 50 by none of its first nine (run 76),
 29 by none of release 1.4's 23 draws, 51
 by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of

@@ -345,7 +345,9 @@ clean checkout with ``make signoff`` and ``signoff run --release`` in all
 three configurations, all ending SIGNOFF PASS, with release 2.0's base
 equal to run 75's DEF and the derivative's DEF equal to run 89's; its row
 gives the derivative's figures, and the released block's equal run 74's.
-Run 91 ran DRC draws on the derivative's GDS of run 90.
+Run 91 ran DRC draws of seeds 1 to 22 on the derivative's GDS of run 90:
+137 windows in all with the default draw, no violation, and 39 left over
+macros.
 
 Run 84 is a trial of the scan order by place for the next layout, on
 release 2.0's placed database in a build folder of its own. It built the

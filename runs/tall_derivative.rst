@@ -227,7 +227,7 @@ Run 90, the release run of commit c70cd21, rebuilt the derivative from a
 clean clone equal to run 89's DEF and ended ``SIGNOFF PASS dorado_tall: 31
 passed`` (record included) in ``make signoff`` and again with
 ``--release``, with all 32 of the derivative's own check lines passing
-(the run record of the release runs). Run 91 drew seeds 1 to 10 of
-sign-off's DRC on its GDS: with the default draw 122 of the 176 windows,
-none with a violation, and 54 left, 52 of them over macros (the run record
-DRC on further draws of windows).
+(the run record of the release runs). Run 91 drew seeds 1 to 22 of
+sign-off's DRC on its GDS: with the default draw 137 of the 176 windows,
+none with a violation, and 39 left, all over macros (the run record DRC on
+further draws of windows).

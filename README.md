@@ -273,10 +273,9 @@ Open items of the tall derivative:
   56 +- 1% and under 56.5%, 0.9 point under the released block's, because
   its macros stand against the core's edges.
 - Its DRC was drawn on the release GDS with the default draw and seeds 1
-  to 10 (run 91): 122 of its 176 windows, no violation and no marker
-  outside the stock classes. 54 windows were not checked, 52 of them over
-  macros, which the draw seldom picks, and (0, 14) and (6, 8), which hold
-  cells.
+  to 22 (run 91): 137 of its 176 windows, no violation and no marker
+  outside the stock classes. The 39 windows left all lie over macros,
+  which the draw seldom picks, and were not checked.
 - `VSS` reads 2.81% of drop at its worst offset, 0.19 point under the
   limit, at the south-east half buffer of the macros' clock branch; the
   sweep (run 86) ran on the layout before the 12 ps hold margin.
@@ -313,9 +312,10 @@ floorplan and placement, with the floorplan check on both
 
 `make ci` took 383 s (6.4 minutes) through `.ci/run` on a clean clone of
 commit 80c090a with an empty HOME, on the project's 15-core machine, and
-453 s on commit 3b14ef1 with the DRC draws of run 76 beside it. Later
-commits add the checks below, and the README gives no CI time for them
-yet. `make signoff` took 3,311 s from an empty build folder in the release
+453 s on commit 3b14ef1 with the DRC draws of run 76 beside it. With the
+checks below and the tall derivative's floorplan it took 925 s on commit
+c060363, beside a sign-off run, and 419 s on commit 375a85a, whose later
+commits change only documents. `make signoff` took 3,311 s from an empty build folder in the release
 run (run 75) and 3,596 s on commit 2ed0a39 (run 78), on a machine shared
 with other layout runs.
 
