@@ -432,6 +432,18 @@ last nine draws added eight windows, all of them over macros. The draws
 stopped at seed 22 for the release's time, so the 39 windows stay
 unchecked by DRC.
 
+Run 88 had drawn the default and seeds 1 to 36 on the derivative's GDS of
+run 87's layout (commit 2839c0a's flow, before the 12 ps hold margin, GDS
+SHA-256 3ff55cc9cc1bd5f5), two at a time: 149 windows of the 176, no
+violation and no marker listed outside the stock classes. Its 27 windows
+left lie over macros too. That layout differs from the release one by the
+hold buffers of the margin and their wires, so its windows are not counted
+with run 91's. Its window reports hold markers of ``M6.W.5``, ``M2.S.2``
+and ``M2.S.6`` in the margin that each clip keeps around its window, where
+the clip cuts a wire or via off from the metal that it joins in the full
+layout; sign-off listed none of them, and the reports of the windows that
+hold those places show no such marker.
+
 12 Not run
 ==========
 

@@ -106,6 +106,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 85   2.1      (pre)       sign-off        +127.5     0        +2.4      0         0       5,628       tall_derivative.rst
 86   2.1      (pre)       power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_derivative.rst
 87   2.1      fc1faf0     sign-off        +121.0     0        +3.3      0         0       5,615       tall_derivative.rst
+88   2.1      655962d     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 89   2.1      c060363     sign-off        +120.9     0        +9.1      0         0       5,631       tall_derivative.rst
 90   2.1      c70cd21     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
 91   2.1      c70cd21     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
@@ -345,7 +346,9 @@ clean checkout with ``make signoff`` and ``signoff run --release`` in all
 three configurations, all ending SIGNOFF PASS, with release 2.0's base
 equal to run 75's DEF and the derivative's DEF equal to run 89's; its row
 gives the derivative's figures, and the released block's equal run 74's.
-Run 91 ran DRC draws of seeds 1 to 22 on the derivative's GDS of run 90:
+Run 88 ran DRC draws of seeds 1 to 36 on the derivative's GDS of run 87's
+layout, before the 12 ps hold margin: 149 windows with the default draw,
+no violation. Run 91 ran DRC draws of seeds 1 to 22 on the derivative's GDS of run 90:
 137 windows in all with the default draw, no violation, and 39 left over
 macros.
 
