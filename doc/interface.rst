@@ -199,9 +199,10 @@ outcome wherever two requests meet on one resource is given below.
        behind it wait at the port. Nothing is lost. The timing of a waiting
        vector is given below the table.
    * - Output back-pressure
-     - A vector enters the filter only with an output FIFO entry reserved, and
-       a read takes an entry too, so no word is lost or duplicated.
-       ``in_ready`` stays 0 while no entry is free.
+     - Vectors and read packets share five output credits, one for each
+       word that the output register and the output FIFO can hold. A word
+       is taken only while a credit is free, so no word is lost or
+       duplicated. The timing is given in section 5.1.
    * - Reset in mid-traffic
      - Every word in flight is dropped, as section 6 states. A vector that
        waits for its reference is in flight.
@@ -217,6 +218,103 @@ off with a ``MODE`` write, or read registers and taps, as long as no vector
 is waiting ahead of the packet. A vector that waits holds every word behind
 it, a ``MODE`` write included, until its reference arrives or the slice is
 reset.
+
+5.1 Output credits
+------------------
+
+The slice holds five output credits, one for each word that its output
+register and its four-word output FIFO can hold. Every vector and every
+read packet takes one credit, because each gives one output word; a write
+packet takes none. A credit comes back at the edge at which its word leaves
+the port, that is at an edge at which ``out_valid`` and ``out_ready`` are
+both 1. A reset returns all five, since it drops every word in flight.
+
+``in_ready`` is given without looking at the word offered, so every word,
+a write packet included, is taken only while a credit is free. Reads and
+vectors share the credits in the order of the one input stream: when a
+vector and a read both wait, the one that is offered first at the port
+takes the next free credit, and the other waits behind it. The reference
+stream takes no credit, and ``ref_ready`` does not depend on the output
+side (section 5.2).
+
+The rule below uses two counts since edge B of the last reset (section 6):
+W(E), the number of vectors and read packets taken at edges before E, and
+L(E), the number of words that left the port at edges up to and including
+E. Let G be one of the edges B + 261 + 16j at which an idle slice gives
+``in_ready`` (section 6). ``in_ready`` is 1 at G if and only if
+
+* no word taken before G still waits in the input register (a vector
+  waiting for its reference, as above, or a packet waiting for the
+  pipeline, section 5), and
+* 5 - W(G) + L(G - 2) is at least 1.
+
+``in_ready`` is 0 at every other edge. A word that leaves at edge R
+therefore frees a credit for the edges G from R + 2 on. A vector takes its
+credit when it is admitted, two edges after it is taken, and a read when it
+is executed; both come before the next edge G at which ``in_ready`` can be
+1, so the count W already holds them there. The cases below follow from the
+rule, for a source that offers a word at every edge G.
+
+.. list-table:: Output credits at the ports
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - ``in_ready`` and the words taken
+   * - ``out_ready`` held at 0 from an idle slice
+     - Five vectors or reads, in any mix, are taken, and the write packets
+       offered among them are taken too. Let T5 be the edge that takes the
+       fifth vector or read. ``in_ready`` is 0 at every edge after T5 as
+       long as no word leaves, so the word offered at T5 + 16 and every
+       later word, a write included, waits at the port. The first output
+       word appears on ``out_valid`` as in section 7 and stays there.
+   * - The last free credit
+     - Taken by a vector at edge T: ``in_ready`` is 0 from T + 1 on, and
+       the first edge G at which it is 1 again is the first G at or after
+       R + 2, where R is the first edge after T - 2 at which a word leaves.
+       Taken by a read: ``in_ready`` stays 0 after the read is executed, with the same
+       return.
+   * - One word leaves
+     - ``out_ready`` is 1 at edge R alone, with all five credits taken and
+       no word waiting in the input register:
+       ``in_ready`` is 1 at the first G at or after R + 2, one word is
+       taken there, and ``in_ready`` is 0 again from G + 1 on if that word
+       is a vector or a read.
+   * - Several words leave
+     - Words leave at edges R to R + n - 1 (n of 1 to 5), with all five
+       credits taken: ``in_ready`` is 1 at the first G at or after R + 2 and
+       at the edges G + 16, G + 32 and so on, n edges in all if every word
+       taken is a vector or a read that does not wait in the input
+       register. A word that leaves at edge G - 1 counts
+       only from G + 16.
+   * - A write packet while no credit is free
+     - Waits at the port with ``in_ready`` at 0, though it takes no credit,
+       and is taken at the first edge G at which a credit is free.
+   * - A read and vectors in flight
+     - The read waits in the input register for the pipeline to empty
+       (section 5), with ``in_ready`` at 0, and takes its credit when it is
+       executed. Its response follows every earlier vector's output word.
+
+5.2 Reference ready
+-------------------
+
+While ``MODE.adapt`` is 1 the slice holds up to four references ahead of
+the vectors that use them. A reference is held from the edge that takes it
+until the vector that uses it is admitted: a vector taken at edge T and
+admitted in slot k (section 5) uses its reference at edge T + 16k + 2.
+``ref_ready`` is 1 at edge E if and only if ``MODE.adapt`` is 1 at edge
+E - 1 and at most three references are held after edge E - 1, counting the
+references taken and used at E - 1 itself. In particular ``ref_ready`` is 1
+at every edge at which no reference is held while ``MODE.adapt`` is 1, and
+it is 0 at every edge while ``MODE.adapt`` is 0. ``ref_ready`` does not
+depend on the output credits.
+
+A ``MODE`` write that is taken at edge T and executed in slot k (section
+5) sets ``MODE.adapt`` at edge T + 16k + 3, so it acts on ``ref_ready`` from
+edge T + 16k + 5 and on the vectors admitted after it. The slot k of a
+packet shows at the port: if a credit is free, ``in_ready`` is 1 again at
+edge T + 16(k + 1). ``ref_ready`` is 0 at every edge from A + 1 up to and
+including B + 260 of a reset, and ``MODE.adapt`` is 0 after it.
 
 6 Reset
 =======
