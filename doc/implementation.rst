@@ -320,6 +320,9 @@ layout, by ``make picture`` (commit 0791175).
 .. image:: images/dorado_routed.png
    :width: 100%
 
+The pink verticals over the macros in the picture are the M5 straps that
+join the macros' supply pins to the mesh (section 4).
+
 The macros are placed as listed below, at the places of release 1.0.
 Coordinates are the lower-left corner in the die, and every macro lies on
 the core's north or south edge.
@@ -1644,8 +1647,11 @@ again gives the step's logs.
 
 Release 2.1 lays the synthesis of release 2.0's RTL out a second time, in
 an outline taller than wide, for a chip whose slices stand in columns
-(``make VARIANT=tall``, ``flow/tall.tcl`` read over the settings, build
-folder ``build/tall``). The core is 102.33 um wide, the released core's
+(``make VARIANT=tall``, ``flow/tall.tcl`` read over the settings with the
+macro plan ``flow/macros_tall.tcl``, build folder ``build/tall``). Every
+layout target takes ``VARIANT=tall``, and ``make tall`` builds the files
+that the derivative's sign-off configuration reads from the released
+block's make. The core is 102.33 um wide, the released core's
 height, and 567 rows (153.09 um) tall, so the die is 104.49 x 155.25 um,
 16,222 um2 and 1.486:1. At 568 rows it would be 16,250 um2, over the
 released 16,228 um2. The start utilization by the specification's
@@ -1701,6 +1707,8 @@ Hold, FF and SS, both modes                 +6 ps at FF, 0 at SS    +9.1 ps at F
 Port budgets                                met                     met; port-register skew 6.0 ps in
                                                                     ``func``, 10.9 ps in ``shift``
 Data-path transition, SS                    at most 150 ps          95.2 ps (97.4)
+Clock gate enables, SS and FF               setup and hold met      84 gates: setup +237.8 ps at SS,
+                                                                    hold +63.2 ps at FF (+353.7, +63.0)
 Clock-tree pin slew, SS                     at most 65 ps           62.3 ps at ``clkbuf_leaf_4_clk/A``
                                                                     (59.4)
 Clock skew, sign-off                        at most 24 ps           20.0 ps (23.1)

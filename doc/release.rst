@@ -80,7 +80,8 @@ Views               ``views/tall``: abstract, Liberty at SS, TT and FF, scan    
 Trace reports       ``make port-clock-paths`` and ``make port-arcs``              82, 83
 CI                  ``make ci`` adds the sign-off input checks and the            n/a
                     derivative's floorplan and placement: 419 s through
-                    ``.ci/run`` on a clean clone of commit 375a85a
+                    ``.ci/run`` on a clean clone of commit 375a85a, and 925 s
+                    on commit c060363 beside a sign-off run
 ==================  ===========================================================  ======
 
 For a chip the derivative is a block of its own: its pin places, macro
@@ -173,7 +174,7 @@ Each finding of the release 2.0 review is listed below with what was done.
 The following stay open in release 2.1.
 
 * The derivative starts at 55.5% with the spare cells, within the floorplan
-  check's 56 +- 1% and under 56.5%, but 0.5 point under the released
+  check's 56 +- 1% and under 56.5%, but 0.9 point under the released
   block's 56.4%, because its macros stand against the core's edges.
 * 39 of the derivative's 176 DRC windows, all over macros, were checked by
   none of its 23 draws (run 91), and 22 of release 2.0's, all over macros,
