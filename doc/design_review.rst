@@ -25,8 +25,12 @@ architecture is reviewed in the same way and added here.
 
 Each finding is listed below with its failing case, its severity, the fix
 now in the design (or the reason for none), the testbench run or layout run
-that covers it, and the status of that run. Run names are those of the
-testbench.
+that covers it, and the status of that run. Testbench runs are named as in
+the testbench, and layout and sign-off runs by their number in the run
+table. Every testbench run also passes in sign-off's bench check on the RTL
+and in its gate-level simulation of the synthesized and the final netlist.
+Whole sign-off runs have passed both since run 10, the latest being
+release run 90 (commit c70cd21).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -75,7 +79,8 @@ testbench.
        tied to all ones.
      - all testbench runs on RTL, and sign-off's netlist simulations from
        random memory contents
-     - passes on RTL; netlist runs on the synthesized netlist only
+     - passes on RTL and in sign-off's gate-level simulation of the final
+       netlist since run 10; latest run 90
    * - R4
      - Choosing the lane count whose cell count lies closest to 50,000 could
        choose two lanes, at 32 cycles a vector and 42 cycles of latency,
@@ -87,7 +92,9 @@ testbench.
      - ``workload`` (cycles per vector and latency against the
        specification's goals), cell count of the first synthesis in the run
        table
-     - passes (16 and 26 cycles); cell count in the run table
+     - passes, 16 and 26 cycles in sign-off's bench figures (run 74, and
+       run 89 for the tall derivative); cell count of the first synthesis
+       in run 1
    * - R5
      - ``rst_n`` reached the handshake flip-flops two edges late. A
        vector could be accepted and an output delivered after reset had been
@@ -117,7 +124,8 @@ testbench.
        logic. Data and valid stay registered.
      - ``stalls`` (random ``out_ready``, each word once and in order),
        port budgets in the sign-off run
-     - passes on RTL; port budgets not yet signed off
+     - passes on RTL; port budgets met in sign-off since run 10, worst port
+       slack +185.8 ps on ``out_ready`` (run 74), reproduced in run 90
    * - R8
      - The tap bank clear used only odd cycles and needed 512 cycles, but the
        ports reopened after 256, so channels 16 to 31 kept their old taps.
@@ -139,7 +147,9 @@ testbench.
        sign-off's.
      - floorplan check in CI, placement run (congestion map and layout
        picture)
-     - floorplan check passes in CI; placement run 2 recorded
+     - floorplan check passes in CI; start 56.4% by the specification's
+       definition in run 74's own checks (55.5% in the tall derivative's
+       run 89), both reproduced in run 90
    * - R10
      - With free-running macro clocks the macros' Liberty gives 36 mW, and
        sign-off adds the specified 15 mW on top. The drop analysis would
@@ -150,7 +160,9 @@ testbench.
        section 11 of the specification datasheet).
      - sign-off run (power, static IR drop, and the clock tree check that the
        gated macro branches still arrive early)
-     - not yet run
+     - passes since run 10; run 74: 37.47 mW, drop 1.74% on ``VDD`` and
+       1.66% on ``VSS``, macro clock lead 35.6 to 42.7 ps; run 89 (tall
+       derivative): 37.29 mW, 2.37% and 2.81%, 37.0 to 45.4 ps
    * - R11
      - ``scan_en`` was held constant in both modes. Its tree was timed in
        neither, and sign-off rejects an inserted enable that keeps one value
@@ -160,7 +172,10 @@ testbench.
        Mode ``func`` holds it at 0.
      - sign-off run (timing in mode ``shift``), scan shift simulation
        through all 8 chains
-     - clock-tree stage times mode shift; sign-off and scan shift not yet run
+     - passes since run 10; setup in mode ``shift`` +5,492.6 ps at SS (run
+       74), +5,549.5 ps in the tall derivative (run 89); the project's scan
+       shift simulation passes 256 bits through each of the 8 chains in run
+       90
    * - R12
      - Mixed traffic of vectors a (grouped, last of its block), u
        (ungrouped) and b (grouped) in slots j, j + 1 and j + 2. The engine's
@@ -202,9 +217,7 @@ testbench.
 =================
 
 The tall derivative's floorplan was reviewed in the same way before its
-layout. Its two findings are listed below under the ids that the
-architecture review gives them in its rows for the derivative, which
-differ from the rows of section 2.
+layout. Its two findings, T1 and T2, are listed below.
 
 .. list-table:: Review findings of the tall derivative
    :header-rows: 1
@@ -216,7 +229,7 @@ differ from the rows of section 2.
      - Fix, or reason for none
      - Covered by
      - Status
-   * - R12
+   * - T1
      - In a core 102.33 um wide the overlap buffer and the four accumulator
        banks leave about 35.6 um for the three channels that their pins
        face (63.8 um in the released block). At the released orientations
@@ -230,10 +243,11 @@ differ from the rows of section 2.
      - Runs 79 and 80 (the tall derivative's run record): the first global
        route's overflow and the router's markers mapped over the south row
        for both candidates, and the placed pictures
-     - no overflow or marker in the south row in either candidate; the
-       plan's orientations taken for 4.7% less global route wire and 12 ps
-       more setup
-   * - R13
+     - no overflow or marker in the south row in either candidate (run
+       80); the plan's orientations taken for 4.7% less global route wire
+       and 12 ps more setup; its layout routed with 0 markers and signed off
+       in run 89
+   * - T2
      - The released core height turned into width gives 567.2 rows of
        0.27 um. Rounded up to 568 rows the die is 104.49 x 155.52 um,
        16,250 um2, over the released 16,228 um2.
@@ -241,14 +255,20 @@ differ from the rows of section 2.
      - 567 rows, die 104.49 x 155.25 um, 16,222 um2, 1.486:1.
      - Sign-off's ``die_area_um2`` goal in ``signoff/dorado_tall.toml``
        and the floorplan check's die area
-     - 16,222 um2 in run 85, goal passes
+     - 16,222 um2, goal passes in run 89 and release run 90
 
 4 Status
 ========
 
-The testbench runs named above pass on the RTL, in the simulator and in
-sign-off's bench check, at commit d71ec5b and later. Sign-off's netlist
-simulations have been run on the synthesized netlist only, because no routed
-netlist exists yet. The layout findings are open where the status says so:
-the sign-off run (power, drop, timing in both modes on extracted
-parasitics) and the scan shift simulation have not been run.
+Every finding of sections 2 and 3 is covered by a run that passes. The
+testbench runs named above have passed on the RTL since commit d71ec5b, in
+the simulator and in sign-off's bench check. The first whole sign-off run
+to pass, run 10 of release 1.0, covered the layout findings: timing in
+both modes on extracted parasitics, the port budgets, power, static drop,
+and the netlist simulations on the routed netlist. The project's scan shift
+simulation, one of its own checks after each sign-off run, first passed on
+that layout. Each release run since has passed both again, the latest
+being release run 90 (commit c70cd21) in all three sign-off
+configurations. The figures in the table are those of run 74 for the
+released block and run 89 for the tall derivative, which run 90
+reproduced.
