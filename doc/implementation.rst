@@ -12,13 +12,16 @@ DORADO-2SB slice implementation report
 
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK,
 with nine SRAM macros of the kit and about 35,900 placed standard cells.
-Release 2.0 signs off one layout at two functional clocks. One is the
-specification's 1.0 GHz (1,000 ps), and the other is a 1.1 GHz speed grade
-of the same part (909 ps). Both are mode ``func`` and differ in the period
-alone, and the grade has its own SDC and sign-off configuration. Synthesis
-and layout are constrained at 909 ps, the tighter clock. The RTL's 68 clock
-gates serve 5,009 of the 6,870 registers (section 11.1 of the
-specification), and the layout splits three of them in two (section 6).
+Release 2.1 holds two layouts of the same synthesis. Release 2.0's layout,
+unchanged in release 2.1, is signed off at two functional clocks, and a
+tall derivative for chips whose slices stand in columns is signed off at
+1.0 GHz (section 18). The two clocks of release 2.0's layout are the
+specification's 1.0 GHz (1,000 ps) and a 1.1 GHz speed grade of the same
+part (909 ps). Both are mode ``func`` and differ in the period alone, and
+the grade has its own SDC and sign-off configuration. Synthesis and layout
+are constrained at 909 ps, the tighter clock. The RTL's 68 clock gates
+serve 5,009 of the 6,870 registers (section 11.1 of the specification), and
+the layout splits three of them in two (section 6).
 
 Release 2.0 lays every layer again from the synthesis of release 1.4's RTL,
 on the outline frozen at RTL freeze and with release 1.0's pin and macro
@@ -71,6 +74,13 @@ read-backs passing. ``signoff run --release`` then passed in both
 configurations. The rebuilt DEF equals run 70's to the byte, and every
 figure equals run 74's (the release record).
 
+Release 2.1 is commit c70cd21. Its release run, run 90, rebuilt it from a
+clean clone in the same way and ended ``SIGNOFF PASS`` in all three
+configurations, also with ``signoff run --release``, with release 2.0's
+base equal to release run 75's DEF, the derivative's DEF equal to run 89's,
+every figure equal to its record and all 96 of the project's own check
+lines passing (the run record of the release runs).
+
 Every figure below comes from run 74 and the own checks and read-back that
 followed it, unless another run is named. Where the period does not enter
 a figure (hold, transitions, area, the clock tree), it holds at both
@@ -103,7 +113,7 @@ Metal-only ECO flow, tried on a change that is not         db9ad1d to 8e932f6  4
 released
 =========================================================  ==================  ======  =======
 
-The earlier releases of the block are listed below by commit.
+The releases of the block are listed below by commit.
 
 =======  ==========  ===========
 Release  Commit      Release run
@@ -113,6 +123,8 @@ Release  Commit      Release run
 1.2      dd85311     40
 1.3      ea9a741     56
 1.4      fe82e9f     66
+2.0      c6100dd     75
+2.1      c70cd21     90
 =======  ==========  ===========
 
 The design is described in the DORADO-2SB slice specification datasheet,
@@ -361,9 +373,9 @@ views and the placed instance in the read-back of the views (section 12).
 ---------------------------
 
 Every cell and wire of release 2.0 is new, but its pins, their order and
-the outline must stay those of release 1.4, which the chip has placed.
-Both sign-off configurations hold them with a ``[frozen]`` table whose
-start is release 1.4's final DEF and whose kept items are ``pins``,
+the outline must stay those of release 1.4, which the chip has placed. Both
+sign-off configurations of this layout hold them with a ``[frozen]`` table
+whose start is release 1.4's final DEF and whose kept items are ``pins``,
 ``pin_order`` and ``outline``. The base layers and the placement are left
 out, since the new layout changes both.
 
@@ -409,8 +421,9 @@ M5      north-south  0.216       4.32        over the macros only, joining their
 
 The macros' M5 straps have been 0.216 um wide since release 1.2, the width
 of the kit's wide M4-M5 via, whose cut bar then spans the strap (section
-11). There are no other supply straps on M3 to M7. Releases 1.3 to 2.0 do
-not change the grid.
+11). There are no other supply straps on M3 to M7. Releases 1.3 to 2.1 do
+not change the grid of this layout, and the tall derivative's M8 bands
+stand two rails lower (section 18.1).
 
 The static drop is read at TT on the workload's power, with each rail fed
 at the offset of the chip's 50 um bump grid that gives it the highest drop.
@@ -761,19 +774,28 @@ Routed wire on scan-only nets      704 um              424 um
 
 The order by leaf costs 18% of pin-to-pin length, because a leaf's
 registers are visited in their old order and a chain returns to places
-that it has passed. The order within a leaf was not improved. The shared
-functional nets carry the rest of each step, so their routed share was
-not measured apart.
+that it has passed. The shared functional nets carry the rest of each
+step, so their routed share was not measured apart.
+
+Release 2.0's base layers keep that order, because their DEF is held to a
+digest. The flow has since gained two settings of the order stage,
+``scan_order_leaves`` and ``scan_order_within_leaf``, which order the
+leaves of a chain and each leaf's flip-flops by place. Their defaults give
+release 2.0's order. On release 2.0's placement both at ``place`` shorten
+the steps at the tree stage from 26,833 to 15,983 um pin to pin, for 80
+more hold buffers in that stage (run 84, the run record Scan chains
+ordered by place within clock leaves). The tall derivative takes both and
+measures 15,846 um on its final layout (section 18.2).
 
 The order is handed off with the views as ``views/dorado_scan_order.txt``
-(section 12), one line for each flip-flop with its chain and its place
-from ``scan_in``. ``make check-scan-order`` traces the chains of the final
-layout and holds the file equal to them, and its twin swaps two
-flip-flops and is refused. The project's shift simulation on the final
-netlist passed 256 bits through each chain, which all arrived intact after
-1,115 cycles (runs 70 and 74). Sign-off's equivalence checks compare the netlist
-with scan held off (``scan_en`` = 0), so the chains themselves rest on this
-simulation.
+(section 12), one line for each flip-flop with its chain and its place from
+``scan_in``. ``make check-scan-order`` traces the chains of the final
+layout and holds the file equal to them, and its twin swaps two flip-flops
+and is refused. The project's shift simulation on the final netlist passed
+256 bits through each chain, which all arrived intact after 1,115 cycles
+(runs 70 and 74), and it passed again in release run 90. Sign-off's
+equivalence checks compare the netlist with scan held off (``scan_en`` =
+0), so the chains themselves rest on this simulation.
 
 8 Setup and hold
 ================
@@ -1305,23 +1327,29 @@ part. None of it fails a check.
   128 registers and 84 um2, which would start the frozen outline at 57.4%
   against 56.5%, so it was not taken (run 71). The check's stop of its last
   round stays silent, and ``patience = 3`` only widens its time.
-- The project's own equivalence proves the placed netlist equal to the RTL
-  in mode ``func`` (``make equiv``). The tree stage then splits the window
-  gates and adds the tree, the buffers and the new scan order, and the same
-  tool, run on run 68's final netlist by hand, ended without an answer
-  (exit 2). The routed netlist rests on sign-off's ``equiv`` and ``rtl``
-  checks, which compare with ``scan_en`` held at 0 and leave ``scan_out``
-  out.
+- The project's own equivalence (``make equiv``) proves the placed netlist
+  equal in mode ``func`` to the base netlist, release 2.0's synthesized
+  netlist, which ``make check-base-netlist`` holds equal to the synthesis
+  of the RTL line for line (commits 0ead9f7 and 2ed0a39). At release 2.0's
+  own commit it proved the placed netlist against the RTL directly. The
+  tree stage then splits the window gates and adds the tree, the buffers
+  and the new scan order, and the same tool, run on run 68's final netlist
+  by hand, ended without an answer (exit 2). The routed netlist rests on
+  sign-off's ``equiv`` and ``rtl`` checks, which compare with ``scan_en``
+  held at 0 and leave ``scan_out`` out.
 - DRC is sampled. Run 74 checked the default draw of 36 of the die's 176
-  windows. LVS extracted no device. Neither saw inside the macros, and no
-  antenna check exists for the kit.
+  windows, and with the draws of runs 76 and 81, 154 of them (section 11).
+  LVS extracted no device. Neither saw inside the macros, and no antenna
+  check exists for the kit.
 - The macros have typical-only timing views with a 10% derate and no power
   model, so paths through them, the power and the drop are estimates. One
   set of RC rules serves the slow and the fast corners. Power leaves out
   glitches. The drop is static only, at TT, and a mirrored copy of the
   slice was not computed separately.
-- The order by clock leaf lengthens the scan steps by 18% pin to pin
-  (section 7), and a shorter order within a leaf was not tried.
+- The order by clock leaf lengthens release 2.0's scan steps by 18% pin to
+  pin (section 7). The order by place that run 84 tried is an option of
+  the flow that the tall derivative uses, and release 2.0's base layers
+  keep their order.
 - The hold buffers left sit on the macros' write data and the input port
   registers by the block's plan (section 9.1).
 - ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
@@ -1501,7 +1529,12 @@ draws covered 26 of the 30 windows that its rerouted nets reached.
 Release 2.0 lays every layer again and takes none of this flow, and its
 spare cells are all free (section 2.1). This section is kept as release
 1.4 built it, and ``make release14`` rebuilds that layout from its commit
-(section 3.1). Release 1.4 is built in two parts, so that its change stays
+(section 3.1). The files and targets named below are those of commit
+fe82e9f. Since commit 0ead9f7 the same targets serve release 2.0 as the
+base of the next metal-only fix: ``base/dorado.synth.v`` holds release
+2.0's synthesized netlist (``make base-netlist`` from commit c6100dd),
+``base/dorado.def.sha256`` holds release run 75's digest, and the final
+layout is the base until an RTL change sets ``METAL_ECO = yes``. Release 1.4 is built in two parts, so that its change stays
 in the metal layers. ``make base`` builds release 1.3's layout from
 release 1.3's synthesized netlist (``base/dorado.synth.v``, whose
 generator is ``make base-netlist``) through the unchanged floorplan,
@@ -1736,7 +1769,9 @@ The derivative's base layers are held to no digest, so ``make VARIANT=tall``
 is not yet the base of a metal-only fix. Its DRC was drawn further on the
 release GDS (run 91, the run record DRC on further draws of windows): the
 default draw and seeds 1 to 22 checked 137 of its 176 windows with no
-violation, and the 39 left, all over macros, stay unchecked. The bump sweep
+violation, and the 39 left, all over macros, stay unchecked. Run 88 had
+drawn 149 windows with no violation on run 87's layout, before the 12 ps
+hold margin, and is not counted with run 91's. The bump sweep
 (run 86) ran on the layout before the 12 ps hold margin, and run 89 read
 the drop at the chosen offsets on the final one. The views' read-back's
 small top reads the hold out of the derivative at -16.2 ps at SS (+70.5 ps

@@ -16,13 +16,17 @@ copy serves 32 channels of the channelizer. The ports, the packet format and
 the reset behaviour are those of the DORADO-2SB slice interface datasheet,
 and the design is described in the DORADO-2SB slice specification datasheet.
 
-Release 2.0 has one layout, judged at two functional clocks: the
+Release 2.1 holds two layouts of the same netlist. Release 2.0's layout,
+which release 2.1 leaves unchanged, is judged at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
-the same part (section 6). Every layer is laid again from the synthesis of
-release 1.4's RTL, so the function, the ports, the pins, the pin order, the
-outline and the macro places are those of release 1.4, while the cells, the
-clock tree, the scan order and the routing are new. What changes for the
-chip from release 1.4 is listed below.
+the same part (section 6). The tall derivative, for a chip whose slices
+stand in columns, is judged at 1.0 GHz and described in section 11. The
+sections before section 11 describe release 2.0's layout. In it every layer
+is laid again from the synthesis of release 1.4's RTL, so the function, the
+ports, the pins, the pin order, the outline and the macro places are those
+of release 1.4, while the cells, the clock tree, the scan order and the
+routing are new. What changes for the chip from release 1.4 is listed
+below.
 
 =====================  ============================================================  =======
 Item                   Change                                                        Section
@@ -49,11 +53,13 @@ The release candidate layout is run 70's (commit 5200feb). Sign-off run 74
 judged and recorded it at both clocks on commit c6100dd, and each
 configuration ended ``SIGNOFF PASS``. Every figure below comes from run
 74's reports, or from the project's own checks and the views' read-back
-that followed it at both clocks, unless another run is named.
+that followed it at both clocks, unless another run is named. Release
+run 90 of release 2.1 rebuilt the same layout, equal to release run 75's
+DEF, and read every recorded figure again.
 
-The earlier releases are 1.0 (commit ce57642), 1.1 (f17ecc6), 1.2
-(dd85311), 1.3 (ea9a741) and 1.4 (fe82e9f), each buildable from its
-commit.
+Release 2.1 is commit c70cd21. The earlier releases are 1.0 (commit
+ce57642), 1.1 (f17ecc6), 1.2 (dd85311), 1.3 (ea9a741), 1.4 (fe82e9f) and
+2.0 (c6100dd), each buildable from its commit.
 
 1.1 Views
 ---------
@@ -589,7 +595,7 @@ The block expects the following of the units around it:
   test.
 
 11 Tall derivative
-=================
+==================
 
 Release 2.1 adds a derivative of the block for a chip whose slices stand in
 columns. It has the same RTL, function, macros, clock, modes, port names
@@ -638,19 +644,19 @@ south-west corner at R180 (DEF ``S``), so that its read pins lie above the
 accumulator banks, and the accumulator banks stand at R180 and MX (DEF
 ``S`` and ``FS``) with three south channels of 11.90, 11.90 and 11.76 um.
 
-===================================  ==================  ===================  ====
-Macro                                Master              Corner               DEF
-===================================  ==================  ===================  ====
-``u_fir[0].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (7.802, 112.128)     FN
-``u_fir[1].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (38.886, 112.128)    N
-``u_fir[2].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (55.606, 112.128)    FN
-``u_fir[3].u_lane.u_tap_ram.u_ram``  fakeram_256x64      (86.690, 112.128)    N
-``u_ovb.u_overlap_ram.u_ram``        fakeram7_64x256     (1.080, 1.080)       S
-``u_grad[0].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (46.228, 1.080)      S
-``u_grad[1].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (66.492, 1.080)      FS
-``u_grad[2].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (74.884, 1.080)      S
-``u_grad[3].u_lane.u_acc_ram.u_ram`` fakeregfile_128x64  (95.004, 1.080)      FS
-===================================  ==================  ===================  ====
+====================================  ==================  ===================  ====
+Macro                                 Master              Corner               DEF
+====================================  ==================  ===================  ====
+``u_fir[0].u_lane.u_tap_ram.u_ram``   fakeram_256x64      (7.802, 112.128)     FN
+``u_fir[1].u_lane.u_tap_ram.u_ram``   fakeram_256x64      (38.886, 112.128)    N
+``u_fir[2].u_lane.u_tap_ram.u_ram``   fakeram_256x64      (55.606, 112.128)    FN
+``u_fir[3].u_lane.u_tap_ram.u_ram``   fakeram_256x64      (86.690, 112.128)    N
+``u_ovb.u_overlap_ram.u_ram``         fakeram7_64x256     (1.080, 1.080)       S
+``u_grad[0].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (46.228, 1.080)      S
+``u_grad[1].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (66.492, 1.080)      FS
+``u_grad[2].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (74.884, 1.080)      S
+``u_grad[3].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (95.004, 1.080)      FS
+====================================  ==================  ===================  ====
 
 The register file is fenced at the centre of the core (34.2 to 70.2 um by
 62.6 to 92.9 um), and its registers are placed in a box of 36.0 x 30.0 um.
@@ -773,3 +779,9 @@ The following stay open for the chip. None of them fails a check.
 - The SS timing model reads ``out_ready`` 13.0 ps worse than sign-off at
   both clocks (section 5), which costs the chip setup margin but hides no
   miss. Its falling hold arc reads 1.3 ps better than sign-off at SS.
+- For the tall derivative, DRC covered 137 of its 176 windows over 23
+  draws with no violation (run 91), and the 39 left lie over macros. Its
+  ``VSS`` drop reads 2.81% at the worst offset, 0.19 point under the
+  limit. The read-back of its views reads the hold out of the block at
+  -16.2 ps at SS, which was not traced, while sign-off's hold at the ports
+  is met. It was not laid out at the 1.1 GHz grade.
