@@ -28,11 +28,12 @@ derivative at 1.0 GHz). Release 2.0 (commit c6100dd, release run 75) is
 unchanged in release 2.1, and its base layout still equals release run
 75's DEF.
 
-The released block's figures come from run 74, `signoff run --record` on
-run 70's layout (commit c6100dd), and the derivative's from run 89 on the
-layout of commit c060363. Run 90 reproduced every recorded figure. The
-DORADO-2SB release notes give the history of each release, and the
-DORADO-2SB slice implementation report gives the figures in full.
+The released block's figures come from run 74, `signoff run --record` on run
+70's layout (commit c6100dd), and the derivative's from run 89 on the layout
+of commit c060363. Run 90 reproduced every recorded figure. The DORADO-2SB
+release notes give the history of each release and what was done on each
+finding of the release 2.0 review (section 1.4), and the DORADO-2SB slice
+implementation report gives the figures in full.
 
 The items below stay open. None of them fails a check, and the release notes
 (section 1.5) give each with its cause.
