@@ -30,3 +30,27 @@ $(IR_DIR)/%/out/report.json: $(GDS) $(IR_CONFIG) scripts/bump_sites.py
 	signoff run $(IR_DIR)/$*/dorado.toml --only power,ir -j 1 --out $(IR_DIR)/$*/out \
 	    > $(IR_DIR)/$*/signoff.log 2>&1 || true
 	test -s $@
+
+# ==========================================================================
+# Drop map
+# ==========================================================================
+# The drop by window near the south edge, the current of each source and the
+# rail stacks of each span of rows there, from the ir check of a sign-off
+# run (its --out folder, by default that of the configuration's own run)
+# and the layout's DEF. IR_MAP_CONFIG must be the configuration that the run
+# read, since the sources' currents are summed at its points.
+IR_MAP_CONFIG ?= signoff/$(if $(TALL),dorado_tall,dorado).toml
+IR_MAP_DIR    ?= build/signoff/$(basename $(notdir $(IR_MAP_CONFIG)))/ir
+
+.PHONY: ir-map ir-map-bad
+
+ir-map: scripts/ir_map.py
+	python3 scripts/ir_map.py --ir $(IR_MAP_DIR) --def $(BUILD)/final/dorado.def --config $(IR_MAP_CONFIG)
+
+# The map must refuse a voltage file with a line cut short
+ir-map-bad: scripts/ir_map.py tests/cases/ir_map_cut/VSS.voltage.csv
+	mkdir -p $(BUILD)/ir_map_bad
+	if python3 scripts/ir_map.py --ir tests/cases/ir_map_cut --def $(BUILD)/final/dorado.def --nets VSS \
+	    > $(BUILD)/ir_map_bad/map.log 2>&1; \
+	then cat $(BUILD)/ir_map_bad/map.log; echo "FAIL ir_map_bad: read a cut line"; exit 1; \
+	else echo "pass ir_map_bad: $$(tail -1 $(BUILD)/ir_map_bad/map.log)"; fi
