@@ -152,6 +152,7 @@ def read_def():
     return units, die, spans, stacks, strap_width / units
 
 
+pins_of = {net: read_drops(net) for net in args.nets}
 units, die, spans, stacks, strap_width = read_def()
 die_width = (die[2] - die[0]) / units
 widest = max(x1 - x0 for x0, x1 in spans)
@@ -162,8 +163,7 @@ widest = max(x1 - x0 for x0, x1 in spans)
 columns = math.ceil(die_width / args.window)
 windows = math.ceil(args.height / args.window)
 worst_of = {}
-for net in args.nets:
-    pins = read_drops(net)
+for net, pins in pins_of.items():
     pins.sort(reverse=True)
     # Fill and edge cells draw nothing, so the list names the cells that do
     drawing = [pin for pin in pins if not re.match(r'(FILLER|PHY_EDGE|TAP)_', pin[3])]

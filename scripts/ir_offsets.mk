@@ -53,4 +53,6 @@ ir-map-bad: scripts/ir_map.py tests/cases/ir_map_cut/VSS.voltage.csv
 	if python3 scripts/ir_map.py --ir tests/cases/ir_map_cut --def $(BUILD)/final/dorado.def --nets VSS \
 	    > $(BUILD)/ir_map_bad/map.log 2>&1; \
 	then cat $(BUILD)/ir_map_bad/map.log; echo "FAIL ir_map_bad: read a cut line"; exit 1; \
-	else echo "pass ir_map_bad: $$(tail -1 $(BUILD)/ir_map_bad/map.log)"; fi
+	elif grep -q '^FAIL ir_map: unread line 5 ' $(BUILD)/ir_map_bad/map.log; \
+	then echo "pass ir_map_bad: $$(tail -1 $(BUILD)/ir_map_bad/map.log)"; \
+	else cat $(BUILD)/ir_map_bad/map.log; echo "FAIL ir_map_bad: refused for another cause than the cut line"; exit 1; fi
