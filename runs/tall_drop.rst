@@ -12,8 +12,8 @@ Runs 100 and 101: static drop of the tall derivative
 
 The derivative keeps release 2.0's supply mesh: M9 straps 1.6 um wide at a
 5.4 um pitch, VSS and VDD 2.7 um apart, M8 straps on three of every seven
-rails of each net, the macros' M5 straps joined to M8, and a two-cut stack from the
-M2 rail up to M9 wherever a strap crosses a rail of its net. Sign-off feeds
+rails of each net, the macros' M5 straps joined to M8, and a two-cut stack
+from the M2 rail up to M9 wherever a strap crosses a rail of its net. Sign-off feeds
 each rail at the bumps of the chip's 50 um grid at the offset that gives it
 the highest drop. The derivative reads 2.81% on ``VSS`` at that offset, where
 release 2.0 reads 1.66% at about the same power, so the drop was swept again
@@ -27,35 +27,35 @@ found missing, and the grid was not changed, so no layout with a fix
 Run 100 swept the 16 offsets of the bump grid (``make VARIANT=tall
 ir-offsets``, six offsets at a time on one thread each, 23 minutes) on the
 build of release run 90, commit c70cd21, whose layout is that of run 89.
-Each offset ran sign-off's power check (315 s) and ir check (382 s). Power read
-37.29 mW at every offset. The drop at each offset is listed below (TT, % of
-the supply), each rail's worst marked.
+Each offset ran sign-off's power check (315 s) and ir check (382 s). Power
+read 37.29 mW at every offset. The drop at each offset is listed below (TT,
+% of the supply), each rail's worst marked.
 
-=======  =======  =======  =======  ================================================
-dx (um)  dy (um)  VDD (%)  VSS (%)  Worst point where not the half buffer, VDD / VSS
-=======  =======  =======  =======  ================================================
+=======  =======  =======  =======  ======================================
+dx (um)  dy (um)  VDD (%)  VSS (%)  Worst point other than the half buffer
+=======  =======  =======  =======  ======================================
 0.0      0.0      1.43     1.92
 0.0      12.5     1.87     2.53
 0.0      25.0     1.11     1.74
 0.0      37.5     1.15     1.66
 12.5     0.0      2.16     1.85
 12.5     12.5     2.37 *   2.45
-12.5     25.0     1.81     1.25     / ``u_grad[1]`` bank
+12.5     25.0     1.81     1.25     ``VSS``: ``u_grad[1]`` bank
 12.5     37.5     1.88     1.45
 25.0     0.0      1.64     1.67
 25.0     12.5     2.09     2.32
-25.0     25.0     1.28     1.55     ``u_grad[3]`` bank /
+25.0     25.0     1.28     1.55     ``VDD``: ``u_grad[3]`` bank
 25.0     37.5     1.36     1.47
 37.5     0.0      1.60     2.31
 37.5     12.5     1.97     2.81 *
-37.5     25.0     1.18     2.28     ``u_grad[1]`` bank /
-37.5     37.5     1.27     2.13     ``clkbuf_leaf_40_clk`` /
-=======  =======  =======  =======  ================================================
+37.5     25.0     1.18     2.28     ``VDD``: ``u_grad[1]`` bank
+37.5     37.5     1.27     2.13     ``VDD``: ``clkbuf_leaf_40_clk``
+=======  =======  =======  =======  ======================================
 
 The worst offsets are those of run 86, VDD at (12.5, 12.5) um with 2.37%
 and VSS at (37.5, 12.5) um with 2.81%, so ``scripts/bump_sites.py`` writes
 the sources that ``signoff/dorado_tall.toml`` already holds, and only their
-comment changed. Five offsets moved by 0.01 point from run 86, which ran on
+comment changed. Six offsets moved by 0.01 point from run 86, which ran on
 run 80's layout, and none by more. The worst point of both rails is the
 south-east half buffer of the macros' clock branch at 12 of the 16 offsets.
 
@@ -130,8 +130,8 @@ Rows of the south channel              Layout         ``VDD``     ``VSS``
 Nothing is missing against the grid's rules. Every ``VSS`` M9 strap below
 50 um has its 39 vias to M8, every ``VSS`` rail of the third channel has its
 stack at 88.83 um, every accumulator bank has its four M5 straps with 27
-stacks to M8 each (26 or 27 in release 2.0), and each channel row has a tap cell
-at both ends, as the 7.7 um rows need no tap between. The taps carry no
+stacks to M8 each (26 or 27 in release 2.0), and each channel row has a
+tap cell at both ends, as the 7.7 um rows need no tap between. The taps carry no
 supply current in sign-off's solution.
 
 3.3 Bumps
@@ -141,9 +141,9 @@ At ``VSS``'s worst offset its bump columns fall at x = 13.23 and 67.23 um
 and its rows at y = 40.125, 90.125 and 140.125 um. The next column, at
 117.2 um, is off the die, so the south-east corner is fed from the bump at
 (67.23, 40.125) um, which lies 18 to 36 um west of the corner's cells and
-up to 39 um north of them. The
-current that each ``VSS`` source supplies is listed below, with release
-2.0's at its own worst offset (run 90's sign-off of both configurations).
+up to 39 um north of them. The current that each ``VSS`` source supplies
+is listed below, with release 2.0's at its own worst offset (run 90's
+sign-off of both configurations).
 
 ==========================  ============  ==========================  ============
 Derivative source (um)      Current       Release 2.0 source (um)     Current
@@ -188,8 +188,8 @@ across the buffer.
 5 Why the grid was not changed
 ==============================
 
-None of the changes that the settings allow moves the worst point by more
-than about 1 mV, and each costs elsewhere. The figures below are estimates
+None of the grid changes that the settings allow lowers the worse rail by
+more than about 1 mV, and each costs elsewhere. The figures below are estimates
 from the parts in section 3.1, not runs.
 
 * Another M9 offset moves the single column from one net to the other. No
@@ -219,8 +219,7 @@ share, which is the chip's choice.
 =========
 
 No layout was made, and the sign-off of the released derivative stands as
-runs 89 and 90 recorded it. The two
-changes of section 5 were not tried. Finer offsets and mirrored copies were
+runs 89 and 90 recorded it. The two changes of section 5 were not tried. Finer offsets and mirrored copies were
 not swept, as for the released block. At 2.81% the derivative leaves 0.19
 point of the specification's 3% to the chip's own grid at its worst
 offset. The run record Runs 79 to 89, the tall derivative, places the half
