@@ -51,8 +51,8 @@
       "+test=mixed_group",
       "+test=adapt_toggle",
       "+test=starved",
-      "+test=reset_mid",
-      "+test=reset_min"
+      "+test=reset_min+reset_mid",
+      "+test=backpressure"
     ],
     "timescale": "1ns/1ps"
   },

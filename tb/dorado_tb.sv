@@ -64,8 +64,13 @@ module dorado_tb;
   localparam int LATENCY_MAX  = 28;
   localparam int QUIET_LIMIT  = 4000;
   localparam int ERROR_LIMIT  = 5;
+  localparam int CREDITS      = 5;
+  localparam int REFS_HELD    = 4;
+  localparam longint NEVER    = 64'h3fff_ffff_ffff_ffff;
 
   string           test_name;
+  string           parts [$];
+  string           part_name;
   real             period_ns;
   int unsigned     seed;
   longint          edge_limit;
@@ -79,6 +84,9 @@ module dorado_tb;
   localparam int IFACE_IN     = 1;
   localparam int IFACE_REF    = 2;
   localparam int IFACE_OUT    = 3;
+
+  localparam int OUT_RANDOM   = -1;
+  localparam int OUT_RUNS     = -2;
 
   bit          in_presenting;
   in_word_t    in_word;
@@ -94,6 +102,12 @@ module dorado_tb;
 
   int          out_force;
   int          out_percent;
+  longint      out_open_first;
+  longint      out_open_last;
+  int          out_stall_max;
+  int          out_open_max;
+  int          out_run_left;
+  bit          out_run_level;
 
   longint      ref_due [$];
   int          wait_ref_offset;
@@ -180,6 +194,60 @@ module dorado_tb;
   logic [4:0]  hold_chan;
   logic        hold_pkt;
 
+  // Output credits: W and L of the grant rule, since edge B
+  int          credit_words;
+  int          left_words;
+  int          left_e1;
+  int          left_e2;
+  int          left_e3;
+  bit          hold_unknown;
+  bit          pending_end [CHANNELS];
+  dorado_model admission;
+  bit          grant_log;
+  longint      grant_edges_seen [$];
+  longint      left_edges_seen [$];
+
+  // Grant edges by case, for the run goals
+  int          grants_exact;
+  int          grants_open;
+  int          grants_closed;
+  int          closed_offered;
+  int          closed_writes;
+  int          closed_after_wait;
+  int          late_leaves;
+  int          early_leaves;
+  int          releases_done;
+
+  // A reference is used, or MODE.adapt changes, at an edge within [first, last]
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  typedef struct {
+    longint taken;
+    longint first;
+    longint last;
+    bit     old_adapt;
+    bit     new_adapt;
+  } adapt_change_t;
+
+  typedef struct {
+    longint number;
+    bit     ready;
+    bit     held_ok;
+  } ref_sample_t;
+
+  span_t          ref_uses [$];
+  int             refs_used;
+  bit             adapt_base;
+  adapt_change_t  adapt_changes [$];
+  ref_sample_t    ref_samples [$];
+  int             ref_checked;
+  int             ref_unchecked;
+  int             ref_full_edges;
+  int             adapt_changes_exact;
+
   bit          log_enable;
   longint      vector_edges [$];
   int          latencies [$];
@@ -214,9 +282,9 @@ module dorado_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %s edge %0d: %s", test_name, edge_count, message);
+    $display("BENCH FAIL %s edge %0d: %s", part_name, edge_count, message);
     if (errors >= ERROR_LIMIT) begin
-      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: stopped after %0d errors", part_name, errors);
       $finish;
     end
   endfunction
@@ -360,7 +428,14 @@ module dorado_tb;
 
       // Output sink
       if (out_force >= 0) begin
-        out_ready = out_force[0];
+        out_ready = out_force[0] || (edge_count + 1 >= out_open_first && edge_count + 1 <= out_open_last);
+      end else if (out_force == OUT_RUNS) begin
+        if (out_run_left == 0) begin
+          out_run_level = !out_run_level;
+          out_run_left  = out_run_level ? stim.range(1, out_open_max) : stim.range(1, out_stall_max);
+        end
+        out_run_left--;
+        out_ready = out_run_level;
       end else begin
         out_ready = stim.percent(out_percent);
       end
@@ -432,6 +507,22 @@ module dorado_tb;
     wait_admit_edge   = -1;
     grant_closed_until = -1;
     carried_refs.delete();
+    credit_words  = 0;
+    left_words    = 0;
+    left_e1       = 0;
+    left_e2       = 0;
+    left_e3       = 0;
+    hold_unknown  = 1'b0;
+    foreach (pending_end[c]) begin
+      pending_end[c] = 1'b0;
+    end
+    admission.reset();
+    ref_uses.delete();
+    refs_used     = 0;
+    adapt_base    = 1'b0;
+    adapt_changes.delete();
+    ref_unchecked += ref_samples.size();
+    ref_samples.delete();
     reset_count++;
   endfunction
 
@@ -499,7 +590,9 @@ module dorado_tb;
     if (gives_output(word)) begin
       expected++;
       accept_edges.push_back(edge_count);
+      credit_words++;
     end
+    note_admission(word);
     if (word_log) begin
       word_edges.push_back(edge_count);
     end
@@ -543,6 +636,9 @@ module dorado_tb;
       if (word.data[0] && !view_adapt) begin
         carried_refs.push_back(refs_total - adapt_vectors);
       end
+      if (word.data[0] != view_adapt) begin
+        adapt_changes.push_back('{taken: edge_count, first: edge_count + 4, last: NEVER, old_adapt: view_adapt, new_adapt: word.data[0]});
+      end
       view_adapt = word.data[0];
     end
     last_in_edge = edge_count;
@@ -582,6 +678,7 @@ module dorado_tb;
   endfunction
 
   function automatic void note_slot(longint taken, int slots);
+    plan_use(taken, slots);
     grant_closed_until = taken + SLOT_CYCLES * slots + SLOT_CYCLES - 1;
     wait_admit_edge    = slots > 0 ? taken + SLOT_CYCLES * slots + 1 : -1;
     last_wait_edge     = taken;
@@ -606,13 +703,243 @@ module dorado_tb;
     return wait_offsets.exists(offset);
   endfunction
 
+  // ========================================================================
+  // Output credits and reference ready
+  // ========================================================================
+
+  // A packet, or a vector behind its channel's block end, may wait in the
+  // input register for a number of slots that the ports do not show. The
+  // bench learns it from the next edge at which in_ready is 1.
+  function automatic void note_admission(in_word_t word);
+    out_word_t result;
+    int        ends;
+    if (word.pkt) begin
+      hold_unknown = 1'b1;
+      foreach (pending_end[c]) begin
+        pending_end[c] = 1'b0;
+      end
+    end else begin
+      hold_unknown = pending_end[word.chan];
+      pending_end[word.chan] = 1'b0;
+    end
+
+    // Block ends in stream order, from a second model run at the take
+    ends = admission.block_ends;
+    if (admission.needs_reference(word)) begin
+      admission.add_reference('0);
+    end
+    void'(admission.execute(word, result));
+    if (!word.pkt && admission.block_ends > ends) begin
+      pending_end[word.chan] = 1'b1;
+    end
+  endfunction
+
+  // The reference of a vector taken at edge taken and admitted in slot slots
+  function automatic void plan_use(longint taken, int slots);
+    longint used;
+    used = taken + SLOT_CYCLES * slots + 2;
+    ref_uses.push_back('{first: used, last: hold_unknown ? NEVER : used});
+  endfunction
+
+  function automatic bit grant_edge(longint number);
+    return number >= edge_b + REOPEN_EDGE && (number - edge_b - REOPEN_EDGE) % SLOT_CYCLES == 0;
+  endfunction
+
+  // in_ready 1 at edge g after an unknown wait: the word was admitted in the
+  // slot that ends 16 edges before g, or earlier
+  function automatic void grant_seen(longint g);
+    foreach (ref_uses[n]) begin
+      if (ref_uses[n].last == NEVER) begin
+        ref_uses[n].last = g - SLOT_CYCLES + 2;
+      end
+    end
+    foreach (adapt_changes[n]) begin
+      if (adapt_changes[n].last == NEVER) begin
+        adapt_changes[n].last = g - SLOT_CYCLES + 4;
+        settle_ref_samples(adapt_changes[n]);
+      end
+    end
+  endfunction
+
+  // in_ready 0 at edge g with a credit free: the word still waits
+  function automatic void grant_withheld(longint g);
+    foreach (ref_uses[n]) begin
+      if (ref_uses[n].last == NEVER && ref_uses[n].first < g + 2) begin
+        ref_uses[n].first = g + 2;
+      end
+    end
+    foreach (adapt_changes[n]) begin
+      if (adapt_changes[n].last == NEVER && adapt_changes[n].first < g + 4) begin
+        adapt_changes[n].first = g + 4;
+      end
+    end
+  endfunction
+
+  // in_ready at every edge from B + 261 on: 1 exactly at the grant edges
+  // with a credit free and no word waiting in the input register
+  function automatic void check_grant();
+    int free_credits;
+    free_credits = CREDITS - credit_words + left_e2;
+
+    if (!grant_edge(edge_count)) begin
+      if (s_in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b at edge B+%0d, between grant edges", s_in_ready, edge_count - edge_b));
+      end
+      return;
+    end
+    if (grant_log && s_in_ready === 1'b1) begin
+      grant_edges_seen.push_back(edge_count);
+    end
+
+    // No credit free
+    if (free_credits < 1) begin
+      grants_closed++;
+      if (s_in_valid === 1'b1) begin
+        closed_offered++;
+        if (s_in_pkt === 1'b1 && s_in_data[63] === 1'b1) begin
+          closed_writes++;
+        end
+      end
+      if (left_e1 > left_e2 && !wait_open && edge_count > grant_closed_until && !hold_unknown) begin
+        late_leaves++;
+      end
+      if (last_wait_slots > 0 && edge_count == last_wait_edge + SLOT_CYCLES * (last_wait_slots + 1)) begin
+        closed_after_wait++;
+      end
+      if (s_in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b at grant edge B+%0d with no credit free: %0d vectors and reads taken, %0d words out by edge B+%0d",
+                       s_in_ready, edge_count - edge_b, credit_words, left_e2, edge_count - 2 - edge_b));
+      end
+      return;
+    end
+
+    // A vector waiting for its reference has its own checks
+    if (wait_open || edge_count <= grant_closed_until) begin
+      return;
+    end
+
+    if (hold_unknown) begin
+      grants_open++;
+      if (s_in_ready === 1'b1) begin
+        hold_unknown = 1'b0;
+        grant_seen(edge_count);
+      end else begin
+        grant_withheld(edge_count);
+      end
+      return;
+    end
+
+    grants_exact++;
+    if (free_credits == 1 && left_e2 > left_e3) begin
+      early_leaves++;
+    end
+    if (s_in_ready !== 1'b1) begin
+      fail($sformatf("in_ready %b at grant edge B+%0d with %0d credits free and no word waiting",
+                     s_in_ready, edge_count - edge_b, free_credits));
+    end
+  endfunction
+
+  // ref_ready at edge E from MODE.adapt and the references held after E - 1
+  function automatic void check_ref_ready();
+    longint prior;
+    int     possible;
+    int     held_most;
+    int     held_least;
+    bit     can_on;
+    bit     can_off;
+    int     open_changes;
+    bit     can_ready;
+    bit     can_not;
+
+    prior = edge_count - 1;
+    while (ref_uses.size() > 0 && ref_uses[0].last <= prior) begin
+      void'(ref_uses.pop_front());
+      refs_used++;
+    end
+    possible = 0;
+    foreach (ref_uses[n]) begin
+      if (ref_uses[n].first <= prior) begin
+        possible++;
+      end
+    end
+    held_most  = refs_total - refs_used;
+    held_least = held_most - possible;
+
+    while (adapt_changes.size() > 0 && adapt_changes[0].last <= prior) begin
+      adapt_base = adapt_changes[0].new_adapt;
+      void'(adapt_changes.pop_front());
+    end
+    can_on       = adapt_base;
+    can_off      = !adapt_base;
+    open_changes = 0;
+    foreach (adapt_changes[n]) begin
+      if (adapt_changes[n].first <= prior) begin
+        open_changes++;
+        can_on  = can_on || adapt_changes[n].new_adapt;
+        can_off = can_off || !adapt_changes[n].new_adapt;
+      end
+    end
+
+    can_ready = can_on && held_least <= REFS_HELD - 1;
+    can_not   = can_off || held_most >= REFS_HELD;
+    if (can_ready && !can_not) begin
+      ref_checked++;
+      if (s_ref_ready !== 1'b1) begin
+        fail($sformatf("ref_ready %b at edge B+%0d with MODE.adapt 1 and %0d references held",
+                       s_ref_ready, edge_count - edge_b, held_most));
+      end
+    end else if (can_not && !can_ready) begin
+      ref_checked++;
+      if (adapt_base && open_changes == 0 && held_least >= REFS_HELD) begin
+        ref_full_edges++;
+      end
+      if (s_ref_ready !== 1'b0) begin
+        fail($sformatf("ref_ready %b at edge B+%0d with %s and %0d references held",
+                       s_ref_ready, edge_count - edge_b,
+                       can_on ? "MODE.adapt 1" : "MODE.adapt 0", held_most));
+      end
+    end else if (open_changes == 1 && (held_most <= REFS_HELD - 1 || held_least >= REFS_HELD)) begin
+      ref_samples.push_back('{number: edge_count, ready: s_ref_ready === 1'b1, held_ok: held_most <= REFS_HELD - 1});
+    end else begin
+      ref_unchecked++;
+    end
+  endfunction
+
+  // Edges held back while a MODE write's effect edge was open are judged
+  // once it is known, and left unchecked where it stays open
+  function automatic void settle_ref_samples(adapt_change_t change);
+    bit adapt;
+    if (change.first == change.last) begin
+      adapt_changes_exact++;
+    end
+    foreach (ref_samples[n]) begin
+      if (ref_samples[n].number - 1 < change.first) begin
+        adapt = change.old_adapt;
+      end else if (ref_samples[n].number - 1 >= change.last) begin
+        adapt = change.new_adapt;
+      end else begin
+        ref_unchecked++;
+        continue;
+      end
+      ref_checked++;
+      if (ref_samples[n].ready != (adapt && ref_samples[n].held_ok)) begin
+        fail($sformatf("ref_ready %b at edge B+%0d with MODE.adapt %b from the write taken at edge B+%0d",
+                       ref_samples[n].ready, ref_samples[n].number - edge_b, adapt, change.taken - edge_b));
+      end
+    end
+    ref_samples.delete();
+  endfunction
+
   function automatic void monitor();
     bit active;
     edge_count++;
+    left_e3 = left_e2;
+    left_e2 = left_e1;
+    left_e1 = left_words;
 
     if (edge_count > edge_limit) begin
       fail($sformatf("watchdog: run passed %0d edges", edge_limit));
-      $display("BENCH FAIL %s: watchdog", test_name);
+      $display("BENCH FAIL %s: watchdog", part_name);
       $finish;
     end
 
@@ -704,7 +1031,18 @@ module dorado_tb;
       end
     end
 
+    if (edge_count >= edge_b + REOPEN_EDGE) begin
+      check_grant();
+      check_ref_ready();
+    end
+
     // Transfers of this edge
+    if (s_out_valid === 1'b1 && s_out_ready === 1'b1) begin
+      left_words++;
+      if (grant_log) begin
+        left_edges_seen.push_back(edge_count);
+      end
+    end
     if (last_in_transfer) begin
       accept_input();
     end
@@ -740,7 +1078,7 @@ module dorado_tb;
       quiet_edges++;
       if (quiet_edges > QUIET_LIMIT) begin
         fail($sformatf("no transfer for %0d edges with work pending (%0d outputs due)", QUIET_LIMIT, expected));
-        $display("BENCH FAIL %s: hang", test_name);
+        $display("BENCH FAIL %s: hang", part_name);
         $finish;
       end
     end
@@ -794,7 +1132,7 @@ module dorado_tb;
     in_stall_percent = in_stall;
     ref_percent      = ref_chance;
     out_percent      = out_chance;
-    out_force        = -1;
+    out_force        = OUT_RANDOM;
   endtask
 
   task automatic full_rate();
@@ -807,8 +1145,10 @@ module dorado_tb;
   // A channel 31 vector waits from edge B + 1 and must enter at B + 261,
   // with the taps of the last cleared words.
   task automatic start_run(int length);
-    garbage = 1'b1;
-    wait_edges(stim.range(8, 32));
+    if (!armed) begin
+      garbage = 1'b1;
+      wait_edges(stim.range(8, 32));
+    end
     request_reset(length);
     while (!in_reset) begin
       @(posedge clk);
@@ -832,13 +1172,13 @@ module dorado_tb;
     end
     $display("outputs checked %0d, vectors %0d, adapted %0d, block ends %0d, reads %0d, writes %0d, resets %0d",
              out_count, model.vectors, model.adapted, model.block_ends, model.reads, model.writes, reset_count);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
-    end
-    $finish;
+    report_grants();
   endtask
+
+  function automatic void report_grants();
+    $display("grant edges: %0d exact, %0d after an unknown wait, %0d without a credit (%0d with a word offered); ref_ready edges: %0d checked, %0d unchecked",
+             grants_exact, grants_open, grants_closed, closed_offered, ref_checked, ref_unchecked + ref_samples.size());
+  endfunction
 
   // Edge 1 is the first rising edge, half a period after time 0
   function automatic longint edge_time_ns(longint number);
@@ -2099,6 +2439,280 @@ module dorado_tb;
   // Top sequence
   // ========================================================================
 
+  // ------------------------------------------------------------------------
+  // backpressure: in_ready against the output credits, edge by edge
+  // ------------------------------------------------------------------------
+
+  // Every credit taken, the output register full and no word that may still
+  // wait in the input register
+  task automatic wait_credits_taken();
+    while (credit_words - left_words < CREDITS || wait_open || edge_count <= grant_closed_until ||
+           s_out_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    wait_edges(SLOT_CYCLES);
+  endtask
+
+  // out_ready is 1 at edges first to first + count - 1 alone, with every
+  // credit taken: as many words must leave, and in_ready must be 1 at the
+  // first grant edge at or after first + 2 and at the count - 1 after it
+  task automatic release_words(longint first, int count, int grants, string what);
+    int leaves;
+    grant_edges_seen.delete();
+    left_edges_seen.delete();
+    grant_log      = 1'b1;
+    out_open_first = first;
+    out_open_last  = first + count - 1;
+    while (edge_count < first + SLOT_CYCLES * (count + 2) + 4) begin
+      @(posedge clk);
+    end
+    grant_log      = 1'b0;
+    out_open_first = -1;
+    out_open_last  = -1;
+
+    leaves = 0;
+    foreach (left_edges_seen[n]) begin
+      if (left_edges_seen[n] >= first && left_edges_seen[n] < first + count) begin
+        leaves++;
+      end
+    end
+    if (leaves != count) begin
+      fail($sformatf("%s: %0d words left at edges %0d to %0d, expected %0d", what, leaves, first, first + count - 1, count));
+    end else if (grant_edges_seen.size() == 0 || grant_edges_seen[0] != slot_edge(first + 2)) begin
+      fail($sformatf("%s: first grant at edge B+%0d, expected B+%0d after words left from edge B+%0d",
+                     what, grant_edges_seen.size() > 0 ? grant_edges_seen[0] - edge_b : -1,
+                     slot_edge(first + 2) - edge_b, first - edge_b));
+    end else if (grant_edges_seen.size() != grants) begin
+      fail($sformatf("%s: %0d grants after %0d words left, expected %0d", what, grant_edges_seen.size(), count, grants));
+    end else begin
+      releases_done++;
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int     chan;
+    int     pick;
+    int     taken_before;
+    int     credits_before;
+    longint fifth_edge;
+    longint grant;
+    int     waits_before;
+    int     closed_before;
+    int     exact_before;
+
+    start_run(4);
+    full_rate();
+    ref_enable = 1'b0;
+    spare_chan = 8 + stim.below(24);
+    for (int c = 8; c < CHANNELS; c += 5) begin
+      stim.write_random_taps(c, 4, 1500);
+    end
+    wait_drained();
+    wait_edges(2 * SLOT_CYCLES);
+
+    // Output stopped from idle: five vectors and reads, the writes among them
+    out_force      = 0;
+    taken_before   = words_since_reset;
+    credits_before = credit_words;
+    stim.send_vector(8 + stim.below(24));
+    stim.write_tap(9, 1, 2, 3, 700, -700);
+    stim.read_reg(REG_BLOCK);
+    stim.send_vector(9);
+    stim.write_reg(REG_STEP, 6);
+    stim.read_tap(9, 1, 2, 3);
+    stim.send_vector(8 + stim.below(24));
+    stim.write_tap(10, 0, 0, 0, -300, 300);
+    for (int n = 0; n < 21; n++) begin
+      stim.send_vector(8 + stim.below(24));
+      if (n == 3) begin
+        stim.read_tap(10, 0, 0, 0);
+      end
+    end
+    while (credit_words < credits_before + CREDITS) begin
+      @(posedge clk);
+    end
+    fifth_edge = last_in_edge;
+    wait_edges(10 * SLOT_CYCLES + stim.below(SLOT_CYCLES));
+    if (words_since_reset - taken_before != 7 || last_in_edge != fifth_edge) begin
+      fail($sformatf("output stopped from idle: %0d words taken, the last at edge B+%0d, expected 7, the last at B+%0d",
+                     words_since_reset - taken_before, last_in_edge - edge_b, fifth_edge - edge_b));
+    end
+    if (head_first_edge - accept_edges[0] > LATENCY_MAX) begin
+      fail($sformatf("first word out %0d edges after its vector, above %0d", head_first_edge - accept_edges[0], LATENCY_MAX));
+    end
+    goal(closed_writes > 0, "a write waiting at the port with no credit free");
+
+    // One word leaves: the waiting write and one vector behind it are taken
+    wait_credits_taken();
+    release_words(edge_count + 3 + stim.below(SLOT_CYCLES), 1, 2, "write behind one word out");
+
+    // One word out, then two to five, at a random slot phase
+    for (int n = 0; n < 3; n++) begin
+      wait_credits_taken();
+      release_words(edge_count + 3 + stim.below(SLOT_CYCLES), 1, 1, "one word out");
+    end
+    for (int count = 2; count <= CREDITS; count++) begin
+      wait_credits_taken();
+      release_words(edge_count + 3 + stim.below(SLOT_CYCLES), count, count, $sformatf("%0d words out", count));
+    end
+
+    // A word out at G - 1 counts from G + 16, one at G - 2 from G
+    for (int n = 0; n < 4; n++) begin
+      wait_credits_taken();
+      grant = slot_edge(edge_count + 8);
+      release_words(grant - 1 - n % 2, 1, 1, $sformatf("one word out at G-%0d", 1 + n % 2));
+    end
+    goal(releases_done == 12, "every release followed by its grants");
+    goal(late_leaves >= 2 && early_leaves >= 2, "words out at G-1 and at G-2 with no other credit");
+
+    // A read as the last credit: in_ready stays 0 after it is executed
+    stim.read_reg(REG_STEP);
+    stim.send_vector(spare_chan);
+    stim.send_vector(spare_chan);
+    wait_credits_taken();
+    release_words(edge_count + 3 + stim.below(SLOT_CYCLES), 1, 1, "read as the last credit");
+    wait_credits_taken();
+    release_words(edge_count + 3 + stim.below(SLOT_CYCLES), 1, 1, "one word out behind the read");
+    out_force = 1;
+    wait_drained();
+
+    // Vectors waiting for their references with the output stopped; the
+    // last one waits with no credit left behind it
+    stim.write_reg(REG_MODE, 1);
+    wait_drained();
+    wait_edges(2 * SLOT_CYCLES);
+    out_force       = 0;
+    waits_before    = waits;
+    wait_ref_offset = 18 + stim.below(30);
+    stim.send_vector(spare_chan);
+    stim.send_vector(8 + stim.below(24));
+    stim.read_reg(REG_MODE);
+    stim.send_vector(8 + stim.below(24));
+    stim.send_vector(spare_chan);
+    stim.write_reg(REG_STEP, 7);
+    stim.send_vector(8 + stim.below(24));
+    while (credit_words - left_words < CREDITS || wait_open) begin
+      @(posedge clk);
+    end
+    wait_edges(6 * SLOT_CYCLES);
+    goal(waits - waits_before >= 4 && wait_stall_edges > 0 && closed_after_wait > 0,
+         "vectors waiting for their references with the output stopped");
+
+    // References fill the FIFO while the output is stopped
+    wait_ref_offset = -1;
+    ref_enable      = 1'b1;
+    wait_edges(3 * SLOT_CYCLES);
+    out_force = 1;
+    wait_drained();
+    goal(ref_full_edges > 0, "ref_ready 0 with four references held");
+
+    // MODE off and on with two references held
+    ref_enable = 1'b0;
+    wait_edges(SLOT_CYCLES);
+    stim.send_vector(spare_chan);
+    stim.send_vector(spare_chan);
+    stim.write_reg(REG_MODE, 0);
+    stim.read_reg(REG_MODE);
+    wait_drained();
+    ref_enable = 1'b1;
+    wait_edges(SLOT_CYCLES);
+    stim.write_reg(REG_MODE, 1);
+    stim.send_vector(spare_chan);
+    wait_drained();
+    goal(adapt_changes_exact >= 2, "ref_ready across MODE writes with the effect edge known");
+
+    // Random stall lengths on every interface
+    closed_before = closed_offered;
+    exact_before  = grants_exact;
+    set_traffic(10, 40, 0);
+    out_force     = OUT_RUNS;
+    out_stall_max = 100;
+    out_open_max  = 3;
+    for (int n = 0; n < 160; n++) begin
+      pick = stim.below(100);
+      chan = 8 + stim.below(24);
+      if (pick < 68) begin
+        stim.send_vector(chan);
+      end else if (pick < 78) begin
+        stim.read_random_tap(chan);
+      end else if (pick < 84) begin
+        stim.read_reg(stim.below(4));
+      end else if (pick < 92) begin
+        stim.write_tap(chan, stim.below(4), stim.below(4), stim.below(4), stim.range(-2048, 2047), stim.range(-2048, 2047));
+      end else if (pick < 96) begin
+        stim.write_reg(REG_STEP, stim.range(4, 14));
+      end else begin
+        stim.write_reg(REG_MODE, stim.percent(60));
+      end
+    end
+    wait_drained();
+    out_force = 1;
+    $display("random stalls: %0d grant edges without a credit and with a word offered, %0d exact grant edges",
+             closed_offered - closed_before, grants_exact - exact_before);
+    $display("credit cases: %0d releases, %0d words out at G-1, %0d at G-2, %0d writes waiting, %0d grant edges closed after a wait, %0d edges with four references held, %0d MODE writes timed",
+             releases_done, late_leaves, early_leaves, closed_writes, closed_after_wait, ref_full_edges, adapt_changes_exact);
+    goal(closed_offered - closed_before >= 40 && grants_exact - exact_before >= 60,
+         "grant edges with and without a free credit under random stalls");
+    finish_run();
+  endtask
+
+  // ========================================================================
+  // Run selection
+  // ========================================================================
+
+  // One simulation can hold several runs, as +test=NAME+NAME, each with
+  // its own seed and edge limit
+  function automatic void split_parts();
+    int first;
+    first = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == "+") begin
+        parts.push_back(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
+  endfunction
+
+  function automatic int part_limit(string name);
+    case (name)
+      "workload":     return 30000;
+      "stalls":       return 30000;
+      "packets":      return 30000;
+      "interlock":    return 16000;
+      "block_sizes":  return 16000;
+      "saturation":   return 16000;
+      "tap_select":   return 20000;
+      "mixed_group":  return 20000;
+      "adapt_toggle": return 20000;
+      "starved":      return 12000;
+      "reset_mid":    return 20000;
+      "reset_min":    return 40000;
+      "backpressure": return 12000;
+      default:        return 0;
+    endcase
+  endfunction
+
+  function automatic void start_part(string name);
+    part_name = name;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (name[n]) begin
+        seed = seed * 31 + int'(name[n]);
+      end
+    end
+    stim             = new(seed);
+    edge_limit       = edge_count + part_limit(name);
+    in_stall_percent = 0;
+    ref_enable       = 1'b0;
+    ref_percent      = 100;
+    ref_style        = STYLE_RANDOM;
+    out_force        = 1;
+    out_percent      = 100;
+    wait_ref_offset  = -1;
+    latency_watch    = 1'b0;
+    $display("test %s seed %0d period %0.3f ns", name, seed, period_ns);
+  endfunction
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2106,13 +2720,14 @@ module dorado_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-      foreach (test_name[n]) begin
-        seed = seed * 31 + int'(test_name[n]);
+    split_parts();
+    foreach (parts[p]) begin
+      if (part_limit(parts[p]) == 0) begin
+        $display("BENCH FAIL: unknown test %s", parts[p]);
+        $finish;
       end
     end
-    stim = new(seed);
+    start_part(parts[0]);
 
     rst_n             = 1'b1;
     in_valid          = 1'b0;
@@ -2198,46 +2813,70 @@ module dorado_tb;
     log_enable        = 1'b0;
     early_ok          = 1'b0;
     model             = new();
-
-    case (test_name)
-      "workload":     edge_limit = 30000;
-      "stalls":       edge_limit = 30000;
-      "packets":      edge_limit = 30000;
-      "interlock":    edge_limit = 16000;
-      "block_sizes":  edge_limit = 16000;
-      "saturation":   edge_limit = 16000;
-      "tap_select":   edge_limit = 20000;
-      "mixed_group":  edge_limit = 20000;
-      "adapt_toggle": edge_limit = 20000;
-      "starved":      edge_limit = 12000;
-      "reset_mid":    edge_limit = 20000;
-      "reset_min":    edge_limit = 40000;
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
-        $finish;
-      end
-    endcase
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    admission         = new();
+    out_open_first    = -1;
+    out_open_last     = -1;
+    out_stall_max     = 1;
+    out_open_max      = 1;
+    out_run_left      = 0;
+    out_run_level     = 1'b1;
+    credit_words      = 0;
+    left_words        = 0;
+    left_e1           = 0;
+    left_e2           = 0;
+    left_e3           = 0;
+    hold_unknown      = 1'b0;
+    grant_log         = 1'b0;
+    grants_exact      = 0;
+    grants_open       = 0;
+    grants_closed     = 0;
+    closed_offered    = 0;
+    closed_writes     = 0;
+    closed_after_wait = 0;
+    late_leaves       = 0;
+    early_leaves      = 0;
+    releases_done     = 0;
+    refs_used         = 0;
+    adapt_base        = 1'b0;
+    ref_checked       = 0;
+    ref_unchecked     = 0;
+    ref_full_edges    = 0;
+    adapt_changes_exact = 0;
+    foreach (pending_end[c]) begin
+      pending_end[c] = 1'b0;
+    end
 
     fork
       clock_loop();
       cycle_loop();
     join_none
 
-    case (test_name)
-      "workload":     run_workload();
-      "stalls":       run_stalls();
-      "packets":      run_packets();
-      "interlock":    run_interlock();
-      "block_sizes":  run_block_sizes();
-      "saturation":   run_saturation();
-      "tap_select":   run_tap_select();
-      "mixed_group":  run_mixed_group();
-      "adapt_toggle": run_adapt_toggle();
-      "starved":      run_starved();
-      "reset_mid":    run_reset_mid();
-      default:        run_reset_min();
-    endcase
+    foreach (parts[p]) begin
+      if (p > 0) begin
+        start_part(parts[p]);
+      end
+      case (part_name)
+        "workload":     run_workload();
+        "stalls":       run_stalls();
+        "packets":      run_packets();
+        "interlock":    run_interlock();
+        "block_sizes":  run_block_sizes();
+        "saturation":   run_saturation();
+        "tap_select":   run_tap_select();
+        "mixed_group":  run_mixed_group();
+        "adapt_toggle": run_adapt_toggle();
+        "starved":      run_starved();
+        "reset_mid":    run_reset_mid();
+        "reset_min":    run_reset_min();
+        default:        run_backpressure();
+      endcase
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
   end
 
 endmodule
