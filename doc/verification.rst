@@ -43,6 +43,11 @@ and a reset returns every register, tap, history and block count to its
 reset value and empties the reference queue. The bench runs the model
 lazily, one input word at a time, whenever an output word is transferred.
 
+A second instance of the model executes every word at the edge that takes
+it, with a zero reference, and serves only to find the vectors that end a
+block. The next vector of that channel can wait at the filter entry for
+the update, which the grant check below must allow for.
+
 2 Stimulus and sampling
 =======================
 
@@ -66,7 +71,9 @@ the edges B + 261 + 16j, at which an idle slice raises ``in_ready``.
 Stimulus comes from the bench's own xorshift generator, seeded by
 ``+seed`` or, without it, by the run's name. Every simulator therefore
 draws the same stimulus, and a netlist run from a random start sees the
-same traffic as the RTL run.
+same traffic as the RTL run. The seed fills the low 32 bits of the
+generator's state, whose lowest bit is then set, so the seeds 2n and 2n + 1
+give the same stimulus.
 
 3 Checks
 ========
@@ -109,6 +116,18 @@ Words behind a wait          in ``starved``, with the output open, the word     
                              behind a waiting vector is taken at T + 16(k + 1),
                              and packets, or vectors with adaptation off,
                              offered back to back are taken 16 edges apart
+Grant rule                   from B + 261 on, ``in_ready`` is 0 at every edge      5.1
+                             but the grant edges G = B + 261 + 16j, 0 at every G
+                             at which 5 - W(G) + L(G - 2) is below 1, and 1 at
+                             every other G unless a word may still wait in the
+                             input register
+Reference ready              from B + 261 on, ``ref_ready`` at edge E is 1         5.2
+                             exactly when ``MODE.adapt`` is 1 at E - 1 and at
+                             most three references are held after E - 1, a
+                             reference being used at T + 16k + 2 by a vector
+                             taken at T and admitted in slot k, and a ``MODE``
+                             write taken at T and executed in slot k acting
+                             from T + 16k + 5
 Unknown values               ``in_ready``, ``ref_ready`` and ``out_valid`` are     1
                              never unknown after reset
 Rate and latency             in ``workload``, each vector after the second of      7
@@ -128,6 +147,33 @@ section 5 loads the admission grant in one cycle of each slot, from an empty
 holding register and a free output credit, so a word behind an admitted one
 is taken in the next slot while the output is open.
 
+3.1 Grant and reference ready checks
+------------------------------------
+
+The grant check counts W, the vectors and reads taken since edge B, and L,
+the words that left the port since B, and judges every edge from B + 261
+on. A grant edge without a free credit must show ``in_ready`` at 0 in every
+case. A grant edge with a credit free must show 1, unless a vector waits for
+its reference, in which case the waiting vector check applies, or the last
+word taken may still wait in the input register for a reason that the
+ports show only afterwards. That holds for a packet, which waits until the
+pipeline is empty (section 5 of the interface datasheet), and for a vector
+whose channel ended its block with its previous vector. At such a grant
+edge either value is accepted, and the first at which ``in_ready`` is 1
+ends the wait. The grant edge is then counted as open, and the others as
+exact or as without a credit. Every run prints the three counts.
+
+The reference ready check keeps the references taken and the edge at which
+each is used. A vector that waits behind a block end has an open slot, so
+its use is known only within a range, and an edge at which that range
+decides whether three or four references are held is left unchecked. A
+``MODE`` write that changes ``MODE.adapt`` acts from T + 16k + 5, and its
+slot k shows as the next grant edge at which ``in_ready`` is 1 (section
+5.2). The ``ref_ready`` edges in between are held back and judged once k is
+known. Where a grant edge without a free credit leaves k open, the edges
+that it decides are left unchecked. Every run prints the edges checked and
+unchecked.
+
 A run ends with ``BENCH PASS`` after every expected word has arrived and 64
 quiet cycles have passed. Each error prints a line that starts with
 ``BENCH FAIL`` and gives the edge, the output number, the edge at which the
@@ -139,8 +185,12 @@ A run stops after five errors.
 
 The runs are listed below with the plusargs that select them, what they
 cover, and the interface datasheet item or review finding (DORADO-2SB design
-review record) that each one checks. Every run is one plusarg, and the
-default seed applies.
+review record) that each one checks. Every run is one plusargs entry, and
+the default seed applies. Sign-off allows twelve entries, so ``reset_min``
+and ``reset_mid`` share the entry ``+test=reset_min+reset_mid``. They run in
+that order in one simulation, each with the seed of its own name and its
+own edge limit, and ``reset_mid`` starts with its reset, without the random
+inputs that come before the first reset.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -254,7 +304,7 @@ default seed applies.
      - section 5 (starved reference stream, reset in mid-traffic), section
        6
    * - ``reset_mid``
-     - ``+test=reset_mid``
+     - ``+test=reset_min+reset_mid``, second
      - Reset in mid-traffic with a channel 31 vector offered from A + 1,
        then reads of the registers and of every tap of channel 31, and
        channels 30 and 31 filtered with new taps. An idle reset with one
@@ -263,7 +313,7 @@ default seed applies.
        waiting.
      - section 6, R5, R8
    * - ``reset_min``
-     - ``+test=reset_min``
+     - ``+test=reset_min+reset_mid``, first
      - Reset of 4 edges from a random start, then 36 resets of 4 edges
        with traffic on all three interfaces, placed 0 to 29 edges after a
        vector's transfer (a vector in each stage), and 0 to 2 edges after a
@@ -271,6 +321,26 @@ default seed applies.
        after a read's transfer, so that one lands in each cycle of the
        read's execution.
      - section 6, R5, R8
+   * - ``backpressure``
+     - ``+test=backpressure``
+     - Adaptation off and the output stopped from an idle slice while
+       vectors, tap and register reads and writes are offered. Then
+       ``out_ready`` at 1 for one edge four times and for two to five
+       edges, each with every credit taken and at a random phase of the
+       slot, and for one edge at G - 1 and at G - 2 of a grant edge G,
+       twice each, and after a read that took the last credit. With
+       ``MODE.adapt`` 1 and no reference, vectors of ungrouped channels
+       wait 2 slots or more for their references with the output stopped,
+       the last with no credit left, and then references fill the FIFO.
+       ``MODE`` off and on with references held. Last, 160 random words
+       with ``out_ready`` in random runs of 1 to 100 edges at 0 and 1 to 3
+       edges at 1. The run fails unless every release gives its grants, a
+       word left at G - 1 and at G - 2 twice each with no other credit, a
+       write waited at the port, a grant edge after a wait found no credit,
+       ``ref_ready`` was 0 with four references held, two ``MODE`` writes
+       were timed, and the random part gave 40 grant edges without a credit
+       and 60 exact ones. About 7,300 edges.
+     - sections 5.1 and 5.2
 
 The directed cases below are parts of the runs above.
 
@@ -301,7 +371,45 @@ Run               Case
                   at B + 261
 ``starved``       the output stopped from before the wait until 96 edges after
                   the waiting vector was taken, with six words offered meanwhile
+``backpressure``  ``out_ready`` held at 0 from an idle slice: five vectors and
+                  reads and the two writes among them taken, none after the fifth
+                  for 160 edges, and the first word on ``out_valid`` within 28
+                  edges of its vector
+``backpressure``  n words out (n = 1 to 5) with every credit taken, n grants from
+                  the first grant edge at or after the first word out plus 2
+``backpressure``  one word out at G - 1, granted at G + 16, and at G - 2, granted
+                  at G
+``backpressure``  a write waiting at the port with no credit free, taken at the
+                  first grant edge with one free, and a read as the last credit
+``backpressure``  vectors waiting for their references with the output stopped,
+                  the last one holding the fifth credit
 ================  ================================================================
+
+4.1 Seeds of ``stalls``
+-----------------------
+
+``stalls`` was run alone at the seeds below, in run 94 on commit 0b19999 (the
+bench of commit 4b0d631). Its goals are 4 block ends, 8 vectors that waited
+for their references with one of them for two slots or more, and 3 packets
+that passed a starved stream. Seeds 2n and 2n + 1 draw the same stimulus and
+share a row.
+
+==================  ==========  =====  ============  ===============  =========================
+Seed                Block ends  Waits  Longest wait  Packets passing  Goals missed
+==================  ==========  =====  ============  ===============  =========================
+default             12          10     12 slots      22               none
+1                   0           6      14 slots      20               block ends, waits
+2 and 3             5           10     15 slots      24               none
+4 and 5             2           14     15 slots      25               block ends
+6 and 7             0           12     15 slots      26               block ends
+8 and 9             0           12     14 slots      29               block ends
+10 and 11           3           14     16 slots      23               block ends
+12                  0           12     14 slots      20               block ends
+==================  ==========  =====  ============  ===============  =========================
+
+Every check other than the goals passed at every seed. The goal of 4 block
+ends is missed at 6 of the 8 distinct draws and the goal of 8 waits at
+seed 1. The goals stay as they are, and sign-off runs the default seed.
 
 5 Figures
 =========
@@ -331,23 +439,27 @@ edges after the one before it, or if a latency exceeds 28 cycles.
 6 Limits of the bench
 =====================
 
-The depths of the output FIFO and of the reference FIFO are not part of the
-interface, so the bench does not check the cycle at which ``in_ready`` or
-``ref_ready`` falls for lack of space. A word lost or duplicated there shows
-as a mismatch or a missing word instead.
+The interface gives no slot for a packet that waits for the pipeline, nor
+for a vector that waits behind its channel's block end. At the grant edges
+that such a wait may cover, a missing grant is not seen as long as
+``in_ready`` rises later, and the watchdog catches a grant that never comes.
+A grant without a free credit is seen at every grant edge. In run 92 the
+runs together judged 5,517 grant edges exactly, 2,938 as open and 223
+without a credit, and 139,347 ``ref_ready`` edges, leaving 848 unchecked.
+Only ``backpressure``, ``packets``, ``starved`` and ``reset_mid`` take every
+credit. ``stalls`` never does.
 
-The ``starved`` run plans its cases on the assumption that ``ref_ready`` is 1
-while adaptation is on and the FIFO is empty, which the interface does not
-state. A reference taken later only moves a case, and the checks use the
-edge at which it was taken. The run goals fail if a planned offset was not
-reached. The edge at which the word behind a waiting vector is taken is
-checked only with the output open, because under back-pressure the
-interface gives the earliest edge alone.
+The ``starved`` run plans its cases on ``ref_ready`` being 1 while adaptation
+is on and no reference is held, which section 5.2 of the interface
+datasheet states and the reference ready check confirms at every edge. The
+edge at which the word behind a waiting vector is taken is checked directly
+only with the output open. Under back-pressure the grant check judges it.
 
 The cycle at which a packet executes cannot be seen at the ports, and the
 ordering rules are checked through their results. For the same reason the
 rule that no reference is accepted while ``MODE.adapt`` is 0 allows two
-edges after the next accepted word.
+edges after the next accepted word, and the reference ready check times a
+``MODE`` write only once the next grant edge shows its slot.
 
 ``scan_out`` is not checked, because the stitched chains of the netlist
 drive it. ``scan_en`` and ``scan_in`` are held at 0 in every run.
@@ -469,6 +581,40 @@ reason that no port can show each are listed below.
      - The scheduler clears ``acc_read`` at the lane's reset edge, so the
        three-stage shift register is empty before the lane leaves a reset
        of 4 edges, and ``acc_wen_q`` keeps its own reset.
+
+Run 92 took the default draw again with the grant and reference ready
+checks and ``backpressure`` in the bench (commit 0b19999, the bench of
+commit 4b0d631). It caught 30 of 30 over all modules and 19 of 20 in
+control logic, with the survivor of the default draw above, and proved 2
+and 1 others equivalent and set 1 aside. Sign-off names ``starved`` for 45
+of the caught mutants, ``backpressure`` for 3 (a tap bank address bit, an
+overlap buffer address bit and the lane's half select of a tap write, each
+an output mismatch) and ``tap_select`` for 1. The new checks give the first
+failure for three of them: the reference FIFO's non-empty flag inverted
+and a load term of ``u_in.hold_valid_q`` inverted (each a grant missing with
+credits free), and the scheduler's admission phase compared with 8 in place
+of 12 (``ref_ready`` at 0 after a ``MODE`` write had set ``MODE.adapt``). No draw mutates the grant's credit term alone, so the
+planted fault below stands for it.
+
+7.1 Planted faults
+------------------
+
+Sign-off's faults check applies each patch below to a copy of the RTL and
+requires the bench to fail. The results are those of run 93 (commit
+0b19999), the same in all three sign-off configurations.
+
+=======================================  ============================  ====================================
+Fault                                    Patch                         Runs that fail
+=======================================  ============================  ====================================
+Register file window 1's clock gate      ``tests/cases/``              all twelve, each by an output
+stuck off                                ``fault_gate_stuck_off``      mismatch
+                                         ``.patch``
+Input grant without its credit term      ``tests/cases/``              ``backpressure``, ``packets``,
+                                         ``fault_grant_no_credit``     ``starved`` and
+                                         ``.patch``                    ``reset_min+reset_mid``, each by a
+                                                                       grant with no credit free; the
+                                                                       other eight runs pass
+=======================================  ============================  ====================================
 
 Three other forms were simulated with the testbench on a copy of the RTL,
 from zeros and from all ones. ``u_in.hold_valid_q`` with its reset value at
