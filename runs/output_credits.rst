@@ -135,7 +135,10 @@ fail on a changed RTL.
 
 The same bench also ran outside sign-off in the simulator's own four-state
 mode, and with a random two-state start of the slice (starts 1 and 2):
-``backpressure`` passed in all three with the same count lines.
+``backpressure`` passed in all three with the same count lines. ``make
+gates-open``, whose list of runs now holds ``starved`` and ``backpressure``
+as well, passed all 13 runs with every clock gate's enable tied to 1, and
+``make gates-open-bad`` failed ``workload`` as before.
 
 3 Run 93: the planted fault
 ===========================

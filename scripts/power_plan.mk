@@ -45,7 +45,7 @@ gate-duty-bad: $(DUTY_DIR)/probe.sv
 # bench run, since each gated register keeps its own load condition; the
 # twin ties the enables low and must fail the workload.
 BENCH_TESTS := workload stalls packets interlock block_sizes saturation tap_select mixed_group \
-               adapt_toggle reset_mid reset_min
+               adapt_toggle starved reset_mid reset_min backpressure
 GATES_DIR   := $(BUILD)/gates_open
 
 .PHONY: gates-open gates-open-bad
