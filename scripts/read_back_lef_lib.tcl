@@ -228,6 +228,151 @@ if {[catch {
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 
+# ==========================================================================
+# Clock balance
+# ==========================================================================
+# The top's flops are clocked with the block's registers, as the integration
+# notes ask of a chip. The model puts those registers at the clk pin's
+# arrival plus its max clock-tree arc. The tree builder balances against the
+# same arc on its own wire estimate and leaves up to 90 ps between the two,
+# so buffers go in front of the early side until half a buffer's delay or
+# less is left.
+
+# Rising max clock-tree arc of clk, {index values}, from the block's Liberty
+proc tree_arc_table {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set at [string first {pin("clk")} $text]
+    if {$at < 0} {
+        fail "[file tail $lib_file] has no pin clk"
+    }
+    set clk_text [string range $text $at end]
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+              $clk_text -> template values]} {
+        fail "[file tail $lib_file] has no rising max_clock_tree_path table on clk"
+    }
+    set pattern [string map [list @ $template] \
+        {lu_table_template\(@\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> index]} {
+        fail "[file tail $lib_file] has no template $template indexed by input_net_transition"
+    }
+    if {[llength [split $index ,]] != [llength [split $values ,]] || [llength [split $index ,]] < 2} {
+        fail "[file tail $lib_file] has a clock-tree table whose values do not match its index"
+    }
+    list [split $index ,] [split $values ,]
+}
+
+proc interpolate {table x} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e29} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Input pin on the clock port's net from which a pin is reached
+proc branch_root {pin} {
+    while {![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            fail "the clock net of [get_full_name $pin] has [llength $driver] drivers"
+        }
+        set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            fail "clock cell [get_full_name [get_cells -of_objects $driver]] has [llength $pin] inputs"
+        }
+    }
+    return $pin
+}
+
+proc buffer_delay {name} {
+    expr {[clock_arrival [get_pins $name/Y]] - [clock_arrival [get_pins $name/A]]}
+}
+
+set tree_arc    [tree_arc_table $block_lib]
+set block_clock [get_pins u_dorado/clk]
+set top_clocks  [get_pins -of_objects [get_cells {launch_* capture_*}] -filter "lib_pin_name == CLK"]
+
+proc clock_gap {} {
+    global tree_arc block_clock top_clocks
+    set sum 0.0
+    foreach pin $top_clocks {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    set top_mean [expr {$sum / [llength $top_clocks]}]
+    set pin_arrival [clock_arrival $block_clock]
+    set arc [interpolate $tree_arc [get_property $block_clock slew_max]]
+    list [expr {$top_mean - $pin_arrival - $arc}] $top_mean $pin_arrival $arc
+}
+
+# Pins on the clock port's net that lead to the top's flops
+proc top_roots {} {
+    global block_clock
+    set block_root [branch_root $block_clock]
+    set roots {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $block_root] -filter "direction == input"] {
+        if {[get_full_name $pin] ne [get_full_name $block_root]} {
+            lappend roots $pin
+        }
+    }
+    if {![llength $roots]} {
+        fail "the top's flops hang on the block's clock branch"
+    }
+    return $roots
+}
+
+lassign [clock_gap] gap top_mean pin_arrival arc
+set unbalanced $gap
+puts [format "clock before balance: block registers %.1f ps (clk pin %.1f ps, tree arc %.1f ps), top flops %.1f ps, gap %+.1f ps" \
+    [expr {$pin_arrival + $arc}] $pin_arrival $arc $top_mean $gap]
+
+set block_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $block_clock] -filter "direction == output"]]
+if {[llength $block_driver] != 1} {
+    fail "the block's clock pin has no buffer of the tree in front of it"
+}
+set step [buffer_delay [get_full_name $block_driver]]
+set added 0
+set early_side "no side"
+while {abs($gap) > $step / 2} {
+    if {$added == 40} {
+        fail [format "the clock does not balance: %+.1f ps left after 40 buffers" $gap]
+    }
+    set loads [expr {$gap > 0 ? [list $block_clock] : [top_roots]}]
+    set early_side [expr {$gap > 0 ? "block's clock pin" : "top's flops"}]
+    lassign [[$block findITerm [get_full_name [lindex $loads 0]]] getAvgXY] found x y
+    if {!$found} {
+        fail "[get_full_name [lindex $loads 0]] has no place to put a buffer by"
+    }
+    if {[catch {
+        set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name balance_$added -net_name balance_${added}_clk]
+        detailed_placement
+        check_placement
+    } message]} {
+        fail "balance buffer $added does not go in: $message"
+    }
+    estimate_parasitics -placement
+    incr added
+    set step [buffer_delay [get_full_name $buffer]]
+    lassign [clock_gap] gap top_mean pin_arrival arc
+}
+puts [format "clock balance: %d buffers in front of the %s; block registers %.1f ps (clk pin %.1f ps, tree arc %.1f ps), top flops %.1f ps, gap %+.1f ps" \
+    $added $early_side [expr {$pin_arrival + $arc}] $pin_arrival $arc $top_mean $gap]
+
 # Worst slack of a kind over pins, with the pins that have none
 proc worst_of {pins property} {
     set worst INF
@@ -261,7 +406,8 @@ puts [format "paths into the block (%d pins):  worst setup %7.1f ps, hold %7.1f 
 puts [format "paths out of the block (%d pins): worst setup %7.1f ps, hold %7.1f ps" [llength $out_pins] \
     [dict get $figures out setup] [dict get $figures out hold]]
 report_checks -path_delay max -through [get_pins u_dorado/*] -format full_clock_expanded
-report_checks -path_delay min -through [get_pins u_dorado/*] -format full_clock_expanded
+report_checks -path_delay min -to $into_pins -format full_clock_expanded
+report_checks -path_delay min -to $out_pins -format full_clock_expanded
 
 # ==========================================================================
 # Port arcs of the model
@@ -332,8 +478,13 @@ foreach {group patterns direction} $groups {
 # ==========================================================================
 # Verdict
 # ==========================================================================
-verdict views_lef_lib 1 [format \
-    "%s, %d pins of %s matched in %s and u_dorado, block placed; into the block setup %.1f ps, hold %.1f ps; out of it setup %.1f ps, hold %.1f ps" \
-    $corner [dict size $lef_pins] [file tail $block_lef] [file tail $block_lib] \
+# Hold into and out of the block must not fall below the bar at any corner,
+# with the clock balanced as above.
+set hold_bar [setting HOLD_BAR 0.0]
+set hold_met [expr {[dict get $figures into hold] >= $hold_bar && [dict get $figures out hold] >= $hold_bar}]
+verdict views_lef_lib $hold_met [format \
+    "%s, %d pins of %s matched in %s and u_dorado, block placed, clock balanced to %+.1f ps (%+.1f ps unbalanced); into the block setup %.1f ps, hold %.1f ps; out of it setup %.1f ps, hold %.1f ps; hold bar %.1f ps %s" \
+    $corner [dict size $lef_pins] [file tail $block_lef] [file tail $block_lib] $gap $unbalanced \
     [dict get $figures into setup] [dict get $figures into hold] \
-    [dict get $figures out setup] [dict get $figures out hold]]
+    [dict get $figures out setup] [dict get $figures out hold] \
+    $hold_bar [expr {$hold_met ? "met" : "missed"}]]
