@@ -444,8 +444,8 @@ endif
 # grade, and of the tall derivative at 1.0 GHz, once the committed base
 # netlist is found equal to the synthesis of the RTL that sign-off reads.
 # Each is followed by the project's own checks of the layout and the
-# read-back of the hand-off views against its period; all run, and any miss
-# fails the target. The patch step's twin on release 1.4's case, which needs
+# read-back of the hand-off views against its period, with the read-back's
+# bad inputs; all run, and any miss fails the target. The patch step's twin on release 1.4's case, which needs
 # release 1.4's build, runs first.
 signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF) $(TALL_OUTPUTS)
 	status=0; \
@@ -453,12 +453,15 @@ signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) 
 	signoff run signoff/dorado.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-views-bad || status=1; \
 	signoff run signoff/dorado_1100.toml || status=1; \
 	$(MAKE) checks GRADE=1100 || status=1; \
 	$(MAKE) check-views GRADE=1100 || status=1; \
+	$(MAKE) check-views-bad GRADE=1100 || status=1; \
 	signoff run signoff/dorado_tall.toml || status=1; \
 	$(MAKE) VARIANT=tall checks || status=1; \
 	$(MAKE) VARIANT=tall check-views || status=1; \
+	$(MAKE) VARIANT=tall check-views-bad || status=1; \
 	exit $$status
 
 # ==========================================================================

@@ -97,10 +97,12 @@ check-handoff-sdc-bad: $(VIEWS_SCRIPTS) $(HANDOFF_SDC) tests/cases/handoff_no_re
 # Bad inputs
 # ==========================================================================
 # The slow Liberty loses one pin of the sample input, the SPEF ends early,
-# and the slow Liberty puts 1 ns on the clock-to-output of in_ready. The
-# last case needs the reference arrival that check-views wrote.
+# the slow Liberty puts 1 ns on the clock-to-output of in_ready, and the
+# fast Liberty takes 100 to 300 ps off that of ref_ready, which the small
+# top must refuse for hold out of the block and for no other cause. The
+# third case needs the reference arrival that check-views wrote.
 check-views-bad: $(VIEWS_SCRIPTS) tests/cases/views_drop_pin.sed tests/cases/views_spef_truncated.sed \
-                 tests/cases/views_late_in_ready.sed
+                 tests/cases/views_late_in_ready.sed tests/cases/views_early_ref_ready.sed
 	mkdir -p $(VIEWS_CHECK_DIR)/bad
 	failed=0; \
 	sed -f tests/cases/views_drop_pin.sed $(VIEWS_DIR)/dorado_SS.lib > $(VIEWS_CHECK_DIR)/bad/dorado_SS.lib; \
@@ -108,7 +110,7 @@ check-views-bad: $(VIEWS_SCRIPTS) tests/cases/views_drop_pin.sed tests/cases/vie
 	    $(CHECK_RUN) scripts/read_back_lef_lib.tcl > $(VIEWS_CHECK_DIR)/bad/lef_lib.log 2>&1; \
 	( $(call expect_failure,views_lef_lib,$(VIEWS_CHECK_DIR)/bad/lef_lib.log,tests/cases/views_drop_pin.sed) ) || failed=1; \
 	sed -f tests/cases/views_spef_truncated.sed $(VIEWS_DIR)/dorado.spef > $(VIEWS_CHECK_DIR)/bad/dorado.spef; \
-	VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(VIEWS_CHECK_DIR)/bad/dorado.spef REPORT=$(VIEWS_REPORT) \
+	VIEWS_DIR=$(VIEWS_DIR) SPEF_FILE=$(VIEWS_CHECK_DIR)/bad/dorado.spef SDC_FILE=$(VIEWS_SDC) REPORT=$(VIEWS_REPORT) \
 	    REFERENCE_PIN="$(views_reference)" REFERENCE_FILE=$(VIEWS_CHECK_DIR)/bad/reference.txt \
 	    $(CHECK_RUN) scripts/read_back_netlist.tcl > $(VIEWS_CHECK_DIR)/bad/netlist.log 2>&1; \
 	( $(call expect_failure,views_netlist,$(VIEWS_CHECK_DIR)/bad/netlist.log,tests/cases/views_spef_truncated.sed) ) || failed=1; \
@@ -119,6 +121,14 @@ check-views-bad: $(VIEWS_SCRIPTS) tests/cases/views_drop_pin.sed tests/cases/vie
 	    REFERENCE_FILE=$(VIEWS_CHECK_DIR)/reference.txt OUT_DIR=$(VIEWS_CHECK_DIR)/bad/ports \
 	    $(CHECK_RUN) scripts/compare_port_timing.tcl > $(VIEWS_CHECK_DIR)/bad/port_timing.log 2>&1; \
 	( $(call expect_failure,port_timing,$(VIEWS_CHECK_DIR)/bad/port_timing.log,tests/cases/views_late_in_ready.sed) ) || failed=1; \
+	sed -f tests/cases/views_early_ref_ready.sed $(VIEWS_DIR)/dorado_FF.lib > $(VIEWS_CHECK_DIR)/bad/dorado_FF_early.lib; \
+	VIEWS_DIR=$(VIEWS_DIR) BLOCK_LIB=$(VIEWS_CHECK_DIR)/bad/dorado_FF_early.lib VIEW_CORNER=FF PERIOD=$(FUNC_PERIOD) \
+	    OUT_DIR=$(VIEWS_CHECK_DIR)/bad/top_hold $(CHECK_RUN) scripts/read_back_lef_lib.tcl \
+	    > $(VIEWS_CHECK_DIR)/bad/lef_lib_hold.log 2>&1; \
+	( $(call expect_failure,views_lef_lib,$(VIEWS_CHECK_DIR)/bad/lef_lib_hold.log,tests/cases/views_early_ref_ready.sed) \
+	    && { grep -q '^FAIL views_lef_lib: .*; out of it setup [-0-9.]* ps, hold -[0-9.]* ps; hold bar [-0-9.]* ps missed$$' \
+	             $(VIEWS_CHECK_DIR)/bad/lef_lib_hold.log \
+	         || { echo "FAIL views_lef_lib_bad: refused for another cause than hold out of the block"; exit 1; }; } ) || failed=1; \
 	exit $$failed
 
 # ==========================================================================
