@@ -17,7 +17,8 @@ step: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Only faults that could be shown with a failing case are
 recorded. The architecture was then fixed, and rows R12 to R14 come from a
-further reading of the fixed architecture. A later change of the
+further reading of the fixed architecture. Row R15 comes from the open
+items of release 1.4 and was settled in release 2.2. A later change of the
 architecture is reviewed in the same way and added here.
 
 2 Findings
@@ -114,7 +115,9 @@ release run 90 (commit c70cd21).
      - high
      - A read takes a credit from the same counter as the vectors, and the
        credit returns when its word leaves the port.
-     - ``packets`` (``out_ready`` held low across reads between vectors)
+     - ``packets`` (``out_ready`` held low across reads between vectors),
+       ``backpressure`` (the credits that reads and vectors share, timed at
+       every edge)
      - passes on RTL
    * - R7
      - A registered copy of ``out_ready`` completed a transfer one cycle
@@ -212,6 +215,25 @@ release run 90 (commit c70cd21).
        admitted with adaptation on (section 4 of the interface datasheet).
      - ``adapt_toggle``
      - passes on RTL
+   * - R15
+     - The interface datasheet gave no output FIFO depth, so the testbench
+       could not time ``in_ready`` against the output side. A copy of the
+       RTL whose input grant leaves out the credit term holds the word in
+       its input register until a credit is free, loses nothing, and
+       passed every run.
+     - medium
+     - Sections 5.1 and 5.2 of the interface datasheet state the five
+       output credits, the edge at which ``in_ready`` is given again after
+       a word leaves, and the edges at which ``ref_ready`` is 1. The
+       testbench checks both rules at every edge of every run.
+     - ``backpressure`` (output stopped from idle, one to five words out,
+       words out two edges and one edge before a grant, reads and writes
+       among vectors, random stall lengths), the planted fault
+       ``tests/cases/fault_grant_no_credit.patch`` in all three sign-off
+       configurations
+     - passes on RTL (run 92); the planted fault fails ``backpressure``,
+       ``packets``, ``starved`` and the reset runs in all three
+       configurations (run 93)
 
 3 Tall derivative
 =================

@@ -1153,11 +1153,41 @@ TT      +538.6, +447.6 (+516.2)       +132.8 (+131.8)     +739.3, +648.3 (+739.0
 FF      +626.7, +535.7 (+607.2)       +97.0 (+93.8)       +789.2, +698.2 (+789.0)       +26.1 (+34.7)
 ======  ============================  ==================  ============================  ==================
 
-The hold out of the block at FF falls from +34.7 to +26.1 ps, and which
-output path sets it was not read. The small top's tree does not balance
-the block's insertion, which the integration notes ask a chip to balance,
-so the read-back reads less margin than sign-off, whose worst output hold
-at FF is ``scan_out[4]`` at +39.0 ps (run 74).
+The table above is the read-back of release run 75, whose small top did
+not balance the block's insertion. Run 97 (the run record Hold into and out
+of the block in the views' read-back) traced it: the tree builder left the
+top's flip-flops 8.7 to 15.5 ps after the block's registers in release 2.0
+and 61.4 to 89.9 ps after them in the tall derivative, whose clock port
+lies on the south edge below its flip-flops. Release 2.0's FF figure of
++26.1 ps is ``ref_ready``, with the clock pin at 31.6 ps, a clock-to-output
+of 201.3 ps and the capture clock at 190.5 ps. The models' earliest
+clock-to-output agrees with the hand-off netlist on sign-off's parasitics
+within 1.1 ps at every corner of both layouts, so the views were not
+changed.
+
+Since commit 1534688 the small top balances the block's insertion as the
+integration notes ask, with buffers in front of the block's clock pin or
+of its own flip-flops until the flip-flops' mean arrival lies within half a
+buffer's delay of the block's registers (the pin's arrival plus the maximum
+clock-tree arc), and hold into and out of the block must be 0 ps or more at
+every corner. Balanced (run 98), release 2.0 reads the hold figures below at
+both clocks, and the tall derivative those of section 18.3. A fast view
+with ``ref_ready``'s clock-to-output 100 to 300 ps short is refused in every
+configuration (run 99).
+
+======  ==================  ==================
+Corner  Into, hold (ps)     Out of, hold (ps)
+======  ==================  ==================
+SS      +171.5              +94.5
+TT      +114.8              +59.5
+FF      +97.0               +26.1
+======  ==================  ==================
+
+The figures include the small top's own tree skew, up to 45.6 ps among its
+capture flip-flops at SS, and the maximum arc lies about 12 ps after the
+registers' mean, so hold out of the block reads pessimistic by about that
+much. Sign-off's worst output hold at FF is ``scan_out[4]`` at +39.0 ps
+(run 74).
 
 The netlist, its SPEF and the SDC of mode ``func`` at SS give a worst
 setup slack of +119.8 ps at 1.0 GHz and +28.8 ps at the grade, and hold of
@@ -1773,7 +1803,21 @@ violation, and the 39 left, all over macros, stay unchecked. Run 88 had
 drawn 149 windows with no violation on run 87's layout, before the 12 ps
 hold margin, and is not counted with run 91's. The bump sweep
 (run 86) ran on the layout before the 12 ps hold margin, and run 89 read
-the drop at the chosen offsets on the final one. The views' read-back's
-small top reads the hold out of the derivative at -16.2 ps at SS (+70.5 ps
-for release 2.0); that check sets no bar on it, and it was not traced. The
-speed grade was not laid out or signed off for the derivative.
+the drop at the chosen offsets on the final one. Run 100 swept the bump
+offsets again on the released layout and kept run 86's worst offsets, VDD
+2.37% at (12.5, 12.5) um and VSS 2.81% at (37.5, 12.5) um. Run 101 found
+14.2 of VSS's 19.7 mV at the south-east half buffer in the mesh, fed by the
+one bump that reaches the south-east corner at that offset, and 5.5 mV in
+the third south channel's single VSS stack column (the run record Runs 100
+and 101, static drop of the tall derivative). No strap or via is missing
+against the grid's rules, so the grid was not changed. Moving the half
+buffer over the VSS column would give about 2.4% on each rail by estimate,
+and was not tried, because it changes the macros' clock branch.
+
+The views' read-back read the hold out of the derivative at -16.2, -29.4
+and -34.1 ps at SS, TT and FF while its small top left the top's
+flip-flops 61 to 90 ps after the block's registers (run 97). With the small
+top balanced (section 12, run 98) it reads +134.2 and +79.8 ps into and out
+of the block at SS, +92.7 and +41.6 ps at TT and +64.9 and +21.8 ps at FF,
+against a bar of 0 ps; the worst path out is ``out_data[73]``. The speed
+grade was not laid out or signed off for the derivative.

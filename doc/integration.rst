@@ -328,7 +328,34 @@ FF      83.8 and 140.1                 82.8 and 133.1
 
 The port budgets count from the mean arrival in the first table, so the
 chip must align the clocks of the neighbouring registers with it at each
-corner. The block's constraints carry a clock uncertainty of 30 ps for
+corner: it clocks them at the arrival at the ``clk`` pin plus the insertion
+above (sign-off's mean over the registers, timed with a ``BUFx2`` driving
+``clk``). Taken from the Liberty views, the register arrival is the arrival
+at the pin plus the maximum clock-tree arc at the pin's transition. That arc
+stands for the latest register and lies about 12 ps after the mean, so a
+tree balanced to it clocks the neighbouring registers slightly late, which
+costs hold out of the block.
+
+The views' read-back balances its small top in this way. Buffers are placed
+in front of the block's clock pin, or of the top's own flip-flops, until the
+mean arrival of the top's flip-flops lies within half a buffer's delay of
+the block's registers. Hold into and out of the block must then be 0 ps or
+more at every corner. The figures below come from run 98 on commit 1534688
+(release run 90's build). Hold does not depend on the period, so the speed
+grade's figures equal those at 1.0 GHz.
+
+======  ====================================  ====================================
+Corner  Release 2.0, into / out of (ps)       Tall derivative, into / out of (ps)
+======  ====================================  ====================================
+SS      +171.5 / +94.5                        +134.2 / +79.8
+TT      +114.8 / +59.5                        +92.7 / +41.6
+FF      +97.0 / +26.1                         +64.9 / +21.8
+======  ====================================  ====================================
+
+The worst paths out of the block are ``ref_ready`` in release 2.0 and
+``out_data[73]`` in the derivative. The figures include the small top's own
+tree skew, up to 77.8 ps among its capture flip-flops, so a chip's figures
+depend on its own tree. The block's constraints carry a clock uncertainty of 30 ps for
 setup and 8 ps for hold at both clocks. Jitter and skew that the chip adds
 between the block and its neighbours beyond that belong to the chip's own
 budget.
@@ -704,8 +731,15 @@ power (run 86). Each rail is fed at its worst offset, VDD at (12.5, 12.5)
 um and VSS at (37.5, 12.5) um from a VDD column on the die's centre line
 and a row on its middle, and the static drop there is 2.37% on VDD and
 2.81% on VSS at TT (limit 3%), worst at the south-east half buffer of the
-macros' clock branch at the bottom of the second south channel. A chip
-whose bump grid meets the slice at another offset sees less. Power on the
+macros' clock branch, at the west end of the third south channel's rows,
+between the accumulator banks of lanes 2 and 3. A sweep on the released
+layout (run 100) kept these offsets. At VSS's worst offset the slice's
+south-east corner is fed by a single bump 18 to 39 um away, which supplies
+28% of the rail's current, and the third south channel's rows hold one VSS
+stack column (run 101), so the chip's own grid has 0.19 point of the
+specification's 3% left there. A VSS bump column over the east third of the
+slice would lower it. A chip whose bump grid meets the slice at another
+offset sees less. Power on the
 TT workload is 37.29 mW, an estimate as for the released block.
 
 12 Status

@@ -7,10 +7,10 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 2.1
+2 Release 2.1
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 2.1 adds a tall derivative of the slice beside the unchanged
@@ -43,7 +43,7 @@ project's own check lines and read-backs passing (32 per configuration).
 derivative's DEF equals run 89's to the byte, and
 every figure of the three configurations equals its record.
 
-1.2 Changes from release 2.0
+2.2 Changes from release 2.0
 ----------------------------
 
 The changes are listed below with the run that showed each.
@@ -89,7 +89,7 @@ places, clock structure, scan order, spares and bump sites are listed in
 the integration notes (section 11). Release 2.0's views and figures are
 unchanged.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The derivative's figures are listed below against its aims, from run 89
@@ -124,7 +124,7 @@ Die                                     at most 16,228 um2        16,222 um2
 DRC stock markers, default draw         no other class            25,174, 0 violations
 ======================================  ========================  ====================================
 
-1.4 Review findings of release 2.0
+2.4 Review findings of release 2.0
 ----------------------------------
 
 Each finding of the release 2.0 review is listed below with what was done.
@@ -168,7 +168,7 @@ Each finding of the release 2.0 review is listed below with what was done.
   model writer leaves out no path here. The integration notes tell a chip
   to take sign-off's figure.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The following stay open in release 2.1.
@@ -202,10 +202,10 @@ The following stay open in release 2.1.
   the two mutant survivors and no formal proof.
 * No lock item was found misstated, so there is no pending row.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0 lays every layer of the block again from the synthesis of
@@ -238,7 +238,7 @@ read-backs passing. ``signoff run --release`` then passed in both
 configurations. The rebuilt DEF equals run 70's to the byte, and every
 figure equals run 74's (the release record).
 
-2.2 Changes from release 1.4
+3.2 Changes from release 1.4
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -283,7 +283,7 @@ chains keep their ports and lengths but not their order, so test patterns
 must be generated again from ``views/dorado_scan_order.txt``. All 504 spare
 cells are free. The integration notes give the details.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of run 74 are listed below for each clock, with release
@@ -325,7 +325,7 @@ Scan steps, pin to pin                 26,833 um (22,700), run 70          one l
 Spare cells                            504 free (502)                      one layout
 =====================================  ==================================  ==================================
 
-2.4 Review findings of release 1.4
+3.4 Review findings of release 1.4
 ----------------------------------
 
 * Sign-off's ``rtl`` check rested 68 compare points in some runs of
@@ -391,7 +391,7 @@ Spare cells                            504 free (502)                      one l
   commit 80c090a with an empty home folder, and 453 s on commit 3b14ef1
   with the DRC draws of run 76 running beside it.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following stay open in release 2.0. None of them fails a check.
@@ -399,7 +399,7 @@ The following stay open in release 2.0. None of them fails a check.
 * The start is 56.4% with the spare cells (4,998 um2 over 8,859 um2), less
   than 0.1 point under the 56.5% that the specification's 56% rounds to.
 * 71 of 21,877 compare points of the ``rtl`` check rest on 64 random runs
-  of 20,000 cycles (section 2.4). The check's stop of its last round stays
+  of 20,000 cycles (section 3.4). The check's stop of its last round stays
   silent, and ``patience = 3`` only widens its time.
 * The order by clock leaf lengthens the scan steps by 18% pin to pin,
   since a leaf's registers are visited in their old order, and a shorter
@@ -435,14 +435,14 @@ The following stay open in release 2.0. None of them fails a check.
   the last flip-flop of each chain.
 
 Release 1.4's open items on the clock slew margin, the hold buffers and the
-clock skew close with the new base layers (section 2.3), and its item on
-the rtl check's two counts with section 2.4. Its DRC windows (1, 3) and
+clock skew close with the new base layers (section 3.3), and its item on
+the rtl check's two counts with section 3.4. Its DRC windows (1, 3) and
 (1, 4) of the ECO's nets no longer apply, since the layout is replaced.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 is commit fe82e9f. It lets a configuration packet pass a
@@ -466,7 +466,7 @@ passed, with every figure equal to run 65's (the release record). The DRC
 draws on its database (run 67) checked 147 windows in 23 draws with no
 marker outside the stock classes (the DRC draw record).
 
-3.2 Function
+4.2 Function
 ------------
 
 The RTL change (commit cd6fc10) takes the reference term out of the next
@@ -496,7 +496,7 @@ for 80 to 400 edges now and then. The reference model keeps the queue of
 accepted references. Since the bench and the model changed, the lock
 holds only the two limits files.
 
-3.3 Metal-only ECO
+4.3 Metal-only ECO
 ------------------
 
 The changes to the layout flow are listed below with the run that showed
@@ -550,7 +550,7 @@ cells, without its NAND3x1 and one of its two NOR2x1, and the other 23
 groups keep all 21. The integration notes list the cells left in each
 group.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The main figures of run 65 are listed below for each clock, with release
@@ -589,7 +589,7 @@ The drop at ``VSS`` rose because its sources moved to the worst offset of
 the new sweep (run 64, the run record Bump grid offsets). At the former
 offset run 64 read 1.66% at 1.0 GHz and 1.78% at the grade.
 
-3.5 Release 1.3's open items
+4.5 Release 1.3's open items
 ----------------------------
 
 Five open items of release 1.3 are taken up by runs 60 to 64 and 67, as
@@ -625,7 +625,7 @@ The ECO trial's open items close with the trial, whose flow release 1.4
 replaces. The release 1.4 ECO was judged by whole sign-off runs, bench,
 gate-level simulation and ``rtl`` included.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The following stay open in release 1.4. None of them fails a check.
@@ -659,12 +659,12 @@ The following stay open in release 1.4. None of them fails a check.
   and 652 at the grade in run 65, the reverse in run 66). The count
   follows the load of the run, not the clock: the check's third proof
   round is stopped after 120 s times the patience, and a stopped round
-  rests all 652 points without a note (run 71, section 2.4).
+  rests all 652 points without a note (run 71, section 3.4).
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 is commit ea9a741. It recovers cell area in synthesis, puts
@@ -688,7 +688,7 @@ release run's database. An earlier candidate, commit 9c53080, passed its
 own release run (run 49) before the register pin slew limit changed the
 clock tree, and no release takes it.
 
-4.2 Changes from release 1.2
+5.2 Changes from release 1.2
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -729,7 +729,7 @@ pins and size equal release 1.0's. The hand-off SDC now comes as one file
 for each mode and corner (``dorado_MODE_CORNER.sdc``). The integration
 notes give the spare cells' names and mix for a chip's ECO flow.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of run 54 are listed below for each clock, with release
@@ -759,7 +759,7 @@ Start utilization, spares included     56.4% (57.0% without spares)        one l
 Cells                                  28,775 synthesized, 39,584 placed   one layout
 =====================================  ==================================  ==================================
 
-4.4 Review findings of release 1.2
+5.4 Review findings of release 1.2
 ----------------------------------
 
 * Hand-off constraints: fixed. Each SDC names the reference register that
@@ -783,7 +783,7 @@ Cells                                  28,775 synthesized, 39,584 placed   one l
 * DRC draws: seeds 1 to 8 ran on the release run's own database (run 57,
   ``runs/drc_draws.rst``), as they did on the earlier candidate's (run 50).
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The following stay open in release 1.3. None of them fails a check.
@@ -803,10 +803,10 @@ The following stay open in release 1.3. None of them fails a check.
 * The open items of release 1.2 below stay open, except the starting
   utilization at the check's edge, which the area recovery closed.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 is commit dd85311. It signs off one layout at two
@@ -835,7 +835,7 @@ did the project's own checks and the read-back of the views at each
 clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
 files equal.
 
-5.2 Changes from release 1.1
+6.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -873,7 +873,7 @@ the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
 release 1.0's. The integration notes give the port timing at each clock and
 what the chip does differently for the grade.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main figures of run 37 are listed below for each clock. The
@@ -901,7 +901,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2    same
 Cells                                  29,972 synthesized, 38,329 placed   same
 =====================================  ==================================  ==================================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following stay open in release 1.2. None of them fails a check.
@@ -928,10 +928,10 @@ registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
 are gone with the wider M5 straps. The model writer's gap stays open as a
 fault of the tool, but no longer reaches a port of the block.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -944,7 +944,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-6.2 Changes from release 1.0
+7.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -973,7 +973,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -992,10 +992,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -1008,7 +1008,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-7.2 Contents
+8.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -1028,7 +1028,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -1048,7 +1048,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.

@@ -110,6 +110,14 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 89   2.1      c060363     sign-off        +120.9     0        +9.1      0         0       5,631       tall_derivative.rst
 90   2.1      c70cd21     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
 91   2.1      c70cd21     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+92   2.2      0b19999     function        n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
+93   2.2      0b19999     faults          n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
+94   2.2      0b19999     bench seeds     n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
+97   2.2      5dcc9ac     views trace     n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
+98   2.2      1534688     views read-back n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
+99   2.2      1534688     views bad input n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
+100  2.2      c70cd21     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
+101  2.2      c70cd21     drop trace      n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -340,6 +348,19 @@ bump sweep over the new die. Run 87 signed off the layout of commit
 2839c0a with the sources of commit fc1faf0 but read 3.3 ps of hold at FF,
 and run 89, the layout of commit c060363, ended SIGNOFF PASS with every
 target of the derivative met and recorded its figures.
+
+Runs 92 to 94 check the testbench against sections 5.1 and 5.2 of the
+interface datasheet. Run 92 ran the bench, coverage and mutants checks on
+commit 0b19999: every run passes, with coverage and the default mutant draw
+unchanged. Run 93 planted the grant without its credit term, which fails
+four runs in all three configurations and in a direct simulation. Run 94
+ran ``stalls`` at seeds 1 to 12, and its block-end goal is missed at six of
+seven further draws. Runs 97 to 99 are read-backs of the views on release
+run 90's build, not layout runs: the trace of the hold out of the block,
+the small top balanced with its 0 ps bar, and the bad view refused. Run
+100 swept the 16 bump offsets again on release run 90's build of the
+derivative, and run 101 traced its VSS drop. No layout was made for a grid
+fix, so the numbers 102 and 103, kept for one, were not used.
 
 Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all
