@@ -489,9 +489,10 @@ include scripts/checks.mk
 include scripts/views.mk
 
 # ==========================================================================
-# Proofs of surviving mutants
+# Surviving mutants
 # ==========================================================================
 include tools/mutant_proofs.mk
+include scripts/mutant_lockstep.mk
 
 # ==========================================================================
 # Static drop by bump offset
