@@ -11,6 +11,16 @@
 
 lassign $argv netlist stages_dir out_dir file_list
 if {$file_list eq ""} { set file_list rtl/files.f }
+
+# EQUIV_MODE=reset compares both designs from the end of a 4-edge reset, for
+# a mutant whose difference may show before reset
+set mode    [expr {[info exists env(EQUIV_MODE)] ? $env(EQUIV_MODE) : "replace"}]
+set threads [expr {[info exists env(EQUIV_THREADS)] ? $env(EQUIV_THREADS) : 8}]
+set budget  [expr {[info exists env(EQUIV_BUDGET_S)] ? $env(EQUIV_BUDGET_S) : 1800}]
+if {$mode ni {replace reset}} {
+    puts stderr "equiv: EQUIV_MODE must be replace or reset, not $mode"
+    exit 4
+}
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 file mkdir $out_dir/in
@@ -63,14 +73,19 @@ puts $channel "  - \['in/net.v', 'in/ref.v.boxes'\]"
 puts $channel "verilog_design1_top: 'dorado'"
 puts $channel "verilog_design2_top: 'dorado'"
 puts $channel "liberty_files: \[[join $quoted {, }]\]"
-puts $channel "mode: replace"
+puts $channel "mode: $mode"
+if {$mode eq "reset"} {
+    puts $channel "reset: {rst_n: 0}"
+    puts $channel "reset_cycles: 4"
+    puts $channel "unset_registers: chosen_after_reset"
+}
 puts $channel "golden_x: free"
 puts $channel "coarse_cells: true"
 puts $channel "clock: \['clk'\]"
 puts $channel "constants: {scan_en: 0}"
 puts $channel "hints: \['in/stages'\]"
-puts $channel "budget_wall_s: 1800"
-puts $channel "threads: 8"
+puts $channel "budget_wall_s: $budget"
+puts $channel "threads: $threads"
 puts $channel "report_json: 'report.json'"
 puts $channel "log_file: 'eqcheck.log'"
 close $channel
@@ -84,4 +99,4 @@ if {$status} {
     puts stderr "equiv: eqcheck ended with exit code $code"
     exit [expr {$code eq "" ? 1 : $code}]
 }
-puts "equiv: netlist equal to the sources of $file_list with scan_en at 0"
+puts "equiv: netlist equal to the sources of $file_list with scan_en at 0 (mode $mode)"

@@ -13,7 +13,7 @@ MUTANT_PROOF_RUN  = tclsh tools/mutant_proof.tcl
 STEP_PATH        := tests/cases/tap_step_path.sv
 STEP_INPUTS      := rtl/dorado_update.sv $(STEP_PATH) tools/mutant_proof.tcl tools/mutant_proofs.mk scripts/step_reads.py
 
-.PHONY: mutant-proofs mutant-proofs-bad step-mask-proof step-mask-proof-bad step-reads-bad
+.PHONY: mutant-proofs mutant-proofs-bad step-mask-proof step-mask-proof-bad step-reads-bad tap-read-proof
 
 mutant-proofs: step-mask-proof
 
@@ -62,3 +62,25 @@ step-reads-bad: scripts/step_reads.py tests/cases/step_second_reader.sed
 	if python3 scripts/step_reads.py $(MUTANT_DIR)/step_reads_bad; \
 	then echo "FAIL step_reads_bad: accepted tests/cases/step_second_reader.sed"; exit 1; \
 	else echo "pass step_reads_bad: rejected tests/cases/step_second_reader.sed"; fi
+
+# Tap read window mutant of the default draw: the mutant's synthesis against
+# the RTL, with the job of make equiv and again from the end of a reset.
+# Neither has found a proof, so the target fails; it is kept to repeat the
+# attempt, and is not part of mutant-proofs.
+TAP_READ_DIR := $(MUTANT_DIR)/tap_read
+
+tap-read-proof: $(RTL) tests/cases/mutant_tap_read_cycle.patch tools/synth.tcl tools/equiv.tcl $(SDC_FUNC)
+	rm -rf $(TAP_READ_DIR); mkdir -p $(TAP_READ_DIR)
+	cp -r rtl $(TAP_READ_DIR)/
+	patch -s -p1 -d $(TAP_READ_DIR) < tests/cases/mutant_tap_read_cycle.patch
+	sed 's|^rtl/|$(TAP_READ_DIR)/rtl/|' rtl/files.f > $(TAP_READ_DIR)/files.f
+	$(SYNTH_RUN) $(TAP_READ_DIR)/files.f $(TAP_READ_DIR)/synth $(SDC_FUNC) > $(TAP_READ_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(TAP_READ_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(TAP_READ_DIR)/synth.log
+	failed=0; for mode in replace reset; do \
+	    EQUIV_MODE=$$mode EQUIV_BUDGET_S=900 $(EQUIV_RUN) $(TAP_READ_DIR)/synth/dorado.synth.v $(TAP_READ_DIR)/synth/stages \
+	        $(TAP_READ_DIR)/$$mode rtl/files.f > $(TAP_READ_DIR)/$$mode.log 2>&1; \
+	    status=$$?; grep -h 'Verdict:' $(TAP_READ_DIR)/$$mode/eqcheck.log 2>/dev/null | sed 's/^.*\] //' | head -1; \
+	    if [ $$status -eq 0 ]; then echo "pass tap_read: mode $$mode, the mutant's synthesis equals the RTL"; \
+	    else echo "FAIL tap_read: mode $$mode, eqcheck ended with exit code $$status"; failed=1; fi; \
+	done; exit $$failed
