@@ -492,6 +492,12 @@ include scripts/checks.mk
 include scripts/views.mk
 
 # ==========================================================================
+# Surviving mutants
+# ==========================================================================
+include tools/mutant_proofs.mk
+include scripts/mutant_lockstep.mk
+
+# ==========================================================================
 # Static drop by bump offset
 # ==========================================================================
 include scripts/ir_offsets.mk
