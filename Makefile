@@ -420,7 +420,7 @@ tall-floorplan:
 
 ci: function check-signoff-files check-signoff-files-bad check-base-netlist check-base-netlist-bad \
     ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad \
-    tall-floorplan
+    tall-floorplan mutant-proofs mutant-proofs-bad mutant-lockstep mutant-lockstep-bad
 
 # ==========================================================================
 # Tall derivative

@@ -511,12 +511,20 @@ except one, a reset condition of ``ref_ready`` that the reset timing of
 ``reset_mid`` reaches. No survivor showed a difference at any port after
 the first reset. That lockstep simulation was not repeated for release 1.4.
 
-The new survivor, in the update engine's overflow mask (seed 2), was read
-against the RTL and its rounding function compared with the mutated one in
-a scratch script, for every odd ``STEP`` and every sum whose shifted value
-lies within 2^16 of zero (wider sums clamp both ways). It was not simulated
-in lockstep. No formal proof was run on any survivor. The survivors and the
-reason that no port can show each are listed below.
+The survivor in the update engine's overflow mask (seed 2) is proved
+unobservable at the ports (run 95, commit 428370e). ``make
+step-mask-proof`` checks that ``delta_i_q`` is read by ``new_i`` alone, and
+the equivalence tool proves the new tap of the mutated rounding equal to
+the RTL's for every sum, bias, ``STEP`` and old tap. Its twin, the same bit
+stuck in the step's shift, is refused. The survivor in the tap read window
+(default draw) has no proof (run 96, commit f2df50d), because the
+equivalence tool ended without an answer with and without a reset: the
+ports stay equal only because every reader of the lane's side word reloads
+it before use, which no relation between pairs of registers expresses.
+``make mutant-lockstep`` ran both beside the unmutated slice on all 12
+bench runs, 154,250 edges each, with no difference at any port. No formal
+proof was run on the other survivors. The survivors and the reason that no
+port can show each are listed below.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -528,10 +536,14 @@ reason that no port can show each are listed below.
    * - default
      - ``read_count_q <= 24`` in ``tap_read_cycle`` of the update engine
        stuck at 1
-     - Adds tap reads at counts 26, 28 and 30, each of which is a write
-       cycle of the same engine (write counts 0, 2 and 4). The lane makes a
-       read and a write of one cycle a write alone, and the stale read word
-       reaches the engine from count 29 on, after its last use at count 28.
+     - Adds tap reads at counts 26, 28 and 30, each a write cycle of the
+       same engine (write counts 0, 2 and 4), so the bank's pins do not
+       change. Each lane still loads its side word at the ends of counts 28,
+       30 and 32 with the bank's held output. Both readers load that word
+       before their use: the engine at count 13 of its next window, which
+       starts 32 edges later or more, and a packet two edges before its
+       use, which is admitted only once the engine is idle, from count 44
+       on. No proof (run 96).
    * - seed 1
      - overlap clear address bit 7 inverted in ``clear_word``
      - The clear then writes at counts 128 to 191 instead of 0 to 63. Both
@@ -565,7 +577,8 @@ reason that no port can show each are listed below.
      - For an odd ``STEP`` the mask starts one bit lower, so a step that
        needs 14 bits (at least 4096 or at most -4097) is clamped to 8191 or
        -8192. The step and the clamp both saturate h + step at 2047 or
-       -2048 for every 12-bit tap h, so the new tap is the same.
+       -2048 for every 12-bit tap h. Proved for every sum, bias, ``STEP``
+       and old tap, with ``delta_i_q`` read by ``new_i`` alone (run 95).
    * - seed 4
      - ``u_ovb.ovb_addr_q[5]`` inverted at the flip-flop output
      - Every access comes one or three edges after its address is loaded,

@@ -113,6 +113,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 92   2.2      0b19999     function        n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
 93   2.2      0b19999     faults          n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
 94   2.2      0b19999     bench seeds     n/a        n/a      n/a       n/a       n/a     n/a         output_credits.rst
+95   2.2      428370e     mutant proof    n/a        n/a      n/a       n/a       n/a     n/a         surviving_mutants.rst
+96   2.2      f2df50d     mutant proof    n/a        n/a      n/a       n/a       n/a     n/a         surviving_mutants.rst
 97   2.2      5dcc9ac     views trace     n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
 98   2.2      1534688     views read-back n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
 99   2.2      1534688     views bad input n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
@@ -355,7 +357,10 @@ commit 0b19999: every run passes, with coverage and the default mutant draw
 unchanged. Run 93 planted the grant without its credit term, which fails
 four runs in all three configurations and in a direct simulation. Run 94
 ran ``stalls`` at seeds 1 to 12, and its block-end goal is missed at six of
-seven further draws. Runs 97 to 99 are read-backs of the views on release
+seven further draws. Run 95 proved the step mask mutant unobservable at
+the ports, and run 96 ended without a proof for the tap read window
+mutant; both ran in lockstep beside the slice with no difference. Runs 97
+to 99 are read-backs of the views on release
 run 90's build, not layout runs: the trace of the hold out of the block,
 the small top balanced with its 0 ps bar, and the bad view refused. Run
 100 swept the 16 bump offsets again on release run 90's build of the
