@@ -31,7 +31,7 @@ the testbench, and layout and sign-off runs by their number in the run
 table. Every testbench run also passes in sign-off's bench check on the RTL
 and in its gate-level simulation of the synthesized and the final netlist.
 Whole sign-off runs have passed both since run 10, the latest being
-release run 90 (commit c70cd21).
+release run 104 (commit 30f3e85).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -290,7 +290,7 @@ both modes on extracted parasitics, the port budgets, power, static drop,
 and the netlist simulations on the routed netlist. The project's scan shift
 simulation, one of its own checks after each sign-off run, first passed on
 that layout. Each release run since has passed both again, the latest
-being release run 90 (commit c70cd21) in all three sign-off
+being release run 104 (commit 30f3e85) in all three sign-off
 configurations. The figures in the table are those of run 74 for the
-released block and run 89 for the tall derivative, which run 90
+released block and run 89 for the tall derivative, which runs 90 and 104
 reproduced.

@@ -12,8 +12,8 @@ DORADO-2SB slice implementation report
 
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK,
 with nine SRAM macros of the kit and about 35,900 placed standard cells.
-Release 2.1 holds two layouts of the same synthesis. Release 2.0's layout,
-unchanged in release 2.1, is signed off at two functional clocks, and a
+Releases 2.1 and 2.2 hold two layouts of the same synthesis. Release 2.0's
+layout, unchanged since, is signed off at two functional clocks, and a
 tall derivative for chips whose slices stand in columns is signed off at
 1.0 GHz (section 18). The two clocks of release 2.0's layout are the
 specification's 1.0 GHz (1,000 ps) and a 1.1 GHz speed grade of the same
@@ -80,6 +80,14 @@ configurations, also with ``signoff run --release``, with release 2.0's
 base equal to release run 75's DEF, the derivative's DEF equal to run 89's,
 every figure equal to its record and all 96 of the project's own check
 lines passing (the run record of the release runs).
+
+Release 2.2 is commit 30f3e85. It changes no RTL, netlist, layout or view.
+Its release run, run 104, rebuilt it from a clean clone in the same way and
+ended ``SIGNOFF PASS`` in all three configurations, also with ``signoff run
+--release``, with both base digests equal, every figure equal to its record
+and all 112 of the project's own check lines passing. The views' read-back
+now balances its small top and bars hold at 0 ps (section 12), and the
+derivative's drop was swept again and traced (section 18.4).
 
 Every figure below comes from run 74 and the own checks and read-back that
 followed it, unless another run is named. Where the period does not enter

@@ -745,6 +745,14 @@ TT workload is 37.29 mW, an estimate as for the released block.
 12 Status
 =========
 
+Release 2.2 (commit 30f3e85) changes no RTL, netlist, layout or view of
+release 2.1. For a chip it adds sections 5.1 and 5.2 of the interface
+datasheet, which state the output credits and ``ref_ready`` at the ports,
+and the way to balance the block's insertion in section 3, with the views'
+read-back balanced to it. Its release run, run 104, rebuilt all three
+configurations from a clean clone and ended ``SIGNOFF PASS`` in each, also
+with ``--release``, with every figure equal to its record.
+
 Release 2.1 (commit c70cd21) adds the tall derivative of section 11, whose
 figures run 89 recorded. Its release run, run 90, rebuilt all three
 configurations from a clean clone and ended ``SIGNOFF PASS`` in each, also

@@ -7,6 +7,162 @@
 DORADO-2SB release notes
 ==========================
 
+1 Release 2.2
+=============
+
+1.1 Release
+-----------
+
+Release 2.2 specifies the output credits and ``ref_ready`` at the ports,
+times both in the testbench at every edge, settles the two mutant
+survivors as far as a proof reaches, balances the views' read-back and
+bars its hold, and traces the derivative's drop. The RTL, the netlist, both
+layouts and the views are release 2.1's, and release 2.0's base layers are
+unchanged. The bench and the reference model are no longer held by the
+project's lock, since the bench changed; the lock holds the three limits
+files.
+
+Release 2.2 is commit 30f3e85. Its release run, run 104, rebuilt it from a
+clean clone with an empty build folder, an empty home folder and the lock
+in place. ``make signoff`` took 3,667 s and ended ``SIGNOFF PASS`` in all
+three configurations, 32 checks each for ``dorado`` and ``dorado_1100``
+(frozen and record included) and 31 for ``dorado_tall`` (record included,
+frozen not applicable), with release 2.0's base
+equal to release run 75's DEF, release 1.4's layout equal to release run
+66's, and all 112 of the project's own check lines and read-backs passing.
+``signoff run --release`` then passed in all three configurations. The
+derivative's DEF equals runs 89 and 90's, and every figure of the three
+configurations equals its record. ``make ci`` passed through ``.ci/run`` on a clean clone of commit
+30f3e85 with an empty home folder in 361 s, beside the release run; the
+later commits change only documents.
+
+1.2 Changes from release 2.1
+----------------------------
+
+The changes are listed below with the run that showed each.
+
+==================  ===========================================================  ======
+Change              Effect                                                       Run
+==================  ===========================================================  ======
+Output credits      the interface datasheet states the five output credits that   92
+                    vectors and reads share, the edge at which ``in_ready`` is
+                    given again after a word leaves (two edges later at the
+                    earliest), and the edges at which ``ref_ready`` is 1
+                    (sections 5.1 and 5.2, commit 5dcc9ac)
+Grant checks        the testbench predicts ``in_ready`` and ``ref_ready`` at      92
+                    every edge of every run from those rules and fails on a
+                    missing or an extra grant
+Run backpressure    output stopped from idle, one to five words out, words out    92
+                    two edges and one edge before a grant, reads and writes
+                    among vectors, waits for references with the output
+                    stopped, random stall lengths
+Shared reset run    ``reset_min`` and ``reset_mid`` share one bench entry,        92
+                    since sign-off allows twelve runs
+Planted fault       the input grant without its credit term, in all three         93
+                    configurations; it fails four runs
+Stalls seeds        ``stalls`` run at seeds 1 to 12                               94
+Mutant proofs       ``make step-mask-proof`` and ``make mutant-lockstep`` with    95, 96
+                    their twins, in CI
+Read-back           the small top balances the block's insertion, and hold into   97 to 99
+                    and out of the block must be 0 ps or more at every corner;
+                    ``make signoff`` runs ``check-views-bad`` for each
+                    configuration, with a fast view of ``ref_ready`` refused
+Drop map            ``make ir-map`` (and its twin) maps sign-off's drop by        100, 101
+                    window, source and stack column
+Documents           the README cut to its summary, the review statuses brought    n/a
+                    to their runs, the derivative's review rows T1 and T2, and
+                    stale statements of the implementation report and the
+                    integration notes corrected
+==================  ===========================================================  ======
+
+For a chip nothing changes but the interface datasheet's new sections,
+which state behaviour that the RTL has had since release 1.4, and the
+integration notes' description of how to balance the insertion.
+
+1.3 Findings
+------------
+
+Each item of the work is listed below with its outcome.
+
+* Output credits (runs 92 and 93). The released RTL passes every run with
+  the new checks: 5,517 grant edges judged exactly, 2,938 left open where a
+  packet or a vector behind a block end may still wait, and 139,347
+  ``ref_ready`` edges checked. Coverage stays at 505 of 505 lines and 194 of
+  212 branches, and the default mutant draw catches 30 of 30 and 19 of 20
+  as before, now with ``backpressure`` credited for three. The planted grant
+  fault fails ``backpressure``, ``packets``, ``starved`` and the reset runs
+  in all three configurations, first at ``in_ready 1 at grant edge B+789
+  with no credit free: 6 vectors and reads taken, 1 words out by edge
+  B+787``. The RTL needed no change.
+* The ``starved`` run's assumption that ``ref_ready`` is 1 while no
+  reference is held is now part of section 5.2 of the interface datasheet,
+  and every run checks it.
+* ``stalls`` at seeds 1 to 12 (run 94): no check failed at any seed, but
+  its goal of four block ends is missed at six of the seven further draws
+  (0 to 3 block ends), and its goal of eight vectors waiting for
+  references at seed 1 (6). Seeds 2n and 2n + 1 give the same stimulus.
+  The goals were not changed, and the cause was not analysed.
+* The seed 2 draw's survivor in the overflow mask of ``u_cfg.step_q[0]``
+  is proved unobservable at the ports (run 95): ``delta_i_q`` is read by
+  ``new_i`` alone, and the equivalence tool proves the new tap of the
+  mutated rounding equal to the RTL's for every input. The default draw's
+  survivor in ``tap_read_cycle`` has no proof: the equivalence tool ended
+  without an answer with and without a reset (run 96). Its argument was
+  corrected, since the packet path also reads the lane's side word, and
+  both mutants ran beside the slice on all 12 bench runs (154,250 edges
+  each) with no difference at any port.
+* Read-back hold (runs 97 to 99). The small top had clocked its flip-flops
+  61 to 90 ps after the derivative's registers, and 9 to 16 ps after
+  release 2.0's, because its clock port lies on the south edge below them.
+  The views agree with the hand-off netlist within 1.1 ps at the earliest
+  output and were not changed. Balanced, hold out of the derivative reads
+  +79.8, +41.6 and +21.8 ps at SS, TT and FF (was -16.2, -29.4 and -34.1
+  ps), and release 2.0's +94.5, +59.5 and +26.1 ps at both clocks, whose
+  FF path is ``ref_ready``.
+* Drop (runs 100 and 101). The sweep on the released layout kept the
+  offsets and figures of run 86. 14.2 of VSS's 19.7 mV at the south-east
+  half buffer lie in the mesh, fed by one bump at that offset, and 5.5 mV
+  in the third south channel's single VSS stack column. No strap or via is
+  missing, so the grid was not changed and no layout was made.
+* The DRC windows over macros that the draws did not reach stay listed.
+
+1.4 Open items
+--------------
+
+The following stay open in release 2.2.
+
+* ``stalls`` misses its block-end goal at six of seven further seed draws,
+  and its wait goal at seed 1. It passes at its default seed, which
+  sign-off runs.
+* The default draw's mutant in ``tap_read_cycle`` survives, with no proof.
+  The mutant patches were written from sign-off's descriptions and not
+  compared with its own mutated netlist. ``make tap-read-proof`` fails until
+  a proof is found and is in no make target that must pass.
+* The grant check leaves 2,938 grant edges open where a packet or a vector
+  behind a block end may still wait, so a missing grant there is caught
+  only by the watchdog, and 848 ``ref_ready`` edges behind block ends are
+  unchecked.
+* ``reset_mid`` now follows ``reset_min`` in one simulation and no longer
+  starts with random inputs before its first reset.
+* The read-back's figures include the small top's own tree skew (up to
+  77.8 ps among its capture flip-flops), and the top is balanced to the
+  maximum clock-tree arc, about 12 ps after the registers' mean. The branch
+  that buffers the top's own flip-flops is in no committed case.
+* The derivative's ``VSS`` drop stays 2.81%. Moving the half buffer over
+  the VSS column (about 2.4% by estimate) was not tried. ``make ir-map``
+  needs a sign-off run's drop files and is not in CI.
+* Carried from release 2.1: 39 of the derivative's DRC windows and 22 of
+  release 2.0's, all over macros, unchecked; the derivative's start of
+  55.5% and release 2.0's 56.4%; the derivative held to no digest and not
+  laid out at the grade; 71 ``rtl`` compare points on random cycles and the
+  ``rtl`` check's silent stop; the routed netlist's equivalence resting on
+  sign-off; the macro write data and port register hold buffers by cause;
+  branch coverage 91.5%; the model-writer gap; macro estimates; DRC sampled
+  and no device LVS; ``scan_out`` unknown after reset; no formal proof
+  beyond the step mask mutant's; releases 1.0 to 1.3 not rebuilt since
+  their release runs.
+* No lock item was found misstated, so there is no pending row.
+
 2 Release 2.1
 =============
 

@@ -1,13 +1,56 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
+.. Release runs of releases 2.2, 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-======================================================
-Runs 90, 75, 66, 56, 49, 40, 31 and 23: release runs
-======================================================
+==========================================================
+Runs 104, 90, 75, 66, 56, 49, 40, 31 and 23: release runs
+==========================================================
 
-1 Release 2.1 (run 90)
+1 Release 2.2 (run 104)
+=======================
+
+Run 104 rebuilt commit 30f3e85 from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff`` as run 90 did,
+now with ``make check-views-bad`` after each configuration's read-back. It
+took 3,667 s, with a CI run beside it, and exited with code 0. It then ran
+``signoff run --release`` for each configuration on the same build, one
+after the other, each with a folder of its own (412, 398 and 385 s).
+
+The base and release 1.4's layout were rebuilt equal to their release
+DEFs, the derivative's DEF equals runs 89 and 90's (SHA-256
+12c9a09f66f0ef11), and ``make signoff`` ended as below in the three
+configurations. The bench check ran the new checks and the
+``backpressure`` run, and the faults check caught both planted faults in
+each configuration. All 112 of the project's own check lines passed: 32
+for each configuration as in run 90, 4 refusals of bad views for each
+(whose ``FAIL`` lines are the expected refusals), and the base netlist,
+base, release 1.4 and patch-tap lines::
+
+    pass base_netlist: base/dorado.synth.v equals build/synth/dorado.synth.v after the header (2 and 1 comment lines), 205425 lines
+    pass base: build/base/dorado.def equals the release DEF (SHA-256 87d55390a0b85d7d), 152906 placed instances
+    pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
+    PASS  faults       2 of 2 items passed, 34 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+
+The balanced read-back gave the figures of run 98 at every corner, for
+example in the derivative::
+
+    pass views_lef_lib: FF, 261 pins of dorado.lef matched in dorado_FF.lib and u_dorado, block placed, clock balanced to +5.2 ps (+61.4 ps unbalanced); into the block setup 606.9 ps, hold 64.9 ps; out of it setup 785.5 ps, hold 21.8 ps; hold bar 0.0 ps met
+
+Every figure of the three configurations equals its record in
+``runs/signoff.csv``. The ``--release`` runs, which apply the release bars
+and allow nothing open, ended the same way::
+
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+
+2 Release 2.1 (run 90)
 ======================
 
 Run 90 rebuilt commit c70cd21 from a fresh clone with the build folder
@@ -53,7 +96,7 @@ open, ended the same way::
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
 
-2 Release 2.0 (run 75)
+3 Release 2.0 (run 75)
 ======================
 
 Run 75 rebuilt commit c6100dd from a fresh clone with the build folder
@@ -126,7 +169,7 @@ Stock DRC markers, other markers       25,968, 0             25,968, 0
 
 .. drc draws of run 76
 
-3 Release 1.4 (run 66)
+4 Release 1.4 (run 66)
 ======================
 
 Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
@@ -200,7 +243,7 @@ Nets rerouted                          8                     8
 ``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
 folder afterwards (run 67, the DRC draw record).
 
-4 Release 1.3 (run 56)
+5 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -327,7 +370,7 @@ The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
 release 1.3 is run 56 (section 2).
 
-6 Release 1.2 (run 40)
+7 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -380,7 +423,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-7 Release 1.1 (run 31)
+8 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -426,7 +469,7 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-8 Release 1.0 (run 23)
+9 Release 1.0 (run 23)
 ======================
 
 5.1 Run

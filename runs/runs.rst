@@ -116,10 +116,11 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 95   2.2      428370e     mutant proof    n/a        n/a      n/a       n/a       n/a     n/a         surviving_mutants.rst
 96   2.2      f2df50d     mutant proof    n/a        n/a      n/a       n/a       n/a     n/a         surviving_mutants.rst
 97   2.2      5dcc9ac     views trace     n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
-98   2.2      1534688     views read-back n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
-99   2.2      1534688     views bad input n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
+98   2.2      1534688     read-back       n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
+99   2.2      1534688     read-back bad   n/a        n/a      n/a       n/a       n/a     n/a         views_hold.rst
 100  2.2      c70cd21     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
 101  2.2      c70cd21     drop trace      n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
+104  2.2      30f3e85     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -366,6 +367,12 @@ the small top balanced with its 0 ps bar, and the bad view refused. Run
 100 swept the 16 bump offsets again on release run 90's build of the
 derivative, and run 101 traced its VSS drop. No layout was made for a grid
 fix, so the numbers 102 and 103, kept for one, were not used.
+
+Run 104 is the release run of release 2.2: commit 30f3e85 rebuilt from a
+clean checkout with ``make signoff`` and ``signoff run --release`` in all
+three configurations, all ending SIGNOFF PASS, with both base digests
+equal and the derivative's DEF equal to runs 89 and 90's; its row gives
+the derivative's figures, and the released block's equal run 74's.
 
 Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all

@@ -19,37 +19,39 @@ corner and the register file fenced at the centre.
 ## Status
 
 The block is signed off, and every target of the specification is met at
-both clocks and in the derivative. Release 2.1 is commit c70cd21. Its
-release run, run 90, rebuilt it from a clean clone and ended `SIGNOFF PASS`
+both clocks and in the derivative. Release 2.2 is commit 30f3e85. Its
+release run, run 104, rebuilt it from a clean clone and ended `SIGNOFF PASS`
 in all three sign-off configurations, also with `signoff run --release`,
-with all 96 of the project's own check lines passing. The configurations
+with all 112 of the project's own check lines passing. The configurations
 are `dorado` (1.0 GHz), `dorado_1100` (909 ps) and `dorado_tall` (the
-derivative at 1.0 GHz). Release 2.0 (commit c6100dd, release run 75) is
-unchanged in release 2.1, and its base layout still equals release run
-75's DEF.
+derivative at 1.0 GHz). Release 2.2 changes no RTL, netlist, layout or
+view: it specifies the output credits and `ref_ready` at the ports, times
+both in the testbench at every edge, proves one mutant survivor
+unobservable, and balances the views' read-back with a hold bar of 0 ps.
+Release 2.0's base layout still equals release run 75's DEF, and the
+derivative's equals release 2.1's.
 
 The released block's figures come from run 74, `signoff run --record` on run
 70's layout (commit c6100dd), and the derivative's from run 89 on the layout
-of commit c060363. Run 90 reproduced every recorded figure. The DORADO-2SB
-release notes give the history of each release and what was done on each
-finding of the release 2.0 review (section 2.4), and the DORADO-2SB slice
-implementation report gives the figures in full.
+of commit c060363. Run 104 reproduced every recorded figure. The DORADO-2SB
+release notes give the history of each release (release 2.2 in section 1),
+and the DORADO-2SB slice implementation report gives the figures in full.
 
 The items below stay open. None of them fails a check, and the release notes
-(section 2.5) give each with its cause.
+(section 1.4) give each with its cause.
 
 - The start utilization is 56.4%, less than 0.1 point under the 56.5% that rounds to 56%.
 - 71 compare points of sign-off's `rtl` check rest on random cycles, and its last proof round can stop silently under load.
 - The routed netlist's equivalence rests on sign-off's `equiv` and `rtl` checks.
 - DRC is sampled (154 of 176 windows on release 2.0, 137 on the derivative) and LVS extracts no device.
 - The macros' timing and power views are typical only, so power, drop and macro paths are estimates.
-- 18 of 212 branches are not covered (91.5%), and two mutants survive.
-- The testbench does not time the input grant's credit term.
+- 18 of 212 branches are not covered (91.5%), and the tap read window mutant survives without a proof.
+- `stalls` misses its block-end goal at six of seven seed draws besides its default.
+- The grant check leaves open the grant edges at which a packet or a vector behind a block end may still wait.
 - The SS timing model reads `out_ready` 13.0 ps worse than sign-off.
 - `scan_out` is unknown after reset in mode `func`.
 - The hold buffers left on the macros' write data and the input port registers stay by the block's plan.
-- The derivative's read-back reads -16.2 ps of hold out of the block at SS, not traced.
-- The derivative's bump sweep ran before its final hold margin, and `VSS` reads 2.81%.
+- The derivative's `VSS` drop reads 2.81%, from one bump at its worst offset and one stack column in a south channel.
 - The derivative's layout is held to no digest and has no 1.1 GHz grade.
 
 ## Targets
@@ -89,8 +91,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through placement with its equivalence and early sign-off, the floorplan
 checks, the base layout against release run 75's DEF, the checks of
-sign-off's inputs and the derivative's floorplan, and has the checks refuse
-their bad inputs. It took 419 s on a clean clone of commit 375a85a.
+sign-off's inputs and the derivative's floorplan, the mutant proofs and
+lockstep runs, and has the checks refuse their bad inputs. It took 361 s on
+a clean clone of commit 30f3e85, beside release run 104.
 
 The main targets are listed below. `tools/README.rst` lists every target with
 its step.
@@ -98,7 +101,7 @@ its step.
 | Command | Result |
 |---|---|
 | `make` | layout stage by stage into `build/base` and `build/final`, then the GDS |
-| `make signoff` | every layout rebuilt to GDS and views, sign-off in all three configurations, own checks and read-back (4,837 s in run 90) |
+| `make signoff` | every layout rebuilt to GDS and views, sign-off in all three configurations, own checks and read-back (3,667 s in run 104) |
 | `make VARIANT=tall` | the same for the tall derivative in `build/tall` |
 | `make views`, `make update-views` | hand-off views in `build/views`, committed copies in `views/` |
 | `make checks`, `make check-views` | the project's own checks, read-back of the views (`GRADE=1100` for the grade) |
