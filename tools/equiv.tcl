@@ -35,7 +35,9 @@ foreach vt {LVT SLVT} {
     }
 }
 set macro_libs {}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
+set macros {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+if {[info exists ::env(MACRO_MASTERS)]} { set macros $::env(MACRO_MASTERS) }
+foreach macro $macros {
     lappend macro_libs $lib_dir/$macro.lib
 }
 

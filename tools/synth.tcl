@@ -9,6 +9,10 @@ if {$sdc eq ""} { set sdc constraints/func.sdc }
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
+# The paired tap bank derivative names its own macros
+set macros {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+if {[info exists env(MACRO_MASTERS)]} { set macros $env(MACRO_MASTERS) }
+
 # ==========================================================================
 # Libraries
 # ==========================================================================
@@ -21,14 +25,14 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
