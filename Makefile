@@ -11,15 +11,25 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # The tall derivative (VARIANT = tall) lays the same netlist out on an
 # outline of its own, with flow/tall.tcl read over the settings, in a build
-# folder of its own.
+# folder of its own. The paired tap bank derivative (VARIANT = paired) has
+# RTL, macros and settings of its own: its file list goes to synthesis and
+# flow/paired.tcl, which names its macros, to the layout.
 VARIANT   ?=
 TALL      := $(filter tall,$(VARIANT))
-BUILD     := build$(if $(TALL),/tall)
+PAIRED    := $(filter paired,$(VARIANT))
+BUILD     := build$(if $(TALL),/tall)$(if $(PAIRED),/paired)
 ifneq ($(TALL),)
 export FLOW_SETTINGS ?= flow/tall.tcl
 endif
+ifneq ($(PAIRED),)
+export FLOW_SETTINGS ?= flow/paired.tcl
+FILE_LIST ?= rtl/paired/files.f
+endif
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
+# Macro masters for synthesis and the project's checks, as the layout's
+# settings name them
+export MACRO_MASTERS := $(if $(PAIRED),fakeram_256x128,fakeram_256x64) fakeregfile_128x64 fakeram7_64x256
 RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-+]')
 # The layout closes at the 1.1 GHz speed grade's period, the tighter of the
 # two clocks that the one layout is signed off at; the specification's
@@ -27,7 +37,8 @@ RTL       := $(shell sed -e 's/\#.*//' -e 's://.*::' $(FILE_LIST) | grep -v '^[-
 SDC_FUNC  := constraints/func_1100.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := $(wildcard constraints/*.sdc)
-FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(sort $(FLOW_SETTINGS) $(if $(TALL),flow/tall.tcl))
+FLOW      := flow/settings.tcl flow/setup.tcl flow/checks.tcl \
+             $(sort $(FLOW_SETTINGS) $(if $(TALL),flow/tall.tcl) $(if $(PAIRED),flow/paired.tcl flow/frozen_pins_tall.tcl))
 MODES     := SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
 
 SYNTH_NET := $(BUILD)/synth/dorado.synth.v
@@ -141,15 +152,20 @@ outline: $(SYNTH_NET) $(FLOW) flow/outline.tcl flow/macros.tcl
 # ==========================================================================
 # Layout
 # ==========================================================================
+# The block and the tall derivative are laid out from the base netlist, the
+# paired derivative from its own synthesis.
 floorplan: $(FLOORPLAN)
 
-INPUTS_floorplan := $(BASE_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl flow/macro_procs.tcl \
-                    $(if $(TALL),flow/macros_tall.tcl) \
+LAYOUT_NET := $(if $(PAIRED),$(SYNTH_NET),$(BASE_NET))
+
+INPUTS_floorplan := $(LAYOUT_NET) $(SDC_ALL) $(FLOW) flow/floorplan.tcl flow/macros.tcl flow/macro_procs.tcl \
+                    $(if $(TALL),flow/macros_tall.tcl flow/macros_south.tcl) \
+                    $(if $(PAIRED),flow/macros_paired.tcl flow/macros_south.tcl) \
                     flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/frozen_pins.tcl
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(BUILD)/floorplan
-	NETLIST=$(BASE_NET) SDC_FILE=$(SDC_FUNC) OUT_DIR=$(BUILD)/floorplan \
+	NETLIST=$(LAYOUT_NET) SDC_FILE=$(SDC_FUNC) OUT_DIR=$(BUILD)/floorplan \
 	    $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
 
@@ -263,8 +279,7 @@ $(BUILD)/final/dorado.def: $(FINAL) ;
 gds: $(GDS)
 
 LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-             $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 INPUTS_gds := $(FINAL) flow/gds.py
@@ -308,8 +323,8 @@ $(VIEW_LIBS): $(VIEWS) ;
 
 # The abstract and the timing views are committed under views/, and
 # sign-off's rebuilt check holds them equal to the ones just built.
-# The tall derivative's views stand in views/tall.
-VIEWS_COMMIT    := views$(if $(TALL),/tall)
+# The derivatives' views stand in views/tall and views/paired.
+VIEWS_COMMIT    := views$(if $(TALL),/tall)$(if $(PAIRED),/paired)
 COMMITTED_VIEWS := dorado.lef $(foreach corner,$(CORNERS),dorado_$(corner).lib)
 
 update-views: $(VIEWS)
@@ -432,24 +447,54 @@ TALL_OUTPUTS := $(TALL_BUILD)/final/dorado.def $(TALL_BUILD)/final/dorado.gds $(
                 $(foreach corner,$(CORNERS),$(TALL_BUILD)/views/dorado_$(corner).lib)
 
 ifeq ($(TALL),)
-.PHONY: tall
+.PHONY: tall check-tall-bad
 
 tall: $(TALL_OUTPUTS)
 
 $(TALL_OUTPUTS) &: FORCE
 	$(MAKE) VARIANT=tall gds views
+
+# The digest check must refuse the tall layout with one cell moved by a site
+check-tall-bad: $(TALL_OUTPUTS) scripts/check_base.py tests/cases/base_cell_moved.py
+	mkdir -p $(TALL_BUILD)/digest_bad
+	python3 tests/cases/base_cell_moved.py $(TALL_BUILD)/final/dorado.def > $(TALL_BUILD)/digest_bad/dorado.def
+	if python3 scripts/check_base.py --name tall --def $(TALL_BUILD)/digest_bad/dorado.def \
+	    --digest prior/release21_tall.def.sha256 > $(TALL_BUILD)/digest_bad/check.log 2>&1; \
+	then cat $(TALL_BUILD)/digest_bad/check.log; echo "FAIL tall_bad: accepted a moved cell"; exit 1; \
+	else cat $(TALL_BUILD)/digest_bad/check.log; echo "pass tall_bad: rejected tests/cases/base_cell_moved.py"; fi
+endif
+
+# ==========================================================================
+# Paired tap bank derivative
+# ==========================================================================
+# Its synthesis, layout and views are built by make VARIANT=paired in
+# build/paired.
+PAIRED_BUILD   := build/paired
+PAIRED_OUTPUTS := $(PAIRED_BUILD)/synth/dorado.synth.v $(PAIRED_BUILD)/final/dorado.def $(PAIRED_BUILD)/final/dorado.gds \
+                  $(PAIRED_BUILD)/views/dorado.lef $(foreach corner,$(CORNERS),$(PAIRED_BUILD)/views/dorado_$(corner).lib)
+
+ifeq ($(PAIRED),)
+.PHONY: paired
+
+paired: $(PAIRED_OUTPUTS)
+
+$(PAIRED_OUTPUTS) &: FORCE
+	$(MAKE) VARIANT=paired gds views
 endif
 
 # Sign-off at each clock, the specification's 1.0 GHz and the 1.1 GHz speed
-# grade, and of the tall derivative at 1.0 GHz, once the committed base
-# netlist is found equal to the synthesis of the RTL that sign-off reads.
-# Each is followed by the project's own checks of the layout and the
-# read-back of the hand-off views against its period, with the read-back's
-# bad inputs; all run, and any miss fails the target. The patch step's twin on release 1.4's case, which needs
-# release 1.4's build, runs first.
-signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF) $(TALL_OUTPUTS)
+# grade, and of the tall and paired derivatives at 1.0 GHz, once the
+# committed base netlist is found equal to the synthesis of the RTL that
+# sign-off reads. Each is followed by the project's own checks of the
+# layout and the read-back of the hand-off views against its period, with
+# the read-back's bad inputs; all run, and any miss fails the target. The
+# patch step's twin on release 1.4's case, which needs release 1.4's build,
+# and the tall digest's twin run first.
+signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF) $(TALL_OUTPUTS) \
+         $(PAIRED_OUTPUTS)
 	status=0; \
 	$(MAKE) eco-patch-tap-bad || status=1; \
+	$(MAKE) check-tall-bad || status=1; \
 	signoff run signoff/dorado.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
@@ -462,14 +507,18 @@ signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) 
 	$(MAKE) VARIANT=tall checks || status=1; \
 	$(MAKE) VARIANT=tall check-views || status=1; \
 	$(MAKE) VARIANT=tall check-views-bad || status=1; \
+	signoff run signoff/dorado_paired.toml || status=1; \
+	$(MAKE) VARIANT=paired checks || status=1; \
+	$(MAKE) VARIANT=paired check-views || status=1; \
+	$(MAKE) VARIANT=paired check-views-bad || status=1; \
 	exit $$status
 
 # ==========================================================================
 # Pictures
 # ==========================================================================
-# The tall derivative's pictures carry its name; PICTURE_NAME names a
+# The derivatives' pictures carry their names; PICTURE_NAME names a
 # candidate's.
-PICTURE_NAME ?= dorado$(if $(TALL),_tall)
+PICTURE_NAME ?= dorado$(if $(TALL),_tall)$(if $(PAIRED),_paired)
 
 picture: doc/images/$(PICTURE_NAME)_placed.png doc/images/$(PICTURE_NAME)_routed.png
 

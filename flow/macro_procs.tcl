@@ -8,7 +8,7 @@ proc macros_of {master_name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} continue
         set lane 0
-        regexp {u_(?:fir|grad)\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        regexp {u_(?:fir|grad|tap_pair)\\?\[(\d+)\\?\]} [$inst getName] -> lane
         lappend found [list $lane $inst]
     }
     lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }

@@ -20,10 +20,14 @@ set macro_script      macros_paired.tcl
 # toward a channel on the west and one on the east, each with a pair's
 # lanes. The corridors outside the banks of arrangement 1 carry the west
 # edge's pins above the banks' bottom edge (ref_* up to 139 um, in_* up to
-# 91 um) and the east edge's (out_* up to 110 um).
-set paired_arrangement 1
+# 91 um) and the east edge's (out_* up to 110 um). The west one keeps the
+# tall derivative's 6.72 um; the east one is only the halo, since a sliver
+# of rows there held no spare group on the first floorplan, and its pins
+# reach the logic on M5 beside the bank or on M6 over it.
+set paired_arrangement   1
+set tap_banks_face       in
 set paired_corridor_west 6.722
-set paired_corridor_east 5.000
+set paired_corridor_east 2.000
 set paired_channel_outer 17.000
 
 # South row as in the tall derivative

@@ -24,6 +24,8 @@ set core_margin       1.08
 set macro_halo        2.0
 set outline_shape     wide
 set macro_script      macros.tcl
+set macro_masters     {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+set tap_banks_face    in
 
 # Macro columns, from the west edge of the core: tap bank pair p stands on
 # the north edge either side of channel p, pins facing it, and the inner

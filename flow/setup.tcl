@@ -13,7 +13,6 @@ set_thread_count $thread_count
 
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
-set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 
 # ==========================================================================
 # Physical views

@@ -62,7 +62,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach master {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
+foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
 }
 
@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
 }
 proc lane_of {inst} {
     set lane 0
-    regexp {u_(?:fir|grad)\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    regexp {u_(?:fir|grad|tap_pair)\\?\[(\d+)\\?\]} [$inst getName] -> lane
     return $lane
 }
 proc of_master {macros name} {
@@ -182,11 +182,19 @@ proc of_master {macros name} {
     }
     lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
 }
-set tap_banks [of_master $macros fakeram_256x64]
+# The settings name the tap bank master first: four 64-bit banks, or two
+# paired 128-bit ones. The project's checks read the same list.
+set tap_master [lindex $macro_masters 0]
+set tap_count  [dict get {fakeram_256x64 4 fakeram_256x128 2} $tap_master]
+if {[info exists ::env(MACRO_MASTERS)]} {
+    verdict macro_masters [expr {$::env(MACRO_MASTERS) eq $macro_masters}] \
+        "settings name $macro_masters, the checks $::env(MACRO_MASTERS)"
+}
+set tap_banks [of_master $macros $tap_master]
 set acc_banks [of_master $macros fakeregfile_128x64]
 set overlap   [of_master $macros fakeram7_64x256]
-verdict macro_count [expr {[llength $tap_banks] == 4 && [llength $acc_banks] == 4 && [llength $overlap] == 1}] \
-    "[llength $tap_banks] tap banks, [llength $acc_banks] accumulator banks, [llength $overlap] overlap buffer"
+verdict macro_count [expr {[llength $tap_banks] == $tap_count && [llength $acc_banks] == 4 && [llength $overlap] == 1}] \
+    "[llength $tap_banks] tap banks of $tap_master, [llength $acc_banks] accumulator banks, [llength $overlap] overlap buffer"
 
 set bad {}
 foreach inst $macros {
@@ -199,12 +207,18 @@ verdict macro_orientation [expr {![llength $bad]}] \
 proc faces_east {inst} { expr {[$inst getOrient] in {MY R180}} }
 set tolerance [expr {round(0.1 * $dbu)}]
 set bad {}
+# Paired banks may face out, toward channels on the west and east edges
 foreach banks [list $tap_banks $acc_banks] edge {north south} {
+    set face_out [expr {$edge eq "north" && $tap_banks_face eq "out"}]
     foreach {west east} $banks {
         if {$west eq "" || $east eq ""} continue
         set west_box [$west getBBox]
         set east_box [$east getBBox]
-        if {[$west_box xMax] > [$east_box xMin] || ![faces_east $west] || [faces_east $east]} {
+        if {$face_out} {
+            if {[$west_box xMax] > [$east_box xMin] || [faces_east $west] || ![faces_east $east]} {
+                lappend bad "[$west getName] and [$east getName] do not face out"
+            }
+        } elseif {[$west_box xMax] > [$east_box xMin] || ![faces_east $west] || [faces_east $east]} {
             lappend bad "[$west getName] and [$east getName] do not face each other"
         }
         foreach inst [list $west $east] {

@@ -5,8 +5,8 @@
 # With sign-off's extracted parasitics the figures are those of the
 # signed-off database. Without them the wires are estimated from the
 # placement, and the result line says so.
-source [file join [file dirname [info script]] read_views.tcl]
 source flow/settings.tcl
+source [file join [file dirname [info script]] read_views.tcl]
 set min_slack [setting MIN_SLACK 0.0]
 set def_file  $::env(DEF_FILE)
 

@@ -21,7 +21,7 @@ START_DEF     := $(BUILD)/floorplan/dorado.def
 # The configuration whose sign-off and functional period the checks read:
 # the specification's 1.0 GHz, or the 1.1 GHz speed grade with GRADE=1100
 GRADE         ?=
-CONFIG_NAME   := dorado$(if $(GRADE),_$(GRADE))$(if $(TALL),_tall)
+CONFIG_NAME   := dorado$(if $(GRADE),_$(GRADE))$(if $(TALL),_tall)$(if $(PAIRED),_paired)
 FUNC_SDC      := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 FUNC_PERIOD   := $(if $(GRADE),909,1000)
 CHECK_DIR     := $(BUILD)/checks/$(CONFIG_NAME)/$(CHECK_STAGE)
@@ -29,7 +29,7 @@ SIGNOFF_DIR   := build/signoff/$(CONFIG_NAME)
 SPEF_DIR      := $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_DIR)/parasitics)
 BENCH_REPORT  ?= $(firstword $(wildcard $(SIGNOFF_DIR)/report.json $(BUILD)/signoff/function/report.json) \
                              $(SIGNOFF_DIR)/report.json)
-MACRO_MODELS  := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+MACRO_MODELS  := $(foreach macro,$(MACRO_MASTERS),macros/$(macro).sv)
 GATE_MODELS   := $(SIM_CELLS) $(MACRO_MODELS)
 RTL_MODELS    := macros/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
 RESULT        := grep -E '^(pass|FAIL) '

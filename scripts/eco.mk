@@ -17,7 +17,7 @@ ECO_STAGES := $(if $(filter yes,$(METAL_ECO)),metal_spares metal_patch metal_map
 ECO_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
                  SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
-               $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
+               $(foreach macro,$(MACRO_MASTERS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 
 .PHONY: eco-patch eco-patch-bad eco-patch-tap-bad
 
@@ -115,9 +115,12 @@ $(FINAL): $(STAMPS)/final.sha256
 	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
 	cat $(BUILD)/final/reports/timing_summary.txt
-else ifneq ($(TALL),)
-# The tall derivative is a layout of its own, with no base
-INPUTS_final := $(REPAIRED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/final.tcl
+else ifneq ($(TALL)$(PAIRED),)
+# The derivatives are layouts of their own, with no base. The tall one is
+# held to release 2.1's DEF, since shared flow scripts could move it
+# unseen.
+TALL_DIGEST  := prior/release21_tall.def.sha256
+INPUTS_final := $(REPAIRED) $(SDC_ALL) $(FLOW) flow/modes.tcl flow/final.tcl $(if $(TALL),$(TALL_DIGEST) scripts/check_base.py)
 
 $(FINAL): $(STAMPS)/final.sha256
 	mkdir -p $(BUILD)/final
@@ -125,6 +128,8 @@ $(FINAL): $(STAMPS)/final.sha256
 	    $(PNR_RUN) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
 	cat $(BUILD)/final/reports/timing_summary.txt
+	$(if $(TALL),python3 scripts/check_base.py --name tall --def $(BUILD)/final/dorado.def --digest $(TALL_DIGEST) \
+	    || { rm -f $@; exit 1; })
 else
 # No change since the base: the final layout is the base
 INPUTS_final := $(BASE)

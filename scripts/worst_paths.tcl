@@ -2,8 +2,8 @@
 # worst_paths.tcl
 # Worst setup paths of the placed layout, grouped by register bus
 # ==========================================================================
-source [file join [file dirname [info script]] read_views.tcl]
 source flow/settings.tcl
+source [file join [file dirname [info script]] read_views.tcl]
 set path_count [setting PATH_COUNT 200]
 set def_file   $::env(DEF_FILE)
 
