@@ -279,7 +279,105 @@ layout. Its two findings, T1 and T2, are listed below.
        and the floorplan check's die area
      - 16,222 um2, goal passes in run 89 and release run 90
 
-4 Status
+4 Paired tap bank derivative
+============================
+
+The paired tap bank derivative of the architecture plan, release 3.0
+(section 15 of the specification datasheet), was reviewed once before its
+layout, by one read across ordinary operation, limits and mode changes, and
+the budgets, with the kit's macro views and the released scripts and RTL.
+The plan was then fixed. Its four findings, P1 to P4, are listed below. Run
+105 is the function sign-off of the derivative's RTL: the bench passed all
+12 runs, the coverage passed, and the mutants passed with one survivor, the
+known ``tap_read_cycle`` mutant of the update engine, which the derivative
+shares with the released block (section 7 of the verification datasheet).
+
+.. list-table:: Review findings of the paired tap bank derivative
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - A first plan laid out two outlines, the released block's row outline
+       and the tall derivative's, and took the better layout. The outline
+       must be fixed at RTL freeze, and each outline fits a different chip,
+       so a row chip could receive a block 50.76 um taller than its slot,
+       with its pins on other edges.
+     - high
+     - The derivative serves the column chip alone. Its outline (die
+       104.49 x 155.25 um, core 102.33 x 153.09 um) and its pin places are
+       release 2.1's, fixed at the derivative's RTL freeze before the first
+       layout, and only macro arrangements inside that outline are compared
+       (P2).
+     - The frozen pin check against release 2.1's places: sign-off's
+       frozen check of pins, pin order and outline against ``make
+       VARIANT=tall``'s layout (``[frozen]`` in
+       ``signoff/dorado_paired.toml``), and sign-off's ``die_area_um2``
+       goal in ``dorado_paired``
+     - open until the derivative's first sign-off run on its layout
+   * - P2
+     - In the row outline a paired bank with its halos needs 88 um of
+       height and an accumulator bank under it 37.6 um more, 125.6 um
+       against the core's 102.33 um. Beside the accumulator row, the centre
+       between the paired banks holds 3,401 um2 of synthesized lanes,
+       register file and update engine in about 4,400 um2 of rows, about
+       100% by the end of the flow, at a whole-block start near 57%. Only
+       M6 crosses a bank from west to east.
+     - high
+     - The row outline is ruled out, which is why the derivative serves the
+       column chip (P1). The tall core stacks the paired banks over the
+       accumulator row with about 27 um to spare. Buses that cross a bank
+       are counted against its M6 tracks.
+     - Placement and global route of both macro arrangements inside the
+       outline (runs 107 and 108): the paired banks facing one middle
+       channel of the four FIR lanes, or facing out toward a channel on
+       the west and one on the east; overflow, wire, worst paths and the
+       congestion map compared
+     - open until runs 107 and 108
+   * - P3
+     - A packet write of one tap loaded only its own lane's write register,
+       so the paired bank wrote the other lane's stale register into the
+       other half. Writing channel 2's h[0][0][0] as A and then channel 3's
+       h[0][1][0] as C left channel 3's h[0][0][0] at A, and its next
+       vector was wrong.
+     - medium
+     - A packet tap read or write selects both lanes of the pair. The
+       addressed lane merges the packet's tap into its half, and the other
+       writes back the half that it has just read, so the whole 128-bit
+       word is written and the other three taps keep their values.
+     - The locked testbench's packet runs (run 105), the derivative run in
+       lockstep with the released RTL on every bench run (run 106), and the
+       planted fault ``tests/cases/fault_pair_no_writeback.patch`` (the
+       other lane's write register not loaded), which must fail the bench
+     - packet runs pass on RTL (run 105); lockstep open until run 106; the
+       planted fault open until the derivative's first faults check in
+       sign-off
+   * - P4
+     - Synthesis reads one file list and takes no define, the layout's
+       settings fix the macro masters after a variant's settings are read,
+       and the floorplan checks expect four 64-bit banks, so shared scripts
+       must change for the derivative. The tall layout was held to no
+       digest and sign-off's record allows 2% drift, so such an edit could
+       move it unseen.
+     - medium
+     - ``VARIANT=paired`` selects the derivative's own file list
+       (``rtl/paired/files.f``) for synthesis, its layout settings
+       (``flow/paired.tcl``, which names the macro masters) and sign-off's
+       design file (``design_paired.json``) alike. ``make VARIANT=tall`` is
+       held to a committed digest of release 2.1's DEF (run 89's).
+     - ``make base``, the base netlist check and a new digest check of
+       ``make VARIANT=tall``'s DEF against run 89's, in ``make signoff``,
+       each with a twin seen to fail
+     - open until the first ``make signoff`` after the derivative's changes
+       to the shared scripts; release run 104, before them, had both base
+       digests equal and the tall DEF equal to run 89's
+
+5 Status
 ========
 
 Every finding of sections 2 and 3 is covered by a run that passes. The
@@ -294,3 +392,10 @@ being release run 104 (commit 30f3e85) in all three sign-off
 configurations. The figures in the table are those of run 74 for the
 released block and run 89 for the tall derivative, which runs 90 and 104
 reproduced.
+
+Of the findings of section 4, P3's packet runs pass on the derivative's
+RTL (run 105). The rest stay open until the runs named in their rows: the
+derivative's first sign-off run on its layout for P1, runs 107 and 108
+for P2, run 106 for P3's lockstep and the derivative's first faults check
+in sign-off for its planted fault, and the first ``make signoff`` with the
+tall digest check and the twins for P4.

@@ -788,3 +788,207 @@ Register file, placed bounding box        reported                    project sc
 Scan shift                                8 chains                    scan shift simulation
 Outline                                   fixed at RTL freeze         floorplan check
 ========================================  ==========================  ==============================
+
+15 Paired tap bank derivative
+=============================
+
+Release 3.0 adds a derivative of the slice, ``dorado_paired``, for a chip
+whose slices stand in columns, as the tall derivative of release 2.1 does
+(section 11 of the DORADO-2SB slice integration notes), and whose memory
+list holds the 256-word by 128-bit single-port bank ``fakeram_256x128`` and
+not the 64-bit ``fakeram_256x64``. Each of its two paired tap banks holds
+the tap words of two streams side by side. This section gives what differs
+from the sections above, whose rules hold for the derivative with the two
+paired tap banks in place of the four tap banks. The outline, regions and
+power estimate of sections 10 and 11 are the released block's alone.
+
+Function, ports, clocks, modes, port budgets, latency and throughput are
+those of the released block, cycle for cycle. The top module stays
+``dorado`` with the same ports, and the locked testbench and reference
+model judge the derivative unchanged and set no parameter for it. It is
+signed off at 1.0 GHz only, as the tall derivative is, with
+``signoff/dorado_paired.toml``, which includes the locked
+``signoff/dorado_paired.limits.toml``. That file differs from
+``dorado.limits.toml`` only in its comments and in the specified SRAM power
+of the tap banks (section 15.4).
+
+15.1 Macros and units
+---------------------
+
+The derivative has seven macros of the kit, listed below. A paired tap bank
+has the bits, the area, the pins per edge length and the access time of two
+64-bit tap banks. Its Liberty view differs from the 64-bit bank's only in
+the word width and the area, so its read access of 218 ps, its setup and
+hold of 50 ps, its energy per clock edge and its leakage are those of
+sections 5 and 11, at the typical corner only.
+
+========================  =====  ====================  ==============  ==========  =======================================
+Macro                     Count  Organization          Size (um)       Area (um2)  Use
+========================  =====  ====================  ==============  ==========  =======================================
+``fakeram_256x128``       2      single port, 256x128  16.72 x 84.00   1,404.5     paired tap bank b, streams 2b and 2b + 1
+``fakeregfile_128x64``    4      1R1W, 128x64          8.36 x 33.60    280.9       accumulator bank s
+``fakeram7_64x256``       1      single port, 64x256   33.25 x 46.80   1,556.1     overlap buffer
+========================  =====  ====================  ==============  ==========  =======================================
+
+The macros take 5,488.6 um2 together, as in the released block.
+
+The wrapper ``dorado_tap_pair_ram`` (``rtl/paired/dorado_tap_pair_ram.sv``)
+takes the place of ``dorado_tap_ram``. The top instances one for each pair
+of lanes (``u_tap_pair[b].u_ram``, b = 0, 1), and FIR lane s
+(``rtl/paired/dorado_fir_lane.sv``) drives and reads its half of bank
+b = s / 2, rounded down, through a bank port of its own instead of a
+wrapper inside the lane. Lane 2b takes the lower half and lane 2b + 1 the
+upper half. The other units and wrappers are the released block's files.
+The project's behavioural model ``macros/fakeram_256x128.sv``, with the
+Liberty pins and plain writes, serves the RTL and netlist simulations as
+the other three models do.
+
+15.2 Word layout
+----------------
+
+Bank b holds stream 2b in bits 63:0 and stream 2b + 1 in bits 127:64. Each
+half holds the released 48-bit tap word of its stream (section 5.1) in its
+bits 47:0, and 0 in its bits 63:48. The address is the released one: word
+8c + 2o + j holds taps k = 2j and 2j + 1 of output o and channel c, so one
+word of a paired bank holds four taps, two of each of its streams.
+
+========  ===========================================================
+Bits      Field
+========  ===========================================================
+127:112   written 0
+111:88    tap k = 2j + 1 of stream 2b + 1, {I, Q}, 12 bits each
+87:64     tap k = 2j of stream 2b + 1
+63:48     written 0
+47:24     tap k = 2j + 1 of stream 2b
+23:0      tap k = 2j of stream 2b
+========  ===========================================================
+
+A tap packet's stream s selects the bank and its half, and k selects the
+word and the tap within the half, as in the released block.
+
+15.3 Bank accesses
+------------------
+
+The kinds of access of a paired bank are listed below. Cycles are those of
+the pipeline datasheet (sections 2, 4, 5 and 6 there), which hold unchanged.
+
+==============  =============================  ==================  ===========================================
+Access          Cycles                         Lanes               Word and data
+==============  =============================  ==================  ===========================================
+FIR read        even cycles, 8 a slot          all four, one       8c + 2o + j; each lane takes its half into
+                                               address             its tap register
+Update read     odd cycles 11 + 2i from the    all four            old word 8c + i; each lane takes its half
+                start of the window slot                           into its side word for its update slice
+Update write    odd cycles 27 + 2i from the    all four            new word 8c + i, the new taps of both
+                start of the window slot                           streams, the whole 128-bit word
+Packet read     cycle 15 of the packet's slot  both lanes of the   the tap's word; each lane takes its half,
+                                               addressed stream's  and the response comes from the addressed
+                                               bank                stream's half
+Packet write    read in cycle 15, written      both lanes of the   the whole 128-bit word: the addressed half
+                in cycle 18                    addressed stream's  with the packet's tap merged, the other
+                                               bank                half written back as read
+Clear           every cycle, 256 cycles        all four            words 0 to 255, 0 in all 128 bits
+                after reset
+==============  =============================  ==================  ===========================================
+
+The four lanes read one address in the same even cycle, so one read of a
+paired bank serves two FIR lanes, and the odd cycles stay free for the
+update engine and the packets. The update engine's slices read the same
+old word of every stream in the same odd cycle, and every lane writes the
+same word address in the same odd cycle, so an update writes whole 128-bit
+words and needs no merge.
+
+A packet write of one tap is a read-modify-write of the whole 128-bit
+word. A packet tap read or write selects both lanes of the pair that holds
+its stream, and both read the word into their side words. For a write, the
+addressed lane merges the packet's tap into its half, and the other lane
+writes back the half that it has just read, so the other three taps of the
+word keep their values. A packet read returns its stream's half, from which
+the response takes the addressed tap. The other pair's bank is not
+accessed.
+
+The reset clear writes 0 into every word of both banks in the same 256
+cycles as the released block's. The ports reopen at the same edge.
+
+In every access the two lanes of a pair take the same inputs, so their
+access enables, write enables and addresses are equal in every cycle. The
+wrapper gates the paired bank's clock with the access enable of either
+lane, as section 4 requires of every memory wrapper, drives the bank's
+write enable from either lane's write enable, and takes the address from
+lane 2b. The RTL therefore holds two tap bank clock gates where the
+released block holds four.
+
+15.4 Power
+----------
+
+The specified SRAM power of a paired tap bank is 3.0 mW, the 1.5 mW that
+section 11 gives each tap bank for each of its two streams, so the
+specified SRAM power of the slice stays 2 x 3.0 + 4 x 2.0 + 1.0 = 15.0 mW.
+Sign-off adds it to the Liberty figure as in section 11. The power goal of
+at most 41.0 mW and the static drop of at most 3% of 0.7 V on each rail
+hold for the derivative, and since the drop moves with the macros' power
+and places, the worst offsets of the bump grid are searched on the
+derivative's own layout.
+
+15.5 Outline and pins
+---------------------
+
+The derivative drops into the same column of the chip as the tall
+derivative. Its outline and pins are release 2.1's, fixed at the
+derivative's RTL freeze, before its first layout, as listed below.
+
+=================  =============================================================
+Item               Value
+=================  =============================================================
+Die                104.49 x 155.25 um, 16,222 um2, 1.486:1, taller than wide
+Core               102.33 x 153.09 um (1,895 sites by 567 rows), 1.08 um inside
+                   each edge of the die
+Die area           at most 16,228 um2, the released block's
+Pins               release 2.1's places, edges and layers (section 11.1 of the
+                   integration notes, ``flow/frozen_pins_tall.tcl``)
+Layers             signals on M1 to M7, supply mesh on M8 and M9
+=================  =============================================================
+
+The released row outline was ruled out by the macros' height. A paired bank
+with its halos needs 88 um and an accumulator bank under it 37.6 um more,
+125.6 um against that core's 102.33 um. With the paired banks beside the
+accumulator row instead, the row core's centre would hold the lanes, the
+register file and the update engine at about 100% of its rows by the end of
+the flow, from a whole-block start near 57%. The tall core stacks them with
+about 27 um to spare. This datasheet fixes no macro arrangement inside the
+outline. Two arrangements are laid out to placement and global route and
+compared (DORADO-2SB design review record, P2). M6 is the only horizontal
+signal layer over the macros, so west-to-east buses that cross a bank are
+counted against its M6 tracks. The start utilization by the rule of section
+10 is reported beside the released block's and the tall derivative's.
+
+15.6 Build and targets
+----------------------
+
+The make variable ``VARIANT=paired`` selects the derivative throughout:
+``rtl/paired/files.f`` for synthesis, ``flow/paired.tcl`` read over the
+layout's settings, which names the macro masters (``fakeram_256x128``,
+``fakeregfile_128x64`` and ``fakeram7_64x256``), and ``design_paired.json``
+as sign-off's design file, which lists the same RTL files. The
+derivative's build stands in ``build/paired`` and its views in
+``views/paired``. The released block's synthesis, netlist and layouts stay
+bit-exact. ``make base`` equals release 2.0's DEF, the base netlist equals
+the synthesis of the released RTL, and ``make VARIANT=tall`` is held to a
+committed digest of release 2.1's DEF, since edits of shared flow scripts
+for the derivative could otherwise move it unnoticed (design review
+record, P4).
+
+The targets of section 14 hold for the derivative, except those listed
+below.
+
+=========================  ===============================  ==============================================
+Target                     Limit                            Judged by
+=========================  ===============================  ==============================================
+Setup, 1.1 GHz grade       not specified                    none
+Aspect ratio               at most 1.5:1, taller than wide  floorplan check
+Pin places                 those of release 2.1             sign-off's frozen check of pins and pin order
+                                                            against ``make VARIANT=tall``'s layout
+Outline                    release 2.1's, fixed at the      sign-off's frozen check of the outline
+                           derivative's RTL freeze
+Specified SRAM power       3.0 mW a paired tap bank         locked limits, sign-off's power
+=========================  ===============================  ==============================================
