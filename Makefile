@@ -435,7 +435,8 @@ tall-floorplan:
 
 ci: function check-signoff-files check-signoff-files-bad check-base-netlist check-base-netlist-bad \
     ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad \
-    tall-floorplan mutant-proofs mutant-proofs-bad mutant-lockstep mutant-lockstep-bad
+    tall-floorplan mutant-proofs mutant-proofs-bad mutant-lockstep mutant-lockstep-bad \
+    paired-lockstep paired-lockstep-bad
 
 # ==========================================================================
 # Tall derivative
@@ -545,6 +546,7 @@ include scripts/views.mk
 # ==========================================================================
 include tools/mutant_proofs.mk
 include scripts/mutant_lockstep.mk
+include scripts/paired_lockstep.mk
 
 # ==========================================================================
 # Static drop by bump offset
