@@ -121,6 +121,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 100  2.2      c70cd21     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
 101  2.2      c70cd21     drop trace      n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
 104  2.2      30f3e85     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
+105  3.0      e5cdd18     function        n/a        n/a      n/a       n/a       n/a     n/a         paired_function.rst
+106  3.0      0f89328     lockstep        n/a        n/a      n/a       n/a       n/a     n/a         paired_function.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -373,6 +375,17 @@ clean checkout with ``make signoff`` and ``signoff run --release`` in all
 three configurations, all ending SIGNOFF PASS, with both base digests
 equal and the derivative's DEF equal to runs 89 and 90's; its row gives
 the derivative's figures, and the released block's equal run 74's.
+
+Runs 105 and 106 check the RTL of the paired tap bank derivative of
+release 3.0 before its layout (the run record Runs 105 and 106, the paired
+derivative's RTL before layout). Run 105 is its function sign-off, lock,
+design, bench, coverage and mutants, which ended SIGNOFF PARTIAL with every
+selected check passing on commit e5cdd18, after a first try on the working
+copy before it had failed the design check for the missing
+``flow/paired.tcl``; its one survivor is the released block's tap read
+window mutant. Run 106 ran the derivative in lockstep with the released
+RTL on all 12 bench entries, 161,442 edges with no difference, and its
+twin, the partner write-back fault, differed in ``packets``.
 
 Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all
