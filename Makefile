@@ -341,13 +341,36 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha256: $$(INPUTS_$(stage)))
 # ==========================================================================
 # Checks
 # ==========================================================================
-# The placed base against the base netlist
+# The placed layout against the netlist that it was laid out from: the base
+# netlist, or the paired derivative's synthesis
 equiv: $(PLACED)
 	mkdir -p $(BUILD)/equiv_base/stages
-	echo $(BASE_NET) > $(BUILD)/equiv_base/files.f
+	echo $(LAYOUT_NET) > $(BUILD)/equiv_base/files.f
 	$(EQUIV_RUN) $(BUILD)/place/dorado.equiv.v $(BUILD)/equiv_base/stages $(BUILD)/equiv $(BUILD)/equiv_base/files.f \
 	    > $(BUILD)/place/equiv.log 2>&1 || { tail -20 $(BUILD)/place/equiv.log; exit 1; }
 	tail -1 $(BUILD)/place/equiv.log
+
+# The synthesized netlist against the RTL of the variant's file list
+.PHONY: equiv-rtl equiv-rtl-bad
+
+equiv-rtl: $(SYNTH_NET)
+	$(EQUIV_RUN) $(SYNTH_NET) $(BUILD)/synth/stages $(BUILD)/equiv_rtl $(FILE_LIST) \
+	    > $(BUILD)/synth/equiv_rtl.log 2>&1 || { tail -20 $(BUILD)/synth/equiv_rtl.log; exit 1; }
+	tail -1 $(BUILD)/synth/equiv_rtl.log
+
+# The proof must fail against the paired RTL with the partner's write-back
+# left out
+EQUIV_BAD_DIR := $(BUILD)/equiv_rtl_bad
+
+equiv-rtl-bad: $(SYNTH_NET) tests/cases/fault_pair_no_writeback.patch
+	rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/src
+	cp -r rtl $(EQUIV_BAD_DIR)/src/
+	patch -s -p1 -d $(EQUIV_BAD_DIR)/src < tests/cases/fault_pair_no_writeback.patch
+	sed -e 's|^rtl/|$(EQUIV_BAD_DIR)/src/rtl/|' rtl/paired/files.f > $(EQUIV_BAD_DIR)/files.f
+	if $(EQUIV_RUN) $(SYNTH_NET) $(BUILD)/synth/stages $(EQUIV_BAD_DIR)/run $(EQUIV_BAD_DIR)/files.f \
+	    > $(EQUIV_BAD_DIR)/equiv.log 2>&1; \
+	then tail -1 $(EQUIV_BAD_DIR)/equiv.log; echo "FAIL equiv_rtl_bad: proved equal to the faulty RTL"; exit 1; \
+	else echo "pass equiv_rtl_bad: $$(tail -1 $(EQUIV_BAD_DIR)/equiv.log)"; fi
 
 # Early sign-off of the placed layout in both configurations: the
 # specification's 1.0 GHz and the 1.1 GHz speed grade
@@ -393,9 +416,15 @@ check-flow-bad: $(SYNTH_NET)
 	    else echo "pass $$settings: $$(grep -m1 '^Error' $$out/floorplan.log)"; fi; \
 	done
 
-# Function checks of the RTL and bench: lock, design, bench, coverage, mutants
+# Function checks of the RTL and bench: lock, design, bench, coverage,
+# mutants, for the block and for the paired derivative's RTL
 function:
-	signoff run signoff/dorado.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	status=0; \
+	signoff run signoff/dorado.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function \
+	    || status=1; \
+	signoff run signoff/dorado_paired.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/function_paired || status=1; \
+	exit $$status
 
 # Every file that a sign-off configuration names must be built by the
 # prerequisites of make signoff, or tracked by git. Sign-off itself is too
@@ -427,15 +456,19 @@ check-signoff-files-bad: scripts/check_signoff_files.py
 	else cat $(BUILD)/signoff_files_bad/check.log; \
 	    echo "FAIL signoff_files_bad: refused for another cause than the synthesized netlist"; exit 1; fi
 
-# The tall derivative's floorplan and placement, with the floorplan check
-.PHONY: tall-floorplan
+# The tall derivative's floorplan and placement, with the floorplan check,
+# and the paired derivative's, with its netlist proved equal to its RTL
+.PHONY: tall-floorplan paired-floorplan
 
 tall-floorplan:
 	$(MAKE) VARIANT=tall check-floorplan
 
+paired-floorplan:
+	$(MAKE) VARIANT=paired check-floorplan equiv-rtl
+
 ci: function check-signoff-files check-signoff-files-bad check-base-netlist check-base-netlist-bad \
     ci-flow equiv early check-floorplan check-floorplan-bad base check-base-bad final eco-patch-bad \
-    tall-floorplan mutant-proofs mutant-proofs-bad mutant-lockstep mutant-lockstep-bad \
+    tall-floorplan paired-floorplan mutant-proofs mutant-proofs-bad mutant-lockstep mutant-lockstep-bad \
     paired-lockstep paired-lockstep-bad
 
 # ==========================================================================
@@ -454,6 +487,15 @@ tall: $(TALL_OUTPUTS)
 
 $(TALL_OUTPUTS) &: FORCE
 	$(MAKE) VARIANT=tall gds views
+
+# Release 2.1's outline, rows, pins and cells less its 64-bit tap banks and
+# its nets, which the paired derivative's sign-off can read and holds the
+# derivative's outline and pins to
+TALL_FRAME := $(TALL_BUILD)/final/dorado_frame.def
+
+$(TALL_FRAME): $(TALL_OUTPUTS) scripts/frame_def.py
+	python3 scripts/frame_def.py $(TALL_BUILD)/final/dorado.def --drop-master fakeram_256x64 > $@.new
+	mv $@.new $@
 
 # The digest check must refuse the tall layout with one cell moved by a site
 check-tall-bad: $(TALL_OUTPUTS) scripts/check_base.py tests/cases/base_cell_moved.py
@@ -483,6 +525,21 @@ $(PAIRED_OUTPUTS) &: FORCE
 	$(MAKE) VARIANT=paired gds views
 endif
 
+# Signal wires on M6, the only horizontal signal layer over the macros,
+# over each paired bank, against the bank's M6 tracks; the count must
+# refuse a DEF without its routed nets.
+.PHONY: bank-m6-use bank-m6-use-bad
+
+bank-m6-use: $(PAIRED_BUILD)/final/dorado.def scripts/bank_m6_use.py
+	python3 scripts/bank_m6_use.py $(PAIRED_BUILD)/final/dorado.def
+
+bank-m6-use-bad: $(PAIRED_BUILD)/final/dorado.def scripts/bank_m6_use.py tests/cases/def_without_nets.sed
+	mkdir -p $(PAIRED_BUILD)/bank_m6_bad
+	sed -f tests/cases/def_without_nets.sed $(PAIRED_BUILD)/final/dorado.def > $(PAIRED_BUILD)/bank_m6_bad/dorado.def
+	if python3 scripts/bank_m6_use.py $(PAIRED_BUILD)/bank_m6_bad/dorado.def > $(PAIRED_BUILD)/bank_m6_bad/check.log 2>&1; \
+	then cat $(PAIRED_BUILD)/bank_m6_bad/check.log; echo "FAIL bank_m6_use_bad: counted a DEF without nets"; exit 1; \
+	else cat $(PAIRED_BUILD)/bank_m6_bad/check.log; echo "pass bank_m6_use_bad: rejected tests/cases/def_without_nets.sed"; fi
+
 # Sign-off at each clock, the specification's 1.0 GHz and the 1.1 GHz speed
 # grade, and of the tall and paired derivatives at 1.0 GHz, once the
 # committed base netlist is found equal to the synthesis of the RTL that
@@ -492,7 +549,7 @@ endif
 # patch step's twin on release 1.4's case, which needs release 1.4's build,
 # and the tall digest's twin run first.
 signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) $(VIEW_LIBS) $(PRIOR_DEF) $(TALL_OUTPUTS) \
-         $(PAIRED_OUTPUTS)
+         $(TALL_FRAME) $(PAIRED_OUTPUTS)
 	status=0; \
 	$(MAKE) eco-patch-tap-bad || status=1; \
 	$(MAKE) check-tall-bad || status=1; \
@@ -509,6 +566,8 @@ signoff: $(BASE_CHECKED) $(SYNTH_NET) $(BUILD)/final/dorado.def $(GDS) $(VIEWS) 
 	$(MAKE) VARIANT=tall check-views || status=1; \
 	$(MAKE) VARIANT=tall check-views-bad || status=1; \
 	signoff run signoff/dorado_paired.toml || status=1; \
+	$(MAKE) VARIANT=paired equiv-rtl equiv-rtl-bad || status=1; \
+	$(MAKE) bank-m6-use bank-m6-use-bad || status=1; \
 	$(MAKE) VARIANT=paired checks || status=1; \
 	$(MAKE) VARIANT=paired check-views || status=1; \
 	$(MAKE) VARIANT=paired check-views-bad || status=1; \

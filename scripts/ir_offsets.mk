@@ -11,7 +11,7 @@
 # The sweep runs at the speed grade's power, the higher of the two clocks',
 # unless IR_CONFIG names the other configuration; each has a folder of its
 # own.
-IR_CONFIG     ?= signoff/$(if $(TALL),dorado_tall,dorado_1100).toml
+IR_CONFIG     ?= signoff/$(if $(TALL),dorado_tall,$(if $(PAIRED),dorado_paired,dorado_1100)).toml
 IR_STEPS      := 0 12.5 25 37.5
 IR_OFFSETS    := $(foreach dx,$(IR_STEPS),$(foreach dy,$(IR_STEPS),x$(dx)_y$(dy)))
 IR_DIR        := $(BUILD)/ir_offsets/$(basename $(notdir $(IR_CONFIG)))
@@ -39,7 +39,7 @@ $(IR_DIR)/%/out/report.json: $(GDS) $(IR_CONFIG) scripts/bump_sites.py
 # run (its --out folder, by default that of the configuration's own run)
 # and the layout's DEF. IR_MAP_CONFIG must be the configuration that the run
 # read, since the sources' currents are summed at its points.
-IR_MAP_CONFIG ?= signoff/$(if $(TALL),dorado_tall,dorado).toml
+IR_MAP_CONFIG ?= signoff/$(if $(TALL),dorado_tall,$(if $(PAIRED),dorado_paired,dorado)).toml
 IR_MAP_DIR    ?= build/signoff/$(basename $(notdir $(IR_MAP_CONFIG)))/ir
 
 .PHONY: ir-map ir-map-bad
