@@ -30,8 +30,8 @@ Run  Commit       Work
 105  (pre)        ``signoff run signoff/dorado_paired.toml --only
                   lock,design,bench,coverage,mutants``, first try: design failed
 105  e5cdd18      the same into ``build/signoff/paired_function``: SIGNOFF PARTIAL
-106  0f89328      ``make paired-lockstep`` and ``make paired-lockstep-bad``
-106  0f89328      scratch copies: port faults on the released side, the tap read
+106  7cfcb08      ``make paired-lockstep`` and ``make paired-lockstep-bad``
+106  7cfcb08      scratch copies: port faults on the released side, the tap read
                   window mutant on the derivative, the fault on every run
 ===  ===========  ====================================================================
 
@@ -174,7 +174,7 @@ Change to the released copy                    Run               Differed
 None (control)                                 ``workload``      0 of 21,458 edges
 =============================================  ================  =====================================
 
-``make -k ci`` on commit 0f89328, with both new targets, took 488 s.
+``make -k ci`` on commit e5cdd18 with both new targets added took 488 s.
 Every target passed but ``check-signoff-files``, which fails on commit
 e5cdd18 already, on seven files of ``signoff/dorado_paired.toml`` that no
 prerequisite of ``make signoff`` builds yet.

@@ -122,7 +122,12 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 101  2.2      c70cd21     drop trace      n/a        n/a      n/a       n/a       n/a     n/a         tall_drop.rst
 104  2.2      30f3e85     sign-off        +120.9     0        +9.1      0         0       5,631       release.rst
 105  3.0      e5cdd18     function        n/a        n/a      n/a       n/a       n/a     n/a         paired_function.rst
-106  3.0      0f89328     lockstep        n/a        n/a      n/a       n/a       n/a     n/a         paired_function.rst
+106  3.0      7cfcb08     lockstep        n/a        n/a      n/a       n/a       n/a     n/a         paired_function.rst
+107  3.0      d444aae     route           +30.6      0        +8.1      0         0       n/r         paired_derivative.rst
+108  3.0      d444aae     route           +29.2      0        +8.2      24        0       n/r         paired_derivative.rst
+109  3.0      d444aae     sign-off        +137.4     0        +11.0     0         0       5,583       paired_derivative.rst
+110  3.0      d444aae     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         paired_derivative.rst
+111  3.0      03e084c     sign-off        +137.4     0        +11.0     0         0       5,583       paired_derivative.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -386,6 +391,17 @@ copy before it had failed the design check for the missing
 window mutant. Run 106 ran the derivative in lockstep with the released
 RTL on all 12 bench entries, 161,442 edges with no difference, and its
 twin, the partner write-back fault, differed in ``packets``.
+
+Runs 107 to 111 lay the paired derivative out (the run record Runs 107 to
+111, the paired tap bank derivative). Runs 107 and 108 took arrangement 1
+and arrangement 2 of the plan to the router on commit d444aae's flow; their
+WNS and hold are the route stage's own at 909 ps, and arrangement 2's
+overflow is its global route's after repair, 24 gcells on M6. Arrangement
+1 was taken. Run 109 was the first sign-off of its layout, which failed
+only ``frozen``, on a start that sign-off could not read, and ``record``.
+Run 110 swept the bump offsets on the same layout, and run 111 signed it
+off with ``--record``, at commit 03e084c's configuration and the same
+layout.
 
 Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all

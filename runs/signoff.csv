@@ -31,6 +31,22 @@ dorado_1100,setup_slack_ns,0.032134
 dorado_1100,synth_cells,28643
 dorado_1100,timed_endpoints,36328
 dorado_1100,wire_length_um,286487
+dorado_paired,bench_cycles_per_vector,16
+dorado_paired,bench_latency_cycles,26
+dorado_paired,bench_steady_end_ns,12661
+dorado_paired,bench_steady_start_ns,2949
+dorado_paired,cell_area_um2,5582.89
+dorado_paired,core_area_um2,15665.7
+dorado_paired,die_area_um2,16222.1
+dorado_paired,excepted_endpoints,0
+dorado_paired,exceptions,1
+dorado_paired,hold_slack_ns,0.011
+dorado_paired,period_ns,1
+dorado_paired,power_mw,34.465
+dorado_paired,setup_slack_ns,0.137422
+dorado_paired,synth_cells,27679
+dorado_paired,timed_endpoints,36202
+dorado_paired,wire_length_um,220866
 dorado_tall,bench_cycles_per_vector,16
 dorado_tall,bench_latency_cycles,26
 dorado_tall,bench_steady_end_ns,12661

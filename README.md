@@ -7,8 +7,9 @@ complex 12-bit outputs, and adapts the taps of one group of eight channels
 against a reference stream. The slice serves 32 channels at one vector every
 16 cycles, and the chip places it 64 times. This repository hardens it as one
 flat block, `dorado`, on ASAP7 with nine SRAM macros, signed off at 1.0 GHz
-and as a 1.1 GHz speed grade, and as a tall derivative for chips whose slices
-stand in columns.
+and as a 1.1 GHz speed grade, and as two derivatives for chips whose slices
+stand in columns: the tall one, and the paired one with seven macros for a
+chip whose memory list has the 256x128 bank and not the 64-bit one.
 
 ![Routed block of release 2.0](doc/images/dorado_routed.png)
 
@@ -60,27 +61,26 @@ The table gives each target of the specification with release 2.0's figures
 at both clocks (run 74) and the derivative's (run 89). Figures that include
 the macros' power or timing are estimates.
 
-| Target | Specification | Release 2.0, 1.0 GHz | 1.1 GHz grade | Tall derivative |
-|---|---|---|---|---|
-| Setup, SS, `func` | slack at least 0 | +123.1 ps | +32.1 ps | +120.9 ps |
-| Setup, SS, `shift` | slack at least 0 | +5,492.6 ps | the same | +5,549.5 ps |
-| Hold, FF and SS | slack at least 0 | +7.6 ps, +20.9 ps | the same | +9.1 ps, +22.7 ps |
-| Port budgets | 400, 500, 450 ps | met, worst +185.8 ps | met, worst +94.8 ps | met |
-| Throughput | 16 cycles per vector | 16 | 16 | 16 |
-| Latency | at most 28 cycles | 26 | 26 | 26 |
-| Power, TT workload | at most 41.0 mW | 37.47 mW | 39.58 mW | 37.29 mW |
-| Static IR drop, `VDD`, `VSS` | 3% per rail | 1.74%, 1.66% | 1.84%, 1.79% | 2.37%, 2.81% |
-| Starting utilization | 56% | 56.4% | one layout | 55.5% |
-| Outline | at most 1.5:1, frozen at RTL freeze | 1.486:1, 16,228 um2 | one layout | 1.486:1 tall, 16,222 um2 |
-| SLVT share | at most 35% of cells | 10.2% | the same | 10.0% |
-| Hold buffers | under 8% of cell area | 1.38% | the same | 1.88% |
-| Clock-path transition, SS | 75 ps | 59.4 ps | the same | 62.3 ps |
-| Data-path transition, SS | 150 ps | 97.4 ps | the same | 95.2 ps |
-| Register file, read port setup | reported | 130 to 166 ps | 39 to 75 ps | 136 to 196 ps |
-| Register file, placed box | reported | 47 x 22 um | one layout | 36 x 30 um |
-| Scan | 8 chains | 8 chains, shift passes | one layout | 8 chains, shift passes |
-| DRC | stock-block classes only | none beyond them | one layout | none beyond them |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 mutants | 100% of lines, 91.5% of branches, 30 of 30 mutants | one RTL | one RTL |
+| Target | Specification | Release 2.0, 1.0 GHz | 1.1 GHz grade | Tall | Paired |
+|---|---|---|---|---|---|
+| Setup, SS, `func` | slack at least 0 | +123.1 ps | +32.1 ps | +120.9 ps | +137.4 ps |
+| Setup, SS, `shift` | slack at least 0 | +5,492.6 ps | the same | +5,549.5 ps | +5,566.6 ps |
+| Hold, FF and SS | slack at least 0 | +7.6, +20.9 ps | the same | +9.1, +22.7 ps | +11.0, +25.3 ps |
+| Port budgets | 400, 500, 450 ps | met, worst +185.8 ps | met, +94.8 ps | met | met |
+| Throughput, latency | 16 cycles, at most 28 | 16, 26 | 16, 26 | 16, 26 | 16, 26 |
+| Power, TT workload | at most 41.0 mW | 37.47 mW | 39.58 mW | 37.29 mW | 34.47 mW |
+| Static IR drop, `VDD`, `VSS` | 3% per rail | 1.74%, 1.66% | 1.84%, 1.79% | 2.37%, 2.81% | 2.40%, 2.88% |
+| Starting utilization | 56% | 56.4% | one layout | 55.5% | 56.4% |
+| Outline | at most 1.5:1, frozen | 1.486:1, 16,228 um2 | one layout | 1.486:1 tall, 16,222 um2 | release 2.1's |
+| SLVT share | at most 35% of cells | 10.2% | the same | 10.0% | 14.0% |
+| Hold buffers | under 8% of cell area | 1.38% | the same | 1.88% | 2.21% |
+| Clock-path transition, SS | 75 ps | 59.4 ps | the same | 62.3 ps | 58.2 ps |
+| Data-path transition, SS | 150 ps | 97.4 ps | the same | 95.2 ps | 98.1 ps |
+| Register file, read port setup | reported | 130 to 166 ps | 39 to 75 ps | 136 to 196 ps | 142 to 197 ps |
+| Register file, placed box | reported | 47 x 22 um | one layout | 36 x 30 um | 36 x 30 um |
+| Scan | 8 chains | shift passes | one layout | shift passes | shift passes |
+| DRC | stock-block classes only | none beyond them | one layout | none beyond | none beyond |
+| Coverage, mutants | 90%, 90%, 26 of 30 | 100%, 91.5%, 30 of 30 | one RTL | one RTL | 100%, 91.6%, 30 of 30 |
 
 ## Use
 
