@@ -324,8 +324,11 @@ $(VIEW_LIBS): $(VIEWS) ;
 # The abstract and the timing views are committed under views/, and
 # sign-off's rebuilt check holds them equal to the ones just built.
 # The derivatives' views stand in views/tall and views/paired.
+# The paired derivative's hand-off SDC of each mode and corner stands
+# there too.
 VIEWS_COMMIT    := views$(if $(TALL),/tall)$(if $(PAIRED),/paired)
-COMMITTED_VIEWS := dorado.lef $(foreach corner,$(CORNERS),dorado_$(corner).lib)
+HANDOFF_COMMIT  := $(foreach mode,func shift,$(foreach corner,$(CORNERS),dorado_$(mode)_$(corner).sdc))
+COMMITTED_VIEWS := dorado.lef $(foreach corner,$(CORNERS),dorado_$(corner).lib) $(if $(PAIRED),$(HANDOFF_COMMIT))
 
 update-views: $(VIEWS)
 	mkdir -p $(VIEWS_COMMIT)
@@ -514,7 +517,8 @@ endif
 # build/paired.
 PAIRED_BUILD   := build/paired
 PAIRED_OUTPUTS := $(PAIRED_BUILD)/synth/dorado.synth.v $(PAIRED_BUILD)/final/dorado.def $(PAIRED_BUILD)/final/dorado.gds \
-                  $(PAIRED_BUILD)/views/dorado.lef $(foreach corner,$(CORNERS),$(PAIRED_BUILD)/views/dorado_$(corner).lib)
+                  $(PAIRED_BUILD)/views/dorado.lef $(foreach corner,$(CORNERS),$(PAIRED_BUILD)/views/dorado_$(corner).lib) \
+                  $(foreach sdc,$(HANDOFF_COMMIT),$(PAIRED_BUILD)/views/$(sdc))
 
 ifeq ($(PAIRED),)
 .PHONY: paired

@@ -87,6 +87,16 @@ built     = "build/paired/views/dorado.lef"
 committed = "views/paired/dorado_*.lib"
 built     = "build/paired/views/dorado_*.lib"
 
+# The hand-off SDC of each mode and corner (the derivative has no 1.1 GHz
+# grade, so the grade's SDC is not handed off)
+[[rebuilt]]
+committed = "views/paired/dorado_func_??.sdc"
+built     = "build/paired/views/dorado_func_??.sdc"
+
+[[rebuilt]]
+committed = "views/paired/dorado_shift_*.sdc"
+built     = "build/paired/views/dorado_shift_*.sdc"
+
 # ==========================================================================
 # Goals
 # ==========================================================================
