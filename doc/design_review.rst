@@ -290,7 +290,10 @@ The plan was then fixed. Its four findings, P1 to P4, are listed below. Run
 105 is the function sign-off of the derivative's RTL: the bench passed all
 12 runs, the coverage passed, and the mutants passed with one survivor, the
 known ``tap_read_cycle`` mutant of the update engine, which the derivative
-shares with the released block (section 7 of the verification datasheet).
+shares with the released block (sections 7 and 9 of the verification
+datasheet). Runs 107 and 108 laid out both arrangements, run 109 was the
+first sign-off of the derivative's layout, and run 111 signed off and
+recorded the same layout (commit d444aae).
 
 .. list-table:: Review findings of the paired tap bank derivative
    :header-rows: 1
@@ -319,7 +322,11 @@ shares with the released block (section 7 of the verification datasheet).
        VARIANT=tall``'s layout (``[frozen]`` in
        ``signoff/dorado_paired.toml``), and sign-off's ``die_area_um2``
        goal in ``dorado_paired``
-     - open until the derivative's first sign-off run on its layout
+     - frozen check passes in run 111 with no change of pins, pin order
+       or outline against release 2.1's layout; die area 16,222 um2, goal
+       passes in run 111. Run 109 could not read the frozen start, release
+       2.1's DEF with its 64-bit tap banks, which sign-off now reads
+       without them and without nets
    * - P2
      - In the row outline a paired bank with its halos needs 88 um of
        height and an accumulator bank under it 37.6 um more, 125.6 um
@@ -338,7 +345,10 @@ shares with the released block (section 7 of the verification datasheet).
        channel of the four FIR lanes, or facing out toward a channel on
        the west and one on the east; overflow, wire, worst paths and the
        congestion map compared
-     - open until runs 107 and 108
+     - both arrangements routed with 0 markers (runs 107 and 108);
+       arrangement 1 taken with 0 overflow after repair against 24 gcells
+       on M6, 17% less global route wire and 5.6% and 9.4% of the banks'
+       M6 tracks against 57.7% and 66.4%
    * - P3
      - A packet write of one tap loaded only its own lane's write register,
        so the paired bank wrote the other lane's stale register into the
@@ -354,9 +364,10 @@ shares with the released block (section 7 of the verification datasheet).
        lockstep with the released RTL on every bench run (run 106), and the
        planted fault ``tests/cases/fault_pair_no_writeback.patch`` (the
        other lane's write register not loaded), which must fail the bench
-     - packet runs pass on RTL (run 105); lockstep open until run 106; the
-       planted fault open until the derivative's first faults check in
-       sign-off
+     - packet runs pass on RTL (run 105); lockstep equal at all 161,442
+       edges, and its twin with the planted fault differs in ``packets``
+       (run 106); the planted fault is caught by the bench in sign-off's
+       faults check (run 111)
    * - P4
      - Synthesis reads one file list and takes no define, the layout's
        settings fix the macro masters after a variant's settings are read,
@@ -373,9 +384,11 @@ shares with the released block (section 7 of the verification datasheet).
      - ``make base``, the base netlist check and a new digest check of
        ``make VARIANT=tall``'s DEF against run 89's, in ``make signoff``,
        each with a twin seen to fail
-     - open until the first ``make signoff`` after the derivative's changes
-       to the shared scripts; release run 104, before them, had both base
-       digests equal and the tall DEF equal to run 89's
+     - on the build of commit d444aae, after the changes to the shared
+       scripts, ``make base`` equals release run 75's DEF, the base netlist
+       equals the synthesis of the released RTL, ``make VARIANT=tall``
+       equals run 89's DEF, and the moved cell of ``check-tall-bad`` is
+       refused
 
 5 Status
 ========
@@ -393,9 +406,7 @@ configurations. The figures in the table are those of run 74 for the
 released block and run 89 for the tall derivative, which runs 90 and 104
 reproduced.
 
-Of the findings of section 4, P3's packet runs pass on the derivative's
-RTL (run 105). The rest stay open until the runs named in their rows: the
-derivative's first sign-off run on its layout for P1, runs 107 and 108
-for P2, run 106 for P3's lockstep and the derivative's first faults check
-in sign-off for its planted fault, and the first ``make signoff`` with the
-tall digest check and the twins for P4.
+Every finding of section 4 is now covered. P1 rests on run 111's frozen
+check and die area goal, P2 on runs 107 and 108, P3 on runs 105 and 106
+and run 111's faults check, and P4 on the digests and their twin on the
+build of commit d444aae. The derivative's figures are those of run 111.

@@ -13,9 +13,12 @@ DORADO-2SB slice implementation report
 DORADO-2SB is hardened as one flat block, ``dorado``, on the ASAP7 PDK,
 with nine SRAM macros of the kit and about 35,900 placed standard cells.
 Releases 2.1 and 2.2 hold two layouts of the same synthesis. Release 2.0's
-layout, unchanged since, is signed off at two functional clocks, and a
-tall derivative for chips whose slices stand in columns is signed off at
-1.0 GHz (section 18). The two clocks of release 2.0's layout are the
+layout, unchanged since, is signed off at two functional clocks, and a tall
+derivative for chips whose slices stand in columns is signed off at 1.0 GHz
+(section 18). Release 3.0 adds the paired tap bank derivative, a layout of
+its own RTL in the tall derivative's outline for a column chip whose memory
+list holds the 256x128 tap bank, with seven macros, signed off at 1.0 GHz
+(section 19). The two clocks of release 2.0's layout are the
 specification's 1.0 GHz (1,000 ps) and a 1.1 GHz speed grade of the same
 part (909 ps). Both are mode ``func`` and differ in the period alone, and
 the grade has its own SDC and sign-off configuration. Synthesis and layout
@@ -89,13 +92,22 @@ and all 112 of the project's own check lines passing. The views' read-back
 now balances its small top and bars hold at 0 ps (section 12), and the
 derivative's drop was swept again and traced (section 18.4).
 
+Release 3.0 changes no RTL, netlist or layout of release 2.2's block or
+tall derivative. The layout scripts that the paired derivative shares with
+them were edited for it, and on the build of commit d444aae ``make base``
+still equalled release run 75's DEF, the base netlist the synthesis of the
+released RTL, and ``make VARIANT=tall`` run 89's DEF (the DORADO-2SB
+design review record, P4). The paired derivative's figures are those of
+run 111 (section 19.5).
+
 Every figure below comes from run 74 and the own checks and read-back that
-followed it, unless another run is named. Where the period does not enter
-a figure (hold, transitions, area, the clock tree), it holds at both
-clocks. Release 1.4's figures, given for comparison in brackets or in
-their own column, are those of run 65 and of run 63's own checks on the
-same layout. Figures that rest on the macros' typical-only views (paths
-through a macro, power and drop) are marked as estimates.
+followed it, unless another run is named or the section is one of the
+derivatives'. Where the period does not enter a figure (hold, transitions,
+area, the clock tree), it holds at both clocks. Release 1.4's figures,
+given for comparison in brackets or in their own column, are those of run
+65 and of run 63's own checks on the same layout. Figures that rest on the
+macros' typical-only views (paths through a macro, power and drop) are
+marked as estimates.
 
 Release 1.3 (commit ea9a741, layout of commit cf72324, run 54) made room
 in the base layers for a metal-only fix and removed the cause of the clock
@@ -133,6 +145,7 @@ Release  Commit      Release run
 1.4      fe82e9f     66
 2.0      c6100dd     75
 2.1      c70cd21     90
+2.2      30f3e85     104
 =======  ==========  ===========
 
 The design is described in the DORADO-2SB slice specification datasheet,
@@ -430,8 +443,8 @@ M5      north-south  0.216       4.32        over the macros only, joining their
 The macros' M5 straps have been 0.216 um wide since release 1.2, the width
 of the kit's wide M4-M5 via, whose cut bar then spans the strap (section
 11). There are no other supply straps on M3 to M7. Releases 1.3 to 2.1 do
-not change the grid of this layout, and the tall derivative's M8 bands
-stand two rails lower (section 18.1).
+not change the grid of this layout, and both derivatives' M8 bands stand
+two rails lower (sections 18.1 and 19.4).
 
 The static drop is read at TT on the workload's power, with each rail fed
 at the offset of the chip's 50 um bump grid that gives it the highest drop.
@@ -793,7 +806,8 @@ release 2.0's order. On release 2.0's placement both at ``place`` shorten
 the steps at the tree stage from 26,833 to 15,983 um pin to pin, for 80
 more hold buffers in that stage (run 84, the run record Scan chains
 ordered by place within clock leaves). The tall derivative takes both and
-measures 15,846 um on its final layout (section 18.2).
+measures 15,846 um on its final layout (section 18.2), and the paired
+derivative 14,405 um (section 19.3).
 
 The order is handed off with the views as ``views/dorado_scan_order.txt``
 (section 12), one line for each flip-flop with its chain and its place from
@@ -1179,7 +1193,8 @@ of its own flip-flops until the flip-flops' mean arrival lies within half a
 buffer's delay of the block's registers (the pin's arrival plus the maximum
 clock-tree arc), and hold into and out of the block must be 0 ps or more at
 every corner. Balanced (run 98), release 2.0 reads the hold figures below at
-both clocks, and the tall derivative those of section 18.3. A fast view
+both clocks, the tall derivative those of section 18.3 and the paired
+derivative those of section 19.5. A fast view
 with ``ref_ready``'s clock-to-output 100 to 300 ps short is refused in every
 configuration (run 99).
 
@@ -1386,8 +1401,8 @@ part. None of it fails a check.
   slice was not computed separately.
 - The order by clock leaf lengthens release 2.0's scan steps by 18% pin to
   pin (section 7). The order by place that run 84 tried is an option of
-  the flow that the tall derivative uses, and release 2.0's base layers
-  keep their order.
+  the flow that both derivatives use, and release 2.0's base layers keep
+  their order.
 - The hold buffers left sit on the macros' write data and the input port
   registers by the block's plan (section 9.1).
 - ``scan_out`` is unknown after reset in mode ``func`` until traffic writes
@@ -1803,24 +1818,27 @@ Die area                                    at most 16,228 um2      16,222 um2
 18.4 Not run or open
 --------------------
 
-The derivative's base layers are held to no digest, so ``make VARIANT=tall``
-is not yet the base of a metal-only fix. Its DRC was drawn further on the
-release GDS (run 91, the run record DRC on further draws of windows): the
-default draw and seeds 1 to 22 checked 137 of its 176 windows with no
-violation, and the 39 left, all over macros, stay unchecked. Run 88 had
-drawn 149 windows with no violation on run 87's layout, before the 12 ps
-hold margin, and is not counted with run 91's. The bump sweep
-(run 86) ran on the layout before the 12 ps hold margin, and run 89 read
-the drop at the chosen offsets on the final one. Run 100 swept the bump
-offsets again on the released layout and kept run 86's worst offsets, VDD
-2.37% at (12.5, 12.5) um and VSS 2.81% at (37.5, 12.5) um. Run 101 found
-14.2 of VSS's 19.7 mV at the south-east half buffer in the mesh, fed by the
-one bump that reaches the south-east corner at that offset, and 5.5 mV in
-the third south channel's single VSS stack column (the run record Runs 100
-and 101, static drop of the tall derivative). No strap or via is missing
-against the grid's rules, so the grid was not changed. Moving the half
-buffer over the VSS column would give about 2.4% on each rail by estimate,
-and was not tried, because it changes the macros' clock branch.
+Since release 3.0 the final stage of ``make VARIANT=tall`` stops unless its
+DEF equals run 89's by SHA-256 (``prior/release21_tall.def.sha256``),
+because the paired derivative's edits of shared scripts could otherwise
+move it unseen, and ``make check-tall-bad`` moves one cell by a site and is
+refused. Its DRC was drawn further on the release GDS (run 91, the run
+record DRC on further draws of windows): the default draw and seeds 1 to 22
+checked 137 of its 176 windows with no violation, and the 39 left, all over
+macros, stay unchecked. Run 88 had drawn 149 windows with no violation on
+run 87's layout, before the 12 ps hold margin, and is not counted with run
+91's. The bump sweep (run 86) ran on the layout before the 12 ps hold
+margin, and run 89 read the drop at the chosen offsets on the final one.
+Run 100 swept the bump offsets again on the released layout and kept run
+86's worst offsets, VDD 2.37% at (12.5, 12.5) um and VSS 2.81% at (37.5,
+12.5) um. Run 101 found 14.2 of VSS's 19.7 mV at the south-east half buffer
+in the mesh, fed by the one bump that reaches the south-east corner at that
+offset, and 5.5 mV in the third south channel's single VSS stack column
+(the run record Runs 100 and 101, static drop of the tall derivative). No
+strap or via is missing against the grid's rules, so the grid was not
+changed. Moving the half buffer over the VSS column would give about 2.4%
+on each rail by estimate, and was not tried, because it changes the macros'
+clock branch.
 
 The views' read-back read the hold out of the derivative at -16.2, -29.4
 and -34.1 ps at SS, TT and FF while its small top left the top's
@@ -1829,3 +1847,301 @@ top balanced (section 12, run 98) it reads +134.2 and +79.8 ps into and out
 of the block at SS, +92.7 and +41.6 ps at TT and +64.9 and +21.8 ps at FF,
 against a bar of 0 ps; the worst path out is ``out_data[73]``. The speed
 grade was not laid out or signed off for the derivative.
+
+19 Paired tap bank derivative
+=============================
+
+19.1 Outline and pins
+---------------------
+
+Release 3.0 lays out a second derivative, ``dorado_paired``, for the same
+column chip as the tall derivative, whose memory list holds the 256x128
+single-port bank ``fakeram_256x128`` (16.72 x 84.0 um) and not the 64-bit
+one (section 15 of the specification datasheet). Its RTL
+(``rtl/paired/files.f``) keeps the taps of two streams in each of two
+paired banks, and the function, the ports and the cycle of every transfer
+are the released block's. ``make VARIANT=paired`` synthesizes that file
+list into ``build/paired`` and lays the result out with ``flow/paired.tcl``
+read over the settings, which name the macro masters. ``make paired``
+builds the files that its sign-off configuration,
+``signoff/dorado_paired.toml``, reads from the released block's make.
+
+The synthesis has 27,686 cells and 6,854 registers, against 28,652 and
+6,870 from the released RTL. The paired bank takes its address from lane
+2b, so the odd lanes' bank address registers have no load and synthesis
+removes them. Sign-off counts 27,679 synthesized cells.
+
+The outline and the pins are release 2.1's, fixed at the derivative's RTL
+freeze before its first layout, so that the derivative drops into the tall
+derivative's place in the column. The die is 104.49 x 155.25 um (16,222
+um2, 1.486:1), the core 102.33 x 153.09 um in 567 rows, and the 261 signal
+pins stand at the layers, centres and sizes of release 2.1's abstract
+(``flow/frozen_pins_tall.tcl``). Sign-off's ``[frozen]`` table holds the
+pins, the pin order and the outline to the tall derivative's layout, which
+``make VARIANT=tall`` rebuilds equal to run 89's DEF (section 18.4).
+Sign-off reads that start with the derivative's own macro list, which has
+no ``fakeram_256x64``, and could not read release 2.1's DEF, so the frozen
+check failed in run 109. The start is now
+``build/tall/final/dorado_frame.def``, release 2.1's DEF without its four
+tap banks and without its nets (``scripts/frame_def.py``), and the check
+passed in run 111 with no change of pins, pin order or outline.
+
+The start utilization by the specification's definition is listed below
+from the project's utilization check, with the spare cells, against the
+earlier layouts' starts. The derivative ends at 64.1% (5,665 um2 of cells)
+on its final layout.
+
+=======================  ==========  ==================================
+Layout                   Start       Cells over free rows
+=======================  ==========  ==================================
+Release 2.0              56.4%       4,998 um2 over 8,859 um2
+Tall derivative          55.5%       4,998 um2 over 9,010 um2
+Paired derivative        56.4%       4,984 um2 over 8,831 um2
+=======================  ==========  ==================================
+
+19.2 Macros and arrangements
+----------------------------
+
+The derivative has seven macros, placed as listed below (lower-left corner
+in the die, orientation as in DEF). The south row is the tall
+derivative's, now written once in ``flow/macros_south.tcl`` for both
+derivatives. The paired banks stand on the north edge at the core's top,
+with ``flow/macros_paired.tcl``.
+
+=======================================  ==================  ===================  ====
+Instance                                 Master              Lower left (um)      DEF
+=======================================  ==================  ===================  ====
+``u_tap_pair[0].u_ram.u_ram``            fakeram_256x128     (7.802, 70.128)      FN
+``u_tap_pair[1].u_ram.u_ram``            fakeram_256x128     (84.690, 70.128)     N
+``u_ovb.u_overlap_ram.u_ram``            fakeram7_64x256     (1.080, 1.080)       S
+``u_grad[0].u_lane.u_acc_ram.u_ram``     fakeregfile_128x64  (46.228, 1.080)      S
+``u_grad[1].u_lane.u_acc_ram.u_ram``     fakeregfile_128x64  (66.492, 1.080)      FS
+``u_grad[2].u_lane.u_acc_ram.u_ram``     fakeregfile_128x64  (74.884, 1.080)      S
+``u_grad[3].u_lane.u_acc_ram.u_ram``     fakeregfile_128x64  (95.004, 1.080)      FS
+=======================================  ==================  ===================  ====
+
+The plan fixed no arrangement of the paired banks inside the outline (the
+design review record, P2), and two were laid out to the router from commit
+d444aae. In arrangement 1 bank 0 stands 6.72 um inside the west edge with
+its pins east, and bank 1 against the east edge behind its 2 um halo with
+its pins west, so that both face one middle channel 60.17 um wide, which
+holds the four FIR lanes. The west corridor carries the ``ref_*`` and
+``in_*`` pins that lie above the banks' bottom edge. In arrangement 2
+(``flow/paired_facing_out.tcl``) the banks stand 17 um from each edge with
+their pins facing out, toward a west and an east channel that each hold a
+pair's lanes, with the update engine and the register file between the
+banks. The comparison is listed below, at 909 ps as the flow closes it, on
+the layout tool's estimates at SS, and from ``make bank-m6-use`` on each
+routed DEF (runs 107 and 108).
+
+===============================================  ======================  ======================
+Figure                                           Arrangement 1           Arrangement 2
+===============================================  ======================  ======================
+Placed wire, legalized HPWL                      192,592 um              236,038 um
+Global route after its repair, overflow          0                       24 gcells, on M6
+Global route wire                                290,094 um              348,859 um
+Worst placed setup path                          +39.3 ps                +1.1 ps
+Setup after detailed routing                     +30.6 ps                +29.2 ps
+Router markers                                   0                       0
+M6 tracks taken over bank 0 and bank 1           74 and 123 of 1,312     757 and 871 of 1,312
+                                                 (5.6%, 9.4%)            (57.7%, 66.4%)
+===============================================  ======================  ======================
+
+M6 is the only horizontal signal layer over the macros. In arrangement 2
+the lanes' sums and the update engine's words cross both banks on M6 to
+reach the middle, and its overflow lies there. In arrangement 1 only 40
+nets cross bank 0 and 74 cross bank 1, mostly the west edge's reference and
+input nets and a few output nets. Arrangement 1 is taken, for 18% less
+placed wire, 17% less global route wire, no overflow and 38 ps more setup
+at placement. The run record Runs 107 to 111, the paired tap bank
+derivative, gives the runs and the placed pictures.
+
+On the first floorplan of arrangement 1 the east corridor was 5 um wide,
+and the spare placement found no row there for a group (``spares: no room
+for spare_01 near 101 134 um``). Bank 1 now stands behind its halo alone,
+and the east edge's pins reach the logic on M5 beside the bank or on M6
+over it. The register file's region stands at the centre, under the middle
+channel, from 34.2 to 70.2 um by 56.2 to 86.4 um.
+
+19.3 Clock, hold and scan
+-------------------------
+
+The clock structure is the tall derivative's. The register file's window
+gates are split west and east, and the macros' gates hang on a branch from
+the root with a buffer for each half of the north and the south edge,
+whose delay stages are buffers only. The RTL holds two tap bank clock gates where the
+released block holds four, so the layout has 82 clock gates, 11 of them on
+macro clock pins. On sign-off's extraction (run 111) the mean clock
+arrival at the registers is 215 ps at SS, sign-off's clock skew 21.4 ps,
+and the port-register skew 6.1 ps in ``func`` and 13.7 ps in ``shift`` at
+SS. The 11 macro clock pins lead the registers by 35.9 to 46.0 ps. The
+project's clock slew check reads 58.2 ps at SS as the worst of the tree's
+pins, at ``u_grad[0].u_lane.u_acc_ram.u_write_gate.u_icg/CLK``, against
+the limit of 75 ps.
+
+The ECO stage repairs hold to a margin of 12 ps, as in the tall
+derivative. Hold is +11.0 ps at FF, +16.9 ps at TT and +25.3 ps at SS, and
+the 1,648 hold buffers take 2.21% of cell area (123.5 um2). The four-state
+check after reset finds the handshakes known from edge A + 1 and every
+control output from edges B + 261 to B + 324, on the RTL and on the final
+netlist.
+
+The 6,854 flip-flops are stitched in 8 chains of 856 or 857, ordered by
+clock leaf with the leaves and each leaf's flip-flops by place, as in the
+tall derivative. The pin-to-pin scan wire is 14,405 um (15,846 um in the
+tall derivative), and the project's shift simulation passed 256 bits
+through each chain, all intact after 1,113 cycles. The order is handed off
+as ``views/paired/dorado_scan_order.txt``. The 483 spare cells stand in 23
+groups of 21, since the group count follows the derivative's smaller
+synthesized area (4,338 um2), and no placed cell lies more than 16.9 um
+from a group.
+
+19.4 Supply, power and drop
+---------------------------
+
+The grid is the tall derivative's, with its M8 bands two rails lower. The
+16 offsets of the chip's bump grid were swept again on the derivative's
+layout at its own power (``make VARIANT=paired ir-offsets``, run 110),
+with the results listed below (TT, % of the supply).
+
+=======  =======  =======  =======
+dx (um)  dy (um)  VDD (%)  VSS (%)
+=======  =======  =======  =======
+0.0      0.0      1.45     1.99
+0.0      12.5     1.88     2.60
+0.0      25.0     1.13     1.81
+0.0      37.5     1.17     1.74
+12.5     0.0      2.18     1.92
+12.5     12.5     2.40     2.50
+12.5     25.0     1.85     1.37
+12.5     37.5     1.92     1.52
+25.0     0.0      1.67     1.74
+25.0     12.5     2.11     2.39
+25.0     25.0     1.29     1.62
+25.0     37.5     1.39     1.54
+37.5     0.0      1.61     2.40
+37.5     12.5     1.97     2.88
+37.5     25.0     1.18     2.36
+37.5     37.5     1.22     2.23
+=======  =======  =======  =======
+
+The worst offsets are the tall derivative's, (12.5, 12.5) um for ``VDD``
+and (37.5, 12.5) um for ``VSS``, and sign-off feeds each rail there. Run 111
+reads 2.40% (16.8 mV) on ``VDD`` and 2.88% (20.2 mV) on ``VSS``, against
+2.37% and 2.81% in the tall derivative. At 13 or more of the 16 offsets the
+worst point of both rails is ``macro_clock_south_east_buffer``, the
+south-east half buffer of the macros' clock branch, as in the tall
+derivative, whose south row the derivative shares.
+
+Sign-off measured 34.47 mW at TT over the workload's steady part (37.29 mW
+in the tall derivative). The macros take 24.60 mW with the specified SRAM
+power of 15.0 mW (2 x 3.0 + 4 x 2.0 + 1.0 mW), the clock tree 2.18 mW and
+leakage 1.01 mW. A paired bank's Liberty view gives an access the energy
+and the leakage of one 64-bit bank (section 15.1 of the specification),
+and one access serves two lanes. The parts were not compared with the
+released block's one by one. The power and the drop are estimates, as in
+the released block.
+
+19.5 Targets
+------------
+
+The derivative's targets are listed below against run 111, ``signoff run
+--record`` of ``signoff/dorado_paired.toml`` on the layout of commit
+d444aae, which ended ``SIGNOFF PASS`` with 31 checks passed (antenna,
+levels and record not applicable). Run 109, the first sign-off of the same
+layout, gave the same figures, and the project's own checks and the views'
+read-back ran on that build after it. The tall derivative's figure (run
+89) follows in brackets.
+
+==========================================  ======================  ======================================
+Target                                      Limit                   Run 111
+==========================================  ======================  ======================================
+Sign-off                                    SIGNOFF PASS            PASS, 31 checks (30)
+Setup, SS, ``func``                         slack at least 0        +137.4 ps (+120.9)
+Setup, SS, ``shift``                        slack at least 0        +5,566.6 ps (+5,549.5)
+Hold, FF and SS, both modes                 slack at least 0        +11.0 ps at FF, +25.3 ps at SS
+                                                                    (+9.1, +22.7)
+Port budgets                                section 12 of the       met, worst port slack +182.7 ps
+                                            specification           (``out_ready``); port-register skew
+                                                                    6.1 ps in ``func``, 13.7 ps in
+                                                                    ``shift`` (6.0, 10.9)
+Data-path transition, SS                    at most 150 ps          98.1 ps at ``rebuffer3516/A`` (95.2)
+Clock-tree pin slew, SS                     75 ps on every pin      58.2 ps (62.3)
+Clock skew, sign-off                        reported                21.4 ps (20.0)
+Clock gate enables, SS and FF               setup and hold met      82 gates: setup +332.1 ps at SS,
+                                                                    hold +59.7 ps at FF (+237.8, +63.2)
+Macros' clock lead                          40 ps +- 8              35.9 to 46.0 ps, 11 pins (37.0 to
+                                                                    45.4)
+Hold buffers                                under 8% of cell area   2.21% (1.88%)
+SLVT share                                  at most 35% of cells    14.0% of 34,874 cells (10.0%)
+Power, TT workload                          at most 41.0 mW         34.47 mW, estimate (37.29)
+Static drop, worst of 16 offsets            3% per rail             ``VDD`` 2.40%, ``VSS`` 2.88%,
+                                                                    estimates (2.37%, 2.81%)
+Cycles per vector, latency                  16, at most 28          16, 26
+Starting utilization                        56%                     56.4% (55.5%)
+Register file, worst setup by read port     reported                FIR 142 to 161 ps, gradient 171 to
+                                                                    197 ps (136 to 150, 174 to 196)
+Register file, placed box                   reported                36.0 x 30.0 um (36.0 x 30.0)
+Scan                                        8 chains                856 to 857 flip-flops, shift passes
+Spare cells                                 about 1.5%, 20 um       483 in 23 groups, worst reach 16.9 um
+Routing and DRC                             no class beyond a       0 router markers, 25,347 stock
+                                            stock block's           markers in 15 classes (25,174)
+Coverage                                    90% of lines and        506 of 506 lines, 196 of 214
+                                            branches                branches (91.6%)
+Mutants                                     26 of 30                30 of 30, control 19 of 20
+Aspect ratio and die area                   1.5:1, 16,228 um2       1.486:1, 16,222 um2
+Pins, pin order, outline                    those of release 2.1    0 changes
+Specified SRAM power                        3.0 mW a paired bank    added by sign-off's power
+==========================================  ======================  ======================================
+
+The routed signal wire is 220,866 um with 353,159 vias, and sign-off's
+placed cells number 34,874 with 5,582.9 um2 of cell area beside 5,488.6
+um2 of macros, the released block's macro area. The 18 branches left
+uncovered are the released block's, and the one surviving control mutant
+is the update engine's ``tap_read_cycle`` (section 9 of the DORADO-2SB
+verification datasheet).
+
+The register file's worst setup slack at each read port is listed below
+from the project's register file check on sign-off's SS extraction, in
+mode ``func`` at 1.0 GHz. Every port's worst path is the read bus out to
+the lanes, and the paths into the registers keep more.
+
+=========  ===============  =========================
+Port       Worst (ps)       Into the registers (ps)
+=========  ===============  =========================
+``fir0``   +142.1           +346.8
+``fir1``   +160.8           +337.4
+``fir2``   +150.9           +394.9
+``fir3``   +161.1           +386.5
+``grad0``  +170.6           +386.6
+``grad1``  +197.2           +384.5
+``grad2``  +190.6           +391.8
+``grad3``  +176.6           +393.6
+=========  ===============  =========================
+
+The 896 registers of the register file lie within (34.0, 56.0) to (70.0,
+86.0) um, a box of 36.0 x 30.0 um, and the logic that feeds them within
+62.0 x 37.0 um.
+
+The read-back of the views in ``views/paired`` balances its small top as
+in section 12. The clock gap between the top's flip-flops and the block's
+registers falls from +85.4, +72.0 and +60.7 ps to +12.9, +0.6 and +4.5 ps
+at SS, TT and FF, and hold into and out of the block reads +139.0 and
++53.1 ps at SS, +83.1 and +43.0 ps at TT and +63.6 and +25.9 ps at FF,
+against the bar of 0 ps. The SS model reads ``out_ready`` at +170.3 ps
+against sign-off's +182.7 ps, within the check's 25 ps, and the four bad
+views (a dropped pin, a truncated SPEF, a late ``in_ready`` and an early
+``ref_ready``) are refused.
+
+19.6 Not run or open
+--------------------
+
+DRC ran on the default draw of 36 of the die's 176 windows in run 111,
+with no marker outside the 15 stock classes, and no further draw was made.
+LVS traced metal to the cells' pins and extracted no device, with the
+macros as black boxes taken from their LEF. The paired bank's views are
+typical-only, like the other macros', so the paths through it, the power
+and the drop are estimates. ``VSS`` reads 2.88%, 0.12 point under the
+limit, at the same south-east half buffer as in the tall derivative, and
+the grid was not changed. The derivative's layout is held to no digest,
+and it was not laid out or signed off at the 1.1 GHz grade.

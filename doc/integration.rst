@@ -20,13 +20,15 @@ Release 2.1 holds two layouts of the same netlist. Release 2.0's layout,
 which release 2.1 leaves unchanged, is judged at two functional clocks: the
 specification's 1.0 GHz, and 1.1 GHz (909 ps) for a faster speed grade of
 the same part (section 6). The tall derivative, for a chip whose slices
-stand in columns, is judged at 1.0 GHz and described in section 11. The
-sections before section 11 describe release 2.0's layout. In it every layer
-is laid again from the synthesis of release 1.4's RTL, so the function, the
-ports, the pins, the pin order, the outline and the macro places are those
-of release 1.4, while the cells, the clock tree, the scan order and the
-routing are new. What changes for the chip from release 1.4 is listed
-below.
+stand in columns, is judged at 1.0 GHz and described in section 11. Release
+3.0 adds the paired tap bank derivative for the same column chip, where its
+memory list holds the 256x128 tap bank, judged at 1.0 GHz and described in
+section 12. The sections before section 11 describe release 2.0's layout.
+In it every layer is laid again from the synthesis of release 1.4's RTL, so
+the function, the ports, the pins, the pin order, the outline and the macro
+places are those of release 1.4, while the cells, the clock tree, the scan
+order and the routing are new. What changes for the chip from release 1.4
+is listed below.
 
 =====================  ============================================================  =======
 Item                   Change                                                        Section
@@ -717,8 +719,8 @@ flip-flops, and the pin-to-pin scan wire is 15,846 um (26,833 um in release
 The derivative holds release 2.0's 504 spare cells in 24 groups of 21
 (66.5 um2), spread over the free rows of its own floorplan, all free. No
 placed cell stands more than 18.5 um from a group (limit 20 um). A
-metal-only fix of the derivative starts from its own layout, which no
-``make`` target yet holds to a digest.
+metal-only fix of the derivative starts from its own layout, which ``make
+VARIANT=tall`` holds to run 89's DEF since release 3.0.
 
 11.6 Supply and bumps
 ---------------------
@@ -742,8 +744,146 @@ slice would lower it. A chip whose bump grid meets the slice at another
 offset sees less. Power on the
 TT workload is 37.29 mW, an estimate as for the released block.
 
-12 Status
+12 Paired tap bank derivative
+=============================
+
+Release 3.0 adds a second derivative, ``dorado_paired``, for a chip whose
+slices stand in columns, as the tall derivative's do, and whose memory list
+holds the 256-word by 128-bit single-port bank ``fakeram_256x128`` and not
+the 64-bit ``fakeram_256x64``. It has the released block's function, top
+module, ports, port budgets, clock and modes, cycle for cycle, and differs
+in its tap banks alone (section 15 of the specification datasheet). It is
+signed off at 1.0 GHz only (``signoff/dorado_paired.toml``), and its views
+stand in ``views/paired``. The figures below are those of run 111 on the
+layout of commit d444aae.
+
+12.1 Outline and pins
+---------------------
+
+The outline and the pins are release 2.1's, so the derivative drops into
+the tall derivative's place in the column. The die is 104.49 um wide and
+155.25 um tall (16,222 um2, 1.486:1), the core 1.08 um inside each edge,
+and the 261 signal pins keep the places, layers and order of section 11.1.
+Sign-off's frozen check holds the pins, the pin order and the outline to
+release 2.1's layout, and found no change in run 111.
+
+12.2 Macros
+-----------
+
+The derivative has seven macros. Each of the two paired tap banks holds
+the taps of two streams, stream 2b in bits 63:0 and stream 2b + 1 in bits
+127:64 of bank b. The macros are listed below (lower-left corner in um,
+orientation as in DEF) with the SRAM power that the specification assigns
+each, which sign-off adds to the macros' Liberty figure. The slice's total
+stays 15.0 mW.
+
+====================================  ==================  ===================  ====  ===============
+Macro                                 Master              Corner               DEF   Specified power
+====================================  ==================  ===================  ====  ===============
+``u_tap_pair[0].u_ram.u_ram``         fakeram_256x128     (7.802, 70.128)      FN    3.0 mW
+``u_tap_pair[1].u_ram.u_ram``         fakeram_256x128     (84.690, 70.128)     N     3.0 mW
+``u_ovb.u_overlap_ram.u_ram``         fakeram7_64x256     (1.080, 1.080)       S     1.0 mW
+``u_grad[0].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (46.228, 1.080)      S     2.0 mW
+``u_grad[1].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (66.492, 1.080)      FS    2.0 mW
+``u_grad[2].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (74.884, 1.080)      S     2.0 mW
+``u_grad[3].u_lane.u_acc_ram.u_ram``  fakeregfile_128x64  (95.004, 1.080)      FS    2.0 mW
+====================================  ==================  ===================  ====  ===============
+
+The paired banks stand at the top of the core, bank 0 behind a west
+corridor of 6.72 um with its pins east and bank 1 against the east edge
+with its pins west, both facing the FIR lanes between them. The south row
+is the tall derivative's. The register file is fenced at the centre (34.2
+to 70.2 um by 56.2 to 86.4 um), and its registers are placed in a box of
+36.0 x 30.0 um. The block's GDS holds no layout inside the macros, so the
+chip's stream-out must merge the 256x128 bank's layout with the other two.
+
+12.3 Clock
+----------
+
+The clock enters on the south edge at x = 36.876 um, and the tree is built
+as in the tall derivative, with 82 clock gates, 11 of them on the macros'
+clocks. The mean clock arrival at the registers, which the chip must
+balance, is 215 ps at SS. Sign-off's clock skew is 21.4 ps, and the
+port-register skew 6.1 ps in ``func`` and 13.7 ps in ``shift`` at SS. The
+worst clock-tree pin reads 58.2 ps of slew at SS. Balanced as in section 3,
+the views' small top reads the hold into and out of the block listed
+below, against a bar of 0 ps.
+
+======  ============================  ============================  ========================
+Corner  Into the block, hold (ps)     Out of the block, hold (ps)   Clock gap, balanced (ps)
+======  ============================  ============================  ========================
+SS      +139.0                        +53.1                         +12.9
+TT      +83.1                         +43.0                         +0.6
+FF      +63.6                         +25.9                         +4.5
+======  ============================  ============================  ========================
+
+Unbalanced, the top's flip-flops would lie 85.4, 72.0 and 60.7 ps after the
+block's registers at SS, TT and FF. The SS view reads ``out_ready``'s setup
+slack at +170.3 ps against sign-off's +182.7 ps, on the safe side, as in
+section 5.
+
+12.4 Scan
+---------
+
+The eight chains keep the released ports and hold 856 or 857 flip-flops,
+6,854 in all, since the odd lanes' bank address registers are gone. Each
+chain is ordered by clock leaf, the leaves and each leaf's flip-flops by
+place, and test patterns must follow ``views/paired/dorado_scan_order.txt``.
+Patterns made for the tall derivative do not apply.
+
+12.5 Spares
+-----------
+
+The derivative holds 483 spare cells in 23 groups of 21, spread over the
+free rows of its own floorplan, all free, and no placed cell stands more
+than 16.9 um from a group (limit 20 um). No ``make`` target holds its
+layout to a digest.
+
+12.6 Supply and bumps
+---------------------
+
+The supply mesh is the tall derivative's. The 16 offsets of the chip's
+50 um bump grid were swept on the derivative's own layout at its own power
+(run 110), and the worst offsets are the tall derivative's, ``VDD`` at
+(12.5, 12.5) um and ``VSS`` at (37.5, 12.5) um from a ``VDD`` column on the
+die's centre line and a row on its middle. Fed there, the static drop at TT
+is 2.40% (16.8 mV) on ``VDD`` and 2.88% (20.2 mV) on ``VSS`` (limit 3%),
+worst at the south-east half buffer of the macros' clock branch, as in the
+tall derivative. The chip's own grid therefore has 0.12 point of the
+specification's 3% left on ``VSS`` there. Power on the TT workload is
+34.47 mW, 49.2 mA on each rail at 0.7 V, an estimate as for the released
+block.
+
+12.7 Changes from the tall derivative
+-------------------------------------
+
+A chip that takes the paired derivative in place of the tall one changes
+the items listed below. Nothing changes at the pins, in the outline, in
+the port budgets or in the clock and reset rules.
+
+======================  ===========================================================================
+Item                    Change
+======================  ===========================================================================
+Memory list             two ``fakeram_256x128`` in place of four ``fakeram_256x64``, with the
+                        accumulator banks and the overlap buffer as before
+Views                   ``views/paired`` (abstract, Liberty at SS, TT and FF, scan order) in place
+                        of ``views/tall``
+SRAM power budget       3.0 mW for each paired bank in place of 1.5 mW for each tap bank, so the
+                        slice's specified total stays 15.0 mW
+Power and drop          34.47 mW at TT (37.29), drop 2.40% on ``VDD`` and 2.88% on ``VSS``
+                        (2.37%, 2.81%)
+Scan                    856 or 857 flip-flops a chain (858 or 859), patterns from the new order
+Spares                  483 in 23 groups (504 in 24), at the places of the derivative's layout
+======================  ===========================================================================
+
+13 Status
 =========
+
+Release 3.0 adds the paired tap bank derivative of section 12, whose
+figures run 111 recorded. It changes no RTL, netlist, layout or view of
+release 2.2's block or tall derivative. The layout scripts that the
+derivatives share were edited for it, and ``make base`` still equals
+release run 75's DEF and ``make VARIANT=tall`` run 89's (commit d444aae).
 
 Release 2.2 (commit 30f3e85) changes no RTL, netlist, layout or view of
 release 2.1. For a chip it adds sections 5.1 and 5.2 of the interface
@@ -824,6 +964,10 @@ The following stay open for the chip. None of them fails a check.
 - For the tall derivative, DRC covered 137 of its 176 windows over 23
   draws with no violation (run 91), and the 39 left lie over macros. Its
   ``VSS`` drop reads 2.81% at the worst offset, 0.19 point under the
-  limit. The read-back of its views reads the hold out of the block at
-  -16.2 ps at SS, which was not traced, while sign-off's hold at the ports
-  is met. It was not laid out at the 1.1 GHz grade.
+  limit. Balanced as in section 3, the read-back of its views reads the
+  hold out of the block at +79.8 ps at SS (-16.2 ps before release 2.2
+  balanced its small top). It was not laid out at the 1.1 GHz grade.
+- For the paired derivative, DRC covered the default draw of 36 of its 176
+  windows (run 111), and no further draw was made. Its ``VSS`` drop reads
+  2.88% at the worst offset, 0.12 point under the limit. It was not laid
+  out at the 1.1 GHz grade, and its layout is held to no digest.

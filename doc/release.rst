@@ -7,10 +7,191 @@
 DORADO-2SB release notes
 ==========================
 
-1 Release 2.2
+1 Release 3.0
 =============
 
 1.1 Release
+-----------
+
+Release 3.0 adds a second derivative of the slice, the paired tap bank
+derivative ``dorado_paired``, beside release 2.0's block and the tall
+derivative, which are unchanged. It serves the tall derivative's column
+chip where the chip's memory list holds the 256x128 single-port bank
+``fakeram_256x128`` (16.72 x 84.0 um) and not the 64-bit one. Two paired
+tap banks take the place of the four tap banks, streams 0 and 1 in bank 0
+and streams 2 and 3 in bank 1, with stream 2b in bits 63:0 and stream
+2b + 1 in bits 127:64. With the four accumulator banks and the overlap
+buffer the derivative has seven macros. Its function, ports and transfer
+cycles are the released block's, and the locked testbench and reference
+model judge it unchanged. It keeps release 2.1's outline and pin places,
+is signed off at 1.0 GHz only with ``signoff/dorado_paired.toml``, and
+hands off its views in ``views/paired``. Section 15 of the specification
+datasheet specifies it, and section 4 of the design review record holds
+its review.
+
+The derivative's layout is arrangement 1 of commit d444aae. Run 109, its
+first sign-off, passed 30 checks and failed two: ``frozen``, which could
+not read its start, release 2.1's DEF, with the derivative's macros, and
+``record``, which had no row for the configuration yet. Run 111 ran
+``signoff run --record`` on the same layout with the frozen start read
+from release 2.1's DEF without its 64-bit tap banks and its nets. It ended
+``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
+applicable), the frozen check with no change of pins, pin order or
+outline, and wrote the derivative's figures into ``runs/signoff.csv``.
+Release run 112 will rebuild the release commit from a clean clone and run
+``make signoff`` and ``signoff run --release`` in all four configurations,
+``dorado``, ``dorado_1100``, ``dorado_tall`` and ``dorado_paired``.
+
+1.2 Changes from release 2.2
+----------------------------
+
+The changes are listed below with the run that showed each.
+
+==================  ===========================================================  ========
+Change              Effect                                                       Run
+==================  ===========================================================  ========
+Paired RTL          ``rtl/paired/`` (top, FIR lane, paired bank wrapper), the    105
+                    bank's behavioural model ``macros/fakeram_256x128.sv``; a
+                    packet tap access selects both lanes of a pair, and the
+                    partner writes back its half
+Locked limits       ``signoff/dorado_paired.limits.toml``, the block's limits    105
+                    but for 3.0 mW of specified SRAM power a paired bank
+Lockstep            ``make paired-lockstep`` against the released RTL on every   106
+                    bench run, and its twin with the partner write-back fault
+Variant             ``VARIANT=paired`` takes ``rtl/paired/files.f`` to           107
+                    synthesis, ``flow/paired.tcl`` (which names the macro
+                    masters) to the layout and ``design_paired.json`` to
+                    sign-off, into ``build/paired``; ``make paired``
+Shared scripts      ``flow/settings.tcl`` names the macro masters, which the     107
+                    setup no longer fixes; the macro procedures' lane lookup;
+                    the floorplan check takes the tap bank master, count and
+                    facing from the settings; ``constraints/common.sdc``
+                    derates every SRAM master by pattern; synthesis and
+                    equivalence take ``MACRO_MASTERS``
+South row           ``flow/macros_south.tcl``, shared with the tall              107
+                    derivative's ``flow/macros_tall.tcl``
+Arrangements        paired banks facing one middle channel (arrangement 1,       107, 108
+                    taken) or facing out (``flow/paired_facing_out.tcl``);
+                    ``make bank-m6-use`` counts M6 over each bank, with a twin
+Tall digest         ``make VARIANT=tall`` stops unless its DEF equals run 89's   n/a
+                    (``prior/release21_tall.def.sha256``); ``make
+                    check-tall-bad`` moves a cell and must be refused
+Frozen start        ``build/tall/final/dorado_frame.def``, release 2.1's DEF     109, 111
+                    without its 64-bit tap banks and nets
+                    (``scripts/frame_def.py``)
+Equivalence         ``make equiv-rtl`` proves the derivative's synthesized       n/a
+                    netlist equal to ``rtl/paired/files.f``, and
+                    ``equiv-rtl-bad`` must fail against the partner write-back
+                    fault
+Bump sites          swept on the derivative's layout                             110
+                    (``make VARIANT=paired ir-offsets``), the tall
+                    derivative's offsets kept
+Views               ``views/paired``: abstract, Liberty at SS, TT and FF, scan   111
+                    chain order
+Sign-off            ``make signoff`` signs off four configurations, each with    n/a
+                    its own checks and read-back, and runs the new twins
+CI                  the derivative's function checks, floorplan, equivalence     n/a
+                    and lockstep in ``make ci``
+Documents           section 15 of the specification datasheet, section 4 of the  n/a
+                    design review record, section 19 of the implementation
+                    report, section 12 of the integration notes and section 9
+                    of the verification datasheet
+==================  ===========================================================  ========
+
+For a chip that places release 2.0's block or the tall derivative nothing
+changes. A chip that takes the paired derivative in place of the tall one
+changes its memory list, views, SRAM power budget and scan patterns, and
+nothing at the pins (section 12.7 of the integration notes).
+
+1.3 Findings
+------------
+
+Each item of the work is listed below with its outcome.
+
+* P1, the outline (design review record). The derivative serves the
+  column chip alone, with release 2.1's outline and pin places fixed at
+  its RTL freeze. Run 111's frozen check passed with no change of pins,
+  pin order or outline, and the die area goal passed at 16,222 um2.
+* P2, the row outline and the bank arrangement. Both arrangements were
+  laid out to the router from commit d444aae (runs 107 and 108).
+  Arrangement 1 was taken, with 0 overflow after repair against 24 gcells,
+  18% less placed wire, 17% less global route wire and 38 ps more setup at
+  placement.
+* Arrangement 2's M6 crossings. With the banks facing out, the lanes' sums
+  and the update engine's words cross both banks on M6, the only
+  horizontal signal layer over them, and took 757 and 871 of each bank's
+  1,312 tracks (57.7% and 66.4%), where its 24 overflowing gcells lay.
+  Arrangement 1 takes 74 and 123 (5.6% and 9.4%).
+* P3, the partner write-back. The locked bench passed all 12 runs on the
+  derivative's RTL (run 105), the lockstep against the released RTL
+  compared 161,442 edges with no difference (run 106), and the lockstep's
+  twin with the planted fault ``tests/cases/fault_pair_no_writeback.patch``
+  differed in 64 of 4,017 edges of ``packets``. Sign-off's faults check
+  in run 111 planted the same fault, and the bench caught it.
+* P4, the shared scripts. On the build of commit d444aae ``make base``
+  equalled release run 75's DEF, the base netlist the synthesis of the
+  released RTL, and ``make VARIANT=tall`` run 89's DEF, and
+  ``check-tall-bad`` refused its moved cell.
+* The frozen start. Sign-off reads the ``[frozen]`` start with the
+  configuration's own macros, so release 2.1's DEF with its
+  ``fakeram_256x64`` banks could not be read in run 109. The start is now
+  that DEF without those banks and without nets, which keeps the outline,
+  the rows and the pins that the check compares.
+* The spare group. On the first floorplan of arrangement 1 the east
+  corridor beside bank 1 was 5 um wide, and the spare placement found no
+  row there for a group (``spares: no room for spare_01 near 101 134 um``).
+  Bank 1 now stands behind its 2 um halo alone, and the east edge's pins
+  reach the logic on M5 beside the bank or on M6 over it. The layout holds
+  483 spare cells in 23 groups, worst reach 16.9 um.
+* The mutant survivor. The partner's write-back is a third reader of a
+  lane's ``side_word_q``, and the argument for the ``tap_read_cycle``
+  mutant holds with it, because a packet's tap access loads that word in
+  both lanes before either uses it (section 9 of the verification
+  datasheet).
+
+1.4 Open items
+--------------
+
+The following stay open in release 3.0.
+
+* The ``tap_read_cycle`` mutant of the shared update engine survives in
+  the derivative too (run 105), with no proof.
+* The derivative has no 1.1 GHz grade, and its layout is held to no
+  digest.
+* The derivative's DRC was sampled on the default draw of 36 of its 176
+  windows in its sign-off run, with no further draw.
+* The drop's worst point in the derivative stays the south-east half
+  buffer of the macros' clock branch, as in the tall derivative, and
+  ``VSS`` reads 2.88% at its worst offset, 0.12 point under the limit.
+* The lockstep runs only at the bench's default seeds, from the first
+  reset, at RTL only. It compares ``scan_out``, which is tied to 0 in both
+  RTLs, so that comparison is empty.
+* The derivative's figures rest on run 111, and its own checks and the
+  views' read-back ran on the same build after run 109.
+* Carried from release 2.2: ``stalls`` missing its block-end goal at six of
+  seven further seed draws and its wait goal at seed 1; the mutant patches
+  not compared with sign-off's own mutated netlist and ``make
+  tap-read-proof`` failing; 2,938 grant edges left open and 848
+  ``ref_ready`` edges unchecked; ``reset_mid`` following ``reset_min``; the
+  read-back's figures including the small top's own tree skew, and the
+  branch that buffers the top's own flip-flops in no committed case; the
+  tall derivative's ``VSS`` drop of 2.81% and ``make ir-map`` outside CI;
+  39 of the tall derivative's DRC windows and 22 of release 2.0's, all over
+  macros, unchecked; the tall derivative's start of 55.5% and release
+  2.0's 56.4%; the tall derivative not laid out at the grade; 71 ``rtl``
+  compare points on random cycles and the ``rtl`` check's silent stop; the
+  routed netlist's equivalence resting on sign-off; the macro write data
+  and port register hold buffers by cause; branch coverage 91.5% (91.6% in
+  the derivative); the model-writer gap; macro estimates; DRC sampled and
+  no device LVS; ``scan_out`` unknown after reset; no formal proof beyond
+  the step mask mutant's; releases 1.0 to 1.3 not rebuilt since their
+  release runs.
+* Closed from release 2.2: the tall derivative is now held to a digest.
+
+2 Release 2.2
+=============
+
+2.1 Release
 -----------
 
 Release 2.2 specifies the output credits and ``ref_ready`` at the ports,
@@ -36,7 +217,7 @@ configurations equals its record. ``make ci`` passed through ``.ci/run`` on a cl
 30f3e85 with an empty home folder in 361 s, beside the release run; the
 later commits change only documents.
 
-1.2 Changes from release 2.1
+2.2 Changes from release 2.1
 ----------------------------
 
 The changes are listed below with the run that showed each.
@@ -79,7 +260,7 @@ For a chip nothing changes but the interface datasheet's new sections,
 which state behaviour that the RTL has had since release 1.4, and the
 integration notes' description of how to balance the insertion.
 
-1.3 Findings
+2.3 Findings
 ------------
 
 Each item of the work is listed below with its outcome.
@@ -126,7 +307,7 @@ Each item of the work is listed below with its outcome.
   missing, so the grid was not changed and no layout was made.
 * The DRC windows over macros that the draws did not reach stay listed.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following stay open in release 2.2.
@@ -163,10 +344,10 @@ The following stay open in release 2.2.
   their release runs.
 * No lock item was found misstated, so there is no pending row.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.1 adds a tall derivative of the slice beside the unchanged
@@ -199,7 +380,7 @@ project's own check lines and read-backs passing (32 per configuration).
 derivative's DEF equals run 89's to the byte, and
 every figure of the three configurations equals its record.
 
-2.2 Changes from release 2.0
+3.2 Changes from release 2.0
 ----------------------------
 
 The changes are listed below with the run that showed each.
@@ -245,7 +426,7 @@ places, clock structure, scan order, spares and bump sites are listed in
 the integration notes (section 11). Release 2.0's views and figures are
 unchanged.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The derivative's figures are listed below against its aims, from run 89
@@ -280,7 +461,7 @@ Die                                     at most 16,228 um2        16,222 um2
 DRC stock markers, default draw         no other class            25,174, 0 violations
 ======================================  ========================  ====================================
 
-2.4 Review findings of release 2.0
+3.4 Review findings of release 2.0
 ----------------------------------
 
 Each finding of the release 2.0 review is listed below with what was done.
@@ -324,7 +505,7 @@ Each finding of the release 2.0 review is listed below with what was done.
   model writer leaves out no path here. The integration notes tell a chip
   to take sign-off's figure.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following stay open in release 2.1.
@@ -358,10 +539,10 @@ The following stay open in release 2.1.
   the two mutant survivors and no formal proof.
 * No lock item was found misstated, so there is no pending row.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.0 lays every layer of the block again from the synthesis of
@@ -394,7 +575,7 @@ read-backs passing. ``signoff run --release`` then passed in both
 configurations. The rebuilt DEF equals run 70's to the byte, and every
 figure equals run 74's (the release record).
 
-3.2 Changes from release 1.4
+4.2 Changes from release 1.4
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -439,7 +620,7 @@ chains keep their ports and lengths but not their order, so test patterns
 must be generated again from ``views/dorado_scan_order.txt``. All 504 spare
 cells are free. The integration notes give the details.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of run 74 are listed below for each clock, with release
@@ -481,7 +662,7 @@ Scan steps, pin to pin                 26,833 um (22,700), run 70          one l
 Spare cells                            504 free (502)                      one layout
 =====================================  ==================================  ==================================
 
-3.4 Review findings of release 1.4
+4.4 Review findings of release 1.4
 ----------------------------------
 
 * Sign-off's ``rtl`` check rested 68 compare points in some runs of
@@ -547,7 +728,7 @@ Spare cells                            504 free (502)                      one l
   commit 80c090a with an empty home folder, and 453 s on commit 3b14ef1
   with the DRC draws of run 76 running beside it.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following stay open in release 2.0. None of them fails a check.
@@ -555,7 +736,7 @@ The following stay open in release 2.0. None of them fails a check.
 * The start is 56.4% with the spare cells (4,998 um2 over 8,859 um2), less
   than 0.1 point under the 56.5% that the specification's 56% rounds to.
 * 71 of 21,877 compare points of the ``rtl`` check rest on 64 random runs
-  of 20,000 cycles (section 3.4). The check's stop of its last round stays
+  of 20,000 cycles (section 4.4). The check's stop of its last round stays
   silent, and ``patience = 3`` only widens its time.
 * The order by clock leaf lengthens the scan steps by 18% pin to pin,
   since a leaf's registers are visited in their old order, and a shorter
@@ -591,14 +772,14 @@ The following stay open in release 2.0. None of them fails a check.
   the last flip-flop of each chain.
 
 Release 1.4's open items on the clock slew margin, the hold buffers and the
-clock skew close with the new base layers (section 3.3), and its item on
-the rtl check's two counts with section 3.4. Its DRC windows (1, 3) and
+clock skew close with the new base layers (section 4.3), and its item on
+the rtl check's two counts with section 4.4. Its DRC windows (1, 3) and
 (1, 4) of the ECO's nets no longer apply, since the layout is replaced.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.4 is commit fe82e9f. It lets a configuration packet pass a
@@ -622,7 +803,7 @@ passed, with every figure equal to run 65's (the release record). The DRC
 draws on its database (run 67) checked 147 windows in 23 draws with no
 marker outside the stock classes (the DRC draw record).
 
-4.2 Function
+5.2 Function
 ------------
 
 The RTL change (commit cd6fc10) takes the reference term out of the next
@@ -652,7 +833,7 @@ for 80 to 400 edges now and then. The reference model keeps the queue of
 accepted references. Since the bench and the model changed, the lock
 holds only the two limits files.
 
-4.3 Metal-only ECO
+5.3 Metal-only ECO
 ------------------
 
 The changes to the layout flow are listed below with the run that showed
@@ -706,7 +887,7 @@ cells, without its NAND3x1 and one of its two NOR2x1, and the other 23
 groups keep all 21. The integration notes list the cells left in each
 group.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The main figures of run 65 are listed below for each clock, with release
@@ -745,7 +926,7 @@ The drop at ``VSS`` rose because its sources moved to the worst offset of
 the new sweep (run 64, the run record Bump grid offsets). At the former
 offset run 64 read 1.66% at 1.0 GHz and 1.78% at the grade.
 
-4.5 Release 1.3's open items
+5.5 Release 1.3's open items
 ----------------------------
 
 Five open items of release 1.3 are taken up by runs 60 to 64 and 67, as
@@ -781,7 +962,7 @@ The ECO trial's open items close with the trial, whose flow release 1.4
 replaces. The release 1.4 ECO was judged by whole sign-off runs, bench,
 gate-level simulation and ``rtl`` included.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The following stay open in release 1.4. None of them fails a check.
@@ -815,12 +996,12 @@ The following stay open in release 1.4. None of them fails a check.
   and 652 at the grade in run 65, the reverse in run 66). The count
   follows the load of the run, not the clock: the check's third proof
   round is stopped after 120 s times the patience, and a stopped round
-  rests all 652 points without a note (run 71, section 3.4).
+  rests all 652 points without a note (run 71, section 4.4).
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.3 is commit ea9a741. It recovers cell area in synthesis, puts
@@ -844,7 +1025,7 @@ release run's database. An earlier candidate, commit 9c53080, passed its
 own release run (run 49) before the register pin slew limit changed the
 clock tree, and no release takes it.
 
-5.2 Changes from release 1.2
+6.2 Changes from release 1.2
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -885,7 +1066,7 @@ pins and size equal release 1.0's. The hand-off SDC now comes as one file
 for each mode and corner (``dorado_MODE_CORNER.sdc``). The integration
 notes give the spare cells' names and mix for a chip's ECO flow.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main figures of run 54 are listed below for each clock, with release
@@ -915,7 +1096,7 @@ Start utilization, spares included     56.4% (57.0% without spares)        one l
 Cells                                  28,775 synthesized, 39,584 placed   one layout
 =====================================  ==================================  ==================================
 
-5.4 Review findings of release 1.2
+6.4 Review findings of release 1.2
 ----------------------------------
 
 * Hand-off constraints: fixed. Each SDC names the reference register that
@@ -939,7 +1120,7 @@ Cells                                  28,775 synthesized, 39,584 placed   one l
 * DRC draws: seeds 1 to 8 ran on the release run's own database (run 57,
   ``runs/drc_draws.rst``), as they did on the earlier candidate's (run 50).
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The following stay open in release 1.3. None of them fails a check.
@@ -959,10 +1140,10 @@ The following stay open in release 1.3. None of them fails a check.
 * The open items of release 1.2 below stay open, except the starting
   utilization at the check's edge, which the area recovery closed.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.2 is commit dd85311. It signs off one layout at two
@@ -991,7 +1172,7 @@ did the project's own checks and the read-back of the views at each
 clock. Its DEF equals run 37's to the byte, and KLayout finds the GDS
 files equal.
 
-6.2 Changes from release 1.1
+7.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed below with the run that showed each on a layout.
@@ -1029,7 +1210,7 @@ the grade's SDC beside the 1.0 GHz one. The abstract's pins and size equal
 release 1.0's. The integration notes give the port timing at each clock and
 what the chip does differently for the grade.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The main figures of run 37 are listed below for each clock. The
@@ -1057,7 +1238,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2    same
 Cells                                  29,972 synthesized, 38,329 placed   same
 =====================================  ==================================  ==================================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following stay open in release 1.2. None of them fails a check.
@@ -1084,10 +1265,10 @@ registers by 37.3 to 42.5 ps, as planned, and the ``V4.M5.AUX.2`` markers
 are gone with the wider M5 straps. The model writer's gap stays open as a
 fault of the tool, but no longer reaches a port of the block.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.1 is commit f17ecc6. It gates the clocks of the registers for
@@ -1100,7 +1281,7 @@ the project's own checks and the read-back of the views. The rebuilt
 layout is that of runs 28 and 30, whose figures are listed below. Its
 DEF is the same to the byte.
 
-7.2 Changes from release 1.0
+8.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed below.
@@ -1129,7 +1310,7 @@ arcs follow the figures above. The views hold no power figures, in either
 release, so the chip takes the block's power from the integration notes.
 The abstract's pins equal release 1.0's.
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The following stay open in release 1.1. None of them fails a check.
@@ -1148,10 +1329,10 @@ The following stay open in release 1.1. None of them fails a check.
   clock lead, which is now 36 to 39 ps, and the ``out_ready`` model gap,
   which is now the one above.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 hands the DORADO-2SB slice, the hardened flat block ``dorado``,
@@ -1164,7 +1345,7 @@ of the views. The layout of run 23 is the one that runs 21 and 22 judged:
 its DEF is the same to the byte, and KLayout's layout comparison finds its
 GDS equal, the files differing only in the date in the header.
 
-8.2 Contents
+9.2 Contents
 ------------
 
 The release holds the items listed below. The views that are not committed
@@ -1184,7 +1365,7 @@ Integration notes                     ``doc/``
 Run records                           ``runs/``
 ====================================  ========================================================
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The main figures of run 23 are listed below. The implementation report
@@ -1204,7 +1385,7 @@ Die                                    155.304 x 104.490 um, 16,228 um2
 Cells                                  29,807 synthesized, 36,414 placed
 =====================================  ==================================================
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The following stay open in release 1.0. None of them fails a check.

@@ -543,7 +543,8 @@ port can show each are listed below.
        before their use: the engine at count 13 of its next window, which
        starts 32 edges later or more, and a packet two edges before its
        use, which is admitted only once the engine is idle, from count 44
-       on. No proof (run 96).
+       on. No proof (run 96). The paired derivative adds a third reader,
+       which section 9 covers.
    * - seed 1
      - overlap clear address bit 7 inverted in ``clear_word``
      - The clear then writes at counts 128 to 191 instead of 0 to 63. Both
@@ -695,3 +696,71 @@ the 2.0 layout the bench passed all 12 runs, the coverage and the default
 mutant draw gave the figures above (505 of 505 lines, 194 of 212 branches,
 30 of 30 and 19 of 20 mutants), and the gate-level simulation passed every
 run from four starts on the synthesized and the final netlist.
+
+9 Paired tap bank derivative
+============================
+
+The paired tap bank derivative (section 15 of the specification) keeps its
+taps in two 256x128 banks, each shared by a pair of FIR lanes. Its RTL
+(``rtl/paired/files.f``) keeps the top module's name and ports, so the
+locked testbench and reference model judge it unchanged, with no parameter
+set and no signal read inside it. The checks that cover it are listed
+below.
+
+.. list-table:: Checks of the paired derivative
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off's bench, coverage and mutants
+       (``--only lock,design,bench,coverage,mutants``)
+     - all 12 bench runs pass; 506 of 506 lines and 196 of 214 branches
+       (91.6%); 30 of 30 mutants, 19 of 20 in control logic
+     - 105
+   * - Lockstep with the released RTL (``make paired-lockstep``)
+     - every output bit, ``in_ready`` and ``ref_ready`` equal at all
+       161,442 edges of the 12 bench runs after the first reset
+     - 106
+   * - Lockstep twin (``make paired-lockstep-bad``)
+     - ``packets`` differs at 64 of 4,017 edges, in ``out_data`` alone
+     - 106
+   * - Planted partner write-back fault
+       (``tests/cases/fault_pair_no_writeback.patch``)
+     - caught by the bench in sign-off's faults check, beside the two
+       faults of section 7.1
+     - 111
+   * - Synthesized netlist against the RTL (``make VARIANT=paired
+       equiv-rtl``)
+     - proved equal to ``rtl/paired/files.f`` with ``scan_en`` at 0, the
+       seven macros compared at their pins
+     - synthesis of commit d444aae
+   * - Equivalence twin (``equiv-rtl-bad``)
+     - not equivalent to the RTL with the partner write-back fault
+     - synthesis of commit d444aae
+
+The lockstep runs the derivative under the bench and a copy of the
+released RTL, its module names suffixed ``_rel``, beside it on the same
+inputs (``tests/cases/paired_lockstep.sv``). It holds the derivative to
+the released block at every edge, where the bench judges the words that
+leave the port and the ready rules of section 3.1. The fault is the
+failing case of review finding P3 (DORADO-2SB design review record). A
+packet tap write loads only the addressed lane's write register, so the
+partner lane writes its stale register into the other half of the bank.
+``make signoff`` runs both equivalence targets after the derivative's
+sign-off, and CI runs ``equiv-rtl``.
+
+The uncovered branches are the released block's 18 (section 8), two of
+them now in the derivative's FIR lane, which counts one line and two
+branches more. The one surviving mutant is the released block's
+``tap_read_cycle`` survivor of section 7, in the shared update engine. Its
+reason names the readers of a lane's side word (``side_word_q``), and the
+derivative adds a third, the partner's write-back on a packet tap write.
+The packet's own read of the word selects both lanes of the pair, so both
+load their side words before the write-back uses them, and the reason
+holds with the third reader. A scratch copy of the lockstep with the
+mutant applied to the derivative ran all 12 bench runs with no difference
+at any port, while lane 0's side word differed from the released slice's
+at 10,792 of the ``workload`` run's 21,458 edges (the run record Runs 105
+and 106, the paired derivative's RTL before layout).

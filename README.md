@@ -34,11 +34,11 @@ derivative's equals release 2.1's.
 The released block's figures come from run 74, `signoff run --record` on run
 70's layout (commit c6100dd), and the derivative's from run 89 on the layout
 of commit c060363. Run 104 reproduced every recorded figure. The DORADO-2SB
-release notes give the history of each release (release 2.2 in section 1),
+release notes give the history of each release (release 2.2 in section 2),
 and the DORADO-2SB slice implementation report gives the figures in full.
 
 The items below stay open. None of them fails a check, and the release notes
-(section 1.4) give each with its cause.
+(section 2.4) give each with its cause.
 
 - The start utilization is 56.4%, less than 0.1 point under the 56.5% that rounds to 56%.
 - 71 compare points of sign-off's `rtl` check rest on random cycles, and its last proof round can stop silently under load.
