@@ -44,7 +44,7 @@ router, in ``build/paired`` (arrangement 1) and ``build/paired_out``
 (arrangement 2, ``flow/paired_facing_out.tcl``). Arrangement 1 puts paired
 bank 0 against the west edge behind a corridor of 6.72 um, pins east, and
 bank 1 against the east edge behind the 2 um halo alone, pins west, so
-that the four FIR lanes share a middle channel of 58.2 um. Arrangement 2
+that the four FIR lanes share a middle channel of 60.17 um. Arrangement 2
 puts the banks 17 um from each edge with their pins facing out, toward a
 west and an east channel that each hold a pair's lanes, with the update
 engine and register file between the banks. The east corridor of
@@ -162,9 +162,11 @@ the bench, the partner write-back fault in ``workload``:
 The project's own checks (``make VARIANT=paired checks``), the views'
 read-back with its four twins (``check-views``, ``check-views-bad``), the
 netlist's proof against the RTL and its twin (``equiv-rtl``,
-``equiv-rtl-bad``) and the M6 count with its twin then passed on the same
-build. The figures are listed below beside the tall derivative's run 89,
-the layout that the derivative replaces in its column.
+``equiv-rtl-bad``) and the M6 count with its twin passed on the same
+layout between runs 109 and 111, the checks reading run 109's sign-off
+folder. Release run 112 runs them all again after its sign-off. The
+figures are listed below beside the tall derivative's run 89, the layout
+that the derivative replaces in its column.
 
 ======================================  =====================  =====================
 Figure (SS unless named)                Tall, run 89           Paired, run 111
