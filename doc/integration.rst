@@ -866,8 +866,9 @@ Item                    Change
 ======================  ===========================================================================
 Memory list             two ``fakeram_256x128`` in place of four ``fakeram_256x64``, with the
                         accumulator banks and the overlap buffer as before
-Views                   ``views/paired`` (abstract, Liberty at SS, TT and FF, scan order) in place
-                        of ``views/tall``
+Views                   ``views/paired`` (abstract, Liberty at SS, TT and FF, scan order, and the
+                        hand-off SDC of modes ``func`` and ``shift`` at each corner) in place of
+                        ``views/tall``
 SRAM power budget       3.0 mW for each paired bank in place of 1.5 mW for each tap bank, so the
                         slice's specified total stays 15.0 mW
 Power and drop          34.47 mW at TT (37.29), drop 2.40% on ``VDD`` and 2.88% on ``VSS``
@@ -884,6 +885,9 @@ figures run 111 recorded. It changes no RTL, netlist, layout or view of
 release 2.2's block or tall derivative. The layout scripts that the
 derivatives share were edited for it, and ``make base`` still equals
 release run 75's DEF and ``make VARIANT=tall`` run 89's (commit d444aae).
+Its release run, run 112 (commit 1819a0d), rebuilt all four
+configurations from a clean clone and ended ``SIGNOFF PASS`` in each, also
+with ``--release``, with every figure equal to its record.
 
 Release 2.2 (commit 30f3e85) changes no RTL, netlist, layout or view of
 release 2.1. For a chip it adds sections 5.1 and 5.2 of the interface

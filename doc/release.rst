@@ -38,9 +38,21 @@ from release 2.1's DEF without its 64-bit tap banks and its nets. It ended
 ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
 applicable), the frozen check with no change of pins, pin order or
 outline, and wrote the derivative's figures into ``runs/signoff.csv``.
-Release run 112 will rebuild the release commit from a clean clone and run
-``make signoff`` and ``signoff run --release`` in all four configurations,
-``dorado``, ``dorado_1100``, ``dorado_tall`` and ``dorado_paired``.
+Release 3.0 is commit 1819a0d. Release run 112 rebuilt it from a clean
+clone with an empty build folder, an empty home folder and the lock in
+place. ``make signoff`` took 5,383 s and ended ``SIGNOFF PASS`` in all four
+configurations, ``dorado`` (32 checks), ``dorado_1100`` (32),
+``dorado_tall`` (31) and ``dorado_paired`` (32), with release 2.0's base,
+release 1.4's layout and the tall derivative equal to their release DEFs,
+the paired derivative's DEF equal to run 111's, every figure equal to its
+record, and all 154 of the project's own check lines passing: 32 for each
+configuration, 4 refusals of bad views for each, and the base netlist,
+base, release 1.4, tall and tall twin, patch-tap, paired netlist twin and
+M6 count lines. ``signoff run --release`` then passed in all four (450,
+445, 419 and 449 s). ``make ci`` through ``.ci/run`` on a clean clone of
+the same commit with an empty home folder passed in 505 s. Run 113 drew
+16 further DRC draws of the paired derivative's GDS beside it: 125 of the
+176 windows, no violation.
 
 1.2 Changes from release 2.2
 ----------------------------
@@ -87,7 +99,8 @@ Bump sites          swept on the derivative's layout                            
                     (``make VARIANT=paired ir-offsets``), the tall
                     derivative's offsets kept
 Views               ``views/paired``: abstract, Liberty at SS, TT and FF, scan   111
-                    chain order
+                    chain order, and the hand-off SDC of each mode and corner,
+                    all held by sign-off's rebuilt check
 Sign-off            ``make signoff`` signs off four configurations, each with    n/a
                     its own checks and read-back, and runs the new twins
 CI                  the derivative's function checks, floorplan, equivalence     n/a
@@ -158,8 +171,9 @@ The following stay open in release 3.0.
   the derivative too (run 105), with no proof.
 * The derivative has no 1.1 GHz grade, and its layout is held to no
   digest.
-* The derivative's DRC was sampled on the default draw of 36 of its 176
-  windows in its sign-off run, with no further draw.
+* The derivative's DRC is sampled: the default draw and 16 further draws
+  (run 113) checked 125 of its 176 windows, and the 51 left each lie
+  partly over a macro.
 * The drop's worst point in the derivative stays the south-east half
   buffer of the macros' clock branch, as in the tall derivative, and
   ``VSS`` reads 2.88% at its worst offset, 0.12 point under the limit.

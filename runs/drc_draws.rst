@@ -3,9 +3,9 @@
 .. Sign-off DRC on further draws of windows
 .. ==========================================================================
 
-===============================================
-Runs 22 to 91: DRC on further draws of windows
-===============================================
+================================================
+Runs 22 to 113: DRC on further draws of windows
+================================================
 
 1 Method
 ========
@@ -375,7 +375,7 @@ unchecked by DRC and are listed here. DRC on the macros' own layout is out
 of reach in any case, since the kit has no GDS for them.
 
 11 Run 91: the tall derivative
-=============================
+==============================
 
 Run 91 drew seeds 1 to 22 of sign-off's DRC, two and then three at a time,
 on the tall derivative's GDS of release run 90 (commit c70cd21, layout
@@ -444,11 +444,49 @@ the clip cuts a wire or via off from the metal that it joins in the full
 layout; sign-off listed none of them, and the reports of the windows that
 hold those places show no such marker.
 
-12 Not run
+12 Run 113: the paired derivative
+=================================
+
+Run 113 drew seeds 1 to 16 of sign-off's DRC, three at a time, on the
+paired derivative's GDS of run 111's layout in the working build, with
+``signoff/dorado_paired.toml`` (``make VARIANT=paired drc-draws``), while
+release run 112 ran. Release run 112 rebuilt the same DEF (SHA-256
+906c1a7f97b6b90c). The die has the tall derivative's 176 windows. The
+draws are listed below with the default draw of run 111.
+
+==================  ========  ==========  ====================
+Draw                Windows   Violations  Stock-class markers
+==================  ========  ==========  ====================
+Default (run 111)   36        0           25,347
+Seed 1              36        0           24,526
+Seed 2              36        0           26,006
+Seed 3              36        0           25,207
+Seed 4              36        0           25,032
+Seed 5              36        0           25,717
+Seed 6              36        0           25,367
+Seed 7              36        0           25,819
+Seed 8              36        0           25,418
+Seed 9              36        0           25,062
+Seed 10             36        0           25,065
+Seed 11             36        0           24,490
+Seed 12             36        0           25,098
+Seed 13             36        0           24,966
+Seed 14             36        0           24,839
+Seed 15             36        0           24,446
+Seed 16             36        0           25,246
+==================  ========  ==========  ====================
+
+Together the draws checked 125 of the 176 windows (71%), with no violation
+and no marker outside the stock classes. Each of the 51 windows left lies
+partly over a macro, which covers 8% to 100% of it, as in the tall
+derivative.
+
+13 Not run
 ==========
 
-39 of the tall derivative's 176 windows, all over macros, were checked by
-none of its 23 draws (run 91), 22 of release 2.0's 176 by none of its 48 draws
+51 of the paired derivative's 176 windows, each partly over a macro, were
+checked by none of its 17 draws (run 113), 39 of the tall derivative's 176
+windows, all over macros, by none of its 23 draws (run 91), 22 of release 2.0's 176 by none of its 48 draws
 (run 81), 50 by none of its first nine (run 76),
 29 by none of release 1.4's 23 draws, 51
 by none of release 1.3's, 50 by none of release 1.2's, 50 by none of release 1.1's and 52 by none of

@@ -1,13 +1,65 @@
 .. ==========================================================================
 .. release.rst
-.. Release runs of releases 2.2, 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
+.. Release runs of releases 3.0, 2.2, 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-==========================================================
-Runs 104, 90, 75, 66, 56, 49, 40, 31 and 23: release runs
-==========================================================
+===============================================================
+Runs 112, 104, 90, 75, 66, 56, 49, 40, 31 and 23: release runs
+===============================================================
 
-1 Release 2.2 (run 104)
+1 Release 3.0 (run 112)
+=======================
+
+Run 112 rebuilt commit 1819a0d from a fresh clone with the build folder
+linked to an empty directory, the locked files in place beside the
+checkout and an empty home folder, and ran ``make signoff`` as run 104 did,
+now with the paired derivative's synthesis, layout, GDS and views in
+``build/paired``, release 2.1's frame for its frozen check, its sign-off,
+its netlist's proof against its RTL with the twin, the M6 count with its
+twin, its own checks and read-back, and the tall digest's twin. It took
+5,383 s, with a CI run and the DRC draws of run 113 beside it, and exited
+with code 0. It then ran ``signoff run --release`` for each configuration
+on the same build, one after the other, each with a folder of its own
+(450, 445, 419 and 449 s).
+
+The base, release 1.4's layout and the tall derivative were rebuilt equal
+to their release DEFs, and the paired derivative's DEF equals run 111's
+(SHA-256 906c1a7f97b6b90c). ``make signoff`` ended as below in the four
+configurations, and the faults check caught every planted fault in each,
+the partner write-back fault in the paired one. All 154 of the project's
+own check lines passed: 32 for each configuration, 4 refusals of bad views
+for each (whose ``FAIL`` lines are the expected refusals), and the base
+netlist, base, release 1.4, tall, tall twin, patch-tap, the paired
+netlist's twin, and the M6 count's two lines and twin::
+
+    pass base: build/base/dorado.def equals the release DEF (SHA-256 87d55390a0b85d7d), 152906 placed instances
+    pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
+    pass tall: build/tall/final/dorado.def equals the release DEF (SHA-256 12c9a09f66f0ef11), 158523 placed instances
+    pass tall_bad: rejected tests/cases/base_cell_moved.py
+    equiv: netlist equal to the sources of rtl/paired/files.f with scan_en at 0 (mode replace)
+    pass equiv_rtl_bad: equiv: eqcheck ended with exit code 1
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       3 of 3 items passed, 62 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dorado_paired: 32 passed; not applicable: antenna, levels
+
+The paired derivative's read-back gave the figures of the build between
+runs 109 and 111 at every corner, for example::
+
+    pass views_lef_lib: FF, 261 pins of dorado.lef matched in dorado_FF.lib and u_dorado, block placed, clock balanced to +4.5 ps (+60.7 ps unbalanced); into the block setup 604.7 ps, hold 63.6 ps; out of it setup 812.6 ps, hold 25.9 ps; hold bar 0.0 ps met
+
+Every figure of the four configurations equals its record in
+``runs/signoff.csv``. The ``--release`` runs, which apply the release bars
+and allow nothing open, ended the same way::
+
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS dorado_paired: 32 passed; not applicable: antenna, levels
+
+2 Release 2.2 (run 104)
 =======================
 
 Run 104 rebuilt commit 30f3e85 from a fresh clone with the build folder
@@ -50,7 +102,7 @@ and allow nothing open, ended the same way::
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
 
-2 Release 2.1 (run 90)
+3 Release 2.1 (run 90)
 ======================
 
 Run 90 rebuilt commit c70cd21 from a fresh clone with the build folder
@@ -96,7 +148,7 @@ open, ended the same way::
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
 
-3 Release 2.0 (run 75)
+4 Release 2.0 (run 75)
 ======================
 
 Run 75 rebuilt commit c6100dd from a fresh clone with the build folder
@@ -169,7 +221,7 @@ Stock DRC markers, other markers       25,968, 0             25,968, 0
 
 .. drc draws of run 76
 
-4 Release 1.4 (run 66)
+5 Release 1.4 (run 66)
 ======================
 
 Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
@@ -243,7 +295,7 @@ Nets rerouted                          8                     8
 ``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
 folder afterwards (run 67, the DRC draw record).
 
-5 Release 1.3 (run 56)
+6 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -304,7 +356,7 @@ Standard-cell area                     5,784 um2             5,784 um2
 folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
 part of the release run; run 55 tried it on the same layout.
 
-5 Earlier release 1.3 candidate (run 49)
+7 Earlier release 1.3 candidate (run 49)
 ========================================
 
 Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
@@ -368,9 +420,9 @@ and with the default draw they checked 125 of the die's 176 windows
 
 The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
-release 1.3 is run 56 (section 2).
+release 1.3 is run 56 (section 6).
 
-7 Release 1.2 (run 40)
+8 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -423,7 +475,7 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-8 Release 1.1 (run 31)
+9 Release 1.1 (run 31)
 ======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
@@ -469,8 +521,8 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-9 Release 1.0 (run 23)
-======================
+10 Release 1.0 (run 23)
+=======================
 
 5.1 Run
 -------

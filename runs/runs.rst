@@ -128,6 +128,8 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 109  3.0      d444aae     sign-off        +137.4     0        +11.0     0         0       5,583       paired_derivative.rst
 110  3.0      d444aae     power, ir       n/a        n/a      n/a       n/a       n/a     n/a         paired_derivative.rst
 111  3.0      03e084c     sign-off        +137.4     0        +11.0     0         0       5,583       paired_derivative.rst
+112  3.0      1819a0d     sign-off        +137.4     0        +11.0     0         0       5,583       release.rst
+113  3.0      1819a0d     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -402,6 +404,16 @@ only ``frozen``, on a start that sign-off could not read, and ``record``.
 Run 110 swept the bump offsets on the same layout, and run 111 signed it
 off with ``--record``, at commit 03e084c's configuration and the same
 layout.
+
+Run 112 is the release run of release 3.0: commit 1819a0d rebuilt from a
+clean checkout with ``make signoff`` and ``signoff run --release`` in all
+four configurations, all ending SIGNOFF PASS, with release 2.0's base,
+release 1.4's layout and the tall derivative equal to their release DEFs
+and the paired derivative's DEF equal to run 111's; its row gives the
+paired derivative's figures, and the other configurations' equal runs 74
+and 89. Run 113 ran DRC draws of seeds 1 to 16 on the paired derivative's
+GDS of run 111's layout beside it: 125 windows in all with the default
+draw, no violation, and 51 left, each partly over a macro.
 
 Run 90 is the release run of release 2.1: commit c70cd21 rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all

@@ -13,53 +13,52 @@ chip whose memory list has the 256x128 bank and not the 64-bit one.
 
 ![Routed block of release 2.0](doc/images/dorado_routed.png)
 
-Release 2.0's routed block (run 70's layout): tap banks on the north edge,
-accumulator banks on the south edge, the overlap buffer in the south-west
-corner and the register file fenced at the centre.
+Release 2.0's routed block (run 70's layout), with the register file fenced
+at the centre.
 
 ## Status
 
-The block is signed off, and every target of the specification is met at
-both clocks and in the derivative. Release 2.2 is commit 30f3e85. Its
-release run, run 104, rebuilt it from a clean clone and ended `SIGNOFF PASS`
-in all three sign-off configurations, also with `signoff run --release`,
-with all 112 of the project's own check lines passing. The configurations
-are `dorado` (1.0 GHz), `dorado_1100` (909 ps) and `dorado_tall` (the
-derivative at 1.0 GHz). Release 2.2 changes no RTL, netlist, layout or
-view: it specifies the output credits and `ref_ready` at the ports, times
-both in the testbench at every edge, proves one mutant survivor
-unobservable, and balances the views' read-back with a hold bar of 0 ps.
-Release 2.0's base layout still equals release run 75's DEF, and the
-derivative's equals release 2.1's.
+The block and both derivatives are signed off, and every target of the
+specification is met. Release 3.0 is commit 1819a0d. Its release run, run
+112, rebuilt it from a clean clone and ended `SIGNOFF PASS` in all four
+sign-off configurations, also with `signoff run --release`, with all 154
+of the project's own check lines passing. The configurations are `dorado`
+(1.0 GHz), `dorado_1100` (909 ps), `dorado_tall` and `dorado_paired` (the
+derivatives at 1.0 GHz). Release 3.0 adds the paired tap bank derivative,
+whose RTL pairs the four 64-bit tap banks into two 256x128 banks and whose
+layout keeps release 2.1's outline and pins. Release 2.0's base layout
+still equals release run 75's DEF, and the tall derivative's is now held
+to release 2.1's.
 
-The released block's figures come from run 74, `signoff run --record` on run
-70's layout (commit c6100dd), and the derivative's from run 89 on the layout
-of commit c060363. Run 104 reproduced every recorded figure. The DORADO-2SB
-release notes give the history of each release (release 2.2 in section 2),
-and the DORADO-2SB slice implementation report gives the figures in full.
+The released block's figures come from run 74 (commit c6100dd), the tall
+derivative's from run 89 (commit c060363) and the paired derivative's from
+run 111 (commit 03e084c's configuration on the layout of commit d444aae).
+Run 112 reproduced every recorded figure. The DORADO-2SB release notes
+give the history of each release (release 3.0 in section 1), and the
+DORADO-2SB slice implementation report gives the figures in full.
 
 The items below stay open. None of them fails a check, and the release notes
-(section 2.4) give each with its cause.
+(section 1.4) give each with its cause.
 
-- The start utilization is 56.4%, less than 0.1 point under the 56.5% that rounds to 56%.
-- 71 compare points of sign-off's `rtl` check rest on random cycles, and its last proof round can stop silently under load.
-- The routed netlist's equivalence rests on sign-off's `equiv` and `rtl` checks.
-- DRC is sampled (154 of 176 windows on release 2.0, 137 on the derivative) and LVS extracts no device.
+- The start utilization is 56.4% in the block and the paired derivative, less than 0.1 point under the 56.5% that rounds to 56%.
+- 71 compare points of sign-off's `rtl` check rest on random cycles, and the routed netlist's equivalence rests on its `equiv` and `rtl` checks.
+- DRC is sampled (154 of 176 windows on release 2.0, 137 on the tall derivative, 125 on the paired one) and LVS extracts no device.
 - The macros' timing and power views are typical only, so power, drop and macro paths are estimates.
-- 18 of 212 branches are not covered (91.5%), and the tap read window mutant survives without a proof.
+- 18 of 212 branches are not covered (91.5%), and the tap read window mutant survives without a proof in both RTLs.
 - `stalls` misses its block-end goal at six of seven seed draws besides its default.
 - The grant check leaves open the grant edges at which a packet or a vector behind a block end may still wait.
 - The SS timing model reads `out_ready` 13.0 ps worse than sign-off.
 - `scan_out` is unknown after reset in mode `func`.
 - The hold buffers left on the macros' write data and the input port registers stay by the block's plan.
-- The derivative's `VSS` drop reads 2.81%, from one bump at its worst offset and one stack column in a south channel.
-- The derivative's layout is held to no digest and has no 1.1 GHz grade.
+- Both derivatives' `VSS` drop reads 2.81% and 2.88%, worst at the macros' south-east clock buffer.
+- The derivatives have no 1.1 GHz grade, and the paired one's layout is held to no digest.
 
 ## Targets
 
 The table gives each target of the specification with release 2.0's figures
-at both clocks (run 74) and the derivative's (run 89). Figures that include
-the macros' power or timing are estimates.
+at both clocks (run 74), the tall derivative's (run 89) and the paired
+one's (run 111). Figures that include the macros' power or timing are
+estimates.
 
 | Target | Specification | Release 2.0, 1.0 GHz | 1.1 GHz grade | Tall | Paired |
 |---|---|---|---|---|---|
@@ -88,12 +87,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
-through placement with its equivalence and early sign-off, the floorplan
-checks, the base layout against release run 75's DEF, the checks of
-sign-off's inputs and the derivative's floorplan, the mutant proofs and
-lockstep runs, and has the checks refuse their bad inputs. It took 361 s on
-a clean clone of commit 30f3e85, beside release run 104.
+It runs sign-off's lock, design, bench, coverage and mutant checks on both
+RTLs, the flow through placement with its equivalence and early sign-off,
+the floorplan checks, the base layout against release run 75's DEF, the
+checks of sign-off's inputs, both derivatives' floorplans, the paired
+netlist's proof against its RTL, the mutant proofs and the lockstep runs,
+and has the checks refuse their bad inputs. It took 505 s on a clean clone
+of commit 1819a0d, beside release run 112.
 
 The main targets are listed below. `tools/README.rst` lists every target with
 its step.
@@ -101,8 +101,8 @@ its step.
 | Command | Result |
 |---|---|
 | `make` | layout stage by stage into `build/base` and `build/final`, then the GDS |
-| `make signoff` | every layout rebuilt to GDS and views, sign-off in all three configurations, own checks and read-back (3,667 s in run 104) |
-| `make VARIANT=tall` | the same for the tall derivative in `build/tall` |
+| `make signoff` | every layout rebuilt to GDS and views, sign-off in all four configurations, own checks and read-back (5,383 s in run 112) |
+| `make VARIANT=tall`, `make VARIANT=paired` | the same for a derivative in `build/tall` or `build/paired` |
 | `make views`, `make update-views` | hand-off views in `build/views`, committed copies in `views/` |
 | `make checks`, `make check-views` | the project's own checks, read-back of the views (`GRADE=1100` for the grade) |
 | `make base`, `make release14` | release 2.0's base and release 1.4's layout, each held to its release DEF |
@@ -118,7 +118,7 @@ equivalence tools, see `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | slice RTL, one module per file, file list `rtl/files.f` |
+| `rtl/` | slice RTL, one module per file, file list `rtl/files.f`; `rtl/paired/` the paired derivative's |
 | `macros/` | behavioural models of the SRAM macros and the clock gate |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
@@ -127,8 +127,8 @@ equivalence tools, see `tools/README.rst`.
 | `scripts/` | the project's own checks and reports |
 | `tools/` | synthesis script, equivalence job, tool commands and notes |
 | `signoff/` | sign-off configurations and locked limits |
-| `views/` | abstract, Liberty and scan order (`views/tall` for the derivative), from `make update-views` |
-| `base/`, `prior/` | release 2.0's netlist (from `make base-netlist`) and the release DEF digests |
+| `views/` | abstract, Liberty and scan order (`views/tall`, `views/paired` with its SDC), from `make update-views` |
+| `base/`, `prior/` | release 2.0's netlist (`make base-netlist`) and release DEF digests |
 | `doc/` | specification, interface, pipeline, verification, review, implementation, integration, release notes |
 | `runs/` | run table, run records and recorded sign-off figures |
 | `tests/cases/` | bad inputs for the project's own checks |
