@@ -26,3 +26,7 @@ EQUIV_RUN  = tclsh tools/equiv.tcl
 
 # Mapping of an ECO patch onto spare masters: tools/eco_synth.tcl PATCH OUT_DIR MASTER...
 ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
+
+# The layout tool heads a written SDC with its own name and library list; a
+# handed-off SDC leaves both lines out.
+SDC_HEADER_STRIP = sed -i -e '/^\# generated-by: /d' -e '/^\# libraries: /d'
