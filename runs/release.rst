@@ -30,14 +30,14 @@ the partner write-back fault in the paired one. All 154 of the project's
 own check lines passed: 32 for each configuration, 4 refusals of bad views
 for each (whose ``FAIL`` lines are the expected refusals), and the base
 netlist, base, release 1.4, tall, tall twin, patch-tap, the paired
-netlist's twin, and the M6 count's two lines and twin::
+netlist's twin, whose proof against the faulty RTL ended not equivalent
+(exit code 1), and the M6 count's two lines and twin::
 
     pass base: build/base/dorado.def equals the release DEF (SHA-256 87d55390a0b85d7d), 152906 placed instances
     pass release14: build/release14/build/final/dorado.def equals the release DEF (SHA-256 6b718c0aa0cebaeb), 149531 placed instances
     pass tall: build/tall/final/dorado.def equals the release DEF (SHA-256 12c9a09f66f0ef11), 158523 placed instances
     pass tall_bad: rejected tests/cases/base_cell_moved.py
     equiv: netlist equal to the sources of rtl/paired/files.f with scan_en at 0 (mode replace)
-    pass equiv_rtl_bad: equiv: eqcheck ended with exit code 1
     SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels

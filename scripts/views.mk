@@ -34,6 +34,7 @@ $(HANDOFF_DIR)/dorado_$(1)_$(2).sdc: $(FINAL) $(SDC_ALL) $(FLOW) flow/handoff_sd
 	IN_DIR=$(BUILD)/final VIEW_CORNER=$(2) SDC_FILE=constraints/$(1).sdc OUT_FILE=$$@ \
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/reports/handoff_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/reports/handoff_$(1)_$(2).log; exit 1; }
+	$(SDC_HEADER_STRIP) $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 

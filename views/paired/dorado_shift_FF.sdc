@@ -1,5 +1,3 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
-# libraries: asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib, asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz, asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz, asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz, asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib, asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz, asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz, asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz, asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz, fakeram_256x128.lib, fakeregfile_128x64.lib, fakeram7_64x256.lib
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
