@@ -31,7 +31,7 @@ the testbench, and layout and sign-off runs by their number in the run
 table. Every testbench run also passes in sign-off's bench check on the RTL
 and in its gate-level simulation of the synthesized and the final netlist.
 Whole sign-off runs have passed both since run 10, the latest being
-release run 112 (commit 1819a0d).
+release run 114 (commit 50453ba).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -388,7 +388,8 @@ recorded the same layout (commit d444aae).
        scripts, ``make base`` equals release run 75's DEF, the base netlist
        equals the synthesis of the released RTL, ``make VARIANT=tall``
        equals run 89's DEF, and the moved cell of ``check-tall-bad`` is
-       refused; release run 112 (commit 1819a0d) repeated all four, with
+       refused; release runs 112 and 114 (commits 1819a0d and 50453ba)
+       repeated all four, with
        the base netlist's and the base's twins in CI
 
 5 Status
@@ -402,16 +403,16 @@ both modes on extracted parasitics, the port budgets, power, static drop,
 and the netlist simulations on the routed netlist. The project's scan shift
 simulation, one of its own checks after each sign-off run, first passed on
 that layout. Each release run since has passed both again, the latest
-being release run 112 (commit 1819a0d) in all four sign-off
+being release run 114 (commit 50453ba) in all four sign-off
 configurations. The figures in the table are those of run 74 for the
-released block and run 89 for the tall derivative, which runs 90, 104 and
-112 reproduced.
+released block and run 89 for the tall derivative, which runs 90, 104, 112
+and 114 reproduced.
 
 Every finding of section 4 is now covered. P1 rests on run 111's frozen
 check and die area goal, P2 on runs 107 and 108, P3 on runs 105 and 106
 and run 111's faults check, and P4 on the digests and their twin on the
-build of commit d444aae. Release run 112 repeated all of them from a clean
+build of commit d444aae. Release runs 112 and 114 repeated all of them from a clean
 clone: the frozen check, the die area goal and the faults check in the
 derivative's sign-off, the base, release 1.4 and tall digests, and the
 tall digest's twin. The derivative's figures are those of run 111, which
-run 112 reproduced.
+runs 112 and 114 reproduced.

@@ -100,13 +100,14 @@ released RTL, and ``make VARIANT=tall`` run 89's DEF (the DORADO-2SB
 design review record, P4). The paired derivative's figures are those of
 run 111 (section 19.5).
 
-Release 3.0 is commit 1819a0d. Its release run, run 112, rebuilt it from a
+Release 3.0 is commit 50453ba. Its release run, run 114, rebuilt it from a
 clean clone in the same way and ended ``SIGNOFF PASS`` in all four
 configurations, also with ``signoff run --release``, with the base, release
 1.4's layout and the tall derivative equal to their release DEFs, the
 paired derivative's DEF equal to run 111's, every figure equal to its
 record and all 154 of the project's own check lines passing. ``make
-signoff`` took 5,383 s.
+signoff`` took 5,202 s. Run 112 had passed the same way on commit 1819a0d,
+whose hand-off SDCs still held the layout tool's header lines.
 
 Every figure below comes from run 74 and the own checks and read-back that
 followed it, unless another run is named or the section is one of the

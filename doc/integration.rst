@@ -885,7 +885,7 @@ figures run 111 recorded. It changes no RTL, netlist, layout or view of
 release 2.2's block or tall derivative. The layout scripts that the
 derivatives share were edited for it, and ``make base`` still equals
 release run 75's DEF and ``make VARIANT=tall`` run 89's (commit d444aae).
-Its release run, run 112 (commit 1819a0d), rebuilt all four
+Its release run, run 114 (commit 50453ba), rebuilt all four
 configurations from a clean clone and ended ``SIGNOFF PASS`` in each, also
 with ``--release``, with every figure equal to its record.
 

@@ -38,9 +38,9 @@ from release 2.1's DEF without its 64-bit tap banks and its nets. It ended
 ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and record not
 applicable), the frozen check with no change of pins, pin order or
 outline, and wrote the derivative's figures into ``runs/signoff.csv``.
-Release 3.0 is commit 1819a0d. Release run 112 rebuilt it from a clean
+Release 3.0 is commit 50453ba. Release run 114 rebuilt it from a clean
 clone with an empty build folder, an empty home folder and the lock in
-place. ``make signoff`` took 5,383 s and ended ``SIGNOFF PASS`` in all four
+place. ``make signoff`` took 5,202 s and ended ``SIGNOFF PASS`` in all four
 configurations, ``dorado`` (32 checks), ``dorado_1100`` (32),
 ``dorado_tall`` (31) and ``dorado_paired`` (32), with release 2.0's base,
 release 1.4's layout and the tall derivative equal to their release DEFs,
@@ -48,11 +48,15 @@ the paired derivative's DEF equal to run 111's, every figure equal to its
 record, and all 154 of the project's own check lines passing: 32 for each
 configuration, 4 refusals of bad views for each, and the base netlist,
 base, release 1.4, tall and tall twin, patch-tap, paired netlist twin and
-M6 count lines. ``signoff run --release`` then passed in all four (450,
-445, 419 and 449 s). ``make ci`` through ``.ci/run`` on a clean clone of
-the same commit with an empty home folder passed in 505 s. Run 113 drew
-16 further DRC draws of the paired derivative's GDS beside it: 125 of the
-176 windows, no violation.
+M6 count lines. ``signoff run --release`` then passed in all four
+(468, 459, 439 and 408 s). ``make ci`` through ``.ci/run`` on a clean clone of the same
+commit with an empty home folder passed in 516 s. The commit before it,
+1819a0d, had passed release run 112 in the same way (5,383 s, the same
+154 lines), with the same RTL, netlists and layouts; the release commit
+leaves the layout tool's header lines out of the hand-off SDCs, which the
+derivative's views now hold, and corrects documents. Run 113 drew 16
+further DRC draws of the paired derivative's GDS beside run 112: 125 of
+the 176 windows, no violation.
 
 1.2 Changes from release 2.2
 ----------------------------

@@ -3,12 +3,35 @@
 .. Release runs of releases 3.0, 2.2, 2.1, 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
-===============================================================
-Runs 112, 104, 90, 75, 66, 56, 49, 40, 31 and 23: release runs
-===============================================================
+====================================================================
+Runs 114, 112, 104, 90, 75, 66, 56, 49, 40, 31 and 23: release runs
+====================================================================
 
-1 Release 3.0 (run 112)
+1 Release 3.0 (run 114)
 =======================
+
+Run 114 rebuilt commit 50453ba in the same way as run 112 (section 2) and
+took 5,202 s for ``make signoff``, with a CI run beside it, exiting with
+code 0. It then ran ``signoff run --release`` for each configuration on
+the same build (468, 459, 439 and 408 s). The release commit differs from run 112's
+in the hand-off SDCs, which now leave out the layout tool's header lines,
+in the derivative's committed SDCs to match, and in documents; RTL,
+netlists, layouts and the other views are the same.
+
+The base, release 1.4's layout and the tall derivative were rebuilt equal
+to their release DEFs, the paired derivative's DEF equals runs 111 and
+112's (SHA-256 906c1a7f97b6b90c), every figure equals its record, and all
+154 of the project's own check lines passed as in run 112, with the
+paired netlist's proof and its twin. ``make signoff`` and the
+``--release`` runs ended as below::
+
+    SIGNOFF PASS dorado: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS dorado_paired: 32 passed; not applicable: antenna, levels
+
+2 Earlier release 3.0 candidate (run 112)
+=========================================
 
 Run 112 rebuilt commit 1819a0d from a fresh clone with the build folder
 linked to an empty directory, the locked files in place beside the
@@ -59,7 +82,7 @@ and allow nothing open, ended the same way::
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS dorado_paired: 32 passed; not applicable: antenna, levels
 
-2 Release 2.2 (run 104)
+3 Release 2.2 (run 104)
 =======================
 
 Run 104 rebuilt commit 30f3e85 from a fresh clone with the build folder
@@ -102,7 +125,7 @@ and allow nothing open, ended the same way::
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
 
-3 Release 2.1 (run 90)
+4 Release 2.1 (run 90)
 ======================
 
 Run 90 rebuilt commit c70cd21 from a fresh clone with the build folder
@@ -148,7 +171,7 @@ open, ended the same way::
     SIGNOFF PASS dorado_1100: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS dorado_tall: 31 passed; not applicable: frozen, antenna, levels
 
-4 Release 2.0 (run 75)
+5 Release 2.0 (run 75)
 ======================
 
 Run 75 rebuilt commit c6100dd from a fresh clone with the build folder
@@ -221,7 +244,7 @@ Stock DRC markers, other markers       25,968, 0             25,968, 0
 
 .. drc draws of run 76
 
-5 Release 1.4 (run 66)
+6 Release 1.4 (run 66)
 ======================
 
 Run 66 rebuilt commit fe82e9f from a fresh clone with the build folder
@@ -295,7 +318,7 @@ Nets rerouted                          8                     8
 ``make drc-draws`` with seeds 1 to 8 ran in the release run's own build
 folder afterwards (run 67, the DRC draw record).
 
-6 Release 1.3 (run 56)
+7 Release 1.3 (run 56)
 ======================
 
 Run 56 rebuilt commit ea9a741 from a fresh clone with the build folder
@@ -356,7 +379,7 @@ Standard-cell area                     5,784 um2             5,784 um2
 folder afterwards (run 57, ``runs/drc_draws.rst``). The ECO trial was not
 part of the release run; run 55 tried it on the same layout.
 
-7 Earlier release 1.3 candidate (run 49)
+8 Earlier release 1.3 candidate (run 49)
 ========================================
 
 Run 49 rebuilt commit 9c53080, the first candidate of release 1.3, from a
@@ -420,9 +443,9 @@ and with the default draw they checked 125 of the die's 176 windows
 
 The register pin slew limit (runs 53 and 54) then changed the clock tree
 and the routing, so no release takes commit 9c53080. The release run of
-release 1.3 is run 56 (section 6).
+release 1.3 is run 56 (section 7).
 
-8 Release 1.2 (run 40)
+9 Release 1.2 (run 40)
 ======================
 
 Run 40 rebuilt commit dd85311 from a fresh clone with the build folder
@@ -475,8 +498,8 @@ layout (run 41), whose GDS equals this one. None found a marker outside
 the stock classes, and with the default draw they checked 126 of the die's
 176 windows (``runs/drc_draws.rst``).
 
-9 Release 1.1 (run 31)
-======================
+10 Release 1.1 (run 31)
+=======================
 
 Run 31 rebuilt commit f17ecc6 from a fresh clone with the build folder
 linked to an empty directory and the locked files in place beside the
@@ -521,7 +544,7 @@ Standard-cell area                     5,612 um2
 found a marker outside the stock classes, and with the default draw they
 checked 126 of the die's 176 windows (``runs/drc_draws.rst``).
 
-10 Release 1.0 (run 23)
+11 Release 1.0 (run 23)
 =======================
 
 5.1 Run

@@ -130,6 +130,7 @@ Run  Release  Commit      Stage reached   WNS (ps)   TNS      Hold      Overflow
 111  3.0      03e084c     sign-off        +137.4     0        +11.0     0         0       5,583       paired_derivative.rst
 112  3.0      1819a0d     sign-off        +137.4     0        +11.0     0         0       5,583       release.rst
 113  3.0      1819a0d     drc draws       n/a        n/a      n/a       n/a       0       n/a         drc_draws.rst
+114  3.0      50453ba     sign-off        +137.4     0        +11.0     0         0       5,583       release.rst
 ===  =======  ==========  ==============  =========  =======  ========  ========  ======  ==========  ======================
 
 Run 1 was made on the RTL just before commit 7c0e92d, which differs from it
@@ -405,7 +406,10 @@ Run 110 swept the bump offsets on the same layout, and run 111 signed it
 off with ``--record``, at commit 03e084c's configuration and the same
 layout.
 
-Run 112 is the release run of release 3.0: commit 1819a0d rebuilt from a
+Run 114 is the release run of release 3.0: commit 50453ba rebuilt from a
+clean checkout as run 112 did, with the same results; its commit leaves
+the layout tool's header lines out of the hand-off SDCs. Run 112 was the
+release run of the candidate before it: commit 1819a0d rebuilt from a
 clean checkout with ``make signoff`` and ``signoff run --release`` in all
 four configurations, all ending SIGNOFF PASS, with release 2.0's base,
 release 1.4's layout and the tall derivative equal to their release DEFs

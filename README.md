@@ -19,8 +19,8 @@ at the centre.
 ## Status
 
 The block and both derivatives are signed off, and every target of the
-specification is met. Release 3.0 is commit 1819a0d. Its release run, run
-112, rebuilt it from a clean clone and ended `SIGNOFF PASS` in all four
+specification is met. Release 3.0 is commit 50453ba. Its release run, run
+114, rebuilt it from a clean clone and ended `SIGNOFF PASS` in all four
 sign-off configurations, also with `signoff run --release`, with all 154
 of the project's own check lines passing. The configurations are `dorado`
 (1.0 GHz), `dorado_1100` (909 ps), `dorado_tall` and `dorado_paired` (the
@@ -33,7 +33,7 @@ to release 2.1's.
 The released block's figures come from run 74 (commit c6100dd), the tall
 derivative's from run 89 (commit c060363) and the paired derivative's from
 run 111 (commit 03e084c's configuration on the layout of commit d444aae).
-Run 112 reproduced every recorded figure. The DORADO-2SB release notes
+Runs 112 and 114 reproduced every recorded figure. The DORADO-2SB release notes
 give the history of each release (release 3.0 in section 1), and the
 DORADO-2SB slice implementation report gives the figures in full.
 
@@ -92,8 +92,8 @@ RTLs, the flow through placement with its equivalence and early sign-off,
 the floorplan checks, the base layout against release run 75's DEF, the
 checks of sign-off's inputs, both derivatives' floorplans, the paired
 netlist's proof against its RTL, the mutant proofs and the lockstep runs,
-and has the checks refuse their bad inputs. It took 505 s on a clean clone
-of commit 1819a0d, beside release run 112.
+and has the checks refuse their bad inputs. It took 516 s on a clean clone
+of commit 50453ba, beside release run 114.
 
 The main targets are listed below. `tools/README.rst` lists every target with
 its step.
@@ -101,7 +101,7 @@ its step.
 | Command | Result |
 |---|---|
 | `make` | layout stage by stage into `build/base` and `build/final`, then the GDS |
-| `make signoff` | every layout rebuilt to GDS and views, sign-off in all four configurations, own checks and read-back (5,383 s in run 112) |
+| `make signoff` | every layout rebuilt to GDS and views, sign-off in all four configurations, own checks and read-back (5,202 s in run 114) |
 | `make VARIANT=tall`, `make VARIANT=paired` | the same for a derivative in `build/tall` or `build/paired` |
 | `make views`, `make update-views` | hand-off views in `build/views`, committed copies in `views/` |
 | `make checks`, `make check-views` | the project's own checks, read-back of the views (`GRADE=1100` for the grade) |
