@@ -102,8 +102,8 @@ release run 114 (commit 50453ba).
        sampled low.
      - high
      - ``in_ready``, ``ref_ready`` and ``out_valid`` are cleared straight
-       from the port at the first edge that samples ``rst_n`` low, and a
-       transfer at that edge is discarded. The minimum reset length is stated
+       from the port at the first edge that samples ``rst_n`` low, and no
+       word is taken at that edge. The minimum reset length is stated
        in section 6 of the DORADO-2SB slice interface datasheet.
      - ``reset_mid`` (no transfer after that edge, an access in the first
        cycle after reopening), ``reset_min`` (minimum length from a random

@@ -368,10 +368,14 @@ budget.
 ``rst_n`` is a synchronous, active-low reset in the ``clk`` domain. It must
 come from a flip-flop clocked by ``clk`` and stay low for at least the
 minimum length given in section 6 of the DORADO-2SB slice interface
-datasheet, which also states the edge at which the ports reopen. From the
-edge after the first one that samples ``rst_n`` low until the ports reopen,
-``in_ready``, ``ref_ready`` and ``out_valid`` are 0, and the neighbours
-must hold their words. A reset of one slice affects no other slice.
+datasheet, which also states the edge at which the ports reopen. The first
+edge that samples ``rst_n`` low (edge A) takes no word, and from the next
+edge until the ports reopen ``in_ready``, ``ref_ready`` and ``out_valid`` are
+0. The channelizer holds its word from edge A on until the slice takes it.
+The reference generator, and any pipeline register that the chip places on
+the reference path, drop every word held for that slice from edge A on, as
+the reset table of the interface datasheet gives, so the slice's reset must
+reach them too. A reset of one slice affects no other slice.
 
 5 Port budgets
 ==============
@@ -605,7 +609,10 @@ The block expects the following of the units around it:
   of the interface datasheet), and may run up to the 4 entries of the
   reference FIFO ahead. ``ref_ready`` stays low while adaptation is
   off. A pipeline register that the chip places on this long path must keep
-  the valid/ready rules, as a skid buffer does.
+  the valid/ready rules, as a skid buffer does. At a reset of the slice the
+  generator and such a register drop their words for it and start the
+  count again, while the channelizer holds its word, as section 4 (Reset)
+  gives.
 - The combiner (east, one slice away) takes one word for each vector and
   one for each packet read, in stream order, and may hold ``out_ready`` low
   at any time.

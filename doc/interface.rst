@@ -12,8 +12,9 @@ DORADO-2SB slice interface datasheet
 
 The slice has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Every transfer on the three streams takes place at a rising edge of
-``clk`` at which both valid and ready are 1. The ports are listed below, grouped
-by interface and by the edge of the block on which they stand.
+``clk`` at which both valid and ready are 1, except edge A of a reset (section
+6), at which no word is taken. The ports are listed below, grouped by
+interface and by the edge of the block on which they stand.
 
 =============  =====  =====  ======  ==================================================
 Port           Dir    Width  Edge    Function
@@ -39,10 +40,11 @@ Port           Dir    Width  Edge    Function
 =============  =====  =====  ======  ==================================================
 
 The handshake follows the usual valid/ready rules. A source may raise valid at
-any time and must hold valid and its data until the transfer. The slice never
-makes ``in_ready`` or ``ref_ready`` depend on the valid input of the same
-cycle. ``out_valid`` and ``out_data`` stay unchanged while ``out_valid`` is 1
-and ``out_ready`` is 0. ``out_ready`` drives the output register's load
+any time and must hold valid and its data until the transfer. The one
+exception is the reference source at a reset of the slice, which drops its
+words as section 6 gives. The slice never makes ``in_ready`` or ``ref_ready``
+depend on the valid input of the same cycle. ``out_valid`` and ``out_data``
+stay unchanged while ``out_valid`` is 1 and ``out_ready`` is 0. ``out_ready`` drives the output register's load
 enable through logic, so a word leaves at exactly the edge at which
 ``out_valid`` and ``out_ready`` are both 1.
 
@@ -155,7 +157,8 @@ While ``MODE.adapt`` is 1, every vector that is admitted takes one reference
 word from the reference FIFO, in order. A vector outside the group discards
 its reference. While ``MODE.adapt`` is 0, vectors take no reference and
 ``ref_ready`` is 0. The n-th reference word accepted since reset pairs with the
-n-th vector admitted while ``MODE.adapt`` is 1. A write of ``MODE`` keeps the
+n-th vector admitted while ``MODE.adapt`` is 1, so the reference source starts
+its count again at a reset (section 6). A write of ``MODE`` keeps the
 references already accepted, so a generator that pauses while adaptation is
 off stays in step, and one that restarts does not.
 
@@ -321,7 +324,8 @@ including B + 260 of a reset, and ``MODE.adapt`` is 0 after it.
 
 ``rst_n`` is sampled at each rising edge of ``clk``. Let edge A be the first
 edge that samples it 0, and edge B the first edge after A that samples it 1.
-``rst_n`` must stay 0 for at least 4 consecutive edges.
+``rst_n`` must stay 0 for at least 4 consecutive edges. The behaviour of the
+slice and of its two sources at a reset is given below.
 
 ================================  ===================================================
 Item                              Behaviour
@@ -329,6 +333,12 @@ Item                              Behaviour
 ``in_ready``, ``ref_ready``       0 at every edge from A + 1 up to and including B + 260
 ``out_valid``                     0 at every edge from A + 1 until the first new output
 Input word at edge A              not taken on ``in_*`` or ``ref_*``, whatever valid and ready show
+Sample source                     holds the word offered at edge A, as section 1 requires, until it
+                                  is taken at edge B + 261 or later
+Reference source                  drops from edge A every reference that it holds for the slice, the
+                                  word offered on ``ref_*`` included, and then first offers the
+                                  reference of the first vector admitted while ``MODE.adapt`` is 1
+                                  after the reset
 Output word at edge A             delivered, when ``out_valid`` and ``out_ready`` are both 1 then
 First possible input transfer     at edge B + 261; while idle, ``in_ready`` is 1 at edges B + 261 + 16j
 Words in flight                   dropped; no output word follows for them

@@ -171,10 +171,9 @@ grant no longer waits for a reference word, so a packet passes a starved
 reference stream.
 
 A vector is admitted when its channel has no pending block and, while
-``MODE.adapt`` is 1, the reference FIFO holds a word in cycle 12, which
-needs the word to have been taken at the edge that ends cycle 10 or
-earlier. A packet is
-executed when no vector is in its filter slot, no block is pending and the
+``MODE.adapt`` is 1, the reference FIFO holds a word in cycle 12, which needs
+the word to have been taken at the edge that ends cycle 10 or earlier. A packet
+is executed when no vector is in its filter slot, no block is pending and the
 update engine is idle, and a read also needs a credit. A packet admitted in
 cycle 12 of slot q is executed in cycle 14. A register write takes effect at
 the end of cycle 14, and a write of ``GROUP``, ``BLOCK`` or ``MODE`` clears the
@@ -194,7 +193,7 @@ and every read, and returned at the edge at which its word leaves the port.
 ``rst_n`` is registered at the port and again in each unit, so the units are
 held in reset at edges A + 2 to B + 1. The ``in_ready``, ``ref_ready`` and
 ``out_valid`` flip-flops are cleared by ``rst_n`` itself from edge A on, and a
-transfer offered at edge A is not taken. The steps after reset are listed
+word offered at edge A is not taken. The steps after reset are listed
 below.
 
 ==============  =============================================================

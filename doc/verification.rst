@@ -64,6 +64,13 @@ unrelated traffic first. ``rst_n`` then falls for the run's reset length.
 Nothing is judged before the first edge that samples ``rst_n`` at 0. A
 vector for channel 31 is offered from edge B + 1 of that reset on.
 
+At edge A of every reset the bench's two sources drop the words that they
+offer, and the run offers new words after it. The reference source thus
+keeps the reset rule of section 6 of the interface datasheet. The sample
+source does not keep the hold rule of section 1 of that datasheet through a
+reset, so no run offers one word from edge A until its transfer after
+B + 260. ``reset_mid`` comes closest, with a vector offered from A + 1 on.
+
 Some runs also present a reference at a planned edge, counted from a slot
 edge or from the edge at which a vector was taken. A slot edge is one of
 the edges B + 261 + 16j, at which an idle slice raises ``in_ready``.
@@ -93,8 +100,8 @@ Stalled word                 with ``out_valid`` 1 and ``out_ready`` 0, the next 
 Registered outputs           ``in_ready``, ``ref_ready`` and the output register   1
                              do not change between edges
 Reset                        ``in_ready``, ``ref_ready`` and ``out_valid`` are 0   6
-                             from A + 1 to B + 260, and a transfer at A or
-                             while ``rst_n`` is 0 is discarded
+                             from A + 1 to B + 260, and no word offered at A or
+                             while ``rst_n`` is 0 is taken
 Reopening                    ``in_ready`` is 1 at B + 261, and until the first     6
                              transfer exactly at B + 261 + 16j
 References off               no reference is accepted after reset before a         4
