@@ -43,8 +43,9 @@ The handshake follows the usual valid/ready rules. A source may raise valid at
 any time and must hold valid and its data until the transfer. The one
 exception is the reference source at a reset of the slice, which drops its
 words as section 6 gives. The slice never makes ``in_ready`` or ``ref_ready``
-depend on the valid input of the same cycle. ``out_valid`` and ``out_data``
-stay unchanged while ``out_valid`` is 1 and ``out_ready`` is 0. ``out_ready`` drives the output register's load
+depend on the valid input of the same cycle. ``out_valid``, ``out_data``,
+``out_chan`` and ``out_pkt`` stay unchanged while ``out_valid`` is 1 and
+``out_ready`` is 0. ``out_ready`` drives the output register's load
 enable through logic, so a word leaves at exactly the edge at which
 ``out_valid`` and ``out_ready`` are both 1.
 
@@ -101,7 +102,7 @@ or not, moves its history by one sample.
 =======================
 
 A word with ``in_pkt`` = 1 is a configuration packet. Its fields are listed
-below. Bits not listed are ignored on a write and should be 0.
+below. Bits not listed, and ``DATA`` of a read, are ignored and should be 0.
 
 ===========  ============  =======================================================
 Bits         Field         Meaning
@@ -118,16 +119,18 @@ The registers are listed below with their reset values.
 Index  Name        Bits   Reset  Function
 =====  ==========  =====  =====  ===================================================================
 0      ``STEP``    4:0    0      shift of the tap update, 0 to 31
-1      ``BLOCK``   8:0    16     vectors in a block; a written value is clamped to 16 to 256
+1      ``BLOCK``   8:0    16     vectors in a block, 16 to 256
 2      ``GROUP``   1:0    0      the adapted group is channels 8 ``GROUP`` to 8 ``GROUP`` + 7
 3      ``MODE``    0      0      bit 0 ``adapt``: 1 adapts the group's taps against the reference
 =====  ==========  =====  =====  ===================================================================
 
-Every tap resets to 0. A write of ``GROUP``, ``BLOCK`` or ``MODE``, even of the
-value already held, restarts every block, so the next adapted vector of each
-grouped channel is the first of its block. A tap write does not restart a
-block, so the gradient already summed is added to the written tap at the end
-of the block.
+A register write takes the ``DATA`` bits in the Bits column and ignores the
+others, and ``BLOCK`` then clamps its value to 16 to 256, so a write of 0x200
+gives 16 and one of 0x3FF gives 256. Every tap resets to 0. A write of
+``GROUP``, ``BLOCK`` or ``MODE``, even of the value already held, restarts
+every block, so the next adapted vector of each grouped channel is the first of
+its block. A tap write does not restart a block, so the gradient already summed
+is added to the written tap at the end of the block.
 
 A read produces one response word on the output stream, with ``out_pkt`` = 1
 and ``out_chan`` equal to the packet's ``in_chan``. A write produces no

@@ -177,10 +177,11 @@ is executed when no vector is in its filter slot, no block is pending and the
 update engine is idle, and a read also needs a credit. A packet admitted in
 cycle 12 of slot q is executed in cycle 14. A register write takes effect at
 the end of cycle 14, and a write of ``GROUP``, ``BLOCK`` or ``MODE`` clears the
-block counters at the end of cycle 15. A tap access reads its bank in cycle
-15. A tap read returns its response in cycle 18 (cycle 2 of slot q + 1), and a
-tap write merges the new tap into the word and writes it in cycle 18, before
-any later vector reads the bank.
+block counters at the end of cycle 15. A register read returns its response in
+cycle 15. A tap access reads its bank in cycle 15. A tap read returns its
+response in cycle 18 (cycle 2 of slot q + 1), and a tap write merges the new
+tap into the word and writes it in cycle 18, before any later vector reads the
+bank.
 
 The output stage holds a four-word FIFO behind the output register, and five
 credits cover both. A credit is taken one cycle after admission by every vector
